@@ -1,0 +1,51 @@
+# ============================================================================
+# Makefile: build, test and sign-off targets of MASHHAD-ATC
+# ============================================================================
+
+SHELL      := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+BUILD      := build
+SIGNOFF    := signoff
+THREADS    ?= 8
+
+.PHONY: all test ci lint bench mutants coverage early model signoff clean
+
+all: test
+
+# ----------------------------------------------------------------------------
+# Checks on every landing (what .ci/run calls)
+# ----------------------------------------------------------------------------
+test ci: lint bench mutants bank-gpl early floorplan-check
+
+lint:
+	scripts/lint.sh
+
+bench:
+	$(SIGNOFF) run signoff/atc_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
+	$(SIGNOFF) run signoff/atc_bank.toml --only lock,design,bench --out $(BUILD)/signoff/bench_bank
+
+mutants:
+	$(SIGNOFF) run signoff/atc_top.toml --only mutants --out $(BUILD)/signoff/mutants_top
+
+coverage:
+	$(SIGNOFF) run signoff/atc_top.toml --only coverage --out $(BUILD)/signoff/coverage_top
+
+early: bank-gpl top-synth
+	$(SIGNOFF) run signoff/atc_bank.toml --early $(BANK_GPL_ODB) --out $(BUILD)/signoff/early_bank
+	$(SIGNOFF) run signoff/atc_top.toml --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/early_top
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------------
+model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+	scripts/run_models.sh $(BUILD)/model
+
+# ----------------------------------------------------------------------------
+# Physical flow of both levels
+# ----------------------------------------------------------------------------
+include mk/flow.mk
+
+clean:
+	rm -rf $(BUILD)/*
