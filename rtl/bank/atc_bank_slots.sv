@@ -1,0 +1,224 @@
+// ============================================================================
+// atc_bank_slots.sv: waiting slots, owner flags and ready pulses
+// ============================================================================
+
+module atc_bank_slots
+    import atc_pkg::*;
+(
+    input  logic                      clk,
+    input  logic                      rst_n,
+
+    // Commit of a lookup or replay to its slot
+    input  logic                      commit_valid,
+    input  logic [5:0]                commit_slot,
+    input  logic [7:0]                commit_set,
+    input  logic                      commit_keep,
+    input  logic                      commit_waits,
+    input  logic                      commit_owner,
+    input  logic [1:0]                commit_way,
+    input  logic                      commit_ask_write,
+    input  logic                      commit_ask_exec,
+
+    // Fill outcome
+    input  logic                      fill_ready_valid,
+    input  logic [1:0]                fill_link,
+    input  logic [SLOTS_PER_LINK-1:0] fill_match,
+    input  logic                      fill_error,
+    input  logic                      owner_clear_valid,
+    input  logic                      owner_discard_valid,
+    input  logic [5:0]                owner_slot,
+
+    // Replay grant and issue
+    input  logic                      grant_valid,
+    input  logic [1:0]                grant_link,
+    input  logic                      replay_issue,
+    input  logic [5:0]                replay_slot,
+
+    // ATS request sent
+    input  logic                      ats_sent_valid,
+    input  logic [5:0]                ats_sent_slot,
+
+    // Walk start
+    input  logic                      walk_start,
+    input  logic [1:0]                walk_link,
+
+    // State
+    output logic [NUM_SLOTS-1:0]      slot_valid,
+    output logic [NUM_SLOTS-1:0][7:0] slot_set,
+    output logic [NUM_SLOTS-1:0]      slot_owner,
+    output logic [NUM_SLOTS-1:0][1:0] slot_way,
+    output logic [NUM_SLOTS-1:0]      slot_sent,
+    output logic [NUM_SLOTS-1:0]      slot_stale,
+    output logic [NUM_SLOTS-1:0]      slot_ask_write,
+    output logic [NUM_SLOTS-1:0]      slot_ask_exec,
+    output logic [NUM_SLOTS-1:0]      slot_granted,
+    output logic [NUM_SLOTS-1:0]      slot_ready_error,
+
+    // Ready pulses to the ingress
+    output logic [NUM_LINKS-1:0]      crd_ready
+);
+
+    logic [NUM_SLOTS-1:0]      slot_ready;
+    logic [NUM_SLOTS-1:0]      slot_announced;
+    logic [NUM_SLOTS-1:0]      slot_waits;
+    logic [NUM_SLOTS-1:0]      grant_pick;
+    logic [NUM_SLOTS-1:0]      announce_pick;
+    logic [NUM_LINKS-1:0]      announce_any;
+    logic [SLOTS_PER_LINK-1:0] grant_candidates;
+    logic [SLOTS_PER_LINK-1:0] grant_lowest;
+
+    // ------------------------------------------------------------------------
+    // Grant: take one announced ready slot of the link
+    // ------------------------------------------------------------------------
+    // Only announced slots are granted, so every ready pulse sent keeps a slot
+    // for the grant that answers it.
+    always_comb begin
+        for (int index = 0; index < SLOTS_PER_LINK; index++) begin
+            grant_candidates[index] = slot_ready[grant_link*SLOTS_PER_LINK + index]
+                                   && slot_announced[grant_link*SLOTS_PER_LINK + index]
+                                   && !slot_granted[grant_link*SLOTS_PER_LINK + index];
+        end
+    end
+
+    atc_bank_lowest #(
+        .WIDTH (SLOTS_PER_LINK)
+    ) u_grant_lowest (
+        .request (grant_candidates),
+        .lowest  (grant_lowest)
+    );
+
+    always_comb begin
+        grant_pick = '0;
+        for (int index = 0; index < SLOTS_PER_LINK; index++) begin
+            grant_pick[grant_link*SLOTS_PER_LINK + index] = grant_valid && grant_lowest[index];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Announce: one ready pulse per link each cycle
+    // ------------------------------------------------------------------------
+    for (genvar link = 0; link < NUM_LINKS; link++) begin : g_announce
+        logic [SLOTS_PER_LINK-1:0] pending;
+
+        assign pending = slot_ready[link*SLOTS_PER_LINK +: SLOTS_PER_LINK]
+                       & ~slot_announced[link*SLOTS_PER_LINK +: SLOTS_PER_LINK];
+        atc_bank_lowest #(
+            .WIDTH (SLOTS_PER_LINK)
+        ) u_announce_lowest (
+            .request (pending),
+            .lowest  (announce_pick[link*SLOTS_PER_LINK +: SLOTS_PER_LINK])
+        );
+
+        assign announce_any[link] = |pending;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            crd_ready <= '0;
+        end else begin
+            crd_ready <= announce_any;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot flags
+    // ------------------------------------------------------------------------
+    for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_slot
+        localparam logic [1:0] LINK  = 2'(slot / SLOTS_PER_LINK);
+        localparam logic [5:0] INDEX = 6'(slot);
+
+        logic is_commit;
+        logic is_fill_ready;
+        logic is_owner_done;
+        logic is_discard;
+        logic is_issue;
+        logic is_sent;
+        logic is_stale;
+
+        assign is_commit     = commit_valid && (commit_slot == INDEX);
+        assign is_fill_ready = fill_ready_valid && (fill_link == LINK)
+                            && fill_match[slot % SLOTS_PER_LINK]
+                            && slot_valid[slot] && !slot_ready[slot];
+        assign is_owner_done = owner_clear_valid && (owner_slot == INDEX);
+        assign is_discard    = owner_discard_valid && (owner_slot == INDEX);
+        assign is_issue      = replay_issue && (replay_slot == INDEX);
+        assign is_sent       = ats_sent_valid && (ats_sent_slot == INDEX);
+        assign is_stale      = walk_start && (walk_link == LINK) && slot_owner[slot] && slot_sent[slot];
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                slot_valid[slot]       <= 1'b0;
+                slot_set[slot]         <= '0;
+                slot_ready[slot]       <= 1'b0;
+                slot_ready_error[slot] <= 1'b0;
+                slot_announced[slot]   <= 1'b0;
+                slot_granted[slot]     <= 1'b0;
+                slot_waits[slot]       <= 1'b0;
+                slot_owner[slot]       <= 1'b0;
+                slot_way[slot]         <= '0;
+                slot_sent[slot]        <= 1'b0;
+                slot_stale[slot]       <= 1'b0;
+                slot_ask_write[slot]   <= 1'b0;
+                slot_ask_exec[slot]    <= 1'b0;
+            end else begin
+                // A committed slot is free or in flight, so no other event
+                // meets it in the same cycle
+                if (is_commit) begin
+                    slot_valid[slot]     <= commit_keep;
+                    slot_set[slot]       <= commit_set;
+                    slot_waits[slot]     <= commit_waits;
+                    slot_way[slot]       <= commit_way;
+                    slot_ask_write[slot] <= commit_ask_write;
+                    slot_ask_exec[slot]  <= commit_ask_exec;
+                end
+
+                // Ready, announced and granted
+                if (is_commit || is_issue) begin
+                    slot_ready[slot] <= 1'b0;
+                end else if (is_fill_ready) begin
+                    slot_ready[slot] <= 1'b1;
+                end
+
+                if (is_commit) begin
+                    slot_ready_error[slot] <= 1'b0;
+                end else if (is_fill_ready) begin
+                    slot_ready_error[slot] <= fill_error && slot_waits[slot];
+                end
+
+                if (is_commit || is_issue) begin
+                    slot_announced[slot] <= 1'b0;
+                end else if (announce_pick[slot]) begin
+                    slot_announced[slot] <= 1'b1;
+                end
+
+                if (is_commit || is_issue) begin
+                    slot_granted[slot] <= 1'b0;
+                end else if (grant_pick[slot]) begin
+                    slot_granted[slot] <= 1'b1;
+                end
+
+                // Ownership of the link's outstanding request for the set
+                if (is_commit) begin
+                    slot_owner[slot] <= commit_owner;
+                end else if (is_owner_done) begin
+                    slot_owner[slot] <= 1'b0;
+                end
+
+                if (is_commit || is_discard || is_owner_done) begin
+                    slot_sent[slot] <= 1'b0;
+                end else if (is_sent) begin
+                    slot_sent[slot] <= 1'b1;
+                end
+
+                // A discard in the cycle of a walk start wins, because the request
+                // it puts back on the unsent list leaves after the walk began
+                if (is_commit || is_discard || is_owner_done) begin
+                    slot_stale[slot] <= 1'b0;
+                end else if (is_stale) begin
+                    slot_stale[slot] <= 1'b1;
+                end
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,172 @@
+// ============================================================================
+// atc_fill_arbiter.sv: fill, walk and inject command arbiter
+// ============================================================================
+
+module atc_fill_arbiter
+    import atc_pkg::*;
+#(
+    parameter int NUM_BANKS = 8
+) (
+    input  logic                                clk,
+    input  logic                                rst_n,
+    input  logic                                banks_ready,
+
+    // Inbound queue heads
+    input  logic [NUM_LINKS-1:0]                head_valid,
+    input  logic [NUM_LINKS-1:0][ATSCPL_W-1:0]  head_data,
+    input  logic [NUM_LINKS-1:0][NUM_BANKS-1:0] head_bank,
+    input  logic [NUM_LINKS-1:0][7:0]           head_set,
+    output logic [NUM_LINKS-1:0]                head_pop,
+
+    // Invalidation engines
+    input  logic [NUM_LINKS-1:0]                walk_busy,
+    input  logic [NUM_LINKS-1:0]                drain_full,
+    output logic [NUM_LINKS-1:0]                walk_start,
+
+    // Error injection from the register block
+    input  logic                                inject_valid,
+    input  logic [NUM_BANKS-1:0]                inject_bank,
+    input  logic [2:0]                          inject_control,
+    output logic                                inject_taken,
+
+    // Fill queue credits from the banks
+    input  logic [NUM_BANKS-1:0]                fill_pop,
+
+    // Fill bus
+    output logic [NUM_BANKS-1:0]                fil_valid,
+    output logic [1:0]                          fil_kind,
+    output logic [1:0]                          fil_link,
+    output logic [7:0]                          fil_set,
+    output logic [ATSCPL_W-1:0]                 fil_data
+);
+
+    logic [NUM_BANKS-1:0] fill_pop_q;
+    logic [NUM_BANKS-1:0] fill_available;
+    logic [NUM_BANKS-1:0] fill_take;
+    logic [NUM_LINKS-1:0] is_walk;
+    logic [NUM_LINKS-1:0] eligible;
+    logic [NUM_LINKS-1:0] last_link;
+    logic [NUM_LINKS-1:0] pick;
+    logic                 inject_eligible;
+    logic                 link_send;
+
+    // ------------------------------------------------------------------------
+    // Fill queue credits
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fill_pop_q <= '0;
+        end else begin
+            fill_pop_q <= fill_pop;
+        end
+    end
+
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_pool
+        atc_credit_counter #(
+            .WIDTH        (2),
+            .INIT         (FILL_QUEUE_DEPTH),
+            .RETURN_WIDTH (1)
+        ) u_fill (
+            .clk       (clk),
+            .rst_n     (rst_n),
+            .returned  (fill_pop_q[b]),
+            .take      (fill_take[b]),
+            .available (fill_available[b])
+        );
+    end
+
+    // ------------------------------------------------------------------------
+    // Eligibility
+    // ------------------------------------------------------------------------
+    // A walk goes to every bank at once, one walk per link at a time, and
+    // only when its drain entry is already free.
+    for (genvar l = 0; l < NUM_LINKS; l++) begin : g_link
+        assign is_walk[l]  = head_data[l][CP_KIND];
+        assign eligible[l] = banks_ready & head_valid[l]
+                           & (is_walk[l] ? ((&fill_available) & ~walk_busy[l] & ~drain_full[l])
+                                         : (|(head_bank[l] & fill_available)));
+    end
+
+    assign inject_eligible = banks_ready & inject_valid & (|(inject_bank & fill_available));
+
+    // ------------------------------------------------------------------------
+    // Pick
+    // ------------------------------------------------------------------------
+    // Inject commands are rare single commands and go first
+    always_comb begin
+        logic [NUM_LINKS-1:0] above;
+        logic [NUM_LINKS-1:0] upper;
+        logic                 found;
+        above = '0;
+        for (int l = 1; l < NUM_LINKS; l++) begin
+            above[l] = above[l-1] | last_link[l-1];
+        end
+        upper = eligible & above;
+        pick  = '0;
+        found = inject_eligible;
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            if (upper[l] && !found) begin
+                pick[l] = 1'b1;
+                found   = 1'b1;
+            end
+        end
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            if (eligible[l] && !found) begin
+                pick[l] = 1'b1;
+                found   = 1'b1;
+            end
+        end
+    end
+
+    assign link_send    = |pick;
+    assign inject_taken = inject_eligible;
+    assign head_pop     = pick;
+    assign walk_start   = pick & is_walk;
+
+    always_comb begin
+        fill_take = {NUM_BANKS{inject_eligible}} & inject_bank;
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            fill_take = fill_take
+                      | ({NUM_BANKS{pick[l] & is_walk[l]}})
+                      | ({NUM_BANKS{pick[l] & ~is_walk[l]}} & head_bank[l]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            last_link <= '0;
+        end else if (link_send) begin
+            last_link <= pick;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Fill bus register
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fil_valid <= '0;
+        end else begin
+            fil_valid <= fill_take;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (inject_eligible) begin
+            fil_kind <= FIL_INJECT;
+            fil_link <= '0;
+            fil_set  <= '0;
+            fil_data <= {{(ATSCPL_W-3){1'b0}}, inject_control};
+        end else if (link_send) begin
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                if (pick[l]) begin
+                    fil_kind <= is_walk[l] ? FIL_WALK : FIL_FILL;
+                    fil_link <= 2'(l);
+                    fil_set  <= head_set[l];
+                    fil_data <= head_data[l];
+                end
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,103 @@
+// ============================================================================
+// atc_inbound.sv: inbound completion and invalidation queue of one link
+// ============================================================================
+
+module atc_inbound
+    import atc_pkg::*;
+#(
+    parameter int LINK      = 0,
+    parameter int NUM_BANKS = 8
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 port_rst_n,
+    input  logic                 test_enable,
+    input  logic                 banks_ready,
+
+    // West port
+    input  logic                 atscpl_valid,
+    input  logic [ATSCPL_W-1:0]  atscpl_data,
+    output logic                 atscpl_credit,
+
+    // Queue head
+    output logic                 head_valid,
+    output logic [ATSCPL_W-1:0]  head_data,
+    output logic [NUM_BANKS-1:0] head_bank,
+    output logic [7:0]           head_set,
+    input  logic                 pop
+);
+
+    localparam int ENTRY_W = NUM_BANKS + 8 + ATSCPL_W;
+
+    logic [KEY_W-1:0]    in_key;
+    logic [2:0]          in_bank_index;
+    logic [ENTRY_W-1:0]  in_entry;
+    logic [ENTRY_W-1:0]  fifo_head;
+    logic                fifo_empty;
+
+    logic [2:0]          pending;
+    logic                grant;
+    logic                credit_q;
+
+    // ------------------------------------------------------------------------
+    // Bank and set hash
+    // ------------------------------------------------------------------------
+    // Entries are written straight from the port, so the hash sits on the
+    // input path, which has most of the cycle after the west input delay.
+    assign in_key        = completion_key(2'(LINK), atscpl_data);
+    assign in_bank_index = bank_index(in_key, NUM_BANKS);
+
+    always_comb begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+            in_entry[ENTRY_W-NUM_BANKS+b] = (in_bank_index == 3'(b));
+        end
+        in_entry[ATSCPL_W +: 8]  = set_index(in_key);
+        in_entry[ATSCPL_W-1:0]   = atscpl_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Queue
+    // ------------------------------------------------------------------------
+    atc_fifo #(
+        .WIDTH (ENTRY_W),
+        .DEPTH (INBOUND_DEPTH)
+    ) u_fifo (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .write       (atscpl_valid),
+        .push        (atscpl_valid),
+        .write_data  (in_entry),
+        .pop         (pop),
+        .head        (fifo_head),
+        .empty       (fifo_empty),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .full        ()
+        /* verilator lint_on PINCONNECTEMPTY */
+    );
+
+    assign head_valid = ~fifo_empty;
+    assign head_bank  = fifo_head[ENTRY_W-1 -: NUM_BANKS];
+    assign head_set   = fifo_head[ATSCPL_W +: 8];
+    assign head_data  = fifo_head[ATSCPL_W-1:0];
+
+    // ------------------------------------------------------------------------
+    // Credits to the link controller
+    // ------------------------------------------------------------------------
+    // The full allowance is owed from reset and is paid once the banks have
+    // cleared their tags; each entry that leaves the queue is owed again.
+    assign grant = banks_ready & (pending != 3'd0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pending  <= 3'(INBOUND_DEPTH);
+            credit_q <= 1'b0;
+        end else begin
+            pending  <= pending - 3'(grant) + 3'(pop);
+            credit_q <= grant;
+        end
+    end
+
+    assign atscpl_credit = credit_q & port_rst_n;
+
+endmodule

@@ -1,0 +1,157 @@
+// ============================================================================
+// atc_link_queue.sv: return arbiter, link queue and west output
+// ============================================================================
+
+module atc_link_queue
+    import atc_pkg::*;
+#(
+    parameter int LINK      = 0,
+    parameter int NUM_BANKS = 8
+) (
+    input  logic                            clk,
+    input  logic                            rst_n,
+    input  logic                            port_rst_n,
+    input  logic                            test_enable,
+
+    // Return buffer heads
+    input  logic [NUM_BANKS-1:0]            head_valid,
+    input  logic [NUM_BANKS-1:0][1:0]       head_link,
+    input  logic [NUM_BANKS-1:0][71:0]      head_data,
+    output logic [NUM_BANKS-1:0]            grant,
+
+    // West port
+    output logic                            xreq_valid,
+    input  logic                            xreq_ready,
+    output logic [XREQ_W-1:0]               xreq_data,
+
+    // Credit release and drain tracking
+    output logic                            release_pulse,
+    output logic [5:0]                      enqueue_count,
+    output logic [5:0]                      sent_count
+);
+
+    logic [NUM_BANKS-1:0] request;
+    logic [NUM_BANKS-1:0] last_grant;
+    logic                 push;
+    logic [71:0]          push_data;
+    logic [71:0]          queue_head;
+    logic                 queue_empty;
+    logic                 output_valid;
+    logic [71:0]          output_data;
+    logic                 load;
+    logic                 output_clk;
+    logic                 transfer;
+
+    // ------------------------------------------------------------------------
+    // Return arbiter
+    // ------------------------------------------------------------------------
+    always_comb begin
+        logic [NUM_BANKS-1:0] above;
+        logic [NUM_BANKS-1:0] upper;
+        logic                 found;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+            request[b] = head_valid[b] & (head_link[b] == 2'(LINK));
+        end
+        above = '0;
+        for (int b = 1; b < NUM_BANKS; b++) begin
+            above[b] = above[b-1] | last_grant[b-1];
+        end
+        upper = request & above;
+        grant = '0;
+        found = 1'b0;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+            if (upper[b] && !found) begin
+                grant[b] = 1'b1;
+                found    = 1'b1;
+            end
+        end
+        for (int b = 0; b < NUM_BANKS; b++) begin
+            if (request[b] && !found) begin
+                grant[b] = 1'b1;
+                found    = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            last_grant <= '0;
+        end else if (push) begin
+            last_grant <= grant;
+        end
+    end
+
+    always_comb begin
+        push      = |request;
+        push_data = '0;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+            push_data = push_data | ({72{grant[b]}} & head_data[b]);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Link queue
+    // ------------------------------------------------------------------------
+    // The ingress holds one credit for each entry including the output
+    // register, so a push always finds room.
+    atc_fifo #(
+        .WIDTH (72),
+        .DEPTH (LINK_QUEUE_DEPTH - 1)
+    ) u_fifo (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .write       (push),
+        .push        (push),
+        .write_data  (push_data),
+        .pop         (load),
+        .head        (queue_head),
+        .empty       (queue_empty),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .full        ()
+        /* verilator lint_on PINCONNECTEMPTY */
+    );
+
+    // ------------------------------------------------------------------------
+    // West output register
+    // ------------------------------------------------------------------------
+    assign xreq_valid = output_valid & port_rst_n;
+    assign xreq_data  = {8'b0, output_data};
+    assign transfer   = xreq_valid & xreq_ready;
+    assign load       = ~queue_empty & (~output_valid | xreq_ready);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            output_valid <= 1'b0;
+        end else begin
+            output_valid <= load | (output_valid & ~xreq_ready);
+        end
+    end
+
+    atc_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_enable),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        output_data <= queue_head;
+    end
+
+    // ------------------------------------------------------------------------
+    // Release and drain counts
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            release_pulse <= 1'b0;
+            enqueue_count <= '0;
+            sent_count    <= '0;
+        end else begin
+            release_pulse <= transfer;
+            enqueue_count <= enqueue_count + 6'(push);
+            sent_count    <= sent_count + 6'(transfer);
+        end
+    end
+
+endmodule

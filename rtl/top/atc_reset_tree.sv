@@ -1,0 +1,95 @@
+// ============================================================================
+// atc_reset_tree.sv: reset synchronizers and registered reset tree
+// ============================================================================
+
+module atc_reset_tree #(
+    parameter int NUM_BANKS = 8
+) (
+    input  logic                 clk,
+    input  logic                 mgmt_clk,
+    input  logic                 rst_n,
+    input  logic                 mgmt_rst_n,
+    input  logic                 test_mode,
+
+    // Core domain
+    output logic                 core_async_rst_n,
+    output logic                 east_rst_n,
+    output logic                 west_rst_n,
+    output logic                 core_handshake_rst_n,
+    output logic [NUM_BANKS-1:0] bank_rst_n,
+
+    // Management domain
+    output logic                 mgmt_async_rst_n,
+    output logic                 mgmt_handshake_rst_n
+);
+
+    logic core_sync_n;
+    logic mgmt_in_core_sync_n;
+    logic mgmt_sync_n;
+    logic core_in_mgmt_sync_n;
+
+    // Copies are kept apart so that each can be placed near its loads
+    (* keep *) logic bank_trunk_n;
+
+    // ------------------------------------------------------------------------
+    // Synchronizers
+    // ------------------------------------------------------------------------
+    // Each reset is synchronized into both clock domains, so either one
+    // clears both halves of the register handshake.
+    atc_reset_sync u_core_sync (
+        .clk         (clk),
+        .async_rst_n (rst_n),
+        .test_mode   (test_mode),
+        .sync_rst_n  (core_sync_n)
+    );
+
+    atc_reset_sync u_mgmt_in_core_sync (
+        .clk         (clk),
+        .async_rst_n (mgmt_rst_n),
+        .test_mode   (test_mode),
+        .sync_rst_n  (mgmt_in_core_sync_n)
+    );
+
+    atc_reset_sync u_mgmt_sync (
+        .clk         (mgmt_clk),
+        .async_rst_n (mgmt_rst_n),
+        .test_mode   (test_mode),
+        .sync_rst_n  (mgmt_sync_n)
+    );
+
+    atc_reset_sync u_core_in_mgmt_sync (
+        .clk         (mgmt_clk),
+        .async_rst_n (rst_n),
+        .test_mode   (test_mode),
+        .sync_rst_n  (core_in_mgmt_sync_n)
+    );
+
+    // Port gating follows the asynchronous assertion directly
+    assign core_async_rst_n = core_sync_n;
+    assign mgmt_async_rst_n = mgmt_sync_n & core_in_mgmt_sync_n;
+
+    // ------------------------------------------------------------------------
+    // Registered tree
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        east_rst_n           <= core_sync_n;
+        west_rst_n           <= core_sync_n;
+        core_handshake_rst_n <= core_sync_n & mgmt_in_core_sync_n;
+        bank_trunk_n         <= core_sync_n;
+    end
+
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
+        (* keep *) logic bank_copy_n;
+
+        always_ff @(posedge clk) begin
+            bank_copy_n <= bank_trunk_n;
+        end
+
+        assign bank_rst_n[b] = bank_copy_n;
+    end
+
+    always_ff @(posedge mgmt_clk) begin
+        mgmt_handshake_rst_n <= mgmt_sync_n & core_in_mgmt_sync_n;
+    end
+
+endmodule
