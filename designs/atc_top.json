@@ -1,0 +1,122 @@
+{
+  "top": "atc_top",
+  "files": [
+    "rtl/common/atc_pkg.sv",
+    "rtl/common/atc_clock_gate.sv",
+    "rtl/common/atc_regfile_64x64.sv",
+    "rtl/common/atc_reset_sync.sv",
+    "rtl/common/atc_sram_256x128.sv",
+    "rtl/common/atc_sram_256x64.sv",
+    "rtl/common/atc_sync.sv",
+    "rtl/bank/atc_bank.sv",
+    "rtl/bank/atc_bank_arbiter.sv",
+    "rtl/bank/atc_bank_ats.sv",
+    "rtl/bank/atc_bank_compare.sv",
+    "rtl/bank/atc_bank_ecc_correct.sv",
+    "rtl/bank/atc_bank_ecc_encode.sv",
+    "rtl/bank/atc_bank_ecc_syndrome.sv",
+    "rtl/bank/atc_bank_encode.sv",
+    "rtl/bank/atc_bank_fill_input.sv",
+    "rtl/bank/atc_bank_init.sv",
+    "rtl/bank/atc_bank_input.sv",
+    "rtl/bank/atc_bank_lowest.sv",
+    "rtl/bank/atc_bank_output.sv",
+    "rtl/bank/atc_bank_owner_find.sv",
+    "rtl/bank/atc_bank_queue.sv",
+    "rtl/bank/atc_bank_replay.sv",
+    "rtl/bank/atc_bank_resolve.sv",
+    "rtl/bank/atc_bank_return_credit.sv",
+    "rtl/bank/atc_bank_slots.sv",
+    "rtl/bank/atc_bank_tag_compare.sv",
+    "rtl/bank/atc_bank_victim.sv",
+    "rtl/bank/atc_bank_walk.sv",
+    "rtl/bank/atc_bank_walk_match.sv",
+    "rtl/top/atc_ats_request.sv",
+    "rtl/top/atc_credit_counter.sv",
+    "rtl/top/atc_fifo.sv",
+    "rtl/top/atc_fill_arbiter.sv",
+    "rtl/top/atc_inbound.sv",
+    "rtl/top/atc_ingress.sv",
+    "rtl/top/atc_inval_engine.sv",
+    "rtl/top/atc_issue.sv",
+    "rtl/top/atc_link_queue.sv",
+    "rtl/top/atc_reg_core.sv",
+    "rtl/top/atc_reg_mgmt.sv",
+    "rtl/top/atc_request_select.sv",
+    "rtl/top/atc_reset_tree.sv",
+    "rtl/top/atc_return_buffer.sv",
+    "rtl/top/atc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "mgmt_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "atc_tb",
+    "files": [
+      "tb/atc_tb_pkg.sv",
+      "tb/atc_ref_model.sv",
+      "tb/atc_dma_source.sv",
+      "tb/atc_link_host.sv",
+      "tb/atc_reg_driver.sv",
+      "tb/atc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=collide",
+      "+test=credits",
+      "+test=inval",
+      "+test=stall",
+      "+test=errors",
+      "+test=reset",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/atc_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "atc_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/atc_top/config.mk",
+    "sdc": [
+      "constraints/atc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1755 @@
+// ============================================================================
+// atc_tb.sv: self-checking testbench of atc_top
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module atc_tb;
+
+    import atc_tb_pkg::*;
+    import atc_ref_pkg::*;
+    import atc_link_pkg::*;
+    import atc_dma_pkg::*;
+
+    localparam int SCAN_W = 2 * MAX_BANKS + 4;
+
+    // ========================================================================
+    // Clocks, resets and ports
+    // ========================================================================
+    logic               clk        = 1'b0;
+    logic               mgmt_clk   = 1'b0;
+    logic               rst_n      = 1'b1;
+    logic               mgmt_rst_n = 1'b1;
+    real                period_ns      = 1.0;
+    real                mgmt_period_ns = 4.017;
+
+    logic [3:0]         lkup_valid       = '0;
+    logic [3:0]         lkup_ready;
+    logic [359:0]       lkup_data        = '0;
+    logic [3:0]         xreq_valid;
+    logic [3:0]         xreq_ready       = '0;
+    logic [319:0]       xreq_data;
+    logic [3:0]         atsreq_valid;
+    logic [287:0]       atsreq_data;
+    logic [3:0]         atsreq_np_credit = '0;
+    logic [3:0]         atsreq_p_credit  = '0;
+    logic [3:0]         atscpl_valid     = '0;
+    logic [447:0]       atscpl_data      = '0;
+    logic [3:0]         atscpl_credit;
+    logic               reg_req;
+    logic               reg_write;
+    logic [15:0]        reg_addr;
+    logic [31:0]        reg_wdata;
+    logic               reg_ack;
+    logic [31:0]        reg_rdata;
+    logic               scan_en          = 1'b0;
+    logic               test_mode        = 1'b0;
+    logic [SCAN_W-1:0]  scan_in          = '0;
+    logic [SCAN_W-1:0]  scan_out;
+
+    // ========================================================================
+    // Design under test
+    // ========================================================================
+    atc_top dut (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .mgmt_clk         (mgmt_clk),
+        .mgmt_rst_n       (mgmt_rst_n),
+        .lkup_valid       (lkup_valid),
+        .lkup_ready       (lkup_ready),
+        .lkup_data        (lkup_data),
+        .xreq_valid       (xreq_valid),
+        .xreq_ready       (xreq_ready),
+        .xreq_data        (xreq_data),
+        .atsreq_valid     (atsreq_valid),
+        .atsreq_data      (atsreq_data),
+        .atsreq_np_credit (atsreq_np_credit),
+        .atsreq_p_credit  (atsreq_p_credit),
+        .atscpl_valid     (atscpl_valid),
+        .atscpl_data      (atscpl_data),
+        .atscpl_credit    (atscpl_credit),
+        .reg_req          (reg_req),
+        .reg_write        (reg_write),
+        .reg_addr         (reg_addr),
+        .reg_wdata        (reg_wdata),
+        .reg_ack          (reg_ack),
+        .reg_rdata        (reg_rdata),
+        .scan_en          (scan_en),
+        .test_mode        (test_mode),
+        .scan_in          (scan_in),
+        .scan_out         (scan_out)
+    );
+
+    // ========================================================================
+    // Register port requester
+    // ========================================================================
+    logic checks_on = 1'b0;
+
+    atc_reg_driver u_reg (
+        .mgmt_clk   (mgmt_clk),
+        .mgmt_rst_n (mgmt_rst_n),
+        .rst_n      (rst_n),
+        .checks_on  (checks_on),
+        .reg_req    (reg_req),
+        .reg_write  (reg_write),
+        .reg_addr   (reg_addr),
+        .reg_wdata  (reg_wdata),
+        .reg_ack    (reg_ack),
+        .reg_rdata  (reg_rdata)
+    );
+
+    // ========================================================================
+    // Bench state
+    // ========================================================================
+    atc_ref_model  model;
+    atc_link_host  hosts   [NUM_LINKS];
+    atc_dma_source sources [NUM_LINKS];
+    atc_random     rng;
+
+    string         test_name       = "workload";
+    logic [63:0]   seed            = 64'd1;
+    int            num_banks       = MAX_BANKS;
+    longint        cycle           = 0;
+    longint        watchdog_cycles = 60000;
+    bit            bench_in_reset  = 0;
+    bit            reset_seen      = 0;
+    bit            junk_in_reset   = 0;
+    longint        core_resets     = 0;
+
+    // Measurement windows
+    bit            window_open     = 0;
+    longint        window_xfers    [NUM_LINKS];
+    longint        window_requests = 0;
+    bit            measure_latency = 0;
+    int            latency_max     = 0;
+    int            latency_count   = 0;
+
+    // Progress: a link with lookups outstanding must answer within this many
+    // cycles spent waiting on the cache alone. Cycles in which the host still
+    // owes the link a message, holds it back, or has an invalidation of the link
+    // outstanding do not count, and a sent invalidation restarts the count,
+    // because a walk sends all of the link's outstanding requests again.
+    int            stuck          [NUM_LINKS] = '{default: 0};
+    int            stuck_limit    = 1500;
+
+    // Pool probe
+    page_key_t     probe_key      [NUM_LINKS];
+    int            probe_base     [NUM_LINKS];
+    bit            probe_valid    = 0;
+
+    // ========================================================================
+    // Clock edge: sample the ports, step the emulators, drive the next inputs
+    // ========================================================================
+    always @(posedge clk) begin
+        bit [3:0] ready_sample;
+        bench_cycle = cycle;
+        cycle <= cycle + 1;
+        if (!rst_n)
+            reset_seen = 1;
+        if (model != null && reset_seen) begin
+            if (!rst_n) begin
+                if (checks_on && (lkup_ready != 4'h0 || xreq_valid != 4'h0 ||
+                                  atsreq_valid != 4'h0 || atscpl_credit != 4'h0))
+                    bench_fail($sformatf("port active during core reset: lkup_ready %h xreq_valid %h atsreq_valid %h atscpl_credit %h",
+                                         lkup_ready, xreq_valid, atsreq_valid, atscpl_credit));
+                if (!bench_in_reset) begin
+                    bench_in_reset = 1;
+                    core_resets++;
+                    model.core_reset();
+                    for (int l = 0; l < NUM_LINKS; l++) begin
+                        hosts[l].reset();
+                        sources[l].reset();
+                    end
+                end
+                for (int l = 0; l < NUM_LINKS; l++) begin
+                    sources[l].step(cycle, 1'b0);
+                    if (sources[l].offering) begin
+                        lkup_valid[l] <= 1'b1;
+                        lkup_data[l*90 +: 90] <= sources[l].current;
+                    end else begin
+                        lkup_valid[l] <= junk_in_reset;
+                        lkup_data[l*90 +: 90] <= {rng.next64(), rng.next64()};
+                    end
+                end
+                xreq_ready       <= 4'h0;
+                atsreq_np_credit <= 4'h0;
+                atsreq_p_credit  <= 4'h0;
+                atscpl_valid     <= 4'h0;
+            end else begin
+                bench_in_reset = 0;
+                ready_sample = lkup_ready;
+                for (int l = 0; l < NUM_LINKS; l++) begin
+
+                    // Emulators
+                    sources[l].step(cycle, lkup_valid[l] && ready_sample[l]);
+                    hosts[l].step(cycle, xreq_valid[l], xreq_data[l*80 +: 80],
+                                  atsreq_valid[l], atsreq_data[l*72 +: 72], atscpl_credit[l]);
+                    if (atsreq_valid[l] && atsreq_data[l*72] == 1'b0 && window_open)
+                        window_requests++;
+
+                    // Progress
+                    if (hosts[l].last_status >= 0 || model.pending_count(l) == 0 ||
+                        hosts[l].last_inval_sent == cycle + 1)
+                        stuck[l] = 0;
+                    else if (hosts[l].ready_percent >= 50 && hosts[l].np_limit > 0 &&
+                             !hosts[l].hold_all && hosts[l].queue.size() == 0 &&
+                             model.invals_live(l) == 0)
+                        stuck[l]++;
+                    if (stuck[l] == stuck_limit)
+                        bench_fail($sformatf("link %0d answered nothing in %0d cycles of waiting on the cache, with %0d lookups outstanding",
+                                             l, stuck_limit, model.pending_count(l)));
+
+                    // Windows and latency
+                    if (hosts[l].last_status >= 0) begin
+                        if (window_open)
+                            window_xfers[l]++;
+                        if (measure_latency) begin
+                            int latency;
+                            latency = int'(cycle - 1 - hosts[l].last_accepted);
+                            latency_count++;
+                            if (latency > latency_max)
+                                latency_max = latency;
+                        end
+                    end
+
+                    // Next inputs
+                    lkup_valid[l]           <= sources[l].offering;
+                    lkup_data[l*90 +: 90]   <= sources[l].current;
+                    xreq_ready[l]           <= hosts[l].ready_now;
+                    atsreq_np_credit[l]     <= hosts[l].np_pulse;
+                    atsreq_p_credit[l]      <= hosts[l].p_pulse;
+                    atscpl_valid[l]         <= hosts[l].out_cpl_valid;
+                    atscpl_data[l*112 +: 112] <= hosts[l].out_cpl_data;
+                end
+            end
+        end
+    end
+
+    // ========================================================================
+    // Small helpers
+    // ========================================================================
+    task automatic tick(input int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic mgmt_tick(input int count);
+        repeat (count) @(posedge mgmt_clk);
+    endtask
+
+    function automatic page_key_t random_fields();
+        page_key_t   fields;
+        logic [63:0] bits;
+        bits               = rng.next64();
+        fields.func        = 8'(rng.below(4));
+        fields.pasid_valid = rng.chance(50);
+        fields.pasid       = fields.pasid_valid ? 20'(rng.below(64)) : 20'h0;
+        fields.priv        = rng.chance(30);
+        fields.page        = bits[35:0];
+        return fields;
+    endfunction
+
+    // A key of the link in the given bank and set (-1 leaves either free)
+    function automatic page_key_t aim(int link, int bank, int set);
+        page_key_t fields;
+        for (int attempt = 0; attempt < 4000; attempt++) begin
+            fields = random_fields();
+            if (set >= 0) begin
+                fields.page[7:0] = 8'h00;
+                fields.page[7:0] = 8'(set) ^ key_set(make_key(link, fields));
+            end
+            if (bank < 0 || key_bank(make_key(link, fields), num_banks) == bank)
+                return fields;
+        end
+        bench_fail($sformatf("no key found for link %0d bank %0d set %0d", link, bank, set));
+        return fields;
+    endfunction
+
+    function automatic bit quiet();
+        for (int l = 0; l < NUM_LINKS; l++)
+            if (!sources[l].idle() || !hosts[l].idle())
+                return 0;
+        return model.pending_total() == 0 && model.invals_live_total() == 0 &&
+               model.host_outstanding_total() == 0;
+    endfunction
+
+    task automatic wait_quiet(input int limit, input string what);
+        int waited;
+        waited = 0;
+        while (!quiet() && waited < limit) begin
+            tick(1);
+            waited++;
+        end
+        if (!quiet()) begin
+            bench_fail($sformatf("%s: not idle after %0d cycles (%0d lookups outstanding, %0d invalidations, %0d requests unanswered)",
+                                 what, limit, model.pending_total(), model.invals_live_total(),
+                                 model.host_outstanding_total()));
+            for (int l = 0; l < NUM_LINKS; l++)
+                $display("  link %0d: source idle %0b, host queue %0d (held %0d), cpl credits %0d, np held %0d, p held %0d",
+                         l, sources[l].idle(), hosts[l].queue.size(), hosts[l].held_count(),
+                         hosts[l].cpl_credits, hosts[l].np_held, hosts[l].p_held);
+            model.dump_pending(12);
+        end
+        tick(4);
+    endtask
+
+    task automatic wait_requests(input int link, input key_t key, input int count, input int limit);
+        int waited;
+        waited = 0;
+        while (hosts[link].requests_for(key) < count && waited < limit) begin
+            tick(1);
+            waited++;
+        end
+        if (hosts[link].requests_for(key) < count)
+            bench_fail($sformatf("no translation request for %s after %0d cycles", key_text(key), limit));
+    endtask
+
+    task automatic expect_requests(input int link, input page_key_t fields, input int count,
+                                   input string what);
+        key_t key;
+        key = make_key(link, fields);
+        if (hosts[link].requests_for(key) != count)
+            bench_fail($sformatf("%s: %0d translation requests for %s, expected %0d", what,
+                                 hosts[link].requests_for(key), key_text(key), count));
+    endtask
+
+    task automatic wait_invals(input int link, input int limit, input string what);
+        int waited;
+        waited = 0;
+        while (model.invals_live(link) > 0 && waited < limit) begin
+            tick(1);
+            waited++;
+        end
+        if (model.invals_live(link) > 0)
+            bench_fail($sformatf("%s: link %0d invalidation not completed in %0d cycles", what, link, limit));
+    endtask
+
+    task automatic invalidate(input int link, input page_key_t fields, input int range,
+                              input bit all_pasids);
+        int itag;
+        send_invalidation(link, fields, range, all_pasids, itag);
+    endtask
+
+    task automatic send_invalidation(input int link, input page_key_t fields, input int range,
+                                     input bit all_pasids, output int itag);
+        while (model.invals_live(link) >= INVAL_DEPTH)
+            tick(1);
+        itag = hosts[link].invalidate(fields, 6'(range), all_pasids, cycle);
+    endtask
+
+    task automatic set_defaults();
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            sources[l].mode          = SOURCE_QUEUE;
+            sources[l].valid_percent = 100;
+            sources[l].write_percent = 0;
+            sources[l].exec_percent  = 0;
+            hosts[l].np_limit        = 4;
+            hosts[l].p_limit         = 2;
+            hosts[l].delay_min       = 6;
+            hosts[l].delay_max       = 30;
+            hosts[l].ready_percent   = 100;
+            hosts[l].overtake        = 0;
+            hosts[l].release_all(cycle);
+        end
+    endtask
+
+    task automatic warm(input int link, input page_key_t fields);
+        sources[link].push(fields, 1'b1, 1'b1, 6'(rng.below(64)));
+    endtask
+
+    function automatic real rate(longint count, longint cycles);
+        return real'(count) / real'(cycles);
+    endfunction
+
+    task automatic open_window();
+        for (int l = 0; l < NUM_LINKS; l++)
+            window_xfers[l] = 0;
+        window_requests = 0;
+        window_open = 1;
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+    task automatic assert_resets(input bit core, input bit mgmt);
+        if (core && mgmt) begin
+            @(posedge clk);
+            #(0.3 * period_ns);
+            rst_n      = 1'b0;
+            mgmt_rst_n = 1'b0;
+            fork
+                begin
+                    repeat (16) @(posedge clk);
+                    #(0.3 * period_ns);
+                    rst_n = 1'b1;
+                end
+                begin
+                    repeat (4) @(posedge mgmt_clk);
+                    #(0.3 * period_ns);
+                    mgmt_rst_n = 1'b1;
+                end
+            join
+        end else if (core) begin
+            @(posedge clk);
+            #(0.3 * period_ns);
+            rst_n = 1'b0;
+            repeat (16) @(posedge clk);
+            #(0.3 * period_ns);
+            rst_n = 1'b1;
+        end else if (mgmt) begin
+            @(posedge mgmt_clk);
+            #(0.3 * period_ns);
+            mgmt_rst_n = 1'b0;
+            repeat (4) @(posedge mgmt_clk);
+            #(0.3 * period_ns);
+            mgmt_rst_n = 1'b1;
+        end
+    endtask
+
+    // Lookups and credits after a core reset
+    task automatic wait_ready(input string what);
+        int waited;
+        bit done;
+        waited = 0;
+        done   = 0;
+        while (!done && waited < 4000) begin
+            tick(1);
+            waited++;
+            done = (lkup_ready == 4'hF);
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (hosts[l].cpl_credits != INBOUND_DEPTH)
+                    done = 0;
+        end
+        if (!done)
+            bench_fail($sformatf("%s: lkup_ready %h and atscpl credits %0d %0d %0d %0d after %0d cycles",
+                                 what, lkup_ready, hosts[0].cpl_credits, hosts[1].cpl_credits,
+                                 hosts[2].cpl_credits, hosts[3].cpl_credits, waited));
+    endtask
+
+    // ========================================================================
+    // Registers
+    // ========================================================================
+    task automatic check_counters(input string what);
+        logic [31:0] value;
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            u_reg.read(REG_DROPPED + 16'(4 * l), value);
+            if (value != 32'(model.expected_dropped[l] > 65535 ? 65535 : model.expected_dropped[l]))
+                bench_fail($sformatf("%s: DROPPED of link %0d reads %0d, expected %0d", what, l,
+                                     value, model.expected_dropped[l]));
+        end
+        u_reg.read(REG_CORRECTED, value);
+        if (value != 32'(model.expected_corrected))
+            bench_fail($sformatf("%s: CORRECTED reads %0d, expected %0d", what, value,
+                                 model.expected_corrected));
+        u_reg.read(REG_UNCORRECTABLE, value);
+        if (value != 32'(model.expected_uncorrectable))
+            bench_fail($sformatf("%s: UNCORRECTABLE reads %0d, expected %0d", what, value,
+                                 model.expected_uncorrectable));
+        u_reg.read(REG_PARITY, value);
+        if (value != 32'(model.expected_parity))
+            bench_fail($sformatf("%s: PARITY reads %0d, expected %0d", what, value,
+                                 model.expected_parity));
+    endtask
+
+    task automatic clear_counters();
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            u_reg.write(REG_DROPPED + 16'(4 * l), 32'h0);
+            model.expected_dropped[l] = 0;
+        end
+        u_reg.write(REG_CORRECTED, 32'h0);
+        u_reg.write(REG_UNCORRECTABLE, 32'h0);
+        u_reg.write(REG_PARITY, 32'h0);
+        model.expected_corrected     = 0;
+        model.expected_uncorrectable = 0;
+        model.expected_parity        = 0;
+    endtask
+
+    task automatic check_identity();
+        logic [31:0] value;
+        u_reg.expect_value(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+        u_reg.read(REG_CONFIG, value);
+        if (value[3:0] != 4'd8 && value[3:0] != 4'd6)
+            bench_fail($sformatf("CONFIG reads %08h: bank count %0d", value, value[3:0]));
+        else
+            num_banks = int'(value[3:0]);
+        if (value[7:4] != 4'd4 || value[15:8] != 8'd16 || value[31:16] != 16'h0)
+            bench_fail($sformatf("CONFIG reads %08h", value));
+        model.num_banks = num_banks;
+        u_reg.expect_value(REG_STATUS, 32'hFFFF_FFFF, 32'h1, "STATUS");
+    endtask
+
+    task automatic inject(input int bank, input bit tag_parity, input int translation_bits);
+        logic [31:0] value;
+        value = {24'h0, 4'(bank), 1'b0, 2'(translation_bits), tag_parity};
+        u_reg.write(REG_INJECT, value);
+        u_reg.expect_value(REG_INJECT, 32'h0000_00F7, value, "INJECT");
+        tick(60);
+    endtask
+
+    // ========================================================================
+    // Pool probe: with xreq_ready low each link takes as many lookups as its
+    // credits and queues hold, so the count must match the one after reset
+    // ========================================================================
+    task automatic probe_pools(output int counts [NUM_LINKS]);
+        longint taken_before [NUM_LINKS];
+        for (int l = 0; l < NUM_LINKS; l++)
+            hosts[l].ready_percent = 0;
+        tick(3);
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            taken_before[l] = sources[l].accepted_count;
+            for (int i = 0; i < 48; i++)
+                sources[l].push(probe_key[l], 1'b0, 1'b0, 6'(i));
+        end
+        tick(160);
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            counts[l] = int'(sources[l].accepted_count - taken_before[l]);
+            hosts[l].ready_percent = 100;
+        end
+        wait_quiet(4000, "pool probe");
+    endtask
+
+    task automatic check_pools(input string what);
+        int counts [NUM_LINKS];
+        if (!probe_valid)
+            return;
+        for (int l = 0; l < NUM_LINKS; l++)
+            warm(l, probe_key[l]);
+        wait_quiet(2000, "probe warm-up");
+        probe_pools(counts);
+        for (int l = 0; l < NUM_LINKS; l++)
+            if (counts[l] != probe_base[l])
+                bench_fail($sformatf("%s: link %0d took %0d lookups with xreq_ready low, %0d after reset",
+                                     what, l, counts[l], probe_base[l]));
+    endtask
+
+    // ========================================================================
+    // Start and end of every run
+    // ========================================================================
+    task automatic prologue();
+        int counts [NUM_LINKS];
+        wait_ready("start");
+        check_identity();
+        model.expected_dropped = '{default: 0};
+        check_counters("after reset");
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            page_attr_t attr;
+            attr         = '{kind: PAGE_MAPPED, size: 2'd0, r: 1'b1, w: 1'b1, x: 1'b1, default: 1'b0};
+            probe_key[l] = aim(l, (2 * l + 1) % num_banks, -1);
+            model.set_page(l, probe_key[l], attr);
+            warm(l, probe_key[l]);
+        end
+        wait_quiet(2000, "probe warm-up");
+        probe_pools(counts);
+        probe_base  = counts;
+        probe_valid = 1;
+        $display("note: pool probe after reset takes %0d %0d %0d %0d lookups",
+                 counts[0], counts[1], counts[2], counts[3]);
+    endtask
+
+    task automatic epilogue();
+        set_defaults();
+        wait_quiet(40000, "final drain");
+        tick(64);
+        if (lkup_ready != 4'hF)
+            bench_fail($sformatf("lkup_ready %h when idle", lkup_ready));
+        for (int l = 0; l < NUM_LINKS; l++)
+            if (hosts[l].cpl_credits != INBOUND_DEPTH)
+                bench_fail($sformatf("link %0d holds %0d atscpl credits when idle, expected %0d",
+                                     l, hosts[l].cpl_credits, INBOUND_DEPTH));
+        check_pools("end of run");
+        check_counters("end of run");
+        u_reg.expect_value(REG_STATUS, 32'hFFFF_FFFF, 32'h1, "STATUS");
+        $display("note: %0d %0d %0d %0d lookups answered, %0d %0d %0d %0d translation requests, %0d lost to %0d core resets",
+                 model.answered[0], model.answered[1], model.answered[2], model.answered[3],
+                 model.requests[0], model.requests[1], model.requests[2], model.requests[3],
+                 model.lost_to_reset, core_resets);
+        $display("note: statuses %0d translated, %0d denied, %0d failed, %0d untranslated",
+                 model.status_count[0], model.status_count[1], model.status_count[2],
+                 model.status_count[3]);
+    endtask
+
+    // ========================================================================
+    // Sustained workload, hit latency and page runs
+    // ========================================================================
+    task automatic test_workload();
+        page_key_t warm_set [NUM_LINKS][$];
+        bit        set_used [int];
+        longint    total;
+        longint    start_ns;
+        real       hits;
+        real       page_hits;
+        int        window = 2000;
+
+        // Warm set: eight keys per bank and link, every key alone in its set
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            for (int i = 0; i < 8 * num_banks; i++) begin
+                page_key_t fields;
+                int        bank;
+                int        index;
+                bank = i % num_banks;
+                do begin
+                    fields = aim(l, bank, -1);
+                    index  = bank * 256 + int'(key_set(make_key(l, fields)));
+                end while (set_used.exists(index));
+                set_used[index] = 1;
+                warm_set[l].push_back(fields);
+                warm(l, fields);
+            end
+        end
+        wait_quiet(20000, "warm-up");
+
+        // Uncontended hits, one at a time, every link and bank
+        measure_latency = 1;
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            for (int b = 0; b < num_banks; b++) begin
+                sources[l].push(warm_set[l][b], 1'b0, 1'b0, 6'(b));
+                wait_quiet(200, "latency lookup");
+            end
+        end
+        measure_latency = 0;
+        $display("FIGURE hit_latency_cycles %0d", latency_max);
+        if (latency_count != NUM_LINKS * num_banks)
+            bench_fail($sformatf("latency measured on %0d lookups, expected %0d", latency_count,
+                                 NUM_LINKS * num_banks));
+        if (latency_max > 11)
+            bench_fail($sformatf("hit latency %0d cycles, the bound is 11", latency_max));
+
+        // Four links offering a lookup every cycle, pages drawn independently
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            sources[l].warm          = warm_set[l];
+            sources[l].write_percent = 30;
+            sources[l].exec_percent  = 10;
+            sources[l].mode          = SOURCE_WARM;
+        end
+        tick(300);
+        start_ns = longint'($realtime);
+        open_window();
+        tick(window);
+        window_open = 0;
+        $display("FIGURE workload_start_ns %0d", start_ns);
+        $display("FIGURE workload_end_ns %0d", longint'($realtime));
+        for (int l = 0; l < NUM_LINKS; l++)
+            sources[l].mode = SOURCE_QUEUE;
+        total = 0;
+        for (int l = 0; l < NUM_LINKS; l++)
+            total += window_xfers[l];
+        hits = rate(total, window);
+        $display("note: per link %0.3f %0.3f %0.3f %0.3f hits per cycle",
+                 rate(window_xfers[0], window), rate(window_xfers[1], window),
+                 rate(window_xfers[2], window), rate(window_xfers[3], window));
+        $display("FIGURE hits_per_cycle %0.3f", hits);
+        if (window_requests != 0)
+            bench_fail($sformatf("%0d translation requests during the sustained window on a warm set",
+                                 window_requests));
+        wait_quiet(4000, "sustained workload drain");
+
+        // 64-lookup page runs
+        for (int l = 0; l < NUM_LINKS; l++)
+            sources[l].mode = SOURCE_RUNS;
+        tick(300);
+        open_window();
+        tick(window);
+        window_open = 0;
+        for (int l = 0; l < NUM_LINKS; l++)
+            sources[l].mode = SOURCE_QUEUE;
+        total = 0;
+        for (int l = 0; l < NUM_LINKS; l++)
+            total += window_xfers[l];
+        page_hits = rate(total, window);
+        $display("FIGURE hits_per_cycle_page_runs %0.3f", page_hits);
+        if (window_requests != 0)
+            bench_fail($sformatf("%0d translation requests during the page-run window on a warm set",
+                                 window_requests));
+        wait_quiet(4000, "page-run drain");
+    endtask
+
+    // ========================================================================
+    // Misses, fills and replays that meet on one key, set or bank
+    // ========================================================================
+    task automatic test_collide();
+        page_key_t fields;
+        page_key_t upgrade_key;
+        page_key_t user_key;
+        page_key_t readonly_key;
+        page_key_t same_set [NUM_LINKS][6];
+        page_key_t pair [NUM_LINKS][$];
+        page_attr_t attr;
+        int        set;
+        int        bank;
+
+        // Same key on every link, six lookups each in consecutive cycles
+        fields = aim(0, -1, -1);
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            hosts[l].delay_min = 40;
+            hosts[l].delay_max = 60;
+            for (int i = 0; i < 6; i++)
+                sources[l].push(fields, 1'b0, 1'b0, 6'(i));
+        end
+        wait_quiet(3000, "same-key burst");
+        for (int l = 0; l < NUM_LINKS; l++)
+            expect_requests(l, fields, 1, "same-key burst");
+        set_defaults();
+
+        // Rights upgrade on a pending way, and a privileged lookup of the same page
+        upgrade_key      = aim(0, 2 % num_banks, -1);
+        upgrade_key.priv = 1'b0;
+        user_key         = upgrade_key;
+        user_key.priv    = 1'b1;
+        hosts[0].hold_key[make_key(0, upgrade_key)] = 1;
+        sources[0].push(upgrade_key, 1'b0, 1'b0, 6'd1);
+        wait_requests(0, make_key(0, upgrade_key), 1, 200);
+        sources[0].push(upgrade_key, 1'b1, 1'b0, 6'd2);
+        sources[0].push(upgrade_key, 1'b0, 1'b1, 6'd3);
+        sources[0].push(user_key, 1'b0, 1'b0, 6'd4);
+        tick(40);
+        hosts[0].release_key(make_key(0, upgrade_key), cycle);
+        wait_quiet(3000, "rights upgrade");
+        expect_requests(0, upgrade_key, 2, "rights upgrade");
+        expect_requests(0, user_key, 1, "privileged lookup");
+        if (hosts[0].requests_for(make_key(0, upgrade_key)) == 2) begin
+            ats_request_t first;
+            ats_request_t second;
+            first  = hosts[0].requests_of[make_key(0, upgrade_key)][0];
+            second = hosts[0].requests_of[make_key(0, upgrade_key)][1];
+            if (!first.no_write || first.exec)
+                bench_fail("rights upgrade: the first request asked for write or execute");
+            if (second.no_write || !second.exec)
+                bench_fail("rights upgrade: the upgrade request did not ask for write and execute");
+        end
+        for (int i = 0; i < 4; i++)
+            sources[0].push(upgrade_key, i[0], i[1], 6'(i));
+        wait_quiet(1000, "after upgrade");
+        expect_requests(0, upgrade_key, 2, "hits after the upgrade");
+
+        // Read-only page: write denied, read allowed, execute denied after an upgrade
+        readonly_key = aim(1, 4 % num_banks, -1);
+        attr      = '0;
+        attr.kind = PAGE_MAPPED;
+        attr.r    = 1'b1;
+        model.set_page(1, readonly_key, attr);
+        sources[1].push(readonly_key, 1'b1, 1'b0, 6'd0);
+        wait_quiet(1000, "read-only write");
+        sources[1].push(readonly_key, 1'b0, 1'b0, 6'd1);
+        wait_quiet(1000, "read-only read");
+        sources[1].push(readonly_key, 1'b0, 1'b1, 6'd2);
+        wait_quiet(1000, "read-only execute");
+        expect_requests(1, readonly_key, 2, "read-only page");
+
+        // Six keys of every link in one set: all ways pending, evictions, replays
+        bank = 5 % num_banks;
+        set  = int'(rng.below(256));
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int i = 0; i < 6; i++)
+                same_set[l][i] = aim(l, bank, set);
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            hosts[l].delay_min = 20;
+            hosts[l].delay_max = 80;
+        end
+        for (int round = 0; round < 3; round++) begin
+            for (int i = 0; i < 6; i++)
+                for (int l = 0; l < NUM_LINKS; l++)
+                    sources[l].push(same_set[l][(i + round * 2) % 6], rng.chance(40), rng.chance(30),
+                                    6'(rng.below(64)));
+            if (round == 2)
+                for (int i = 0; i < 6; i++)
+                    for (int l = 0; l < NUM_LINKS; l++)
+                        sources[l].push(same_set[l][i], 1'b1, 1'b1, 6'(i));
+            wait_quiet(8000, "one set, every link");
+        end
+        set_defaults();
+
+        // Lookups of a pending key in every cycle while its fill arrives
+        fields = aim(1, 3 % num_banks, -1);
+        hosts[1].delay_min = 30;
+        hosts[1].delay_max = 30;
+        for (int i = 0; i < 40; i++)
+            sources[1].push(fields, rng.chance(30), rng.chance(20), 6'(i));
+        wait_quiet(3000, "pending key around its fill");
+        set_defaults();
+
+        // Return collisions: all links hitting two banks, then one link all banks
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            for (int i = 0; i < 4; i++) begin
+                pair[l].push_back(aim(l, (i < 2 ? 2 : 5) % num_banks, -1));
+                warm(l, pair[l][i]);
+            end
+        end
+        wait_quiet(2000, "two-bank warm-up");
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            sources[l].warm          = pair[l];
+            sources[l].write_percent = 50;
+            sources[l].mode          = SOURCE_WARM;
+        end
+
+        // Fills into the same two banks shift hits by a cycle against each other
+        for (int i = 0; i < 8; i++) begin
+            sources[2].push(aim(2, 2 % num_banks, -1), 1'b0, 1'b0, 6'(i));
+            sources[3].push(aim(3, 5 % num_banks, -1), 1'b1, 1'b0, 6'(i));
+        end
+        tick(400);
+        set_defaults();
+        wait_quiet(3000, "two-bank hits");
+        sources[0].warm.delete();
+        for (int b = 0; b < num_banks; b++) begin
+            sources[0].warm.push_back(aim(0, b, -1));
+            warm(0, sources[0].warm[b]);
+        end
+        wait_quiet(2000, "all-bank warm-up");
+        hosts[0].ready_percent = 50;
+        sources[0].mode = SOURCE_WARM;
+        tick(400);
+        set_defaults();
+        wait_quiet(3000, "all-bank hits");
+
+        // Many fills on one link
+        hosts[0].np_limit  = 8;
+        hosts[0].delay_min = 4;
+        hosts[0].delay_max = 12;
+        for (int i = 0; i < 160; i++)
+            sources[0].push(aim(0, -1, -1), rng.chance(30), rng.chance(30), 6'(i));
+        for (int i = 0; i < 48; i++)
+            sources[0].push(aim(0, 6 % num_banks, -1), 1'b0, 1'b0, 6'(i));
+        wait_quiet(12000, "many fills on one link");
+        set_defaults();
+    endtask
+
+    // ========================================================================
+    // Withheld credits
+    // ========================================================================
+    task automatic test_credits();
+        page_key_t hits [NUM_LINKS][$];
+        page_key_t fields;
+        int        waited;
+        int        stalled;
+        int        bank_a;
+        int        bank_b;
+
+        bank_a = 3 % num_banks;
+        bank_b = 6 % num_banks;
+
+        // Hits of links 1 to 3 in the banks that link 0 will fill up
+        for (int l = 1; l < NUM_LINKS; l++) begin
+            for (int i = 0; i < 4; i++) begin
+                hits[l].push_back(aim(l, (i < 2) ? bank_a : bank_b, -1));
+                warm(l, hits[l][i]);
+            end
+        end
+        wait_quiet(2000, "credit test warm-up");
+
+        // Link 0 gets no more translation request credits
+        hosts[0].np_limit = 0;
+        for (int i = 0; i < 20; i++)
+            sources[0].push(aim(0, bank_a, -1), 1'b0, 1'b0, 6'(i));
+        for (int i = 0; i < 6; i++)
+            sources[0].push(aim(0, bank_b, -1), 1'b1, 1'b0, 6'(i));
+        tick(100);
+        for (int l = 1; l < NUM_LINKS; l++) begin
+            for (int i = 0; i < 8; i++) begin
+                sources[l].push(aim(l, bank_a, -1), rng.chance(50), 1'b0, 6'(i));
+                sources[l].push(hits[l][i % 4], 1'b0, 1'b0, 6'(i));
+                sources[l].push(aim(l, bank_b, -1), 1'b0, rng.chance(50), 6'(i));
+                sources[l].push(hits[l][(i + 1) % 4], 1'b1, 1'b0, 6'(i));
+            end
+        end
+        waited = 0;
+        while ((model.pending_count(1) + model.pending_count(2) + model.pending_count(3) > 0 ||
+                !sources[1].idle() || !sources[2].idle() || !sources[3].idle()) && waited < 6000) begin
+            tick(1);
+            waited++;
+        end
+        if (model.pending_count(1) + model.pending_count(2) + model.pending_count(3) > 0)
+            bench_fail($sformatf("links 1 to 3 blocked while link 0 has no request credits (%0d waiting)",
+                                 model.pending_count(1) + model.pending_count(2) + model.pending_count(3)));
+        stalled = model.pending_count(0) + sources[0].queue.size();
+        if (stalled < 20)
+            bench_fail($sformatf("only %0d link 0 lookups waiting with no request credits", stalled));
+        if (hosts[0].np_held != 0)
+            bench_fail($sformatf("link 0 still holds %0d request credits", hosts[0].np_held));
+        hosts[0].np_limit = 4;
+        wait_quiet(8000, "request credits returned");
+
+        // An invalidation completes while translation request credits are withheld
+        hosts[1].np_limit = 0;
+        for (int i = 0; i < 10; i++)
+            sources[1].push(aim(1, i % num_banks, -1), 1'b0, 1'b0, 6'(i));
+        waited = 0;
+        while (hosts[1].np_held != 0 && waited < 2000) begin
+            tick(1);
+            waited++;
+        end
+        tick(50);
+        fields = aim(1, -1, -1);
+        invalidate(1, fields, 0, 1'b0);
+        wait_invals(1, 4000, "invalidation with np credits withheld");
+        if (model.pending_count(1) == 0)
+            bench_fail("no link 1 lookup was waiting on a request credit during the invalidation");
+        hosts[1].np_limit = 4;
+        wait_quiet(6000, "np credits returned");
+
+        // A deep request credit count: every miss is asked for at once
+        begin
+            bit     used [int];
+            longint requests_before;
+            hosts[3].np_limit = 60;
+            hosts[3].hold_all = 1;
+            tick(80);
+            requests_before = model.requests[3];
+            for (int i = 0; i < 48; i++) begin
+                int index;
+                do begin
+                    fields = aim(3, -1, -1);
+                    index  = key_bank(make_key(3, fields), num_banks) * 256 + int'(key_set(make_key(3, fields)));
+                end while (used.exists(index));
+                used[index] = 1;
+                sources[3].push(fields, 1'b0, 1'b0, 6'(i));
+            end
+            waited = 0;
+            while (model.requests[3] - requests_before < 48 && waited < 2000) begin
+                tick(1);
+                waited++;
+            end
+            if (model.requests[3] - requests_before != 48)
+                bench_fail($sformatf("link 3 sent %0d of 48 translation requests holding 60 credits",
+                                     model.requests[3] - requests_before));
+            hosts[3].release_all(cycle);
+            wait_quiet(6000, "deep credit count");
+            set_defaults();
+        end
+
+        // Both kinds withheld on link 2, then granted one at a time
+        hosts[2].np_limit = 1;
+        hosts[2].p_limit  = 1;
+        for (int i = 0; i < 12; i++)
+            sources[2].push(aim(2, -1, -1), 1'b0, 1'b0, 6'(i));
+        for (int i = 0; i < 3; i++)
+            invalidate(2, aim(2, -1, -1), 0, 1'b0);
+        wait_quiet(12000, "single credits");
+        set_defaults();
+    endtask
+
+    // ========================================================================
+    // Invalidations
+    // ========================================================================
+    task automatic test_inval();
+        page_key_t  walked [NUM_LINKS];
+        page_key_t  pool [NUM_LINKS][$];
+        page_key_t  stalled_hit;
+        page_key_t  misses [3];
+        page_key_t  big_page;
+        page_key_t  base;
+        page_attr_t attr;
+        int         ranges [3] = '{0, 9, 36};
+        int         done_before;
+        int         itags [INVAL_DEPTH];
+        int         waited;
+        longint     xfers_at_done;
+
+        // Lookups to the walked set in every cycle around the walk
+        for (int iteration = 0; iteration < 3; iteration++) begin
+            int bank;
+            int set;
+            bank = (3 * iteration + 1) % num_banks;
+            set  = int'(rng.below(256));
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                walked[l] = aim(l, bank, set);
+                warm(l, walked[l]);
+            end
+            wait_quiet(2000, "walked set warm-up");
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                sources[l].warm.delete();
+                sources[l].warm.push_back(walked[l]);
+                sources[l].write_percent = 20;
+                sources[l].mode          = SOURCE_WARM;
+            end
+            tick(100);
+
+            // Four links on one set share it by rotating priority
+            open_window();
+            tick(200);
+            window_open = 0;
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (window_xfers[l] < 10)
+                    bench_fail($sformatf("link %0d answered %0d times in 200 cycles while four links share bank %0d set %02h (%0d %0d %0d %0d)",
+                                         l, window_xfers[l], bank, set, window_xfers[0], window_xfers[1],
+                                         window_xfers[2], window_xfers[3]));
+            invalidate(0, walked[0], ranges[iteration], iteration == 2);
+            wait_invals(0, 8000, "walked set");
+            xfers_at_done = hosts[0].xreq_transfers;
+            tick(150);
+            if (hosts[0].xreq_transfers - xfers_at_done < 10)
+                bench_fail($sformatf("%0d lookups in the 150 cycles after the invalidation completion", hosts[0].xreq_transfers - xfers_at_done));
+            set_defaults();
+            wait_quiet(3000, "walked set drain");
+            if (hosts[0].requests_for(make_key(0, walked[0])) < 2)
+                bench_fail("the invalidated key was not asked for again");
+        end
+
+        // Invalidation completions wait for the drain; a second walk does not
+        stalled_hit = aim(0, 1 % num_banks, -1);
+        warm(0, stalled_hit);
+        wait_quiet(1000, "drain test warm-up");
+        hosts[0].hold_all = 1;
+        for (int i = 0; i < 3; i++) begin
+            misses[i] = aim(0, (i + 2) % num_banks, -1);
+            sources[0].push(misses[i], 1'b0, 1'b0, 6'(i));
+        end
+        for (int i = 0; i < 3; i++)
+            wait_requests(0, make_key(0, misses[i]), 1, 400);
+        hosts[0].ready_percent = 0;
+        for (int i = 0; i < 24; i++)
+            sources[0].push(stalled_hit, 1'b0, 1'b0, 6'(i));
+        tick(60);
+        done_before = hosts[0].inval_done_order.size();
+        hosts[0].overtake = 1;
+        for (int i = 0; i < INVAL_DEPTH; i++) begin
+            send_invalidation(0, aim(0, -1, -1), 3 * i, 1'b0, itags[i]);
+            tick(5);
+        end
+        hosts[0].release_all(cycle);
+        waited = 0;
+        while (!(hosts[0].idle() && hosts[0].cpl_credits == INBOUND_DEPTH &&
+                 model.host_outstanding_total() == 0) && waited < 6000) begin
+            tick(1);
+            waited++;
+        end
+        if (!(hosts[0].idle() && hosts[0].cpl_credits == INBOUND_DEPTH))
+            bench_fail($sformatf("completions behind a second invalidation wait for the stalled link (queue %0d, credits %0d)",
+                                 hosts[0].queue.size(), hosts[0].cpl_credits));
+        tick(100);
+        if (hosts[0].inval_done_order.size() != done_before)
+            bench_fail("invalidation completed while its link queue was stalled");
+        hosts[0].ready_percent = 100;
+        wait_quiet(6000, "drain release");
+        if (hosts[0].inval_done_order.size() != done_before + INVAL_DEPTH)
+            bench_fail("invalidation completions missing after the drain");
+        else
+            for (int i = 0; i < INVAL_DEPTH; i++)
+                if (hosts[0].inval_done_order[done_before + i] != itags[i])
+                    bench_fail("invalidation completions out of order");
+        set_defaults();
+
+        // A pending 2 MB page invalidated by a 4 KB invalidation that overtakes its completion
+        big_page = aim(2, -1, -1);
+        attr      = '0;
+        attr.kind = PAGE_MAPPED;
+        attr.size = 2'd1;
+        attr.r    = 1'b1;
+        attr.w    = 1'b1;
+        attr.x    = 1'b1;
+        model.set_page(2, big_page, attr);
+        hosts[2].hold_key[make_key(2, big_page)] = 1;
+        sources[2].push(big_page, 1'b0, 1'b0, 6'd9);
+        wait_requests(2, make_key(2, big_page), 1, 400);
+        hosts[2].overtake = 1;
+        base = big_page;
+        base.page[8:0] = 9'h0;
+        if (big_page.page[8:0] == 9'h0)
+            base.page[0] = 1'b1;
+        invalidate(2, base, 0, 1'b0);
+        tick(30);
+        hosts[2].release_key(make_key(2, big_page), cycle);
+        wait_quiet(4000, "pending big_page page");
+        expect_requests(2, big_page, 2, "pending big_page page invalidated");
+        sources[2].push(big_page, 1'b0, 1'b0, 6'd10);
+        wait_quiet(1000, "big_page page after invalidation");
+        expect_requests(2, big_page, 2, "big_page page hit after its second fill");
+        set_defaults();
+
+        // A walk of link 0 and a fill of link 1 reach one set a few cycles apart
+        for (int offset = -3; offset <= 3; offset += 2) begin
+            int        bank;
+            int        set;
+            page_key_t victim;
+            page_key_t filler;
+            bank   = 6 % num_banks;
+            set    = int'(rng.below(256));
+            victim = aim(0, bank, set);
+            filler = aim(1, bank, set);
+            warm(0, victim);
+            wait_quiet(1000, "walk and fill warm-up");
+            hosts[1].hold_key[make_key(1, filler)] = 1;
+            sources[1].push(filler, 1'b0, 1'b0, 6'd0);
+            wait_requests(1, make_key(1, filler), 1, 400);
+            if (offset < 0) begin
+                hosts[1].release_key(make_key(1, filler), cycle);
+                tick(-offset);
+                invalidate(0, victim, 0, 1'b0);
+            end else begin
+                invalidate(0, victim, 0, 1'b0);
+                tick(offset);
+                hosts[1].release_key(make_key(1, filler), cycle);
+            end
+            wait_quiet(4000, "walk and fill to one set");
+            sources[0].push(victim, 1'b0, 1'b0, 6'd1);
+            sources[1].push(filler, 1'b0, 1'b0, 6'd1);
+            wait_quiet(1000, "after a walk and a fill to one set");
+            expect_requests(0, victim, 2, "walked key after a fill to its set");
+            expect_requests(1, filler, 1, "filled key after a walk of its set");
+        end
+
+        // Invalidations among lookups and completions on every link
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            model.pct_large[l]    = 25;
+            model.pct_readonly[l] = 10;
+            pool[l].delete();
+            for (int i = 0; i < 24; i++)
+                pool[l].push_back(aim(l, (l + i % 3) % num_banks, -1));
+            sources[l].warm          = pool[l];
+            sources[l].valid_percent = 60;
+            sources[l].write_percent = 30;
+            sources[l].exec_percent  = 20;
+            sources[l].mode          = SOURCE_WARM;
+            hosts[l].delay_min       = 10;
+            hosts[l].delay_max       = 120;
+            hosts[l].overtake        = (l >= 2);
+            hosts[l].ready_percent   = 85;
+        end
+        for (int step = 0; step < 12; step++) begin
+            int        link;
+            int        range_pick;
+            int        range_values [6] = '{0, 0, 1, 9, 12, 36};
+            page_key_t target;
+            tick(rng.range(120, 320));
+            link   = int'(rng.below(NUM_LINKS));
+            target = pool[link][rng.below(pool[link].size())];
+            range_pick = int'(rng.below(6));
+            if (model.invals_live(link) < INVAL_DEPTH)
+                invalidate(link, target, range_values[range_pick], rng.chance(15));
+        end
+        set_defaults();
+        wait_quiet(12000, "invalidations among traffic");
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            model.pct_large[l]    = 0;
+            model.pct_readonly[l] = 0;
+        end
+    endtask
+
+    // ========================================================================
+    // One link stalled at xreq_ready with a slow host
+    // ========================================================================
+    task automatic test_stall();
+        page_key_t warm_set [NUM_LINKS][$];
+        real       base_rate [NUM_LINKS];
+        real       stalled_rate;
+        int        bank;
+        int        set;
+        int        window = 800;
+        int        waited;
+
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            for (int i = 0; i < 4 * num_banks; i++) begin
+                warm_set[l].push_back(aim(l, i % num_banks, -1));
+                warm(l, warm_set[l][i]);
+            end
+            sources[l].warm = warm_set[l];
+        end
+        wait_quiet(8000, "stall test warm-up");
+
+        // Links 1 to 3 alone
+        for (int l = 1; l < NUM_LINKS; l++) begin
+            sources[l].write_percent = 20;
+            sources[l].mode          = SOURCE_WARM;
+        end
+        tick(200);
+        open_window();
+        tick(window);
+        window_open = 0;
+        for (int l = 1; l < NUM_LINKS; l++) begin
+            base_rate[l] = rate(window_xfers[l], window);
+            sources[l].mode = SOURCE_QUEUE;
+        end
+        wait_quiet(3000, "stall baseline drain");
+
+        // Link 0 stalled with misses and an invalidation waiting on its drain
+        bank = 4 % num_banks;
+        set  = int'(rng.below(256));
+        hosts[0].ready_percent = 0;
+        hosts[0].delay_min     = 300;
+        hosts[0].delay_max     = 500;
+        for (int i = 0; i < 4; i++)
+            sources[0].push(aim(0, bank, set), 1'b0, 1'b0, 6'(i));
+        for (int i = 0; i < 30; i++)
+            sources[0].push(warm_set[0][i % warm_set[0].size()], 1'b0, 1'b0, 6'(i));
+        tick(40);
+        invalidate(0, aim(0, -1, -1), 0, 1'b0);
+        tick(40);
+        for (int l = 1; l < NUM_LINKS; l++) begin
+            for (int i = 0; i < 2; i++)
+                sources[l].push(aim(l, bank, set), 1'b0, 1'b0, 6'(i));
+            sources[l].mode = SOURCE_WARM;
+        end
+        tick(200);
+        open_window();
+        tick(window);
+        window_open = 0;
+        for (int l = 1; l < NUM_LINKS; l++) begin
+            stalled_rate = rate(window_xfers[l], window);
+            $display("note: link %0d %0.3f hits per cycle alone, %0.3f with link 0 stalled",
+                     l, base_rate[l], stalled_rate);
+            if (stalled_rate < 0.9 * base_rate[l])
+                bench_fail($sformatf("link %0d falls to %0.3f hits per cycle from %0.3f while link 0 is stalled",
+                                     l, stalled_rate, base_rate[l]));
+            sources[l].mode = SOURCE_QUEUE;
+        end
+        waited = 0;
+        while (model.pending_count(1) + model.pending_count(2) + model.pending_count(3) > 0 &&
+               waited < 4000) begin
+            tick(1);
+            waited++;
+        end
+        if (model.pending_count(1) + model.pending_count(2) + model.pending_count(3) > 0)
+            bench_fail("links 1 to 3 have lookups waiting behind stalled link 0");
+        if (model.pending_count(0) == 0)
+            bench_fail("link 0 drained while xreq_ready was held low");
+        if (model.invals_live(0) == 0)
+            bench_fail("link 0 invalidation completed while its link queue was stalled");
+        set_defaults();
+        wait_quiet(8000, "stalled link released");
+    endtask
+
+    // ========================================================================
+    // Injected errors, error completions and counters
+    // ========================================================================
+    task automatic test_errors();
+        page_key_t  key_a;
+        page_key_t  others [2];
+        page_key_t  failing;
+        page_key_t  bystander;
+        page_attr_t attr;
+        logic [31:0] value;
+        longint     failed_before;
+        int         set;
+
+        // Single-bit translation error on a valid way: every hit is corrected
+        key_a = aim(0, 0, -1);
+        inject(0, 1'b0, 1);
+        sources[0].push(key_a, 1'b0, 1'b0, 6'd0);
+        wait_quiet(1000, "single-bit fill");
+        for (int i = 0; i < 3; i++)
+            sources[0].push(key_a, 1'b0, 1'b0, 6'(i + 1));
+        wait_quiet(1000, "single-bit hits");
+        model.expected_corrected += 4;
+        expect_requests(0, key_a, 1, "single-bit error");
+        check_counters("single-bit error");
+
+        // Double-bit translation error: the way is dropped and asked for again
+        key_a = aim(0, 1 % num_banks, -1);
+        inject(1 % num_banks, 1'b0, 2);
+        sources[0].push(key_a, 1'b0, 1'b0, 6'd0);
+        wait_quiet(1000, "double-bit fill");
+        sources[0].push(key_a, 1'b0, 1'b0, 6'd1);
+        wait_quiet(1000, "double-bit hit");
+        model.expected_uncorrectable += 1;
+        expect_requests(0, key_a, 2, "double-bit error");
+        check_counters("double-bit error");
+
+        // Tag parity error written by a fill on a valid way
+        key_a = aim(0, 2 % num_banks, -1);
+        hosts[0].hold_key[make_key(0, key_a)] = 1;
+        sources[0].push(key_a, 1'b0, 1'b0, 6'd0);
+        wait_requests(0, make_key(0, key_a), 1, 400);
+        inject(2 % num_banks, 1'b1, 0);
+        hosts[0].release_key(make_key(0, key_a), cycle);
+        wait_quiet(1000, "tag parity on a valid way");
+        sources[0].push(key_a, 1'b0, 1'b0, 6'd1);
+        wait_quiet(1000, "tag parity repaired");
+        model.expected_parity += 1;
+        expect_requests(0, key_a, 2, "tag parity on a valid way");
+        check_counters("tag parity on a valid way");
+
+        // Tag parity error on a valid way, cleared by a walk before any lookup
+        key_a = aim(0, 2 % num_banks, -1);
+        hosts[0].hold_key[make_key(0, key_a)] = 1;
+        sources[0].push(key_a, 1'b0, 1'b0, 6'd0);
+        wait_requests(0, make_key(0, key_a), 1, 400);
+        inject(2 % num_banks, 1'b1, 0);
+        hosts[0].release_key(make_key(0, key_a), cycle);
+        wait_quiet(1000, "tag parity before a walk");
+        invalidate(0, aim(0, -1, -1), 0, 1'b0);
+        wait_invals(0, 4000, "walk over a way with a parity error");
+        model.expected_parity += 1;
+        check_counters("walk over a way with a parity error");
+        sources[0].push(key_a, 1'b0, 1'b0, 6'd1);
+        wait_quiet(1000, "lookup after the walk");
+        expect_requests(0, key_a, 2, "way with a parity error cleared by a walk");
+
+        // Tag parity error on a pending way with lookups parked on it
+        set       = int'(rng.below(256));
+        key_a     = aim(0, 3 % num_banks, set);
+        others[0] = aim(0, 3 % num_banks, set);
+        others[1] = aim(0, 3 % num_banks, set);
+        inject(3 % num_banks, 1'b1, 0);
+        hosts[0].hold_key[make_key(0, key_a)] = 1;
+        sources[0].push(key_a, 1'b0, 1'b0, 6'd0);
+        wait_requests(0, make_key(0, key_a), 1, 400);
+        for (int i = 0; i < 3; i++)
+            sources[0].push(key_a, 1'b0, 1'b0, 6'(i + 1));
+        sources[0].push(others[0], 1'b0, 1'b0, 6'd4);
+        sources[0].push(others[1], 1'b1, 1'b0, 6'd5);
+        tick(60);
+        hosts[0].release_key(make_key(0, key_a), cycle);
+        wait_quiet(2000, "tag parity on a pending way");
+        model.expected_parity += 1;
+        expect_requests(0, key_a, 1, "tag parity on a pending way");
+        expect_requests(0, others[0], 1, "parked behind a pending way with a parity error");
+        expect_requests(0, others[1], 1, "parked behind a pending way with a parity error");
+        check_counters("tag parity on a pending way");
+
+        // Pending way with a parity error whose completion an invalidation overtakes
+        key_a = aim(0, 4 % num_banks, -1);
+        inject(4 % num_banks, 1'b1, 0);
+        hosts[0].hold_key[make_key(0, key_a)] = 1;
+        sources[0].push(key_a, 1'b0, 1'b0, 6'd0);
+        wait_requests(0, make_key(0, key_a), 1, 400);
+        hosts[0].overtake = 1;
+        invalidate(0, key_a, 0, 1'b0);
+        wait_invals(0, 4000, "invalidation of a pending way with a parity error");
+        hosts[0].release_key(make_key(0, key_a), cycle);
+        wait_quiet(2000, "stale completion on a pending way with a parity error");
+        model.expected_parity += 1;
+        expect_requests(0, key_a, 2, "stale completion discarded");
+        check_counters("pending way with a parity error, invalidated");
+        set_defaults();
+
+        // Error completion: the key's lookups fail, the link's others in the set replay
+        set       = int'(rng.below(256));
+        failing   = aim(0, 5 % num_banks, set);
+        bystander = aim(0, 5 % num_banks, set);
+        attr      = '0;
+        attr.kind = PAGE_ERROR;
+        model.set_page(0, failing, attr);
+        failed_before = model.status_count[STATUS_FAILED];
+        hosts[0].hold_key[make_key(0, failing)] = 1;
+        sources[0].push(failing, 1'b0, 1'b0, 6'd0);
+        wait_requests(0, make_key(0, failing), 1, 400);
+        sources[0].push(failing, 1'b1, 1'b0, 6'd1);
+        sources[0].push(failing, 1'b0, 1'b0, 6'd2);
+        sources[0].push(bystander, 1'b0, 1'b0, 6'd3);
+        tick(60);
+        hosts[0].release_key(make_key(0, failing), cycle);
+        wait_quiet(2000, "error completion");
+        if (model.status_count[STATUS_FAILED] - failed_before != 3)
+            bench_fail($sformatf("error completion: %0d lookups failed, expected 3",
+                                 model.status_count[STATUS_FAILED] - failed_before));
+        expect_requests(0, bystander, 1, "lookup parked behind an error completion");
+        model.clear_page(0, failing, 2'd0);
+
+        // Completion with R = W = 0 is not kept: the next lookup asks again
+        failing   = aim(0, 6 % num_banks, -1);
+        attr      = '0;
+        attr.kind = PAGE_ABSENT;
+        model.set_page(0, failing, attr);
+        failed_before = model.status_count[STATUS_FAILED];
+        sources[0].push(failing, 1'b0, 1'b0, 6'd0);
+        wait_quiet(1000, "page not present");
+        model.clear_page(0, failing, 2'd0);
+        sources[0].push(failing, 1'b0, 1'b0, 6'd1);
+        wait_quiet(1000, "page mapped since");
+        if (model.status_count[STATUS_FAILED] - failed_before != 1)
+            bench_fail("page not present: expected exactly one failed lookup");
+        expect_requests(0, failing, 2, "page mapped after a not-present answer");
+
+        // Completions that find no pending way are dropped and counted
+        for (int i = 0; i < 3; i++) begin
+            page_key_t stray;
+            stray      = aim(2, -1, -1);
+            stray.func = 8'hFE;
+            hosts[2].send_unsolicited(stray, cycle);
+        end
+        set   = int'(rng.below(256));
+        key_a = aim(1, 7 % num_banks, set);
+        hosts[1].hold_key[make_key(1, key_a)] = 1;
+        sources[1].push(key_a, 1'b0, 1'b0, 6'd0);
+        wait_requests(1, make_key(1, key_a), 1, 400);
+        hosts[1].send_unsolicited(aim(1, 7 % num_banks, set), cycle);
+        tick(40);
+        hosts[1].release_key(make_key(1, key_a), cycle);
+        wait_quiet(2000, "dropped completions");
+        check_counters("dropped completions");
+
+        // Counters clear on a write; other addresses read zero
+        clear_counters();
+        check_counters("cleared counters");
+        u_reg.write(16'h0040, 32'hFFFF_FFFF);
+        u_reg.expect_value(16'h0040, 32'hFFFF_FFFF, 32'h0, "unmapped 0040");
+        u_reg.write(REG_ID, 32'h0);
+        u_reg.expect_value(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+        u_reg.expect_value(16'h000C, 32'hFFFF_FFFF, 32'h0, "unmapped 000C");
+        u_reg.expect_value(16'hFFFC, 32'hFFFF_FFFF, 32'h0, "unmapped FFFC");
+        value = {24'h0, 4'(5 % num_banks), 1'b0, 2'd3, 1'b0};
+        u_reg.write(REG_INJECT, value);
+        u_reg.expect_value(REG_INJECT, 32'h0000_00F7, value, "INJECT with nothing armed");
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+    task automatic start_traffic();
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            sources[l].warm.delete();
+            for (int i = 0; i < 16; i++)
+                sources[l].warm.push_back(aim(l, -1, -1));
+            sources[l].valid_percent = 70;
+            sources[l].write_percent = 30;
+            sources[l].exec_percent  = 20;
+            sources[l].mode          = SOURCE_WARM;
+            hosts[l].delay_min       = 5;
+            hosts[l].delay_max       = 80;
+            hosts[l].np_limit        = 8;
+            hosts[l].ready_percent   = 80;
+        end
+    endtask
+
+    task automatic first_lookups();
+        for (int l = 0; l < NUM_LINKS; l++)
+            sources[l].push(aim(l, -1, -1), 1'b0, 1'b0, 6'd0);
+    endtask
+
+    // Core reset in mid-traffic, with a register access held across it
+    task automatic core_reset_in_traffic(input bit with_mgmt);
+        logic [31:0] value;
+        bit          ok;
+        start_traffic();
+        invalidate(1, aim(1, -1, -1), 9, 1'b0);
+        tick(int'(rng.range(150, 400)));
+        u_reg.start(1'b0, REG_ID, 32'h0);
+        mgmt_tick(1);
+        junk_in_reset = 1;
+        fork
+            assert_resets(1'b1, with_mgmt);
+            begin
+                @(negedge rst_n);
+                tick(2);
+                for (int l = 0; l < NUM_LINKS; l++)
+                    hosts[l].np_limit = 0;
+                first_lookups();
+                if (with_mgmt)
+                    u_reg.start(1'b0, REG_CONFIG, 32'h0);
+            end
+        join
+        junk_in_reset = 0;
+        u_reg.finish(value, ok);
+        if (!with_mgmt && (!ok || value != ID_VALUE))
+            bench_fail($sformatf("read held across a core reset: ok %0b data %08h", ok, value));
+        if (!with_mgmt) begin
+            u_reg.read(REG_STATUS, value);
+            if (value != 32'h0 || lkup_ready != 4'h0)
+                bench_fail($sformatf("STATUS %08h and lkup_ready %h just after a core reset, before the tags can be cleared",
+                                     value, lkup_ready));
+        end
+        if (with_mgmt && (!ok || (value[7:0] != 8'h48 && value[7:0] != 8'h46)))
+            bench_fail($sformatf("read in the first cycle after both resets: ok %0b data %08h",
+                                 ok, value));
+
+        // Credits restart from zero: any request before the host grants one fails
+        wait_ready("after a core reset");
+        tick(150);
+        if (model.pending_total() == 0)
+            bench_fail("the first lookups after the core reset were answered without a request credit");
+        for (int l = 0; l < NUM_LINKS; l++)
+            hosts[l].np_limit = 4;
+        set_defaults();
+        wait_quiet(8000, "after a core reset");
+        clear_counters();
+    endtask
+
+    // Management reset in mid-traffic, with a write interrupted
+    task automatic mgmt_reset_in_traffic();
+        logic [31:0] value;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        bit          ok;
+        start_traffic();
+        invalidate(2, aim(2, -1, -1), 0, 1'b0);
+        tick(int'(rng.range(100, 300)));
+        old_value = {24'h0, 4'(1), 1'b0, 2'd3, 1'b0};
+        new_value = {24'h0, 4'(2), 1'b0, 2'd0, 1'b0};
+        u_reg.write(REG_INJECT, old_value);
+        u_reg.start(1'b1, REG_INJECT, new_value);
+        mgmt_tick(2);
+        fork
+            assert_resets(1'b0, 1'b1);
+            begin
+                @(negedge mgmt_rst_n);
+                u_reg.finish(value, ok);
+                u_reg.start(1'b0, REG_INJECT, 32'h0);
+            end
+        join
+        u_reg.finish(value, ok);
+        if (!ok || ((value & 32'hF7) != old_value && (value & 32'hF7) != new_value && value != 32'h0))
+            bench_fail($sformatf("INJECT reads %08h after a management reset, expected %08h, %08h or zero",
+                                 value, old_value, new_value));
+        tick(200);
+        set_defaults();
+        wait_quiet(8000, "after a management reset");
+    endtask
+
+    // Each reset at every cycle of a register access in flight
+    task automatic reset_sweep(input bit core, input bit mgmt, input int steps, input int step_clk);
+        logic [31:0] value;
+        logic [31:0] old_value;
+        logic [31:0] held_value;
+        logic [31:0] new_value;
+        bit          ok;
+        bit          acked_before;
+        for (int delay = 0; delay < steps; delay++) begin
+            acked_before = 0;
+            old_value  = {24'h0, 4'(delay % 8), 1'b0, 2'd0, 1'b0};
+            held_value = {24'h0, 4'((delay + 3) % 8), 1'b0, 2'd3, 1'b0};
+            new_value  = {24'h0, 4'((delay + 5) % 8), 1'b0, 2'd3, 1'b0};
+            u_reg.write(REG_INJECT, old_value);
+            @(posedge mgmt_clk);
+            u_reg.start(1'b1, REG_INJECT, held_value);
+            @(posedge mgmt_clk);
+            if (step_clk > 0)
+                tick(delay * step_clk);
+            else
+                mgmt_tick(delay);
+            fork
+                assert_resets(core, mgmt);
+                begin
+                    if (mgmt) begin
+                        @(negedge mgmt_rst_n);
+                        u_reg.finish(value, ok);
+                        u_reg.start(1'b0, REG_INJECT, 32'h0);
+                    end else begin
+                        @(negedge rst_n);
+                        acked_before = u_reg.done;
+                    end
+                end
+            join
+            u_reg.finish(value, ok);
+            if (!mgmt) begin
+                if (!ok)
+                    bench_fail($sformatf("write held across a core reset at step %0d was not acknowledged", delay));
+                u_reg.read(REG_INJECT, value);
+
+                // An access acknowledged before the reset may have been cleared by it
+                if ((value & 32'hF7) != held_value && !(acked_before && value == 32'h0))
+                    bench_fail($sformatf("core reset at step %0d: INJECT reads %08h, expected %08h",
+                                         delay, value, held_value));
+            end else begin
+                if (!ok || ((value & 32'hF7) != old_value && (value & 32'hF7) != held_value && value != 32'h0))
+                    bench_fail($sformatf("reset at step %0d: INJECT reads %08h in the first access, expected %08h, %08h or zero",
+                                         delay, value, old_value, held_value));
+            end
+            u_reg.write(REG_INJECT, new_value);
+            mgmt_tick(12);
+            u_reg.read(REG_INJECT, value);
+            if ((value & 32'hF7) != new_value)
+                bench_fail($sformatf("reset at step %0d: INJECT reads %08h, expected %08h after a later write",
+                                     delay, value, new_value));
+        end
+    endtask
+
+    task automatic test_reset();
+        int access_mgmt;
+
+        // Core reset alone, then both together, in mid-traffic
+        core_reset_in_traffic(1'b0);
+        check_pools("after a core reset in traffic");
+        core_reset_in_traffic(1'b1);
+
+        // Management reset alone: traffic carries on
+        mgmt_reset_in_traffic();
+
+        // Every cycle of an access in flight
+        u_reg.write(REG_INJECT, 32'h0);
+        access_mgmt = u_reg.latency + 2;
+        $display("note: a register write takes %0d mgmt_clk cycles", u_reg.latency);
+        reset_sweep(1'b1, 1'b0, 4 * access_mgmt, 1);
+        reset_sweep(1'b0, 1'b1, access_mgmt, 0);
+        reset_sweep(1'b1, 1'b1, access_mgmt, 0);
+        wait_ready("after the reset sweep");
+
+        // Scan mode entered and left under reset, then a functional reset
+        @(posedge clk);
+        #(0.3 * period_ns);
+        rst_n     = 1'b0;
+        test_mode = 1'b1;
+        scan_en   = 1'b1;
+        tick(20);
+        scan_en   = 1'b0;
+        test_mode = 1'b0;
+        tick(4);
+        #(0.3 * period_ns);
+        rst_n = 1'b1;
+        wait_ready("after scan mode");
+        clear_counters();
+        set_defaults();
+
+        // Traffic after the last reset
+        start_traffic();
+        tick(600);
+        set_defaults();
+        wait_quiet(8000, "traffic after the resets");
+    endtask
+
+    // ========================================================================
+    // Random mixed traffic
+    // ========================================================================
+    task automatic test_random();
+        page_key_t pool [NUM_LINKS][$];
+        int        hot_bank;
+        int        hot_set;
+        int        pool_size;
+        int        hot_keys;
+        int        inval_percent;
+        int        length = 5000;
+
+        // Each seed draws its own regime
+        hot_bank      = int'(rng.below(num_banks));
+        hot_set       = int'(rng.below(256));
+        pool_size     = rng.range(12, 300);
+        hot_keys      = rng.range(0, 10);
+        inval_percent = rng.range(10, 60);
+        $display("note: random regime: %0d keys per link, %0d in bank %0d set %02h, %0d%% invalidation slots",
+                 pool_size, hot_keys, hot_bank, hot_set, inval_percent);
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            model.pct_large[l]    = int'(rng.below(30));
+            model.pct_error[l]    = int'(rng.below(5));
+            model.pct_absent[l]   = int'(rng.below(5));
+            model.pct_readonly[l] = int'(rng.below(30));
+            model.pct_noexec[l]   = int'(rng.below(50));
+            model.pct_untrans[l]  = int'(rng.below(8));
+            for (int i = 0; i < pool_size; i++)
+                pool[l].push_back(aim(l, -1, -1));
+            for (int i = 0; i < hot_keys; i++)
+                pool[l].push_back(aim(l, hot_bank, (i < 5) ? hot_set : -1));
+            sources[l].warm          = pool[l];
+            sources[l].valid_percent = rng.range(40, 100);
+            sources[l].write_percent = rng.range(0, 60);
+            sources[l].exec_percent  = rng.range(0, 40);
+            sources[l].mode          = SOURCE_WARM;
+            hosts[l].delay_min       = rng.range(2, 20);
+            hosts[l].delay_max       = hosts[l].delay_min + rng.range(0, 250);
+            hosts[l].ready_percent   = rng.range(60, 100);
+            hosts[l].overtake        = rng.chance(50);
+            hosts[l].np_limit        = rng.range(1, 8);
+            hosts[l].p_limit         = rng.range(1, 3);
+        end
+
+        for (int t = 0; t < length; t += 100) begin
+            int          link;
+            logic [15:0] address;
+            logic [31:0] value;
+            bit          ok;
+
+            // A register read crosses the clocks under load
+            address = rng.chance(50) ? REG_ID : REG_STATUS;
+            u_reg.start(1'b0, address, 32'h0);
+            tick(100);
+            u_reg.finish(value, ok);
+            if (!ok || value != ((address == REG_ID) ? ID_VALUE : 32'h1))
+                bench_fail($sformatf("register %04h reads %08h under load", address, value));
+            link = int'(rng.below(NUM_LINKS));
+            if (rng.chance(inval_percent)) begin
+                int range_values [6] = '{0, 0, 4, 9, 18, 36};
+                if (model.invals_live(link) < INVAL_DEPTH)
+                    invalidate(link, pool[link][rng.below(pool[link].size())],
+                               range_values[rng.below(6)], rng.chance(15));
+            end
+            case (rng.below(8))
+                0: begin
+                    page_key_t stray;
+                    stray      = aim(link, -1, -1);
+                    stray.func = 8'hFE;
+                    hosts[link].send_unsolicited(stray, cycle);
+                end
+                1: hosts[link].ready_percent = (hosts[link].ready_percent == 0) ? rng.range(60, 100) : 0;
+                2: hosts[link].np_limit = (hosts[link].np_limit == 0) ? rng.range(1, 8) : 0;
+                3: begin
+                    page_attr_t attr;
+                    attr      = '0;
+                    attr.kind = PAGE_MAPPED;
+                    attr.r    = 1'b1;
+                    attr.w    = 1'b1;
+                    attr.x    = 1'b1;
+
+                    // Absent and failing pages may be mapped without an invalidation
+                    foreach (pool[link][i])
+                        if (model.page_attributes(link, pool[link][i]).kind != PAGE_MAPPED)
+                            model.set_page(link, pool[link][i], attr);
+                end
+                4: hosts[link].delay_max = hosts[link].delay_min + rng.range(0, 400);
+                default: sources[link].valid_percent = rng.range(30, 100);
+            endcase
+        end
+        set_defaults();
+        wait_quiet(20000, "random traffic");
+    endtask
+
+    // ========================================================================
+    // Main sequence
+    // ========================================================================
+    initial begin
+        bit random_start;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", period_ns));
+        void'($value$plusargs("watchdog=%d", watchdog_cycles));
+        bench_trace = $test$plusargs("trace");
+        mgmt_period_ns = 4.017 * period_ns;
+        random_start   = (test_name == "reset");
+
+        rng   = new(seed);
+        model = new();
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            hosts[l]   = new(l, model, seed + 64'd11);
+            sources[l] = new(l, model, seed + 64'd23);
+        end
+
+
+        fork
+            forever #(period_ns / 2.0) clk = ~clk;
+            begin
+                #(0.37 * period_ns);
+                forever #(mgmt_period_ns / 2.0) mgmt_clk = ~mgmt_clk;
+            end
+            begin
+                #(real'(watchdog_cycles) * period_ns);
+                bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name,
+                                     watchdog_cycles));
+                $display("BENCH FAIL");
+                $finish;
+            end
+        join_none
+
+        $display("note: test %s seed %0d clk %0.3f ns mgmt_clk %0.3f ns", test_name, seed,
+                 period_ns, mgmt_period_ns);
+        // Both resets start high and fall after the first edge, so that their
+        // asynchronous clears act. The reset run first clocks the power-up
+        // state for a while. Ports are judged from the third edge of reset on.
+        if (random_start)
+            tick(37);
+        fork
+            assert_resets(1'b1, 1'b1);
+            begin
+                @(negedge rst_n);
+                tick(3);
+                checks_on = 1'b1;
+            end
+        join
+
+        prologue();
+        case (test_name)
+            "workload": test_workload();
+            "collide":  test_collide();
+            "credits":  test_credits();
+            "inval":    test_inval();
+            "stall":    test_stall();
+            "errors":   test_errors();
+            "reset":    test_reset();
+            "random":   test_random();
+            default:    bench_fail($sformatf("unknown test %s", test_name));
+        endcase
+        epilogue();
+
+        $display("note: test %s ran %0d cycles", test_name, cycle);
+        if (bench_errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL (%0d errors)", bench_errors);
+        $finish;
+    end
+
+endmodule
