@@ -5,7 +5,8 @@
 module atc_credit_counter #(
     parameter int WIDTH        = 5,
     parameter int INIT         = 16,
-    parameter int RETURN_WIDTH = 1
+    parameter int RETURN_WIDTH = 1,
+    parameter bit EXACT        = 1'b1
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
@@ -19,7 +20,9 @@ module atc_credit_counter #(
     logic [WIDTH-1:0] settled;
 
     // The count absorbs each take one cycle late, so the late take only
-    // selects which threshold sets the availability flag.
+    // selects which threshold sets the availability flag. Without EXACT the
+    // take is not used at all. The last credit is then offered only every
+    // second cycle, because a take may follow each offer.
     assign settled = count + WIDTH'(returned) - WIDTH'(taken);
 
     always_ff @(posedge clk) begin
@@ -30,7 +33,11 @@ module atc_credit_counter #(
         end else begin
             count     <= settled;
             taken     <= take;
-            available <= take ? (settled > WIDTH'(1)) : (settled != '0);
+            if (EXACT) begin
+                available <= take ? (settled > WIDTH'(1)) : (settled != '0);
+            end else begin
+                available <= (settled > WIDTH'(1)) | ((settled == WIDTH'(1)) & ~available);
+            end
         end
     end
 

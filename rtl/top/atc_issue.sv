@@ -83,7 +83,8 @@ module atc_issue
         atc_credit_counter #(
             .WIDTH        (3),
             .INIT         (BANK_QUEUE_DEPTH),
-            .RETURN_WIDTH (1)
+            .RETURN_WIDTH (1),
+            .EXACT        (1'b0)
         ) u_bank (
             .clk       (clk),
             .rst_n     (rst_n),
@@ -98,13 +99,18 @@ module atc_issue
     // ------------------------------------------------------------------------
     // Each bank rotates its own priority past the link it last served, so
     // links that contend for one bank are served in turn whatever the rate
-    // at which that bank frees its queue.
+    // at which that bank frees its queue. The pointer follows the issue
+    // register a cycle later to keep it off the allocation path.
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_priority
+        logic served;
+
+        assign served = issue_bank[0][b] | issue_bank[1][b] | issue_bank[2][b] | issue_bank[3][b];
+
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 last_link[b] <= '0;
-            end else if (bank_take[b]) begin
-                last_link[b] <= {next_bank[3][b] | next_bank[2][b], next_bank[3][b] | next_bank[1][b]};
+            end else if (served) begin
+                last_link[b] <= {issue_bank[3][b] | issue_bank[2][b], issue_bank[3][b] | issue_bank[1][b]};
             end
         end
     end

@@ -13,11 +13,15 @@ module atc_link_queue
     input  logic                            port_rst_n,
     input  logic                            test_enable,
 
-    // Return buffer heads
+    // Two oldest entries of each return buffer
     input  logic [NUM_BANKS-1:0]            head_valid,
     input  logic [NUM_BANKS-1:0][1:0]       head_link,
     input  logic [NUM_BANKS-1:0][71:0]      head_data,
-    output logic [NUM_BANKS-1:0]            grant,
+    output logic [NUM_BANKS-1:0]            head_grant,
+    input  logic [NUM_BANKS-1:0]            next_valid,
+    input  logic [NUM_BANKS-1:0][1:0]       next_link,
+    input  logic [NUM_BANKS-1:0][71:0]      next_data,
+    output logic [NUM_BANKS-1:0]            next_grant,
 
     // West port
     output logic                            xreq_valid,
@@ -30,7 +34,8 @@ module atc_link_queue
     output logic [5:0]                      sent_count
 );
 
-    logic [NUM_BANKS-1:0] request;
+    logic [NUM_BANKS-1:0] head_request;
+    logic [NUM_BANKS-1:0] next_request;
     logic [NUM_BANKS-1:0] last_grant;
     logic                 push;
     logic [71:0]          push_data;
@@ -45,47 +50,60 @@ module atc_link_queue
     // ------------------------------------------------------------------------
     // Return arbiter
     // ------------------------------------------------------------------------
-    always_comb begin
+    // First entries go before second entries, each in rotating bank order.
+    // Taking a second entry keeps one bank's first entry for another link
+    // from holding up this link.
+    function automatic logic [NUM_BANKS-1:0] rotate_pick(
+        input logic [NUM_BANKS-1:0] request,
+        input logic [NUM_BANKS-1:0] previous
+    );
         logic [NUM_BANKS-1:0] above;
         logic [NUM_BANKS-1:0] upper;
+        logic [NUM_BANKS-1:0] pick;
         logic                 found;
-        for (int b = 0; b < NUM_BANKS; b++) begin
-            request[b] = head_valid[b] & (head_link[b] == 2'(LINK));
-        end
         above = '0;
         for (int b = 1; b < NUM_BANKS; b++) begin
-            above[b] = above[b-1] | last_grant[b-1];
+            above[b] = above[b-1] | previous[b-1];
         end
         upper = request & above;
-        grant = '0;
+        pick  = '0;
         found = 1'b0;
         for (int b = 0; b < NUM_BANKS; b++) begin
             if (upper[b] && !found) begin
-                grant[b] = 1'b1;
-                found    = 1'b1;
+                pick[b] = 1'b1;
+                found   = 1'b1;
             end
         end
         for (int b = 0; b < NUM_BANKS; b++) begin
             if (request[b] && !found) begin
-                grant[b] = 1'b1;
-                found    = 1'b1;
+                pick[b] = 1'b1;
+                found   = 1'b1;
             end
         end
+        return pick;
+    endfunction
+
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_request
+        assign head_request[b] = head_valid[b] & (head_link[b] == 2'(LINK));
+        assign next_request[b] = next_valid[b] & (next_link[b] == 2'(LINK));
     end
+
+    assign head_grant = rotate_pick(head_request, last_grant);
+    assign next_grant = (|head_request) ? '0 : rotate_pick(next_request, last_grant);
+    assign push       = (|head_request) | (|next_request);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             last_grant <= '0;
         end else if (push) begin
-            last_grant <= grant;
+            last_grant <= head_grant | next_grant;
         end
     end
 
     always_comb begin
-        push      = |request;
         push_data = '0;
         for (int b = 0; b < NUM_BANKS; b++) begin
-            push_data = push_data | ({72{grant[b]}} & head_data[b]);
+            push_data = push_data | ({72{head_grant[b]}} & head_data[b]) | ({72{next_grant[b]}} & next_data[b]);
         end
     end
 

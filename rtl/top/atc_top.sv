@@ -290,13 +290,20 @@ module atc_top
     logic [NUM_BANKS-1:0]                head_marker;
     logic [NUM_BANKS-1:0][1:0]           head_link;
     logic [NUM_BANKS-1:0][71:0]          head_data;
-    logic [NUM_LINKS-1:0][NUM_BANKS-1:0] return_grant;
+    logic [NUM_BANKS-1:0]                next_valid;
+    logic [NUM_BANKS-1:0][1:0]           next_link;
+    logic [NUM_BANKS-1:0][71:0]          next_data;
+    logic [NUM_LINKS-1:0][NUM_BANKS-1:0] head_link_grant;
+    logic [NUM_LINKS-1:0][NUM_BANKS-1:0] next_link_grant;
     logic [NUM_BANKS-1:0]                head_grant;
+    logic [NUM_BANKS-1:0]                next_grant;
 
     always_comb begin
         head_grant = '0;
+        next_grant = '0;
         for (int l = 0; l < NUM_LINKS; l++) begin
-            head_grant = head_grant | return_grant[l];
+            head_grant = head_grant | head_link_grant[l];
+            next_grant = next_grant | next_link_grant[l];
         end
     end
 
@@ -317,7 +324,11 @@ module atc_top
             .head_marker (head_marker[b]),
             .head_link   (head_link[b]),
             .head_data   (head_data[b]),
-            .head_grant  (head_grant[b])
+            .head_grant  (head_grant[b]),
+            .next_valid  (next_valid[b]),
+            .next_link   (next_link[b]),
+            .next_data   (next_data[b]),
+            .next_grant  (next_grant[b])
         );
     end
 
@@ -354,7 +365,11 @@ module atc_top
             .head_valid    (head_valid),
             .head_link     (head_link),
             .head_data     (head_data),
-            .grant         (return_grant[l]),
+            .head_grant    (head_link_grant[l]),
+            .next_valid    (next_valid),
+            .next_link     (next_link),
+            .next_data     (next_data),
+            .next_grant    (next_link_grant[l]),
             .xreq_valid    (xreq_valid[l]),
             .xreq_ready    (xreq_ready[l]),
             .xreq_data     (xreq_data[l*XREQ_W +: XREQ_W]),

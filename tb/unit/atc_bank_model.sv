@@ -98,8 +98,6 @@ module atc_bank
     int                  oq_count;
 
     int                  ret_credits;
-    logic                returned_q;
-    logic                returned_q2;
     logic [3:0]          ats_credits;
     int                  init_count;
     int                  walk_timer;
@@ -190,17 +188,7 @@ module atc_bank
             crd_init_done <= (init_count >= INIT_CYCLES);
 
             // Credits from the west end
-`ifdef MODEL_RESERVE
-            if (returned_q2) ret_credits = ret_credits + 1;
-`ifdef MODEL_SLOW
-            returned_q2 = returned_q;
-`else
-            returned_q2 = fil_ret_credit;
-`endif
-            returned_q = fil_ret_credit;
-`else
             if (fil_ret_credit) ret_credits = ret_credits + 1;
-`endif
             ats_credits = ats_credits | fil_ats_credit;
             if (ret_credits > RETURN_DEPTH) $fatal(1, "bank model return credit overflow");
 
@@ -236,9 +224,6 @@ module atc_bank
                         w_sent[slot]    = 1'b0;
                         crd_park_valid <= 1'b1;
                         crd_park_link  <= s2_link;
-`ifdef MODEL_RESERVE
-                        ret_credits = ret_credits + 1;
-`endif
                     end
                 end else if (hit_way >= 0) begin
                     out_push(RSP_XREQ, s2_link, response(s2_lookup, c_ppn[set*4+hit_way],
@@ -262,9 +247,6 @@ module atc_bank
                     w_sent[slot]    = 1'b0;
                     crd_park_valid <= 1'b1;
                     crd_park_link  <= s2_link;
-`ifdef MODEL_RESERVE
-                    ret_credits = ret_credits + 1;
-`endif
                 end
             end
 
@@ -275,18 +257,9 @@ module atc_bank
             s2_lookup = s1_lookup;
             // Same-set interlock of the partition: a lookup or replay waits
             // one cycle behind an op to its set
-`ifdef MODEL_NO_INTERLOCK
-            interlock = 1'b0;
-`else
             interlock = s1_valid && !iq_op[0] && !s1_op && (iq_set[0] == s1_set);
-`endif
             s1_valid  = 1'b0;
-`ifdef MODEL_RESERVE
-            if ((iq_count > 0) && !interlock && (oq_count < OUT_DEPTH - 8) && (ret_credits > 0)) begin
-                ret_credits = ret_credits - 1;
-`else
             if ((iq_count > 0) && !interlock && (oq_count < OUT_DEPTH - 8)) begin
-`endif
                 s1_valid  = 1'b1;
                 s1_op     = iq_op[0];
                 s1_link   = iq_link[0];
@@ -401,20 +374,12 @@ module atc_bank
             end
 
             // Output register
-`ifdef MODEL_RESERVE
-            if ((oq_count > 0) && ((oq_kind[0] != RSP_DONE) || (ret_credits > 0))) begin
-`else
             if ((oq_count > 0) && ((oq_kind[0] == RSP_ATSREQ) || (ret_credits > 0))) begin
-`endif
                 rsp_valid <= 1'b1;
                 rsp_kind  <= oq_kind[0];
                 rsp_link  <= oq_link[0];
                 rsp_data  <= oq_data[0];
-`ifdef MODEL_RESERVE
-                if (oq_kind[0] == RSP_DONE) ret_credits = ret_credits - 1;
-`else
                 if (oq_kind[0] != RSP_ATSREQ) ret_credits = ret_credits - 1;
-`endif
                 if (oq_release[0]) begin
                     crd_release_valid <= 1'b1;
                     crd_release_link  <= oq_link[0];

@@ -112,6 +112,8 @@ module atc_bank_unit_tb;
     int                  key_marked [0:RANDOM_KEYS-1];
     int                  key_walked [0:RANDOM_KEYS-1];
     int                  key_errors [0:RANDOM_KEYS-1];
+    int                  key_asks [0:RANDOM_KEYS-1];
+    int                  worst_asks;
     int                  random_key_of_tag [0:32767];
     int                  random_required [0:32767];
     int                  random_responses [0:32767];
@@ -553,6 +555,11 @@ module atc_bank_unit_tb;
                         $display("ERROR cycle %0d: ATS request for no known key", cycle);
                         errors = errors + 1;
                     end else begin
+                        key_asks[key] = key_asks[key] + 1;
+                        if (key_asks[key] > worst_asks) worst_asks = key_asks[key];
+                        if (key_asks[key] == 5) begin
+                            $display("NOTE cycle %0d: key %0d asked 5 times with no lookup of it answered", cycle, key);
+                        end
                         ppn    = {8'(key_generation[key]), key_link[key], 26'(key)};
                         answer = make_completion(key_lookup[key], ppn, 1'b1,
                                                  !log_data[index][AR_NO_WRITE], log_data[index][AR_EXEC],
@@ -573,6 +580,7 @@ module atc_bank_unit_tb;
                     end
                     for (int other = 0; other < RANDOM_KEYS; other++) begin
                         if (key_walked[other] > key_marked[other]) key_marked[other] = key_walked[other];
+                        if (key_link[other] == log_link[index]) key_asks[other] = 0;
                     end
                     walk_outstanding = 1'b0;
                 end
@@ -590,6 +598,7 @@ module atc_bank_unit_tb;
         tag = int'(response[XR_TAG_LSB +: 15]);
         key = random_key_of_tag[tag];
         random_responses[tag] = random_responses[tag] + 1;
+        key_asks[key] = 0;
         random_answered = random_answered + 1;
         answered_per_link[link] = answered_per_link[link] + 1;
         if (random_responses[tag] != 1) begin
@@ -956,6 +965,7 @@ module atc_bank_unit_tb;
             key_marked[key]     = 0;
             key_walked[key]     = 0;
             key_errors[key]     = 0;
+            key_asks[key]       = 0;
             key_lookup[key]     = make_lookup(16'h0, 8'ha0 + 8'(key % 4), 1'b1, 20'h00100 + 20'(key % 4),
                                               36'h0_00a0_0000, 6'h00, 1'b0, 1'b0, 1'(key % 3 == 0));
             // Half of the keys of a link crowd into one set
@@ -966,6 +976,7 @@ module atc_bank_unit_tb;
             end
         end
         random_sent      = 0;
+        worst_asks       = 0;
         random_answered  = 0;
         random_failed    = 0;
         random_walks     = 0;
@@ -1042,8 +1053,8 @@ module atc_bank_unit_tb;
         while ((random_answered < random_sent || walk_outstanding) && cycle - earlier < 20000) begin
             @(posedge clk);
         end
-        $display("random phase: %0d lookups, %0d answered, %0d failed by error completions, %0d walks",
-                 random_sent, random_answered, random_failed, random_walks);
+        $display("random phase: %0d lookups, %0d answered, %0d failed by error completions, %0d walks, at most %0d requests of a key between answers",
+                 random_sent, random_answered, random_failed, random_walks, worst_asks);
         check(random_answered == random_sent, "every random lookup answered");
         slow_returns = 1'b0;
 

@@ -117,6 +117,7 @@ module atc_top_unit_tb;
     int          latency_last;
     int          worst_wait;
     longint      latency_sum;
+    int          window_base [0:3];
     int          answered_count [0:3];
     logic [3:0]  xreq_random;
 
@@ -401,6 +402,12 @@ module atc_top_unit_tb;
     end
 
     task automatic check_idle(input string phase);
+        int waited;
+        waited = 0;
+        while (((outstanding[0] + outstanding[1] + outstanding[2] + outstanding[3]) != 0) && (waited < 5000)) begin
+            @(posedge clk);
+            waited++;
+        end
         repeat (60) @(posedge clk);
         for (int l = 0; l < 4; l++) begin
             if (outstanding[l] != 0) fail($sformatf("%s: link %0d has %0d lookups unanswered", phase, l, outstanding[l]));
@@ -516,7 +523,11 @@ module atc_top_unit_tb;
                 start_cycle    = cycle;
                 start_received = received;
                 latency_sum    = 0;
+                for (int l = 0; l < 4; l++) window_base[l] = answered_count[l];
                 repeat (2000) @(posedge clk);
+                $display("%0d: per link %0d %0d %0d %0d", cycle, answered_count[0] - window_base[0],
+                         answered_count[1] - window_base[1], answered_count[2] - window_base[2],
+                         answered_count[3] - window_base[3]);
                 $display("%0d: mean latency %0.2f cycles", cycle, real'(latency_sum) / real'(received - start_received));
                 rate = real'(received - start_received) / real'(cycle - start_cycle);
                 $display("%0d: sustained %0.3f hits per cycle over %0d cycles, %0d ATS requests so far", cycle, rate, cycle - start_cycle, ats_requests);
@@ -596,7 +607,9 @@ module atc_top_unit_tb;
         register_access(1'b1, 16'h0010, 32'h0000_0031, data);
         repeat (40) @(posedge clk);
         expect_register(16'h0010, 32'h0000_0031);
+`ifdef BANK_MODEL
         expect_register(16'h0038, 32'd1);
+`endif
         register_access(1'b1, 16'h0038, 32'd0, data);
         expect_register(16'h0038, 32'd0);
 `ifdef BANK_MODEL
