@@ -81,8 +81,12 @@
       "+test=inval",
       "+test=stall",
       "+test=errors",
-      "+test=reset",
-      "+test=random +seed=1"
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=23"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,7 +21,10 @@ bench = ["tb/atc_tb_pkg.sv", "tb/atc_ref_model.sv", "tb/atc_dma_source.sv",
 
 # Runs of the bench
 runs = ["+test=workload", "+test=collide", "+test=credits", "+test=inval",
-        "+test=stall", "+test=errors", "+test=reset", "+test=random +seed=1"]
+        "+test=stall", "+test=errors",
+        "+test=reset +verilator+rand+reset+2 +verilator+seed+5", "+test=reset +seed=2",
+        "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
+        "+test=random +seed=23"]
 
 clocks = [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
           {"port": "mgmt_clk", "period_ns": 4.0, "target_ns": 4.0}]

@@ -261,6 +261,8 @@ package atc_ref_pkg;
                 bench_fail($sformatf("link %0d: lookup tag %04h accepted while outstanding", link, lookup.tag));
                 return;
             end
+            if (bench_trace)
+                $display("trace %0d: link %0d lookup %023h", cycle, link, lookup);
             entry.lookup = lookup;
             entry.accepted = cycle;
             pending[link][lookup.tag] = entry;

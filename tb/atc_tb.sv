@@ -670,6 +670,7 @@ module atc_tb;
         page_key_t upgrade_key;
         page_key_t user_key;
         page_key_t readonly_key;
+        page_key_t noexec_key;
         page_key_t same_set [NUM_LINKS][6];
         page_key_t pair [NUM_LINKS][$];
         page_attr_t attr;
@@ -733,6 +734,24 @@ module atc_tb;
         sources[1].push(readonly_key, 1'b0, 1'b1, 6'd2);
         wait_quiet(1000, "read-only execute");
         expect_requests(1, readonly_key, 2, "read-only page");
+
+        // Page without execute: an executing miss is denied, not asked again
+        noexec_key = aim(2, 4 % num_banks, -1);
+        attr      = '0;
+        attr.kind = PAGE_MAPPED;
+        attr.r    = 1'b1;
+        attr.w    = 1'b1;
+        model.set_page(2, noexec_key, attr);
+        sources[2].push(noexec_key, 1'b0, 1'b1, 6'd0);
+        wait_quiet(1000, "no-execute page, executing lookup");
+        expect_requests(2, noexec_key, 1, "no-execute page, executing lookup");
+        for (int i = 0; i < 3; i++)
+            sources[2].push(noexec_key, 1'b0, 1'b1, 6'(i + 1));
+        wait_quiet(1000, "no-execute page, executing hits");
+        expect_requests(2, noexec_key, 1, "no-execute page, executing hits");
+        sources[2].push(noexec_key, 1'b1, 1'b1, 6'd4);
+        wait_quiet(1000, "no-execute page, writing and executing");
+        expect_requests(2, noexec_key, 2, "no-execute page, writing and executing");
 
         // Six keys of every link in one set: all ways pending, evictions, replays
         bank = 5 % num_banks;

@@ -103,6 +103,12 @@ module atc_bank
     logic                                walk_last;
     logic                                walk_urgent;
     logic                                walk_done;
+    logic [7:0]                          walk_function;
+    logic                                walk_pasid_valid;
+    logic [19:0]                         walk_pasid;
+    logic                                walk_global;
+    logic [35:0]                         walk_page;
+    logic [35:0]                         walk_page_mask;
 
     // Replay candidate
     logic                                replay_valid;
@@ -151,6 +157,7 @@ module atc_bank
     logic                                s2_lookup;
     logic                                s2_replay;
     logic                                s2_error_replay;
+    logic                                s2_own_filled;
     logic                                s2_fill;
     logic                                s2_walk;
     logic                                s2_walk_last;
@@ -166,6 +173,8 @@ module atc_bank
     logic [NUM_WAYS-1:0]                 s2_parity_error;
     logic [NUM_WAYS-1:0]                 s2_state_valid;
     logic [NUM_WAYS-1:0]                 s2_owned;
+    logic [NUM_WAYS-1:0]                 s2_pending;
+    logic [NUM_SLOTS-1:0]                s2_owner_here;
     logic [NUM_WAYS-1:0]                 s2_hit_way;
     logic                                s2_hit_owned;
     logic [NUM_WAYS-1:0]                 s2_double_error;
@@ -192,8 +201,10 @@ module atc_bank
     logic [1:0]                          commit_way;
     logic                                commit_ask_write;
     logic                                commit_ask_exec;
-    logic                                fill_ready_valid;
-    logic                                fill_error;
+    logic                                wake_valid;
+    logic                                wake_error;
+    logic                                owner_filled_valid;
+    logic [NUM_SLOTS-1:0]                release_mask;
     logic                                owner_clear_valid;
     logic                                owner_discard_valid;
     logic [5:0]                          owner_slot;
@@ -229,6 +240,7 @@ module atc_bank
     logic [NUM_SLOTS-1:0]                slot_ask_exec;
     logic [NUM_SLOTS-1:0]                slot_granted;
     logic [NUM_SLOTS-1:0]                slot_ready_error;
+    logic [NUM_SLOTS-1:0]                slot_filled;
 
     // ATS builder
     logic                                ats_read_request;
@@ -297,18 +309,26 @@ module atc_bank
     assign crd_init_done = init_done;
 
     atc_bank_walk u_walk (
-        .clk         (clk),
-        .rst_n       (reset_n),
-        .init_done   (init_done),
-        .head_walk   (head_walk),
-        .issue_walk  (issue_walk),
-        .last_done   (walk_last_done),
-        .walk_start  (walk_start),
-        .walk_valid  (walk_valid),
-        .walk_set    (walk_set),
-        .walk_last   (walk_last),
-        .walk_urgent (walk_urgent),
-        .walk_done   (walk_done)
+        .clk              (clk),
+        .rst_n            (reset_n),
+        .test_enable      (test_enable),
+        .init_done        (init_done),
+        .head_walk        (head_walk),
+        .head_data        (fill_data),
+        .issue_walk       (issue_walk),
+        .last_done        (walk_last_done),
+        .walk_start       (walk_start),
+        .walk_valid       (walk_valid),
+        .walk_set         (walk_set),
+        .walk_last        (walk_last),
+        .walk_urgent      (walk_urgent),
+        .walk_done        (walk_done),
+        .walk_function    (walk_function),
+        .walk_pasid_valid (walk_pasid_valid),
+        .walk_pasid       (walk_pasid),
+        .walk_global      (walk_global),
+        .walk_page        (walk_page),
+        .walk_page_mask   (walk_page_mask)
     );
 
     // ------------------------------------------------------------------------
@@ -453,6 +473,7 @@ module atc_bank
         .slot_set          (slot_set),
         .slot_owner        (slot_owner),
         .slot_way          (slot_way),
+        .slot_filled       (slot_filled),
         .s1_valid          (s1_valid),
         .s1_set            (s1_set),
         .s1_responder      (s1_responder),
@@ -460,6 +481,7 @@ module atc_bank
         .s2_lookup         (s2_lookup),
         .s2_replay         (s2_replay),
         .s2_error_replay   (s2_error_replay),
+        .s2_own_filled     (s2_own_filled),
         .s2_fill           (s2_fill),
         .s2_walk           (s2_walk),
         .s2_walk_last      (s2_walk_last),
@@ -475,6 +497,8 @@ module atc_bank
         .s2_parity_error   (s2_parity_error),
         .s2_state_valid    (s2_state_valid),
         .s2_owned          (s2_owned),
+        .s2_pending        (s2_pending),
+        .s2_owner_here     (s2_owner_here),
         .s2_hit_way        (s2_hit_way),
         .s2_hit_owned      (s2_hit_owned),
         .s2_double_error   (s2_double_error),
@@ -496,6 +520,7 @@ module atc_bank
         .s2_lookup           (s2_lookup),
         .s2_replay           (s2_replay),
         .s2_error_replay     (s2_error_replay),
+        .s2_own_filled       (s2_own_filled),
         .s2_fill             (s2_fill),
         .s2_walk             (s2_walk),
         .s2_walk_last        (s2_walk_last),
@@ -511,6 +536,8 @@ module atc_bank
         .s2_parity_error     (s2_parity_error),
         .s2_state_valid      (s2_state_valid),
         .s2_owned            (s2_owned),
+        .s2_pending          (s2_pending),
+        .s2_owner_here       (s2_owner_here),
         .s2_hit_way          (s2_hit_way),
         .s2_hit_owned        (s2_hit_owned),
         .s2_double_error     (s2_double_error),
@@ -520,12 +547,18 @@ module atc_bank
         .s2_fill_key_match   (s2_fill_key_match),
         .s2_owner_match      (s2_owner_match),
         .slot_way            (slot_way),
+        .slot_filled         (slot_filled),
         .slot_sent           (slot_sent),
         .slot_stale          (slot_stale),
         .slot_ask_write      (slot_ask_write),
         .slot_ask_exec       (slot_ask_exec),
         .walk_link           (fill_link),
-        .walk_command        (fill_data),
+        .walk_function       (walk_function),
+        .walk_pasid_valid    (walk_pasid_valid),
+        .walk_pasid          (walk_pasid),
+        .walk_global         (walk_global),
+        .walk_page           (walk_page),
+        .walk_page_mask      (walk_page_mask),
         .inject_valid        (inject_valid),
         .inject_tag          (inject_tag),
         .inject_count        (inject_count),
@@ -544,11 +577,13 @@ module atc_bank
         .commit_way          (commit_way),
         .commit_ask_write    (commit_ask_write),
         .commit_ask_exec     (commit_ask_exec),
-        .fill_ready_valid    (fill_ready_valid),
-        .fill_error          (fill_error),
+        .wake_valid          (wake_valid),
+        .wake_error          (wake_error),
         .owner_clear_valid   (owner_clear_valid),
+        .owner_filled_valid  (owner_filled_valid),
         .owner_discard_valid (owner_discard_valid),
         .owner_slot          (owner_slot),
+        .release_mask        (release_mask),
         .wait_write          (wait_write),
         .wait_write_slot     (wait_write_slot),
         .wait_write_data     (wait_write_data),
@@ -581,13 +616,15 @@ module atc_bank
         .commit_way          (commit_way),
         .commit_ask_write    (commit_ask_write),
         .commit_ask_exec     (commit_ask_exec),
-        .fill_ready_valid    (fill_ready_valid),
-        .fill_link           (s2_link),
-        .fill_match          (s2_slot_match),
-        .fill_error          (fill_error),
+        .wake_valid          (wake_valid),
+        .wake_link           (s2_link),
+        .wake_match          (s2_slot_match),
+        .wake_error          (wake_error),
         .owner_clear_valid   (owner_clear_valid),
+        .owner_filled_valid  (owner_filled_valid),
         .owner_discard_valid (owner_discard_valid),
         .owner_slot          (owner_slot),
+        .release_mask        (release_mask),
         .grant_valid         (grant_valid),
         .grant_link          (grant_link),
         .replay_issue        (issue_replay),
@@ -606,6 +643,7 @@ module atc_bank
         .slot_ask_exec       (slot_ask_exec),
         .slot_granted        (slot_granted),
         .slot_ready_error    (slot_ready_error),
+        .slot_filled         (slot_filled),
         .crd_ready           (crd_ready)
     );
 

@@ -141,14 +141,18 @@ module atc_bank_arbiter
         assign tag_write_data[half] = init_write ? 128'd0 : s3_write_tag_data[half];
     end
 
-    // A clear or a write shuts out every issue, so the sources never overlap
-    assign tag_address = (init_write ? init_set : 8'd0)
-                       | (s3_write_valid ? s3_write_set : 8'd0)
-                       | issue_set;
+    // A clear or a write shuts out every issue, so the sources never overlap.
+    // Both arrays take one address, which leaves a single net to buffer.
+    logic [7:0] write_set;
+    logic [7:0] array_address;
+
+    assign write_set     = init_write ? init_set : (s3_write_valid ? s3_write_set : 8'd0);
+    assign array_address = write_set | issue_set;
+    assign tag_address   = array_address;
+    assign xlat_address  = array_address;
 
     assign xlat_write      = s3_write_valid ? s3_write_xlat : '0;
     assign xlat_enable     = xlat_write | {NUM_WAYS{xlat_read}};
-    assign xlat_address    = (s3_write_valid ? s3_write_set : 8'd0) | issue_set;
     assign xlat_write_data = s3_write_xlat_data;
 
     // ------------------------------------------------------------------------

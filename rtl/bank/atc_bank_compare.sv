@@ -34,6 +34,7 @@ module atc_bank_compare
     input  logic [NUM_SLOTS-1:0][7:0]            slot_set,
     input  logic [NUM_SLOTS-1:0]                 slot_owner,
     input  logic [NUM_SLOTS-1:0][1:0]            slot_way,
+    input  logic [NUM_SLOTS-1:0]                 slot_filled,
 
     // Read stage
     output logic                                 s1_valid,
@@ -45,6 +46,7 @@ module atc_bank_compare
     output logic                                 s2_lookup,
     output logic                                 s2_replay,
     output logic                                 s2_error_replay,
+    output logic                                 s2_own_filled,
     output logic                                 s2_fill,
     output logic                                 s2_walk,
     output logic                                 s2_walk_last,
@@ -60,6 +62,8 @@ module atc_bank_compare
     output logic [NUM_WAYS-1:0]                  s2_parity_error,
     output logic [NUM_WAYS-1:0]                  s2_state_valid,
     output logic [NUM_WAYS-1:0]                  s2_owned,
+    output logic [NUM_WAYS-1:0]                  s2_pending,
+    output logic [NUM_SLOTS-1:0]                 s2_owner_here,
     output logic [NUM_WAYS-1:0]                  s2_hit_way,
     output logic                                 s2_hit_owned,
     output logic [NUM_WAYS-1:0]                  s2_double_error,
@@ -167,6 +171,7 @@ module atc_bank_compare
     logic [NUM_WAYS-1:0]                 way_parity_error;
     logic [NUM_WAYS-1:0]                 way_state_valid;
     logic [NUM_WAYS-1:0]                 way_owned;
+    logic [NUM_WAYS-1:0]                 way_pending;
     logic [NUM_WAYS-1:0]                 way_double_error;
     logic [NUM_WAYS-1:0]                 way_upgrade;
     logic [NUM_WAYS-1:0]                 way_clean;
@@ -215,8 +220,8 @@ module atc_bank_compare
     // Way match
     // ------------------------------------------------------------------------
     assign usable     = way_key_equal & ~way_parity_error;
-    assign valid_hits = usable & way_state_valid & ~way_owned;
-    assign hit_owned  = |(usable & way_owned);
+    assign valid_hits = usable & way_state_valid & ~way_pending;
+    assign hit_owned  = |(usable & way_pending);
 
     assign hit_way[0] = valid_hits[0];
     assign hit_way[1] = valid_hits[1] && !valid_hits[0];
@@ -240,15 +245,26 @@ module atc_bank_compare
         assign owner_here[slot] = slot_here[slot] && slot_owner[slot];
     end
 
+    // An owned way is pending until its fill, then filled until the owner's
+    // own replay reads it. Both are kept from victim choice, and only a
+    // pending one is matched as pending.
     for (genvar way = 0; way < NUM_WAYS; way++) begin : g_owned
         logic [NUM_SLOTS-1:0] owns_way;
+        logic [NUM_SLOTS-1:0] awaits_way;
 
         for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_slot
-            assign owns_way[slot] = owner_here[slot] && (slot_way[slot] == 2'(way));
+            assign owns_way[slot]   = owner_here[slot] && (slot_way[slot] == 2'(way));
+            assign awaits_way[slot] = owns_way[slot] && !slot_filled[slot];
         end
 
-        assign way_owned[way] = |owns_way;
+        assign way_owned[way]   = |owns_way;
+        assign way_pending[way] = |awaits_way;
     end
+
+    // A replay of the filled owner of its set releases the way
+    logic own_filled;
+
+    assign own_filled = s1_replay && slot_owner[s1_slot] && slot_filled[s1_slot];
 
     always_comb begin
         for (int index = 0; index < SLOTS_PER_LINK; index++) begin
@@ -306,6 +322,9 @@ module atc_bank_compare
             s2_parity_error   <= '0;
             s2_state_valid    <= '0;
             s2_owned          <= '0;
+            s2_pending        <= '0;
+            s2_owner_here     <= '0;
+            s2_own_filled     <= 1'b0;
             s2_hit_way        <= '0;
             s2_hit_owned      <= 1'b0;
             s2_double_error   <= '0;
@@ -331,6 +350,9 @@ module atc_bank_compare
             s2_parity_error   <= way_parity_error;
             s2_state_valid    <= way_state_valid;
             s2_owned          <= way_owned;
+            s2_pending        <= way_pending;
+            s2_owner_here     <= owner_here;
+            s2_own_filled     <= s1_valid && own_filled;
             s2_hit_way        <= hit_way;
             s2_hit_owned      <= hit_owned;
             s2_double_error   <= way_double_error;
@@ -351,10 +373,10 @@ module atc_bank_compare
     );
 
     always_ff @(posedge s2_data_clk) begin
-        s2_payload        <= (s1_replay || s1_error_replay) ? ATSCPL_W'(wait_read) : s1_payload;
-        s2_tag            <= way_tag;
-        s2_xlat           <= way_xlat;
-        s2_syndrome       <= way_syndrome;
+        s2_payload  <= (s1_replay || s1_error_replay) ? ATSCPL_W'(wait_read) : s1_payload;
+        s2_tag      <= way_tag;
+        s2_xlat     <= way_xlat;
+        s2_syndrome <= way_syndrome;
     end
 
 endmodule

@@ -26,7 +26,6 @@ module atc_bank_queue #(
     logic [$clog2(DEPTH+1)-1:0]  count;
     logic [$clog2(DEPTH+1)-1:0]  count_next;
     logic [DEPTH-1:0][WIDTH-1:0] entry_data;
-    logic [DEPTH-1:0]            next_read;
     logic [FAST_W-1:0]           fast_next;
     logic [FAST_W-1:0]           fast_head;
     logic [WIDTH-FAST_W-1:0]     slow_head;
@@ -89,19 +88,30 @@ module atc_bank_queue #(
     end
 
     // The top FAST_W bits of the head, which the issue logic compares, are
-    // kept in their own register so that they leave a flop
-    assign next_read = pop ? {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]} : read_pointer;
+    // kept in their own register so that they leave a flop. Both possible next
+    // values are formed from early signals, and the late pop only picks one.
+    logic [DEPTH-1:0]  after_pop;
+    logic [FAST_W-1:0] write_fast;
+    logic [FAST_W-1:0] popped_next;
+    logic [FAST_W-1:0] held_next;
+
+    assign after_pop  = {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+    assign write_fast = write_data[WIDTH-1 -: FAST_W];
 
     for (genvar bit_index = 0; bit_index < FAST_W; bit_index++) begin : g_fast
         logic [DEPTH-1:0] column;
 
         for (genvar index = 0; index < DEPTH; index++) begin : g_column
-            assign column[index] = next_read[index] && entry_data[index][WIDTH-FAST_W+bit_index];
+            assign column[index] = after_pop[index] && entry_data[index][WIDTH-FAST_W+bit_index];
         end
 
-        assign fast_next[bit_index] = (write && |(write_pointer & next_read)) ? write_data[WIDTH-FAST_W+bit_index]
-                                                                              : |column;
+        assign popped_next[bit_index] = |column;
     end
+
+    // An empty queue takes the entry being written as its head
+    assign held_next = head_valid ? fast_head : write_fast;
+    assign fast_next = pop ? ((write && |(write_pointer & after_pop)) ? write_fast : popped_next)
+                           : held_next;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

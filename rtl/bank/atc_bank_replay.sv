@@ -65,7 +65,7 @@ module atc_bank_replay
         for (int index = 0; index < SLOTS_PER_LINK; index++) begin
             granted[index]    = slot_granted[link*SLOTS_PER_LINK + index];
             link_set[index]   = slot_set[link*SLOTS_PER_LINK + index];
-            link_error[index] = slot_ready_error[link*SLOTS_PER_LINK + index];
+            link_error[index]   = slot_ready_error[link*SLOTS_PER_LINK + index];
         end
     end
 
@@ -94,7 +94,7 @@ module atc_bank_replay
         assign pick_set[bit_index] = |members;
     end
 
-    assign pick_error = |(pick & link_error);
+    assign pick_error   = |(pick & link_error);
 
     // ------------------------------------------------------------------------
     // Candidate register

@@ -13,6 +13,7 @@ module atc_bank_resolve
     input  logic                                s2_lookup,
     input  logic                                s2_replay,
     input  logic                                s2_error_replay,
+    input  logic                                s2_own_filled,
     input  logic                                s2_fill,
     input  logic                                s2_walk,
     input  logic                                s2_walk_last,
@@ -28,6 +29,8 @@ module atc_bank_resolve
     input  logic [NUM_WAYS-1:0]                 s2_parity_error,
     input  logic [NUM_WAYS-1:0]                 s2_state_valid,
     input  logic [NUM_WAYS-1:0]                 s2_owned,
+    input  logic [NUM_WAYS-1:0]                 s2_pending,
+    input  logic [NUM_SLOTS-1:0]                s2_owner_here,
     input  logic [NUM_WAYS-1:0]                 s2_hit_way,
     input  logic                                s2_hit_owned,
     input  logic [NUM_WAYS-1:0]                 s2_double_error,
@@ -39,14 +42,20 @@ module atc_bank_resolve
 
     // Owner flags
     input  logic [NUM_SLOTS-1:0][1:0]           slot_way,
+    input  logic [NUM_SLOTS-1:0]                slot_filled,
     input  logic [NUM_SLOTS-1:0]                slot_sent,
     input  logic [NUM_SLOTS-1:0]                slot_stale,
     input  logic [NUM_SLOTS-1:0]                slot_ask_write,
     input  logic [NUM_SLOTS-1:0]                slot_ask_exec,
 
-    // Walk command at the fill queue head
+    // Invalidation under walk
     input  logic [1:0]                          walk_link,
-    input  logic [ATSCPL_W-1:0]                 walk_command,
+    input  logic [7:0]                          walk_function,
+    input  logic                                walk_pasid_valid,
+    input  logic [19:0]                         walk_pasid,
+    input  logic                                walk_global,
+    input  logic [35:0]                         walk_page,
+    input  logic [35:0]                         walk_page_mask,
 
     // Error injection
     input  logic                                inject_valid,
@@ -73,11 +82,13 @@ module atc_bank_resolve
     output logic [1:0]                          commit_way,
     output logic                                commit_ask_write,
     output logic                                commit_ask_exec,
-    output logic                                fill_ready_valid,
-    output logic                                fill_error,
+    output logic                                wake_valid,
+    output logic                                wake_error,
     output logic                                owner_clear_valid,
+    output logic                                owner_filled_valid,
     output logic                                owner_discard_valid,
     output logic [5:0]                          owner_slot,
+    output logic [NUM_SLOTS-1:0]                release_mask,
 
     // Waiting file write
     output logic                                wait_write,
@@ -127,7 +138,7 @@ module atc_bank_resolve
     // ------------------------------------------------------------------------
     // Interlock: only a clean hit leaves the set and the slots untouched
     // ------------------------------------------------------------------------
-    assign clean     = lookup_op && !s2_hit_owned && |(s2_hit_way & s2_clean_way) && !(|stray_error);
+    assign clean     = lookup_op && !s2_own_filled && !s2_hit_owned && |(s2_hit_way & s2_clean_way) && !(|stray_error);
     assign may_write = s2_valid && !s2_error_replay && !clean;
 
     // ------------------------------------------------------------------------
@@ -167,16 +178,26 @@ module atc_bank_resolve
     logic                reuse_hit;
     logic [NUM_WAYS-1:0] victim;
     logic                victim_from_pointer;
+    logic                own_way_hit;
+    logic [NUM_WAYS-1:0] own_way;
     logic [NUM_WAYS-1:0] new_owner_way;
     logic [1:0]          new_owner_index;
     logic [1:0]          pointer;
 
+    // A filled way is hit like a valid one. Only its owner may invalidate or
+    // take it over, so a lookup of another slot that finds it uncorrectable
+    // leaves it alone and parks behind the owner.
+    assign own_way_hit  = |(s2_hit_way & s2_owned);
+
     assign hit          = lookup_op && !s2_hit_owned && hit_any && !double_error && !upgrade;
-    assign lost_way     = lookup_op && !s2_hit_owned && hit_any && double_error;
+    assign lost_way     = lookup_op && !s2_hit_owned && hit_any && double_error && !own_way_hit;
     assign upgrade_miss = lookup_op && !s2_hit_owned && hit_any && !double_error && upgrade;
     assign miss         = lookup_op && !s2_hit_owned && !hit;
-    assign become_owner = miss && !s2_link_owns;
     assign park         = lookup_op && !hit;
+
+    // The filled owner's own replay that does not hit makes its way pending
+    // again, for an upgrade or after an error, and stays the owner
+    assign become_owner = miss && (!s2_link_owns || s2_own_filled);
 
     atc_bank_victim u_victim (
         .parity_error (s2_parity_error),
@@ -190,7 +211,14 @@ module atc_bank_resolve
     // An upgrade or an uncorrectable hit takes over its own way, so that a key
     // is never held in two ways
     assign reuse_hit     = hit_any && (double_error || upgrade);
-    assign new_owner_way = reuse_hit ? s2_hit_way : victim;
+    assign new_owner_way = s2_own_filled ? own_way    :
+                           reuse_hit     ? s2_hit_way :
+                                           victim;
+
+    always_comb begin
+        own_way = '0;
+        own_way[slot_way[s2_slot]] = 1'b1;
+    end
 
     atc_bank_encode #(
         .WIDTH   (NUM_WAYS),
@@ -203,7 +231,7 @@ module atc_bank_resolve
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pointer <= '0;
-        end else if (become_owner && !reuse_hit && victim_from_pointer) begin
+        end else if (become_owner && !reuse_hit && !s2_own_filled && victim_from_pointer) begin
             pointer <= new_owner_index + 2'd1;
         end
     end
@@ -214,6 +242,7 @@ module atc_bank_resolve
     logic [ATSCPL_W-1:0] completion;
     logic [3:0]          owner_index;
     logic                owner_exists;
+    logic                owner_filled;
     logic [1:0]          owner_way;
     logic                owner_sent;
     logic                owner_stale;
@@ -241,6 +270,7 @@ module atc_bank_resolve
     assign owner_exists    = |s2_owner_match;
     assign owner_slot      = {s2_link, owner_index};
     assign owner_way       = slot_way[owner_slot];
+    assign owner_filled    = slot_filled[owner_slot];
     assign owner_sent      = slot_sent[owner_slot];
     assign owner_stale     = slot_stale[owner_slot];
     assign owner_ask_write = slot_ask_write[owner_slot];
@@ -250,7 +280,7 @@ module atc_bank_resolve
     // not with the tag, which may carry a parity error
     assign completion_key_value = completion_key(s2_link, completion);
 
-    assign fill_match   = s2_fill && owner_exists && owner_sent && s2_fill_key_match;
+    assign fill_match   = s2_fill && owner_exists && !owner_filled && owner_sent && s2_fill_key_match;
     assign fill_drop    = s2_fill && !fill_match;
     assign fill_discard = fill_match && owner_stale;
     assign fill_fail    = fill_match && !owner_stale
@@ -271,19 +301,31 @@ module atc_bank_resolve
 
     for (genvar way = 0; way < NUM_WAYS; way++) begin : g_walk
         atc_bank_walk_match u_walk_match (
-            .fields       (s2_tag[way][TAG_FIELDS_LSB +: TAG_FIELDS_W]),
-            .set          (s2_set),
-            .size_raw     (s2_xlat[way][XL_SIZE_LSB +: 2]),
-            .syndrome     (s2_syndrome[way]),
-            .link         (walk_link),
-            .invalidation (walk_command),
-            .match        (walk_match[way])
+            .fields           (s2_tag[way][TAG_FIELDS_LSB +: TAG_FIELDS_W]),
+            .set              (s2_set),
+            .size_raw         (s2_xlat[way][XL_SIZE_LSB +: 2]),
+            .syndrome         (s2_syndrome[way]),
+            .link             (walk_link),
+            .walk_function    (walk_function),
+            .walk_pasid_valid (walk_pasid_valid),
+            .walk_pasid       (walk_pasid),
+            .walk_global      (walk_global),
+            .walk_page        (walk_page),
+            .walk_page_mask   (walk_page_mask),
+            .match            (walk_match[way])
         );
 
-        // Owned ways are left to their owner, whose request the walk marked stale
-        assign walk_clear[way] = s2_walk && !s2_owned[way]
+        // Pending ways are left to their owner, whose request the walk marked
+        // stale. A filled way is cleared like a valid one.
+        assign walk_clear[way] = s2_walk && !s2_pending[way]
                               && (s2_parity_error[way]
                                || (s2_state_valid[way] && (walk_match[way] || s2_double_error[way])));
+    end
+
+    // A cleared filled way releases its owner, whose replay then asks again
+    for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_release
+        assign release_mask[slot] = s2_walk && s2_owner_here[slot] && slot_filled[slot]
+                                 && walk_clear[slot_way[slot]];
     end
 
     // ------------------------------------------------------------------------
@@ -456,9 +498,12 @@ module atc_bank_resolve
     assign commit_ask_write = lookup_write || upgrade_miss;
     assign commit_ask_exec  = lookup_exec || upgrade_miss;
 
-    assign fill_ready_valid    = fill_done;
-    assign fill_error          = fill_fail;
-    assign owner_clear_valid   = fill_done;
+    // The owner's replay that hits releases the owner and, as a fill does,
+    // wakes the link's other lookups parked behind it in the set
+    assign wake_valid          = fill_done || (s2_own_filled && hit);
+    assign wake_error          = fill_fail;
+    assign owner_clear_valid   = fill_fail;
+    assign owner_filled_valid  = fill_store;
     assign owner_discard_valid = fill_discard;
 
     // Every lookup is written to its claimed slot
@@ -474,9 +519,10 @@ module atc_bank_resolve
     logic                repaired;
 
     assign parity_ways = (lookup_op ? stray_error : '0) | (walk_clear & s2_parity_error);
-    assign lost_ways   = (lost_way ? s2_hit_way : '0)
+    assign lost_ways   = ((lost_way || (s2_own_filled && hit_any && double_error)) ? s2_hit_way : '0)
                        | (walk_clear & s2_state_valid & s2_double_error & ~walk_match & ~s2_parity_error);
-    assign repaired    = fill_done && s2_parity_error[owner_way];
+    assign repaired    = (fill_done && s2_parity_error[owner_way])
+                      || (s2_own_filled && become_owner && |(own_way & s2_parity_error));
 
     always_comb begin
         event_parity        = 3'(repaired);

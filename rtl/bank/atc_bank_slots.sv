@@ -19,14 +19,18 @@ module atc_bank_slots
     input  logic                      commit_ask_write,
     input  logic                      commit_ask_exec,
 
-    // Fill outcome
-    input  logic                      fill_ready_valid,
-    input  logic [1:0]                fill_link,
-    input  logic [SLOTS_PER_LINK-1:0] fill_match,
-    input  logic                      fill_error,
+    // Fill outcome, and parked slots woken by a fill or an owner's release
+    input  logic                      wake_valid,
+    input  logic [1:0]                wake_link,
+    input  logic [SLOTS_PER_LINK-1:0] wake_match,
+    input  logic                      wake_error,
     input  logic                      owner_clear_valid,
+    input  logic                      owner_filled_valid,
     input  logic                      owner_discard_valid,
     input  logic [5:0]                owner_slot,
+
+    // Filled owners released by a walk
+    input  logic [NUM_SLOTS-1:0]      release_mask,
 
     // Replay grant and issue
     input  logic                      grant_valid,
@@ -53,6 +57,7 @@ module atc_bank_slots
     output logic [NUM_SLOTS-1:0]      slot_ask_exec,
     output logic [NUM_SLOTS-1:0]      slot_granted,
     output logic [NUM_SLOTS-1:0]      slot_ready_error,
+    output logic [NUM_SLOTS-1:0]      slot_filled,
 
     // Ready pulses to the ingress
     output logic [NUM_LINKS-1:0]      crd_ready
@@ -61,6 +66,7 @@ module atc_bank_slots
     logic [NUM_SLOTS-1:0]      slot_ready;
     logic [NUM_SLOTS-1:0]      slot_announced;
     logic [NUM_SLOTS-1:0]      slot_waits;
+    logic [NUM_SLOTS-1:0]      release_pending;
     logic [NUM_SLOTS-1:0]      grant_pick;
     logic [NUM_SLOTS-1:0]      announce_pick;
     logic [NUM_LINKS-1:0]      announce_any;
@@ -121,6 +127,20 @@ module atc_bank_slots
     end
 
     // ------------------------------------------------------------------------
+    // Walk release, one cycle late
+    // ------------------------------------------------------------------------
+    // A walk that releases a filled owner also clears its way, and that write
+    // keeps every op to the set out for the next cycle, so the late release is
+    // seen by the next read of the set.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            release_pending <= '0;
+        end else begin
+            release_pending <= release_mask;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Slot flags
     // ------------------------------------------------------------------------
     for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_slot
@@ -128,22 +148,27 @@ module atc_bank_slots
         localparam logic [5:0] INDEX = 6'(slot);
 
         logic is_commit;
-        logic is_fill_ready;
+        logic is_wake;
         logic is_owner_done;
+        logic is_owner_filled;
+        logic is_release;
         logic is_discard;
         logic is_issue;
         logic is_sent;
         logic is_stale;
 
-        assign is_commit     = commit_valid && (commit_slot == INDEX);
-        assign is_fill_ready = fill_ready_valid && (fill_link == LINK)
-                            && fill_match[slot % SLOTS_PER_LINK]
-                            && slot_valid[slot] && !slot_ready[slot];
-        assign is_owner_done = owner_clear_valid && (owner_slot == INDEX);
-        assign is_discard    = owner_discard_valid && (owner_slot == INDEX);
-        assign is_issue      = replay_issue && (replay_slot == INDEX);
-        assign is_sent       = ats_sent_valid && (ats_sent_slot == INDEX);
-        assign is_stale      = walk_start && (walk_link == LINK) && slot_owner[slot] && slot_sent[slot];
+        assign is_commit       = commit_valid && (commit_slot == INDEX);
+        assign is_wake         = wake_valid && (wake_link == LINK)
+                              && wake_match[slot % SLOTS_PER_LINK]
+                              && slot_valid[slot] && !slot_ready[slot];
+        assign is_owner_done   = owner_clear_valid && (owner_slot == INDEX);
+        assign is_owner_filled = owner_filled_valid && (owner_slot == INDEX);
+        assign is_release      = release_pending[slot];
+        assign is_discard      = owner_discard_valid && (owner_slot == INDEX);
+        assign is_issue        = replay_issue && (replay_slot == INDEX);
+        assign is_sent         = ats_sent_valid && (ats_sent_slot == INDEX);
+        assign is_stale        = walk_start && (walk_link == LINK)
+                              && slot_owner[slot] && slot_sent[slot] && !slot_filled[slot];
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -155,6 +180,7 @@ module atc_bank_slots
                 slot_granted[slot]     <= 1'b0;
                 slot_waits[slot]       <= 1'b0;
                 slot_owner[slot]       <= 1'b0;
+                slot_filled[slot]      <= 1'b0;
                 slot_way[slot]         <= '0;
                 slot_sent[slot]        <= 1'b0;
                 slot_stale[slot]       <= 1'b0;
@@ -175,14 +201,14 @@ module atc_bank_slots
                 // Ready, announced and granted
                 if (is_commit || is_issue) begin
                     slot_ready[slot] <= 1'b0;
-                end else if (is_fill_ready) begin
+                end else if (is_wake) begin
                     slot_ready[slot] <= 1'b1;
                 end
 
                 if (is_commit) begin
                     slot_ready_error[slot] <= 1'b0;
-                end else if (is_fill_ready) begin
-                    slot_ready_error[slot] <= fill_error && slot_waits[slot];
+                end else if (is_wake) begin
+                    slot_ready_error[slot] <= wake_error && slot_waits[slot];
                 end
 
                 if (is_commit || is_issue) begin
@@ -197,11 +223,19 @@ module atc_bank_slots
                     slot_granted[slot] <= 1'b1;
                 end
 
-                // Ownership of the link's outstanding request for the set
+                // Ownership of the link's outstanding request for the set. A
+                // stored fill leaves the owner in place, marked filled, until
+                // its own replay has read the way or a walk clears the way.
                 if (is_commit) begin
                     slot_owner[slot] <= commit_owner;
-                end else if (is_owner_done) begin
+                end else if (is_owner_done || is_release) begin
                     slot_owner[slot] <= 1'b0;
+                end
+
+                if (is_commit || is_owner_done || is_release) begin
+                    slot_filled[slot] <= 1'b0;
+                end else if (is_owner_filled) begin
+                    slot_filled[slot] <= 1'b1;
                 end
 
                 if (is_commit || is_discard || is_owner_done) begin
@@ -212,7 +246,7 @@ module atc_bank_slots
 
                 // A discard in the cycle of a walk start wins, because the request
                 // it puts back on the unsent list leaves after the walk began
-                if (is_commit || is_discard || is_owner_done) begin
+                if (is_commit || is_discard || is_owner_done || is_owner_filled) begin
                     slot_stale[slot] <= 1'b0;
                 end else if (is_stale) begin
                     slot_stale[slot] <= 1'b1;

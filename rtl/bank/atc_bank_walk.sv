@@ -2,11 +2,15 @@
 // atc_bank_walk.sv: invalidation walk sequencer
 // ============================================================================
 
-module atc_bank_walk (
-    input  logic       clk,
-    input  logic       rst_n,
-    input  logic       init_done,
-    input  logic       head_walk,
+module atc_bank_walk
+    import atc_pkg::*;
+(
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                test_enable,
+    input  logic                init_done,
+    input  logic                head_walk,
+    input  logic [ATSCPL_W-1:0] head_data,
     input  logic       issue_walk,
     input  logic       last_done,
     output logic       walk_start,
@@ -14,7 +18,15 @@ module atc_bank_walk (
     output logic [7:0] walk_set,
     output logic       walk_last,
     output logic       walk_urgent,
-    output logic       walk_done
+    output logic       walk_done,
+
+    // Invalidation under walk
+    output logic [7:0]          walk_function,
+    output logic                walk_pasid_valid,
+    output logic [19:0]         walk_pasid,
+    output logic                walk_global,
+    output logic [35:0]         walk_page,
+    output logic [35:0]         walk_page_mask
 );
 
     logic       active;
@@ -52,6 +64,37 @@ module atc_bank_walk (
                 end
             end
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Invalidation fields, held for the whole walk
+    // ------------------------------------------------------------------------
+    // The range is turned into a page mask once, at the start, to keep the
+    // per-way compare short
+    logic [5:0]  range;
+    logic [35:0] range_mask;
+    logic        command_clk;
+
+    assign range = head_data[IV_RANGE_LSB +: 6];
+
+    for (genvar index = 0; index < 36; index++) begin : g_range
+        assign range_mask[index] = (6'(index) >= range);
+    end
+
+    atc_clock_gate u_command_gate (
+        .clk         (clk),
+        .enable      (walk_start),
+        .test_enable (test_enable),
+        .gated_clk   (command_clk)
+    );
+
+    always_ff @(posedge command_clk) begin
+        walk_function    <= head_data[CP_FUNC_LSB +: 8];
+        walk_pasid_valid <= head_data[CP_PASID_V];
+        walk_pasid       <= head_data[CP_PASID_LSB +: 20];
+        walk_global      <= head_data[IV_GLOBAL];
+        walk_page        <= head_data[IV_PAGE_LSB +: 36];
+        walk_page_mask   <= range_mask;
     end
 
     // ------------------------------------------------------------------------

@@ -6,12 +6,17 @@ module atc_bank_walk_match
     import atc_pkg::*;
 (
     input  logic [TAG_FIELDS_W-1:0] fields,
-    input  logic [7:0]            set,
-    input  logic [1:0]            size_raw,
-    input  logic [XL_CHECK_W-1:0] syndrome,
-    input  logic [1:0]            link,
-    input  logic [ATSCPL_W-1:0]   invalidation,
-    output logic                  match
+    input  logic [7:0]              set,
+    input  logic [1:0]              size_raw,
+    input  logic [XL_CHECK_W-1:0]   syndrome,
+    input  logic [1:0]              link,
+    input  logic [7:0]              walk_function,
+    input  logic                    walk_pasid_valid,
+    input  logic [19:0]             walk_pasid,
+    input  logic                    walk_global,
+    input  logic [35:0]             walk_page,
+    input  logic [35:0]             walk_page_mask,
+    output logic                    match
 );
 
     localparam logic [5:0] SIZE_POSITION_LOW  = ecc_position(XL_SIZE_LSB);
@@ -19,8 +24,7 @@ module atc_bank_walk_match
 
     logic [KEY_W-1:0] key;
     logic [1:0]       size;
-    logic [5:0]       size_shift;
-    logic [5:0]       range;
+    logic [35:0]      size_mask;
     logic [35:0]      page_diff;
     logic [35:0]      compared;
     logic             link_equal;
@@ -37,27 +41,23 @@ module atc_bank_walk_match
 
     always_comb begin
         case (size)
-            2'd1:    size_shift = 6'd9;
-            2'd2:    size_shift = 6'd18;
-            2'd3:    size_shift = 6'd27;
-            default: size_shift = 6'd0;
+            2'd1:    size_mask = 36'hf_ffff_fe00;
+            2'd2:    size_mask = 36'hf_fffc_0000;
+            2'd3:    size_mask = 36'hf_f800_0000;
+            default: size_mask = 36'hf_ffff_ffff;
         endcase
     end
 
     // Pages agree above the larger of the range and the translation size
-    assign range     = invalidation[IV_RANGE_LSB +: 6];
-    assign page_diff = key[KEY_PAGE_LSB +: 36] ^ invalidation[IV_PAGE_LSB +: 36];
-
-    for (genvar index = 0; index < 36; index++) begin : g_page
-        assign compared[index] = (6'(index) >= range) && (6'(index) >= size_shift);
-    end
+    assign page_diff = key[KEY_PAGE_LSB +: 36] ^ walk_page;
+    assign compared  = walk_page_mask & size_mask;
 
     assign page_equal     = ((page_diff & compared) == 36'd0);
     assign link_equal     = (key[KEY_LINK_LSB +: 2] == link);
-    assign function_equal = (key[KEY_FUNC_LSB +: 8] == invalidation[CP_FUNC_LSB +: 8]);
-    assign pasid_equal    = invalidation[IV_GLOBAL]
-                         || ((key[KEY_PASID_V] == invalidation[CP_PASID_V])
-                          && (key[KEY_PASID_LSB +: 20] == invalidation[CP_PASID_LSB +: 20]));
+    assign function_equal = (key[KEY_FUNC_LSB +: 8] == walk_function);
+    assign pasid_equal    = walk_global
+                         || ((key[KEY_PASID_V] == walk_pasid_valid)
+                          && (key[KEY_PASID_LSB +: 20] == walk_pasid));
 
     assign match = link_equal && function_equal && pasid_equal && page_equal;
 

@@ -24,6 +24,8 @@ module atc_fifo #(
     logic [INDEX_W-1:0]          tail;
     logic [INDEX_W-1:0]          front;
     logic [COUNT_W-1:0]          count;
+    logic [COUNT_W-1:0]          count_kept;
+    logic [COUNT_W-1:0]          count_popped;
     logic [DEPTH-1:0][WIDTH-1:0] stored;
 
     // ------------------------------------------------------------------------
@@ -66,6 +68,10 @@ module atc_fifo #(
         return index + INDEX_W'(1);
     endfunction
 
+    // Both counts are formed ahead of the pop, which often arrives late
+    assign count_kept   = count + COUNT_W'(push);
+    assign count_popped = count_kept - COUNT_W'(1);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             tail  <= '0;
@@ -78,7 +84,7 @@ module atc_fifo #(
             if (pop) begin
                 front <= advance(front);
             end
-            count <= count + COUNT_W'(push) - COUNT_W'(pop);
+            count <= pop ? count_popped : count_kept;
         end
     end
 

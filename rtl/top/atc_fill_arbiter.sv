@@ -13,6 +13,7 @@ module atc_fill_arbiter
 
     // Inbound queue heads
     input  logic [NUM_LINKS-1:0]                head_valid,
+    input  logic [NUM_LINKS-1:0]                head_walk,
     input  logic [NUM_LINKS-1:0][ATSCPL_W-1:0]  head_data,
     input  logic [NUM_LINKS-1:0][NUM_BANKS-1:0] head_bank,
     input  logic [NUM_LINKS-1:0][7:0]           head_set,
@@ -81,7 +82,7 @@ module atc_fill_arbiter
     // A walk goes to every bank at once, one walk per link at a time, and
     // only when its drain entry is already free.
     for (genvar l = 0; l < NUM_LINKS; l++) begin : g_link
-        assign is_walk[l]  = head_data[l][CP_KIND];
+        assign is_walk[l]  = head_walk[l];
         assign eligible[l] = banks_ready & head_valid[l]
                            & (is_walk[l] ? ((&fill_available) & ~walk_busy[l] & ~drain_full[l])
                                          : (|(head_bank[l] & fill_available)));

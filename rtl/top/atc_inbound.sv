@@ -21,19 +21,25 @@ module atc_inbound
 
     // Queue head
     output logic                 head_valid,
+    output logic                 head_walk,
     output logic [ATSCPL_W-1:0]  head_data,
     output logic [NUM_BANKS-1:0] head_bank,
     output logic [7:0]           head_set,
     input  logic                 pop
 );
 
-    localparam int ENTRY_W = NUM_BANKS + 8 + ATSCPL_W;
+    localparam int ENTRY_W = 8 + ATSCPL_W;
 
     logic [KEY_W-1:0]    in_key;
     logic [2:0]          in_bank_index;
     logic [ENTRY_W-1:0]  in_entry;
+    logic [NUM_BANKS-1:0] in_bank;
     logic [ENTRY_W-1:0]  fifo_head;
     logic                fifo_empty;
+
+    logic [INBOUND_DEPTH-1:0][NUM_BANKS:0] control;
+    logic [NUM_BANKS:0]  in_control;
+    logic [2:0]          control_count;
 
     logic [2:0]          pending;
     logic                grant;
@@ -49,11 +55,11 @@ module atc_inbound
 
     always_comb begin
         for (int b = 0; b < NUM_BANKS; b++) begin
-            in_entry[ENTRY_W-NUM_BANKS+b] = (in_bank_index == 3'(b));
+            in_bank[b] = (in_bank_index == 3'(b));
         end
-        in_entry[ATSCPL_W +: 8]  = set_index(in_key);
-        in_entry[ATSCPL_W-1:0]   = atscpl_data;
     end
+
+    assign in_entry = {set_index(in_key), atscpl_data};
 
     // ------------------------------------------------------------------------
     // Queue
@@ -77,9 +83,38 @@ module atc_inbound
     );
 
     assign head_valid = ~fifo_empty;
-    assign head_bank  = fifo_head[ENTRY_W-1 -: NUM_BANKS];
     assign head_set   = fifo_head[ATSCPL_W +: 8];
     assign head_data  = fifo_head[ATSCPL_W-1:0];
+
+    // ------------------------------------------------------------------------
+    // Head controls
+    // ------------------------------------------------------------------------
+    // The kind and bank of each entry are also kept in a small shift queue
+    // whose first entry is the head, so the fill arbiter sees them straight
+    // from flops instead of through the wide read mux.
+    for (genvar i = 0; i < INBOUND_DEPTH; i++) begin : g_control
+        localparam int ABOVE = (i + 1 < INBOUND_DEPTH) ? i + 1 : i;
+
+        always_ff @(posedge clk) begin
+            if (pop && (i + 1 < INBOUND_DEPTH) && (control_count > 3'(i + 1))) begin
+                control[i] <= control[ABOVE];
+            end else if (atscpl_valid && (control_count - 3'(pop) == 3'(i))) begin
+                control[i] <= in_control;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            control_count <= '0;
+        end else begin
+            control_count <= control_count + 3'(atscpl_valid) - 3'(pop);
+        end
+    end
+
+    assign in_control = {atscpl_data[CP_KIND], in_bank};
+    assign head_walk  = control[0][NUM_BANKS];
+    assign head_bank  = control[0][NUM_BANKS-1:0];
 
     // ------------------------------------------------------------------------
     // Credits to the link controller
@@ -93,7 +128,7 @@ module atc_inbound
             pending  <= 3'(INBOUND_DEPTH);
             credit_q <= 1'b0;
         end else begin
-            pending  <= pending - 3'(grant) + 3'(pop);
+            pending  <= pop ? (pending - 3'(grant) + 3'd1) : (pending - 3'(grant));
             credit_q <= grant;
         end
     end

@@ -33,51 +33,30 @@ module atc_return_buffer
     input  logic                next_grant
 );
 
-    localparam int ENTRY_W   = 1 + 2 + 72;
-    localparam int BACKLOG   = RETURN_DEPTH - 2;
-    localparam int BACKLOG_W = $clog2(BACKLOG);
-    localparam int MARKER    = ENTRY_W - 1;
-    localparam int LINK_LSB  = 72;
+    localparam int ENTRY_W  = 1 + 2 + 72;
+    localparam int MARKER   = ENTRY_W - 1;
+    localparam int LINK_LSB = 72;
+    localparam int COUNT_W  = $clog2(RETURN_DEPTH + 1);
 
-    logic               in_valid;
-    logic [1:0]         in_kind;
-    logic [1:0]         in_link;
-    logic [71:0]        in_data;
-    logic               in_buffered;
-    logic [ENTRY_W-1:0] in_entry;
+    logic                             in_valid;
+    logic [1:0]                       in_kind;
+    logic [1:0]                       in_link;
+    logic [71:0]                      in_data;
+    logic                             in_buffered;
+    logic [ENTRY_W-1:0]               in_entry;
 
-    logic               valid0;
-    logic               valid1;
-    logic [2:0]         backlog_count;
-    logic [ENTRY_W-1:0] window0;
-    logic [ENTRY_W-1:0] window1;
-    logic [ENTRY_W-1:0] view0;
-    logic [ENTRY_W-1:0] view1;
-    logic               view0_valid;
-    logic               view1_valid;
-    logic               take0;
-    logic               take1;
-    logic               kept0;
-    logic               kept1;
-    logic               in_kept;
-    logic [1:0]         kept;
-    logic [2:0]         remaining;
-    logic [1:0]         backlog_pops;
-    logic               backlog_push;
+    logic [COUNT_W-1:0]               count;
+    logic [RETURN_DEPTH-1:0][ENTRY_W-1:0] entry;
+    logic [ENTRY_W-1:0]               view0;
+    logic                             view0_valid;
+    logic                             take0;
+    logic                             take1;
+    logic [1:0]                       removed;
+    logic [COUNT_W-1:0]               count_after;
 
-    logic [BACKLOG_W-1:0]            backlog_front;
-    logic [BACKLOG_W-1:0]            backlog_tail;
-    logic [BACKLOG-1:0][ENTRY_W-1:0] backlog;
-    logic [ENTRY_W-1:0]              backlog0;
-    logic [ENTRY_W-1:0]              backlog1;
-    logic [ENTRY_W-1:0]              window0_source;
-    logic [ENTRY_W-1:0]              window1_source;
-    logic                            window0_clk;
-    logic                            window1_clk;
-
-    logic [2:0]         credits_owed;
-    logic [1:0]         freed;
-    logic [2:0]         owed;
+    logic [2:0]                       credits_owed;
+    logic [1:0]                       freed;
+    logic [2:0]                       owed;
 
     // ------------------------------------------------------------------------
     // Input register
@@ -109,14 +88,13 @@ module atc_return_buffer
     // ------------------------------------------------------------------------
     // Two oldest entries
     // ------------------------------------------------------------------------
-    // Entries are kept in arrival order as two window registers, a backlog
-    // and the input register. While a window register is empty the input
-    // register stands in for it, so an uncontended response passes in the
-    // cycle that it arrives.
-    assign view0       = valid0 ? window0 : in_entry;
-    assign view0_valid = valid0 | in_buffered;
-    assign view1       = valid1 ? window1 : in_entry;
-    assign view1_valid = valid1 | (valid0 & in_buffered);
+    // Entries are kept in arrival order with the oldest in entry 0. While
+    // the buffer is empty the input register stands in for entry 0, so an
+    // uncontended response passes in the cycle that it arrives. The second
+    // entry is offered from its register only, which keeps the input
+    // register off the arbiter path.
+    assign view0       = (count != '0) ? entry[0] : in_entry;
+    assign view0_valid = (count != '0) | in_buffered;
 
     assign head_marker = view0_valid & view0[MARKER];
     assign head_valid  = view0_valid & ~view0[MARKER];
@@ -125,120 +103,82 @@ module atc_return_buffer
 
     // The second entry may only pass a first entry of another link, and a
     // marker waits until it is first.
-    assign next_valid = view1_valid & ~view1[MARKER] & view0_valid
-                      & (view1[LINK_LSB +: 2] != view0[LINK_LSB +: 2]);
-    assign next_link  = view1[LINK_LSB +: 2];
-    assign next_data  = view1[71:0];
+    assign next_valid = (count >= COUNT_W'(2)) & ~entry[1][MARKER]
+                      & (entry[1][LINK_LSB +: 2] != entry[0][LINK_LSB +: 2]);
+    assign next_link  = entry[1][LINK_LSB +: 2];
+    assign next_data  = entry[1][71:0];
 
     // Markers are always taken by their link's invalidation engine
     assign take0 = head_marker | (head_valid & head_grant);
     assign take1 = next_valid & next_grant;
 
     // ------------------------------------------------------------------------
-    // Refill
+    // Shift
     // ------------------------------------------------------------------------
-    assign kept0     = valid0 & ~take0;
-    assign kept1     = valid1 & ~take1;
-    assign in_kept   = in_buffered & ~((~valid0 & take0) | (valid0 & ~valid1 & take1));
-    assign kept      = 2'(kept0) + 2'(kept1);
-    assign remaining = 3'(kept) + backlog_count + 3'(in_kept);
+    // Taken entries close up by one or two places and an arrival joins at
+    // the end, so every entry loads from one of three sources: the entry one
+    // or two places up, or the input register.
+    assign removed     = 2'(take0) + 2'(take1);
+    assign count_after = count + COUNT_W'(in_buffered) - COUNT_W'(removed);
 
-    always_comb begin
-        if (kept == 2'd2) begin
-            backlog_pops = 2'd0;
-        end else if (kept == 2'd1) begin
-            backlog_pops = (backlog_count != 3'd0) ? 2'd1 : 2'd0;
-        end else if (backlog_count >= 3'd2) begin
-            backlog_pops = 2'd2;
-        end else begin
-            backlog_pops = 2'(backlog_count);
-        end
-    end
-
-    assign backlog_push = in_kept & ((3'(kept) + backlog_count) >= 3'd2);
-
-    assign backlog0 = backlog[backlog_front];
-    assign backlog1 = backlog[backlog_front + BACKLOG_W'(1)];
-
-    always_comb begin
-        if (kept0) begin
-            window0_source = window0;
-        end else if (kept1) begin
-            window0_source = window1;
-        end else if (backlog_count != 3'd0) begin
-            window0_source = backlog0;
-        end else begin
-            window0_source = in_entry;
-        end
-
-        if (kept0 & kept1) begin
-            window1_source = window1;
-        end else if (kept0 | kept1) begin
-            window1_source = (backlog_count != 3'd0) ? backlog0 : in_entry;
-        end else begin
-            window1_source = (backlog_count >= 3'd2) ? backlog1 : in_entry;
-        end
-    end
-
-    atc_clock_gate u_window0_gate (
-        .clk         (clk),
-        .enable      (~kept0),
-        .test_enable (test_enable),
-        .gated_clk   (window0_clk)
-    );
-
-    atc_clock_gate u_window1_gate (
-        .clk         (clk),
-        .enable      (~(kept0 & kept1)),
-        .test_enable (test_enable),
-        .gated_clk   (window1_clk)
-    );
-
-    always_ff @(posedge window0_clk) begin
-        window0 <= window0_source;
-    end
-
-    always_ff @(posedge window1_clk) begin
-        window1 <= window1_source;
-    end
-
-    // ------------------------------------------------------------------------
-    // Backlog
-    // ------------------------------------------------------------------------
-    // An arriving entry is always stored at the backlog tail, which is free
-    // whenever one can arrive; the tail only advances when it stays there.
-    // The pointers wrap by width, so the backlog depth is a power of two.
-    for (genvar i = 0; i < BACKLOG; i++) begin : g_backlog
+    for (genvar i = 0; i < RETURN_DEPTH; i++) begin : g_entry
+        logic [1:0]         shift;
+        logic               from_next;
+        logic               from_second;
+        logic               from_input;
+        logic               load;
         logic               gated_clk;
-        logic [ENTRY_W-1:0] entry;
+        logic [ENTRY_W-1:0] up_one;
+        logic [ENTRY_W-1:0] up_two;
+        logic [ENTRY_W-1:0] stored;
+
+        // Entry 0 stays when only the second entry leaves
+        if (i == 0) begin : g_first
+            assign shift = (take0 & take1) ? 2'd2 : 2'(take0);
+        end else begin : g_rest
+            assign shift = removed;
+        end
+
+        if (i + 1 < RETURN_DEPTH) begin : g_one
+            assign up_one    = entry[i+1];
+            assign from_next = (shift == 2'd1) & (count > COUNT_W'(i + 1));
+        end else begin : g_one_none
+            assign up_one    = in_entry;
+            assign from_next = 1'b0;
+        end
+
+        if (i + 2 < RETURN_DEPTH) begin : g_two
+            assign up_two      = entry[i+2];
+            assign from_second = (shift == 2'd2) & (count > COUNT_W'(i + 2));
+        end else begin : g_two_none
+            assign up_two      = in_entry;
+            assign from_second = 1'b0;
+        end
+
+        assign from_input  = ~from_next & ~from_second;
+        assign load        = (shift != 2'd0) | (in_buffered & (count == COUNT_W'(i)));
 
         atc_clock_gate u_gate (
             .clk         (clk),
-            .enable      (in_buffered && (backlog_tail == BACKLOG_W'(i))),
+            .enable      (load),
             .test_enable (test_enable),
             .gated_clk   (gated_clk)
         );
 
         always_ff @(posedge gated_clk) begin
-            entry <= in_entry;
+            stored <= ({ENTRY_W{from_next}} & up_one)
+                    | ({ENTRY_W{from_second}} & up_two)
+                    | ({ENTRY_W{from_input}} & in_entry);
         end
 
-        assign backlog[i] = entry;
+        assign entry[i] = stored;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            valid0        <= 1'b0;
-            valid1        <= 1'b0;
-            backlog_count <= '0;
-            backlog_front <= '0;
-            backlog_tail  <= '0;
+            count <= '0;
         end else begin
-            valid0        <= (remaining != 3'd0);
-            valid1        <= (remaining >= 3'd2);
-            backlog_count <= (remaining >= 3'd2) ? (remaining - 3'd2) : 3'd0;
-            backlog_front <= backlog_front + BACKLOG_W'(backlog_pops);
-            backlog_tail  <= backlog_tail + BACKLOG_W'(backlog_push);
+            count <= count_after;
         end
     end
 

@@ -76,6 +76,11 @@ module atc_top
         .mgmt_handshake_rst_n (mgmt_handshake_rst_n)
     );
 
+    // Clock gates are held open in shift and in test mode
+    logic gate_test_enable;
+
+    assign gate_test_enable = scan_en | test_mode;
+
     // ------------------------------------------------------------------------
     // Bank signals
     // ------------------------------------------------------------------------
@@ -151,7 +156,7 @@ module atc_top
             .clk           (clk),
             .rst_n         (east_rst_n),
             .port_rst_n    (core_async_rst_n),
-            .test_enable   (scan_en),
+            .test_enable   (gate_test_enable),
             .banks_ready   (banks_ready),
             .lkup_valid    (lkup_valid[l]),
             .lkup_ready    (lkup_ready[l]),
@@ -311,7 +316,7 @@ module atc_top
         atc_return_buffer u_return (
             .clk         (clk),
             .rst_n       (west_rst_n),
-            .test_enable (scan_en),
+            .test_enable (gate_test_enable),
             .rsp_valid   (rsp_valid[b]),
             .rsp_kind    (rsp_kind[b]),
             .rsp_link    (rsp_link[b]),
@@ -336,6 +341,7 @@ module atc_top
     // West links
     // ------------------------------------------------------------------------
     logic [NUM_LINKS-1:0]                inbound_valid;
+    logic [NUM_LINKS-1:0]                inbound_walk;
     logic [NUM_LINKS-1:0][ATSCPL_W-1:0]  inbound_data;
     logic [NUM_LINKS-1:0][NUM_BANKS-1:0] inbound_bank;
     logic [NUM_LINKS-1:0][7:0]           inbound_set;
@@ -361,7 +367,7 @@ module atc_top
             .clk           (clk),
             .rst_n         (west_rst_n),
             .port_rst_n    (core_async_rst_n),
-            .test_enable   (scan_en),
+            .test_enable   (gate_test_enable),
             .head_valid    (head_valid),
             .head_link     (head_link),
             .head_data     (head_data),
@@ -385,7 +391,7 @@ module atc_top
             .clk              (clk),
             .rst_n            (west_rst_n),
             .port_rst_n       (core_async_rst_n),
-            .test_enable      (scan_en),
+            .test_enable      (gate_test_enable),
             .ats_valid        (ats_valid),
             .ats_link         (ats_link),
             .ats_data         (ats_data),
@@ -410,7 +416,7 @@ module atc_top
         ) u_inval_engine (
             .clk            (clk),
             .rst_n          (west_rst_n),
-            .test_enable    (scan_en),
+            .test_enable    (gate_test_enable),
             .walk_start     (walk_start[l]),
             .start_function (inbound_data[l][CP_FUNC_LSB +: 8]),
             .start_itag     (inbound_data[l][IV_ITAG_LSB +: 5]),
@@ -432,12 +438,13 @@ module atc_top
             .clk           (clk),
             .rst_n         (west_rst_n),
             .port_rst_n    (core_async_rst_n),
-            .test_enable   (scan_en),
+            .test_enable   (gate_test_enable),
             .banks_ready   (banks_ready),
             .atscpl_valid  (atscpl_valid[l]),
             .atscpl_data   (atscpl_data[l*ATSCPL_W +: ATSCPL_W]),
             .atscpl_credit (atscpl_credit[l]),
             .head_valid    (inbound_valid[l]),
+            .head_walk     (inbound_walk[l]),
             .head_data     (inbound_data[l]),
             .head_bank     (inbound_bank[l]),
             .head_set      (inbound_set[l]),
@@ -460,6 +467,7 @@ module atc_top
         .rst_n          (west_rst_n),
         .banks_ready    (banks_ready),
         .head_valid     (inbound_valid),
+        .head_walk      (inbound_walk),
         .head_data      (inbound_data),
         .head_bank      (inbound_bank),
         .head_set       (inbound_set),

@@ -114,6 +114,7 @@ module atc_bank_unit_tb;
     int                  key_errors [0:RANDOM_KEYS-1];
     int                  key_asks [0:RANDOM_KEYS-1];
     int                  worst_asks;
+    logic                quiet_random;
     int                  random_key_of_tag [0:32767];
     int                  random_required [0:32767];
     int                  random_responses [0:32767];
@@ -564,7 +565,7 @@ module atc_bank_unit_tb;
                         answer = make_completion(key_lookup[key], ppn, 1'b1,
                                                  !log_data[index][AR_NO_WRITE], log_data[index][AR_EXEC],
                                                  1'b0, 2'd0, 1'b0);
-                        if ($urandom_range(19, 0) == 0) begin
+                        if (!quiet_random && $urandom_range(19, 0) == 0) begin
                             answer[CP_STATUS] = 1'b1;
                             key_errors[key]   = key_errors[key] + 1;
                         end
@@ -681,6 +682,7 @@ module atc_bank_unit_tb;
             $display("seed %0d", seed);
         end
         void'($urandom(seed));
+        quiet_random = $test$plusargs("quiet_random");
         input_credits  = BANK_QUEUE_DEPTH;
         fill_credits   = FILL_QUEUE_DEPTH;
         ready_count[0] = 0;
@@ -955,7 +957,51 @@ module atc_bank_unit_tb;
         expect_translation(mark, 2'd0, 16'h0620, STATUS_OK, {36'h0_0000_0620, 6'h06}, "fifth miss filled");
 
         // --------------------------------------------------------------------
-        // 9. Random traffic with host delays, errors, walks and injections
+        // 9. A filled owner keeps its way until its replay; a walk releases it
+        // --------------------------------------------------------------------
+        $display("cycle %0d: filled owner", cycle);
+        lookup_a = make_lookup(16'h0701, 8'h72, 1'b0, 20'h0, 36'h0_0072_0000, 6'h07, 1'b0, 1'b1, 1'b0);
+        mark = log_count;
+        queue_lookup(2'd2, lookup_a);
+        expect_ats(mark, 2'd2, lookup_a, 1'b1, 1'b1, "executing miss", found);
+        send_completion(2'd2, make_completion(lookup_a, 36'h0_0000_0701, 1'b1, 1'b1, 1'b0, 1'b0, 2'd0, 1'b0));
+        expect_translation(mark, 2'd2, 16'h0701, STATUS_DENIED, 42'd0, "owner answered without execute right");
+        expect_no_ats(found + 1, 2'd2, lookup_a, "no second request for the refused right");
+
+        // Hold the replay back, so the fill leaves a filled owner
+        lookup_b = lookup_a;
+        lookup_b[LK_TAG_LSB +: 16]  = 16'h0702;
+        lookup_b[LK_PAGE_LSB +: 36] = 36'h0_0072_1000;
+        lookup_b[LK_EXEC]           = 1'b0;
+        mark = log_count;
+        queue_lookup(2'd2, lookup_b);
+        expect_ats(mark, 2'd2, lookup_b, 1'b1, 1'b0, "miss before the held replay", found);
+        auto_grant = 1'b0;
+        send_completion(2'd2, make_completion(lookup_b, 36'h0_0000_0702, 1'b1, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0));
+        idle(20);
+        check(dut.u_slots.slot_filled != '0, "fill leaves a filled owner");
+
+        // Another lookup of the key hits the filled way
+        probe = lookup_b;
+        probe[LK_TAG_LSB +: 16] = 16'h0703;
+        queue_lookup(2'd2, probe);
+        idle(20);
+        expect_translation(mark, 2'd2, 16'h0703, STATUS_OK, {36'h0_0000_0702, 6'h07}, "hit on a filled way");
+
+        // A walk of the page clears the way and releases the owner
+        mark = log_count;
+        send_fill_command(FIL_WALK, 2'd2, 8'd0, make_invalidation(8'h72, 1'b0, 20'h0, 36'h0_0072_1000, 6'd0, 1'b0));
+        find_response(mark, RSP_DONE, 2'd2, '0, '0, 3000, found);
+        check(found >= 0, "walk marker over a filled way");
+        check(dut.u_slots.slot_filled == '0, "walk released the filled owner");
+        auto_grant = 1'b1;
+        expect_ats(mark, 2'd2, lookup_b, 1'b1, 1'b0, "released owner asks again", found);
+        send_completion(2'd2, make_completion(lookup_b, 36'h0_0000_0712, 1'b1, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0));
+        expect_translation(mark, 2'd2, 16'h0702, STATUS_OK, {36'h0_0000_0712, 6'h07}, "owner after the walk");
+        check(dut.u_slots.slot_owner == '0, "owner released after its replay");
+
+        // --------------------------------------------------------------------
+        // 10. Random traffic with host delays, errors, walks and injections
         // --------------------------------------------------------------------
         $display("cycle %0d: random traffic", cycle);
         idle(20);
@@ -1023,7 +1069,7 @@ module atc_bank_unit_tb;
                 queue_lookup(key_link[key], probe);
                 random_sent = random_sent + 1;
             end
-            if (!walk_outstanding && $urandom_range(299, 0) == 0) begin
+            if (!quiet_random && !walk_outstanding && $urandom_range(299, 0) == 0) begin
                 int          key;
                 logic [5:0]  range;
                 logic [35:0] page;
@@ -1045,7 +1091,7 @@ module atc_bank_unit_tb;
                                                     key_lookup[key][LK_PASID_LSB +: 20], page, range, 1'b0),
                                   cycle);
             end
-            if ($urandom_range(499, 0) == 0) begin
+            if (!quiet_random && $urandom_range(499, 0) == 0) begin
                 push_fill_command(FIL_INJECT, 2'd0, 8'd0, 112'($urandom_range(7, 1)), cycle);
             end
         end

@@ -1,5 +1,5 @@
 // ============================================================================
-// atc_top_unit_tb.sv: unit testbench of the top with a model bank
+// atc_top_unit_tb.sv: unit testbench of the top
 // ============================================================================
 
 `timescale 1ps/1ps
@@ -7,6 +7,8 @@
 module atc_top_unit_tb;
     import atc_pkg::*;
 
+    // BANK_MODEL is defined when tb/unit/atc_bank_model.sv stands in for the
+    // partition RTL; the checks on its internal credits need it.
     parameter int NUM_BANKS = 8;
 
     localparam int  CLK_PERIOD  = 1000;
@@ -442,6 +444,12 @@ module atc_top_unit_tb;
     always @(posedge clk) begin
         if (!rst_n && ((lkup_ready | xreq_valid | atsreq_valid | atscpl_credit) != '0))
             fail("port open during core reset");
+    end
+
+    // Control outputs are never unknown once the first reset has been applied
+    always @(posedge clk) begin
+        if ((cycle > 8) && ((^{lkup_ready, xreq_valid, atsreq_valid, atscpl_credit, reg_ack, scan_out}) === 1'bx))
+            fail($sformatf("unknown value on a control output %b %b %b %b %b %b", lkup_ready, xreq_valid, atsreq_valid, atscpl_credit, reg_ack, scan_out));
     end
 
     // ------------------------------------------------------------------------
