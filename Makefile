@@ -33,7 +33,7 @@ coverage:
 
 early: bank-gpl top-synth
 	$(SIGNOFF) run signoff/atc_bank.toml --early $(BANK_GPL_ODB) --out $(BUILD)/signoff/early_bank
-	$(SIGNOFF) run signoff/atc_top.toml --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/early_top
+	$(SIGNOFF) run signoff/atc_top.toml -D bank_views=none --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/early_top
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

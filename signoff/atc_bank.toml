@@ -9,6 +9,24 @@ synth = "build/atc_bank/synth.v"
 odb   = "build/atc_bank/final.odb"
 gds   = "build/atc_bank/final.gds"
 
+# Partition budgets: every bank pin is registered inside the bank, and the
+# spine takes 600 ps of the cycle (the specification, section on port budgets)
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/atc_bank.func.sdc"]
