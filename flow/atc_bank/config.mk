@@ -1,0 +1,92 @@
+# ==============================================================================
+# config.mk: flow settings for the bank partition
+# ==============================================================================
+
+ATC_ROOT   := $(or $(ATC_ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..))
+BANK_FLOW   = $(ATC_ROOT)/flow/atc_bank
+COMMON_FLOW = $(ATC_ROOT)/flow/common
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = atc_bank
+export DESIGN_NICKNAME = atc_bank
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+BANK_RTL ?= $(ATC_ROOT)/rtl/bank
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(ATC_ROOT)/rtl/common/atc_pkg.sv \
+                            $(filter-out %/atc_pkg.sv,$(sort $(wildcard $(ATC_ROOT)/rtl/common/*.sv))) \
+                            $(sort $(wildcard $(BANK_RTL)/*.sv))
+export SDC_FILE           = $(ATC_ROOT)/constraints/atc_bank.flow.sdc
+
+# SRAM views are typical only and serve both corners
+SRAMS = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The typical corner gives only the timing view for sign-off's typical corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# Mapped at the slow corner. The stock adder map and ABC's own structuring
+# give slow carry chains, and LVT first gives the flops and clock buffers.
+# DFFHQx4 goes into DONT_USE_CELLS on the make command line, because the
+# platform assigns that list after this file is read.
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_HIERARCHICAL     = 0
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# 150.12 um wide (2,780 sites) by 126.36 um high (468 rows); the core sits
+# four rows and twenty sites inside the die.
+export DIE_AREA  = 0 0 150.12 126.36
+export CORE_AREA = 1.08 1.08 149.04 125.28
+
+export FOOTPRINT_TCL       = $(BANK_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(BANK_FLOW)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.55
+export SCAN_CHAIN_CLOCKS     = clk clk
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The SRAMs join the register tree after it is built, and the port budgets
+# follow the tree, so timing repair runs in the hook after the SDC is read
+# again (the flow has dropped SDC_FILE by then).
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(COMMON_FLOW)/sram_clock_detach.tcl
+export POST_CTS_TCL           = $(COMMON_FLOW)/sram_clock_attach.tcl
+export ATC_SDC                = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5

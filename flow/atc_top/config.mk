@@ -1,0 +1,82 @@
+# ==============================================================================
+# config.mk: flow settings for the top level
+# ==============================================================================
+
+ATC_ROOT   := $(or $(ATC_ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..))
+TOP_FLOW    = $(ATC_ROOT)/flow/atc_top
+COMMON_FLOW = $(ATC_ROOT)/flow/common
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = atc_top
+export DESIGN_NICKNAME = atc_top
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+# Synthesis keeps the bank as a black box, from a port-only model written
+# from its RTL (flow/atc_top/bank_ports.tcl); the later stages read its
+# abstract and its timing view for each corner.
+BANK_PORTS ?= $(ATC_ROOT)/build/atc_top/atc_bank_ports.v
+BANK_VIEWS ?= $(ATC_ROOT)/build/atc_bank/views
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(ATC_ROOT)/rtl/common/atc_pkg.sv \
+                            $(ATC_ROOT)/rtl/common/atc_clock_gate.sv \
+                            $(ATC_ROOT)/rtl/common/atc_sync.sv \
+                            $(ATC_ROOT)/rtl/common/atc_reset_sync.sv \
+                            $(sort $(wildcard $(ATC_ROOT)/rtl/top/*.sv)) \
+                            $(BANK_PORTS)
+export VERILOG_TOP_PARAMS = NUM_BANKS 8
+export SYNTH_BLACKBOXES   = atc_bank ICGx1_ASAP7_75t_R
+export SDC_FILE           = $(ATC_ROOT)/constraints/atc_top.flow.sdc
+
+export ADDITIONAL_LEFS = $(wildcard $(BANK_VIEWS)/atc_bank.lef)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/atc_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/atc_bank_fast.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# As for the bank: slow corner, no stock adder map, LVT first; DFFHQx4 goes
+# into DONT_USE_CELLS on the make command line.
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_HIERARCHICAL     = 0
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Two rows of four partitions (150.12 x 126.36 um) around a 49.95 um spine,
+# with 10 um channels and margins on the site and row grids; the core sits
+# four rows and twenty sites inside the die so that no strap reaches a pin.
+export DIE_AREA  = 0 0 650.70 322.65
+export CORE_AREA = 1.08 1.08 649.62 321.57
+
+export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.70
+export SCAN_CHAIN_CLOCKS     = clk clk clk mgmt_clk
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H           = M6
+export IO_PLACER_V           = M7

@@ -1,0 +1,24 @@
+# ==============================================================================
+# layout_image.tcl: layout picture of a database
+# ==============================================================================
+
+read_db $::env(IMAGE_ODB)
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+set die [[ord::get_db_block] getDieArea]
+set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+               [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set width [ord::dbu_to_microns [$die dx]]
+save_image -area $area -resolution [expr {$width / 1600.0}] $::env(IMAGE_PNG)
+exit

@@ -1,0 +1,178 @@
+# ==============================================================================
+# scan_stitch.tcl: scan chains stitched by placed location
+# ==============================================================================
+
+# The chains to build are the scan inputs that reach nothing yet, in index
+# order, with one clock each from SCAN_CHAIN_CLOCKS. The scan flops of a clock
+# are cut into as many slices from west to east as that clock has chains, and
+# each slice is threaded in a snake over bands of ten rows. A chain never ends
+# on the first stage of a synchronizer, whose only load must be its second
+# stage. Chain outputs tied low in the RTL are driven from the last flop.
+set block        [ord::get_db_block]
+set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+set band_height  2.7
+
+# ------------------------------------------------------------------------------
+# Chains and clock domains
+# ------------------------------------------------------------------------------
+set free_chains {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        lappend free_chains $index
+    }
+}
+set free_chains [lsort -integer $free_chains]
+if {[llength $free_chains] != [llength $chain_clocks]} {
+    utl::error FLW 910 "Scan stitch: [llength $free_chains] free scan inputs for [llength $chain_clocks] chains."
+}
+
+# Registers of each clock, scan or not, for the synchronizer test
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    foreach cell [all_registers -clock $clock -cells] {
+        set domain([[sta::sta_to_db_inst $cell] getName]) $clock_name
+    }
+}
+
+proc source_register {iterm} {
+    # Follow buffers and inverters back to the register or port that drives
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                lappend inputs $pin
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return [$inst getName]
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+proc first_stage {inst} {
+    global domain
+    set source [source_register [$inst findITerm D]]
+    return [expr {$source ne "" && [info exists domain($source)]
+                  && $domain($source) ne $domain([$inst getName])}]
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# ------------------------------------------------------------------------------
+# Order and stitch each chain
+# ------------------------------------------------------------------------------
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+foreach clock_name [lsort -unique $chain_clocks] {
+    set chains {}
+    foreach index $free_chains clock $chain_clocks {
+        if {$clock eq $clock_name} {
+            lappend chains $index
+        }
+    }
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match SDF* [[$inst getMaster] getName]]
+            && [info exists domain($name)] && $domain($name) eq $clock_name} {
+            lassign [location $inst] x y
+            lappend flops [list $inst $x $y]
+        }
+    }
+    set flops [lsort -real -index 1 $flops]
+    set slice [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
+
+    foreach index $chains {
+        set members [lrange $flops 0 [expr {$slice - 1}]]
+        set flops   [lrange $flops $slice end]
+
+        # Snake over bands of rows, alternating direction
+        set banded {}
+        foreach member $members {
+            lassign $member inst x y
+            set band [expr {int($y / $band_height)}]
+            set key  [expr {$band % 2 ? -$x : $x}]
+            lappend banded [list $inst $band $key]
+        }
+        set order {}
+        foreach member [lsort -integer -index 1 [lsort -real -index 2 $banded]] {
+            lappend order [lindex $member 0]
+        }
+
+        # Move the nearest flop that is no first stage to the end
+        for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+            if {![first_stage [lindex $order $last]]} {
+                break
+            }
+        }
+        set tail  [lindex $order $last]
+        set order [concat [lreplace $order $last $last] [list $tail]]
+
+        set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_in_$index"]
+            [$block findBTerm "scan_in\[$index\]"] connect $previous
+        }
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+
+        # Drive the chain output from the tail through a new buffer. The RTL
+        # tied it low: the tie, and any port buffer behind it, is removed once
+        # it drives nothing else.
+        set port       [$block findBTerm "scan_out\[$index\]"]
+        set tied_net   [$port getNet]
+        set output_net [odb::dbNet_create $block "scan_out_$index"]
+        $port disconnect
+        $port connect $output_net
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_${index}_buffer"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $output_net
+        lassign [$tail getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+
+        while {$tied_net ne "NULL" && [llength [$tied_net getITerms]] <= 1
+               && [llength [$tied_net getBTerms]] == 0} {
+            set driver [$tied_net getFirstOutput]
+            odb::dbNet_destroy $tied_net
+            set tied_net "NULL"
+            if {$driver ne "NULL"
+                && [regexp {^(TIE|BUF)} [[[$driver getInst] getMaster] getName]]} {
+                set stale [$driver getInst]
+                foreach pin [$stale getITerms] {
+                    if {[$pin isInputSignal]} {
+                        set tied_net [$pin getNet]
+                    }
+                }
+                odb::dbInst_destroy $stale
+            }
+        }
+
+        puts "Scan chain $index on $clock_name: [llength $order] flops, ends at [$tail getName]"
+    }
+}
+
+global_connect

@@ -1,0 +1,152 @@
+# ==============================================================================
+# flow.mk: physical flow targets for the bank and the top
+# ==============================================================================
+
+# Each stage runs when the content of its inputs changes; scripts/run_stage.sh
+# keeps a digest of them in the stage's stamp. The flow's own make is entered
+# through its do- targets, which rebuild without looking at file dates.
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_CORES ?= $(or $(THREADS),4)
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+STAGE      := scripts/run_stage.sh
+ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+COMMON_RTL   := $(sort $(wildcard rtl/common/*.sv))
+COMMON_HOOKS := flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+
+.PHONY: bank-synth bank-floorplan bank-place bank-gpl bank-timing bank-views \
+        bank-check bank-image floorplan-check top-synth top-floorplan top-place \
+        top-timing top-check top-image
+
+# ------------------------------------------------------------------------------
+# Bank partition
+# ------------------------------------------------------------------------------
+BANK_DIR     := build/atc_bank
+BANK_RESULTS := $(BANK_DIR)/results/asap7/atc_bank/base
+BANK_RTL     := $(sort $(wildcard rtl/bank/*.sv))
+BANK_CONFIG  := flow/atc_bank/config.mk
+BANK_FLOW    := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BANK_CONFIG) WORK_HOME=$(CURDIR)/$(BANK_DIR)
+
+bank-synth:
+	$(STAGE) $(BANK_DIR)/synth.stamp $(COMMON_RTL) $(BANK_RTL) $(BANK_CONFIG) \
+	    constraints/atc_bank.flow.sdc -- $(BANK_FLOW) clean_synth synth
+	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_DIR)/synth.v
+
+bank-floorplan: bank-synth
+	$(STAGE) $(BANK_DIR)/floorplan.stamp $(BANK_DIR)/synth.stamp \
+	    flow/atc_bank/pins.tcl flow/atc_bank/macros.tcl flow/atc_bank/pdn.tcl \
+	    flow/common/scan_swap.tcl -- $(BANK_FLOW) do-floorplan
+
+bank-place: bank-floorplan
+	$(STAGE) $(BANK_DIR)/place.stamp $(BANK_DIR)/floorplan.stamp \
+	    flow/common/scan_stitch.tcl -- $(BANK_FLOW) do-place
+	cp $(BANK_RESULTS)/3_place.odb $(BANK_DIR)/placed.odb
+
+# CI stops after global placement and holds the result to the checks. The
+# timer's 'not found' is a constraint that matches nothing.
+BANK_GPL_ODB := $(BANK_DIR)/global_placed.odb
+
+bank-gpl: bank-floorplan
+	$(STAGE) $(BANK_DIR)/global_place.stamp $(BANK_DIR)/floorplan.stamp \
+	    flow/common/scan_stitch.tcl -- $(BANK_FLOW) \
+	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(BANK_RESULTS)/3_3_place_gp.odb $(BANK_GPL_ODB)
+	$(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/check_design.tcl \
+	    RUN_LOG_NAME_STEM=check_design CHECK_ODB=$(CURDIR)/$(BANK_GPL_ODB)
+	! grep -E 'STA-[0-9]+\].*not found' $(BANK_DIR)/logs/asap7/atc_bank/base/check_design.log
+
+floorplan-check: bank-gpl
+	CHECK_LEVEL=atc_bank CHECK_ODB=$(BANK_GPL_ODB) CHECK_CONFIG=$(BANK_CONFIG) \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+bank-timing: bank-place
+	for mode in func shift flow; do \
+	    $(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl \
+	        RUN_LOG_NAME_STEM=timing_$$mode REPORT_MODE=$$mode \
+	        REPORT_ODB=$(CURDIR)/$(BANK_DIR)/placed.odb \
+	        REPORT_SDC=$(CURDIR)/constraints/atc_bank.$$mode.sdc \
+	        REPORT_FILE=$(CURDIR)/$(BANK_DIR)/timing_$$mode.rpt || exit 1; \
+	done
+
+# Timing views for the top, one corner to a session
+bank-views: bank-place
+	$(STAGE) $(BANK_DIR)/views.stamp $(BANK_DIR)/place.stamp flow/common/write_views.tcl \
+	    constraints/atc_bank.views.sdc -- $(MAKE) -f mk/flow.mk bank-views-written
+
+.PHONY: bank-views-written
+bank-views-written:
+	for corner in slow fast typical; do \
+	    $(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	        VIEW_ODB=$(CURDIR)/$(BANK_DIR)/placed.odb \
+	        VIEW_SDC=$(CURDIR)/constraints/atc_bank.views.sdc \
+	        VIEW_DIR=$(CURDIR)/$(BANK_DIR)/views || exit 1; \
+	done
+
+bank-check: bank-place
+	CHECK_LEVEL=atc_bank CHECK_ODB=$(BANK_DIR)/placed.odb CHECK_CONFIG=$(BANK_CONFIG) \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+bank-image: bank-place
+	IMAGE_ODB=$(BANK_DIR)/placed.odb IMAGE_PNG=$(BANK_DIR)/placed.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/common/layout_image.tcl
+
+# ------------------------------------------------------------------------------
+# Top level
+# ------------------------------------------------------------------------------
+TOP_DIR     := build/atc_top
+TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
+TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))
+TOP_CONFIG  := flow/atc_top/config.mk
+TOP_FLOW    := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_DIR) \
+               BANK_VIEWS=$(CURDIR)/$(BANK_DIR)/views
+
+# Synthesis reads the bank as a black box from a port-only model of its RTL,
+# so CI can synthesize the top without the bank's views; the floorplan needs them.
+TOP_SYNTH_V := $(TOP_DIR)/synth.v
+BANK_PORTS  := $(TOP_DIR)/atc_bank_ports.v
+SRAM_LIBS   := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,\
+               $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
+
+top-synth:
+	$(STAGE) $(TOP_DIR)/synth.stamp $(COMMON_RTL) $(TOP_RTL) $(BANK_RTL) $(TOP_CONFIG) \
+	    flow/atc_top/bank_ports.tcl constraints/atc_top.flow.sdc -- \
+	    $(MAKE) --no-print-directory -f mk/flow.mk top-synth-run
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_SYNTH_V)
+
+.PHONY: top-synth-run
+top-synth-run:
+	mkdir -p $(TOP_DIR)
+	PORTS_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(SRAM_LIBS)" \
+	PORTS_FILES="rtl/common/atc_pkg.sv $(filter-out %/atc_pkg.sv,$(COMMON_RTL)) $(BANK_RTL)" \
+	PORTS_OUT=$(BANK_PORTS) yosys -q -c flow/atc_top/bank_ports.tcl
+	$(TOP_FLOW) BANK_PORTS=$(CURDIR)/$(BANK_PORTS) clean_synth $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
+
+top-floorplan: top-synth bank-views
+	$(STAGE) $(TOP_DIR)/floorplan.stamp $(TOP_DIR)/synth.stamp $(BANK_DIR)/views.stamp \
+	    flow/atc_top/pins.tcl flow/atc_top/macros.tcl flow/atc_top/pdn.tcl \
+	    flow/common/scan_swap.tcl -- $(TOP_FLOW) BANK_PORTS=$(CURDIR)/$(BANK_PORTS) \
+	    do-1_synth do-floorplan
+
+top-place: top-floorplan
+	$(STAGE) $(TOP_DIR)/place.stamp $(TOP_DIR)/floorplan.stamp \
+	    flow/common/scan_stitch.tcl -- $(TOP_FLOW) do-place
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/placed.odb
+
+top-timing: top-place
+	for mode in func shift flow; do \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl \
+	        RUN_LOG_NAME_STEM=timing_$$mode REPORT_MODE=$$mode \
+	        REPORT_ODB=$(CURDIR)/$(TOP_DIR)/placed.odb \
+	        REPORT_SDC=$(CURDIR)/constraints/atc_top.$$mode.sdc \
+	        REPORT_FILE=$(CURDIR)/$(TOP_DIR)/timing_$$mode.rpt || exit 1; \
+	done
+
+top-check: top-place
+	CHECK_LEVEL=atc_top CHECK_ODB=$(TOP_DIR)/placed.odb CHECK_CONFIG=$(TOP_CONFIG) \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+top-image: top-place
+	IMAGE_ODB=$(TOP_DIR)/placed.odb IMAGE_PNG=$(TOP_DIR)/placed.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/common/layout_image.tcl
