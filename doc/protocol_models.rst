@@ -1,0 +1,323 @@
+15. Protocol Models
+===================
+
+Two Murphi models check the miss, fill, replay and invalidation protocol of a
+bank at the smallest size at which requests collide. ``model/atc_messages.m``
+follows the messages between the DMA side, one bank, the invalidation engine
+and the host of a link, and treats a message that its receiver does not expect
+as an error. ``model/atc_pipeline.m`` follows the bank pipeline cycle by cycle
+with its tag words, translation ways, owner flops and waiting slots, and has
+only the stalls of sections 6 and 7.
+
+Both models keep the owner of a stored fill in place. A fill that stores its
+translation leaves the owner marked filled until the owner's own replay has
+read the way, or a walk has cleared it. A filled way is hit like a valid way,
+is never a victim, and still counts as the link's way in that set. The owner's
+replay releases it and wakes the link's other parked slots of the set. If that
+replay needs more rights, or finds the way damaged, the same way becomes
+pending again for a new request.
+
+``make model`` runs both with Rumur through ``scripts/run_models.sh``, outside
+CI. The verifier that Rumur generates is compiled with ``cc -O2 -mcx16
+-pthread`` and checks each configuration on 8 threads within a limit of five
+minutes. Fields that a state does not use (a free slot, an invalid way, an
+empty queue entry or pipeline register) are left undefined, so that states
+that differ only there are stored once.
+
+15.1 Message Model
+------------------
+
+A lookup, a replay, a fill and a walk are each one step of the bank. The host
+answers a translation request from its page table as it stands, and posts an
+invalidation when it changes a page. An invalidation may pass completions on
+the link but never another invalidation, and a completion never passes an
+invalidation. Pages 0 and 1 of link 0 may start as one large page, which any
+change of either page splits. Link 1 makes read lookups of one key of the same
+set, so it competes for the ways and can hold one of them. The budgets in the
+table end every run.
+
+========================== ===== =================================================
+Item                       Size  Note
+========================== ===== =================================================
+banks, sets, ways          1,1,2 the tag word of the set
+links                      2     link 0 with a host that remaps, link 1 without
+waiting slots              2     per link
+keys                       3     pages 0 and 1 of link 0, page 0 of link 1
+page table versions        3     two remaps of link 0, one page or all pages each
+lookups                    2, 1  link 0, link 1 (replays are not counted)
+link queue, drain queue    2, 2  link 0
+host queue                 3     completions and invalidations not yet sent
+stored errors              1     a tag parity error on a way of link 0, or an
+                                 uncorrectable translation
+========================== ===== =================================================
+
+No sequence of steps returns to an earlier state without spending a budget, so
+every run ends. Rumur reports a deadlock when a run stops anywhere but in the
+idle state, in which every slot is free, every queue is empty and every credit
+has returned.
+
+15.2 Pipeline Model
+-------------------
+
+One rule firing is one clock edge. The arbitration sees the registers as they
+stand before the edge and takes, in this order, the walk when it has waited
+three cycles and its set is free, the fill at the head of the fill queue, the
+op in the bank input register, and the walk in a free slot. The SRAM is read
+at the edge that loads the SRAM address register, and the compare uses the
+data of that read. The tag word write (both ways, merged into the word read by
+the op), the translation write and every flop update of an op happen together
+at the edge at which it leaves the output register.
+
+A read of set ``s`` is not issued while an op to ``s`` is in the SRAM address
+register, or is in the compare register and will write or change a flop (only
+a lookup that hits changes nothing). No read is issued at an edge at which a
+write leaves the output register. An error replay reads no tag but takes part
+in the interlock like any replay. The walk reads its sets in order, and its
+last op carries the walk-done marker out of the output register together with
+its write. The stale marking of section 6.1 takes place one cycle after the
+walk reaches the head of the fill queue.
+
+========================== ===== =================================================
+Item                       Size  Note
+========================== ===== =================================================
+sets, ways                 2, 2  one 128-bit tag word per set
+links                      2     link 0 with invalidations, link 1 without
+waiting slots              2, 1  link 0, link 1
+keys                       4     pages 0 and 1 (set 0) and 2 (set 1) of link 0,
+                                 page 0 of link 1
+fill queue                 2     completions and the walk command
+bank input                 1     the bank input register
+lookups                    2, 1  link 0, link 1
+invalidations              1     of link 0, one page or all pages
+stored errors              0     1 in the second configuration, which has no
+                                 link 1 lookup
+========================== ===== =================================================
+
+15.3 Properties
+---------------
+
+Each model checks the properties below in every state, or at the step named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Property
+     - Messages
+     - Pipeline
+   * - a link has at most one owner in a set
+     - yes
+     - yes
+   * - an owned way holds its owner's key (pending, or valid when filled), and
+       no way has two owners
+     - yes
+     - yes
+   * - a pending tag has an owner, a miss finds a victim and the victim is not
+       owned
+     - yes
+     - yes
+   * - a key has at most one live way in a set
+     - yes
+     - yes
+   * - a valid tag and its translation way name one key
+     -
+     - yes
+   * - no stored translation and no queued translated request outlives the
+       invalidation completion (or walk-done marker) that covers it
+     - yes
+     - yes
+   * - a completion that an invalidation overtook is never stored
+     - yes
+     - yes
+   * - the walk-done marker leaves only after every covered translation is
+       cleared and every use of one has left
+     -
+     - yes
+   * - invalidation completions leave in the order of their invalidations
+     - yes
+     -
+   * - a parked lookup has an owner whose fill will wake it, or a ready slot
+       of its link and set whose replay will ask again
+     - yes
+     - yes
+   * - the replay of the slot that a stored fill answers hits, unless it needs
+       more rights, a walk cleared the way or the way took a stored error
+     -
+     - yes
+   * - the replay-ready count equals the ready slots
+     - yes
+     - yes
+   * - the waiting-slot credits balance
+     - yes
+     - yes
+   * - the link output queue credits balance and every lookup is answered
+       exactly once
+     - yes
+     -
+   * - a completion finds its pending way, and no completion meets a filled
+       owner (else an error)
+     - yes
+     - yes
+   * - a walk read waits at most 7 cycles
+     -
+     - yes
+   * - every run ends in the idle state
+     - yes
+     -
+
+15.4 What the Models Leave Out
+------------------------------
+
+The message model has one bank, so it has no return buffer, fill queue or
+inbound queue, and a response enters its link queue directly. The credits of
+the ATS channels are granted in time, the ATS slot is not modelled, and any
+unsent owner may send next. Function, PASID, privilege and execute are left
+out, the rights are reduced to write, and a hit never returns the access
+denied status. Link 1 has no invalidations.
+
+The pipeline model sends an ATS request at any cycle rather than in a free
+cycle of the return bus, and assumes that the bank always holds a return
+buffer credit. It counts ``crd_ready`` at the ingress directly, takes a
+replay's lookup from the slot without the register file read, and has no tag
+clear after reset, no injection command (stored errors appear in the SRAM
+directly) and no SEC-DED correction. Page sizes are left to the message model.
+The victim protection that a bank may add for woken replays is not modelled.
+
+With a second lookup of link 1, or stored errors together with link 1, either
+model runs past five minutes. Those configurations are not checked.
+
+15.5 Results
+------------
+
+The table gives the checked configurations as run by ``make model`` on a
+shared 15-core host with 8 threads, while other jobs loaded the host. On an
+idle host the times are about half.
+
+========================== ========== ======== ========
+Configuration              States     Time (s) Result
+========================== ========== ======== ========
+messages                    5,222,013       77 no error
+pipeline                   14,932,346      193 no error
+pipeline, stored errors     2,877,814       23 no error
+========================== ========== ======== ========
+
+Every rule of section 15.6 is also switched off once by a constant at the top
+of its model, and ``make model`` requires each of those runs to fail with the
+named property. These runs use one thread, so that Rumur reports the shortest
+counterexample, and some use a smaller budget. Each counterexample is a test
+case of the testbench, named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - Switch
+     - Property that fails
+     - Counterexample
+     - Test case
+   * - ``UPGRADE_TAKES_MATCHING_WAY`` (messages)
+     - a key has at most one live way in a set
+     - A read miss of A is filled and replayed, then a write lookup of A takes
+       an upgrade miss on another way. A valid and a pending way hold A.
+     - ``+test=model_upgrade_victim``
+   * - ``WAKE_WHOLE_SET_ON_ERROR`` (messages)
+     - a parked lookup has an owner to wake it
+     - Link 0 misses A and then B in one set. A is answered not present. B
+       stays parked with no request.
+     - ``+test=model_error_wakes_set``
+   * - ``STALE_EVERY_SENT_OWNER`` (messages)
+     - a completion that an invalidation overtook is never stored
+     - A is mapped by a large page with B. A's completion is passed by the
+       invalidation of B, which does not name A, and is stored.
+     - ``+test=model_pending_large_page``
+   * - ``DRAIN_BEFORE_COMPLETION`` (messages)
+     - no queued translated request outlives its invalidation completion
+     - A hit of A waits in the link queue while the invalidation of A
+       completes.
+     - ``+test=model_drain_order``
+   * - ``OWNER_FLOPS_DECIDE`` (messages)
+     - a parked lookup has an owner to wake it
+     - A's pending tag takes a parity error. A lookup of link 1 reads the set
+       and frees the way, and A's lookup waits for ever.
+     - ``+test=model_pending_parity``
+   * - ``INTERLOCK = 1`` (pipeline)
+     - a link has at most one owner in a set
+     - Two lookups of one key on consecutive cycles both miss, because the
+       second reads the set while the first is in the SRAM address register.
+     - ``+test=model_same_key_back_to_back``
+   * - ``INTERLOCK = 0`` (pipeline)
+     - an owned way holds its owner's key
+     - Misses of link 0 and link 1 in one set on consecutive cycles choose one
+       victim. The second tag write overwrites the first.
+     - ``+test=model_two_link_victim``
+   * - ``STALE_AT_WALK_START`` (pipeline)
+     - a completion that an invalidation overtook is never stored
+     - The invalidation of A reaches the bank ahead of A's completion, which
+       carries the old translation and is stored.
+     - ``+test=model_crossed_completion``
+   * - ``MARKER_AFTER_LAST_OP`` (pipeline)
+     - the walk-done marker leaves after every covered translation is cleared
+     - The marker leaves with the read of the last set, before that set's
+       clear is written.
+     - ``+test=model_last_set_marker``
+   * - ``ERROR_REPLAY_INTERLOCK`` (pipeline)
+     - the replay-ready count equals the ready slots
+     - An error replay issues one cycle behind a fill of its link and set. The
+       fill marks its slot ready again, and a second grant is sent for a slot
+       that is being freed.
+     - ``+test=model_error_replay_in_flight``
+   * - ``FILLED_OWNER`` (pipeline)
+     - the replay of the slot that a stored fill answers hits
+     - A read miss of A and a write lookup of A parked on it are woken by A's
+       fill. The write replay goes first, takes an upgrade miss on the way,
+       and the owner's read replay finds it pending again.
+     - ``+test=model_fill_answers_owner``
+   * - ``WALK_WAIT_LIMIT = 6`` (pipeline)
+     - a walk read waits at most 6 cycles
+     - Two misses to the walk's set and one to the other set keep the walk
+       from reading for seven cycles, so the bound of 7 is tight.
+     - ``+test=model_walk_under_load``
+
+15.6 Decisions
+--------------
+
+Writing the models fixed the rules below. Each is part of this specification.
+
+1. An upgrade miss takes the matching way as its victim (section 5.2), so a
+   key never occupies two ways of a set and the way select stays one-hot.
+2. A stored fill keeps its owner, marked filled, until the owner's replay has
+   read the way, as described at the head of this section. Without it a
+   replay woken by the same fill can take the way for an upgrade, or a miss
+   of another key can evict it, before the owner's replay arrives, and the
+   fill answers nobody.
+3. An error replay reads no tag but holds its set in the interlock like any
+   other replay. Otherwise a fill of its link and set that leaves the output
+   register while the replay is in flight sees the slot parked, marks it
+   ready again and sends a second ``crd_ready`` pulse for a slot that is then
+   freed.
+4. A slot that a replay takes at the same edge as a wake of its set was still
+   ready before that edge. The wake leaves it alone, and the replay clears
+   its ready flag, so one pulse stands for one replay.
+5. Every tag write, translation write and flop update of an op leaves from the
+   output register at one edge, because SEC-DED in the output stage decides
+   the uncorrectable and upgrade outcomes. The interlock of section 7 is then
+   stated by the registers that arbitration sees, as in section 15.2.
+   Checking the compare and output registers instead, one stage late, lets a
+   same-set read in one cycle early.
+6. A walk that has waited three cycles goes first whenever its set is free,
+   and other ops may use the cycles in which it is held by the interlock.
+   With two sets a walk read waits at most 7 cycles in the model. With 256
+   sets two other ops can enter in the two interlock cycles instead of one,
+   and their writes take the port once each, so in the bank a walk read waits
+   at most 8 cycles. Reads are then at most 9 cycles apart under any load,
+   and a walk of 256 sets takes at most 256 x 9 cycles plus the marker.
+7. The walk-done marker leaves with the last op of the walk, at the edge of
+   its write. A stream of hits takes the return bus every cycle, so a marker
+   that waited for a free cycle could wait without bound.
+8. The stale marking happens one cycle after the walk reaches the head of the
+   fill queue, and only for owners that are not filled. A fill that has
+   passed its compare before then still writes its way. Its completion
+   arrived before the invalidation, and the walk clears the way.
+9. A conforming host never sends a completion that finds no pending way. Both
+   models treat one as an error, so the drop counter of section 5.4 only
+   counts completions that a host sent wrongly.
