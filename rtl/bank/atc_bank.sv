@@ -5,55 +5,55 @@
 module atc_bank
     import atc_pkg::*;
 (
-    input  logic                clk,
-    input  logic                rst_n,
+    input  logic                 clk,
+    input  logic                 rst_n,
 
     // Ops from the east
-    input  logic                req_valid,
-    input  logic                req_op,
-    input  logic [1:0]          req_link,
-    input  logic [7:0]          req_set,
-    input  logic [LOOKUP_W-1:0] req_lookup,
+    input  logic                 req_valid,
+    input  logic                 req_op,
+    input  logic [1:0]           req_link,
+    input  logic [7:0]           req_set,
+    input  logic [LOOKUP_W-1:0]  req_lookup,
 
     // Commands and credits from the west
-    input  logic                fil_valid,
-    input  logic [1:0]          fil_kind,
-    input  logic [1:0]          fil_link,
-    input  logic [7:0]          fil_set,
-    input  logic [ATSCPL_W-1:0] fil_data,
-    input  logic                fil_ret_credit,
+    input  logic                 fil_valid,
+    input  logic [1:0]           fil_kind,
+    input  logic [1:0]           fil_link,
+    input  logic [7:0]           fil_set,
+    input  logic [ATSCPL_W-1:0]  fil_data,
+    input  logic                 fil_ret_credit,
     input  logic [NUM_LINKS-1:0] fil_ats_credit,
 
     // Return bus to the west
-    output logic                rsp_valid,
-    output logic [1:0]          rsp_kind,
-    output logic [1:0]          rsp_link,
-    output logic [XREQ_W-1:0]   rsp_data,
-    output logic                rsp_fill_pop,
+    output logic                 rsp_valid,
+    output logic [1:0]           rsp_kind,
+    output logic [1:0]           rsp_link,
+    output logic [XREQ_W-1:0]    rsp_data,
+    output logic                 rsp_fill_pop,
 
     // Credits to the east
-    output logic                crd_pop,
-    output logic                crd_release_valid,
-    output logic [1:0]          crd_release_link,
-    output logic                crd_park_valid,
-    output logic [1:0]          crd_park_link,
+    output logic                 crd_pop,
+    output logic                 crd_release_valid,
+    output logic [1:0]           crd_release_link,
+    output logic                 crd_park_valid,
+    output logic [1:0]           crd_park_link,
     output logic [NUM_LINKS-1:0] crd_ready,
-    output logic                crd_init_done,
+    output logic                 crd_init_done,
 
     // Error events
-    output logic                evt_corrected,
-    output logic                evt_uncorrectable,
-    output logic                evt_parity,
-    output logic                evt_drop_valid,
-    output logic [1:0]          evt_drop_link,
+    output logic                 evt_corrected,
+    output logic                 evt_uncorrectable,
+    output logic                 evt_parity,
+    output logic                 evt_drop_valid,
+    output logic [1:0]           evt_drop_link,
 
     // Scan
-    input  logic                scan_en,
-    input  logic                test_mode,
+    input  logic                 scan_en,
+    input  logic                 test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [1:0]          scan_in,
+    input  logic [1:0]           scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [1:0]          scan_out
+    output logic [1:0]           scan_out
 );
 
     // ------------------------------------------------------------------------

@@ -6,71 +6,71 @@ module atc_bank_arbiter
     import atc_pkg::*;
 (
     // Tag clear after reset
-    input  logic                      init_write,
-    input  logic [7:0]                init_set,
-    input  logic                      init_done,
+    input  logic                init_write,
+    input  logic [7:0]          init_set,
+    input  logic                init_done,
 
     // Pending array write
-    input  logic                      s3_write_valid,
-    input  logic [7:0]                s3_write_set,
-    input  logic [1:0]                s3_write_tag,
-    input  logic [1:0][127:0]         s3_write_tag_data,
-    input  logic [NUM_WAYS-1:0]       s3_write_xlat,
-    input  logic [XL_W-1:0]           s3_write_xlat_data,
+    input  logic                s3_write_valid,
+    input  logic [7:0]          s3_write_set,
+    input  logic [1:0]          s3_write_tag,
+    input  logic [1:0][127:0]   s3_write_tag_data,
+    input  logic [NUM_WAYS-1:0] s3_write_xlat,
+    input  logic [XL_W-1:0]     s3_write_xlat_data,
 
     // Candidates
-    input  logic                      lookup_valid,
-    input  logic [7:0]                lookup_set,
-    input  logic                      fill_valid,
-    input  logic [7:0]                fill_set,
-    input  logic                      replay_valid,
-    input  logic                      replay_error,
-    input  logic [5:0]                replay_slot,
-    input  logic [7:0]                replay_set,
-    input  logic                      walk_valid,
-    input  logic [7:0]                walk_set,
-    input  logic                      walk_last,
-    input  logic                      walk_urgent,
+    input  logic                lookup_valid,
+    input  logic [7:0]          lookup_set,
+    input  logic                fill_valid,
+    input  logic [7:0]          fill_set,
+    input  logic                replay_valid,
+    input  logic                replay_error,
+    input  logic [5:0]          replay_slot,
+    input  logic [7:0]          replay_set,
+    input  logic                walk_valid,
+    input  logic [7:0]          walk_set,
+    input  logic                walk_last,
+    input  logic                walk_urgent,
 
     // Ops in flight
-    input  logic                      s1_valid,
-    input  logic [7:0]                s1_set,
-    input  logic                      s1_responder,
-    input  logic [5:0]                fill_wait_slot,
-    input  logic                      s2_may_write,
-    input  logic [7:0]                s2_set,
-    input  logic                      s2_responder,
+    input  logic                s1_valid,
+    input  logic [7:0]          s1_set,
+    input  logic                s1_responder,
+    input  logic [5:0]          fill_wait_slot,
+    input  logic                s2_may_write,
+    input  logic [7:0]          s2_set,
+    input  logic                s2_responder,
 
     // Output slot and waiting file users
-    input  logic                      return_available,
-    input  logic                      ats_waiting,
-    input  logic                      ats_read_request,
-    input  logic [5:0]                ats_read_slot,
-    output logic                      ats_read_grant,
+    input  logic                return_available,
+    input  logic                ats_waiting,
+    input  logic                ats_read_request,
+    input  logic [5:0]          ats_read_slot,
+    output logic                ats_read_grant,
 
     // Issue
-    output logic                      issue_lookup,
-    output logic                      issue_fill,
-    output logic                      issue_replay,
-    output logic                      issue_walk,
-    output logic                      issue_responder,
-    output logic [7:0]                issue_set,
+    output logic                issue_lookup,
+    output logic                issue_fill,
+    output logic                issue_replay,
+    output logic                issue_walk,
+    output logic                issue_responder,
+    output logic [7:0]          issue_set,
 
     // Tag arrays
-    output logic [1:0]                tag_enable,
-    output logic [1:0]                tag_write,
-    output logic [7:0]                tag_address,
-    output logic [1:0][127:0]         tag_write_data,
+    output logic [1:0]          tag_enable,
+    output logic [1:0]          tag_write,
+    output logic [7:0]          tag_address,
+    output logic [1:0][127:0]   tag_write_data,
 
     // Translation arrays
-    output logic [NUM_WAYS-1:0]       xlat_enable,
-    output logic [NUM_WAYS-1:0]       xlat_write,
-    output logic [7:0]                xlat_address,
-    output logic [XL_W-1:0]           xlat_write_data,
+    output logic [NUM_WAYS-1:0] xlat_enable,
+    output logic [NUM_WAYS-1:0] xlat_write,
+    output logic [7:0]          xlat_address,
+    output logic [XL_W-1:0]     xlat_write_data,
 
     // Waiting file read port
-    output logic                      wait_read_enable,
-    output logic [5:0]                wait_read_slot
+    output logic                wait_read_enable,
+    output logic [5:0]          wait_read_slot
 );
 
     // ------------------------------------------------------------------------

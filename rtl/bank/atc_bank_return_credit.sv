@@ -5,12 +5,12 @@
 module atc_bank_return_credit
     import atc_pkg::*;
 (
-    input  logic clk,
-    input  logic rst_n,
-    input  logic fil_ret_credit,
-    input  logic reserve,
-    input  logic refund,
-    output logic available
+    input  logic  clk,
+    input  logic  rst_n,
+    input  logic  fil_ret_credit,
+    input  logic  reserve,
+    input  logic  refund,
+    output logic  available
 );
 
     logic       returned;

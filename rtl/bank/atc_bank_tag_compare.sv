@@ -5,7 +5,7 @@
 module atc_bank_tag_compare
     import atc_pkg::*;
 (
-    input  logic [TAG_PARITY:0]      tag,
+    input  logic [TAG_PARITY:0]     tag,
     input  logic [TAG_FIELDS_W-1:0] fields,
     output logic                    key_equal,
     output logic                    parity_error,

@@ -148,11 +148,11 @@ module atc_ats_request
     assign inv_sent        = send_completion;
 
     always_comb begin
-        completion_word              = '0;
-        completion_word[0]           = 1'b1;
-        completion_word[8:1]         = inv_function;
+        completion_word               = '0;
+        completion_word[0]            = 1'b1;
+        completion_word[8:1]          = inv_function;
         completion_word[9 + inv_itag] = 1'b1;
-        completion_word[43:41]       = 3'd1;
+        completion_word[43:41]        = 3'd1;
     end
 
     always_ff @(posedge clk) begin

@@ -43,7 +43,10 @@ module atc_ingress
     logic [ENTRY_W-1:0]  east_entry;
 
     logic [2:0]          count;
-    logic [2:0]          count_next;
+    logic [2:0]          count_kept;
+    logic [2:0]          count_taken;
+    logic                ready_kept;
+    logic                ready_taken;
     logic                pop;
     logic [ENTRY_W-1:0]  window0;
     logic [ENTRY_W-1:0]  window1;
@@ -99,16 +102,20 @@ module atc_ingress
     // The queue holds the two window entries and a two-entry backlog. Ready
     // is registered, so it counts both the east register and the lookup
     // that may be accepted in this cycle.
-    assign pop        = pop_oldest | pop_second;
-    assign count_next = count + 3'(east_valid) - 3'(pop);
+    // Both outcomes of the late pop are formed first, and the pop selects
+    assign pop         = pop_oldest | pop_second;
+    assign count_kept  = count + 3'(east_valid);
+    assign count_taken = count_kept - 3'd1;
+    assign ready_kept  = banks_ready & ((count_kept + 3'(east_arrival)) <= 3'd3);
+    assign ready_taken = banks_ready & ((count_taken + 3'(east_arrival)) <= 3'd3);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             count   <= '0;
             ready_q <= 1'b0;
         end else begin
-            count   <= count_next;
-            ready_q <= banks_ready & ((count_next + 3'(east_arrival)) <= 3'd3);
+            count   <= pop ? count_taken : count_kept;
+            ready_q <= pop ? ready_taken : ready_kept;
         end
     end
 
@@ -148,7 +155,7 @@ module atc_ingress
     // ------------------------------------------------------------------------
     // An arriving lookup is always stored at the backlog tail, which is free
     // whenever one can arrive; the tail only advances when it stays there.
-    assign backlog_push = east_valid & ((count - 3'(pop)) >= 3'd2);
+    assign backlog_push = east_valid & (pop ? (count >= 3'd3) : (count >= 3'd2));
     assign backlog_pop  = pop & backlog_nonempty;
 
     for (genvar i = 0; i < 2; i++) begin : g_backlog

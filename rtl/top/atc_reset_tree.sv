@@ -12,7 +12,8 @@ module atc_reset_tree #(
     input  logic                 test_mode,
 
     // Core domain
-    output logic                 core_async_rst_n,
+    output logic                 east_async_rst_n,
+    output logic                 west_async_rst_n,
     output logic                 east_rst_n,
     output logic                 west_rst_n,
     output logic                 core_handshake_rst_n,
@@ -23,7 +24,8 @@ module atc_reset_tree #(
     output logic                 mgmt_handshake_rst_n
 );
 
-    logic core_sync_n;
+    (* keep *) logic east_sync_n;
+    (* keep *) logic west_sync_n;
     logic mgmt_in_core_sync_n;
     logic mgmt_sync_n;
     logic core_in_mgmt_sync_n;
@@ -35,12 +37,22 @@ module atc_reset_tree #(
     // Synchronizers
     // ------------------------------------------------------------------------
     // Each reset is synchronized into both clock domains, so either one
-    // clears both halves of the register handshake.
-    atc_reset_sync u_core_sync (
+    // clears both halves of the register handshake. The core reset has one
+    // synchronizer at each end of the spine, so that the ports are closed by
+    // a local signal. The two may release one cycle apart, which nothing
+    // notices because no traffic starts before the banks' tag clear.
+    (* keep *) atc_reset_sync u_east_sync (
         .clk         (clk),
         .async_rst_n (rst_n),
         .test_mode   (test_mode),
-        .sync_rst_n  (core_sync_n)
+        .sync_rst_n  (east_sync_n)
+    );
+
+    (* keep *) atc_reset_sync u_west_sync (
+        .clk         (clk),
+        .async_rst_n (rst_n),
+        .test_mode   (test_mode),
+        .sync_rst_n  (west_sync_n)
     );
 
     atc_reset_sync u_mgmt_in_core_sync (
@@ -65,17 +77,18 @@ module atc_reset_tree #(
     );
 
     // Port gating follows the asynchronous assertion directly
-    assign core_async_rst_n = core_sync_n;
+    assign east_async_rst_n = east_sync_n;
+    assign west_async_rst_n = west_sync_n;
     assign mgmt_async_rst_n = mgmt_sync_n & core_in_mgmt_sync_n;
 
     // ------------------------------------------------------------------------
     // Registered tree
     // ------------------------------------------------------------------------
     always_ff @(posedge clk) begin
-        east_rst_n           <= core_sync_n;
-        west_rst_n           <= core_sync_n;
-        core_handshake_rst_n <= core_sync_n & mgmt_in_core_sync_n;
-        bank_trunk_n         <= core_sync_n;
+        east_rst_n           <= east_sync_n;
+        west_rst_n           <= west_sync_n;
+        core_handshake_rst_n <= west_sync_n & mgmt_in_core_sync_n;
+        bank_trunk_n         <= west_sync_n;
     end
 
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank

@@ -38,25 +38,28 @@ module atc_return_buffer
     localparam int LINK_LSB = 72;
     localparam int COUNT_W  = $clog2(RETURN_DEPTH + 1);
 
-    logic                             in_valid;
-    logic [1:0]                       in_kind;
-    logic [1:0]                       in_link;
-    logic [71:0]                      in_data;
-    logic                             in_buffered;
-    logic [ENTRY_W-1:0]               in_entry;
+    logic                                 in_valid;
+    logic [1:0]                           in_kind;
+    logic [1:0]                           in_link;
+    logic [71:0]                          in_data;
+    logic                                 in_buffered;
+    logic [ENTRY_W-1:0]                   in_entry;
 
-    logic [COUNT_W-1:0]               count;
+    logic [COUNT_W-1:0]                   count;
+    logic                                 nonempty;
+    logic                                 two_held;
     logic [RETURN_DEPTH-1:0][ENTRY_W-1:0] entry;
-    logic [ENTRY_W-1:0]               view0;
-    logic                             view0_valid;
-    logic                             take0;
-    logic                             take1;
-    logic [1:0]                       removed;
-    logic [COUNT_W-1:0]               count_after;
+    logic [ENTRY_W-1:0]                   view0;
+    logic                                 view0_valid;
+    logic                                 take0;
+    logic                                 take1;
+    logic [1:0]                           removed;
+    logic [COUNT_W-1:0]                   count_after;
+    logic [COUNT_W-1:0]                   count_plus;
+    logic [COUNT_W-1:0]                   count_minus1;
+    logic [COUNT_W-1:0]                   count_minus2;
 
-    logic [2:0]                       credits_owed;
-    logic [1:0]                       freed;
-    logic [2:0]                       owed;
+    logic [2:0]                           credits_owed;
 
     // ------------------------------------------------------------------------
     // Input register
@@ -93,8 +96,8 @@ module atc_return_buffer
     // uncontended response passes in the cycle that it arrives. The second
     // entry is offered from its register only, which keeps the input
     // register off the arbiter path.
-    assign view0       = (count != '0) ? entry[0] : in_entry;
-    assign view0_valid = (count != '0) | in_buffered;
+    assign view0       = nonempty ? entry[0] : in_entry;
+    assign view0_valid = nonempty | in_buffered;
 
     assign head_marker = view0_valid & view0[MARKER];
     assign head_valid  = view0_valid & ~view0[MARKER];
@@ -103,7 +106,7 @@ module atc_return_buffer
 
     // The second entry may only pass a first entry of another link, and a
     // marker waits until it is first.
-    assign next_valid = (count >= COUNT_W'(2)) & ~entry[1][MARKER]
+    assign next_valid = two_held & ~entry[1][MARKER]
                       & (entry[1][LINK_LSB +: 2] != entry[0][LINK_LSB +: 2]);
     assign next_link  = entry[1][LINK_LSB +: 2];
     assign next_data  = entry[1][71:0];
@@ -118,8 +121,21 @@ module atc_return_buffer
     // Taken entries close up by one or two places and an arrival joins at
     // the end, so every entry loads from one of three sources: the entry one
     // or two places up, or the input register.
-    assign removed     = 2'(take0) + 2'(take1);
-    assign count_after = count + COUNT_W'(in_buffered) - COUNT_W'(removed);
+    // The count for each number of takes is formed ahead of the takes
+    assign removed      = 2'(take0) + 2'(take1);
+    assign count_plus   = count + COUNT_W'(in_buffered);
+    assign count_minus1 = count_plus - COUNT_W'(1);
+    assign count_minus2 = count_plus - COUNT_W'(2);
+
+    always_comb begin
+        if (take0 & take1) begin
+            count_after = count_minus2;
+        end else if (take0 | take1) begin
+            count_after = count_minus1;
+        end else begin
+            count_after = count_plus;
+        end
+    end
 
     for (genvar i = 0; i < RETURN_DEPTH; i++) begin : g_entry
         logic [1:0]         shift;
@@ -155,8 +171,8 @@ module atc_return_buffer
             assign from_second = 1'b0;
         end
 
-        assign from_input  = ~from_next & ~from_second;
-        assign load        = (shift != 2'd0) | (in_buffered & (count == COUNT_W'(i)));
+        assign from_input = ~from_next & ~from_second;
+        assign load       = (shift != 2'd0) | (in_buffered & (count == COUNT_W'(i)));
 
         atc_clock_gate u_gate (
             .clk         (clk),
@@ -174,11 +190,16 @@ module atc_return_buffer
         assign entry[i] = stored;
     end
 
+    // Flags of the count are registered beside it for the arbiter path
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            count <= '0;
+            count    <= '0;
+            nonempty <= 1'b0;
+            two_held <= 1'b0;
         end else begin
-            count <= count_after;
+            count    <= count_after;
+            nonempty <= (count_after != '0);
+            two_held <= (count_after >= COUNT_W'(2));
         end
     end
 
@@ -187,16 +208,19 @@ module atc_return_buffer
     // ------------------------------------------------------------------------
     // Two entries can leave in one cycle, and the bank takes one credit a
     // cycle, so the second waits a cycle here.
-    assign freed = 2'(take0) + 2'(take1);
-    assign owed  = credits_owed + 3'(freed);
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credits_owed <= '0;
             ret_credit   <= 1'b0;
         end else begin
-            credits_owed <= owed - 3'(owed != 3'd0);
-            ret_credit   <= (owed != 3'd0);
+            ret_credit <= (credits_owed != 3'd0) | take0 | take1;
+            if (credits_owed == 3'd0) begin
+                credits_owed <= {2'b00, take0 & take1};
+            end else if (take0 & take1) begin
+                credits_owed <= credits_owed + 3'd1;
+            end else if (!(take0 | take1)) begin
+                credits_owed <= credits_owed - 3'd1;
+            end
         end
     end
 

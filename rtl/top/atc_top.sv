@@ -51,7 +51,8 @@ module atc_top
     // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
-    logic                 core_async_rst_n;
+    logic                 east_async_rst_n;
+    logic                 west_async_rst_n;
     logic                 east_rst_n;
     logic                 west_rst_n;
     logic                 core_handshake_rst_n;
@@ -67,7 +68,8 @@ module atc_top
         .rst_n                (rst_n),
         .mgmt_rst_n           (mgmt_rst_n),
         .test_mode            (test_mode),
-        .core_async_rst_n     (core_async_rst_n),
+        .east_async_rst_n     (east_async_rst_n),
+        .west_async_rst_n     (west_async_rst_n),
         .east_rst_n           (east_rst_n),
         .west_rst_n           (west_rst_n),
         .core_handshake_rst_n (core_handshake_rst_n),
@@ -121,16 +123,29 @@ module atc_top
     // ------------------------------------------------------------------------
     // Bank initialization
     // ------------------------------------------------------------------------
+    // Each end of the spine keeps its own registered copy of the ready flag
     logic [NUM_BANKS-1:0] init_done_q;
-    logic                 banks_ready;
+    logic                 all_init_done;
+    logic                 east_banks_ready;
+    logic                 west_banks_ready;
+
+    assign all_init_done = &init_done_q;
 
     always_ff @(posedge clk) begin
         if (!west_rst_n) begin
-            init_done_q <= '0;
-            banks_ready <= 1'b0;
+            init_done_q      <= '0;
+            west_banks_ready <= 1'b0;
         end else begin
-            init_done_q <= crd_init_done;
-            banks_ready <= &init_done_q;
+            init_done_q      <= crd_init_done;
+            west_banks_ready <= all_init_done;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!east_rst_n) begin
+            east_banks_ready <= 1'b0;
+        end else begin
+            east_banks_ready <= all_init_done;
         end
     end
 
@@ -155,9 +170,9 @@ module atc_top
         ) u_ingress (
             .clk           (clk),
             .rst_n         (east_rst_n),
-            .port_rst_n    (core_async_rst_n),
+            .port_rst_n    (east_async_rst_n),
             .test_enable   (gate_test_enable),
-            .banks_ready   (banks_ready),
+            .banks_ready   (east_banks_ready),
             .lkup_valid    (lkup_valid[l]),
             .lkup_ready    (lkup_ready[l]),
             .lkup_data     (lkup_data[l*LOOKUP_W +: LOOKUP_W]),
@@ -366,7 +381,7 @@ module atc_top
         ) u_link_queue (
             .clk           (clk),
             .rst_n         (west_rst_n),
-            .port_rst_n    (core_async_rst_n),
+            .port_rst_n    (west_async_rst_n),
             .test_enable   (gate_test_enable),
             .head_valid    (head_valid),
             .head_link     (head_link),
@@ -390,7 +405,7 @@ module atc_top
         ) u_ats_request (
             .clk              (clk),
             .rst_n            (west_rst_n),
-            .port_rst_n       (core_async_rst_n),
+            .port_rst_n       (west_async_rst_n),
             .test_enable      (gate_test_enable),
             .ats_valid        (ats_valid),
             .ats_link         (ats_link),
@@ -437,9 +452,9 @@ module atc_top
         ) u_inbound (
             .clk           (clk),
             .rst_n         (west_rst_n),
-            .port_rst_n    (core_async_rst_n),
+            .port_rst_n    (west_async_rst_n),
             .test_enable   (gate_test_enable),
-            .banks_ready   (banks_ready),
+            .banks_ready   (west_banks_ready),
             .atscpl_valid  (atscpl_valid[l]),
             .atscpl_data   (atscpl_data[l*ATSCPL_W +: ATSCPL_W]),
             .atscpl_credit (atscpl_credit[l]),
@@ -465,7 +480,7 @@ module atc_top
     ) u_fill_arbiter (
         .clk            (clk),
         .rst_n          (west_rst_n),
-        .banks_ready    (banks_ready),
+        .banks_ready    (west_banks_ready),
         .head_valid     (inbound_valid),
         .head_walk      (inbound_walk),
         .head_data      (inbound_data),
@@ -521,7 +536,7 @@ module atc_top
         .clk               (clk),
         .rst_n             (west_rst_n),
         .handshake_rst_n   (core_handshake_rst_n),
-        .banks_ready       (banks_ready),
+        .banks_ready       (west_banks_ready),
         .request_toggle    (request_toggle),
         .hold_write        (hold_write),
         .hold_addr         (hold_addr),
