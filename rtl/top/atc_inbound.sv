@@ -98,7 +98,7 @@ module atc_inbound
         always_ff @(posedge clk) begin
             if (pop && (i + 1 < INBOUND_DEPTH) && (control_count > 3'(i + 1))) begin
                 control[i] <= control[ABOVE];
-            end else if (atscpl_valid && (control_count - 3'(pop) == 3'(i))) begin
+            end else if (atscpl_valid && (pop ? (control_count == 3'(i + 1)) : (control_count == 3'(i)))) begin
                 control[i] <= in_control;
             end
         end
@@ -108,7 +108,7 @@ module atc_inbound
         if (!rst_n) begin
             control_count <= '0;
         end else begin
-            control_count <= control_count + 3'(atscpl_valid) - 3'(pop);
+            control_count <= pop ? (control_count + 3'(atscpl_valid) - 3'd1) : (control_count + 3'(atscpl_valid));
         end
     end
 

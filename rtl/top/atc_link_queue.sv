@@ -36,7 +36,7 @@ module atc_link_queue
 
     logic [NUM_BANKS-1:0] head_request;
     logic [NUM_BANKS-1:0] next_request;
-    logic [NUM_BANKS-1:0] last_grant;
+    logic [NUM_BANKS-1:0] after_last;
     logic                 push;
     logic [71:0]          push_data;
     logic [71:0]          queue_head;
@@ -52,35 +52,32 @@ module atc_link_queue
     // ------------------------------------------------------------------------
     // First entries go before second entries, each in rotating bank order.
     // Taking a second entry keeps one bank's first entry for another link
-    // from holding up this link.
+    // from holding up this link. The mask of banks after the last grant is
+    // registered, so the pick starts from flops.
+    // Bit b is set when any bit below b is set
+    function automatic logic [NUM_BANKS-1:0] any_below(input logic [NUM_BANKS-1:0] bits);
+        logic [NUM_BANKS-1:0] below;
+        below[0] = 1'b0;
+        for (int b = 1; b < NUM_BANKS; b++) begin
+            below[b] = below[b-1] | bits[b-1];
+        end
+        return below;
+    endfunction
+
+    function automatic logic [NUM_BANKS-1:0] first_set(input logic [NUM_BANKS-1:0] request);
+        return request & ~any_below(request);
+    endfunction
+
     function automatic logic [NUM_BANKS-1:0] rotate_pick(
         input logic [NUM_BANKS-1:0] request,
-        input logic [NUM_BANKS-1:0] previous
+        input logic [NUM_BANKS-1:0] after
     );
-        logic [NUM_BANKS-1:0] above;
         logic [NUM_BANKS-1:0] upper;
-        logic [NUM_BANKS-1:0] pick;
-        logic                 found;
-        above = '0;
-        for (int b = 1; b < NUM_BANKS; b++) begin
-            above[b] = above[b-1] | previous[b-1];
+        upper = request & after;
+        if (upper != '0) begin
+            return first_set(upper);
         end
-        upper = request & above;
-        pick  = '0;
-        found = 1'b0;
-        for (int b = 0; b < NUM_BANKS; b++) begin
-            if (upper[b] && !found) begin
-                pick[b] = 1'b1;
-                found   = 1'b1;
-            end
-        end
-        for (int b = 0; b < NUM_BANKS; b++) begin
-            if (request[b] && !found) begin
-                pick[b] = 1'b1;
-                found   = 1'b1;
-            end
-        end
-        return pick;
+        return first_set(request);
     endfunction
 
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_request
@@ -88,15 +85,15 @@ module atc_link_queue
         assign next_request[b] = next_valid[b] & (next_link[b] == 2'(LINK));
     end
 
-    assign head_grant = rotate_pick(head_request, last_grant);
-    assign next_grant = (|head_request) ? '0 : rotate_pick(next_request, last_grant);
+    assign head_grant = rotate_pick(head_request, after_last);
+    assign next_grant = (|head_request) ? '0 : rotate_pick(next_request, after_last);
     assign push       = (|head_request) | (|next_request);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            last_grant <= '0;
+            after_last <= '0;
         end else if (push) begin
-            last_grant <= head_grant | next_grant;
+            after_last <= any_below(head_grant | next_grant);
         end
     end
 
