@@ -16,7 +16,7 @@ all: test
 # ----------------------------------------------------------------------------
 # Checks on every landing (what .ci/run calls)
 # ----------------------------------------------------------------------------
-test ci: lint bench mutants bank-gpl early floorplan-check
+test ci: lint bench coverage mutants bank-gpl early floorplan-check
 
 lint:
 	scripts/lint.sh
@@ -30,10 +30,18 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run signoff/atc_top.toml --only coverage --out $(BUILD)/signoff/coverage_top
+	$(SIGNOFF) run signoff/atc_bank.toml --only coverage --out $(BUILD)/signoff/coverage_bank
 
 early: bank-gpl top-synth
 	$(SIGNOFF) run signoff/atc_bank.toml --early $(BANK_GPL_ODB) --out $(BUILD)/signoff/early_bank
 	$(SIGNOFF) run signoff/atc_top.toml -D bank_views=none --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/early_top
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels, bank first (outside CI; takes hours)
+# ----------------------------------------------------------------------------
+signoff: bank-place bank-views top-place
+	$(SIGNOFF) run signoff/atc_bank.toml --out $(BUILD)/signoff/atc_bank
+	$(SIGNOFF) run signoff/atc_top.toml --out $(BUILD)/signoff/atc_top
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
