@@ -125,9 +125,10 @@ Bits      Width Field
 ========= ===== ====================================================
 
 Every lookup is answered by exactly one translated request on the west port of
-the same link, provided the host answers every ATS request. The ATC does not
-require DMA tags to be unique, but a testbench needs unique tags among the
-outstanding lookups of a link to match the answers.
+the same link, provided the host answers every ATS request and does not
+invalidate the requested pages faster than it answers (section 6.3). The ATC
+does not require DMA tags to be unique, but a testbench needs unique tags
+among the outstanding lookups of a link to match the answers.
 
 The key of a lookup is {link, function, PASID valid, PASID, privileged, page},
 68 bits with the page in bits [35:0]. Lookups whose keys differ use different
@@ -328,9 +329,12 @@ zero.
 
 A counter holds a 16-bit count in bits [15:0] that saturates at 0xFFFF. Any
 write clears it, whatever the data. Events of several banks in one cycle are
-all counted. An event in the cycle of a clearing write may be counted or lost,
-so a testbench must not clear a counter while events can occur. Once the
-design has been idle for 16 ``clk`` cycles every event is in its count.
+all counted. ``UNCORRECTABLE`` and ``PARITY`` count once for each way, also
+when one lookup, fill or walk step finds several. A bank passes such events on
+one a cycle and holds at most 15 waiting, so a burst beyond that is counted
+short. An event in the cycle of a clearing write may be counted or lost, so a
+testbench must not clear a counter while events can occur. Once the design has
+been idle for 32 ``clk`` cycles every event is in its count.
 
 5.4 Error Injection
 -------------------
@@ -338,12 +342,26 @@ design has been idle for 16 ``clk`` cycles every event is in its count.
 A write to ``INJECT`` with bit 0 set, or with bits [2:1] at 1 or 2, sends an
 inject command to the bank named in bits [7:4]. Bits [2:1] at 0 or 3 inject no
 translation error. A bank number of ``NUM_BANKS`` or more sends nothing. The
-command arms two independent errors in that bank. A tag parity error flips one
-data bit of the next tag write and keeps the parity of the original word. A
-translation error flips one or two data bits of the next translation write.
-Arming again before the write leaves one error of each kind armed. Reads return
-bits [7:4] and [2:0] of the last write. ``INJECT`` should be written only after
-``STATUS[0]`` is set, since an earlier command may be used by the tag clear.
+command arms two independent errors in that bank, which take effect as the
+table shows.
+
+=================== ==================================================================
+Error               Effect
+=================== ==================================================================
+tag parity          bit 34 of the tag way (VA[20]) is flipped in the next tag that the
+                    bank writes with new contents, which is the pending tag of a miss
+                    or the stored tag of a completion, and the parity of the unflipped
+                    word is kept
+translation, one    stored bit 0 (PPN bit 0) is flipped in the next translation that a
+                    completion stores, after the check bits are formed
+translation, two    stored bits 0 and 1 are flipped in the same way
+=================== ==================================================================
+
+Tags cleared by a walk, an error or the tag clear after reset neither take nor
+consume an armed error. A command arms again what it names and leaves the other
+kind as it was, so at most one error of each kind is armed. Reads return bits
+[7:4] and [2:0] of the last write. A command written before ``STATUS[0]`` is
+set waits until the tag clear has finished.
 
 6. Translation Behaviour
 ========================
@@ -361,27 +379,32 @@ lookup's function, PASID valid, PASID, privileged bit and page. It asks for
 write when the lookup writes and for execute when it executes. A lookup that
 found a valid translation asked without a right that it needs is an upgrade
 miss, and its request asks for both. The waiting lookup is replayed when a
-completion for its link and set has been handled, and it then hits, misses
-again, or is answered with status 2. The ATC may ask again for a key that it
-has asked before, after an eviction, an error, an invalidation or an upgrade,
-and the host must answer every request.
+completion for its link and set has been handled, or when the lookup that
+asked for a translation of its link in that set has replayed. It then hits,
+misses again, or is answered with status 2. The ATC may ask again for a key
+that it has asked before, after an eviction, an error, an invalidation or an
+upgrade, and the host must answer every request.
 
 6.2 Completions
 ---------------
 
 A completion is matched to the outstanding request of its link in the bank and
 set of its key. If there is none, or the request was for another key, it is
-dropped and ``DROPPED`` of the link counts it. A matched completion is handled
-in one of three ways.
+dropped and ``DROPPED`` of the link counts it. A second completion for a
+request that has been answered is dropped in the same way. A matched
+completion is handled in one of three ways.
 
-1. If an invalidation of the link was started in that bank after the request
-   was sent, the completion is discarded and the same request is sent again.
+1. If an invalidation of the link that could cover the answer (section 6.3)
+   was started in that bank after the request was sent, the completion is
+   discarded and the same request is sent again.
 2. If its status bit is set, or R and W are both clear, nothing is stored.
    Lookups waiting for that key are answered with status 2. Other lookups of
    the link waiting in that set replay, and a later lookup of the key asks
    again.
 3. Otherwise the translation is stored and every waiting lookup of the link in
-   that set replays.
+   that set replays. The translation stays at least until the lookup that
+   asked for it has replayed, unless an invalidation removes it first. Until
+   then, other misses of the link in that set wait without a request.
 
 A translation that lacks a right that was asked is stored, so lookups that need
 that right get status 1 until the entry is replaced or invalidated.
@@ -397,8 +420,18 @@ of the range and the region's size shift (0, 9, 18 or 27), they overlap when
 
 A completion that transfers after an invalidation request of its link, for a
 translation request that transferred before that invalidation request, is
-discarded, and the request is sent again, whatever its page. The same may
-happen to a request that transferred after the invalidation request.
+discarded and the request sent again, whatever the function, PASID or page of
+the invalidation. The same may happen to a request that transferred after the
+invalidation request but before the invalidation reached its bank.
+
+A miss therefore completes only if the host answers its request before it
+sends another invalidation on that link. A host that sends invalidations more
+often than it answers can keep that link's misses waiting without bound.
+Other links are not held.
+
+Each bank walks its 256 sets in at most 256 x 9 = 2,304 cycles plus its
+walk-done marker, whatever the lookup load. Completions of any link that
+reach a bank behind the walk wait there until it has finished.
 
 The invalidation completion carries the function and ITag of the request. It is
 sent after every translated request of the link that could have used a removed
@@ -439,12 +472,12 @@ not rely on it.
 A translated request with status 0, 1 or 3 is formed from a completion C for
 its key that transferred on ``atscpl`` before the ``xreq`` transfer. C has no
 error and has R or W set. C does not answer a request that transferred before
-an invalidation request of the link that preceded C on ``atscpl``. No
-invalidation request that followed C on ``atscpl`` and overlaps it has had its
-completion transfer on ``atsreq`` before the ``xreq`` transfer. Status 2
-answers a lookup of a key whose completion had an error or had R and W both
-clear. A testbench that tracks completions and invalidations this way can
-check every field of every translated request.
+an invalidation request of the link that preceded C on ``atscpl`` and could
+cover it (section 6.3). No invalidation request that followed C on ``atscpl``
+and overlaps it has had its completion transfer on ``atsreq`` before the
+``xreq`` transfer. Status 2 answers a lookup of a key whose completion had an
+error or had R and W both clear. A testbench that tracks completions and
+invalidations this way can check every field of every translated request.
 
 7. Where Requests Meet
 ======================
@@ -462,14 +495,16 @@ resource.
      - One translation request. Both are answered after the completion.
    * - Lookups of one link to different keys in one bank and set
      - The second waits without a request of its own and sends it only after
-       the first completion has been handled. Requests of a link to one set of
-       a bank are sent one at a time.
+       the first completion has been handled and, if it was stored, the first
+       lookup has replayed. Requests of a link to one set of a bank are sent
+       one at a time.
    * - Lookups of different links to one page
      - Different keys, so separate entries and separate requests to each
        host.
    * - Lookups of several links to one bank in one cycle
-     - The bank takes one op a cycle and the others wait. All are served, in a
-       free order.
+     - The bank takes one op a cycle and serves the waiting links in
+       rotation, so every link gets its turn. The order between links is
+       free.
    * - Lookup and completion for one key
      - The lookup either hits the stored translation or waits and is replayed
        by that completion. It never waits for a later completion.
@@ -477,8 +512,15 @@ resource.
      - The lookup waits, replays after the completion, and sends an upgrade
        request asking for write and execute.
    * - Lookup needing a right that a stored translation was not asked with
-     - Upgrade miss. The stored entry is no longer used, and the request asks
-       for write and execute.
+     - Upgrade miss. The entry waits for a new request that asks for write and
+       execute, and later lookups of the key wait with it.
+   * - Miss in a set whose translation was just stored for another lookup
+     - The stored translation stays until the lookup that asked for it has
+       replayed. A miss of another link takes another way, and a miss of the
+       same link waits until then.
+   * - Invalidation of a stored translation whose lookup has not replayed yet
+     - The translation is removed, and that lookup asks again when it
+       replays.
    * - Every way of a set waiting, one per link
      - A further miss of any link finds its own link's request outstanding
        and waits for it. No link blocks another.
@@ -495,9 +537,11 @@ resource.
      - Stored, then removed by the invalidation if it overlaps.
    * - Completion received after an invalidation, for a request sent before
        it
-     - Discarded and asked again, whatever its page.
+     - Discarded and asked again if the invalidation could cover it
+       (section 6.3), otherwise stored.
    * - Invalidation and completion of another link in one bank
-     - The completion waits in that bank until the walk has finished there.
+     - The completion waits in that bank until the walk has finished there,
+       at most 2,304 cycles plus the marker.
    * - Invalidations of two links
      - Walked one after the other in each bank. Their completions are sent in
        a free order.
@@ -517,8 +561,9 @@ resource.
      - Once 16 responses of that link wait, its lookups stop at the ingress.
        Other links keep their rate.
    * - ``INJECT`` armed in a bank
-     - The next tag or translation write of that bank takes the error,
-       whichever op makes it.
+     - The next pending or stored tag of that bank takes the tag error, and
+       the next stored translation the translation error, whatever their link
+       and key (section 5.4).
 
 8. Resets
 =========

@@ -9,13 +9,8 @@ as an error. ``model/atc_pipeline.m`` follows the bank pipeline cycle by cycle
 with its tag words, translation ways, owner flops and waiting slots, and has
 only the stalls of sections 6 and 7.
 
-Both models keep the owner of a stored fill in place. A fill that stores its
-translation leaves the owner marked filled until the owner's own replay has
-read the way, or a walk has cleared it. A filled way is hit like a valid way,
-is never a victim, and still counts as the link's way in that set. The owner's
-replay releases it and wakes the link's other parked slots of the set. If that
-replay needs more rights, or finds the way damaged, the same way becomes
-pending again for a new request.
+Both models keep the owner of a stored fill in place, marked filled, until
+its own replay has read the way or a walk has cleared it (section 5.7).
 
 ``make model`` runs both with Rumur through ``scripts/run_models.sh``, outside
 CI. The verifier that Rumur generates is compiled with ``cc -O2 -mcx16
@@ -68,14 +63,11 @@ data of that read. The tag word write (both ways, merged into the word read by
 the op), the translation write and every flop update of an op happen together
 at the edge at which it leaves the output register.
 
-A read of set ``s`` is not issued while an op to ``s`` is in the SRAM address
-register, or is in the compare register and will write or change a flop (only
-a lookup that hits changes nothing). No read is issued at an edge at which a
-write leaves the output register. An error replay reads no tag but takes part
-in the interlock like any replay. The walk reads its sets in order, and its
-last op carries the walk-done marker out of the output register together with
-its write. The stale marking of section 6.1 takes place one cycle after the
-walk reaches the head of the fill queue.
+The set interlock is that of section 7, counted at the arbitration cycle,
+and an error replay takes part in it. The walk reads its sets in order, and
+its last op carries the walk-done marker out of the output register together
+with its write. The stale marking takes place one cycle after the walk reaches
+the head of the fill queue.
 
 ========================== ===== =================================================
 Item                       Size  Note
@@ -181,7 +173,13 @@ buffer credit. It counts ``crd_ready`` at the ingress directly, takes a
 replay's lookup from the slot without the register file read, and has no tag
 clear after reset, no injection command (stored errors appear in the SRAM
 directly) and no SEC-DED correction. Page sizes are left to the message model.
-The victim protection that a bank may add for woken replays is not modelled.
+
+At the start of a walk both models mark stale every sent owner of the walked
+link that is not filled. Their keys share one function, one PASID and one
+512 GB region, so this is the marking of section 6.1, which the bank makes
+during the walk while no completion can be handled. The forward-progress
+limit of section 5.7 cannot show, because the message model bounds the remaps
+of a run.
 
 With a second lookup of link 1, or stored errors together with link 1, either
 model runs past five minutes. Those configurations are not checked.
@@ -204,8 +202,10 @@ pipeline, stored errors     2,877,814       23 no error
 Every rule of section 15.6 is also switched off once by a constant at the top
 of its model, and ``make model`` requires each of those runs to fail with the
 named property. These runs use one thread, so that Rumur reports the shortest
-counterexample, and some use a smaller budget. Each counterexample is a test
-case of the testbench, named in the table.
+counterexample, and some use a smaller budget. Each counterexample is to
+become a directed test case of the testbench under the name in the table.
+These cases are planned. The MASHHAD-ATC Design Review names the runs that
+cover the same hazards now.
 
 .. list-table::
    :header-rows: 1
@@ -281,40 +281,33 @@ case of the testbench, named in the table.
 15.6 Decisions
 --------------
 
-Writing the models fixed the rules below. Each is part of this specification.
+Writing the models fixed the rules below. Each is part of this specification,
+and a rule stated in an earlier section is only named here.
 
 1. An upgrade miss takes the matching way as its victim (section 5.2), so a
    key never occupies two ways of a set and the way select stays one-hot.
 2. A stored fill keeps its owner, marked filled, until the owner's replay has
-   read the way, as described at the head of this section. Without it a
-   replay woken by the same fill can take the way for an upgrade, or a miss
-   of another key can evict it, before the owner's replay arrives, and the
-   fill answers nobody.
-3. An error replay reads no tag but holds its set in the interlock like any
-   other replay. Otherwise a fill of its link and set that leaves the output
-   register while the replay is in flight sees the slot parked, marks it
-   ready again and sends a second ``crd_ready`` pulse for a slot that is then
-   freed.
-4. A slot that a replay takes at the same edge as a wake of its set was still
-   ready before that edge. The wake leaves it alone, and the replay clears
-   its ready flag, so one pulse stands for one replay.
+   read the way (section 5.7).
+3. An error replay reads no tag but takes part in the set interlock like any
+   other replay (section 5.5).
+4. A replay that picks a slot at the same edge as a wake of its set wins, so
+   one ``crd_ready`` pulse stands for one replay (section 5.5).
 5. Every tag write, translation write and flop update of an op leaves from the
    output register at one edge, because SEC-DED in the output stage decides
    the uncorrectable and upgrade outcomes. The interlock of section 7 is then
-   stated by the registers that arbitration sees, as in section 15.2.
-   Checking the compare and output registers instead, one stage late, lets a
-   same-set read in one cycle early.
+   stated by the registers that arbitration sees. Checking the compare and
+   output registers instead, one stage late, lets a same-set read in one
+   cycle early, and two lookups of one key on consecutive cycles both miss.
 6. A walk that has waited three cycles goes first whenever its set is free,
    and other ops may use the cycles in which it is held by the interlock.
    With two sets a walk read waits at most 7 cycles in the model. With 256
    sets two other ops can enter in the two interlock cycles instead of one,
    and their writes take the port once each, so in the bank a walk read waits
-   at most 8 cycles. Reads are then at most 9 cycles apart under any load,
-   and a walk of 256 sets takes at most 256 x 9 cycles plus the marker.
+   at most 8 cycles. This gives the walk time of section 6.1.
 7. The walk-done marker leaves with the last op of the walk, at the edge of
    its write. A stream of hits takes the return bus every cycle, so a marker
    that waited for a free cycle could wait without bound.
-8. The stale marking happens one cycle after the walk reaches the head of the
+8. The stale marking starts one cycle after the walk reaches the head of the
    fill queue, and only for owners that are not filled. A fill that has
    passed its compare before then still writes its way. Its completion
    arrived before the invalidation, and the walk clears the way.

@@ -79,11 +79,21 @@ Total                                            about 17,800
 =============================== ========= ====== =======
 
 With read multiplexers (about 4,000 cells), bus repeaters (about 4,800,
-section 11) and control, the top comes to about 30,000 cells. This is an
-estimate until the first synthesis. Eight banks then give about 222,000 cells
-against the requirements' 209,000, and six banks about 174,000, so eight are
-kept. The first synthesis of each level confirms the choice before the outline
-is fixed at RTL freeze.
+section 11) and control, the top was estimated at about 30,000 cells. The
+first synthesis of each level gave the counts below, without bus repeaters.
+
+=================== ===================== ============ ============ ===========
+Level               Run                   All cells    Logic cells  Flip-flops
+=================== ===================== ============ ============ ===========
+``atc_bank``        atc_bank-synth-1      20,406       18,055       3,787
+``atc_top``         atc_top-synth-1       54,672       50,624       17,341
+=================== ===================== ============ ============ ===========
+
+Logic cells exclude buffers and ties, and the top's counts exclude the bank
+instances. The top is about 1.7 times its estimate, mostly in the flops of
+its queues and buffers. Eight banks give about 218,000 cells against the
+requirements' 209,000, and six banks at most 177,000, so eight are kept. The
+outline is fixed at RTL freeze.
 
 2. Addresses, Fields and Hashes
 ===============================
@@ -215,9 +225,15 @@ Each link has a 4-entry ingress queue. The issue stage looks at the two oldest
 entries of each link. The second may go first only if it names a different
 bank, so lookups of one link to one bank are issued in order. Within a link a
 replay grant goes first, then the oldest entry, then the second. At most one op
-goes to each bank and at most one op leaves each link in a cycle, and the
-priority among links rotates. Every op needs the credits of section 4 before it
-is issued.
+goes to each bank and at most one op leaves each link in a cycle. Every op
+needs the credits of section 4 before it is issued.
+
+Each bank has its own priority pointer over the links, which moves past the
+link that the bank last served. When several links propose the same bank, that
+bank's pointer decides, for first and second proposals alike. A single pointer
+that moved every cycle is not enough. Four links that share one set get a bank
+input credit only every second cycle, which meets such a pointer in two of its
+four positions, so two links were never served.
 
 The ingress queue is not a credit pool. ``lkup_ready`` is registered, so two
 lookups can arrive after the queue has seen itself full. Four entries cover
@@ -227,17 +243,29 @@ those two and the two-entry issue window.
 ----------
 
 The response of a bank enters that bank's return buffer at the west end.
-Translated requests at the buffer head go to the 8:1 arbiter of their link,
-which moves one response a cycle into the link queue with rotating priority. A
-walk-done marker at the head is taken by the invalidation engine of its link.
-An ATS translation request from a bank does not use the return buffer. It goes
-into the ATS slot of that bank and link. The link queue head feeds the ``xreq``
-output register, and the queue is bypassed when it is empty and the output is
-free.
+Each buffer offers its two oldest entries to the 8:1 arbiters of their links,
+and each arbiter moves one response a cycle into its link queue. An arbiter
+takes a first entry if any bank offers one for its link, in rotating order, and
+otherwise a second entry whose first entry belongs to another link. A second
+entry never passes a first entry of its own link, so responses of one link and
+bank keep their order. A walk-done marker leaves only as the first entry, and
+is then taken by the invalidation engine of its link. Two entries can leave one
+buffer in a cycle, and the second credit pulse to the bank follows a cycle
+later. An ATS translation request from a bank does not use the return buffer.
+It goes into the ATS slot of that bank and link. The link queue head feeds the
+``xreq`` output register, and the queue is bypassed when it is empty and the
+output is free.
+
+Offering only the head was not enough at four lookups a cycle. A head that
+waited for a busy arbiter held back the entries of other links behind it and
+kept the bank's return credits (section 4.1), so the bank stalled and the link
+credits ran out. The sustained workload (``+test=workload``) then gave 3.254
+hits a cycle. The second entry removes that head-of-line blocking.
 
 Responses of one link can leave in a different order from their lookups,
-because a parked lookup is overtaken, and the DMA tag identifies them. Hits of
-one link to one bank keep the order of their lookups.
+because a parked lookup is overtaken or two banks answer together, and the DMA
+tag identifies them. Hits of one link to one bank keep the order of their
+lookups.
 
 4. Flow Control and Credit Pools
 ================================
@@ -245,7 +273,8 @@ one link to one bank keep the order of their lookups.
 Every shared path is entered only with a credit, so that no buffer whose drain
 depends on one link can block another link. Each pool is listed below with its
 loop, which is the number of cycles from the edge that takes a credit to the
-edge at which the same credit can be taken again, without contention.
+edge at which the same credit can be taken again, without contention. The
+return buffer's loop is measured (section 4.1), and the others are derived.
 
 ================== ============== ===== ===== =============== =====================
 Pool               Holder         Size  Loop  Taken by        Returned by
@@ -259,8 +288,10 @@ waiting slots      ingress, per   16    6     issue of a      ``crd_release``
                    link and bank              lookup
 replay ready       ingress, per   count       ``crd_ready``   replay grant issued
                    link and bank              pulse
-return buffer      bank           6     4     response or     ``fil_ret_credit``
-                                              marker sent
+return buffer      bank           6     7     issue of a      ``fil_ret_credit``,
+                                              lookup, replay  or the op parks
+                                              or last walk
+                                              set
 ATS request        bank, per link 1     4     ATS request     ``fil_ats_credit``
                                               sent
 fill queue         fill arbiter,  2     4     fill, walk or   ``rsp_fill_pop``
@@ -305,20 +336,38 @@ stage, so misses do not hold output credits while they wait for a host.
 waiting entries, 16 for each link, which equals the output credits of a link.
 A link can therefore park every lookup that it can have in flight in a single
 bank. A hit returns its slot credit at the bank output (edge 6), counted at the
-east end at edge 7 and used again at edge 8, a loop of 6 cycles.
+east end at edge 7 and used again at edge 8, a loop of 6 cycles. A parked
+lookup keeps its credit until its response leaves the bank. Every response for
+a lookup, fresh or replayed, returns it with ``crd_release``, whatever its
+status (a hit, an access denial or the status 2 of an error replay).
 
 **Replay ready.** Each ``crd_ready`` pulse stands for one parked request made
 ready, and the ingress counts them for each link and bank. A grant names only
 the link, and the bank picks a ready slot of that link. A count, rather than a
 level, keeps the ingress from sending grants that find nothing.
 
-**Return buffer (6).** The bank sends at edge 6, the entry is written at edge 7
-and moved into the link queue at edge 8, where ``fil_ret_credit`` is
-registered. The pulse reaches the bank input register at edge 9 and is used at
-the bank output at edge 10, a loop of 4 cycles. Four entries let a bank send
-every cycle while its heads always win their link arbiter. A head that loses
-waits one cycle for each bank ahead of it in the rotation, and the two further
-entries cover two such losses without stalling the bank output.
+**Return buffer (6).** A bank takes a return credit when it issues an op that
+may respond (a lookup, a replay or the last set of a walk), and gets it back
+at once if the op parks. Without contention the response leaves the bank at
+edge 6, is written at the west end at edge 7 and moves into its link queue at
+edge 8, where ``fil_ret_credit`` is registered. The bank counts the credit from
+the cycle in which its pin register holds the pulse. The loop from one issue to
+the next issue that can use the same credit is then about 7 cycles, so six
+credits carry about 0.86 responses a cycle in each bank. The bank's rate
+testbench (``tb/unit/atc_bank_rate_tb.sv``, one bank, 2,000 cycles) gave the
+rates below.
+
+==================== ======================
+Return credit loop   Hits a cycle, one bank
+==================== ======================
+about 7 cycles       0.844
+about 9 cycles       0.664
+==================== ======================
+
+The sustained workload needs 0.46 hits a cycle from each bank on average, so
+the loop limits a bank only in bursts. A return-buffer head that waits makes
+the loop longer, which is one reason why the buffers offer two entries
+(section 3.2).
 
 **ATS request (1 per link).** Each bank and link has one ATS slot at the west
 end, so the bank holds one credit for it. Further misses of the link wait on
@@ -352,11 +401,13 @@ is waiting to enter, and a walk never waits for the drain.
 
 Each waiting slot has flops beside it: valid, set, ready, ready-error and
 waits-on-key. A slot that originated the outstanding ATS request of its link
-for its set is the owner, and it also holds the way, sent, stale, ask-write and
-ask-execute. A link has at most one owner in a set of a bank, so at most one
-ATS request is outstanding for each link, bank and set. A way is pending
-exactly when an owner holds it. The owner flops decide this, not the tag state,
-so a parity error in a pending tag loses nothing. An owned way is never chosen
+for its set is the owner, and it also holds the way, sent, stale, filled,
+ask-write and ask-execute. A link has at most one owner in a set of a bank, so
+at most one ATS request is outstanding for each link, bank and set. An owner is
+pending until its completion is stored, and filled from then until its own
+replay has read the way (section 5.7). A way is owned exactly when an owner
+holds it. The owner flops decide this, not the tag state, so a parity error in
+a pending tag loses nothing. An owned way, pending or filled, is never chosen
 as a victim.
 
 5.2 Lookup and Replay
@@ -366,32 +417,34 @@ A way matches an op when it is valid or owned, its parity is good, and its key
 fields equal the lookup's. At the compare and output stages an op takes exactly
 one of the following outcomes.
 
-1. A matching valid way is a hit when the lookup needs no right beyond those
-   that were asked. A single-bit translation error is corrected
-   (``evt_corrected``). An uncorrectable error invalidates the way
-   (``evt_uncorrectable``), and the op goes on as a miss. The status is 1
-   (access denied) when the lookup writes and W is clear, when it reads and R
-   is clear, or when it executes and Exe is clear. Otherwise the status is 3
-   (untranslated only) when U is set, and 0 when it is not.
-2. A matching valid way whose asked rights lack write for a writing lookup, or
-   execute for an executing one, gives an upgrade miss. It takes step 4 with
-   both write and execute asked, and the matching way is its victim, so a key
-   never occupies two ways of a set.
-3. A matching owned way parks the op with waits-on-key set and sends no
+1. A matching way that is valid or filled is a hit when the lookup needs no
+   right beyond those that were asked. A single-bit translation error is
+   corrected (``evt_corrected``). The status is 1 (access denied) when the
+   lookup writes and W is clear, when it reads and R is clear, or when it
+   executes and Exe is clear. Otherwise the status is 3 (untranslated only)
+   when U is set, and 0 when it is not.
+2. A matching valid or filled way whose asked rights lack write for a
+   writing lookup, or execute for an executing one, gives an upgrade miss. It
+   takes step 5 with both write and execute asked, and the matching way is its
+   victim, so a key never occupies two ways of a set.
+3. A matching valid way with an uncorrectable translation is invalidated
+   (``evt_uncorrectable``), and the op takes step 5. If its link owns no way
+   in the set, that way is its victim, as for an upgrade. A filled way is left
+   to its owner, so another slot's lookup that finds it uncorrectable parks
+   with waits-on-key clear.
+4. A matching pending way parks the op with waits-on-key set and sends no
    request.
-4. On a miss, an op whose link already owns a way in the set parks with
-   waits-on-key clear and sends no request. Otherwise a victim is chosen among
-   the ways that are not owned: a way with a parity error first, then an
-   invalid way, then a valid way in round-robin order (one 2-bit pointer per
-   bank). The pending tag is written to it, the slot becomes its owner with
-   sent clear, and the request goes on the link's unsent list. The op parks
-   with waits-on-key set.
+5. On a miss, an op whose link already owns a way in the set, pending or
+   filled, parks with waits-on-key clear and sends no request. Otherwise a
+   victim is chosen among the ways that are not owned: a way with a parity
+   error first, then an invalid way, then a valid way in round-robin order
+   (one 2-bit pointer per bank). The pending tag is written to it, the slot
+   becomes its owner with sent clear, and the request goes on the link's
+   unsent list. The op parks with waits-on-key set.
 
 Every way that is not owned and has a parity error is invalidated by the same
-tag write, with one ``evt_parity`` pulse for each way. A lookup parks in any
-free slot of its link, and a replay stays in its own slot. Both pulse
-``crd_park``. A response that leaves the bank for a lookup or a replay returns
-the waiting-slot credit with ``crd_release``.
+tag write. A lookup parks in any free slot of its link, and a replay stays in
+its own slot. Both pulse ``crd_park``.
 
 5.3 ATS Requests
 ----------------
@@ -401,13 +454,19 @@ it reads the owner's lookup from the waiting file and sends the request on its
 return bus. No-write is set when write was not asked, and execute-asked is set
 when execute was. The owner is then marked sent.
 
+An ATS request needs no return credit, but it needs an output cycle that no
+response takes. While one waits, and the SRAM address and compare registers
+both hold ops that may respond, the bank issues no further op that may respond.
+A stream of hits therefore cannot hold a request back.
+
 5.4 Fills
 ---------
 
 A completion at the head of the fill queue looks for the owner of its link and
-set. If there is none, or the owner's parked lookup has a different key, the
-completion is dropped and ``evt_drop`` counts it for the link. Otherwise the
-outcome depends on the owner and the completion.
+set. It matches only a pending owner whose request has been sent and whose
+parked lookup has the completion's key. Any other completion, including a
+second one for a filled owner, is dropped and ``evt_drop`` counts it for the
+link. A matched completion is handled as follows.
 
 * **Stale owner.** The completion is discarded. Sent and stale are cleared,
   and the request returns to the unsent list to be asked again.
@@ -415,8 +474,8 @@ outcome depends on the owner and the completion.
   owner is cleared. Every parked slot of that link and set becomes ready, and
   those with waits-on-key set are marked ready-error.
 * **Any other completion.** The tag (valid, with parity) and the translation
-  (with SEC-DED) are written to the owned way and the owner is cleared. Every
-  parked slot of that link and set becomes ready.
+  (with SEC-DED) are written to the owned way, and the owner becomes filled.
+  Every parked slot of that link and set becomes ready.
 
 A translation with R and W clear means that the page is not present. It is
 never stored, because a host sends no invalidation when the page is mapped
@@ -432,18 +491,63 @@ cycle for each link, and counts those still to be sent.
 
 A replay grant names a link. The bank takes a ready slot of that link, reads
 its lookup from the waiting file and runs it through the pipeline as in
-section 5.2. A ready-error slot is answered with status 2 (translation failed)
-without a tag read, and its slot is freed. Because every parked slot of the
-link and set is woken on any fill outcome, a lookup that parked behind another
-key's request replays and sends its own request.
+section 5.2. Because every parked slot of the link and set is woken on any
+fill outcome, a lookup that parked behind another key's request replays and
+sends its own request.
+
+A ready-error slot is answered with status 2 (translation failed) without a
+tag read, and its slot is freed. The error replay still takes part in the set
+interlock of section 7 like any other replay. Otherwise a fill of its link and
+set that completes while the replay is in flight finds the slot parked, makes
+it ready again and sends a second ``crd_ready`` pulse for a slot that is being
+freed.
+
+A slot that a replay picks at the same edge as a wake of its set was already
+ready before that edge. The wake leaves it alone and the replay clears its
+ready flag, so the replay wins and each ``crd_ready`` pulse stands for one
+replay.
+
+The replay of a filled owner ends the filled state. If it hits, the owner is
+released, and every parked slot of its link and set is made ready as by a
+fill, because the link's other misses in the set parked behind the owner and
+nothing else would wake them. If it does not hit, because it needs an upgrade
+or finds the way uncorrectable or with a parity error, the same way becomes
+pending again with a new request and the slot stays the owner.
 
 5.6 Tag Clear
 -------------
 
-After reset each bank writes zero tags to sets 0 to 255, one set a cycle in
-both tag SRAMs, and then raises ``crd_init_done``. Until every bank has done
-so, the ingress holds ``lkup_ready`` low, the inbound queues grant no
-``atscpl_credit`` and ``STATUS[0]`` reads zero.
+The bank registers ``rst_n`` once at its pin, so its reset acts one cycle after
+the pin. After reset each bank writes zero tags to sets 0 to 255, one set a
+cycle in both tag SRAMs, and raises ``crd_init_done`` 258 cycles after
+``rst_n`` rises at its pin. Until every bank has done so, the ingress holds
+``lkup_ready`` low, the inbound queues grant no ``atscpl_credit`` and
+``STATUS[0]`` reads zero.
+
+5.7 Forward Progress
+--------------------
+
+Every stored translation answers at least the lookup that asked for it,
+because the way stays owned, marked filled, until the owner's replay has read
+it. A filled way is hit like a valid way by any lookup of its key. It is never
+a victim, and the link counts as owning a way in the set, so its other misses
+there park. A walk that clears a filled way releases its owner one cycle after
+the clear is written, and the owner's replay then misses and asks again.
+
+Without the filled state a set with more keys than ways can livelock. Another
+miss takes the filled way during the round trip of the owner's replay grant,
+or a replay woken by the same fill takes it for an upgrade, and the same key
+is asked for again and again while its lookups wait.
+
+One limit remains. A completion whose request was sent before an invalidation
+of its link is discarded and asked again (section 6.1), whatever the function,
+PASID or page of that invalidation. A link whose host sends invalidations more
+often than it answers translation requests therefore gets no new translation
+until the invalidations slow down. Other links are not affected. Narrowing
+the marking to the function, the PASID and the 512 GB region of the request
+would confine the limit to invalidations that can cover the answer. It needs
+the owners' keys to be read from the waiting file during the walk, and it is
+not part of this design.
 
 6. Invalidation
 ===============
@@ -456,32 +560,47 @@ banks on the fill bus, in order with the completions of that link.
 6.1 Walk
 --------
 
-When the walk reaches the head of a bank's fill queue, every owner of the link
-with sent set becomes stale, whatever its address. A completion for such an
-owner may have been overtaken by the invalidation, since invalidations are
-posted. It is discarded and asked again, so a translation that crossed an
-invalidation is never used, large pages included.
+When the walk reaches the head of a bank's fill queue, the bank marks stale
+every owner of the link that has sent its request and is not filled, whatever
+its function, PASID or page. The rule is broader than the invalidation needs,
+because the requested key lives in the waiting file and not in flops, and a
+pending request of a large page can be answered with a translation that the
+invalidation covers even when the requested page lies outside its range.
 
-The walk then reads sets 0 to 255 in free pipeline slots and is guaranteed at
-least one slot in four. A valid way that is not owned is cleared when its link
-and function match and its PASID matches (any PASID, and none, for a global
-invalidation), and its page range overlaps the invalidated range. With
-``k = max(range, size shift)``, where the size shift is 0, 9, 18 or 27, the
-ranges overlap when ``page >> k`` equals ``inv_page >> k``. A ``k`` of 36 or
-more matches every page. Ways that are not owned and have a parity error are
-cleared as well. In an idle bank a walk takes about 256 cycles plus one cycle
-for each clear, and in a fully loaded bank about four times as long. These are
-estimates.
+A completion for a stale owner may have been overtaken by the invalidation,
+since invalidations are posted. It is discarded and asked again, so a
+translation that crossed an invalidation is never used, large pages included.
+The fill queue head stays on the walk until its marker has left (section 6.2),
+so no completion behind the walk is handled before the marking.
+
+The walk reads sets 0 to 255 in order. A valid or filled way is cleared when
+its link and function match, its PASID matches (for an invalidation that is
+not global, both PASID valid and PASID), and its page range overlaps the
+invalidated range. With ``k = max(range, size shift)``, where the size shift
+is 0, 9, 18 or 27, the ranges overlap when ``page >> k`` equals
+``inv_page >> k``. A ``k`` of 36 or more matches every page. A single-bit
+error in the stored size is corrected before the compare. Valid and filled
+ways with an uncorrectable translation, and ways that are not owned and have a
+parity error, are cleared whatever their key. Pending ways are left to their
+owners.
+
+A walk that has waited three cycles goes ahead of every other op once its set
+is free, and otherwise takes the cycles that no other op uses (section 7).
+Each walk read then waits at most 8 cycles after the previous one, whatever
+the load (section 15.6). Reads are at most 9 cycles apart, and a walk of 256
+sets takes at most 256 x 9 = 2,304 cycles plus its marker. In an idle bank it
+takes about 256 cycles plus one for each clear.
 
 6.2 Marker Rule
 ---------------
 
 Each bank sends a walk-done marker on its return bus after the write of its
-last set, and after every op that read the tags before that write has left the
-output stage. The head of the fill queue stays until then, so fills of any
-link behind the walk wait for it in that bank. The return buffer is in order,
-so every response that the bank sent before the marker has entered its link
-queue by the time the engine takes the marker.
+last set, after every op that read the tags before that write has left the
+output stage. The head of the fill
+queue stays until then, so fills of any link behind the walk wait for it in
+that bank. A marker leaves its return buffer only as the first entry, so every
+response that the bank sent before the marker has entered its link queue by
+the time the engine takes the marker.
 
 6.3 Completion and Drain
 ------------------------
@@ -497,18 +616,27 @@ so a link whose ``xreq_ready`` is held low still accepts completions.
 7. Set Interlock
 ================
 
-In-flight tag writes were first to be forwarded to the compare stage. The
-design replaces that with an interlock. An op is not issued to the SRAMs while
-an older op to the same set is in the SRAM or compare stage, or is in the
-output stage with a write still to be performed. Ops to different sets follow
-back to back, and a write takes the SRAM port ahead of a read. No op can
-therefore read a set between another op's read and write of it.
+An op to set ``s`` is held from the cycle in which an older op to ``s`` is
+issued, which is its SRAM read cycle, until that op's write is done or it is
+known not to write. Ops to different sets follow back to back. Counted at the
+arbitration cycle, a read of ``s`` is not issued while an op to ``s`` is in the
+SRAM address register, or is in the compare register and will write the set
+or change a slot. Only a hit that releases no owner and finds no error does
+neither. No read is issued in a cycle in which a write leaves the output
+register, because the write takes the SRAM port. No op can therefore read a
+set between another op's read and write of it.
 
-The tag word holds two ways, so every tag write is a read-modify-write of 128
-bits. Forwarding would have to merge words from two later stages into the
-compare path right behind the SRAM read, which is the critical path at 1 GHz,
-and each forwarding case would have to be proved. The interlock compares 8-bit
-set indices against three stages and is simpler to prove. It also gives the
+The arbitration takes, in this order, a walk that has waited three cycles and
+whose set is free, the fill at the head of the fill queue, a replay, the
+lookup at the head of the input queue, and the walk in a cycle that no other
+op takes. An op that may respond also needs a return credit (section 4.1).
+
+In-flight tag writes were first to be forwarded to the compare stage. The tag
+word holds two ways, so every tag write is a read-modify-write of 128 bits.
+Forwarding would have to merge words from two later stages into the compare
+path right behind the SRAM read, which is the critical path at 1 GHz, and each
+forwarding case would have to be proved. The interlock compares 8-bit set
+indices against two registers and is simpler to prove. It also gives the
 marker rule of section 6.2 without a special case.
 
 Page runs pay for it. Every lookup of a page has the same key and so the same
@@ -522,16 +650,23 @@ Each tag way carries even parity over its 62 data bits. Each translation way
 carries a SEC-DED code over its 47 data bits. The outcomes are given in
 section 5. A way with a tag parity error or an uncorrectable translation is
 never used. It is invalidated and becomes the first victim of its set, unless
-it is owned, in which case the fill rewrites it. A corrected translation is
-used and is not rewritten, so each later hit on it counts again.
+it is owned. A pending way is rewritten by its fill, and a filled way by its
+owner's replay, which makes it pending again. A corrected translation is used
+and is not rewritten, so each later hit on it counts again.
 
 Every detection is a single-cycle event at the bank's ``evt_`` pins, counted by
-16-bit saturating registers in the register block. The ``INJECT`` register
-sends an inject command to one bank over the fill bus. The command arms one
-flipped data bit (parity kept) on the next tag write of that bank, and one or
-two flipped bits on its next translation write. This lets the testbench reach
-every error path from the ports. The register fields are given in the
-MASHHAD-ATC Interface Specification, section 5.
+16-bit saturating registers in the register block. ``evt_parity`` and
+``evt_uncorrectable`` pulse once for each way. When one op finds several ways,
+the bank sends one pulse a cycle from a backlog that holds up to 15 events and
+loses any beyond that.
+
+The ``INJECT`` register sends an inject command to one bank over the fill bus,
+so that the testbench can reach every error path from the ports. The command
+arms a tag error for the next tag that the bank writes with new contents (the
+pending tag of a miss or the valid tag of a fill) and a translation error for
+the next translation written by a fill. Clears neither take nor consume them.
+The flipped bits and the register fields are given in the MASHHAD-ATC
+Interface Specification, section 5.4.
 
 9. Clocks, Resets and Modes
 ===========================
@@ -595,9 +730,9 @@ synchronizer. The RTL ties ``scan_out`` low and the flow stitches the chains.
 In ``test_mode`` the reset synchronizers pass the reset pin straight through.
 
 Clock gates are instances of ``atc_clock_gate``, a wrapper around
-``ICGx1_ASAP7_75t_R``. Their test enable is ``test_mode``, so every gate is
-open in ``shift``. SRAMs, clock gates and synchronizers are always reached
-through their wrappers.
+``ICGx1_ASAP7_75t_R``. Their test enable is ``test_mode`` or ``scan_en``, so
+every gate is open in ``shift``. SRAMs, clock gates and synchronizers are
+always reached through their wrappers.
 
 10. Floorplan
 =============
@@ -803,28 +938,38 @@ flat timing across both levels on extracted parasitics in every placement.
 Each link offers one lookup a cycle, the rate of a Gen5 x16 link at 64-byte
 requests. The block must sustain 3.6 hits a cycle in aggregate with eight
 banks (3.3 with six), and a hit must take at most 11 cycles without
-contention. Both figures will come from the testbench and neither has been
-measured yet.
+contention.
 
 The sustained workload is the traffic that the requirements' figures describe,
 since those figures grow with the bank count, which only independent pages
 give. Each of the four links offers a lookup every cycle, and the page of
-every lookup is drawn independently and uniformly from a warm set of 256
-filled pages of its link. The figure is the rate of status-0 transfers at the
-west ports over 10,000 cycles, and the same window gives the activity for
-power. The settings are given in the MASHHAD-ATC Interface Specification,
-section 9.
+every lookup is drawn independently and uniformly from a warm set of filled
+pages of its link. The figure is the rate of status-0 transfers at the west
+ports, and the same window gives the activity for power. The settings are
+given in the MASHHAD-ATC Interface Specification, section 9.
 
-A link that streams one page keeps one bank and one set busy, so page-sequential
-traffic is bounded near 8 (1 - (7/8)^4) = 3.31 hits a cycle even before the
-set interlock of section 7 spaces the lookups of each run. The page-run variant
-of the workload (runs of 64 lookups to one page) is measured and reported as
-its own figure, without a target.
+A link that streams one page keeps one bank and one set busy, so
+page-sequential traffic is bounded near 8 (1 - (7/8)^4) = 3.31 hits a cycle.
+The set interlock lowers this further, since a hit holds its set for one cycle
+and a bank serves one set at most every second cycle (section 7). Four links
+then reach about 2 hits a cycle at most. The page-run variant of the workload
+(runs of 64 lookups to one page) is reported as its own figure, without a
+target.
 
-15. Protocol Models
-===================
+The testbench run ``+test=workload`` on the RTL of commit 9384f3e gave the
+figures below.
 
-Two Murphi models check the protocol at the smallest size at which requests
-collide: a message model of lookups, ATS requests, completions and
-invalidations across links, and a cycle-by-cycle model of the bank pipeline
-with its tag and owner tables and the set interlock.
+======================================= ============== ===========
+Figure                                  Limit          Measured
+======================================= ============== ===========
+Hit latency without contention          at most 11     9 cycles
+Sustained hits a cycle, eight banks     at least 3.6   3.679
+Page-run hits a cycle                   none           1.783
+======================================= ============== ===========
+
+That run measures over 2,000 cycles, with a warm set of 64 keys for each link
+(8 in each bank, each key alone in its set), 30% writes and 10% executes. The
+10,000 cycles and 256 read-only keys of the Interface Specification,
+section 9.2, have not been run yet.
+
+.. include:: protocol_models.rst
