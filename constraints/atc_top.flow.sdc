@@ -13,6 +13,13 @@ set_clock_uncertainty -setup 30 [get_clocks {clk mgmt_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk mgmt_clk}]
 
 # ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Test mode low: it is static, and free it would time the reset bypass at the
+# core period into every port gate and reset path of the die
+set_case_analysis 0 [get_ports test_mode]
+
+# ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
 set east_inputs  [get_ports {lkup_valid* lkup_data*}]
@@ -73,21 +80,21 @@ set_output_delay {*}$core_outside 0 $core_scan_out
 set_input_delay  {*}$mgmt_outside 0 [get_ports "scan_in\[$mgmt_chain\]"]
 set_output_delay {*}$mgmt_outside 0 [get_ports "scan_out\[$mgmt_chain\]"]
 
-# Scan controls stay free in the flow, so that shift paths are timed and
+# Scan enable stays free in the flow, so that shift paths are timed and
 # repaired for hold at the functional periods
-set_input_delay  {*}$core_outside -max 400 [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en test_mode}]
-set_input_delay  {*}$mgmt_outside -max 400 [get_ports {scan_en test_mode}] -add_delay
-set_input_delay  {*}$mgmt_outside -min 0   [get_ports {scan_en test_mode}] -add_delay
+set_input_delay  {*}$core_outside -max 400 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
+set_input_delay  {*}$mgmt_outside -max 400 [get_ports scan_en] -add_delay
+set_input_delay  {*}$mgmt_outside -min 0   [get_ports scan_en] -add_delay
 
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# Asynchronous assertion: each reset reaches only the clear pins of its
-# synchronizers in both domains, so its wire is bounded and has no hold relation
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n}]
+# Asynchronous assertion: each reset reaches the clear pins of its
+# synchronizers in both domains, so its wire to them is bounded
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n}] -to [all_registers]
 # Released by the synchronizers, so no hold relation to either clock
-set_false_path -hold -from [get_ports {rst_n mgmt_rst_n}]
+set_false_path -hold -from [get_ports {rst_n mgmt_rst_n}] -to [all_registers]
 
 # ------------------------------------------------------------------------------
 # Register port crossing

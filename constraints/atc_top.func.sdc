@@ -76,19 +76,23 @@ for {set chain 0} {$chain < $mgmt_chain} {incr chain} {
     lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$core_outside 0 $core_scan_in
-set_output_delay {*}$core_outside 0 $core_scan_out
-set_input_delay  {*}$mgmt_outside 0 [get_ports "scan_in\[$mgmt_chain\]"]
-set_output_delay {*}$mgmt_outside 0 [get_ports "scan_out\[$mgmt_chain\]"]
+set_input_delay  {*}$core_outside -max 2000 $core_scan_in
+set_input_delay  {*}$core_outside -min 0    $core_scan_in
+set_output_delay {*}$core_outside -max 2000 $core_scan_out
+set_output_delay {*}$core_outside -min 0    $core_scan_out
+set_input_delay  {*}$mgmt_outside -max 2000 [get_ports "scan_in\[$mgmt_chain\]"]
+set_input_delay  {*}$mgmt_outside -min 0    [get_ports "scan_in\[$mgmt_chain\]"]
+set_output_delay {*}$mgmt_outside -max 2000 [get_ports "scan_out\[$mgmt_chain\]"]
+set_output_delay {*}$mgmt_outside -min 0    [get_ports "scan_out\[$mgmt_chain\]"]
 
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
-# Asynchronous assertion: each reset reaches only the clear pins of its
-# synchronizers in both domains, so its wire is bounded and has no hold relation
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n}]
+# Asynchronous assertion: each reset reaches the clear pins of its
+# synchronizers in both domains, so its wire to them is bounded
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n}] -to [all_registers]
 # Released by the synchronizers, so no hold relation to either clock
-set_false_path -hold -from [get_ports {rst_n mgmt_rst_n}]
+set_false_path -hold -from [get_ports {rst_n mgmt_rst_n}] -to [all_registers]
 
 # ------------------------------------------------------------------------------
 # Register port crossing

@@ -27,12 +27,10 @@ set_case_analysis 1 [get_ports mgmt_rst_n]
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
-set east_outputs [get_ports {lkup_ready*}]
 set west_outputs [get_ports {xreq_valid* xreq_data* atsreq_valid* atsreq_data* atscpl_credit*}]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
-set_load 3 $east_outputs
 set_load 6 $west_outputs
 
 # ------------------------------------------------------------------------------

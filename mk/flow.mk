@@ -53,7 +53,7 @@ bank-gpl: bank-floorplan
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(BANK_RESULTS)/3_3_place_gp.odb $(BANK_GPL_ODB)
 	$(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/check_design.tcl \
-	    RUN_LOG_NAME_STEM=check_design CHECK_ODB=$(CURDIR)/$(BANK_GPL_ODB)
+	    RUN_LOG_NAME_STEM=check_design CHECK_ODB=$(CURDIR)/$(BANK_GPL_ODB) CHECK_GLOBAL_PLACED=1
 	! grep -E 'STA-[0-9]+\].*not found' $(BANK_DIR)/logs/asap7/atc_bank/base/check_design.log
 
 floorplan-check: bank-gpl

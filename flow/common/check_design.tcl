@@ -82,8 +82,14 @@ if {$open_supplies > 0} {
     puts "FAIL: $open_supplies supply pins unconnected"
     incr failures
 }
+# After global placement the cells are not yet on rows, so only the fixed
+# instances (macros, taps) are held to the grid there
+set grid_options {}
+if {[info exists ::env(CHECK_GLOBAL_PLACED)]} {
+    set grid_options -floorplanning
+}
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
         puts "FAIL: $net grid: $message"
         incr failures
     }
