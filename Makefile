@@ -32,8 +32,8 @@ coverage:
 	$(SIGNOFF) run signoff/atc_top.toml --only coverage --out $(BUILD)/signoff/coverage_top
 	$(SIGNOFF) run signoff/atc_bank.toml --only coverage --out $(BUILD)/signoff/coverage_bank
 
-early: bank-gpl top-synth
-	$(SIGNOFF) run signoff/atc_bank.toml --early $(BANK_GPL_ODB) --out $(BUILD)/signoff/early_bank
+early: bank-place top-synth
+	$(SIGNOFF) run signoff/atc_bank.toml --early $(BUILD)/atc_bank/placed.odb --out $(BUILD)/signoff/early_bank
 	$(SIGNOFF) run signoff/atc_top.toml -D bank_views=none --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/early_top
 
 # ----------------------------------------------------------------------------

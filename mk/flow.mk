@@ -56,8 +56,8 @@ bank-gpl: bank-floorplan
 	    RUN_LOG_NAME_STEM=check_design CHECK_ODB=$(CURDIR)/$(BANK_GPL_ODB) CHECK_GLOBAL_PLACED=1
 	! grep -E 'STA-[0-9]+\].*not found' $(BANK_DIR)/logs/asap7/atc_bank/base/check_design.log
 
-floorplan-check: bank-gpl
-	CHECK_LEVEL=atc_bank CHECK_ODB=$(BANK_GPL_ODB) CHECK_CONFIG=$(BANK_CONFIG) \
+floorplan-check: bank-place
+	CHECK_LEVEL=atc_bank CHECK_ODB=$(BANK_DIR)/placed.odb CHECK_CONFIG=$(BANK_CONFIG) \
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
 bank-timing: bank-place
