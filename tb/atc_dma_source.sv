@@ -64,9 +64,10 @@ package atc_dma_pkg;
             return !offering && queue.size() == 0 && mode == SOURCE_QUEUE;
         endfunction
 
+        // Tags are drawn over all 16 bits
         function logic [15:0] allocate_tag();
             do begin
-                next_tag = next_tag + 16'd1;
+                next_tag = 16'(rng.next64());
             end while (model.is_pending(link, next_tag) || queued_tag.exists(next_tag) ||
                        (offering && current.tag == next_tag));
             return next_tag;

@@ -243,6 +243,19 @@ package atc_ref_pkg;
             return pending[link].exists(tag);
         endfunction
 
+        function int outstanding_of(key_t key);
+            int          count;
+            logic [15:0] tag;
+            count = 0;
+            if (pending[key[67:66]].first(tag)) begin
+                do begin
+                    if (lookup_key(int'(key[67:66]), pending[key[67:66]][tag].lookup) == key)
+                        count++;
+                end while (pending[key[67:66]].next(tag));
+            end
+            return count;
+        endfunction
+
         function int pending_count(int link);
             return pending[link].num();
         endfunction

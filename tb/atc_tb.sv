@@ -122,6 +122,7 @@ module atc_tb;
     longint        window_requests = 0;
     bit            measure_latency = 0;
     int            latency_max     = 0;
+    int            latency_min     = 1000;
     int            latency_count   = 0;
 
     // Progress: a link with lookups outstanding must answer within this many
@@ -209,6 +210,8 @@ module atc_tb;
                             latency_count++;
                             if (latency > latency_max)
                                 latency_max = latency;
+                            if (latency < latency_min)
+                                latency_min = latency;
                         end
                     end
 
@@ -240,9 +243,11 @@ module atc_tb;
         page_key_t   fields;
         logic [63:0] bits;
         bits               = rng.next64();
-        fields.func        = 8'(rng.below(4));
+        fields.func        = rng.chance(50) ? 8'(rng.below(4)) : bits[63:56];
         fields.pasid_valid = rng.chance(50);
-        fields.pasid       = fields.pasid_valid ? 20'(rng.below(64)) : 20'h0;
+        fields.pasid       = rng.chance(50) ? 20'(rng.below(64)) : 20'(rng.next64());
+        if (!fields.pasid_valid)
+            fields.pasid = 20'h0;
         fields.priv        = rng.chance(30);
         fields.page        = bits[35:0];
         return fields;
@@ -262,6 +267,22 @@ module atc_tb;
         end
         bench_fail($sformatf("no key found for link %0d bank %0d set %0d", link, bank, set));
         return fields;
+    endfunction
+
+    // Sets that directed cases keep to themselves
+    bit set_claimed [int];
+
+    function automatic void claim_set(int bank, int set);
+        set_claimed[bank * 256 + set] = 1;
+    endfunction
+
+    function automatic int fresh_set(int bank);
+        int set;
+        do
+            set = int'(rng.below(256));
+        while (set_claimed.exists(bank * 256 + set));
+        claim_set(bank, set);
+        return set;
     endfunction
 
     function automatic bit quiet();
@@ -543,6 +564,14 @@ module atc_tb;
         probe_valid = 1;
         $display("note: pool probe after reset takes %0d %0d %0d %0d lookups",
                  counts[0], counts[1], counts[2], counts[3]);
+
+        // A stalled link holds its 16 responses and fills its ingress queue
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            if (counts[l] != LINK_CREDITS + INGRESS_DEPTH)
+                bench_fail($sformatf("link %0d took %0d lookups with xreq_ready low after reset, expected %0d",
+                                     l, counts[l], LINK_CREDITS + INGRESS_DEPTH));
+            claim_set(key_bank(make_key(l, probe_key[l]), num_banks), key_set(make_key(l, probe_key[l])));
+        end
     endtask
 
     task automatic epilogue();
@@ -597,21 +626,29 @@ module atc_tb;
         end
         wait_quiet(20000, "warm-up");
 
-        // Uncontended hits, one at a time, every link and bank
+        // Uncontended hits: the links work on different banks at a time,
+        // and each sends eight lookups to its bank ten cycles apart
         measure_latency = 1;
-        for (int l = 0; l < NUM_LINKS; l++) begin
-            for (int b = 0; b < num_banks; b++) begin
-                sources[l].push(warm_set[l][b], 1'b0, 1'b0, 6'(b));
-                wait_quiet(200, "latency lookup");
+        for (int step = 0; step < num_banks; step++) begin
+            for (int i = 0; i < 8; i++) begin
+                for (int l = 0; l < NUM_LINKS; l++)
+                    sources[l].push(warm_set[l][(step + l) % num_banks], 1'b0, 1'b0, 6'(i));
+                tick(10);
             end
+            wait_quiet(200, "latency lookups");
         end
         measure_latency = 0;
         $display("FIGURE hit_latency_cycles %0d", latency_max);
-        if (latency_count != NUM_LINKS * num_banks)
+        if (latency_count != 8 * NUM_LINKS * num_banks)
             bench_fail($sformatf("latency measured on %0d lookups, expected %0d", latency_count,
-                                 NUM_LINKS * num_banks));
+                                 8 * NUM_LINKS * num_banks));
         if (latency_max > 11)
             bench_fail($sformatf("hit latency %0d cycles, the bound is 11", latency_max));
+
+        // An idle design answers a stored key in exactly nine cycles
+        if (latency_min != 9 || latency_max != 9)
+            bench_fail($sformatf("uncontended hit latency from %0d to %0d cycles, expected 9",
+                                 latency_min, latency_max));
 
         // Four links offering a lookup every cycle, pages drawn independently
         for (int l = 0; l < NUM_LINKS; l++) begin
@@ -663,6 +700,195 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Victim rotation: four misses in turn into a full set of an idle bank
+    // take four different ways, so every newcomer still hits afterwards
+    // ========================================================================
+    task automatic victim_rotation();
+        page_key_t resident [MAX_BANKS][4];
+        page_key_t incoming [MAX_BANKS][4];
+        for (int b = 0; b < num_banks; b++) begin
+            int set;
+            set = fresh_set(b);
+            for (int i = 0; i < 4; i++) begin
+                resident[b][i] = aim(b % NUM_LINKS, b, set);
+                incoming[b][i] = aim(b % NUM_LINKS, b, set);
+                warm(b % NUM_LINKS, resident[b][i]);
+            end
+        end
+        wait_quiet(4000, "victim rotation warm-up");
+        for (int i = 0; i < 4; i++) begin
+            for (int b = 0; b < num_banks; b++)
+                sources[b % NUM_LINKS].push(incoming[b][i], 1'b0, 1'b0, 6'(i));
+            wait_quiet(2000, "victim rotation miss");
+        end
+        for (int i = 0; i < 4; i++)
+            for (int b = 0; b < num_banks; b++)
+                sources[b % NUM_LINKS].push(incoming[b][i], 1'b0, 1'b0, 6'(i + 4));
+        wait_quiet(2000, "victim rotation hits");
+        for (int b = 0; b < num_banks; b++)
+            for (int i = 0; i < 4; i++)
+                expect_requests(b % NUM_LINKS, incoming[b][i], 1, "round-robin victims of one set");
+
+        // One miss into another full set evicts one entry, and a second miss
+        // with its request held evicts the next in turn. The link then owns
+        // a way there, so of the four entries looked up again exactly two
+        // hit and two wait without evicting anything.
+        for (int b = 0; b < num_banks; b++) begin
+            int set;
+            set = fresh_set(b);
+            for (int i = 0; i < 4; i++) begin
+                resident[b][i] = aim(b % NUM_LINKS, b, set);
+                warm(b % NUM_LINKS, resident[b][i]);
+            end
+            incoming[b][0] = aim(b % NUM_LINKS, b, set);
+            incoming[b][1] = aim(b % NUM_LINKS, b, set);
+        end
+        wait_quiet(4000, "single eviction warm-up");
+        for (int b = 0; b < num_banks; b++)
+            sources[b % NUM_LINKS].push(incoming[b][0], 1'b0, 1'b0, 6'd0);
+        wait_quiet(2000, "single eviction miss");
+        for (int l = 0; l < NUM_LINKS; l++)
+            hosts[l].hold_all = 1;
+        for (int b = 0; b < num_banks; b++)
+            sources[b % NUM_LINKS].push(incoming[b][1], 1'b0, 1'b0, 6'd1);
+        for (int b = 0; b < num_banks; b++)
+            wait_requests(b % NUM_LINKS, make_key(b % NUM_LINKS, incoming[b][1]), 1, 400);
+        for (int b = 0; b < num_banks; b++)
+            for (int i = 0; i < 4; i++)
+                sources[b % NUM_LINKS].push(resident[b][i], 1'b0, 1'b0, 6'(i));
+        tick(80);
+        for (int b = 0; b < num_banks; b++) begin
+            int waiting;
+            waiting = 0;
+            for (int i = 0; i < 4; i++)
+                waiting += model.outstanding_of(make_key(b % NUM_LINKS, resident[b][i]));
+            if (waiting != 2)
+                bench_fail($sformatf("bank %0d: %0d of 4 entries missed after two evictions in their set, expected 2",
+                                     b, waiting));
+        end
+        for (int l = 0; l < NUM_LINKS; l++)
+            hosts[l].release_all(cycle);
+        wait_quiet(2000, "single eviction refill");
+    endtask
+
+    // ========================================================================
+    // Owners in every way: each link fills eight sets of every bank with
+    // zero to three entries, then misses once in each with a second lookup
+    // parked on the pending way, and the host answers with an error. The
+    // issue order rotates, so the link's first eight waiting slots own each
+    // way in turn.
+    // ========================================================================
+    task automatic owner_ways();
+        page_key_t  resident [NUM_LINKS][MAX_BANKS][$];
+        int         sets [NUM_LINKS][MAX_BANKS][8];
+        page_attr_t attr;
+        longint     failed_before;
+        attr      = '0;
+        attr.kind = PAGE_ERROR;
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            hosts[l].np_limit  = 16;
+            hosts[l].delay_min = 4;
+            hosts[l].delay_max = 12;
+            for (int b = 0; b < num_banks; b++) begin
+                for (int i = 0; i < 8; i++) begin
+                    sets[l][b][i] = fresh_set(b);
+                    for (int k = 0; k < i % 4; k++) begin
+                        page_key_t fields;
+                        fields = aim(l, b, sets[l][b][i]);
+                        resident[l][b].push_back(fields);
+                        warm(l, fields);
+                    end
+                end
+            end
+        end
+        wait_quiet(6000, "owner ways warm-up");
+        for (int round = 0; round < 4; round++) begin
+            page_key_t failing [NUM_LINKS][MAX_BANKS][8];
+            failed_before = model.status_count[STATUS_FAILED];
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                hosts[l].hold_all = 1;
+                for (int b = 0; b < num_banks; b++) begin
+                    for (int j = 0; j < 8; j++) begin
+                        failing[l][b][j] = aim(l, b, sets[l][b][(j + round) % 8]);
+                        model.set_page(l, failing[l][b][j], attr);
+                    end
+                end
+                for (int pass = 0; pass < 2; pass++)
+                    for (int j = 0; j < 8; j++)
+                        for (int b = 0; b < num_banks; b++)
+                            sources[l].push(failing[l][b][j], 1'b0, 1'b0, 6'(pass));
+            end
+            for (int l = 0; l < NUM_LINKS; l++)
+                for (int b = 0; b < num_banks; b++)
+                    for (int j = 0; j < 8; j++)
+                        wait_requests(l, make_key(l, failing[l][b][j]), 1, 1000);
+            tick(60);
+            for (int l = 0; l < NUM_LINKS; l++)
+                hosts[l].release_all(cycle);
+            wait_quiet(4000, "owner ways, error completions");
+            for (int l = 0; l < NUM_LINKS; l++)
+                for (int b = 0; b < num_banks; b++)
+                    for (int j = 0; j < 8; j++)
+                        expect_requests(l, failing[l][b][j], 1, "two lookups of a key answered with an error");
+            if (model.status_count[STATUS_FAILED] - failed_before != 2 * 8 * NUM_LINKS * num_banks)
+                bench_fail($sformatf("owner ways: %0d lookups failed, expected %0d",
+                                     model.status_count[STATUS_FAILED] - failed_before,
+                                     2 * 8 * NUM_LINKS * num_banks));
+        end
+
+        // No stored entry was evicted or damaged
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int b = 0; b < num_banks; b++)
+                foreach (resident[l][b][i])
+                    sources[l].push(resident[l][b][i], 1'b0, 1'b0, 6'(i));
+        wait_quiet(4000, "owner ways, stored entries");
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int b = 0; b < num_banks; b++)
+                foreach (resident[l][b][i])
+                    expect_requests(l, resident[l][b][i], 1, "entry beside error completions");
+        set_defaults();
+    endtask
+
+    // ========================================================================
+    // Fills of two links to one tag word of a set, one bank at a time, so
+    // that the second fill reaches the bank right behind the first
+    // ========================================================================
+    task automatic fill_pairs();
+        for (int word = 0; word < 2; word++) begin
+            for (int b = 0; b < num_banks; b++) begin
+                int        set;
+                int        first_link;
+                int        second_link;
+                page_key_t first;
+                page_key_t second;
+                first_link  = b % NUM_LINKS;
+                second_link = (b + 1 + word) % NUM_LINKS;
+                set         = fresh_set(b);
+                for (int i = 0; i < 2 * word; i++)
+                    warm(first_link, aim(first_link, b, set));
+                wait_quiet(1000, "fill pair warm-up");
+                first  = aim(first_link, b, set);
+                second = aim(second_link, b, set);
+                hosts[first_link].hold_key[make_key(first_link, first)]    = 1;
+                hosts[second_link].hold_key[make_key(second_link, second)] = 1;
+                sources[first_link].push(first, 1'b0, 1'b0, 6'd0);
+                sources[second_link].push(second, 1'b0, 1'b0, 6'd1);
+                wait_requests(first_link, make_key(first_link, first), 1, 400);
+                wait_requests(second_link, make_key(second_link, second), 1, 400);
+                tick(4);
+                hosts[first_link].release_key(make_key(first_link, first), cycle);
+                hosts[second_link].release_key(make_key(second_link, second), cycle);
+                wait_quiet(1000, "fill pair");
+                sources[first_link].push(first, 1'b0, 1'b0, 6'd2);
+                sources[second_link].push(second, 1'b0, 1'b0, 6'd3);
+                wait_quiet(1000, "fill pair hits");
+                expect_requests(first_link, first, 1, "first of two fills to one tag word");
+                expect_requests(second_link, second, 1, "second of two fills to one tag word");
+            end
+        end
+    endtask
+
+    // ========================================================================
     // Misses, fills and replays that meet on one key, set or bank
     // ========================================================================
     task automatic test_collide();
@@ -676,6 +902,10 @@ module atc_tb;
         page_attr_t attr;
         int        set;
         int        bank;
+
+        victim_rotation();
+        owner_ways();
+        fill_pairs();
 
         // Same key on every link, six lookups each in consecutive cycles
         fields = aim(0, -1, -1);
@@ -946,6 +1176,127 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Walk share: each link streams hits into its own bank during a walk
+    // ========================================================================
+    task automatic walk_under_load();
+        int  walk_limit = 1400;
+        longint start;
+        longint answered_before [NUM_LINKS];
+        for (int round = 0; round < 2; round++) begin
+            page_key_t stream [NUM_LINKS][$];
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                bit used [int];
+                int bank;
+                bank = (4 * round + l) % num_banks;
+                for (int i = 0; i < 16; i++) begin
+                    page_key_t fields;
+                    do
+                        fields = aim(l, bank, -1);
+                    while (used.exists(int'(key_set(make_key(l, fields)))));
+                    used[int'(key_set(make_key(l, fields)))] = 1;
+                    stream[l].push_back(fields);
+                    warm(l, fields);
+                end
+            end
+            wait_quiet(3000, "walk share warm-up");
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                sources[l].warm = stream[l];
+                sources[l].mode = SOURCE_WARM;
+            end
+            tick(60);
+            for (int l = 0; l < NUM_LINKS; l++)
+                answered_before[l] = model.answered[l];
+            start = cycle;
+            invalidate(round, aim(round, -1, -1), 0, 1'b0);
+            wait_invals(round, walk_limit, "walk while every bank it loads takes a lookup a cycle");
+            $display("note: walk under load took %0d cycles, %0d %0d %0d %0d hits meanwhile", cycle - start,
+                     model.answered[0] - answered_before[0], model.answered[1] - answered_before[1],
+                     model.answered[2] - answered_before[2], model.answered[3] - answered_before[3]);
+            set_defaults();
+            wait_quiet(4000, "walk share drain");
+            for (int l = 0; l < NUM_LINKS; l++)
+                sources[l].warm.delete();
+        end
+    endtask
+
+    // ========================================================================
+    // A walk clears entries whose fill has landed but whose own replay waits
+    // behind a stalled link. The cleared way is free again, so another
+    // link's miss to the set evicts none of the set's other entries.
+    // ========================================================================
+    task automatic walk_over_filled();
+        page_key_t  pending_key [MAX_BANKS];
+        page_key_t  stored [MAX_BANKS][3];
+        page_key_t  newcomer [MAX_BANKS];
+        page_key_t  target;
+        logic [7:0] func;
+        int         waited;
+        func = probe_key[0].func ^ 8'h80;
+        for (int b = 0; b < num_banks; b++) begin
+            int set;
+            int other;
+            other = 1 + b % 3;
+            set   = fresh_set(b);
+            for (int i = 0; i < 3; i++) begin
+                stored[b][i] = aim(other, b, set);
+                warm(other, stored[b][i]);
+            end
+            newcomer[b] = aim(other, b, set);
+        end
+        wait_quiet(3000, "walk over filled entries, warm-up");
+        for (int b = 0; b < num_banks; b++) begin
+            int set;
+            set = int'(key_set(make_key(1 + b % 3, stored[b][0])));
+            do begin
+                pending_key[b] = random_fields();
+                pending_key[b].func = func;
+                pending_key[b].page = '1;
+                pending_key[b].page[7:0] = 8'h00;
+                pending_key[b].page[7:0] = 8'(set) ^ key_set(make_key(0, pending_key[b]));
+            end while (key_bank(make_key(0, pending_key[b]), num_banks) != b);
+            hosts[0].hold_key[make_key(0, pending_key[b])] = 1;
+            sources[0].push(pending_key[b], 1'b0, 1'b0, 6'(b));
+        end
+        for (int b = 0; b < num_banks; b++)
+            wait_requests(0, make_key(0, pending_key[b]), 1, 1000);
+        tick(20);
+
+        // Link 0 fills its output queue, then its fills land
+        hosts[0].ready_percent = 0;
+        for (int i = 0; i < LINK_CREDITS; i++)
+            sources[0].push(probe_key[0], 1'b0, 1'b0, 6'(i));
+        tick(60);
+        hosts[0].release_all(cycle);
+        tick(100);
+
+        // Every page of the function, in every bank, named by a base whose
+        // page bits all differ from the cleared entries' upper bits
+        target      = pending_key[0];
+        target.page = '0;
+        invalidate(0, target, 36, 1'b1);
+        tick(700);
+        for (int b = 0; b < num_banks; b++)
+            sources[1 + b % 3].push(newcomer[b], 1'b0, 1'b0, 6'd0);
+        waited = 0;
+        while ((model.pending_count(1) + model.pending_count(2) + model.pending_count(3) > 0 ||
+                !sources[1].idle() || !sources[2].idle() || !sources[3].idle()) && waited < 2000) begin
+            tick(1);
+            waited++;
+        end
+        for (int b = 0; b < num_banks; b++)
+            for (int i = 0; i < 3; i++)
+                sources[1 + b % 3].push(stored[b][i], 1'b0, 1'b0, 6'(i + 1));
+        tick(200);
+        for (int b = 0; b < num_banks; b++)
+            for (int i = 0; i < 3; i++)
+                expect_requests(1 + b % 3, stored[b][i], 1, "entry beside a way cleared while its fill awaited its replay");
+        if (model.pending_count(0) == 0)
+            bench_fail("walk over filled entries: link 0 drained while xreq_ready was low");
+        set_defaults();
+        wait_quiet(4000, "walk over filled entries");
+    endtask
+
+    // ========================================================================
     // Invalidations
     // ========================================================================
     task automatic test_inval();
@@ -961,6 +1312,9 @@ module atc_tb;
         int         itags [INVAL_DEPTH];
         int         waited;
         longint     xfers_at_done;
+
+        walk_under_load();
+        walk_over_filled();
 
         // Lookups to the walked set in every cycle around the walk
         for (int iteration = 0; iteration < 3; iteration++) begin
@@ -1143,6 +1497,25 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Link queues full at every position: each pass holds 16 responses of
+    // every link at a stalled port and one more lookup in the ingress, then
+    // drains them, so the queues' write positions move on at every pass
+    // ========================================================================
+    task automatic link_queue_rotation();
+        for (int pass = 0; pass < LINK_CREDITS; pass++) begin
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                hosts[l].ready_percent = 0;
+                for (int i = 0; i <= LINK_CREDITS; i++)
+                    sources[l].push(probe_key[l], 1'b0, 1'b0, 6'(i));
+            end
+            tick(50);
+            for (int l = 0; l < NUM_LINKS; l++)
+                hosts[l].ready_percent = 100;
+            wait_quiet(500, "link queue rotation");
+        end
+    endtask
+
+    // ========================================================================
     // One link stalled at xreq_ready with a slow host
     // ========================================================================
     task automatic test_stall();
@@ -1153,6 +1526,8 @@ module atc_tb;
         int        set;
         int        window = 800;
         int        waited;
+
+        link_queue_rotation();
 
         for (int l = 0; l < NUM_LINKS; l++) begin
             for (int i = 0; i < 4 * num_banks; i++) begin

@@ -13,6 +13,8 @@ package atc_tb_pkg;
     localparam int MAX_BANKS      = 8;
     localparam int INBOUND_DEPTH  = 4;
     localparam int INVAL_DEPTH    = 4;
+    localparam int LINK_CREDITS   = 16;
+    localparam int INGRESS_DEPTH  = 4;
 
     // ------------------------------------------------------------------------
     // Port formats

@@ -4,7 +4,8 @@
 
 // Compiled in place of the partition RTL. It answers on the bank ports with
 // the partition's timing for an uncontended hit (input register at one edge,
-// output register three edges later) and a simplified cache behind it.
+// output register three edges later), its same-set interlock and a
+// simplified cache behind it.
 /* verilator lint_off DECLFILENAME */
 module atc_bank
     import atc_pkg::*;
