@@ -19,13 +19,12 @@ module atc_fifo #(
 );
 
     localparam int INDEX_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
-    localparam int COUNT_W = $clog2(DEPTH + 1);
 
     logic [INDEX_W-1:0]          tail;
     logic [INDEX_W-1:0]          front;
-    logic [COUNT_W-1:0]          count;
-    logic [COUNT_W-1:0]          count_kept;
-    logic [COUNT_W-1:0]          count_popped;
+    logic [DEPTH-1:0]            filled;
+    logic [DEPTH-1:0]            filled_kept;
+    logic [DEPTH-1:0]            filled_popped;
     logic [DEPTH-1:0][WIDTH-1:0] stored;
 
     // ------------------------------------------------------------------------
@@ -68,15 +67,18 @@ module atc_fifo #(
         return index + INDEX_W'(1);
     endfunction
 
-    // Both counts are formed ahead of the pop, which often arrives late
-    assign count_kept   = count + COUNT_W'(push);
-    assign count_popped = count_kept - COUNT_W'(1);
+    // The fill level is a thermometer code (bit i set when more than i
+    // entries are held). Both next levels are formed ahead of the pop, which
+    // often arrives late, and the pop then only selects between them. A
+    // binary count would let synthesis fold the pop into its carry chain.
+    assign filled_kept   = push ? DEPTH'({filled, 1'b1}) : filled;
+    assign filled_popped = push ? filled : (filled >> 1);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            tail  <= '0;
-            front <= '0;
-            count <= '0;
+            tail   <= '0;
+            front  <= '0;
+            filled <= '0;
         end else begin
             if (push) begin
                 tail <= advance(tail);
@@ -84,11 +86,11 @@ module atc_fifo #(
             if (pop) begin
                 front <= advance(front);
             end
-            count <= pop ? count_popped : count_kept;
+            filled <= pop ? filled_popped : filled_kept;
         end
     end
 
-    assign empty = (count == '0);
-    assign full  = (count == COUNT_W'(DEPTH));
+    assign empty = ~filled[0];
+    assign full  = filled[DEPTH-1];
 
 endmodule

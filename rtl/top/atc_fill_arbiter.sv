@@ -41,6 +41,8 @@ module atc_fill_arbiter
     output logic [ATSCPL_W-1:0]                 fil_data
 );
 
+    logic                 pools_open;
+    logic                 open_pulse;
     logic [NUM_BANKS-1:0] fill_pop_q;
     logic [NUM_BANKS-1:0] fill_available;
     logic [NUM_BANKS-1:0] fill_take;
@@ -54,23 +56,34 @@ module atc_fill_arbiter
     // ------------------------------------------------------------------------
     // Fill queue credits
     // ------------------------------------------------------------------------
+    // The pools start empty and receive their credits once the banks have
+    // cleared their tags. The bank-ready flag then only feeds the pool
+    // counts, and the eligibility below starts from the pools' own flops.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            pools_open <= 1'b0;
             fill_pop_q <= '0;
         end else begin
+            pools_open <= banks_ready;
             fill_pop_q <= fill_pop;
         end
     end
 
+    assign open_pulse = banks_ready & ~pools_open;
+
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_pool
+        logic [1:0] returned;
+
+        assign returned = open_pulse ? 2'(FILL_QUEUE_DEPTH) : {1'b0, fill_pop_q[b]};
+
         atc_credit_counter #(
             .WIDTH        (2),
-            .INIT         (FILL_QUEUE_DEPTH),
-            .RETURN_WIDTH (1)
+            .INIT         (0),
+            .RETURN_WIDTH (2)
         ) u_fill (
             .clk       (clk),
             .rst_n     (rst_n),
-            .returned  (fill_pop_q[b]),
+            .returned  (returned),
             .take      (fill_take[b]),
             .available (fill_available[b])
         );
@@ -83,12 +96,12 @@ module atc_fill_arbiter
     // only when its drain entry is already free.
     for (genvar l = 0; l < NUM_LINKS; l++) begin : g_link
         assign is_walk[l]  = head_walk[l];
-        assign eligible[l] = banks_ready & head_valid[l]
+        assign eligible[l] = head_valid[l]
                            & (is_walk[l] ? ((&fill_available) & ~walk_busy[l] & ~drain_full[l])
                                          : (|(head_bank[l] & fill_available)));
     end
 
-    assign inject_eligible = banks_ready & inject_valid & (|(inject_bank & fill_available));
+    assign inject_eligible = inject_valid & (|(inject_bank & fill_available));
 
     // ------------------------------------------------------------------------
     // Pick

@@ -30,6 +30,9 @@ module atc_inbound
 
     localparam int ENTRY_W = 8 + ATSCPL_W;
 
+    logic                port_clk;
+    logic                in_valid;
+    logic [ATSCPL_W-1:0] in_data;
     logic [KEY_W-1:0]    in_key;
     logic [2:0]          in_bank_index;
     logic [ENTRY_W-1:0]  in_entry;
@@ -46,11 +49,35 @@ module atc_inbound
     logic                credit_q;
 
     // ------------------------------------------------------------------------
+    // Port register
+    // ------------------------------------------------------------------------
+    // The west input delay leaves no room for the hash, so the port is
+    // registered first and the queue is written one cycle later. The queue
+    // always has room for the registered entry, because the credits never
+    // exceed the queue depth.
+    atc_clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (atscpl_valid),
+        .test_enable (test_enable),
+        .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+        in_data <= atscpl_data;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            in_valid <= 1'b0;
+        end else begin
+            in_valid <= atscpl_valid;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Bank and set hash
     // ------------------------------------------------------------------------
-    // Entries are written straight from the port, so the hash sits on the
-    // input path, which has most of the cycle after the west input delay.
-    assign in_key        = completion_key(2'(LINK), atscpl_data);
+    assign in_key        = completion_key(2'(LINK), in_data);
     assign in_bank_index = bank_index(in_key, NUM_BANKS);
 
     always_comb begin
@@ -59,7 +86,7 @@ module atc_inbound
         end
     end
 
-    assign in_entry = {set_index(in_key), atscpl_data};
+    assign in_entry = {set_index(in_key), in_data};
 
     // ------------------------------------------------------------------------
     // Queue
@@ -71,8 +98,8 @@ module atc_inbound
         .clk         (clk),
         .rst_n       (rst_n),
         .test_enable (test_enable),
-        .write       (atscpl_valid),
-        .push        (atscpl_valid),
+        .write       (in_valid),
+        .push        (in_valid),
         .write_data  (in_entry),
         .pop         (pop),
         .head        (fifo_head),
@@ -98,7 +125,7 @@ module atc_inbound
         always_ff @(posedge clk) begin
             if (pop && (i + 1 < INBOUND_DEPTH) && (control_count > 3'(i + 1))) begin
                 control[i] <= control[ABOVE];
-            end else if (atscpl_valid && (pop ? (control_count == 3'(i + 1)) : (control_count == 3'(i)))) begin
+            end else if (in_valid && (pop ? (control_count == 3'(i + 1)) : (control_count == 3'(i)))) begin
                 control[i] <= in_control;
             end
         end
@@ -108,11 +135,11 @@ module atc_inbound
         if (!rst_n) begin
             control_count <= '0;
         end else begin
-            control_count <= pop ? (control_count + 3'(atscpl_valid) - 3'd1) : (control_count + 3'(atscpl_valid));
+            control_count <= pop ? (control_count + 3'(in_valid) - 3'd1) : (control_count + 3'(in_valid));
         end
     end
 
-    assign in_control = {atscpl_data[CP_KIND], in_bank};
+    assign in_control = {in_data[CP_KIND], in_bank};
     assign head_walk  = control[0][NUM_BANKS];
     assign head_bank  = control[0][NUM_BANKS-1:0];
 

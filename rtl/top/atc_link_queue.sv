@@ -157,6 +157,9 @@ module atc_link_queue
     // ------------------------------------------------------------------------
     // Release and drain counts
     // ------------------------------------------------------------------------
+    // The drain count follows the registered transfer, because the west
+    // ready input arrives too late for its adder. An invalidation completion
+    // can therefore wait one cycle longer for the drain.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             release_pulse <= 1'b0;
@@ -165,7 +168,7 @@ module atc_link_queue
         end else begin
             release_pulse <= transfer;
             enqueue_count <= enqueue_count + 6'(push);
-            sent_count    <= sent_count + 6'(transfer);
+            sent_count    <= sent_count + 6'(release_pulse);
         end
     end
 

@@ -26,6 +26,7 @@ module atc_reset_tree #(
 
     (* keep *) logic east_sync_n;
     (* keep *) logic west_sync_n;
+    logic west_port_q;
     logic mgmt_in_core_sync_n;
     logic mgmt_sync_n;
     logic core_in_mgmt_sync_n;
@@ -78,8 +79,24 @@ module atc_reset_tree #(
 
     // Port gating follows the asynchronous assertion directly
     assign east_async_rst_n = east_sync_n;
-    assign west_async_rst_n = west_sync_n;
     assign mgmt_async_rst_n = mgmt_sync_n & core_in_mgmt_sync_n;
+
+    // ------------------------------------------------------------------------
+    // West port gate
+    // ------------------------------------------------------------------------
+    // The west outputs have 420 ps after their budget, too little for a net
+    // that also reaches the spine. Their gate is therefore a third stage of
+    // its own beside the pins, cleared by the reset pin and released one
+    // cycle after the west synchronizer.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            west_port_q <= 1'b0;
+        end else begin
+            west_port_q <= west_sync_n;
+        end
+    end
+
+    assign west_async_rst_n = test_mode ? west_sync_n : west_port_q;
 
     // ------------------------------------------------------------------------
     // Registered tree
