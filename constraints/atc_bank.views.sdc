@@ -56,9 +56,11 @@ set_output_delay {*}$outside -min 0   [get_ports evt_*]
 
 # Scan controls and data
 # Scan enable and test mode stay free in the flow, so that shift paths are
-# timed and repaired for hold at the functional period.
-set_input_delay  {*}$outside -max 600 [get_ports {scan_en test_mode}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_en test_mode}]
+# timed and repaired for hold at the functional period. They reach every
+# scan flop and the clock gates' test pins, so they get the whole period here
+# (shift allows 8 ns).
+set_input_delay  {*}$outside -max 0 [get_ports {scan_en test_mode}]
+set_input_delay  {*}$outside -min 0 [get_ports {scan_en test_mode}]
 set_input_delay  {*}$outside -max 600 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$outside -max 600 [get_ports scan_out*]

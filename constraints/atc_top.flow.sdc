@@ -81,11 +81,12 @@ set_input_delay  {*}$mgmt_outside 0 [get_ports "scan_in\[$mgmt_chain\]"]
 set_output_delay {*}$mgmt_outside 0 [get_ports "scan_out\[$mgmt_chain\]"]
 
 # Scan enable stays free in the flow, so that shift paths are timed and
-# repaired for hold at the functional periods
-set_input_delay  {*}$core_outside -max 400 [get_ports scan_en]
-set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
-set_input_delay  {*}$mgmt_outside -max 400 [get_ports scan_en] -add_delay
-set_input_delay  {*}$mgmt_outside -min 0   [get_ports scan_en] -add_delay
+# repaired for hold at the functional periods. Its tree spans the die to
+# every scan flop, so it gets the whole core period here (shift allows 8 ns).
+set_input_delay  {*}$core_outside -max 0 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay  {*}$mgmt_outside -max 0 [get_ports scan_en] -add_delay
+set_input_delay  {*}$mgmt_outside -min 0 [get_ports scan_en] -add_delay
 
 # ------------------------------------------------------------------------------
 # Resets

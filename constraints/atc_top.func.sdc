@@ -84,6 +84,12 @@ set_input_delay  {*}$mgmt_outside -max 2000 [get_ports "scan_in\[$mgmt_chain\]"]
 set_input_delay  {*}$mgmt_outside -min 0    [get_ports "scan_in\[$mgmt_chain\]"]
 set_output_delay {*}$mgmt_outside -max 2000 [get_ports "scan_out\[$mgmt_chain\]"]
 set_output_delay {*}$mgmt_outside -min 0    [get_ports "scan_out\[$mgmt_chain\]"]
+# Scan inputs carry nothing here: setup into the chains' first flops and the
+# partitions' scan pins is checked in shift mode, where the tester drives them
+set_false_path -setup -from [get_ports scan_in*]
+# Scan outputs carry nothing here, though each chain's last flop drives one from
+# its functional output; setup to them is checked in shift mode
+set_false_path -setup -to [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -13,7 +13,6 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 COMMON_RTL   := $(sort $(wildcard rtl/common/*.sv))
-COMMON_HOOKS := flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 
 .PHONY: bank-synth bank-floorplan bank-place bank-gpl bank-timing bank-views \
         bank-check bank-image floorplan-check top-synth top-floorplan top-place \
@@ -148,5 +147,5 @@ top-check: top-place
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
 top-image: top-place
-	IMAGE_ODB=$(TOP_DIR)/placed.odb IMAGE_PNG=$(TOP_DIR)/placed.png \
+	IMAGE_ODB=$(TOP_DIR)/placed.odb IMAGE_PNG=$(TOP_DIR)/placed.png IMAGE_DENSITY=1 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/common/layout_image.tcl

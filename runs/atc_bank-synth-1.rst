@@ -52,6 +52,6 @@ core). The first placement (atc_bank-place-1) reached 50.2%.
 3. Not checked
 --------------
 
-Nothing was placed in this run. Later RTL edits changed the count (22,322
-cells, 3,978 flip-flops, 18.9% SLVT at the latest synthesis); the figures
-above are those of the first synthesis.
+Nothing was placed in this run. Later RTL edits changed the count (21,776
+cells, 4,209 flip-flops, 17.5% SLVT at the latest synthesis, about 04:50);
+the figures above are those of the first synthesis.

@@ -32,7 +32,8 @@ The tool's own line::
 The top's own logic is 54,664 cells against the specification's 34,000, mainly
 flip-flops of queues and buffers (17,341). With the bank's 20,406 the total at
 eight banks is about 218,000 cells, against about 209,000 planned. Later RTL
-edits gave 69,604 and then 66,554 cells (17,979 flip-flops, 14.2% SLVT).
+edits gave 69,604, 66,554 and, for atc_top-place-3, 61,520 cells (17,975
+flip-flops, 16.1% SLVT).
 
 2. Diagnosis and fix
 --------------------

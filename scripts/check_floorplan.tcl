@@ -209,7 +209,7 @@ if {$level eq "atc_top"} {
         if {![near $margin 10 1]} {
             miss [format "south margin is %.1f um, not 10" $margin]
         }
-        set columns [lsort -integer [lmap bank [dict get $rows $lower] {[[$bank getBBox] xMin]}]]
+        set columns [lsort -integer [lmap bank [dict get $rows $lower] {[$bank getBBox] xMin}]]
         set previous [$die xMin]
         foreach column $columns {
             set gap [microns [expr {$column - $previous}]]

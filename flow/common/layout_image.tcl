@@ -16,9 +16,14 @@ gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# At a top level the cells are smaller than a pixel: show their density instead
+if {[info exists ::env(IMAGE_DENSITY)]} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
+
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
                [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 set width [ord::dbu_to_microns [$die dx]]
-save_image -area $area -resolution [expr {$width / 1600.0}] $::env(IMAGE_PNG)
+save_image -area $area -resolution [expr {$width / 1000.0}] $::env(IMAGE_PNG)
 exit

@@ -1,0 +1,13 @@
+run,date,commit,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,cells
+atc_bank-synth-1,2026-12-24,uncommitted,atc_bank,synthesis,-,-,-,-,-,2779,20406
+atc_top-synth-1,2026-12-24,uncommitted,atc_top,synthesis,-,-,-,-,-,8757,54672
+atc_bank-place-1,2026-12-24,uncommitted,atc_bank,detailed placement,0.0202,0.0000,-0.0091,not routed,not routed,3142,-
+atc_bank-place-2,2026-12-24,uncommitted,atc_bank,detailed placement,0.1155,0.0000,-0.0071,not routed,not routed,2912,18111
+atc_bank-check-layer,2026-12-24,uncommitted,atc_bank,floorplan check (failed as intended),-,-,-,-,-,-,-
+atc_bank-place-5,2026-12-24,uncommitted,atc_bank,global route check,0.0959,0.0000,-0.0064,211,not routed,3344,22475
+atc_bank-place-6,2026-12-24,uncommitted,atc_bank,global route check,0.0839,0.0000,-0.0044,29,not routed,3351,21825
+atc_top-place-1,2026-12-24,uncommitted,atc_top,detailed placement,-0.1912,-3.2401,-0.0003,not routed,not routed,11815,70279
+atc_top-place-2,2026-12-24,uncommitted,atc_top,detailed placement,-0.1377,-11.9268,-0.0003,not routed,not routed,11607,66331
+atc_top-place-3,2026-12-24,uncommitted,atc_top,detailed placement,-0.1349,-9.5549,-0.0017,not routed,not routed,11578,65907
+atc_bank-place-7,2026-12-24,uncommitted,atc_bank,detailed placement,0.0980,0.0000,-0.0044,not routed,not routed,3343,21739
+atc_bank-cts-1,2026-12-24,uncommitted,atc_bank,clock tree,0.0009,0.0000,-0.0035,not routed,not routed,3859,26710

@@ -11,22 +11,32 @@ engine per link. The block has two levels: `atc_bank`, hardened once and placed
 eight times (two 256x128, four 256x64 and two 64x64 SRAMs each), and `atc_top`,
 the spine logic around them.
 
-![Bank partition after placement](runs/bank_placed.png)
+![Top level after placement: eight partitions, the spine and its cell density](runs/atc_top-place.png)
 
-The design is **not signed off**. The table gives each target of the
-specification against the measured figure and the run that measured it.
+The design is **not signed off**. Both levels are placed at full size; clock
+trees, routing, GDS and the sign-off run are still to come. The table gives
+each target of the specification against the measured figure and the run and
+commit behind it. Every miss stands in `signoff/pending`.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Hit latency, east input register to west output register | at most 11 cycles | 9 cycles | `+test=workload`, bench |
-| Sustained hits per cycle, four links offering every cycle | at least 3.6 | 3.704 | `+test=workload`, bench |
-| Page-run hits per cycle (reported, no target) | none | 1.938 | `+test=workload`, bench |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | bank placed, see runs/ | placement only |
-| Management clock | 250 MHz | not yet timed | none |
-| Partition utilization | 52% | see runs/ | placement only |
-| SLVT share per level | at most 25% | see runs/ | placement only |
-| Static IR drop (1% bank, 2% top) | 3% per rail | not yet measured | none |
-| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | not yet | none |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Hit latency, east input register to west output register | at most 11 cycles | 9 cycles | bench `+test=workload` | 6fea61c |
+| Sustained hits per cycle, four links offering every cycle | at least 3.6 | 3.671 | bench `+test=workload` | 6fea61c |
+| Page-run hits per cycle (reported, no target) | none | 1.581 | bench `+test=workload` | 6fea61c |
+| Bank setup WNS, func, SS, placed, ideal clocks | 0 (placement bar -50 ps) | +83.9 ps | atc_bank-place-6 | uncommitted tree, runs/ |
+| Top setup WNS, func, SS, placed, ideal clocks | 0 (placement bar -50 ps) | -134.9 ps | atc_top-place-3 | uncommitted tree, runs/ |
+| Management clock, 250 MHz | met | crossings bounded, not yet timed on a routed layout | none | |
+| Bank utilization | 52% | 51.9% | atc_bank-place-6 | uncommitted tree, runs/ |
+| SLVT share per level | at most 25% | bank 11.7%, top 9.9% | atc_bank-place-6, atc_top-place-3 | uncommitted tree, runs/ |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 23 of 30, 16 of 20 | `signoff --only mutants` | 6fea61c |
+| Line and branch coverage | 90% | passes at both levels | `signoff --only coverage` | 8e96cb8 |
+| Static IR drop (1% bank, 2% top) | 3% per rail | not yet measured | none | |
+| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | not yet run | none | |
+
+Cell counts: the bank has 21,825 cells placed (18,055 logic cells at its first
+synthesis) and the top's own logic 65,907, so eight banks and the top hold
+about 240,000 cells. The top's own logic is over the plan's 17,000 because of
+the storage that its credit pools require (specification, section 1.1).
 
 ## Using the repository
 
@@ -34,14 +44,14 @@ The tools are those of the machine image: Yosys with read_slang,
 OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA, Verilator, Icarus
 Verilog, KLayout, and the sign-off command `signoff`, which is the project's
 sign-off and is needed for the tests. `rumur` (Debian) runs the protocol
-models.
+models; `make model` installs it when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that `.ci/run` calls: lint, the testbench on RTL at both levels through `signoff run --only lock,design,bench`, mutants, the bank's flow through global placement with the floorplan check, and `signoff run --early` on both levels |
+| `make test` | the landing checks that `.ci/run` calls: lint, the testbench on RTL at both levels (`signoff run --only lock,design,bench`), coverage, mutants, the bank's flow through placement with its supply, macro and constraint check and the floorplan and scan check, and `signoff run --early` on the placed bank and the synthesized top |
 | `make model` | the Murphi models of the protocol and of the bank pipeline |
 | `make bank-place`, `make top-place` | the physical flow of each level to placement |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | both levels to placement and the sign-off command on each; it fails until the levels are routed |
 
 `designs/*.json` are written by `scripts/design_json.py`.
 
@@ -50,11 +60,10 @@ models.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package, SRAM, clock-gate and synchronizer wrappers), `bank/`, `top/` |
-| `tb/` | the top-level testbench, its reference model and the SRAM models |
+| `tb/` | the top-level testbench, its reference model, the SRAM models and unit benches of the RTL |
 | `model/` | Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review, bus plan |
+| `doc/` | specification, interface and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | test inputs written here (`cases/`) and taken from elsewhere (`fixtures/`) |
