@@ -384,9 +384,12 @@ the second entry lets one command wait behind it.
 
 **Inbound (4).** An entry that leaves the inbound queue at edge t registers an
 ``atscpl_credit`` pulse. The link controller registers the pulse at t + 1 and
-sends a completion at t + 2, which the ATC captures at t + 3 and can forward at
-t + 4. The loop at the ports is 4 cycles, so four credits let a link deliver
-one completion or invalidation a cycle when the fill bus is free.
+sends a completion at t + 2, which the ATC captures in its port register at
+t + 3. The bank and set are hashed from that register, so the entry is in the
+queue at t + 4 and can be forwarded at t + 5. The credit loop is 5 cycles, so
+four credits let a link deliver four completions or invalidations in every
+five cycles when the fill bus is free, more than the banks' misses can ask
+for.
 
 **Drain queue (4).** The ATS capability of each link controller advertises an
 invalidate queue depth of 4, so a link has at most four invalidations

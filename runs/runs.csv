@@ -11,3 +11,4 @@ atc_top-place-2,2026-12-24,uncommitted,atc_top,detailed placement,-0.1377,-11.92
 atc_top-place-3,2026-12-24,uncommitted,atc_top,detailed placement,-0.1349,-9.5549,-0.0017,not routed,not routed,11578,65907
 atc_bank-place-7,2026-12-24,uncommitted,atc_bank,detailed placement,0.0980,0.0000,-0.0044,not routed,not routed,3343,21739
 atc_bank-cts-1,2026-12-24,uncommitted,atc_bank,clock tree,0.0009,0.0000,-0.0035,not routed,not routed,3859,26710
+atc_top-place-4,2026-12-24,0747eda,atc_top,detailed placement,-0.0451,-1.1134,-0.0001,not routed,not routed,11794,66653

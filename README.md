@@ -23,18 +23,18 @@ commit behind it. Every miss stands in `signoff/pending`.
 | Hit latency, east input register to west output register | at most 11 cycles | 9 cycles | bench `+test=workload` | 6fea61c |
 | Sustained hits per cycle, four links offering every cycle | at least 3.6 | 3.671 | bench `+test=workload` | 6fea61c |
 | Page-run hits per cycle (reported, no target) | none | 1.581 | bench `+test=workload` | 6fea61c |
-| Bank setup WNS, func, SS, placed, ideal clocks | 0 (placement bar -50 ps) | +83.9 ps | atc_bank-place-6 | uncommitted tree, runs/ |
-| Top setup WNS, func, SS, placed, ideal clocks | 0 (placement bar -50 ps) | -134.9 ps | atc_top-place-3 | uncommitted tree, runs/ |
+| Bank setup WNS, func, SS, placed, ideal clocks | 0 (placement bar -50 ps) | +98.0 ps | atc_bank-place-7 | uncommitted tree, runs/runs.csv |
+| Top setup WNS, func, SS, placed, ideal clocks | 0 (placement bar -50 ps) | -45.1 ps | atc_top-place-4 | 0747eda |
 | Management clock, 250 MHz | met | crossings bounded, not yet timed on a routed layout | none | |
-| Bank utilization | 52% | 51.9% | atc_bank-place-6 | uncommitted tree, runs/ |
-| SLVT share per level | at most 25% | bank 11.7%, top 9.9% | atc_bank-place-6, atc_top-place-3 | uncommitted tree, runs/ |
+| Bank utilization | 52% | 51.8% | atc_bank-place-7 | uncommitted tree, runs/runs.csv |
+| SLVT share per level | at most 25% | bank 11.7%, top 10.8% | atc_bank-place-7, atc_top-place-4 | 0747eda for the top |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 23 of 30, 16 of 20 | `signoff --only mutants` | 6fea61c |
 | Line and branch coverage | 90% | passes at both levels | `signoff --only coverage` | 8e96cb8 |
 | Static IR drop (1% bank, 2% top) | 3% per rail | not yet measured | none | |
 | Both levels pass sign-off, flat timing closes | SIGNOFF PASS | not yet run | none | |
 
-Cell counts: the bank has 21,825 cells placed (18,055 logic cells at its first
-synthesis) and the top's own logic 65,907, so eight banks and the top hold
+Cell counts: the bank has 21,739 cells placed (18,055 logic cells at its first
+synthesis) and the top's own logic 66,653, so eight banks and the top hold
 about 240,000 cells. The top's own logic is over the plan's 17,000 because of
 the storage that its credit pools require (specification, section 1.1).
 
