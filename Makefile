@@ -9,14 +9,15 @@ BUILD      := build
 SIGNOFF    := signoff
 THREADS    ?= 8
 
-.PHONY: all test ci lint bench mutants coverage early model signoff clean
+.PHONY: all test ci lint bench mutants coverage xcheck early model signoff \
+        signoff-bank signoff-top xcheck-gate clean
 
 all: test
 
 # ----------------------------------------------------------------------------
 # Checks on every landing (what .ci/run calls)
 # ----------------------------------------------------------------------------
-test ci: lint bench coverage mutants bank-gpl early floorplan-check
+test ci: lint bench coverage mutants xcheck bank-gpl early floorplan-check
 
 lint:
 	scripts/lint.sh
@@ -31,6 +32,12 @@ mutants:
 coverage:
 	$(SIGNOFF) run signoff/atc_top.toml --only coverage --out $(BUILD)/signoff/coverage_top
 	$(SIGNOFF) run signoff/atc_bank.toml --only coverage --out $(BUILD)/signoff/coverage_bank
+
+# Four-state check: no control output unknown after reset, and a copy with
+# one reset removed that must fail
+xcheck:
+	scripts/xcheck.sh rtl
+	scripts/xcheck.sh selftest
 
 early: bank-place top-synth
 	$(SIGNOFF) run signoff/atc_bank.toml --early $(BUILD)/atc_bank/placed.odb --out $(BUILD)/signoff/early_bank
