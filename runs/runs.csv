@@ -12,3 +12,9 @@ atc_top-place-3,2026-12-24,uncommitted,atc_top,detailed placement,-0.1349,-9.554
 atc_bank-place-7,2026-12-24,uncommitted,atc_bank,detailed placement,0.0980,0.0000,-0.0044,not routed,not routed,3343,21739
 atc_bank-cts-1,2026-12-24,uncommitted,atc_bank,clock tree,0.0009,0.0000,-0.0035,not routed,not routed,3859,26710
 atc_top-place-4,2026-12-24,0747eda,atc_top,detailed placement,-0.0451,-1.1134,-0.0001,not routed,not routed,11794,66653
+atc_bank-route-1,2026-12-24,uncommitted,atc_bank,global route (stopped),-,-,-,not finished,not routed,-,-
+atc_bank-cts-2,2026-12-24,uncommitted,atc_bank,clock tree and global route trials,0.0312,-,0.0056,1402,not routed,-,-
+atc_bank-route-2,2026-12-24,uncommitted,atc_bank,global route repair (stopped),-0.0652,-0.4947,-0.0928,0,not routed,-,-
+atc_top-place-5,2026-12-24,uncommitted,atc_top,detailed placement,-0.1040,-27.7849,-0.0002,not routed,not routed,11805,67063
+atc_bank-route-3,2026-12-24,uncommitted,atc_bank,global route (failed),-,-,-,8760,not routed,-,-
+atc_top-place-6,2026-12-24,uncommitted,atc_top,detailed placement,-0.0413,-0.4045,-0.0003,not routed,not routed,11787,66701

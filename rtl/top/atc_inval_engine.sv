@@ -34,6 +34,7 @@ module atc_inval_engine
 
     localparam int DRAIN_W = 8 + 5 + 6;
 
+    logic [NUM_BANKS-1:0] marker_q;
     logic [NUM_BANKS-1:0] seen;
     logic [NUM_BANKS-1:0] seen_next;
     logic [7:0]           walk_function;
@@ -48,7 +49,20 @@ module atc_inval_engine
     // ------------------------------------------------------------------------
     // Walk
     // ------------------------------------------------------------------------
-    assign seen_next = seen | marker;
+    // The markers come from return buffers along the spine, too far for the
+    // walk-done decision and the drain queue's fill level in one cycle, so
+    // they are registered here. The drain snapshot is then taken one cycle
+    // later and may count one more response, which only delays the
+    // completion.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            marker_q <= '0;
+        end else begin
+            marker_q <= marker;
+        end
+    end
+
+    assign seen_next = seen | marker_q;
     assign walk_done = walk_busy & (&seen_next);
 
     always_ff @(posedge clk) begin
