@@ -610,7 +610,10 @@ the time the engine takes the marker.
 
 When all ``NUM_BANKS`` markers are in, the invalidation moves to the drain
 queue of its link with a snapshot of the link queue's enqueue count, and the
-next walk of the link may start. It completes when the link queue's dequeue
+next walk of the link may start. The engine registers the markers before it
+counts them, because the return buffers stand along the spine, so the
+snapshot is taken one cycle after the last marker and may include one more
+response than needed. It completes when the link queue's dequeue
 count reaches the snapshot. The invalidation completion then goes out as an
 ATS request of kind 1 on the ``atsreq_p_credit`` credit. Completions that
 arrive behind an invalidation wait for its markers only, never for the drain,
