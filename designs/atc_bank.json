@@ -80,7 +80,7 @@
       "+test=credits",
       "+test=inval",
       "+test=stall",
-      "+test=errors",
+      "+test=errors +saturate",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset +seed=2",
       "+test=random +seed=1",

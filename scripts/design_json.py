@@ -21,7 +21,7 @@ bench = ["tb/atc_tb_pkg.sv", "tb/atc_ref_model.sv", "tb/atc_dma_source.sv",
 
 # Runs of the bench
 runs = ["+test=workload", "+test=collide", "+test=credits", "+test=inval",
-        "+test=stall", "+test=errors",
+        "+test=stall", "+test=errors +saturate",
         "+test=reset +verilator+rand+reset+2 +verilator+seed+5", "+test=reset +seed=2",
         "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
         "+test=random +seed=23"]

@@ -111,6 +111,7 @@ module atc_tb;
     int            num_banks       = MAX_BANKS;
     longint        cycle           = 0;
     longint        watchdog_cycles = 60000;
+    bit            saturate        = 0;
     bit            bench_in_reset  = 0;
     bit            reset_seen      = 0;
     bit            junk_in_reset   = 0;
@@ -729,10 +730,11 @@ module atc_tb;
             for (int i = 0; i < 4; i++)
                 expect_requests(b % NUM_LINKS, incoming[b][i], 1, "round-robin victims of one set");
 
-        // One miss into another full set evicts one entry, and a second miss
-        // with its request held evicts the next in turn. The link then owns
-        // a way there, so of the four entries looked up again exactly two
-        // hit and two wait without evicting anything.
+        // One miss into another full set evicts exactly one entry. Once the
+        // evicted entry has been asked for again, which evicts the next way
+        // in turn, a second miss evicts one more. Each miss is held, so the
+        // link owns a way in the set and the four entries looked up again
+        // wait instead of evicting others.
         for (int b = 0; b < num_banks; b++) begin
             int set;
             set = fresh_set(b);
@@ -744,31 +746,30 @@ module atc_tb;
             incoming[b][1] = aim(b % NUM_LINKS, b, set);
         end
         wait_quiet(4000, "single eviction warm-up");
-        for (int b = 0; b < num_banks; b++)
-            sources[b % NUM_LINKS].push(incoming[b][0], 1'b0, 1'b0, 6'd0);
-        wait_quiet(2000, "single eviction miss");
-        for (int l = 0; l < NUM_LINKS; l++)
-            hosts[l].hold_all = 1;
-        for (int b = 0; b < num_banks; b++)
-            sources[b % NUM_LINKS].push(incoming[b][1], 1'b0, 1'b0, 6'd1);
-        for (int b = 0; b < num_banks; b++)
-            wait_requests(b % NUM_LINKS, make_key(b % NUM_LINKS, incoming[b][1]), 1, 400);
-        for (int b = 0; b < num_banks; b++)
-            for (int i = 0; i < 4; i++)
-                sources[b % NUM_LINKS].push(resident[b][i], 1'b0, 1'b0, 6'(i));
-        tick(80);
-        for (int b = 0; b < num_banks; b++) begin
-            int waiting;
-            waiting = 0;
-            for (int i = 0; i < 4; i++)
-                waiting += model.outstanding_of(make_key(b % NUM_LINKS, resident[b][i]));
-            if (waiting != 2)
-                bench_fail($sformatf("bank %0d: %0d of 4 entries missed after two evictions in their set, expected 2",
-                                     b, waiting));
+        for (int step = 0; step < 2; step++) begin
+            for (int l = 0; l < NUM_LINKS; l++)
+                hosts[l].hold_all = 1;
+            for (int b = 0; b < num_banks; b++)
+                sources[b % NUM_LINKS].push(incoming[b][step], 1'b0, 1'b0, 6'(step));
+            for (int b = 0; b < num_banks; b++)
+                wait_requests(b % NUM_LINKS, make_key(b % NUM_LINKS, incoming[b][step]), 1, 400);
+            for (int b = 0; b < num_banks; b++)
+                for (int i = 0; i < 4; i++)
+                    sources[b % NUM_LINKS].push(resident[b][i], 1'b0, 1'b0, 6'(i));
+            tick(80);
+            for (int b = 0; b < num_banks; b++) begin
+                int waiting;
+                waiting = 0;
+                for (int i = 0; i < 4; i++)
+                    waiting += model.outstanding_of(make_key(b % NUM_LINKS, resident[b][i]));
+                if (waiting != step + 1)
+                    bench_fail($sformatf("bank %0d: %0d of 4 entries missed after miss %0d into their full set, expected %0d",
+                                         b, waiting, step + 1, step + 1));
+            end
+            for (int l = 0; l < NUM_LINKS; l++)
+                hosts[l].release_all(cycle);
+            wait_quiet(2000, "single eviction refill");
         end
-        for (int l = 0; l < NUM_LINKS; l++)
-            hosts[l].release_all(cycle);
-        wait_quiet(2000, "single eviction refill");
     endtask
 
     // ========================================================================
@@ -1222,76 +1223,104 @@ module atc_tb;
     // ========================================================================
     // A walk clears entries whose fill has landed but whose own replay waits
     // behind a stalled link. The cleared way is free again, so another
-    // link's miss to the set evicts none of the set's other entries.
+    // link's miss to the set evicts none of the set's other entries. Each
+    // owner sits in the last waiting slot of its link, the others being held
+    // by lookups parked on a request in another set.
     // ========================================================================
-    task automatic walk_over_filled();
+    function automatic int other_link(int link, int bank);
+        return (link + 1 + bank % 3) % NUM_LINKS;
+    endfunction
+
+    task automatic walk_over_filled(input int link);
         page_key_t  pending_key [MAX_BANKS];
+        page_key_t  blocker [MAX_BANKS];
         page_key_t  stored [MAX_BANKS][3];
         page_key_t  newcomer [MAX_BANKS];
         page_key_t  target;
         logic [7:0] func;
+        int         hit_bank;
         int         waited;
-        func = probe_key[0].func ^ 8'h80;
+        bit         others_busy;
+        func     = probe_key[link].func ^ 8'h80;
+        hit_bank = key_bank(make_key(link, probe_key[link]), num_banks);
         for (int b = 0; b < num_banks; b++) begin
             int set;
-            int other;
-            other = 1 + b % 3;
-            set   = fresh_set(b);
+            set = fresh_set(b);
             for (int i = 0; i < 3; i++) begin
-                stored[b][i] = aim(other, b, set);
-                warm(other, stored[b][i]);
+                stored[b][i] = aim(other_link(link, b), b, set);
+                warm(other_link(link, b), stored[b][i]);
             end
-            newcomer[b] = aim(other, b, set);
+            newcomer[b] = aim(other_link(link, b), b, set);
         end
         wait_quiet(3000, "walk over filled entries, warm-up");
+
+        // Lower waiting slots taken. The bank of the stalled hits keeps one
+        // slot free, because a lookup is issued only against a free slot.
         for (int b = 0; b < num_banks; b++) begin
             int set;
-            set = int'(key_set(make_key(1 + b % 3, stored[b][0])));
+            set = fresh_set(b);
+            do
+                blocker[b] = aim(link, b, set);
+            while (blocker[b].func == func);
+            hosts[link].hold_key[make_key(link, blocker[b])] = 1;
+            for (int i = 0; i < WAIT_SLOTS - ((b == hit_bank) ? 2 : 1); i++)
+                sources[link].push(blocker[b], 1'b0, 1'b0, 6'(i));
+        end
+        for (int b = 0; b < num_banks; b++)
+            wait_requests(link, make_key(link, blocker[b]), 1, 1000);
+
+        for (int b = 0; b < num_banks; b++) begin
+            int set;
+            set = int'(key_set(make_key(other_link(link, b), stored[b][0])));
             do begin
                 pending_key[b] = random_fields();
                 pending_key[b].func = func;
                 pending_key[b].page = '1;
                 pending_key[b].page[7:0] = 8'h00;
-                pending_key[b].page[7:0] = 8'(set) ^ key_set(make_key(0, pending_key[b]));
-            end while (key_bank(make_key(0, pending_key[b]), num_banks) != b);
-            hosts[0].hold_key[make_key(0, pending_key[b])] = 1;
-            sources[0].push(pending_key[b], 1'b0, 1'b0, 6'(b));
+                pending_key[b].page[7:0] = 8'(set) ^ key_set(make_key(link, pending_key[b]));
+            end while (key_bank(make_key(link, pending_key[b]), num_banks) != b);
+            hosts[link].hold_key[make_key(link, pending_key[b])] = 1;
+            sources[link].push(pending_key[b], 1'b0, 1'b0, 6'(b));
         end
         for (int b = 0; b < num_banks; b++)
-            wait_requests(0, make_key(0, pending_key[b]), 1, 1000);
+            wait_requests(link, make_key(link, pending_key[b]), 1, 1000);
         tick(20);
 
-        // Link 0 fills its output queue, then its fills land
-        hosts[0].ready_percent = 0;
+        // The link fills its output queue, then its fills land
+        hosts[link].ready_percent = 0;
         for (int i = 0; i < LINK_CREDITS; i++)
-            sources[0].push(probe_key[0], 1'b0, 1'b0, 6'(i));
+            sources[link].push(probe_key[link], 1'b0, 1'b0, 6'(i));
         tick(60);
-        hosts[0].release_all(cycle);
+        hosts[link].release_all(cycle);
         tick(100);
 
         // Every page of the function, in every bank, named by a base whose
         // page bits all differ from the cleared entries' upper bits
         target      = pending_key[0];
         target.page = '0;
-        invalidate(0, target, 36, 1'b1);
+        invalidate(link, target, 36, 1'b1);
         tick(700);
         for (int b = 0; b < num_banks; b++)
-            sources[1 + b % 3].push(newcomer[b], 1'b0, 1'b0, 6'd0);
-        waited = 0;
-        while ((model.pending_count(1) + model.pending_count(2) + model.pending_count(3) > 0 ||
-                !sources[1].idle() || !sources[2].idle() || !sources[3].idle()) && waited < 2000) begin
+            sources[other_link(link, b)].push(newcomer[b], 1'b0, 1'b0, 6'd0);
+        waited      = 0;
+        others_busy = 1;
+        while (others_busy && waited < 2000) begin
             tick(1);
             waited++;
+            others_busy = 0;
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (l != link && (model.pending_count(l) > 0 || !sources[l].idle()))
+                    others_busy = 1;
         end
         for (int b = 0; b < num_banks; b++)
             for (int i = 0; i < 3; i++)
-                sources[1 + b % 3].push(stored[b][i], 1'b0, 1'b0, 6'(i + 1));
+                sources[other_link(link, b)].push(stored[b][i], 1'b0, 1'b0, 6'(i + 1));
         tick(200);
         for (int b = 0; b < num_banks; b++)
             for (int i = 0; i < 3; i++)
-                expect_requests(1 + b % 3, stored[b][i], 1, "entry beside a way cleared while its fill awaited its replay");
-        if (model.pending_count(0) == 0)
-            bench_fail("walk over filled entries: link 0 drained while xreq_ready was low");
+                expect_requests(other_link(link, b), stored[b][i], 1, "entry beside a way cleared while its fill awaited its replay");
+        if (model.pending_count(link) == 0)
+            bench_fail($sformatf("walk over filled entries: link %0d drained while xreq_ready was low", link));
         set_defaults();
         wait_quiet(4000, "walk over filled entries");
     endtask
@@ -1314,7 +1343,7 @@ module atc_tb;
         longint     xfers_at_done;
 
         walk_under_load();
-        walk_over_filled();
+        walk_over_filled(NUM_LINKS - 1);
 
         // Lookups to the walked set in every cycle around the walk
         for (int iteration = 0; iteration < 3; iteration++) begin
@@ -1775,6 +1804,80 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Dropped completions of the last link counted up to saturation. Its
+    // inbound credits set the pace, about 0.8 completions a cycle.
+    // ========================================================================
+    page_key_t stray_keys [MAX_BANKS];
+    longint    strays_sent;
+
+    task automatic drop_completions(input int link, input int count);
+        int sent;
+        int waited;
+        sent = 0;
+        while (sent < count) begin
+            while (sent < count && hosts[link].queue.size() < 2 * INBOUND_DEPTH) begin
+                hosts[link].send_unsolicited(stray_keys[sent % num_banks], cycle);
+                sent++;
+                strays_sent++;
+            end
+            tick(1);
+        end
+
+        // Every completion out of the inbound queue, then time for its count
+        waited = 0;
+        while (!(hosts[link].idle() && hosts[link].cpl_credits == INBOUND_DEPTH) && waited < 200) begin
+            tick(1);
+            waited++;
+        end
+        if (!hosts[link].idle() || hosts[link].cpl_credits != INBOUND_DEPTH)
+            bench_fail($sformatf("link %0d: %0d completions unsent and %0d atscpl credits held after %0d cycles",
+                                 link, hosts[link].queue.size(), hosts[link].cpl_credits, waited));
+        tick(64);
+    endtask
+
+    task automatic test_saturate();
+        int          link;
+        logic [15:0] address;
+        longint      start_cycle;
+        link           = NUM_LINKS - 1;
+        address        = REG_DROPPED + 16'(4 * link);
+        start_cycle    = cycle;
+        strays_sent    = 0;
+
+        // One stray key per bank, so that no fill queue sets the pace
+        for (int b = 0; b < num_banks; b++) begin
+            do begin
+                stray_keys[b]      = random_fields();
+                stray_keys[b].func = 8'hFE;
+            end while (key_bank(make_key(link, stray_keys[b]), num_banks) != b);
+        end
+
+        // Counted up to the top without wrapping
+        u_reg.write(address, 32'h0);
+        model.expected_dropped[link] = 0;
+        drop_completions(link, 65534);
+        check_counters("one below saturation");
+        drop_completions(link, 1);
+        check_counters("at the top of the count");
+
+        // Held at the top by further drops and by reads
+        for (int burst = 0; burst < 2; burst++) begin
+            drop_completions(link, 2 * num_banks);
+            u_reg.expect_value(address, 32'hFFFF_FFFF, 32'h0000_FFFF, "DROPPED of the last link, saturated");
+        end
+        check_counters("saturated");
+
+        // A write clears the saturated count
+        u_reg.write(address, 32'h0);
+        model.expected_dropped[link] = 0;
+        u_reg.expect_value(address, 32'hFFFF_FFFF, 32'h0, "DROPPED of the last link, cleared from saturation");
+        drop_completions(link, 1);
+        check_counters("first drop after a clear from saturation");
+        $display("note: %0d completions of link %0d dropped in %0d cycles",
+                 strays_sent, link, cycle - start_cycle);
+    endtask
+
+    // ========================================================================
     // Resets
     // ========================================================================
     task automatic start_traffic();
@@ -2080,6 +2183,9 @@ module atc_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", period_ns));
+        saturate = $test$plusargs("saturate");
+        if (saturate)
+            watchdog_cycles += 100000;
         void'($value$plusargs("watchdog=%d", watchdog_cycles));
         bench_trace = $test$plusargs("trace");
         mgmt_period_ns = 4.017 * period_ns;
@@ -2136,6 +2242,8 @@ module atc_tb;
             "random":   test_random();
             default:    bench_fail($sformatf("unknown test %s", test_name));
         endcase
+        if (saturate)
+            test_saturate();
         epilogue();
 
         $display("note: test %s ran %0d cycles", test_name, cycle);

@@ -14,6 +14,7 @@ package atc_tb_pkg;
     localparam int INBOUND_DEPTH  = 4;
     localparam int INVAL_DEPTH    = 4;
     localparam int LINK_CREDITS   = 16;
+    localparam int WAIT_SLOTS     = 16;
     localparam int INGRESS_DEPTH  = 4;
 
     // ------------------------------------------------------------------------
