@@ -10,7 +10,8 @@ SIGNOFF    := signoff
 THREADS    ?= 8
 
 .PHONY: all test ci lint bench mutants coverage xcheck early model signoff \
-        signoff-bank signoff-top xcheck-gate clean
+        signoff-bank signoff-top flat-timing scan-shift xcheck-gate layout-check \
+        ir-split clean
 
 all: test
 
@@ -46,9 +47,53 @@ early: bank-place top-synth
 # ----------------------------------------------------------------------------
 # Sign-off of both levels, bank first (outside CI; takes hours)
 # ----------------------------------------------------------------------------
-signoff: bank-place bank-views top-place
+# Every step runs even when an earlier one fails, and the target fails at the
+# end if any did. Flat timing reads the netlists and parasitics that the
+# sign-off runs write.
+SIGNOFF_STEPS := signoff-bank signoff-top flat-timing scan-shift xcheck-gate \
+                 layout-check ir-split
+
+signoff: bank-views top-final
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-bank:
 	$(SIGNOFF) run signoff/atc_bank.toml --out $(BUILD)/signoff/atc_bank
+
+signoff-top:
 	$(SIGNOFF) run signoff/atc_top.toml --out $(BUILD)/signoff/atc_top
+
+# Flat timing of the top with the bank in all eight places, SS and FF, both modes
+flat-timing:
+	scripts/flat_timing.sh --top $(BUILD)/signoff/atc_top --bank $(BUILD)/signoff/atc_bank \
+	    --out $(BUILD)/flat
+
+# Scan shift through every chain: the bank in Icarus (four states), the flat
+# top in Verilator (two states; Icarus needs over half an hour there)
+scan-shift:
+	scripts/scan_shift.py --top atc_bank --simulator icarus \
+	    --netlist $(BUILD)/atc_bank/final.v --work $(BUILD)/scan/atc_bank
+	scripts/scan_shift.py --top atc_top --simulator verilator --threads 2 \
+	    --netlist $(BUILD)/atc_top/final.v --netlist $(BUILD)/atc_bank/final.v \
+	    --work $(BUILD)/scan/atc_top
+
+# The four-state check on the final netlists
+xcheck-gate:
+	scripts/xcheck.sh gate
+
+# Floorplan, routing layers, threshold share and scan of each routed level
+layout-check:
+	CHECK_LEVEL=atc_bank CHECK_ODB=$(BUILD)/atc_bank/final.odb CHECK_CONFIG=flow/atc_bank/config.mk \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+	CHECK_LEVEL=atc_top CHECK_ODB=$(BUILD)/atc_top/final.odb CHECK_CONFIG=flow/atc_top/config.mk \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+# The drops of the two levels add, and together stay within 3% per rail
+ir-split:
+	scripts/ir_split.py $(BUILD)/signoff/atc_bank $(BUILD)/signoff/atc_top
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

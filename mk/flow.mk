@@ -4,9 +4,10 @@
 
 # Each stage runs when the content of its inputs changes; scripts/run_stage.sh
 # keeps a digest of them in the stage's stamp. The flow's own make is entered
-# through its do- targets, which rebuild without looking at file dates.
+# through its do- targets, which rebuild without looking at file dates. The
+# thread count is fixed, because results differ between thread counts.
 FLOW_HOME  ?= /opt/orfs/flow
-FLOW_CORES ?= $(or $(THREADS),4)
+FLOW_CORES := 8
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 STAGE      := scripts/run_stage.sh
 ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -14,9 +15,10 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 COMMON_RTL   := $(sort $(wildcard rtl/common/*.sv))
 
-.PHONY: bank-synth bank-floorplan bank-place bank-gpl bank-timing bank-views \
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final \
+        bank-gpl bank-timing bank-views \
         bank-check bank-image floorplan-check top-synth top-floorplan top-place \
-        top-timing top-check top-image
+        top-cts top-route top-final top-timing top-check top-image
 
 # ------------------------------------------------------------------------------
 # Bank partition
@@ -41,6 +43,22 @@ bank-place: bank-floorplan
 	$(STAGE) $(BANK_DIR)/place.stamp $(BANK_DIR)/floorplan.stamp \
 	    flow/common/scan_stitch.tcl -- $(BANK_FLOW) do-place
 	cp $(BANK_RESULTS)/3_place.odb $(BANK_DIR)/placed.odb
+
+bank-cts: bank-place
+	$(STAGE) $(BANK_DIR)/cts.stamp $(BANK_DIR)/place.stamp \
+	    flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl -- $(BANK_FLOW) do-cts
+
+bank-route: bank-cts
+	$(STAGE) $(BANK_DIR)/route.stamp $(BANK_DIR)/cts.stamp flow/common/global_route_post.tcl \
+	    -- $(BANK_FLOW) do-route
+
+bank-final: bank-route
+	$(STAGE) $(BANK_DIR)/final.stamp $(BANK_DIR)/route.stamp -- $(BANK_FLOW) do-finish do-gds
+	cp $(BANK_RESULTS)/6_final.odb $(BANK_DIR)/final.odb
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_DIR)/final.gds
+	cp $(BANK_RESULTS)/6_final.v $(BANK_DIR)/final.v
+	cp $(BANK_RESULTS)/6_final.sdc $(BANK_DIR)/final.sdc
+	cp $(BANK_RESULTS)/6_final.spef $(BANK_DIR)/final.spef
 
 # CI stops after global placement and holds the result to the checks. The
 # timer's 'not found' is a constraint that matches nothing.
@@ -68,9 +86,10 @@ bank-timing: bank-place
 	        REPORT_FILE=$(CURDIR)/$(BANK_DIR)/timing_$$mode.rpt || exit 1; \
 	done
 
-# Timing views for the top, one corner to a session
-bank-views: bank-place
-	$(STAGE) $(BANK_DIR)/views.stamp $(BANK_DIR)/place.stamp flow/common/write_views.tcl \
+# Timing views for the top, one corner to a session, from the routed bank
+# and its extracted parasitics (the kit has one set of extraction rules)
+bank-views: bank-final
+	$(STAGE) $(BANK_DIR)/views.stamp $(BANK_DIR)/final.stamp flow/common/write_views.tcl \
 	    constraints/atc_bank.views.sdc -- $(MAKE) -f mk/flow.mk bank-views-written
 
 .PHONY: bank-views-written
@@ -78,10 +97,12 @@ bank-views-written:
 	for corner in slow fast typical; do \
 	    $(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
 	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
-	        VIEW_ODB=$(CURDIR)/$(BANK_DIR)/placed.odb \
+	        VIEW_ODB=$(CURDIR)/$(BANK_DIR)/final.odb \
+	        VIEW_SPEF=$(CURDIR)/$(BANK_DIR)/final.spef \
 	        VIEW_SDC=$(CURDIR)/constraints/atc_bank.views.sdc \
 	        VIEW_DIR=$(CURDIR)/$(BANK_DIR)/views || exit 1; \
 	done
+	cp $(BANK_DIR)/final.gds $(BANK_DIR)/views/atc_bank.gds
 
 bank-check: bank-place
 	CHECK_LEVEL=atc_bank CHECK_ODB=$(BANK_DIR)/placed.odb CHECK_CONFIG=$(BANK_CONFIG) \
@@ -110,7 +131,7 @@ SRAM_LIBS   := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,\
 
 top-synth:
 	$(STAGE) $(TOP_DIR)/synth.stamp $(COMMON_RTL) $(TOP_RTL) $(BANK_RTL) $(TOP_CONFIG) \
-	    flow/atc_top/bank_ports.tcl constraints/atc_top.flow.sdc -- \
+	    flow/atc_top/bank_ports.tcl flow/common/keep_registers.tcl constraints/atc_top.flow.sdc -- \
 	    $(MAKE) --no-print-directory -f mk/flow.mk top-synth-run
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_SYNTH_V)
 
@@ -122,8 +143,12 @@ top-synth-run:
 	PORTS_OUT=$(BANK_PORTS) yosys -q -c flow/atc_top/bank_ports.tcl
 	$(TOP_FLOW) BANK_PORTS=$(CURDIR)/$(BANK_PORTS) clean_synth $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
 
+# The floorplan and placement follow the bank's abstract, the clock tree and
+# later stages its timing views as well.
+BANK_LIBS := $(foreach corner,slow fast typical,$(BANK_DIR)/views/atc_bank_$(corner).lib)
+
 top-floorplan: top-synth bank-views
-	$(STAGE) $(TOP_DIR)/floorplan.stamp $(TOP_DIR)/synth.stamp $(BANK_DIR)/views.stamp \
+	$(STAGE) $(TOP_DIR)/floorplan.stamp $(TOP_DIR)/synth.stamp $(BANK_DIR)/views/atc_bank.lef \
 	    flow/atc_top/pins.tcl flow/atc_top/macros.tcl flow/atc_top/pdn.tcl \
 	    flow/common/scan_swap.tcl -- $(TOP_FLOW) BANK_PORTS=$(CURDIR)/$(BANK_PORTS) \
 	    do-1_synth do-floorplan
@@ -132,6 +157,23 @@ top-place: top-floorplan
 	$(STAGE) $(TOP_DIR)/place.stamp $(TOP_DIR)/floorplan.stamp \
 	    flow/common/scan_stitch.tcl -- $(TOP_FLOW) do-place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/placed.odb
+
+top-cts: top-place
+	$(STAGE) $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.stamp $(BANK_LIBS) \
+	    flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl -- $(TOP_FLOW) do-cts
+
+top-route: top-cts
+	$(STAGE) $(TOP_DIR)/route.stamp $(TOP_DIR)/cts.stamp flow/common/global_route_post.tcl \
+	    -- $(TOP_FLOW) do-route
+
+top-final: top-route
+	$(STAGE) $(TOP_DIR)/final.stamp $(TOP_DIR)/route.stamp flow/atc_top/layer_rc.tcl \
+	    -- $(TOP_FLOW) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_DIR)/final.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_DIR)/final.spef
 
 top-timing: top-place
 	for mode in func shift flow; do \

@@ -10,6 +10,7 @@ set config $::env(CHECK_CONFIG)
 read_db $::env(CHECK_ODB)
 
 set block  [ord::get_db_block]
+set tech   [[ord::get_db] getTech]
 set misses 0
 
 proc miss {message} {
@@ -425,6 +426,84 @@ if {$chained != $scan_flops} {
 }
 if {$plain_flops > 0} {
     miss "$plain_flops flops without an asynchronous reset are not scan flops"
+}
+
+# ------------------------------------------------------------------------------
+# Threshold share
+# ------------------------------------------------------------------------------
+# At most a quarter of the standard cells (taps and fill aside) are SLVT.
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr counted
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set slvt_share [expr {$counted ? 100.0 * $slvt / $counted : 0.0}]
+puts [format "SLVT %d of %d cells, %.1f%%" $slvt $counted $slvt_share]
+if {$slvt_share > 25.0} {
+    miss [format "SLVT share is %.1f%%, over 25%%" $slvt_share]
+}
+
+# ------------------------------------------------------------------------------
+# Routed layers
+# ------------------------------------------------------------------------------
+# Signal wires stay at or below the level's top routing layer, and supply
+# wires at or below its top supply layer. A database without wires skips
+# this part and says so.
+set top_routing [$tech findLayer $top_layer]
+set top_supply  [$tech findLayer $supply_layer]
+set wired 0
+set high_signal 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr wired
+    foreach shape [$wire getShapes] {
+        set layer [$shape getTechLayer]
+        if {[$shape isVia]} {
+            set layer [[$shape getTechVia] getTopLayer]
+        }
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_routing getRoutingLevel]} {
+            incr high_signal
+            break
+        }
+    }
+}
+set high_supply 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {[$box isVia]} {
+                continue
+            }
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_supply getRoutingLevel]} {
+                incr high_supply
+            }
+        }
+    }
+}
+if {$wired == 0} {
+    puts "Routed layers: no signal wires in this database, not checked"
+} else {
+    puts "Routed layers: $wired nets with wires, $high_signal above $top_layer, $high_supply supply shapes above $supply_layer"
+    if {$high_signal > 0} {
+        miss "$high_signal signal nets have wires above $top_layer"
+    }
+    if {$high_supply > 0} {
+        miss "$high_supply supply shapes lie above $supply_layer"
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -73,14 +73,21 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The SRAMs join the register tree after it is built, and the port budgets
-# follow the tree, so timing repair runs in the hook after the SDC is read
-# again (the flow has dropped SDC_FILE by then).
+# One tree from the clock pin, BUFx24 at the root and BUFx12 below, with the
+# leaf clusters left to the tree builder. No non-default rule: with double
+# spacing on the clock nets, global routing spent its iterations taking the
+# rule off net by net. The SRAMs join the register tree after it is built
+# (clock_tree_post.tcl), and the port budgets follow the tree, so timing
+# repair runs in that hook after the SDC is read again (the flow has dropped
+# SDC_FILE by then). A hold margin of 6 ps covers the difference that flat
+# timing shows inside a block.
+export CTS_ARGS = -sink_clustering_enable -root_buf BUFx24_ASAP7_75t_L \
+                  -buf_list BUFx12_ASAP7_75t_L -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(COMMON_FLOW)/sram_clock_detach.tcl
-export POST_CTS_TCL           = $(COMMON_FLOW)/sram_clock_attach.tcl
+export PRE_CTS_TCL            = $(COMMON_FLOW)/clock_tree_pre.tcl
+export POST_CTS_TCL           = $(COMMON_FLOW)/clock_tree_post.tcl
 export ATC_SDC                = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 6
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -90,3 +97,13 @@ export MAX_ROUTING_LAYER     = M5
 export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_INCREMENTAL_REPAIR      = 1
+export POST_GLOBAL_ROUTE_TCL        = $(COMMON_FLOW)/global_route_post.tcl
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+# The fake SRAMs have abstracts but no layout.
+export GDS_ALLOW_EMPTY     = fake.*
+export SKIP_REPORT_METRICS = 1

@@ -47,6 +47,7 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HIERARCHICAL     = 0
+export SYNTH_CANONICALIZE_TCL = $(COMMON_FLOW)/keep_registers.tcl
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -73,6 +74,22 @@ export SCAN_CHAIN_CLOCKS     = clk clk clk mgmt_clk
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# One tree for each clock, BUFx24 at the root and BUFx12 below, with no
+# non-default rule (as in the bank). The partitions' clock pins are sinks
+# whose views carry the partition's own insertion delay, which the tree
+# builder subtracts. Timing repair runs in the hook after the SDC is read
+# again with the tree built.
+export CTS_ARGS = -sink_clustering_enable -root_buf BUFx24_ASAP7_75t_L \
+                  -buf_list BUFx12_ASAP7_75t_L -repair_clock_nets -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(COMMON_FLOW)/clock_tree_pre.tcl
+export POST_CTS_TCL           = $(COMMON_FLOW)/clock_tree_post.tcl
+export ATC_SDC                = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 6
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2
@@ -80,3 +97,14 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H           = M6
 export IO_PLACER_V           = M7
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_INCREMENTAL_REPAIR      = 1
+export POST_GLOBAL_ROUTE_TCL        = $(COMMON_FLOW)/global_route_post.tcl
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+export ADDITIONAL_GDS       = $(BANK_VIEWS)/atc_bank.gds
+export GDS_ALLOW_EMPTY      = fake.*
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+export SKIP_REPORT_METRICS  = 1

@@ -1,56 +1,309 @@
 # ==============================================================================
-# sram_clock_attach.tcl: hang the SRAM clock pins on the register tree
+# clock_tree_post.tcl: SRAM clock pins on the register tree, then repair
 # ==============================================================================
 
-# Each pin detached before CTS joins the nearest leaf net of the tree built
-# from the same root, so the SRAM is clocked with the registers around it.
-# The port budgets follow the tree, so the SDC is read again once it exists.
-set block [ord::get_db_block]
+# Each pin taken off before CTS gets a clock buffer of its own beside it,
+# driven from the net that drives the nearest leaf buffer of the register
+# tree of the net that clocked it. A leaf drives flop clock pins only and is
+# reached from that net through tree buffers alone. The SRAM is then clocked
+# at the depth of the registers around it; hung on a leaf net directly, the
+# register files were clocked 80 to 120 ps after their neighbours, which
+# cost hold buffers on every input.
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc pin_location {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc tree_root {net} {
+    # The net that a port or a clock gate drives, through buffers alone
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set master [[$driver getInst] getMaster]
+        if {![regexp {^(BUF|HB)} [$master getName]]} {
+            return [$net getName]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+}
+
+# Leaves in the SRAM band
+# The level routes east and west on M2 and M4 only, which the SRAMs block, so
+# cells between two SRAMs can be reached from the north alone. The tree
+# builder does not know that, and a leaf buffer between two SRAMs driven from
+# across one of them was routed round it (140 ps at one leaf at the fast
+# corner, after global routing). Such a leaf is moved to the nearest net of
+# its parent's level and tree whose driver stands in the same gap or north of
+# the band.
+set band_top 0
+set spans {}
+foreach inst [$block getInsts] {
+    if {[string match fakeram_* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        set band_top [expr {max($band_top, [$box yMax])}]
+        lappend spans [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc gap_of {x spans} {
+    # Index of the gap between SRAM spans that holds x, or -1 over an SRAM
+    set gap 0
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {$x < $low} {
+            return $gap
+        }
+        if {$x <= $high} {
+            return -1
+        }
+        incr gap
+    }
+    return $gap
+}
+
+proc reachable {driver leaf band_top spans} {
+    lassign [pin_location $driver] driver_x driver_y
+    lassign [pin_location $leaf] leaf_x leaf_y
+    if {$leaf_y >= $band_top || $driver_y >= $band_top} {
+        return 1
+    }
+    return [expr {[gap_of $driver_x $spans] == [gap_of $leaf_x $spans]}]
+}
+
+if {[llength $spans]} {
+    set parents {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+            set net [[$inst findITerm A] getNet]
+            if {[lsearch -exact $parents $net] < 0} {
+                lappend parents $net
+            }
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
+            continue
+        }
+        set input  [$inst findITerm A]
+        set parent [$input getNet]
+        if {[reachable [$parent getFirstOutput] $input $band_top $spans]} {
+            continue
+        }
+        set root [tree_root $parent]
+        lassign [pin_location $input] x y
+        set best ""
+        set best_distance 0
+        foreach candidate $parents {
+            set driver [$candidate getFirstOutput]
+            if {$driver eq "NULL" || [tree_root $candidate] ne $root
+                || ![reachable $driver $input $band_top $spans]} {
+                continue
+            }
+            lassign [pin_location $driver] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best ne ""} {
+            $input disconnect
+            $input connect $best
+            incr moved
+            puts "[$inst getName] moved from [$parent getName] to [$best getName]"
+        } else {
+            puts "[$inst getName]: no net of its level reaches it inside the band"
+        }
+    }
+    puts "$moved leaf buffers in the SRAM band moved to a parent that reaches them"
+}
+
+# Leaf buffers of each tree
+set leaves [dict create]
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+        continue
+    }
+    set sinks 0
+    set other 0
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+            incr sinks
+        } else {
+            incr other
+        }
+    }
+    if {$sinks == 0 || $other > 0} {
+        continue
+    }
+    set root [tree_root $net]
+    if {$root ne ""} {
+        dict lappend leaves $root [concat [list [$driver getInst]] [pin_location $driver]]
+    }
+}
+
+set index 0
 foreach detached $::detached_clock_pins {
     lassign $detached iterm root_name
     lassign [pin_location $iterm] x y
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 
-    # Leaf nets: driven by a tree buffer and reaching register clock pins
     set best ""
     set best_distance 0
-    foreach net [$block getNets] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-            continue
-        }
-        set sinks 0
-        foreach load [$net getITerms] {
-            if {[[$load getMTerm] getName] eq "CLK" && [$load isInputSignal]} {
-                incr sinks
-            }
-        }
-        if {$sinks == 0} {
-            continue
-        }
-        lassign [pin_location $driver] driver_x driver_y
+    set candidates {}
+    if {[dict exists $leaves $root_name]} {
+        set candidates [dict get $leaves $root_name]
+    }
+    foreach candidate $candidates {
+        lassign $candidate leaf driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $leaf
             set best_distance $distance
         }
     }
     if {$best eq ""} {
         $iterm connect [$block findNet $root_name]
-        puts "No leaf net found for [[$iterm getInst] getName]; left on $root_name"
-    } else {
-        $iterm connect $best
+        puts "No leaf of $root_name for $pin_name; left on the root"
+        continue
+    }
+
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
+    set net    [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    puts "$pin_name on clkbuf_macro_$index, beside [$best getName] of [$parent getName]"
+    incr index
+}
+detailed_placement
+
+# Timing with the tree
+# The port budgets follow the tree, so the SDC is read again once it exists.
+set ::clock_tree_built 1
+read_sdc $::env(ATC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Gated branches
+# The tree builder balances each clock gate's input against the free
+# registers, so the registers behind a gate, a buffer level or two further
+# down, are clocked earlier than the free ones (56 ps in the bank at the fast
+# corner). Each gate gets tree buffers ahead of its clock pin to take up the
+# difference of the mean arrivals, measured at the fast corner.
+proc mean_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_min_rise]
+        if {$arrival ne "" && $arrival < 1e6} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+proc branch_sinks {net} {
+    # Names of the registers under a net, through tree buffers only
+    set sinks {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match BUF* $name]} {
+            set sinks [concat $sinks [branch_sinks [[$inst findITerm Y] getNet]]]
+        } elseif {[string match *DF* $name] && [[$load getMTerm] getName] eq "CLK"} {
+            lappend sinks [$inst getName]
+        }
+    }
+    return $sinks
+}
+
+set clock_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match *DF* [get_property [$pin instance] ref_name]]} {
+        dict set clock_pins [[sta::sta_to_db_pin $pin] getInst] $pin
     }
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(ATC_SDC)
+set gates {}
+set gated [dict create]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set pins {}
+        foreach name [branch_sinks [[$inst findITerm GCLK] getNet]] {
+            lappend pins [dict get $clock_pins [$block findInst $name]]
+            dict set gated [$block findInst $name] 1
+        }
+        if {[llength $pins]} {
+            lappend gates [list $inst $pins]
+        }
+    }
+}
+set free_pins {}
+set gated_pins {}
+dict for {inst pin} $clock_pins {
+    if {[dict exists $gated $inst]} {
+        lappend gated_pins $pin
+    } else {
+        lappend free_pins $pin
+    }
+}
+set free_mean [mean_arrival $free_pins]
+set step_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set step_delay 15.0
+set added 0
+foreach gate $gates {
+    lassign $gate inst sinks
+    set shortfall [expr {$free_mean - [mean_arrival $sinks]}]
+    set steps [expr {int(round($shortfall / $step_delay))}]
+    set pin [$inst findITerm CLK]
+    for {set step 0} {$step < $steps} {incr step} {
+        set buffer [odb::dbInst_create $block $step_master "clkbuf_gate_$added"]
+        set net    [odb::dbNet_create $block "clknet_gate_$added"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$pin getNet]
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    puts [format "%s: gated registers %.1f ps ahead, %d buffers" [$inst getName] $shortfall $steps]
+}
+detailed_placement
 estimate_parasitics -placement
+puts [format "Free registers at %.1f ps, gated at %.1f ps" [mean_arrival $free_pins] [mean_arrival $gated_pins]]
+
+# Repair
+
+# Hold delay cells
+# The SRAM inputs need 50 ps of hold, which took two to four buffers each.
+# The kit's hold cells give that delay in one, so they are freed here (the
+# platform bars every *xp* cell).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -4,8 +4,9 @@
 
 # The chains to build are the scan inputs that reach nothing yet, in index
 # order, with one clock each from SCAN_CHAIN_CLOCKS. The scan flops of a clock
-# are cut into as many slices from west to east as that clock has chains, and
-# each slice is threaded in a snake over bands of ten rows. A chain never ends
+# are ordered by the clock net at their pin (gated branches apart, from west to
+# east), each group in a snake over bands of ten rows, and the order is cut
+# into as many equal chains as that clock has. A chain never ends
 # on the first stage of a synchronizer, whose only load must be its second
 # stage. Chain outputs tied low in the RTL are driven from the last flop.
 set block        [ord::get_db_block]
@@ -87,34 +88,47 @@ foreach clock_name [lsort -unique $chain_clocks] {
         }
     }
 
-    set flops {}
+    # Flops grouped by the clock net at their pin, so that a chain leaves a
+    # gated branch of the tree only once. The tree builder balances gated
+    # branches against the free one coarsely, and every hop between them
+    # became a hold repair.
+    set groups [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[string match SDF* [[$inst getMaster] getName]]
             && [info exists domain($name)] && $domain($name) eq $clock_name} {
             lassign [location $inst] x y
-            lappend flops [list $inst $x $y]
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
         }
     }
-    set flops [lsort -real -index 1 $flops]
-    set slice [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
-
-    foreach index $chains {
-        set members [lrange $flops 0 [expr {$slice - 1}]]
-        set flops   [lrange $flops $slice end]
-
-        # Snake over bands of rows, alternating direction
-        set banded {}
+    set ranked {}
+    dict for {net members} $groups {
+        set sum 0.0
         foreach member $members {
+            set sum [expr {$sum + [lindex $member 1]}]
+        }
+        lappend ranked [list $net [expr {$sum / [llength $members]}]]
+    }
+
+    # Snake over bands of rows inside each group, alternating direction
+    set flops {}
+    foreach entry [lsort -real -index 1 $ranked] {
+        set banded {}
+        foreach member [dict get $groups [lindex $entry 0]] {
             lassign $member inst x y
             set band [expr {int($y / $band_height)}]
             set key  [expr {$band % 2 ? -$x : $x}]
             lappend banded [list $inst $band $key]
         }
-        set order {}
         foreach member [lsort -integer -index 1 [lsort -real -index 2 $banded]] {
-            lappend order [lindex $member 0]
+            lappend flops [lindex $member 0]
         }
+    }
+    set slice [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
+
+    foreach index $chains {
+        set order [lrange $flops 0 [expr {$slice - 1}]]
+        set flops [lrange $flops $slice end]
 
         # Move the nearest flop that is no first stage to the end
         for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {

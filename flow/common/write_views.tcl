@@ -15,11 +15,16 @@ read_db $::env(VIEW_ODB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Views of a block with its clock tree built carry its insertion delay
-if {[info exists ::env(VIEW_PROPAGATED)] && $::env(VIEW_PROPAGATED)} {
-    set_propagated_clock [all_clocks]
+# Parasitics
+# A routed block is read with the parasitics extracted for this corner, and
+# its views carry the insertion delay of its clock tree.
+set_propagated_clock [all_clocks]
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+    report_parasitic_annotation
+} else {
+    estimate_parasitics -placement
 }
-estimate_parasitics -placement
 
 file mkdir $::env(VIEW_DIR)
 set design [[ord::get_db_block] getName]

@@ -1,0 +1,73 @@
+# ==============================================================================
+# eco.tcl: timing repair on the routed database
+# ==============================================================================
+
+# Run through the flow's make target 'run' after the final stage. It reads
+# 6_final.odb with the extracted parasitics, repairs hold and setup with the
+# kit's hold cells freed, reroutes only the nets that changed, fills again
+# and writes 7_eco.odb beside the flow's results.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+set block [ord::get_db_block]
+
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair
+# Unchanged cells are locked, so that only new and resized cells move.
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -verbose
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Nets whose pins changed lose their wires and are routed again
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched wires removed"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+repair_antennas
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc_antenna.rpt -verbose 1
+check_antennas
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
+write_verilog $::env(RESULTS_DIR)/7_eco.v -remove_cells [find_physical_only_masters]
+write_def $::env(RESULTS_DIR)/7_eco.def

@@ -1,0 +1,24 @@
+# ==============================================================================
+# global_route_post.tcl: repair on global routing parasitics
+# ==============================================================================
+
+# The flow's own repair at this stage is skipped (SKIP_INCREMENTAL_REPAIR),
+# because it bars the kit's hold cells again, and hold misses of 50 ps took
+# four or five buffers each. This is the same sequence with them freed.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
