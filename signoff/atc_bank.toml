@@ -47,6 +47,13 @@ model = ["tb/macros/fakeram_256x64.v"]
 name  = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# The response carries 80 bits of which the interface leaves the top 8 zero
+[[allow]]
+what   = "constant_output"
+names  = ["rsp_data[72]", "rsp_data[73]", "rsp_data[74]", "rsp_data[75]",
+          "rsp_data[76]", "rsp_data[77]", "rsp_data[78]", "rsp_data[79]"]
+reason = "bits 79 to 72 of a response are zero in the interface's translated request format"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

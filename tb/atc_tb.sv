@@ -1523,6 +1523,76 @@ module atc_tb;
             model.pct_large[l]    = 0;
             model.pct_readonly[l] = 0;
         end
+
+        walk_every_way();
+    endtask
+
+    // ========================================================================
+    // Range-0 invalidations of every way of a set in the first bank. Fills
+    // in a fresh set take the ways in order, so each way is walked once with
+    // 2 MB entries, which are named by another 4 KB page of their region,
+    // and once with 4 KB entries. The 4 KB keys are drawn with bit 2 of the
+    // fold's first five bytes at zero, which random keys reach only half the
+    // time.
+    // ========================================================================
+    function automatic logic [7:0] partial_fold(key_t key);
+        logic [63:0] upper;
+        logic [7:0]  fold;
+        upper = {4'b0, key[67:8]};
+        fold  = 8'h00;
+        for (int i = 0; i < 5; i++)
+            fold = fold ^ upper[i*8 +: 8];
+        return fold;
+    endfunction
+
+    task automatic walk_every_way();
+        page_key_t  keys [2][WAYS];
+        page_key_t  target;
+        page_attr_t attr;
+        int         set;
+        attr      = '0;
+        attr.kind = PAGE_MAPPED;
+        attr.size = 2'd1;
+        attr.r    = 1'b1;
+        attr.w    = 1'b1;
+
+        // Every way of the set filled, one key after another
+        for (int round = 0; round < 2; round++) begin
+            set = fresh_set(0);
+            for (int way = 0; way < WAYS; way++) begin
+                do
+                    keys[round][way] = aim(0, 0, set);
+                while (round == 1 && partial_fold(make_key(0, keys[round][way]))[2]);
+                if (round == 0)
+                    model.set_page(0, keys[round][way], attr);
+                sources[0].push(keys[round][way], 1'b0, 1'b0, 6'(way));
+                wait_quiet(1000, "fill of every way of a set");
+            end
+        end
+
+        // One invalidation for each way
+        for (int round = 0; round < 2; round++) begin
+            for (int way = 0; way < WAYS; way++) begin
+                target = keys[round][way];
+                if (round == 0)
+                    target.page[8] = !target.page[8];
+                invalidate(0, target, 0, 1'b0);
+                wait_invals(0, 4000, "range-0 invalidation of one way");
+            end
+        end
+
+        // Each key asks again
+        for (int round = 0; round < 2; round++)
+            for (int way = 0; way < WAYS; way++)
+                sources[0].push(keys[round][way], 1'b0, 1'b0, 6'(way + 8));
+        wait_quiet(2000, "lookups after range-0 invalidations");
+        for (int round = 0; round < 2; round++)
+            for (int way = 0; way < WAYS; way++)
+                expect_requests(0, keys[round][way], 2,
+                                round == 0 ? "2 MB way invalidated through another page"
+                                           : "4 KB way invalidated by its own page");
+        for (int way = 0; way < WAYS; way++)
+            model.clear_page(0, keys[0][way], 2'd1);
     endtask
 
     // ========================================================================

@@ -16,6 +16,7 @@ package atc_tb_pkg;
     localparam int LINK_CREDITS   = 16;
     localparam int WAIT_SLOTS     = 16;
     localparam int INGRESS_DEPTH  = 4;
+    localparam int WAYS           = 4;
 
     // ------------------------------------------------------------------------
     // Port formats
