@@ -88,6 +88,12 @@ set_input_delay  {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay  {*}$mgmt_outside -max 0 [get_ports scan_en] -add_delay
 set_input_delay  {*}$mgmt_outside -min 0 [get_ports scan_en] -add_delay
 
+# Scan enable is held in both sign-off modes (low in func, high in shift), so
+# its own paths are not timed here; the scan paths that it enables still are.
+# Timed, it asked for over a core period at each partition's pin, where it
+# fans out to some 4,200 flops, and for hold repair on every scan flop.
+set_false_path -from [get_ports scan_en]
+
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------

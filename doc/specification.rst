@@ -782,17 +782,38 @@ Six banks would remove one column and shorten the die by 158.75 um.
 10.2 Inside a Bank
 ------------------
 
-The six large SRAMs stand in a band along the edge away from the spine. The
-two tag SRAMs form a mirrored pair, as do the two translation stacks, each
-two 256x64 SRAMs high to match the 84 um of a tag SRAM. The SRAM pins are all
-on one side edge on M4, so each pair faces its pins across a shared channel of
-22 um. The channels hold the pin access and about five hold buffers for each
-SRAM input. The band takes 4 x 16.72 + 2 x 22 = 110.9 um of the 148.75 um
-width. The remaining 37.9 um is split between the two edges and the gap
-between the pairs. The two register files sit near the pin edge beside the
-replay logic, and the pipeline logic lies between the band and the pin edge.
-The channel widths will be confirmed from the channel congestion of the bank's
-first global route.
+The six large SRAMs stand in a band along the edge away from the spine,
+against the west edge of the partition. The two tag SRAMs form a mirrored
+pair, as do the two translation stacks, each two 256x64 SRAMs high to match
+the 84 um of a tag SRAM. The SRAM pins are all on one side edge on M4, so each
+pair faces its pins across a shared channel of 22 um, which holds the pin
+access, the hold cells of the SRAM inputs and the logic nearest to the pins.
+The band takes 4 x 16.72 + 2 x 22 = 110.9 um of the width, and the remaining
+37 um at the east end holds logic. The band stands against the west edge
+because a bank routes east and west on M2 and M4 only, which the SRAMs block.
+With a margin at the west end too, the cells placed there could reach the rest
+of the bank only through the gaps beside the register files, and global
+routing overflowed there (1,402 overflows, against none after the move).
+
+The two register files stand at the west end, 8 um below the pin edge, both
+mirrored so that their pins face east, with a 15 um channel between them.
+
+10.3 Outline
+------------
+
+The outline was fixed at the RTL freeze (section 15) from the first routed
+bank, which holds 53.7% of its core at the figures below.
+
+=============== =============== =================== ================
+Level           Die (um)        Die area (um2)      Core (um)
+=============== =============== =================== ================
+``atc_bank``    150.12 x 126.36 18,969              147.96 x 124.20
+``atc_top``     650.70 x 322.65 209,948             648.54 x 320.49
+=============== =============== =================== ================
+
+The top's outline is 2.02:1. The partitions stand at x = 10.08, 170.21,
+330.38 and 490.56 um, with the bottom row at y = 9.99 um and the top row at
+y = 186.30 um.
 
 11. Top-Level Buses
 ===================
@@ -962,20 +983,30 @@ then reach about 2 hits a cycle at most. The page-run variant of the workload
 (runs of 64 lookups to one page) is reported as its own figure, without a
 target.
 
-The testbench run ``+test=workload`` on the RTL of commit 9384f3e gave the
-figures below.
+The testbench run ``+test=workload`` on the RTL of commit 7575b7b (the
+bank's sign-off run atc_bank-signoff-2) gave the figures below.
 
 ======================================= ============== ===========
 Figure                                  Limit          Measured
 ======================================= ============== ===========
 Hit latency without contention          at most 11     9 cycles
-Sustained hits a cycle, eight banks     at least 3.6   3.679
-Page-run hits a cycle                   none           1.783
+Sustained hits a cycle, eight banks     at least 3.6   3.671
+Page-run hits a cycle                   none           1.581
 ======================================= ============== ===========
 
 That run measures over 2,000 cycles, with a warm set of 64 keys for each link
 (8 in each bank, each key alone in its set), 30% writes and 10% executes. The
 10,000 cycles and 256 read-only keys of the Interface Specification,
 section 9.2, have not been run yet.
+
+15. RTL Freeze
+==============
+
+The RTL is frozen at commit 4620d3e, whose last change registers the walk
+markers ahead of the drain queue (section 6.3). The bench, coverage and
+mutant figures of later commits come from changes to the testbench alone.
+From the freeze on, a change to the RTL needs a reason from a report, a
+review or a failing test, and is recorded with it. The outline of both levels
+is given in section 10.3.
 
 .. include:: protocol_models.rst

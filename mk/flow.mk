@@ -45,7 +45,7 @@ bank-place: bank-floorplan
 	cp $(BANK_RESULTS)/3_place.odb $(BANK_DIR)/placed.odb
 
 bank-cts: bank-place
-	$(STAGE) $(BANK_DIR)/cts.stamp $(BANK_DIR)/place.stamp \
+	$(STAGE) $(BANK_DIR)/cts.stamp $(BANK_DIR)/place.stamp constraints/atc_bank.flow.sdc $(BANK_CONFIG) \
 	    flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl -- $(BANK_FLOW) do-cts
 
 bank-route: bank-cts
@@ -54,11 +54,11 @@ bank-route: bank-cts
 
 bank-final: bank-route
 	$(STAGE) $(BANK_DIR)/final.stamp $(BANK_DIR)/route.stamp -- $(BANK_FLOW) do-finish do-gds
-	cp $(BANK_RESULTS)/6_final.odb $(BANK_DIR)/final.odb
-	cp $(BANK_RESULTS)/6_final.gds $(BANK_DIR)/final.gds
-	cp $(BANK_RESULTS)/6_final.v $(BANK_DIR)/final.v
-	cp $(BANK_RESULTS)/6_final.sdc $(BANK_DIR)/final.sdc
-	cp $(BANK_RESULTS)/6_final.spef $(BANK_DIR)/final.spef
+	$(STAGE) $(BANK_DIR)/eco.stamp $(BANK_DIR)/final.stamp flow/common/eco.tcl \
+	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=bank
+	for kind in odb gds v sdc spef; do \
+	    cp $(BANK_DIR)/results/asap7/atc_bank/eco/6_final.$$kind $(BANK_DIR)/final.$$kind; \
+	done
 
 # CI stops after global placement and holds the result to the checks. The
 # timer's 'not found' is a constraint that matches nothing.
@@ -113,6 +113,24 @@ bank-image: bank-place
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/common/layout_image.tcl
 
 # ------------------------------------------------------------------------------
+# ECO on a routed level
+# ------------------------------------------------------------------------------
+# Timing repair on the routed database with its extracted parasitics, then
+# the flow's final report and GDS of the result as the variant 'eco'.
+LEVEL_FLOW    = $(if $(filter bank,$(LEVEL)),$(BANK_FLOW),$(TOP_FLOW))
+LEVEL_RESULTS = $(if $(filter bank,$(LEVEL)),$(BANK_RESULTS),$(TOP_RESULTS))
+
+.PHONY: eco
+eco:
+	$(LEVEL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	    ECO_SPEF=$(CURDIR)/$(LEVEL_RESULTS)/6_final.spef
+	mkdir -p $(LEVEL_RESULTS)/../eco
+	cp $(LEVEL_RESULTS)/7_eco.odb $(LEVEL_RESULTS)/../eco/6_1_fill.odb
+	cp $(LEVEL_RESULTS)/6_final.sdc $(LEVEL_RESULTS)/../eco/6_1_fill.sdc
+	cp $(LEVEL_RESULTS)/6_final.sdc $(LEVEL_RESULTS)/../eco/6_final.sdc
+	$(LEVEL_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
+# ------------------------------------------------------------------------------
 # Top level
 # ------------------------------------------------------------------------------
 TOP_DIR     := build/atc_top
@@ -159,7 +177,7 @@ top-place: top-floorplan
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/placed.odb
 
 top-cts: top-place
-	$(STAGE) $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.stamp $(BANK_LIBS) \
+	$(STAGE) $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.stamp $(BANK_LIBS) constraints/atc_top.flow.sdc $(TOP_CONFIG) \
 	    flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl -- $(TOP_FLOW) do-cts
 
 top-route: top-cts
@@ -169,11 +187,11 @@ top-route: top-cts
 top-final: top-route
 	$(STAGE) $(TOP_DIR)/final.stamp $(TOP_DIR)/route.stamp flow/atc_top/layer_rc.tcl \
 	    -- $(TOP_FLOW) do-finish do-gds
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.odb
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_DIR)/final.sdc
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_DIR)/final.spef
+	$(STAGE) $(TOP_DIR)/eco.stamp $(TOP_DIR)/final.stamp flow/common/eco.tcl \
+	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=top
+	for kind in odb gds v sdc spef; do \
+	    cp $(TOP_DIR)/results/asap7/atc_top/eco/6_final.$$kind $(TOP_DIR)/final.$$kind; \
+	done
 
 top-timing: top-place
 	for mode in func shift flow; do \

@@ -89,6 +89,11 @@ export POST_CTS_TCL           = $(COMMON_FLOW)/clock_tree_post.tcl
 export ATC_SDC                = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 6
 
+# After the tree about 8,300 endpoints missed, most on the partitions' port
+# budgets, and repairing all of them had not ended after 20 minutes. The
+# repair at each stage works on the worst tenth; the rest is left to the ECO.
+export TNS_END_PERCENT        = 10
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

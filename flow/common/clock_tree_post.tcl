@@ -40,9 +40,9 @@ proc tree_root {net} {
 # cells between two SRAMs can be reached from the north alone. The tree
 # builder does not know that, and a leaf buffer between two SRAMs driven from
 # across one of them was routed round it (140 ps at one leaf at the fast
-# corner, after global routing). Such a leaf is moved to the nearest net of
-# its parent's level and tree whose driver stands in the same gap or north of
-# the band.
+# corner, after global routing). Such leaves get a copy of their parent
+# buffer, driven from the same net as the parent and standing just north of
+# the band above them, so they keep their depth and the parent its load.
 set band_top 0
 set spans {}
 foreach inst [$block getInsts] {
@@ -79,16 +79,7 @@ proc reachable {driver leaf band_top spans} {
 }
 
 if {[llength $spans]} {
-    set parents {}
-    foreach inst [$block getInsts] {
-        if {[string match clkbuf_leaf_* [$inst getName]]} {
-            set net [[$inst findITerm A] getNet]
-            if {[lsearch -exact $parents $net] < 0} {
-                lappend parents $net
-            }
-        }
-    }
-    set moved 0
+    set groups [dict create]
     foreach inst [$block getInsts] {
         if {![string match clkbuf_leaf_* [$inst getName]]} {
             continue
@@ -98,33 +89,32 @@ if {[llength $spans]} {
         if {[reachable [$parent getFirstOutput] $input $band_top $spans]} {
             continue
         }
-        set root [tree_root $parent]
         lassign [pin_location $input] x y
-        set best ""
-        set best_distance 0
-        foreach candidate $parents {
-            set driver [$candidate getFirstOutput]
-            if {$driver eq "NULL" || [tree_root $candidate] ne $root
-                || ![reachable $driver $input $band_top $spans]} {
-                continue
-            }
-            lassign [pin_location $driver] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $candidate
-                set best_distance $distance
-            }
-        }
-        if {$best ne ""} {
-            $input disconnect
-            $input connect $best
-            incr moved
-            puts "[$inst getName] moved from [$parent getName] to [$best getName]"
-        } else {
-            puts "[$inst getName]: no net of its level reaches it inside the band"
-        }
+        dict lappend groups [list $parent [gap_of $x $spans]] $input
     }
-    puts "$moved leaf buffers in the SRAM band moved to a parent that reaches them"
+    set copies 0
+    dict for {key inputs} $groups {
+        set parent [lindex $key 0]
+        set driver [[$parent getFirstOutput] getInst]
+        set sum 0
+        foreach input $inputs {
+            set sum [expr {$sum + [lindex [pin_location $input] 0]}]
+        }
+        set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_band_$copies"]
+        set net  [odb::dbNet_create $block "clknet_band_$copies"]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $net
+        foreach input $inputs {
+            $input disconnect
+            $input connect $net
+        }
+        $copy setLocation [expr {$sum / [llength $inputs]}] [expr {$band_top + 1000}]
+        $copy setPlacementStatus PLACED
+        puts "clkbuf_band_$copies copies [$driver getName] for [llength $inputs] leaves"
+        incr copies
+    }
+    puts "$copies parent buffers copied north of the SRAM band"
 }
 
 # Leaf buffers of each tree
@@ -302,7 +292,12 @@ puts [format "Free registers at %.1f ps, gated at %.1f ps" [mean_arrival $free_p
 # The kit's hold cells give that delay in one, so they are freed here (the
 # platform bars every *xp* cell).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper
+
+# ATC_TIMING_REPAIR = 0 takes a level to GDS without timing repair before the
+# ECO stage, for a quick pass through every stage.
+if {![info exists ::env(ATC_TIMING_REPAIR)] || $::env(ATC_TIMING_REPAIR)} {
+    repair_timing_helper
+}
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -19,15 +19,49 @@ report_worst_slack -min
 # Unchanged cells are locked, so that only new and resized cells move.
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_design -verbose
+
+# Clock pins
+# Sign-off holds clock pins to 60 ps of slew at the typical corner. A tree
+# buffer whose loads see more than 75 ps at the slow corner gets the largest
+# clock buffer.
+set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set slews [dict create]
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */*clk] [get_pins clkbuf*/A]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne ""} {
+        dict set slews [sta::sta_to_db_pin $pin] $slew
+    }
+}
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] eq [$strong getName]} {
+        continue
+    }
+    set worst 0.0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[dict exists $slews $load]} {
+            set worst [expr {max($worst, [dict get $slews $load])}]
+        }
+    }
+    if {$worst > 75.0} {
+        $inst swapMaster $strong
+        incr upsized
+    }
+}
+puts "ECO: $upsized clock buffers upsized"
+
+# The hold cells are freed for hold repair alone: repair_design had used one
+# as a repeater on a long net (214 ps at the slow corner).
 repair_timing -setup -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 foreach inst [$block getInsts] {
     set name [$inst getName]

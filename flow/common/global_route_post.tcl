@@ -11,12 +11,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-estimate_parasitics -global_routing
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+if {![info exists ::env(ATC_TIMING_REPAIR)] || $::env(ATC_TIMING_REPAIR)} {
+    estimate_parasitics -global_routing
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing_helper
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max
