@@ -13,8 +13,11 @@ the spine logic around them.
 
 ![Top level after placement: eight partitions, the spine and its cell density](runs/atc_top-place.png)
 
-The design is **not signed off**. Both levels are placed at full size; clock
-trees, routing, GDS and the sign-off run are still to come. The table gives
+The design is **not signed off**. The bank is routed to GDS and has had a
+whole sign-off run (atc_bank-route-5, commit dbb9dd5): 24 of 29 checks pass,
+and setup (-48.4 ps at SS) and slew at SS stay open. The top is placed; its
+clock tree, routing, GDS, sign-off run and the flat timing across both levels
+are still to come. The RTL is frozen at commit 4620d3e. The table gives
 each target of the specification against the measured figure and the run and
 commit behind it. Every miss stands in `signoff/pending`.
 
@@ -28,7 +31,9 @@ commit behind it. Every miss stands in `signoff/pending`.
 | Management clock, 250 MHz | met | crossings bounded, not yet timed on a routed layout | none | |
 | Bank utilization | 52% | 51.8% | atc_bank-place-7 | uncommitted tree, runs/runs.csv |
 | SLVT share per level | at most 25% | bank 11.7%, top 10.8% | atc_bank-place-7, atc_top-place-4 | 0747eda for the top |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 23 of 30, 16 of 20 | `signoff --only mutants` | 6fea61c |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 17 of 20; bank 26 of 30, 16 of 20 | `signoff --only mutants` | 7575b7b |
+| Bank setup and hold, routed, SS and FF | 0 | -48.4 ps, +6.8 ps | atc_bank-route-5 | dbb9dd5 |
+| Bank static drop | 1% | 0.86% | atc_bank-route-5 | dbb9dd5 |
 | Line and branch coverage | 90% | passes at both levels | `signoff --only coverage` | 8e96cb8 |
 | Static IR drop (1% bank, 2% top) | 3% per rail | not yet measured | none | |
 | Both levels pass sign-off, flat timing closes | SIGNOFF PASS | not yet run | none | |
