@@ -195,8 +195,8 @@ estimate_parasitics -placement
 # Gated branches
 # The tree builder balances each clock gate's input against the free
 # registers, so the registers behind a gate, a buffer level or two further
-# down, are clocked earlier than the free ones (56 ps in the bank at the fast
-# corner). Each gate gets tree buffers ahead of its clock pin to take up the
+# down, are clocked earlier than the free ones (up to 25 ps on the mean in the
+# bank at the fast corner). Each gate gets tree buffers ahead of its clock pin to take up the
 # difference of the mean arrivals, measured at the fast corner.
 proc mean_arrival {pins} {
     set sum 0.0
@@ -286,18 +286,12 @@ estimate_parasitics -placement
 puts [format "Free registers at %.1f ps, gated at %.1f ps" [mean_arrival $free_pins] [mean_arrival $gated_pins]]
 
 # Repair
-
-# Hold delay cells
 # The SRAM inputs need 50 ps of hold, which took two to four buffers each.
-# The kit's hold cells give that delay in one, so they are freed here (the
-# platform bars every *xp* cell).
+# The kit's hold cells give that delay in one, so they are freed for hold
+# repair (the platform bars every *xp* cell).
+repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
-# ATC_TIMING_REPAIR = 0 takes a level to GDS without timing repair before the
-# ECO stage, for a quick pass through every stage.
-if {![info exists ::env(ATC_TIMING_REPAIR)] || $::env(ATC_TIMING_REPAIR)} {
-    repair_timing_helper
-}
+repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

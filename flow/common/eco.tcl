@@ -3,9 +3,9 @@
 # ==============================================================================
 
 # Run through the flow's make target 'run' after the final stage. It reads
-# 6_final.odb with the extracted parasitics, repairs hold and setup with the
-# kit's hold cells freed, reroutes only the nets that changed, fills again
-# and writes 7_eco.odb beside the flow's results.
+# 6_final.odb with the extracted parasitics, repairs slew, clock-pin slew,
+# setup and then hold (with the kit's hold cells), reroutes only the nets
+# that changed, fills again and writes 7_eco.odb beside the flow's results.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -103,5 +103,3 @@ check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
-write_verilog $::env(RESULTS_DIR)/7_eco.v -remove_cells [find_physical_only_masters]
-write_def $::env(RESULTS_DIR)/7_eco.def

@@ -4,21 +4,21 @@
 
 # The flow's own repair at this stage is skipped (SKIP_INCREMENTAL_REPAIR),
 # because it bars the kit's hold cells again, and hold misses of 50 ps took
-# four or five buffers each. This is the same sequence with them freed.
+# four or five buffers each. This is the same sequence with them freed for
+# hold repair alone.
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-if {![info exists ::env(ATC_TIMING_REPAIR)] || $::env(ATC_TIMING_REPAIR)} {
-    estimate_parasitics -global_routing
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    repair_timing_helper
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-}
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_worst_slack -max
