@@ -19,5 +19,5 @@ atc_top-place-5,2026-12-24,uncommitted,atc_top,detailed placement,-0.1040,-27.78
 atc_bank-route-3,2026-12-24,uncommitted,atc_bank,global route (failed),-,-,-,8760,not routed,-,-
 atc_top-place-6,2026-12-24,uncommitted,atc_top,detailed placement,-0.0413,-0.4045,-0.0003,not routed,not routed,11787,66701
 atc_bank-route-4,2026-12-24,6c7dbd8,atc_bank,GDS and sign-off,-0.0608,-5.899,-0.0098,0,0,-,27167
-atc_bank-route-5,2026-12-24,uncommitted,atc_bank,GDS with ECO and sign-off,-0.0484,-2.372,0.0068,0,0,3701,24313
+atc_bank-route-5,2026-12-24,dbb9dd5,atc_bank,GDS with ECO and sign-off,-0.0484,-2.372,0.0068,0,0,3701,24313
 atc_top-cts-1,2026-12-24,uncommitted,atc_top,clock tree repair (stopped),-0.1084,-6.03,-,not routed,not routed,-,-

@@ -466,11 +466,10 @@ foreach net [$block getNets] {
         continue
     }
     incr wired
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[$shape isVia]} {
-            set layer [[$shape getTechVia] getTopLayer]
-        }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_routing getRoutingLevel]} {
             incr high_signal
             break

@@ -13,6 +13,8 @@ the spine logic around them.
 
 ![Top level after placement: eight partitions, the spine and its cell density](runs/atc_top-place.png)
 
+The routed bank is pictured in `runs/atc_bank-route.png`.
+
 The design is **not signed off**. The bank is routed to GDS and has had a
 whole sign-off run (atc_bank-route-5, commit dbb9dd5): 24 of 29 checks pass,
 and setup (-48.4 ps at SS) and slew at SS stay open. The top is placed; its
@@ -23,24 +25,23 @@ commit behind it. Every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Hit latency, east input register to west output register | at most 11 cycles | 9 cycles | bench `+test=workload` | 6fea61c |
-| Sustained hits per cycle, four links offering every cycle | at least 3.6 | 3.671 | bench `+test=workload` | 6fea61c |
-| Page-run hits per cycle (reported, no target) | none | 1.581 | bench `+test=workload` | 6fea61c |
-| Bank setup WNS, func, SS, placed, ideal clocks | 0 (placement bar -50 ps) | +98.0 ps | atc_bank-place-7 | uncommitted tree, runs/runs.csv |
-| Top setup WNS, func, SS, placed, ideal clocks | 0 (placement bar -50 ps) | -45.1 ps | atc_top-place-4 | 0747eda |
-| Management clock, 250 MHz | met | crossings bounded, not yet timed on a routed layout | none | |
-| Bank utilization | 52% | 51.8% | atc_bank-place-7 | uncommitted tree, runs/runs.csv |
-| SLVT share per level | at most 25% | bank 11.7%, top 10.8% | atc_bank-place-7, atc_top-place-4 | 0747eda for the top |
+| Hit latency, east input register to west output register | at most 11 cycles | 9 cycles | bench `+test=workload` in atc_bank-route-5 | dbb9dd5 |
+| Sustained hits per cycle, four links offering every cycle | at least 3.6 | 3.671 | bench `+test=workload` in atc_bank-route-5 | dbb9dd5 |
+| Page-run hits per cycle (reported, no target) | none | 1.581 | bench `+test=workload` in atc_bank-route-5 | dbb9dd5 |
+| Top setup WNS, func, SS, placed, ideal clocks | 0 (placement bar -50 ps) | -41.3 ps | atc_top-place-6 | 4620d3e |
+| Management clock, 250 MHz | met | not yet timed on a routed top | none | |
+| Bank utilization | 52% | 53.7% routed | atc_bank-route-5 | dbb9dd5 |
+| SLVT share per level | at most 25% | bank 11.6% routed, top 9.8% placed | atc_bank-route-5, atc_top-place-6 | dbb9dd5, 4620d3e |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 17 of 20; bank 26 of 30, 16 of 20 | `signoff --only mutants` | 7575b7b |
 | Bank setup and hold, routed, SS and FF | 0 | -48.4 ps, +6.8 ps | atc_bank-route-5 | dbb9dd5 |
 | Bank static drop | 1% | 0.86% | atc_bank-route-5 | dbb9dd5 |
-| Line and branch coverage | 90% | passes at both levels | `signoff --only coverage` | 8e96cb8 |
-| Static IR drop (1% bank, 2% top) | 3% per rail | not yet measured | none | |
-| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | not yet run | none | |
+| Line and branch coverage | 90% | bank 99.7% and 99.5% | atc_bank-route-5 | dbb9dd5 |
+| Static IR drop, both levels added | 3% per rail | bank 0.86%, top not yet measured | atc_bank-route-5 | dbb9dd5 |
+| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank FAIL (24 of 29 checks pass; slack and slew open), top and flat timing not yet run | atc_bank-route-5 | dbb9dd5 |
 
-Cell counts: the bank has 21,739 cells placed (18,055 logic cells at its first
-synthesis) and the top's own logic 66,653, so eight banks and the top hold
-about 240,000 cells. The top's own logic is over the plan's 17,000 because of
+Cell counts: the routed bank has 24,313 cells (19,972 logic cells in its
+synthesized netlist, atc_bank-route-5) and the placed top's own logic 66,701
+(atc_top-place-6), so eight banks and the top hold about 261,000 cells. The top's own logic is over the plan's 17,000 because of
 the storage that its credit pools require (specification, section 1.1).
 
 ## Using the repository
