@@ -693,9 +693,22 @@ Clock        ``func``     ``shift``   Domain
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. ``clk``
 enters at the south edge, and its tree is rooted at the spine centre. It feeds
 the spine registers and the ``clk`` pin of each bank, and the bank's own tree,
-built when the bank is hardened, goes on from there. The top's registers on
-bank paths are balanced to the bank's insertion delay, which is read from the
-bank's timing view.
+built when the bank is hardened, goes on from there.
+
+The first plan balanced the top's registers to the bank's insertion delay,
+read from the bank's timing view. Built that way, the tree builder also took
+the clock gates for macros: it put them and the banks on one tree and the
+top's free registers on another behind 280 ps of delay buffers, and 8,230
+endpoints missed setup after the tree, against 3,100 without the balancing
+(run atc_top-cts-2). The top's tree is therefore built without it. Its
+registers behind clock gates stand a gate and two or three buffer levels
+below the gates, so the leaf buffers of the free registers are delayed to the
+gated registers' mean; that halved the hold misses after the tree. The bank's
+registers stand about 250 to 350 ps after its ``clk`` pin at the slow corner,
+which puts them 40 to 90 ps after the top's registers; the bank ports'
+budgets (section 13) leave the top 130 ps or more for that skew. The flat
+timing across both levels measures the arrivals at the registers of the top,
+of each bank copy and at the port registers, at each corner.
 
 9.2 Register Crossing
 ---------------------

@@ -89,7 +89,8 @@ bank-timing: bank-place
 # Timing views for the top, one corner to a session, from the routed bank
 # and its extracted parasitics (the kit has one set of extraction rules)
 bank-views: bank-final
-	$(STAGE) $(BANK_DIR)/views.stamp $(BANK_DIR)/final.stamp flow/common/write_views.tcl \
+	$(STAGE) $(BANK_DIR)/views.stamp $(BANK_DIR)/final.odb $(BANK_DIR)/final.spef \
+	    $(BANK_DIR)/final.gds flow/common/write_views.tcl \
 	    constraints/atc_bank.views.sdc -- $(MAKE) -f mk/flow.mk bank-views-written
 
 .PHONY: bank-views-written
@@ -122,8 +123,7 @@ LEVEL_RESULTS = $(if $(filter bank,$(LEVEL)),$(BANK_RESULTS),$(TOP_RESULTS))
 
 .PHONY: eco
 eco:
-	$(LEVEL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	    ECO_SPEF=$(CURDIR)/$(LEVEL_RESULTS)/6_final.spef
+	$(LEVEL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	mkdir -p $(LEVEL_RESULTS)/../eco
 	cp $(LEVEL_RESULTS)/7_eco.odb $(LEVEL_RESULTS)/../eco/6_1_fill.odb
 	cp $(LEVEL_RESULTS)/6_final.sdc $(LEVEL_RESULTS)/../eco/6_1_fill.sdc
@@ -182,10 +182,12 @@ top-cts: top-place
 
 top-route: top-cts
 	$(STAGE) $(TOP_DIR)/route.stamp $(TOP_DIR)/cts.stamp flow/common/global_route_post.tcl \
+	    flow/atc_top/global_route_pre.tcl \
 	    -- $(TOP_FLOW) do-route
 
 top-final: top-route
 	$(STAGE) $(TOP_DIR)/final.stamp $(TOP_DIR)/route.stamp flow/atc_top/layer_rc.tcl \
+	    $(BANK_DIR)/views/atc_bank.gds \
 	    -- $(TOP_FLOW) do-finish do-gds
 	$(STAGE) $(TOP_DIR)/eco.stamp $(TOP_DIR)/final.stamp flow/common/eco.tcl \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=top

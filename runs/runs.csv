@@ -21,3 +21,8 @@ atc_top-place-6,2026-12-24,uncommitted,atc_top,detailed placement,-0.0413,-0.404
 atc_bank-route-4,2026-12-24,6c7dbd8,atc_bank,GDS and sign-off,-0.0608,-5.899,-0.0098,0,0,-,27167
 atc_bank-route-5,2026-12-24,dbb9dd5,atc_bank,GDS with ECO and sign-off,-0.0484,-2.372,0.0068,0,0,3701,24313
 atc_top-cts-1,2026-12-24,uncommitted,atc_top,clock tree repair (stopped),-0.1084,-6.03,-,not routed,not routed,-,-
+atc_top-route-1,2026-12-24,uncommitted,atc_top,global route (failed),-0.2908,-,-,24,not routed,-,-
+atc_top-cts-2,2026-12-24,uncommitted,atc_top,clock tree without repair (four trees),-0.2258,-247.6,-0.1323,not routed,not routed,-,-
+atc_top-cts-3,2026-12-24,uncommitted,atc_top,clock tree hold repair (stopped),-0.0773,-,-0.0661,not routed,not routed,-,-
+atc_top-cts-4,2026-12-24,uncommitted,atc_top,clock tree setup repair (stopped),-0.1906,-,-0.1442,not routed,not routed,-,-
+atc_bank-eco-1,2026-12-24,uncommitted,atc_bank,ECO round on sign-off parasitics (scratch),-0.0311,-0.8146,-0.0015,0,-,-,-

@@ -81,13 +81,28 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 # whose views carry the partition's own insertion delay, which the tree
 # builder subtracts. Timing repair runs in the hook after the SDC is read
 # again with the tree built.
+#
+# The partitions' insertion delay is not balanced by the tree builder
+# (-no_insertion_delay). Balancing it, the builder also treated the clock
+# gates as macros with their branches' insertion: it put the gates and the
+# partitions on a tree of their own and clocked the free registers through
+# eleven delay buffers (280 ps at SS), which left them up to 1,019 ps after the
+# port. Built both ways from the same placement without repair, the setup WNS
+# at SS was -290.8 ps (TNS -454 ns) with balancing and -225.8 ps (TNS -248 ns)
+# without (runs/atc_top-cts-2.rst); the partitions' registers then stand 40 to
+# 90 ps after the top's gated registers.
 export CTS_ARGS = -sink_clustering_enable -root_buf BUFx24_ASAP7_75t_L \
-                  -buf_list BUFx12_ASAP7_75t_L -repair_clock_nets -apply_ndr none
+                  -buf_list BUFx12_ASAP7_75t_L -repair_clock_nets -apply_ndr none \
+                  -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(COMMON_FLOW)/clock_tree_pre.tcl
 export POST_CTS_TCL           = $(COMMON_FLOW)/clock_tree_post.tcl
 export ATC_SDC                = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 6
+
+# The leaf buffers of free registers are delayed to the mean of the gated
+# registers (flow/common/clock_tree_post.tcl, runs/atc_top-cts-2.rst).
+export ATC_FREE_BRANCHES      = 1
 
 # After the tree about 8,300 endpoints missed, most on the partitions' port
 # budgets, and repairing all of them had not ended after 20 minutes. The
@@ -104,7 +119,15 @@ export IO_PLACER_H           = M6
 export IO_PLACER_V           = M7
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_INCREMENTAL_REPAIR      = 1
+export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(COMMON_FLOW)/global_route_post.tcl
+
+# Setup repair after the tree had not ended after an hour on the worst tenth
+# of the top's endpoints (atc_top-cts-4). The top's tree is therefore not
+# repaired in its own step; hold is repaired after global routing, and setup
+# by the ECO on the routed database, on the same kind of estimate.
+export ATC_CTS_REPAIR               = 0
+export ATC_GRT_SETUP_REPAIR         = 0
 
 # ------------------------------------------------------------------------------
 # Finishing

@@ -250,22 +250,37 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Free registers are grouped by the clock port at the root of their tree, so
+# that a gate is measured against the free registers of its own clock (the
+# top's mgmt_clk registers, 300 ps earlier at the slow corner, had pulled the
+# mean of clk down).
 set free_pins {}
 set gated_pins {}
+set free_by_root [dict create]
 dict for {inst pin} $clock_pins {
     if {[dict exists $gated $inst]} {
         lappend gated_pins $pin
     } else {
         lappend free_pins $pin
+        dict lappend free_by_root [tree_root [[$inst findITerm CLK] getNet]] $pin
     }
 }
-set free_mean [mean_arrival $free_pins]
+set free_mean [dict create]
+dict for {root pins} $free_by_root {
+    dict set free_mean $root [mean_arrival $pins]
+    puts [format "Free registers of %s: %d at %.1f ps" $root [llength $pins] [dict get $free_mean $root]]
+}
 set step_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set step_delay 15.0
 set added 0
 foreach gate $gates {
     lassign $gate inst sinks
-    set shortfall [expr {$free_mean - [mean_arrival $sinks]}]
+    set root [tree_root [[$inst findITerm CLK] getNet]]
+    if {![dict exists $free_mean $root]} {
+        puts "[$inst getName]: no free registers on $root; not balanced"
+        continue
+    }
+    set shortfall [expr {[dict get $free_mean $root] - [mean_arrival $sinks]}]
     set steps [expr {int(round($shortfall / $step_delay))}]
     set pin [$inst findITerm CLK]
     for {set step 0} {$step < $steps} {incr step} {
@@ -285,13 +300,109 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "Free registers at %.1f ps, gated at %.1f ps" [mean_arrival $free_pins] [mean_arrival $gated_pins]]
 
+# Free branches
+# A gate is a leaf of the register tree, so the registers behind it stand a
+# gate and its branch (two or three buffer levels) after the free registers:
+# at the top, 84 ps at the fast corner on the mean (atc_top-cts-2), and the
+# hold repair after the tree then faced 9,805 endpoints, most of them gated
+# registers fed from free ones. Each leaf buffer that clocks free registers
+# alone, on a tree that also has gates, gets delay cells ahead of its input
+# to take up the difference of the mean arrivals at the fast corner: hold
+# cells of about 30 ps, then one BUFx4 that restores the edge. A level asks
+# for it with ATC_FREE_BRANCHES = 1; the bank's tree, balanced by the builder
+# against its gates, had free and gated registers within 3 ps on the mean.
+set coarse_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set fine_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set coarse_delay 30.0
+set fine_delay   17.0
+set gated_by_root [dict create]
+foreach gate $gates {
+    lassign $gate inst sinks
+    dict lappend gated_by_root [tree_root [[$inst findITerm CLK] getNet]] {*}$sinks
+}
+set free_leaves 0
+set free_cells 0
+set free_plan {}
+set balance_free [expr {[info exists ::env(ATC_FREE_BRANCHES)] && $::env(ATC_FREE_BRANCHES)}]
+set candidates {}
+if {$balance_free} {
+    set candidates [$block getInsts]
+}
+foreach inst $candidates {
+    if {![string match clkbuf* [$inst getName]] || [$inst findITerm Y] eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set pins {}
+    set other 0
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set sink [$load getInst]
+        if {[string match clkload* [$sink getName]]} {
+            # A dummy load of the tree builder, whose output is open
+            continue
+        }
+        if {[dict exists $clock_pins $sink] && ![dict exists $gated $sink]} {
+            lappend pins [dict get $clock_pins $sink]
+        } else {
+            incr other
+        }
+    }
+    if {![llength $pins] || $other > 0} {
+        continue
+    }
+    set root [tree_root $net]
+    if {![dict exists $gated_by_root $root]} {
+        continue
+    }
+    lappend free_plan [list $inst [expr {[mean_arrival [dict get $gated_by_root $root]] - [mean_arrival $pins]}]]
+}
+if {[llength $free_plan]} {
+    foreach item $free_plan {
+        lassign $item inst shortfall
+        if {$shortfall < $fine_delay} {
+            continue
+        }
+        set coarse [expr {int(round(($shortfall - $fine_delay) / $coarse_delay))}]
+        set input [$inst findITerm A]
+        foreach master [concat [lrepeat $coarse $coarse_master] [list $fine_master]] {
+            set cell [odb::dbInst_create $block $master "clkbuf_free_$free_cells"]
+            set cell_net [odb::dbNet_create $block "clknet_free_$free_cells"]
+            $cell_net setSigType CLOCK
+            [$cell findITerm A] connect [$input getNet]
+            [$cell findITerm Y] connect $cell_net
+            $input disconnect
+            $input connect $cell_net
+            $cell setLocation {*}[$inst getLocation]
+            $cell setPlacementStatus PLACED
+            incr free_cells
+        }
+        incr free_leaves
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "$free_leaves leaf buffers of free registers delayed with $free_cells cells"
+puts [format "Free registers at %.1f ps, gated at %.1f ps" [mean_arrival $free_pins] [mean_arrival $gated_pins]]
+dict for {root pins} $free_by_root {
+    puts [format "Free registers of %s: %d at %.1f ps" $root [llength $pins] [mean_arrival $pins]]
+}
+
 # Repair
 # The SRAM inputs need 50 ps of hold, which took two to four buffers each.
 # The kit's hold cells give that delay in one, so they are freed for hold
 # repair (the platform bars every *xp* cell).
-repair_timing_helper -setup
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold
+# A level may leave both repairs to later stages (ATC_CTS_REPAIR = 0)
+if {![info exists ::env(ATC_CTS_REPAIR)] || $::env(ATC_CTS_REPAIR)} {
+    repair_timing_helper -setup
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing_helper -hold
+}
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

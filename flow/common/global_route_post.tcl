@@ -13,7 +13,11 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing_helper -setup
+# A level may leave setup to the ECO on the routed database, which repairs it
+# on the same kind of estimate (ATC_GRT_SETUP_REPAIR = 0)
+if {![info exists ::env(ATC_GRT_SETUP_REPAIR)] || $::env(ATC_GRT_SETUP_REPAIR)} {
+    repair_timing_helper -setup
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold
 global_route -start_incremental
