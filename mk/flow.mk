@@ -123,7 +123,8 @@ LEVEL_RESULTS = $(if $(filter bank,$(LEVEL)),$(BANK_RESULTS),$(TOP_RESULTS))
 
 .PHONY: eco
 eco:
-	$(LEVEL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(LEVEL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	    ECO_SPEF=$(CURDIR)/$(LEVEL_RESULTS)/6_final.spef
 	mkdir -p $(LEVEL_RESULTS)/../eco
 	cp $(LEVEL_RESULTS)/7_eco.odb $(LEVEL_RESULTS)/../eco/6_1_fill.odb
 	cp $(LEVEL_RESULTS)/6_final.sdc $(LEVEL_RESULTS)/../eco/6_1_fill.sdc

@@ -26,3 +26,6 @@ atc_top-cts-2,2026-12-24,uncommitted,atc_top,clock tree without repair (four tre
 atc_top-cts-3,2026-12-24,uncommitted,atc_top,clock tree hold repair (stopped),-0.0773,-,-0.0661,not routed,not routed,-,-
 atc_top-cts-4,2026-12-24,uncommitted,atc_top,clock tree setup repair (stopped),-0.1906,-,-0.1442,not routed,not routed,-,-
 atc_bank-eco-1,2026-12-24,uncommitted,atc_bank,ECO round on sign-off parasitics (scratch),-0.0311,-0.8146,-0.0015,0,-,-,-
+atc_top-route-2,2026-12-24,0430416,atc_top,global route (stopped),-0.2518,-,-0.2502,495,not routed,-,-
+atc_bank-eco-2,2026-12-24,0430416,atc_bank,ECO with useful skew and sign-off,-0.0976,-15.5,-0.0187,0,0,-,-
+atc_top-route-3,2026-12-24,0430416,atc_top,global route (stopped on GRT-0116),-0.2518,-,-0.2502,612,not routed,-,-

@@ -120,6 +120,13 @@ export IO_PLACER_V           = M7
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_INCREMENTAL_REPAIR      = 1
 export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW)/global_route_pre.tcl
+
+# With the free branches delayed, 495 gcells were still over after 20 of the
+# router's 30 extra iterations, almost all in the spine between x = 125 and
+# 175 um, over the link queues (atc_top-route-2). The congestion is left to
+# detailed routing, after ten extra iterations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                           -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL        = $(COMMON_FLOW)/global_route_post.tcl
 
 # Setup repair after the tree had not ended after an hour on the worst tenth
