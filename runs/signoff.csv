@@ -4,15 +4,15 @@ atc_bank,bench_hits_per_cycle,3.671
 atc_bank,bench_hits_per_cycle_page_runs,1.581
 atc_bank,bench_workload_end_ns,4144
 atc_bank,bench_workload_start_ns,2144
-atc_bank,cell_area_um2,3723.41
+atc_bank,cell_area_um2,3701.35
 atc_bank,core_area_um2,18376.6
 atc_bank,die_area_um2,18969.2
 atc_bank,excepted_endpoints,0
 atc_bank,exceptions,4
-atc_bank,hold_slack_ns,-0.018713
+atc_bank,hold_slack_ns,0.006762
 atc_bank,period_ns,1
-atc_bank,power_mw,53.0059
-atc_bank,setup_slack_ns,-0.097642
+atc_bank,power_mw,52.5218
+atc_bank,setup_slack_ns,-0.048418
 atc_bank,synth_cells,21768
 atc_bank,timed_endpoints,18364
-atc_bank,wire_length_um,242315
+atc_bank,wire_length_um,241795
