@@ -16,28 +16,30 @@ the spine logic around them.
 The routed bank is pictured in `runs/atc_bank-route.png`.
 
 The design is **not signed off**. The bank is routed to GDS and has had a
-whole sign-off run (atc_bank-route-5, commit dbb9dd5): 24 of 29 checks pass,
-and setup (-48.4 ps at SS) and slew at SS stay open. The top is placed; its
-clock tree, routing, GDS, sign-off run and the flat timing across both levels
-are still to come. The RTL is frozen at commit 4620d3e. The table gives
+whole sign-off run (atc_bank-route-6, commit 6c16e6a, the same database as
+atc_bank-route-5): 25 checks pass, and setup (-48.4 ps at SS) and slew at SS
+stay open. The top's clock tree is built (atc_top-cts-2 to -4 record why it
+is built as it is); its global route ends with 601 gcells over capacity in
+the spine over the link queues, and its routing, GDS, sign-off run and the
+flat timing across both levels are still to come. The RTL is frozen at commit 4620d3e. The table gives
 each target of the specification against the measured figure and the run and
 commit behind it. Every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Hit latency, east input register to west output register | at most 11 cycles | 9 cycles | bench `+test=workload` in atc_bank-route-5 | dbb9dd5 |
-| Sustained hits per cycle, four links offering every cycle | at least 3.6 | 3.671 | bench `+test=workload` in atc_bank-route-5 | dbb9dd5 |
-| Page-run hits per cycle (reported, no target) | none | 1.581 | bench `+test=workload` in atc_bank-route-5 | dbb9dd5 |
+| Hit latency, east input register to west output register | at most 11 cycles | 9 cycles | bench `+test=workload` in atc_bank-route-6 | 6c16e6a |
+| Sustained hits per cycle, four links offering every cycle | at least 3.6 | 3.671 | bench `+test=workload` in atc_bank-route-6 | 6c16e6a |
+| Page-run hits per cycle (reported, no target) | none | 1.581 | bench `+test=workload` in atc_bank-route-6 | 6c16e6a |
 | Top setup WNS, func, SS, placed, ideal clocks | 0 (placement bar -50 ps) | -41.3 ps | atc_top-place-6 | 4620d3e |
 | Management clock, 250 MHz | met | not yet timed on a routed top | none | |
-| Bank utilization | 52% | 53.7% routed | atc_bank-route-5 | dbb9dd5 |
+| Bank utilization | 52% | 53.7% routed | atc_bank-route-6 | 6c16e6a |
 | SLVT share per level | at most 25% | bank 11.6% routed, top 9.8% placed | atc_bank-route-5, atc_top-place-6 | dbb9dd5, 4620d3e |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 17 of 20; bank 26 of 30, 16 of 20 | `signoff --only mutants` | 7575b7b |
-| Bank setup and hold, routed, SS and FF | 0 | -48.4 ps, +6.8 ps | atc_bank-route-5 | dbb9dd5 |
-| Bank static drop | 1% | 0.86% | atc_bank-route-5 | dbb9dd5 |
-| Line and branch coverage | 90% | bank 99.7% and 99.5% | atc_bank-route-5 | dbb9dd5 |
-| Static IR drop, both levels added | 3% per rail | bank 0.86%, top not yet measured | atc_bank-route-5 | dbb9dd5 |
-| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank FAIL (24 of 29 checks pass; slack and slew open), top and flat timing not yet run | atc_bank-route-5 | dbb9dd5 |
+| Bank setup and hold, routed, SS and FF | 0 | -48.4 ps, +6.8 ps | atc_bank-route-6 | 6c16e6a |
+| Bank static drop | 1% | 0.86% | atc_bank-route-6 | 6c16e6a |
+| Line and branch coverage | 90% | bank 99.7% and 99.5% | atc_bank-route-6 | 6c16e6a |
+| Static IR drop, both levels added | 3% per rail | bank 0.86%, top not yet measured | atc_bank-route-6 | 6c16e6a |
+| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank OPEN (25 checks pass; slack and slew open), top and flat timing not yet run | atc_bank-route-6 | 6c16e6a |
 
 Cell counts: the routed bank has 24,313 cells (19,972 logic cells in its
 synthesized netlist, atc_bank-route-5) and the placed top's own logic 66,701
