@@ -30,3 +30,4 @@ atc_top-route-2,2026-12-24,0430416,atc_top,global route (stopped),-0.2518,-,-0.2
 atc_bank-eco-2,2026-12-24,0430416,atc_bank,ECO with useful skew and sign-off,-0.0976,-15.5,-0.0187,0,0,-,-
 atc_top-route-3,2026-12-24,0430416,atc_top,global route (stopped on GRT-0116),-0.2518,-,-0.2502,612,not routed,-,-
 atc_bank-route-6,2026-12-24,0d7fa01,atc_bank,GDS with ECO and sign-off (rebuilt),-0.0484,-2.372,0.0068,0,0,3701,24313
+atc_top-route-4,2026-12-24,0d7fa01,atc_top,global route; hold repair (stopped),-,-,-0.2520,601,not routed,-,-
