@@ -59,7 +59,7 @@ models; `make model` installs it when it is missing.
 | `make test` | the landing checks that `.ci/run` calls: lint, the testbench on RTL at both levels (`signoff run --only lock,design,bench`), coverage, mutants, the bank's flow through placement with its supply, macro and constraint check and the floorplan and scan check, and `signoff run --early` on the placed bank and the synthesized top |
 | `make model` | the Murphi models of the protocol and of the bank pipeline |
 | `make bank-place`, `make top-place` | the physical flow of each level to placement |
-| `make signoff` | both levels to placement and the sign-off command on each; it fails until the levels are routed |
+| `make signoff` | both levels through the flow to GDS (with the ECO stage and the bank's timing views), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the top does not route yet: its hold repair after global routing runs for hours (`runs/atc_top-route-4.rst`) |
 
 `designs/*.json` are written by `scripts/design_json.py`.
 
