@@ -129,7 +129,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
                            -verbose -allow_congestion
 
 # The antenna repair after global routing left no global routes behind it on
-# the congested top (EST-0005 at the next estimate, atc_top-route-4); the
+# the congested top (EST-0005 at the next estimate, atc_top-route-3); the
 # kit has no antenna rules, and the repair after detailed routing stays.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL        = $(COMMON_FLOW)/global_route_post.tcl
