@@ -15,8 +15,8 @@ ends without that flag and stopped on GRT-0116. The top's pre-route hook now
 gives the flag to every global_route that ends an incremental route, and the
 ECO's incremental route carries it too.
 
-Run again with that (612 gcells over again, then 601 after the same ten
-iterations), the flow's antenna repair after global routing found no
+Run again with that (601 gcells over after the same ten iterations), the
+flow's antenna repair after global routing found no
 violation and no diode cell, and the next estimate from global routes then
 stopped on EST-0005 (no global routes). The kit has no antenna rules, and
 the top now skips that repair (SKIP_ANTENNA_REPAIR = 1); the repair after
