@@ -38,7 +38,7 @@ endpoints missed. The partitions' registers, about 250 to 350 ps behind their
 clock pins, then stand 40 to 90 ps after the top's gated registers; the free
 registers of clk stood about 150 ps before the gated ones (84 ps at FF), and
 the hold repair after the tree then faced 9,805 endpoints and was stopped
-after 3,490 iterations at -66 ps (TNS -60 ns), about 7 s an iteration.
+after 3,490 iterations (about 20 minutes) at -66 ps (TNS -60 ns).
 
 The last tree delays each leaf buffer that clocks free registers alone by
 hold cells and a BUFx4 (302 leaves, 1,037 cells), so that free and gated

@@ -16,6 +16,7 @@ from free registers, and the input registers of the links::
             0 |       0 |       0 |            0 |    +0.0% | -177.649 | -353848.875 | g_link[2].u_inbound.in_data[98]$_DFF_P_/D
          3490 |     182 |       0 |            0 |    +0.2% | -66.096 | -60466.105 | g_link[3].u_link_queue.u_fifo.g_entry[4].entry[44]$_DFF_P_/D
 
-At about 7 s an iteration it would not have ended within the session, and it
-was stopped. The free branches are now delayed to the gated registers' mean
-(atc_top-cts-2).
+The worst endpoint had stood at -66.1 ps for the last 550 iterations, and
+with 9,805 endpoints to mend the run was stopped for time, about 20 minutes
+into hold repair. The free branches are now delayed to the gated registers'
+mean (atc_top-cts-2).

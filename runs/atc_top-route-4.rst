@@ -16,7 +16,7 @@ inputs of the issue and return logic::
           750 |      15 |    1378 |            0 |    +0.1% | -229.970 | -205883.391 | u_issue.issue_set[28]$_DFF_P_/SI
 
 At about 2 s an iteration (1,378 buffers in 27 minutes, TNS from -267 to
--206 ns) it would not have ended within the session, and it was stopped
+-206 ns) it would have taken hours more, and it was stopped
 before detailed routing.
 
 What limits the top, as these runs read:
@@ -30,4 +30,4 @@ What limits the top, as these runs read:
   scan shift paths above all, miss hold by up to 250 ps. The tree's
   structure, not the repair, has to take that up.
 - Hold repair on the whole top runs at 1 to 2 s an iteration, which puts a
-  repair of 8,000 endpoints out of reach of a session.
+  repair of 8,000 endpoints at several hours.
