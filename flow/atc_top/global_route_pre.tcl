@@ -27,17 +27,3 @@ if {[info commands ::atc_global_route] eq ""} {
     }
 }
 
-# Should the routes still be missing when the parasitics are estimated from
-# them (EST-0005), the estimate falls back to placement and says so.
-if {[info commands ::atc_estimate_parasitics] eq ""} {
-    rename ::estimate_parasitics ::atc_estimate_parasitics
-    proc ::estimate_parasitics {args} {
-        if {[catch {uplevel 1 [list ::atc_estimate_parasitics {*}$args]} message]} {
-            if {"-global_routing" ni $args || ![string match *EST-0005* $message]} {
-                error $message
-            }
-            puts "estimate_parasitics: no global routes (EST-0005); placement estimate used"
-            uplevel 1 [list ::atc_estimate_parasitics -placement]
-        }
-    }
-}

@@ -192,6 +192,27 @@ read_sdc $::env(ATC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Cells ahead of a clock pin
+# Puts the given cells in a chain between a pin and the net that drives it,
+# at the location given, named PREFIX_N (clkbuf_) and its nets clknet_PREFIX_N
+# from N = INDEX on. Returns the next free index.
+proc insert_ahead {pin masters prefix index location} {
+    set block [ord::get_db_block]
+    foreach master $masters {
+        set cell [odb::dbInst_create $block $master "clkbuf_${prefix}_$index"]
+        set net  [odb::dbNet_create $block "clknet_${prefix}_$index"]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect [$pin getNet]
+        [$cell findITerm Y] connect $net
+        $pin disconnect
+        $pin connect $net
+        $cell setLocation {*}$location
+        $cell setPlacementStatus PLACED
+        incr index
+    }
+    return $index
+}
+
 # Gated branches
 # The tree builder balances each clock gate's input against the free
 # registers, so the registers behind a gate, a buffer level or two further
@@ -282,17 +303,9 @@ foreach gate $gates {
     }
     set shortfall [expr {[dict get $free_mean $root] - [mean_arrival $sinks]}]
     set steps [expr {int(round($shortfall / $step_delay))}]
-    set pin [$inst findITerm CLK]
-    for {set step 0} {$step < $steps} {incr step} {
-        set buffer [odb::dbInst_create $block $step_master "clkbuf_gate_$added"]
-        set net    [odb::dbNet_create $block "clknet_gate_$added"]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [$pin getNet]
-        [$buffer findITerm Y] connect $net
-        $pin connect $net
-        $buffer setLocation {*}[$inst getLocation]
-        $buffer setPlacementStatus PLACED
-        incr added
+    if {$steps > 0} {
+        set added [insert_ahead [$inst findITerm CLK] [lrepeat $steps $step_master] gate $added \
+            [$inst getLocation]]
     }
     puts [format "%s: gated registers %.1f ps ahead, %d buffers" [$inst getName] $shortfall $steps]
 }
@@ -311,81 +324,65 @@ puts [format "Free registers at %.1f ps, gated at %.1f ps" [mean_arrival $free_p
 # cells of about 30 ps, then one BUFx4 that restores the edge. A level asks
 # for it with ATC_FREE_BRANCHES = 1; the bank's tree, balanced by the builder
 # against its gates, had free and gated registers within 3 ps on the mean.
-set coarse_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
-set fine_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set coarse_delay 30.0
-set fine_delay   17.0
-set gated_by_root [dict create]
-foreach gate $gates {
-    lassign $gate inst sinks
-    dict lappend gated_by_root [tree_root [[$inst findITerm CLK] getNet]] {*}$sinks
-}
 set free_leaves 0
 set free_cells 0
-set free_plan {}
-set balance_free [expr {[info exists ::env(ATC_FREE_BRANCHES)] && $::env(ATC_FREE_BRANCHES)}]
-set candidates {}
-if {$balance_free} {
-    set candidates [$block getInsts]
-}
-foreach inst $candidates {
-    if {![string match clkbuf* [$inst getName]] || [$inst findITerm Y] eq "NULL"} {
-        continue
+if {[info exists ::env(ATC_FREE_BRANCHES)] && $::env(ATC_FREE_BRANCHES)} {
+    set coarse_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+    set fine_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set coarse_delay 30.0
+    set fine_delay   17.0
+    set gated_by_root [dict create]
+    foreach gate $gates {
+        lassign $gate inst sinks
+        dict lappend gated_by_root [tree_root [[$inst findITerm CLK] getNet]] {*}$sinks
     }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set pins {}
-    set other 0
-    foreach load [$net getITerms] {
-        if {[$load isOutputSignal]} {
+    set free_plan {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]] || [$inst findITerm Y] eq "NULL"} {
             continue
         }
-        set sink [$load getInst]
-        if {[string match clkload* [$sink getName]]} {
-            # A dummy load of the tree builder, whose output is open
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
             continue
         }
-        if {[dict exists $clock_pins $sink] && ![dict exists $gated $sink]} {
-            lappend pins [dict get $clock_pins $sink]
-        } else {
-            incr other
+        set pins {}
+        set other 0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set sink [$load getInst]
+            if {[string match clkload* [$sink getName]]} {
+                # A dummy load of the tree builder, whose output is open
+                continue
+            }
+            if {[dict exists $clock_pins $sink] && ![dict exists $gated $sink]} {
+                lappend pins [dict get $clock_pins $sink]
+            } else {
+                incr other
+            }
+        }
+        set root [tree_root $net]
+        if {![llength $pins] || $other > 0 || ![dict exists $gated_by_root $root]} {
+            continue
+        }
+        set shortfall [expr {[mean_arrival [dict get $gated_by_root $root]] - [mean_arrival $pins]}]
+        if {$shortfall >= $fine_delay} {
+            lappend free_plan [list $inst $shortfall]
         }
     }
-    if {![llength $pins] || $other > 0} {
-        continue
-    }
-    set root [tree_root $net]
-    if {![dict exists $gated_by_root $root]} {
-        continue
-    }
-    lappend free_plan [list $inst [expr {[mean_arrival [dict get $gated_by_root $root]] - [mean_arrival $pins]}]]
-}
-if {[llength $free_plan]} {
     foreach item $free_plan {
         lassign $item inst shortfall
-        if {$shortfall < $fine_delay} {
-            continue
-        }
         set coarse [expr {int(round(($shortfall - $fine_delay) / $coarse_delay))}]
-        set input [$inst findITerm A]
-        foreach master [concat [lrepeat $coarse $coarse_master] [list $fine_master]] {
-            set cell [odb::dbInst_create $block $master "clkbuf_free_$free_cells"]
-            set cell_net [odb::dbNet_create $block "clknet_free_$free_cells"]
-            $cell_net setSigType CLOCK
-            [$cell findITerm A] connect [$input getNet]
-            [$cell findITerm Y] connect $cell_net
-            $input disconnect
-            $input connect $cell_net
-            $cell setLocation {*}[$inst getLocation]
-            $cell setPlacementStatus PLACED
-            incr free_cells
-        }
+        set free_cells [insert_ahead [$inst findITerm A] \
+            [concat [lrepeat $coarse $coarse_master] [list $fine_master]] free $free_cells \
+            [$inst getLocation]]
         incr free_leaves
     }
-    detailed_placement
-    estimate_parasitics -placement
+    if {$free_leaves} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
 }
 puts "$free_leaves leaf buffers of free registers delayed with $free_cells cells"
 puts [format "Free registers at %.1f ps, gated at %.1f ps" [mean_arrival $free_pins] [mean_arrival $gated_pins]]
