@@ -179,18 +179,19 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(STAGE) $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.stamp $(BANK_LIBS) constraints/atc_top.flow.sdc $(TOP_CONFIG) \
-	    flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl -- $(TOP_FLOW) do-cts
+	    flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl flow/common/hold_bulk.tcl \
+	    -- $(TOP_FLOW) do-cts
 
 top-route: top-cts
 	$(STAGE) $(TOP_DIR)/route.stamp $(TOP_DIR)/cts.stamp flow/common/global_route_post.tcl \
-	    flow/atc_top/global_route_pre.tcl \
+	    flow/atc_top/global_route_pre.tcl flow/common/hold_bulk.tcl \
 	    -- $(TOP_FLOW) do-route
 
 top-final: top-route
 	$(STAGE) $(TOP_DIR)/final.stamp $(TOP_DIR)/route.stamp flow/atc_top/layer_rc.tcl \
 	    $(BANK_DIR)/views/atc_bank.gds \
 	    -- $(TOP_FLOW) do-finish do-gds
-	$(STAGE) $(TOP_DIR)/eco.stamp $(TOP_DIR)/final.stamp flow/common/eco.tcl \
+	$(STAGE) $(TOP_DIR)/eco.stamp $(TOP_DIR)/final.stamp flow/common/eco.tcl flow/common/hold_bulk.tcl \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=top
 	for kind in odb gds v sdc spef; do \
 	    cp $(TOP_DIR)/results/asap7/atc_top/eco/6_final.$$kind $(TOP_DIR)/final.$$kind; \

@@ -69,6 +69,14 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
+# The top's cells take about 13,500 um2 of 51,000 free. At a density of 0.70
+# the placer packs them into the western half of the spine, beside the link
+# ports, and global routing ends with 601 gcells over capacity there
+# (atc_top-route-4). At 0.50 the cells spread along the whole spine, but the
+# return buffers drift east towards their partitions, and the arbitration
+# from the return buffers into the link queues (stage 8), which barely met at
+# 0.70 (-41 ps), missed by 272 ps at placement (atc_top-place-7). The density
+# stays at 0.70, and the congestion is met elsewhere.
 export PLACE_DENSITY         = 0.70
 export SCAN_CHAIN_CLOCKS     = clk clk clk mgmt_clk
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
@@ -132,6 +140,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # the congested top (EST-0005 at the next estimate, atc_top-route-3); the
 # kit has no antenna rules, and the repair after detailed routing stays.
 export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed routing stops after 24 of the router's iterations, so that a
+# congested top ends in bounded time with its violations counted rather
+# than running the full 64.
+export DETAILED_ROUTE_END_ITERATION = 24
 export POST_GLOBAL_ROUTE_TCL        = $(COMMON_FLOW)/global_route_post.tcl
 
 # Setup repair after the tree had not ended after an hour on the worst tenth
@@ -140,6 +153,13 @@ export POST_GLOBAL_ROUTE_TCL        = $(COMMON_FLOW)/global_route_post.tcl
 # by the ECO on the routed database, on the same kind of estimate.
 export ATC_CTS_REPAIR               = 0
 export ATC_GRT_SETUP_REPAIR         = 0
+
+# Hold repair on global-route parasitics faced 7,992 endpoints at about 2 s an
+# iteration (atc_top-route-4). Hold cells are put ahead of every missing
+# endpoint in bulk after the tree and again after global routing
+# (flow/common/hold_bulk.tcl); the resizer's repair takes what is left.
+export ATC_BULK_HOLD                = 1
+export ATC_ECO_SETUP                = 0
 
 # ------------------------------------------------------------------------------
 # Finishing

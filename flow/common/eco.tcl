@@ -59,9 +59,20 @@ puts "ECO: $upsized clock buffers upsized"
 
 # The hold cells are freed for hold repair alone: repair_design had used one
 # as a repeater on a long net (214 ps at the slow corner).
-repair_timing -setup -verbose
+# A level may leave setup as it stands (ATC_ECO_SETUP = 0): on the top the
+# resizer's setup repair had not ended after an hour (atc_top-cts-4). A level
+# with thousands of hold misses mends them in bulk (ATC_BULK_HOLD), with the
+# cells legalized with the rest below.
+if {![info exists ::env(ATC_ECO_SETUP)] || $::env(ATC_ECO_SETUP)} {
+    repair_timing -setup -verbose
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {[info exists ::env(ATC_BULK_HOLD)] && $::env(ATC_BULK_HOLD)} {
+    source [file join [file dirname [info script]] hold_bulk.tcl]
+    puts "ECO: [atc_bulk_hold hold_eco HB4xp67_ASAP7_75t_R $::env(HOLD_SLACK_MARGIN) 20 2 {} {}] hold cells"
+} else {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 
 foreach inst [$block getInsts] {
     set name [$inst getName]

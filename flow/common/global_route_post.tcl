@@ -19,10 +19,21 @@ if {![info exists ::env(ATC_GRT_SETUP_REPAIR)] || $::env(ATC_GRT_SETUP_REPAIR)} 
     repair_timing_helper -setup
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+if {[info exists ::env(ATC_BULK_HOLD)] && $::env(ATC_BULK_HOLD)} {
+    # Hold cells in bulk (flow/common/hold_bulk.tcl); what is left goes to
+    # the ECO on the routed database, since the resizer's repair takes hours
+    # on such a level
+    source [file join [file dirname [info script]] hold_bulk.tcl]
+    set cells [atc_bulk_hold hold_grt HB4xp67_ASAP7_75t_R $::env(HOLD_SLACK_MARGIN) 20 3 \
+                   {global_route -start_incremental} \
+                   {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}]
+    puts "Bulk hold: $cells cells"
+} else {
+    repair_timing_helper -hold
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max
