@@ -168,7 +168,7 @@ BANK_LIBS := $(foreach corner,slow fast typical,$(BANK_DIR)/views/atc_bank_$(cor
 
 top-floorplan: top-synth bank-views
 	$(STAGE) $(TOP_DIR)/floorplan.stamp $(TOP_DIR)/synth.stamp $(BANK_DIR)/views/atc_bank.lef \
-	    flow/atc_top/pins.tcl flow/atc_top/macros.tcl flow/atc_top/pdn.tcl \
+	    flow/atc_top/pins.tcl flow/atc_top/macros.tcl flow/atc_top/blockages.tcl flow/atc_top/pdn.tcl \
 	    flow/common/scan_swap.tcl -- $(TOP_FLOW) BANK_PORTS=$(CURDIR)/$(BANK_PORTS) \
 	    do-1_synth do-floorplan
 

@@ -66,6 +66,13 @@ export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 
+# Soft blockages keep global placement out of the channels and margins, which
+# the plan leaves to repeaters and port buffers. Built from the same
+# synthesis, the clock tree (without repair) then clocked the gated registers
+# within 37 ps between the 10th and 90th percentile at SS, against 84 ps
+# without them, and setup went from -345.0 to -246.8 ps (atc_top-cts-5).
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/blockages.tcl
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
