@@ -710,6 +710,23 @@ budgets (section 13) leave the top 130 ps or more for that skew. The flat
 timing across both levels measures the arrivals at the registers of the top,
 of each bank copy and at the port registers, at each corner.
 
+The tree's region is the spine. Without a blockage the placer had put 1,263
+registers into the channels and margins, which stretched the tree over the
+die's height: its long branches took 186 repeaters, and the gated registers
+spread over 84 ps between the 10th and 90th percentile at SS. Soft blockages
+over the core outside the spine keep global placement out of the channels,
+which the floorplan leaves to repeaters and port buffers (section 10); the
+gated registers then stand within 37 ps, and setup after the tree rose from
+-345 to -247 ps (run atc_top-cts-5).
+
+Hold misses after the tree are mended in bulk rather than by the resizer,
+whose repair took 1 to 2 s an iteration on the top. Each pass walks the
+shortest path to each missing endpoint back from the endpoint and delays the
+first cell input whose setup slack has room, so that a gated register's data
+input is delayed ahead of its mux and its enable path is left alone. Four
+passes after the tree took 3,134 endpoints under the 6 ps margin to 387
+(atc_top-route-5); the same runs again after global routing and in the ECO.
+
 9.2 Register Crossing
 ---------------------
 

@@ -18,7 +18,7 @@ COMMON_RTL   := $(sort $(wildcard rtl/common/*.sv))
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final \
         bank-gpl bank-timing bank-views \
         bank-check bank-image floorplan-check top-synth top-floorplan top-place \
-        top-cts top-route top-final top-timing top-check top-image
+        top-cts top-route top-final top-views top-timing top-check top-image
 
 # ------------------------------------------------------------------------------
 # Bank partition
@@ -196,6 +196,26 @@ top-final: top-route
 	for kind in odb gds v sdc spef; do \
 	    cp $(TOP_DIR)/results/asap7/atc_top/eco/6_final.$$kind $(TOP_DIR)/final.$$kind; \
 	done
+
+# Hand-off views of the top, one corner to a session, from the routed top and
+# its extracted parasitics, as for the bank
+top-views: top-final
+	$(STAGE) $(TOP_DIR)/views.stamp $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef \
+	    $(TOP_DIR)/final.gds flow/common/write_views.tcl \
+	    constraints/atc_top.views.sdc -- $(MAKE) -f mk/flow.mk top-views-written
+
+.PHONY: top-views-written
+top-views-written:
+	for corner in slow fast typical; do \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	        VIEW_ODB=$(CURDIR)/$(TOP_DIR)/final.odb \
+	        VIEW_SPEF=$(CURDIR)/$(TOP_DIR)/final.spef \
+	        VIEW_SDC=$(CURDIR)/constraints/atc_top.views.sdc \
+	        VIEW_DIR=$(CURDIR)/$(TOP_DIR)/views || exit 1; \
+	done
+	for kind in gds v spef; do cp $(TOP_DIR)/final.$$kind $(TOP_DIR)/views/atc_top.$$kind; done
+	cp constraints/atc_top.func.sdc $(TOP_DIR)/views/atc_top.sdc
 
 top-timing: top-place
 	for mode in func shift flow; do \

@@ -35,6 +35,8 @@ export ADDITIONAL_LEFS = $(wildcard $(BANK_VIEWS)/atc_bank.lef)
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/atc_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/atc_bank_fast.lib
+# For the typical timing view of the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_VIEWS)/atc_bank_typical.lib
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -22,10 +22,12 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {[info exists ::env(ATC_BULK_HOLD)] && $::env(ATC_BULK_HOLD)} {
     # Hold cells in bulk (flow/common/hold_bulk.tcl); what is left goes to
     # the ECO on the routed database, since the resizer's repair takes hours
-    # on such a level
+    # on such a level. The cells go in on placement estimates: on global-route
+    # parasitics every insertion routed its nets again, and 2,700 took over
+    # 20 minutes on the top.
     source [file join [file dirname [info script]] hold_bulk.tcl]
     set cells [atc_bulk_hold hold_grt HB4xp67_ASAP7_75t_R $::env(HOLD_SLACK_MARGIN) 20 3 \
-                   {global_route -start_incremental} \
+                   {global_route -start_incremental; estimate_parasitics -placement} \
                    {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}]
     puts "Bulk hold: $cells cells"
 } else {
