@@ -117,9 +117,16 @@ export POST_CTS_TCL           = $(COMMON_FLOW)/clock_tree_post.tcl
 export ATC_SDC                = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 6
 
-# The leaf buffers of free registers are delayed to the mean of the gated
-# registers (flow/common/clock_tree_post.tcl, runs/atc_top-cts-2.rst).
-export ATC_FREE_BRANCHES      = 1
+# The leaf buffers of free registers are not delayed to the mean of the gated
+# registers (flow/common/clock_tree_post.tcl, ATC_FREE_BRANCHES). Delayed,
+# they halved the hold misses after the tree (atc_top-cts-2), but most of
+# the top's long paths run from free registers into gated ones, and gain from
+# the gated registers' lateness. Built from the same placement without
+# repair, the tree without the delay left 964 endpoints missing setup (TNS
+# -124.6 ns) against 7,878 (TNS -365.2 ns) with it; its worst slack was
+# -292.0 against -248.6 ps, on paths from gated registers into free ones
+# (atc_top-cts-6). The hold misses that the delay saved are mended in bulk.
+export ATC_FREE_BRANCHES      = 0
 
 # After the tree about 8,300 endpoints missed, most on the partitions' port
 # budgets, and repairing all of them had not ended after 20 minutes. The

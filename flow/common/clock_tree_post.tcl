@@ -363,22 +363,54 @@ if {[info exists ::env(ATC_FREE_BRANCHES)] && $::env(ATC_FREE_BRANCHES)} {
             }
         }
         set root [tree_root $net]
-        if {![llength $pins] || $other > 0 || ![dict exists $gated_by_root $root]} {
+        if {![llength $pins] || ![dict exists $gated_by_root $root]} {
             continue
         }
         set shortfall [expr {[mean_arrival [dict get $gated_by_root $root]] - [mean_arrival $pins]}]
         if {$shortfall >= $fine_delay} {
-            lappend free_plan [list $inst $shortfall]
+            lappend free_plan [list $inst $shortfall $other $pins]
         }
     }
+    # A leaf that also clocks gates keeps them on time: its free registers
+    # alone move to a net of their own behind the delay cells and a BUFx12.
+    # Left on such leaves, free registers stood 175 ps before the delayed
+    # ones, on paths between them (atc_top-route-5).
+    set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set split_delay 30.0
+    set split_leaves 0
     foreach item $free_plan {
-        lassign $item inst shortfall
-        set coarse [expr {int(round(($shortfall - $fine_delay) / $coarse_delay))}]
-        set free_cells [insert_ahead [$inst findITerm A] \
-            [concat [lrepeat $coarse $coarse_master] [list $fine_master]] free $free_cells \
-            [$inst getLocation]]
+        lassign $item inst shortfall other pins
+        if {$other == 0} {
+            set coarse [expr {int(round(($shortfall - $fine_delay) / $coarse_delay))}]
+            set free_cells [insert_ahead [$inst findITerm A] \
+                [concat [lrepeat $coarse $coarse_master] [list $fine_master]] free $free_cells \
+                [$inst getLocation]]
+        } else {
+            set coarse [expr {max(0, int(round(($shortfall - $split_delay) / $coarse_delay)))}]
+            set leaf_net [[$inst findITerm Y] getNet]
+            set input $leaf_net
+            set masters [concat [lrepeat $coarse $coarse_master] [list $split_master]]
+            foreach master $masters {
+                set cell [odb::dbInst_create $block $master "clkbuf_free_$free_cells"]
+                set output [odb::dbNet_create $block "clknet_free_$free_cells"]
+                $output setSigType CLOCK
+                [$cell findITerm A] connect $input
+                [$cell findITerm Y] connect $output
+                $cell setLocation {*}[$inst getLocation]
+                $cell setPlacementStatus PLACED
+                set input $output
+                incr free_cells
+            }
+            foreach pin $pins {
+                set iterm [sta::sta_to_db_pin $pin]
+                $iterm disconnect
+                $iterm connect $input
+            }
+            incr split_leaves
+        }
         incr free_leaves
     }
+    puts "$split_leaves of them clock gates too; their free registers were split off"
     if {$free_leaves} {
         detailed_placement
         estimate_parasitics -placement
