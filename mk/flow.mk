@@ -135,6 +135,10 @@ eco:
 # Top level
 # ------------------------------------------------------------------------------
 TOP_DIR     := build/atc_top
+# The top's ECO stage is off while its detailed route does not converge: the
+# ECO's own detailed route would run the router's full 64 iterations
+# (flow/atc_top/config.mk, DETAILED_ROUTE_END_ITERATION)
+TOP_ECO     := 0
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
 TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))
 TOP_CONFIG  := flow/atc_top/config.mk
@@ -191,11 +195,17 @@ top-final: top-route
 	$(STAGE) $(TOP_DIR)/final.stamp $(TOP_DIR)/route.stamp flow/atc_top/layer_rc.tcl \
 	    $(BANK_DIR)/views/atc_bank.gds \
 	    -- $(TOP_FLOW) do-finish do-gds
+ifeq ($(TOP_ECO),1)
 	$(STAGE) $(TOP_DIR)/eco.stamp $(TOP_DIR)/final.stamp flow/common/eco.tcl flow/common/hold_bulk.tcl \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=top
 	for kind in odb gds v sdc spef; do \
 	    cp $(TOP_DIR)/results/asap7/atc_top/eco/6_final.$$kind $(TOP_DIR)/final.$$kind; \
 	done
+else
+	for kind in odb gds v sdc spef; do \
+	    cp $(TOP_RESULTS)/6_final.$$kind $(TOP_DIR)/final.$$kind; \
+	done
+endif
 
 # Hand-off views of the top, one corner to a session, from the routed top and
 # its extracted parasitics, as for the bank

@@ -157,10 +157,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # kit has no antenna rules, and the repair after detailed routing stays.
 export SKIP_ANTENNA_REPAIR = 1
 
-# Detailed routing stops after 24 of the router's iterations, so that a
-# congested top ends in bounded time with its violations counted rather
-# than running the full 64.
-export DETAILED_ROUTE_END_ITERATION = 24
+# Detailed routing stops after two of the router's iterations. On the top
+# placed at a density of 0.70 the first iteration took 22 minutes and left
+# 107,723 violations, most of them on M2 to M4 in the spine, and the second
+# was still at 89,565 a third of the way through (atc_top-route-5): the full
+# 64 would take many hours. The top is routed this way so that every later
+# check has a figure; the congestion itself is for the placement to solve.
+export DETAILED_ROUTE_END_ITERATION = 2
 export POST_GLOBAL_ROUTE_TCL        = $(COMMON_FLOW)/global_route_post.tcl
 
 # Setup repair after the tree had not ended after an hour on the worst tenth
