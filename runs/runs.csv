@@ -31,3 +31,8 @@ atc_bank-eco-2,2026-12-24,0430416,atc_bank,ECO with useful skew and sign-off,-0.
 atc_top-route-3,2026-12-24,0430416,atc_top,global route (stopped on GRT-0116),-0.2518,-,-0.2502,612,not routed,-,-
 atc_bank-route-6,2026-12-24,0d7fa01,atc_bank,GDS with ECO and sign-off (rebuilt),-0.0484,-2.372,0.0068,0,0,3701,24313
 atc_top-route-4,2026-12-24,0d7fa01,atc_top,global route; hold repair (stopped),-,-,-0.2520,601,not routed,-,-
+atc_top-place-7,2026-12-24,uncommitted,atc_top,detailed placement (density 0.50; not kept),-0.2719,-459.8,-0.0177,not routed,not routed,13492,-
+atc_top-place-8,2026-12-24,c95bdde,atc_top,global route with hold cells (stopped),-0.3403,-,-0.0275,671,not routed,-,-
+atc_top-cts-5,2026-12-24,c95bdde,atc_top,clock tree without repair (with and without channel blockages),-0.2468,-293.3,-0.1074,not routed,not routed,-,-
+atc_top-cts-6,2026-12-24,e402938,atc_top,clock tree without repair (free branches delayed or not),-0.2920,-124.6,-0.1326,not routed,not routed,-,-
+atc_top-route-5,2026-12-24,b8c6333,atc_top,detailed route iteration 1 (stopped),-0.3373,-1108.8,-0.0839,771,107723 (iteration 0),-,-
