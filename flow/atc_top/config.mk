@@ -157,13 +157,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # kit has no antenna rules, and the repair after detailed routing stays.
 export SKIP_ANTENNA_REPAIR = 1
 
-# Detailed routing stops after two of the router's iterations. On the top
-# placed at a density of 0.70 the first iteration took 22 minutes and left
-# 107,723 violations, most of them on M2 to M4 in the spine, and the second
-# was still at 89,565 a third of the way through (atc_top-route-5): the full
-# 64 would take many hours. The top is routed this way so that every later
-# check has a figure; the congestion itself is for the placement to solve.
-export DETAILED_ROUTE_END_ITERATION = 2
+# Detailed routing stops after the router's first iteration. On the top
+# placed at a density of 0.70 the first iteration took 22 to 32 minutes and
+# left 107,723 and 176,653 violations, most of them on M2 to M4 in the spine
+# (atc_top-route-5, -6); the second and third left 114,717 and 114,635, at
+# about 25 minutes each. The top is routed this way so that every later check
+# has a figure; the congestion itself is for the floorplan and placement to
+# solve.
+export DETAILED_ROUTE_END_ITERATION = 1
 export POST_GLOBAL_ROUTE_TCL        = $(COMMON_FLOW)/global_route_post.tcl
 
 # Setup repair after the tree had not ended after an hour on the worst tenth
