@@ -11,26 +11,34 @@ engine per link. The block has two levels: `atc_bank`, hardened once and placed
 eight times (two 256x128, four 256x64 and two 64x64 SRAMs each), and `atc_top`,
 the spine logic around them.
 
-![Top level after placement: eight partitions, the spine and its cell density](runs/atc_top-place.png)
+![Top level after placement (atc_top-route-6): eight partitions, the spine and its cell density, channels kept free](runs/atc_top-place.png)
 
 The routed bank is pictured in `runs/atc_bank-route.png`.
 
 The design is **not signed off**. The bank is routed to GDS and has had a
 whole sign-off run (atc_bank-route-6, commit 6c16e6a, the same database as
 atc_bank-route-5): 25 checks pass, and setup (-48.4 ps at SS) and slew at SS
-stay open. The top's clock tree is built (atc_top-cts-2 to -4 record why it
-is built as it is); its global route ends with 601 gcells over capacity in
-the spine over the link queues, and its routing, GDS, sign-off run and the
-flat timing across both levels are still to come. The RTL is frozen at commit 4620d3e. The table gives
-each target of the specification against the measured figure and the run and
-commit behind it. Every miss stands in `signoff/pending`.
+stay open; its scan chains shift in simulation (atc_bank-scan-1). The top is
+placed with its channels kept free, given its tree with hold cells in bulk,
+and routed globally (atc_top-route-6, commits e402938 and ed86f89), but its
+routing does not converge: global routing ends with 790 gcells over capacity
+on the spine's horizontal layers, and detailed routing leaves over 100,000
+violations after each of its first three iterations. The spine's east-west
+wiring exceeds its tracks; a lower placement density made that worse
+(atc_top-place-7, -9). The top therefore has no clean route, no sign-off run
+and no hand-off views yet, and the flat timing across both levels has not
+run. The RTL is frozen at commit 4620d3e. The table gives each target of the
+specification against the measured figure and the run and commit behind it.
+Every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Hit latency, east input register to west output register | at most 11 cycles | 9 cycles | bench `+test=workload` in atc_bank-route-6 | 6c16e6a |
 | Sustained hits per cycle, four links offering every cycle | at least 3.6 | 3.671 | bench `+test=workload` in atc_bank-route-6 | 6c16e6a |
 | Page-run hits per cycle (reported, no target) | none | 1.581 | bench `+test=workload` in atc_bank-route-6 | 6c16e6a |
-| Top setup WNS, func, SS, placed, ideal clocks | 0 (placement bar -50 ps) | -41.3 ps | atc_top-place-6 | 4620d3e |
+| Top setup WNS, func, SS, placed, ideal clocks | 0 (placement bar -50 ps) | -55.7 ps with the channel blockages (scratch run, 6 threads), -60.7 ps without | atc_top-cts-5 | c95bdde |
+| Top setup and hold WNS after global routing, estimates | 0 | -489.2 ps, -89.6 ps | atc_top-route-6 | e402938 |
+| Top global-route overflow | 0 | 790 gcells | atc_top-route-6 | e402938 |
 | Management clock, 250 MHz | met | not yet timed on a routed top | none | |
 | Bank utilization | 52% | 53.7% routed | atc_bank-route-6 | 6c16e6a |
 | SLVT share per level | at most 25% | bank 11.6% routed, top 9.8% placed | atc_bank-route-5, atc_top-place-6 | dbb9dd5, 4620d3e |
@@ -39,7 +47,7 @@ commit behind it. Every miss stands in `signoff/pending`.
 | Bank static drop | 1% | 0.86% | atc_bank-route-6 | 6c16e6a |
 | Line and branch coverage | 90% | bank 99.7% and 99.5% | atc_bank-route-6 | 6c16e6a |
 | Static IR drop, both levels added | 3% per rail | bank 0.86%, top not yet measured | atc_bank-route-6 | 6c16e6a |
-| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank OPEN (25 checks pass; slack and slew open), top and flat timing not yet run | atc_bank-route-6 | 6c16e6a |
+| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank OPEN (25 checks pass; slack and slew open), top and flat timing not yet run (the top's routing does not converge) | atc_bank-route-6, atc_top-route-6 | 6c16e6a, ed86f89 |
 
 Cell counts: the routed bank has 24,313 cells (19,972 logic cells in its
 synthesized netlist, atc_bank-route-5) and the placed top's own logic 66,701
@@ -59,7 +67,7 @@ models; `make model` installs it when it is missing.
 | `make test` | the landing checks that `.ci/run` calls: lint, the testbench on RTL at both levels (`signoff run --only lock,design,bench`), coverage, mutants, the bank's flow through placement with its supply, macro and constraint check and the floorplan and scan check, and `signoff run --early` on the placed bank and the synthesized top |
 | `make model` | the Murphi models of the protocol and of the bank pipeline |
 | `make bank-place`, `make top-place` | the physical flow of each level to placement |
-| `make signoff` | both levels through the flow to GDS (with the ECO stage and the bank's timing views), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the top does not route yet: its hold repair after global routing runs for hours (`runs/atc_top-route-4.rst`) |
+| `make signoff` | both levels through the flow to GDS (the bank with its ECO stage), the hand-off views of both levels (`make bank-views`, `make top-views`: LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the top's detailed routing stops after one iteration with its violations (`runs/atc_top-route-6.rst`), so its GDS is not clean |
 
 `designs/*.json` are written by `scripts/design_json.py`.
 
