@@ -906,6 +906,22 @@ partition is 126.5 um tall, or 1,976 M6 tracks, so the buses take a band of
 about 22 um next to the spine edge. These counts are estimates until the first
 top-level global route, whose congestion map confirms them.
 
+The first global routes do not bear the plan out (runs atc_top-route-5 and
+-6). With the cells placed at a density of 0.70, the router ended 790 gcells
+over capacity, all on the horizontal layers of the spine's western half
+(M2 236, M4 347, M6 199, by four tracks at most), while M6 over the rows
+carried 17% of its capacity and the vertical M7 about 1%: the return buses
+and the local wiring of the link queues, the return buffers and the
+arbitration between them run inside the spine rather than over the rows.
+Detailed routing there leaves over 100,000 violations after each of its
+first three iterations. A lower density spreads the same logic further east
+and needs more wire along the spine: at 0.60 the overflow doubled (1,525
+gcells, atc_top-place-9), and at 0.50 the arbitration of stage 8 missed by
+272 ps at placement (atc_top-place-7). Open ways are to hold the return buses
+to M6 over the rows, which the router does not do by itself, and to give the
+spine more height at the west end; the outline of section 10.3 stands until
+one of them is shown to route.
+
 11.2 Repeaters
 --------------
 
