@@ -51,3 +51,7 @@ them shorts and end-of-line spacing on M2 to M4. After the second::
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
     Short                0  10485    918   7102    267  10398    265   2056    117   2497    107    366
     eolKeepOut           0  12585      0   9461      0  18368      0   6086      0   2728      0    423
+
+The run of detailed routing with one iteration, then the final stage and
+GDS, had not ended when this record was written; its figures go into the
+next record.

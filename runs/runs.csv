@@ -37,3 +37,4 @@ atc_top-cts-5,2026-12-24,c95bdde,atc_top,clock tree without repair (with and wit
 atc_top-cts-6,2026-12-24,e402938,atc_top,clock tree without repair (free branches delayed or not),-0.2920,-124.6,-0.1326,not routed,not routed,-,-
 atc_top-route-5,2026-12-24,b8c6333,atc_top,detailed route iteration 1 (stopped),-0.3373,-1108.8,-0.0839,771,107723 (iteration 0),-,-
 atc_top-place-9,2026-12-25,e402938,atc_top,global route (density 0.60; not kept),-0.2416,-,-0.0191,1525,not routed,-,-
+atc_top-route-6,2026-12-25,ed86f89,atc_top,detailed route (three iterations; stopped in the fourth),-0.4892,-1329.0,-0.0896,790,114635 (iteration 2),-,-
