@@ -52,6 +52,7 @@ them shorts and end-of-line spacing on M2 to M4. After the second::
     Short                0  10485    918   7102    267  10398    265   2056    117   2497    107    366
     eolKeepOut           0  12585      0   9461      0  18368      0   6086      0   2728      0    423
 
-The run of detailed routing with one iteration, then the final stage and
-GDS, had not ended when this record was written; its figures go into the
-next record.
+Detailed routing was run again from the global route with one iteration
+(8 threads): it ended with the same count as the first run's first
+iteration, 176,653 violations. The final stage and GDS that follow it had
+not ended at the stop.
