@@ -90,20 +90,9 @@ bank-timing: bank-place
 # and its extracted parasitics (the kit has one set of extraction rules)
 bank-views: bank-final
 	$(STAGE) $(BANK_DIR)/views.stamp $(BANK_DIR)/final.odb $(BANK_DIR)/final.spef \
-	    $(BANK_DIR)/final.gds flow/common/write_views.tcl \
-	    constraints/atc_bank.views.sdc -- $(MAKE) -f mk/flow.mk bank-views-written
-
-.PHONY: bank-views-written
-bank-views-written:
-	for corner in slow fast typical; do \
-	    $(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
-	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
-	        VIEW_ODB=$(CURDIR)/$(BANK_DIR)/final.odb \
-	        VIEW_SPEF=$(CURDIR)/$(BANK_DIR)/final.spef \
-	        VIEW_SDC=$(CURDIR)/constraints/atc_bank.views.sdc \
-	        VIEW_DIR=$(CURDIR)/$(BANK_DIR)/views || exit 1; \
-	done
-	cp $(BANK_DIR)/final.gds $(BANK_DIR)/views/atc_bank.gds
+	    $(BANK_DIR)/final.gds $(BANK_DIR)/final.v flow/common/write_views.tcl \
+	    constraints/atc_bank.views.sdc constraints/atc_bank.func.sdc \
+	    -- $(MAKE) -f mk/flow.mk views-written LEVEL=bank
 
 bank-check: bank-place
 	CHECK_LEVEL=atc_bank CHECK_ODB=$(BANK_DIR)/placed.odb CHECK_CONFIG=$(BANK_CONFIG) \
@@ -120,6 +109,25 @@ bank-image: bank-place
 # the flow's final report and GDS of the result as the variant 'eco'.
 LEVEL_FLOW    = $(if $(filter bank,$(LEVEL)),$(BANK_FLOW),$(TOP_FLOW))
 LEVEL_RESULTS = $(if $(filter bank,$(LEVEL)),$(BANK_RESULTS),$(TOP_RESULTS))
+LEVEL_DIR     = $(if $(filter bank,$(LEVEL)),$(BANK_DIR),$(TOP_DIR))
+LEVEL_NAME    = atc_$(LEVEL)
+
+# A level's hand-off views: abstract and one timing view a corner, each
+# corner in a session of its own (with several corners loaded, every view
+# would get the slow corner's clock-to-output), written from an SDC without
+# the driving cell; then GDS, netlist, parasitics and functional constraints
+.PHONY: views-written
+views-written:
+	for corner in slow fast typical; do \
+	    $(LEVEL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	        VIEW_ODB=$(CURDIR)/$(LEVEL_DIR)/final.odb \
+	        VIEW_SPEF=$(CURDIR)/$(LEVEL_DIR)/final.spef \
+	        VIEW_SDC=$(CURDIR)/constraints/$(LEVEL_NAME).views.sdc \
+	        VIEW_DIR=$(CURDIR)/$(LEVEL_DIR)/views || exit 1; \
+	done
+	for kind in gds v spef; do cp $(LEVEL_DIR)/final.$$kind $(LEVEL_DIR)/views/$(LEVEL_NAME).$$kind; done
+	cp constraints/$(LEVEL_NAME).func.sdc $(LEVEL_DIR)/views/$(LEVEL_NAME).sdc
 
 .PHONY: eco
 eco:
@@ -207,25 +215,12 @@ else
 	done
 endif
 
-# Hand-off views of the top, one corner to a session, from the routed top and
-# its extracted parasitics, as for the bank
+# Hand-off views of the top, as for the bank
 top-views: top-final
 	$(STAGE) $(TOP_DIR)/views.stamp $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef \
-	    $(TOP_DIR)/final.gds flow/common/write_views.tcl \
-	    constraints/atc_top.views.sdc -- $(MAKE) -f mk/flow.mk top-views-written
-
-.PHONY: top-views-written
-top-views-written:
-	for corner in slow fast typical; do \
-	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
-	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
-	        VIEW_ODB=$(CURDIR)/$(TOP_DIR)/final.odb \
-	        VIEW_SPEF=$(CURDIR)/$(TOP_DIR)/final.spef \
-	        VIEW_SDC=$(CURDIR)/constraints/atc_top.views.sdc \
-	        VIEW_DIR=$(CURDIR)/$(TOP_DIR)/views || exit 1; \
-	done
-	for kind in gds v spef; do cp $(TOP_DIR)/final.$$kind $(TOP_DIR)/views/atc_top.$$kind; done
-	cp constraints/atc_top.func.sdc $(TOP_DIR)/views/atc_top.sdc
+	    $(TOP_DIR)/final.gds $(TOP_DIR)/final.v flow/common/write_views.tcl \
+	    constraints/atc_top.views.sdc constraints/atc_top.func.sdc \
+	    -- $(MAKE) -f mk/flow.mk views-written LEVEL=top
 
 top-timing: top-place
 	for mode in func shift flow; do \
