@@ -55,6 +55,6 @@ in ps at register clock pins:
 
 The last kind clocked every register over a microsecond after the port, with
 a spread of 270 ps, and the tree builder's balancing of the clock gates'
-insertion was not pursued. The hook that hangs the partitions' clock pins on
-the tree at their views' insertion stays in flow/common (ATC_PARTITION_CLOCKS,
-off).
+insertion was not pursued. The hook code that took the partitions' clock
+pins off and hung them on the tree at their views' insertion was taken out
+of flow/common again.

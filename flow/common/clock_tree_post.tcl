@@ -192,23 +192,28 @@ read_sdc $::env(ATC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Cells ahead of a clock pin
-# Puts the given cells in a chain between a pin and the net that drives it,
-# at the location given, named PREFIX_N (clkbuf_) and its nets clknet_PREFIX_N
-# from N = INDEX on. Returns the next free index.
-proc insert_ahead {pin masters prefix index location} {
+# Cells ahead of clock pins
+# Puts the given cells in a chain between pins on one net and that net, at
+# the location given, named PREFIX_N (clkbuf_) and their nets
+# clknet_PREFIX_N from N = INDEX on; the pins move to the chain's end.
+# Returns the next free index.
+proc insert_ahead {pins masters prefix index location} {
     set block [ord::get_db_block]
+    set input [[lindex $pins 0] getNet]
     foreach master $masters {
         set cell [odb::dbInst_create $block $master "clkbuf_${prefix}_$index"]
         set net  [odb::dbNet_create $block "clknet_${prefix}_$index"]
         $net setSigType CLOCK
-        [$cell findITerm A] connect [$pin getNet]
+        [$cell findITerm A] connect $input
         [$cell findITerm Y] connect $net
-        $pin disconnect
-        $pin connect $net
         $cell setLocation {*}$location
         $cell setPlacementStatus PLACED
+        set input $net
         incr index
+    }
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $input
     }
     return $index
 }
@@ -304,7 +309,7 @@ foreach gate $gates {
     set shortfall [expr {[dict get $free_mean $root] - [mean_arrival $sinks]}]
     set steps [expr {int(round($shortfall / $step_delay))}]
     if {$steps > 0} {
-        set added [insert_ahead [$inst findITerm CLK] [lrepeat $steps $step_master] gate $added \
+        set added [insert_ahead [list [$inst findITerm CLK]] [lrepeat $steps $step_master] gate $added \
             [$inst getLocation]]
     }
     puts [format "%s: gated registers %.1f ps ahead, %d buffers" [$inst getName] $shortfall $steps]
@@ -382,30 +387,14 @@ if {[info exists ::env(ATC_FREE_BRANCHES)] && $::env(ATC_FREE_BRANCHES)} {
         lassign $item inst shortfall other pins
         if {$other == 0} {
             set coarse [expr {int(round(($shortfall - $fine_delay) / $coarse_delay))}]
-            set free_cells [insert_ahead [$inst findITerm A] \
+            set free_cells [insert_ahead [list [$inst findITerm A]] \
                 [concat [lrepeat $coarse $coarse_master] [list $fine_master]] free $free_cells \
                 [$inst getLocation]]
         } else {
             set coarse [expr {max(0, int(round(($shortfall - $split_delay) / $coarse_delay)))}]
-            set leaf_net [[$inst findITerm Y] getNet]
-            set input $leaf_net
-            set masters [concat [lrepeat $coarse $coarse_master] [list $split_master]]
-            foreach master $masters {
-                set cell [odb::dbInst_create $block $master "clkbuf_free_$free_cells"]
-                set output [odb::dbNet_create $block "clknet_free_$free_cells"]
-                $output setSigType CLOCK
-                [$cell findITerm A] connect $input
-                [$cell findITerm Y] connect $output
-                $cell setLocation {*}[$inst getLocation]
-                $cell setPlacementStatus PLACED
-                set input $output
-                incr free_cells
-            }
-            foreach pin $pins {
-                set iterm [sta::sta_to_db_pin $pin]
-                $iterm disconnect
-                $iterm connect $input
-            }
+            set free_cells [insert_ahead [lmap pin $pins {sta::sta_to_db_pin $pin}] \
+                [concat [lrepeat $coarse $coarse_master] [list $split_master]] free $free_cells \
+                [$inst getLocation]]
             incr split_leaves
         }
         incr free_leaves
@@ -420,132 +409,6 @@ puts "$free_leaves leaf buffers of free registers delayed with $free_cells cells
 puts [format "Free registers at %.1f ps, gated at %.1f ps" [mean_arrival $free_pins] [mean_arrival $gated_pins]]
 dict for {root pins} $free_by_root {
     puts [format "Free registers of %s: %d at %.1f ps" $root [llength $pins] [mean_arrival $pins]]
-}
-
-# Partition clock pins
-# Each pin taken off before the tree (ATC_PARTITION_CLOCKS) gets a clock
-# buffer of its own beside it, driven from the tree net of its clock whose
-# arrival at the slow corner stands closest to the mean arrival of the
-# level's registers on that clock, less the partition's insertion delay (the
-# mean of the view's shortest and longest clock tree path) and less the
-# buffer's own delay. The partition's registers then stand at the level's
-# mean.
-proc view_insertion {master_name} {
-    foreach lib $::env(SLOW_LIB_FILES) {
-        if {![string match ${master_name}_* [file tail $lib]]} {
-            continue
-        }
-        set channel [open $lib]
-        set text [read $channel]
-        close $channel
-        set values {}
-        foreach kind {min_clock_tree_path max_clock_tree_path} {
-            if {[regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text match value]} {
-                lappend values $value
-            }
-        }
-        if {[llength $values] == 2} {
-            return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-        }
-        error "no clock tree paths in $lib"
-    }
-    error "no slow view of $master_name among SLOW_LIB_FILES"
-}
-
-if {[llength $::detached_partition_pins]} {
-    set buffer_delay 35.0
-    set partition_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-    # Registers by the clock port at the root of their tree, through their gate
-    set register_arrivals [dict create]
-    dict for {root pins} $free_by_root {
-        foreach pin $pins {
-            dict lappend register_arrivals $root [get_property $pin arrival_max_rise]
-        }
-    }
-    foreach gate $gates {
-        lassign $gate gate_inst sinks
-        set root [tree_root [[$gate_inst findITerm CLK] getNet]]
-        foreach pin $sinks {
-            dict lappend register_arrivals $root [get_property $pin arrival_max_rise]
-        }
-    }
-    set taps {}
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf* [$inst getName]] || [$inst findITerm Y] eq "NULL"} {
-            continue
-        }
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-        if {$arrival ne "" && $arrival < 1e6} {
-            lappend taps [list $net [tree_root $net] $arrival [pin_location [$inst findITerm Y]]]
-        }
-    }
-    set index 0
-    foreach detached $::detached_partition_pins {
-        lassign $detached iterm root_name
-        set inst [$iterm getInst]
-        set lead [view_insertion [[$inst getMaster] getName]]
-        set arrivals [dict get $register_arrivals $root_name]
-        set sum 0.0
-        foreach arrival $arrivals {
-            set sum [expr {$sum + $arrival}]
-        }
-        set target [expr {$sum / [llength $arrivals] - $lead - $buffer_delay}]
-        lassign [pin_location $iterm] x y
-        # Closest arrival first, then the nearest tap within 10 ps of it
-        set best_gap ""
-        foreach tap $taps {
-            lassign $tap net root arrival location
-            if {$root ne $root_name} {
-                continue
-            }
-            set gap [expr {abs($arrival - $target)}]
-            if {$best_gap eq "" || $gap < $best_gap} {
-                set best_gap $gap
-            }
-        }
-        set best ""
-        set best_distance 0
-        foreach tap $taps {
-            lassign $tap net root arrival location
-            if {$root ne $root_name || abs($arrival - $target) > $best_gap + 10.0} {
-                continue
-            }
-            set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $tap
-                set best_distance $distance
-            }
-        }
-        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {$best eq ""} {
-            $iterm connect [$block findNet $root_name]
-            puts "No tap of $root_name for $pin_name; left on the root"
-            continue
-        }
-        lassign $best net root arrival location
-        set buffer [odb::dbInst_create $block $partition_master "clkbuf_partition_$index"]
-        set out    [odb::dbNet_create $block "clknet_partition_$index"]
-        $out setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $out
-        $iterm connect $out
-        $buffer setLocation [expr {$x - [$partition_master getWidth] / 2}] $y
-        $buffer setPlacementStatus PLACED
-        puts [format "%s on clkbuf_partition_%d from %s at %.1f ps (target %.1f, insertion %.1f)" \
-                  $pin_name $index [$net getName] $arrival $target $lead]
-        incr index
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    foreach detached $::detached_partition_pins {
-        lassign $detached iterm root_name
-        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        puts [format "%s at %.1f ps" $pin_name [get_property [get_pins $pin_name] arrival_max_rise]]
-    }
 }
 
 # Repair

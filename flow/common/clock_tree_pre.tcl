@@ -29,27 +29,3 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "Detached [llength $::detached_clock_pins] SRAM clock pins"
-
-# Partition clock pins
-# A level may take its partitions' clock pins off as well
-# (ATC_PARTITION_CLOCKS = 1), so that the tree builder balances the clock
-# gates' branches without the partitions' insertion delay; they are hung on
-# the tree afterwards at the depth that their views' insertion asks for
-# (clock_tree_post.tcl).
-set ::detached_partition_pins {}
-if {[info exists ::env(ATC_PARTITION_CLOCKS)] && $::env(ATC_PARTITION_CLOCKS)} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] || [regexp {^fake(ram|regfile)_} [$master getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [[$iterm getMTerm] getName] eq "clk"} {
-                lappend ::detached_partition_pins [list $iterm [$net getName]]
-                $iterm disconnect
-            }
-        }
-    }
-    puts "Detached [llength $::detached_partition_pins] partition clock pins"
-}
