@@ -47,3 +47,9 @@ under the hold margin to 533, with 5,706 cells::
     Hold pass 4: 533 endpoints below 6.0, worst -102.8; 105 inputs to delay, 415 paths limited by setup
     worst slack max -340.25
     worst slack min -27.48
+
+That run (atc_top-place-8) went on to global routing, which ended with 671
+gcells over capacity (M2 222, M4 233, M6 205). Its hold cells after global
+routing went in on global-route parasitics, where every insertion routed its
+nets again; the first pass had not ended after 20 minutes, and the run was
+stopped for the placement with blockages (atc_top-route-5).

@@ -38,3 +38,4 @@ atc_top-cts-6,2026-12-24,e402938,atc_top,clock tree without repair (free branche
 atc_top-route-5,2026-12-24,b8c6333,atc_top,detailed route iteration 1 (stopped),-0.3373,-1108.8,-0.0839,771,107723 (iteration 0),-,-
 atc_top-place-9,2026-12-25,e402938,atc_top,global route (density 0.60; not kept),-0.2416,-,-0.0191,1525,not routed,-,-
 atc_top-route-6,2026-12-25,ed86f89,atc_top,detailed route (three iterations; stopped in the fourth),-0.4892,-1329.0,-0.0896,790,114635 (iteration 2),-,-
+atc_bank-scan-1,2026-12-25,b8c6333,atc_bank,scan shift of the final netlist (2 of 2 chains pass),-,-,-,-,-,-,24321
