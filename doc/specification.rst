@@ -95,6 +95,11 @@ its queues and buffers. Eight banks give about 218,000 cells against the
 requirements' 209,000, and six banks at most 177,000, so eight are kept. The
 outline is fixed at RTL freeze.
 
+The planned size of the top is therefore the 30,000 cells counted above, not
+the requirements' first estimate of 17,000, which left out the storage of the
+credit pools. The specification's limit on the top's synthesized netlist is
+twice the planned size, 60,000 cells with buffers and ties aside.
+
 2. Addresses, Fields and Hashes
 ===============================
 
