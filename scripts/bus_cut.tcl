@@ -816,6 +816,57 @@ foreach kind {repeater inverter logic register tie} {
 }
 table {kind spine channel margin partition} $rows
 
+# Stretches of the spine run from channel centre to channel centre, the end
+# stretches to the core's edge. Area counts every standard cell whose centre
+# lies in the stretch, taps aside; space is the stretch's core area.
+say "Spine stretches: cell area against space"
+say ""
+set core [$block getCoreArea]
+set edges [list [$core xMin]]
+foreach cut $cuts {
+    if {[string match *|* [lindex $cut 0]]} {
+        lappend edges [lindex $cut 1]
+    }
+}
+lappend edges [$core xMax]
+set stretch_rows {}
+for {set index 0} {$index + 1 < [llength $edges]} {incr index} {
+    set stretch_area($index) 0.0
+    set stretch_registers($index) 0
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set kind [kind_of $master]
+    if {$kind in {block physical}} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y < $spine_low || $y > $spine_high} {
+        continue
+    }
+    for {set index 0} {$index + 1 < [llength $edges]} {incr index} {
+        if {$x >= [lindex $edges $index] && $x < [lindex $edges [expr {$index + 1}]]} {
+            set stretch_area($index) [expr {$stretch_area($index)
+                + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            if {$kind eq "register"} {
+                incr stretch_registers($index)
+            }
+            break
+        }
+    }
+}
+for {set index 0} {$index + 1 < [llength $edges]} {incr index} {
+    set low  [lindex $edges $index]
+    set high [lindex $edges [expr {$index + 1}]]
+    set space [expr {[microns [expr {$high - $low}]] * [microns [expr {$spine_high - $spine_low}]]}]
+    lappend stretch_rows [list "col $index" [format %.1f [microns $low]] [format %.1f [microns $high]] \
+        $stretch_registers($index) [format %.0f $stretch_area($index)] [format %.0f $space] \
+        [format %.1f%% [expr {100.0 * $stretch_area($index) / $space}]]]
+}
+table {stretch x_low x_high registers cell_area space used} $stretch_rows
+
 if {$report_file ne ""} {
     close $report_file
 }

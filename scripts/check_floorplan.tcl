@@ -202,13 +202,16 @@ if {$level eq "atc_top"} {
     } else {
         set lower [lindex [lsort -integer [dict keys $rows]] 0]
         set upper [lindex [lsort -integer [dict keys $rows]] 1]
+        set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+        set planned_margin [setting ATC_MARGIN]
+        set planned_spine [expr {$height - 2 * $planned_margin - 2 * $bank_height}]
         set spine [microns [expr {$upper - [[[lindex [dict get $rows $lower] 0] getBBox] yMax]}]]
-        if {![near $spine 50 3]} {
-            miss [format "spine is %.1f um tall, not about 50" $spine]
+        if {![near $spine $planned_spine 0.01]} {
+            miss [format "spine is %.2f um tall, not %.2f" $spine $planned_spine]
         }
         set margin [microns [expr {$lower - [$die yMin]}]]
-        if {![near $margin 10 1]} {
-            miss [format "south margin is %.1f um, not 10" $margin]
+        if {![near $margin $planned_margin 0.01] || $margin > 12} {
+            miss [format "south margin is %.2f um, not %.2f" $margin $planned_margin]
         }
         set columns [lsort -integer [lmap bank [dict get $rows $lower] {[$bank getBBox] xMin}]]
         set previous [$die xMin]

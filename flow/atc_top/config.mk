@@ -54,11 +54,18 @@ export SYNTH_CANONICALIZE_TCL = $(COMMON_FLOW)/keep_registers.tcl
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Two rows of four partitions (150.12 x 126.36 um) around a 49.95 um spine,
-# with 10 um channels and margins on the site and row grids; the core sits
-# four rows and twenty sites inside the die so that no strap reaches a pin.
+# Two rows of four partitions (150.12 x 126.36 um) around a 63.45 um spine,
+# with 10 um channels and west and east margins on the site and row grids; the
+# core sits four rows and twenty sites inside the die so that no strap reaches
+# a pin.
+#
+# The spine was 49.95 um with 9.99 um north and south margins. Its west
+# stretch could not hold the storage of the return path and its wiring
+# (atc_top-route-10). The margins now keep only the core's inset and eight
+# rows for the south pins' buffers, which gives the spine 13.5 um more.
 export DIE_AREA  = 0 0 650.70 322.65
 export CORE_AREA = 1.08 1.08 649.62 321.57
+export ATC_MARGIN = 3.24
 
 export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl

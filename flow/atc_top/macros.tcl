@@ -4,15 +4,16 @@
 
 # The bottom row stands upright with its pins on its north edge; the top row is
 # mirrored about the x axis, so both rows face the spine. Channels between the
-# partitions and margins to the die edge are 186 sites (10.04 um) wide, and the
-# spine between the rows is 185 rows (49.95 um) tall.
+# partitions and the west and east margins are 186 sites (10.04 um) wide. The
+# north and south margins hold only the core's inset and eight rows for the
+# south pins' buffers (ATC_MARGIN, 3.24 um), so that the spine between the rows
+# is 235 rows (63.45 um) tall.
 set die        [[ord::get_db_block] getDieArea]
 set bank       [[ord::get_db] findMaster atc_bank]
 set bank_width [ord::dbu_to_microns [$bank getWidth]]
 set bank_height [ord::dbu_to_microns [$bank getHeight]]
 set gap        10.044
-set margin     9.99
-set spine      49.95
+set margin     $::env(ATC_MARGIN)
 
 set banks {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -25,7 +26,7 @@ set columns [expr {[llength $banks] / 2}]
 
 # Bank b sits in column b modulo the column count, bottom row first
 set lower [expr {[ord::dbu_to_microns [$die yMin]] + $margin}]
-set upper [expr {$lower + $bank_height + $spine}]
+set upper [expr {[ord::dbu_to_microns [$die yMax]] - $margin - $bank_height}]
 foreach name $banks {
     set index  [lsearch -exact $banks $name]
     set column [expr {$index % $columns}]
