@@ -41,7 +41,7 @@ bank-floorplan: bank-synth
 
 bank-place: bank-floorplan
 	$(STAGE) $(BANK_DIR)/place.stamp $(BANK_DIR)/floorplan.stamp \
-	    flow/common/scan_stitch.tcl -- $(BANK_FLOW) do-place
+	    flow/common/scan_stitch.tcl flow/common/scan_ends.tcl -- $(BANK_FLOW) do-place
 	cp $(BANK_RESULTS)/3_place.odb $(BANK_DIR)/placed.odb
 
 bank-cts: bank-place
@@ -66,7 +66,7 @@ BANK_GPL_ODB := $(BANK_DIR)/global_placed.odb
 
 bank-gpl: bank-floorplan
 	$(STAGE) $(BANK_DIR)/global_place.stamp $(BANK_DIR)/floorplan.stamp \
-	    flow/common/scan_stitch.tcl -- $(BANK_FLOW) \
+	    flow/common/scan_stitch.tcl flow/common/scan_ends.tcl -- $(BANK_FLOW) \
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(BANK_RESULTS)/3_3_place_gp.odb $(BANK_GPL_ODB)
 	$(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/check_design.tcl \
@@ -186,7 +186,7 @@ top-floorplan: top-synth bank-views
 
 top-place: top-floorplan
 	$(STAGE) $(TOP_DIR)/place.stamp $(TOP_DIR)/floorplan.stamp \
-	    flow/common/scan_stitch.tcl -- $(TOP_FLOW) do-place
+	    flow/common/scan_stitch.tcl flow/common/scan_ends.tcl -- $(TOP_FLOW) do-place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/placed.odb
 
 top-cts: top-place

@@ -68,6 +68,7 @@ export PDN_TCL             = $(BANK_FLOW)/pdn.tcl
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.55
 export SCAN_CHAIN_CLOCKS     = clk clk
+export SCAN_RESET_PORTS      = rst_n
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------

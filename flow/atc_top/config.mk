@@ -88,6 +88,7 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/blockages.tcl
 # stays at 0.70, and the congestion is met elsewhere.
 export PLACE_DENSITY         = 0.70
 export SCAN_CHAIN_CLOCKS     = clk clk clk mgmt_clk
+export SCAN_RESET_PORTS      = rst_n mgmt_rst_n
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------

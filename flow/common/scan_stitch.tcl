@@ -6,9 +6,11 @@
 # order, with one clock each from SCAN_CHAIN_CLOCKS. The scan flops of a clock
 # are ordered by the clock net at their pin (gated branches apart, from west to
 # east), each group in a snake over bands of ten rows, and the order is cut
-# into as many equal chains as that clock has. A chain never ends
-# on the first stage of a synchronizer, whose only load must be its second
-# stage. Chain outputs tied low in the RTL are driven from the last flop.
+# into as many equal chains as that clock has. Chain outputs tied low in the
+# RTL are driven from the last flop, which must pass the tests of
+# scan_ends.tcl.
+source [file join [file dirname [info script]] scan_ends.tcl]
+
 set block        [ord::get_db_block]
 set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
 set band_height  2.7
@@ -31,7 +33,7 @@ if {[llength $free_chains] != [llength $chain_clocks]} {
     utl::error FLW 910 "Scan stitch: [llength $free_chains] free scan inputs for [llength $chain_clocks] chains."
 }
 
-# Registers of each clock, scan or not, for the synchronizer test
+# Registers of each clock
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     foreach cell [all_registers -clock $clock -cells] {
@@ -39,35 +41,8 @@ foreach clock [all_clocks] {
     }
 }
 
-proc source_register {iterm} {
-    # Follow buffers and inverters back to the register or port that drives
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set inputs {}
-        foreach pin [$inst getITerms] {
-            if {[$pin isInputSignal]} {
-                lappend inputs $pin
-            }
-        }
-        if {[llength $inputs] != 1} {
-            return [$inst getName]
-        }
-        set net [[lindex $inputs 0] getNet]
-    }
-    return ""
-}
-
-proc first_stage {inst} {
-    global domain
-    set source [source_register [$inst findITerm D]]
-    return [expr {$source ne "" && [info exists domain($source)]
-                  && $domain($source) ne $domain([$inst getName])}]
-}
+find_synchronizers
+puts "Scan stitch: [find_reset_nets] reset nets"
 
 proc location {inst} {
     set box [$inst getBBox]
@@ -130,25 +105,18 @@ foreach clock_name [lsort -unique $chain_clocks] {
         set order [lrange $flops 0 [expr {$slice - 1}]]
         set flops [lrange $flops $slice end]
 
-        # The chain ends on the nearest flop with a synchronous reset that is
-        # no first stage, so that its output is known after reset, as the
-        # RTL's tie was. A chain of gated datapath registers has none and
-        # takes the first one of the chains still to come; without any, the
-        # nearest flop that is no first stage ends it.
+        # The chain ends on the nearest flop that is known after reset and
+        # is no synchronizer stage. A chain of gated datapath registers has
+        # none and takes the first one of the chains still to come.
         set tail ""
         foreach candidate [concat [lreverse $order] $flops] {
-            if {[regexp {\$_SDFFE?_} [$candidate getName]] && ![first_stage $candidate]} {
+            if {[end_fault $candidate] eq ""} {
                 set tail $candidate
                 break
             }
         }
         if {$tail eq ""} {
-            foreach candidate [lreverse $order] {
-                if {![first_stage $candidate]} {
-                    set tail $candidate
-                    break
-                }
-            }
+            utl::error FLW 911 "Scan stitch: no flop left to end chain $index."
         }
         set order [lsearch -all -inline -not -exact $order $tail]
         set flops [lsearch -all -inline -not -exact $flops $tail]
@@ -216,4 +184,5 @@ foreach clock_name [lsort -unique $chain_clocks] {
     }
 }
 
+check_scan_ends
 global_connect
