@@ -771,8 +771,10 @@ section 8.
 The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both
 high, both clocks at 100 MHz). Full scan is inserted at each level. Each bank
 has two chains and the top four, three on ``clk`` and one on ``mgmt_clk``.
-Chains never mix clocks, and no chain ends on the first stage of a
-synchronizer. The RTL ties ``scan_out`` low and the flow stitches the chains.
+Chains never mix clocks. The RTL ties ``scan_out`` low and the flow stitches
+the chains. Each chain ends on a register on a free-running clock whose data
+input is forced by the reset tree, so that ``scan_out`` is known after reset,
+and never on a stage of a synchronizer.
 In ``test_mode`` the reset synchronizers pass the reset pin straight through.
 
 Clock gates are instances of ``atc_clock_gate``, a wrapper around

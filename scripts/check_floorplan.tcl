@@ -333,27 +333,8 @@ proc clock_root {net} {
     return ""
 }
 
-proc source_clock {inst} {
-    # Clock of the register that drives this flop's data input, if any
-    set net [[$inst findITerm D] getNet]
-    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-        set driver [[$net getFirstOutput] getInst]
-        set inputs {}
-        foreach pin [$driver getITerms] {
-            if {[$pin isInputSignal]} {
-                lappend inputs $pin
-            }
-        }
-        if {[$driver findITerm CLK] ne "NULL"} {
-            return [clock_root [[$driver findITerm CLK] getNet]]
-        }
-        if {[llength $inputs] != 1} {
-            return ""
-        }
-        set net [[lindex $inputs 0] getNet]
-    }
-    return ""
-}
+source [file join [file dirname [info script]] .. flow common scan_ends.tcl]
+find_synchronizers
 
 set indices {}
 foreach bterm [$block getBTerms] {
@@ -396,9 +377,9 @@ foreach index [lsort -integer $indices] {
     if {[llength $roots] != 1} {
         miss "chain $index mixes clocks: $roots"
     }
-    set source [source_clock $element]
-    if {$source ne "" && $source ne [lindex $roots 0]} {
-        miss "chain $index ends on [$element getName], a first synchronizer stage"
+    set stage [synchronizer_stage $element]
+    if {$stage ne ""} {
+        miss "chain $index ends on [$element getName], synchronizer stage $stage"
     }
     if {![reaches_port $output "scan_out\[$index\]"]} {
         miss "chain $index does not end at scan_out\[$index\]"
