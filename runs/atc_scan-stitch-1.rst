@@ -72,8 +72,8 @@ previous stitcher's chains were taken out of atc_top-route-10's
 global-placed database (the four chains' input and output buffers removed
 and 18,510 scan inputs opened), and the hook ran through the flow's own call (``source_step_tcl
 POST GLOBAL_PLACE``) with the top's settings. The previous stitcher, run
-the same way, gave the chains of atc_top-route-10 exactly, so the input
-matched the flow's. The log lines of the new runs::
+on the same database, gave the chains of atc_top-route-10 exactly, so the
+input matched the flow's. The log lines of the new runs::
 
     Scan stitch: 28 reset nets
     Scan chain 0 on clk: 2106 flops, ends at u_compare.s2_upgrade\[2\]$_SDFF_PN0_
