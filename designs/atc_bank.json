@@ -62,6 +62,7 @@
       "rtl/top/atc_request_select.sv",
       "rtl/top/atc_reset_tree.sv",
       "rtl/top/atc_return_buffer.sv",
+      "rtl/top/atc_return_column.sv",
       "rtl/top/atc_top.sv",
       "tb/atc_tb_pkg.sv",
       "tb/atc_ref_model.sv",

@@ -1,5 +1,5 @@
 // ============================================================================
-// atc_ats_request.sv: ATS request slots and output of one link
+// atc_ats_request.sv: ATS slot pick and output of one link
 // ============================================================================
 
 module atc_ats_request
@@ -11,12 +11,12 @@ module atc_ats_request
     input  logic                        clk,
     input  logic                        rst_n,
     input  logic                        port_rst_n,
-    input  logic                        test_enable,
 
-    // Translation requests from the return input registers
+    // Slots in the return columns
     input  logic [NUM_BANKS-1:0]        ats_valid,
     input  logic [NUM_BANKS-1:0][1:0]   ats_link,
-    input  logic [NUM_BANKS-1:0][68:1]  ats_data,
+    output logic [NUM_BANKS-1:0]        pick,
+    input  logic [68:1]                 picked_data,
     output logic [NUM_BANKS-1:0]        bank_credit,
 
     // Invalidation completion from the drain queue
@@ -33,11 +33,8 @@ module atc_ats_request
 );
 
     logic [NUM_BANKS-1:0]       slot_valid;
-    logic [NUM_BANKS-1:0][68:1] slot_data;
     logic [NUM_BANKS-1:0]       arrival;
     logic [NUM_BANKS-1:0]       last_pick;
-    logic [NUM_BANKS-1:0]       pick;
-    logic [68:1]                picked_data;
 
     logic                       np_credit_q;
     logic                       p_credit_q;
@@ -51,27 +48,12 @@ module atc_ats_request
     logic [ATSREQ_W-1:0]        output_data;
 
     // ------------------------------------------------------------------------
-    // Slots
+    // Slot flags
     // ------------------------------------------------------------------------
-    // One slot for each bank, matching the bank's single request credit
+    // The slot data stand in the return columns, which load them on the same
+    // arrival and return the picked slot's data.
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_slot
-        logic        gated_clk;
-        logic [68:1] entry;
-
         assign arrival[b] = ats_valid[b] & (ats_link[b] == 2'(LINK));
-
-        atc_clock_gate u_gate (
-            .clk         (clk),
-            .enable      (arrival[b]),
-            .test_enable (test_enable),
-            .gated_clk   (gated_clk)
-        );
-
-        always_ff @(posedge gated_clk) begin
-            entry <= ats_data[b];
-        end
-
-        assign slot_data[b] = entry;
     end
 
     always_ff @(posedge clk) begin
@@ -107,10 +89,6 @@ module atc_ats_request
                 pick[b] = 1'b1;
                 found   = 1'b1;
             end
-        end
-        picked_data = '0;
-        for (int b = 0; b < NUM_BANKS; b++) begin
-            picked_data = picked_data | ({68{pick[b]}} & slot_data[b]);
         end
     end
 

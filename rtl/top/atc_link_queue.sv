@@ -16,12 +16,13 @@ module atc_link_queue
     // Two oldest entries of each return buffer
     input  logic [NUM_BANKS-1:0]            head_valid,
     input  logic [NUM_BANKS-1:0][1:0]       head_link,
-    input  logic [NUM_BANKS-1:0][71:0]      head_data,
     output logic [NUM_BANKS-1:0]            head_grant,
     input  logic [NUM_BANKS-1:0]            next_valid,
     input  logic [NUM_BANKS-1:0][1:0]       next_link,
-    input  logic [NUM_BANKS-1:0][71:0]      next_data,
     output logic [NUM_BANKS-1:0]            next_grant,
+
+    // Granted entry, selected in the return columns
+    input  logic [71:0]                     push_data,
 
     // West port
     output logic                            xreq_valid,
@@ -38,7 +39,6 @@ module atc_link_queue
     logic [NUM_BANKS-1:0] next_request;
     logic [NUM_BANKS-1:0] after_last;
     logic                 push;
-    logic [71:0]          push_data;
     logic [71:0]          queue_head;
     logic                 queue_empty;
     logic                 output_valid;
@@ -94,13 +94,6 @@ module atc_link_queue
             after_last <= '0;
         end else if (push) begin
             after_last <= any_below(head_grant | next_grant);
-        end
-    end
-
-    always_comb begin
-        push_data = '0;
-        for (int b = 0; b < NUM_BANKS; b++) begin
-            push_data = push_data | ({72{head_grant[b]}} & head_data[b]) | ({72{next_grant[b]}} & next_data[b]);
         end
     end
 

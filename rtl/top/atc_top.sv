@@ -301,54 +301,68 @@ module atc_top
     assign scan_out[2*NUM_BANKS +: 4] = '0;
 
     // ------------------------------------------------------------------------
-    // Return buffers
+    // Return columns
     // ------------------------------------------------------------------------
-    logic [NUM_BANKS-1:0]                ats_valid;
-    logic [NUM_BANKS-1:0][1:0]           ats_link;
-    logic [NUM_BANKS-1:0][68:1]          ats_data;
-    logic [NUM_BANKS-1:0]                head_valid;
-    logic [NUM_BANKS-1:0]                head_marker;
-    logic [NUM_BANKS-1:0][1:0]           head_link;
-    logic [NUM_BANKS-1:0][71:0]          head_data;
-    logic [NUM_BANKS-1:0]                next_valid;
-    logic [NUM_BANKS-1:0][1:0]           next_link;
-    logic [NUM_BANKS-1:0][71:0]          next_data;
-    logic [NUM_LINKS-1:0][NUM_BANKS-1:0] head_link_grant;
-    logic [NUM_LINKS-1:0][NUM_BANKS-1:0] next_link_grant;
-    logic [NUM_BANKS-1:0]                head_grant;
-    logic [NUM_BANKS-1:0]                next_grant;
+    // Column c holds the return buffers and ATS slots of banks c and
+    // c + NUM_COLUMNS. The arbiters stay at the west end and send their
+    // grants east, and each column ORs its share of every link's word into
+    // the word from its east neighbour, so one word per link crosses each cut.
+    localparam int NUM_COLUMNS = NUM_BANKS / 2;
 
-    always_comb begin
-        head_grant = '0;
-        next_grant = '0;
-        for (int l = 0; l < NUM_LINKS; l++) begin
-            head_grant = head_grant | head_link_grant[l];
-            next_grant = next_grant | next_link_grant[l];
+    logic [NUM_BANKS-1:0]                      ats_valid;
+    logic [NUM_BANKS-1:0][1:0]                 ats_link;
+    logic [NUM_BANKS-1:0]                      head_valid;
+    logic [NUM_BANKS-1:0]                      head_marker;
+    logic [NUM_BANKS-1:0][1:0]                 head_link;
+    logic [NUM_BANKS-1:0]                      next_valid;
+    logic [NUM_BANKS-1:0][1:0]                 next_link;
+    logic [NUM_LINKS-1:0][NUM_BANKS-1:0]       head_grant;
+    logic [NUM_LINKS-1:0][NUM_BANKS-1:0]       next_grant;
+    logic [NUM_LINKS-1:0][NUM_BANKS-1:0]       slot_pick;
+    logic [NUM_COLUMNS:0][NUM_LINKS-1:0][71:0] return_word;
+    logic [NUM_COLUMNS:0][NUM_LINKS-1:0][68:1] ats_word;
+
+    // Nothing enters the east end
+    assign return_word[NUM_COLUMNS] = '0;
+    assign ats_word[NUM_COLUMNS]    = '0;
+
+    for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_column
+        localparam int LOWER = c;
+        localparam int UPPER = c + NUM_COLUMNS;
+
+        logic [NUM_LINKS-1:0][1:0] column_head_grant;
+        logic [NUM_LINKS-1:0][1:0] column_next_grant;
+        logic [NUM_LINKS-1:0][1:0] column_slot_pick;
+
+        for (genvar l = 0; l < NUM_LINKS; l++) begin : g_link
+            assign column_head_grant[l] = {head_grant[l][UPPER], head_grant[l][LOWER]};
+            assign column_next_grant[l] = {next_grant[l][UPPER], next_grant[l][LOWER]};
+            assign column_slot_pick[l]  = {slot_pick[l][UPPER], slot_pick[l][LOWER]};
         end
-    end
 
-    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_return
-        atc_return_buffer u_return (
-            .clk         (clk),
-            .rst_n       (west_rst_n),
-            .test_enable (gate_test_enable),
-            .rsp_valid   (rsp_valid[b]),
-            .rsp_kind    (rsp_kind[b]),
-            .rsp_link    (rsp_link[b]),
-            .rsp_data    (rsp_data[b][71:0]),
-            .ret_credit  (fil_ret_credit[b]),
-            .ats_valid   (ats_valid[b]),
-            .ats_link    (ats_link[b]),
-            .ats_data    (ats_data[b]),
-            .head_valid  (head_valid[b]),
-            .head_marker (head_marker[b]),
-            .head_link   (head_link[b]),
-            .head_data   (head_data[b]),
-            .head_grant  (head_grant[b]),
-            .next_valid  (next_valid[b]),
-            .next_link   (next_link[b]),
-            .next_data   (next_data[b]),
-            .next_grant  (next_grant[b])
+        atc_return_column u_column (
+            .clk              (clk),
+            .rst_n            (west_rst_n),
+            .test_enable      (gate_test_enable),
+            .rsp_valid        ({rsp_valid[UPPER], rsp_valid[LOWER]}),
+            .rsp_kind         ({rsp_kind[UPPER], rsp_kind[LOWER]}),
+            .rsp_link         ({rsp_link[UPPER], rsp_link[LOWER]}),
+            .rsp_data         ({rsp_data[UPPER][71:0], rsp_data[LOWER][71:0]}),
+            .ret_credit       ({fil_ret_credit[UPPER], fil_ret_credit[LOWER]}),
+            .ats_valid        ({ats_valid[UPPER], ats_valid[LOWER]}),
+            .ats_link         ({ats_link[UPPER], ats_link[LOWER]}),
+            .head_valid       ({head_valid[UPPER], head_valid[LOWER]}),
+            .head_marker      ({head_marker[UPPER], head_marker[LOWER]}),
+            .head_link        ({head_link[UPPER], head_link[LOWER]}),
+            .next_valid       ({next_valid[UPPER], next_valid[LOWER]}),
+            .next_link        ({next_link[UPPER], next_link[LOWER]}),
+            .head_grant       (column_head_grant),
+            .next_grant       (column_next_grant),
+            .slot_pick        (column_slot_pick),
+            .return_from_east (return_word[c+1]),
+            .return_to_west   (return_word[c]),
+            .ats_from_east    (ats_word[c+1]),
+            .ats_to_west      (ats_word[c])
         );
     end
 
@@ -385,12 +399,11 @@ module atc_top
             .test_enable   (gate_test_enable),
             .head_valid    (head_valid),
             .head_link     (head_link),
-            .head_data     (head_data),
-            .head_grant    (head_link_grant[l]),
+            .head_grant    (head_grant[l]),
             .next_valid    (next_valid),
             .next_link     (next_link),
-            .next_data     (next_data),
-            .next_grant    (next_link_grant[l]),
+            .next_grant    (next_grant[l]),
+            .push_data     (return_word[0][l]),
             .xreq_valid    (xreq_valid[l]),
             .xreq_ready    (xreq_ready[l]),
             .xreq_data     (xreq_data[l*XREQ_W +: XREQ_W]),
@@ -406,10 +419,10 @@ module atc_top
             .clk              (clk),
             .rst_n            (west_rst_n),
             .port_rst_n       (west_async_rst_n),
-            .test_enable      (gate_test_enable),
             .ats_valid        (ats_valid),
             .ats_link         (ats_link),
-            .ats_data         (ats_data),
+            .pick             (slot_pick[l]),
+            .picked_data      (ats_word[0][l]),
             .bank_credit      (ats_credit),
             .inv_valid        (inv_valid),
             .inv_function     (inv_function),
