@@ -46,16 +46,12 @@ module atc_return_column
     // ------------------------------------------------------------------------
     // Row 0 is the lower bank of the column and row 1 the upper
     for (genvar r = 0; r < 2; r++) begin : g_row
-        logic any_head_grant;
-        logic any_next_grant;
+        logic [NUM_LINKS-1:0] link_head_grant;
+        logic [NUM_LINKS-1:0] link_next_grant;
 
-        always_comb begin
-            any_head_grant = 1'b0;
-            any_next_grant = 1'b0;
-            for (int l = 0; l < NUM_LINKS; l++) begin
-                any_head_grant = any_head_grant | head_grant[l][r];
-                any_next_grant = any_next_grant | next_grant[l][r];
-            end
+        for (genvar l = 0; l < NUM_LINKS; l++) begin : g_grant
+            assign link_head_grant[l] = head_grant[l][r];
+            assign link_next_grant[l] = next_grant[l][r];
         end
 
         atc_return_buffer u_return (
@@ -74,11 +70,11 @@ module atc_return_column
             .head_marker (head_marker[r]),
             .head_link   (head_link[r]),
             .head_data   (head_data[r]),
-            .head_grant  (any_head_grant),
+            .head_grant  (|link_head_grant),
             .next_valid  (next_valid[r]),
             .next_link   (next_link[r]),
             .next_data   (next_data[r]),
-            .next_grant  (any_next_grant)
+            .next_grant  (|link_next_grant)
         );
     end
 
