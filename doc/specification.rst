@@ -28,11 +28,15 @@ Ingress              top, east end    east input registers, ingress queues with 
 Request buses        spine            one bus per link, a 4:1 select beside each bank
 Bank                 partition        input and fill queues, pipeline, tag and
                                       translation SRAMs, waiting slots
-Return path          top, west end    return buffers, ATS slots, link arbiters and
-                                      link queues, ``xreq`` output registers
+Return columns       top, spine       return buffers and ATS slots of the column's
+                     beside each      two banks, each link's share of the return and
+                     column           ATS selects
+Return path          top, west end    link arbiters and link queues, ``xreq``
+                                      output registers
 Inbound and fill     top, west end    inbound queues, fill arbiter and fill bus,
                                       invalidation engines and drain queues
-ATS output           top, west end    ``atsreq`` arbiter and credit counters
+ATS output           top, west end    ATS slot flags and pick, ``atsreq`` arbiter
+                                      and credit counters
 Register block       top, spine       register port, clock crossing, registers and
                      centre           error counters
 ==================== ================ ==============================================
@@ -48,7 +52,7 @@ Parameter            Value  Meaning
 ``SLOTS_PER_LINK``   16     waiting slots per link in each bank
 ``BANK_QUEUE_DEPTH`` 6      bank input queue entries
 ``FILL_QUEUE_DEPTH`` 2      bank fill queue entries
-``RETURN_DEPTH``     6      return buffer entries per bank at the west end
+``RETURN_DEPTH``     6      return buffer entries per bank, in its column
 ``LINK_QUEUE_DEPTH`` 16     link queue entries at the west end
 ``INBOUND_DEPTH``    4      inbound completion and invalidation entries per link
 ``DRAIN_DEPTH``      4      invalidations waiting for the link drain, per link
@@ -202,8 +206,9 @@ Edge Register              Place           Work before the edge
 5    compare               bank            SRAM read, tag compare, parity, owner
                                            check, victim, way select
 6    bank output           bank, pin edge  SEC-DED, permission check, response
-7    return buffer         top, west end   return bus over the row
-8    link queue            top, west end   8:1 arbitration for each link
+7    return buffer         top, column     return bus to the spine
+8    link queue            top, west end   8:1 arbitration for each link at the
+                                           west end, column selects and merge
 9    west output           top, west end   link queue head, bypass when empty
 ==== ===================== =============== =======================================
 
@@ -242,19 +247,34 @@ those two and the two-entry issue window.
 3.2 Return
 ----------
 
-The response of a bank enters that bank's return buffer at the west end.
-Each buffer offers its two oldest entries to the 8:1 arbiters of their links,
-and each arbiter moves one response a cycle into its link queue. An arbiter
-takes a first entry if any bank offers one for its link, in rotating order, and
-otherwise a second entry whose first entry belongs to another link. A second
-entry never passes a first entry of its own link, so responses of one link and
-bank keep their order. A walk-done marker leaves only as the first entry, and
-is then taken by the invalidation engine of its link. Two entries can leave one
-buffer in a cycle, and the second credit pulse to the bank follows a cycle
-later. An ATS translation request from a bank does not use the return buffer.
-It goes into the ATS slot of that bank and link. The link queue head feeds the
-``xreq`` output register, and the queue is bypassed when it is empty and the
-output is free.
+The response of a bank enters that bank's return buffer, which stands in the
+return column of the bank beside its partition. Each buffer offers its two
+oldest entries to the 8:1 arbiters of their links, and each arbiter moves one
+response a cycle into its link queue. An arbiter takes a first entry if any
+bank offers one for its link, in rotating order, and otherwise a second entry
+whose first entry belongs to another link. A second entry never passes a first
+entry of its own link, so responses of one link and bank keep their order. A
+walk-done marker leaves only as the first entry, and is then taken by the
+invalidation engine of its link. Two entries can leave one buffer in a cycle,
+and the second credit pulse to the bank follows a cycle later. An ATS
+translation request from a bank does not use the return buffer. It goes into
+the ATS slot of that bank and link, which stands in the same column. The link
+queue head feeds the ``xreq`` output register, and the queue is bypassed when
+it is empty and the output is free.
+
+The arbiters stand at the west end and the data in the columns. A return column
+holds the buffers and ATS slots of banks c and c + ``NUM_BANKS`` / 2 (column c)
+and sends their status west: for each bank, the head and second entries' valid
+flags and links, the head's marker flag, and the valid flag and link of an
+arriving ATS request. The link arbiters and the ATS slot picks of each link
+(``atc_link_queue`` and ``atc_ats_request``) send one-hot grants and picks back
+east. Each column ANDs them with its own entries and slots and ORs the result
+into the word that comes from the column to its east. The word that leaves
+column 0 is the granted entry or the picked slot, which the link queue pushes
+or the ATS output register loads. The grants, their order and their fairness
+are those of a single 8:1 select, so the merge changes no cycle. Note that the
+cycle from edge 7 to edge 8 carries the status west, the arbitration, the
+grants east and the merged words west again.
 
 Offering only the head was not enough at four lookups a cycle. A head that
 waited for a busy arbiter held back the entries of other links behind it and
@@ -349,7 +369,7 @@ level, keeps the ingress from sending grants that find nothing.
 **Return buffer (6).** A bank takes a return credit when it issues an op that
 may respond (a lookup, a replay or the last set of a walk), and gets it back
 at once if the op parks. Without contention the response leaves the bank at
-edge 6, is written at the west end at edge 7 and moves into its link queue at
+edge 6, is written in its column at edge 7 and moves into its link queue at
 edge 8, where ``fil_ret_credit`` is registered. The bank counts the credit from
 the cycle in which its pin register holds the pulse. The loop from one issue to
 the next issue that can use the same credit is then about 7 cycles, so six
@@ -369,10 +389,10 @@ the loop limits a bank only in bursts. A return-buffer head that waits makes
 the loop longer, which is one reason why the buffers offer two entries
 (section 3.2).
 
-**ATS request (1 per link).** Each bank and link has one ATS slot at the west
-end, so the bank holds one credit for it. Further misses of the link wait on
-the bank's unsent list (section 5.3), so the bank pipeline never waits for the
-west end.
+**ATS request (1 per link).** Each bank and link has one ATS slot in the bank's
+return column, so the bank holds one credit for it. Further misses of the link
+wait on the bank's unsent list (section 5.3), so the bank pipeline never waits
+for the west end.
 
 **Fill queue (2).** The fill arbiter registers a command at edge t. The bank
 holds it at t + 1 and pops it into the SRAM stage at t + 2, registering
@@ -865,19 +885,28 @@ the bank ports.
 Bus                      Bits             Route                           Layer
 ======================== ================ =============================== =======
 Link request buses       4 x 103          spine, east end to each column  M6
-Fill and walk bus        124 + 6 per bank spine, west end to each column  M4
+Fill and walk bus        124 + 5 per bank spine, west end to each column  M4
 Bank credit bundles      12 per bank      spine, each bank to east end    M4
 Link credit release      4                spine, west end to east end     M4
 Error events             6 per bank       spine, each bank to the centre  M4
 Inject command           8                spine, centre to west end       M4
-Bank return buses        86 per bank      over each row, to the west end  M6
+Bank return buses        86 per bank      each bank to its column, the    M5, M7
+                                          fill-queue pop to the west end
+Return words             4 x 72 + 4 x 68  each column to the west end,    M4, M6
+                                          merged at each column
+Return grants and picks  24 per column    spine, west end to each column  M4
+Return status            20 per column    spine, each column to the west  M4
+                                          end
 Register port            83               south pins over the bottom row  M7
 ======================== ================ =============================== =======
 
 A request bus carries valid, op, a 3-bit bank index, the set and the 90-bit
 lookup. The fill bus carries kind, link, set and 112 bits of data to every
-bank, with a valid, a return credit and four ATS credits for each bank. A
-return bus carries valid, kind, link, 80 bits of data and the fill-queue pop.
+bank, with a valid and four ATS credits for each bank. A return bus carries
+valid, kind, link, 80 bits of data and the fill-queue pop, and the bank's
+return credit comes back from its column. A return word is the granted entry
+(72 bits) or the picked ATS slot (68 bits) of one link, and the grants, picks
+and status are those of section 3.2.
 Vertical segments on M5 and M7 join the spine buses to the bank pins, which are
 on M5.
 
@@ -895,26 +924,30 @@ Bus                         0|1    1|2    2|3
 =========================== ====== ====== ======
 Link request buses (M6)     412    412    412
 Fill bus, shared (M4)       124    124    124
-Fill bus, per bank (M4)     36     24     12
+Fill bus, per bank (M4)     30     20     10
 Bank credit bundles (M4)    24     48     72
 Link credit release (M4)    4      4      4
 Error events (M4)           12     24     12
 Inject command (M4)         8      8      0
 Reset and status (M4)       4      4      4
-Total                       624    648    640
+Return words                560    560    560
+Return grants and picks     72     48     24
+Return status               60     40     20
+Total                       1,310  1,292  1,242
 =========================== ====== ====== ======
 
-The worst cut carries about 650 signals, 48% of the usable tracks. M6 is 53%
-full with the request buses, and M4 at most 23%. With the return buses in the
-spine as well, the cut between columns 0 and 1 would carry about 1,140 signals,
-84% of the usable tracks, before any local routing.
+Without the return words, grants and status the worst cut carries about
+650 signals, 48% of the usable tracks. M6 is 53% full with the request buses,
+and M4 at most 23%. With the return path, the cut between columns 0 and 1
+carries 1,310 signals, 96% of the usable tracks, so the return words cannot
+all stay in the spine. M6 over the rows, which the bank return buses no
+longer use, can carry them.
 
-Each row's return buses run west on M6 over that row, which the top owns. A row
-carries 86 signals over the channel between columns 2 and 3, 172 between
-columns 1 and 2, 258 between columns 0 and 1, and 344 at the west end. A
-partition is 126.5 um tall, or 1,976 M6 tracks, so the buses take a band of
-about 22 um next to the spine edge. These counts are estimates until the first
-top-level global route, whose congestion map confirms them.
+Before the return columns, each row's return buses ran west on M6 over that
+row, which the top owns. A row carried 86 signals over the channel between
+columns 2 and 3, 172 between columns 1 and 2, 258 between columns 0 and 1,
+and 344 at the west end. A partition is 126.5 um tall, or 1,976 M6 tracks, so
+the buses took a band of about 22 um next to the spine edge.
 
 The first routes do not bear the plan out (runs atc_top-route-5 to -7). With
 the cells placed at a density of 0.70, global routing ended 790 gcells over
@@ -968,6 +1001,18 @@ to route the crossing on M6 over the rows; either needs the link queues' and
 ATS request units' select stage to be placed apart from their storage, by
 placement regions or by a change of the RTL's partitioning. The outline of
 section 10.3 stands.
+
+The RTL is now partitioned that way. Each return column (section 3.2) holds the
+return buffers and ATS slots of its two banks and merges their share of every
+link's return and ATS words into the words from the column to its east. One
+72-bit return word and one 68-bit ATS word for each link cross each cut, 560
+signals in all, and each column east of a cut adds 24 grants and picks going
+east and 20 status signals going west. The arbiters, their grants and the
+latency are unchanged. The counts are those of the table above. In the
+synthesized netlist each column's registers and clock gates carry the prefix
+``g_column[c].u_column``, but the flat synthesis numbers its logic cells
+(``_012345_``) and rebuilds the selects across the columns in its technology
+mapping, so the merge order of the RTL is not kept in the netlist.
 
 11.2 Repeaters
 --------------
