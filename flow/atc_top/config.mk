@@ -109,11 +109,11 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 # without (runs/atc_top-cts-2.rst); the partitions' registers then stand 40 to
 # 90 ps after the top's gated registers.
 export CTS_ARGS = -sink_clustering_enable -root_buf BUFx24_ASAP7_75t_L \
-                  -buf_list BUFx12_ASAP7_75t_L -repair_clock_nets -apply_ndr none \
-                  -no_insertion_delay
+                  -buf_list BUFx12_ASAP7_75t_L -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(COMMON_FLOW)/clock_tree_pre.tcl
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree_pre.tcl
 export POST_CTS_TCL           = $(COMMON_FLOW)/clock_tree_post.tcl
+export ATC_BALANCE_TCL        = $(TOP_FLOW)/clock_tree_balance.tcl
 export ATC_SDC                = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 6
 

@@ -382,10 +382,12 @@ dict for {root pins} $free_by_root {
     dict set free_mean $root [mean_arrival $pins]
     puts [format "Free registers of %s: %d at %.1f ps" $root [llength $pins] [dict get $free_mean $root]]
 }
+# A level that balances its branches itself (ATC_BALANCE_TCL) skips this step
 set step_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set step_delay 15.0
 set added 0
-foreach gate $gates {
+set balanced_gates [expr {[info exists ::env(ATC_BALANCE_TCL)] ? {} : $gates}]
+foreach gate $balanced_gates {
     lassign $gate inst sinks
     set root [tree_root [[$inst findITerm CLK] getNet]]
     if {![dict exists $free_mean $root]} {
@@ -495,6 +497,11 @@ puts "$free_leaves leaf buffers of free registers delayed with $free_cells cells
 puts [format "Free registers at %.1f ps, gated at %.1f ps" [mean_arrival $free_pins] [mean_arrival $gated_pins]]
 dict for {root pins} $free_by_root {
     puts [format "Free registers of %s: %d at %.1f ps" $root [llength $pins] [mean_arrival $pins]]
+}
+
+# Level's own balancing
+if {[info exists ::env(ATC_BALANCE_TCL)]} {
+    source $::env(ATC_BALANCE_TCL)
 }
 
 # Repair
