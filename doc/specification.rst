@@ -690,25 +690,73 @@ Clock        ``func``     ``shift``   Domain
 ``mgmt_clk`` 250 MHz      100 MHz     register port and its half of the crossing
 ============ ============ =========== ==========================================
 
-Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. ``clk``
-enters at the south edge, and its tree is rooted at the spine centre. It feeds
-the spine registers and the ``clk`` pin of each bank, and the bank's own tree,
-built when the bank is hardened, goes on from there.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks.
 
-The first plan balanced the top's registers to the bank's insertion delay,
-read from the bank's timing view. Built that way, the tree builder also took
-the clock gates for macros: it put them and the banks on one tree and the
-top's free registers on another behind 280 ps of delay buffers, and 8,230
-endpoints missed setup after the tree, against 3,100 without the balancing
-(run atc_top-cts-2). The top's tree is therefore built without it. Its
-registers behind clock gates stand a gate and two or three buffer levels
-below the gates, so the leaf buffers of the free registers are delayed to the
-gated registers' mean; that halved the hold misses after the tree. The bank's
-registers stand about 250 to 350 ps after its ``clk`` pin at the slow corner,
-which puts them 40 to 90 ps after the top's registers; the bank ports'
-budgets (section 13) leave the top 130 ps or more for that skew. The flat
-timing across both levels measures the arrivals at the registers of the top,
-of each bank copy and at the port registers, at each corner.
+``clk`` enters at the south edge at x = 228.86 um, under partition 1. Its
+distribution is built from the floorplan (flow/atc_top/clock_tree_pre.tcl)
+in four parts: a feed from the port to the centre of the spine, a trunk along
+the spine's centre line to one tap for each column of partitions, two
+branches at each tap, and the trees that the tree builder makes below the
+branches. Every part is found from the database: the port, the partitions by
+their master, the spine as the gap between the two rows, the columns from the
+partitions' positions and each tap at its column's two partition clock pins.
+The table gives the sizes of the current floorplan.
+
+=============================== ============================================
+Item                            Value
+=============================== ============================================
+Spine centre line               y = (136.35 + 186.30) / 2 = 161.32 um
+Taps (partition clock pins)     x = 92.54, 252.67, 412.85, 573.02 um
+Trunk centre                    x = (92.54 + 573.02) / 2 = 332.78 um
+Feed channel (columns 1 and 2)  x = (320.33 + 330.38) / 2 = 325.36 um
+Feed length                     96.5 + 155.8 + 7.4 = 259.7 um, 3 segments
+Trunk, centre to each tap       160.2 + 80.1 = 240.3 um, 3 buffers
+Longest segment                 90 um
+=============================== ============================================
+
+No buffer can stand over a partition, so the feed runs along the south margin
+(y = 5.54 um) to the channel nearest the trunk centre, up that channel and
+along the spine, with a BUFx24 at the port and at each third of its length.
+The trunk is a binary tree: the centre buffer drives a repeater 80.1 um to
+each side, each repeater a node midway between two taps, and each node its two
+taps. Every tap is therefore reached through the same buffers and the same
+length of wire, and the four taps stay together at every corner. At 90 um a
+BUFx24 keeps the slew at the next buffer under the clock limit at the slow
+corner on the clock wire model, also where it drives two such wires.
+
+Each tap drives the column's partition branch, a BUFx24 that drives both
+partitions' ``clk`` pins 25 um to either side of the centre line, and the
+column's spine branch, which splits at once into the column's clock gates and
+its free registers. The tree builder then builds, each on its own, the trees
+below those two, below each gate and of ``mgmt_clk`` (``-clk_nets``), and
+nothing above them. The management clock starts at a BUFx24 beside its port.
+
+The partitions' registers must stand with the top's registers, so their pins
+are clocked earlier than those registers by the partition's insertion delay.
+The table gives the insertion delay that the bank's timing views give at its
+``clk`` pin (rising edge).
+
+======== ================ ================ ==============
+Corner   Minimum (ps)     Maximum (ps)     Target (ps)
+======== ================ ================ ==============
+SS       255.4            360.5            307.9
+TT       194.3            284.7            239.5
+FF       159.5            243.8            201.6
+======== ================ ================ ==============
+
+The target is the mean of the minimum and the maximum. After the tree
+(flow/atc_top/clock_tree_balance.tcl), each group of sinks is delayed to the
+latest group's mean arrival at the slow corner: each column's partitions,
+counted at their pin's arrival plus the target scaled by the late derate,
+each column's free registers, and the registers of each clock gate. The delay
+is a chain of BUFx4 (26 ps each at SS) ahead of the group's roots. A root
+takes the delay that every group under it still needs, the spine branch
+first, then a column's gate branch, then each gate, so that branches share
+as much of the delay as they can and paths between them see little of it
+apart. The port registers, which drive or capture the east and west ports,
+are among those groups and need no branch of their own. Their spread from
+their mean must stay within the specification's limit of 50 ps at every
+corner.
 
 The tree's region is the spine. Without a blockage the placer had put 1,263
 registers into the channels and margins, which stretched the tree over the

@@ -84,11 +84,17 @@ proc late_mean {iterms offset} {
     return [expr {$count ? $sum / $count : ""}]
 }
 
-# A group is a set of sinks that one root pin clocks: each column's free
-# registers, each clock gate's registers and each column's partitions. The
-# gates of a column also share the root of their column's branch.
+# A group is a set of sinks with its roots, from the outermost to its own:
+# each column's partitions, each column's free registers and each clock
+# gate's registers. Free and gated registers share the column's spine branch,
+# and the gates of a column its gate branch.
 set groups {}
-set column_gates [dict create]
+set spine_roots [dict create]
+foreach inst [$balance_block getInsts] {
+    if {[regexp {^clkbuf_col([0-9]+)_spine$} [$inst getName] -> column]} {
+        dict set spine_roots $column [$inst findITerm A]
+    }
+}
 foreach inst [$balance_block getInsts] {
     if {![regexp {^clkbuf_col([0-9]+)_(partitions|gates|registers)$} [$inst getName] -> column kind]} {
         continue
@@ -97,16 +103,16 @@ foreach inst [$balance_block getInsts] {
     set ends [branch_ends [[$inst findITerm Y] getNet]]
     switch $kind {
         partitions {
-            lappend groups [list $root $ends [expr {$late_derate * $insertion}] "column $column partitions"]
+            lappend groups [list [list $root] $ends [expr {$late_derate * $insertion}] "column $column partitions"]
         }
         registers {
-            lappend groups [list $root $ends 0.0 "column $column free registers"]
+            lappend groups [list [list [dict get $spine_roots $column] $root] $ends 0.0 "column $column free registers"]
         }
         gates {
-            dict set column_gates $column $root
             foreach gate $ends {
                 set registers [branch_ends [[[$gate getInst] findITerm GCLK] getNet]]
-                lappend groups [list $gate $registers 0.0 "gate [[$gate getInst] getName]" $column]
+                lappend groups [list [list [dict get $spine_roots $column] $root $gate] $registers 0.0 \
+                    "gate [[$gate getInst] getName]"]
             }
         }
     }
@@ -115,20 +121,24 @@ foreach inst [$balance_block getInsts] {
 # ------------------------------------------------------------------------------
 # Delays
 # ------------------------------------------------------------------------------
-# Each group is delayed to the latest group's mean arrival before any delay
-# by buffers ahead of its root, and the delay that every gate of a column
-# needs goes ahead of the column's gate branch. The first pass rounds down
-# against an assumed buffer delay; the later passes use the delay that the
-# cells gave. The target stays that of the first pass: taken afresh, it
-# crept up by the rounding of the latest group, 88 ps in four passes.
+# Each group is delayed to the latest group's mean arrival before any delay,
+# by buffers ahead of its roots: each root takes the delay that every group
+# under it still needs, the outermost first, so that branches share as much
+# of it as they can and paths between them see little of it apart. The first
+# pass rounds down and the later ones to the nearest buffer, at the delay
+# that the buffers gave where the partitions were delayed. The target stays that of the first pass: taken
+# afresh, it crept up by the rounding of the latest group, 88 ps in four
+# passes.
 proc steps_for {need step_delay pass} {
     set ratio [expr {$need / $step_delay}]
     return [expr {$pass == 1 ? int(floor($ratio)) : int(round($ratio))}]
 }
 
-set step_delay 20.0
+# A BUFx4 ahead of a branch buffer gave 26 ps at the slow corner, late
+set step_delay 26.0
 set added 0
 for {set pass 1} {$pass <= 4} {incr pass} {
+    set needs {}
     set arrivals {}
     foreach group $groups {
         lappend arrivals [late_mean [lindex $group 1] [lindex $group 2]]
@@ -136,40 +146,33 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {$pass == 1} {
         set target [tcl::mathfunc::max {*}[lmap value $arrivals {expr {$value eq "" ? 0 : $value}}]]
     }
+    foreach arrival $arrivals {
+        lappend needs [expr {$arrival eq "" ? "" : $target - $arrival}]
+    }
     set plan {}
-    set common [dict create]
-    foreach group $groups arrival $arrivals {
-        if {$arrival eq ""} {
-            continue
-        }
-        set column [lindex $group 4]
-        if {$column ne ""} {
-            set need [expr {$target - $arrival}]
-            if {![dict exists $common $column] || $need < [dict get $common $column]} {
-                dict set common $column $need
+    for {set level 0} {$level < 3} {incr level} {
+        set least [dict create]
+        foreach group $groups need $needs {
+            set root [lindex $group 0 $level]
+            if {$need eq "" || $root eq ""} {
+                continue
+            }
+            if {![dict exists $least $root] || $need < [dict get $least $root]} {
+                dict set least $root $need
             }
         }
-    }
-    dict for {column need} $common {
-        set steps [steps_for $need $step_delay $pass]
-        dict set common $column $steps
-        if {$steps > 0} {
-            lappend plan [list [dict get $column_gates $column] $steps]
+        set steps_at [dict create]
+        dict for {root need} $least {
+            set steps [expr {max(0, [steps_for $need $step_delay $pass])}]
+            dict set steps_at $root $steps
+            if {$steps > 0} {
+                lappend plan [list $root $steps]
+            }
         }
-    }
-    foreach group $groups arrival $arrivals {
-        if {$arrival eq ""} {
-            continue
-        }
-        lassign $group root sinks offset label column
-        set need [expr {$target - $arrival}]
-        if {$column ne ""} {
-            set need [expr {$need - [dict get $common $column] * $step_delay}]
-        }
-        set steps [steps_for $need $step_delay $pass]
-        if {$steps > 0} {
-            lappend plan [list $root $steps $group $arrival]
-        }
+        set needs [lmap group $groups need $needs {
+            set root [lindex $group 0 $level]
+            expr {$need eq "" || $root eq "" ? $need : $need - [dict get $steps_at $root] * $step_delay}
+        }]
     }
     puts [format "Balance pass %d: target %.1f ps, %d roots to delay" $pass $target [llength $plan]]
     if {![llength $plan]} {
@@ -182,17 +185,21 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     detailed_placement
     estimate_parasitics -placement
 
-    # What a buffer gave, on the groups delayed at their own root alone
+    # What a buffer gave, on the partitions, whose one root has no other group
     set gain 0.0
     set samples 0
-    foreach item $plan {
-        lassign $item root steps group arrival
-        if {$group eq "" || [lindex $group 4] ne ""} {
+    foreach group $groups arrival $arrivals {
+        set root [lindex $group 0 0]
+        if {[llength [lindex $group 0]] != 1 || $arrival eq ""} {
             continue
         }
-        set now [late_mean [lindex $group 1] [lindex $group 2]]
-        set gain [expr {$gain + ($now - $arrival) / $steps}]
-        incr samples
+        foreach item $plan {
+            if {[lindex $item 0] eq $root} {
+                set now [late_mean [lindex $group 1] [lindex $group 2]]
+                set gain [expr {$gain + ($now - $arrival) / [lindex $item 1]}]
+                incr samples
+            }
+        }
     }
     if {$samples && $gain > 5.0 * $samples} {
         set step_delay [expr {$gain / $samples}]
@@ -201,6 +208,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 
 foreach group $groups {
-    lassign $group root sinks offset label
+    lassign $group roots sinks offset label
     puts [format "%-60s %5d sinks at %6.1f ps" $label [llength $sinks] [late_mean $sinks $offset]]
 }

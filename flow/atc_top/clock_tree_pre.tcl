@@ -258,18 +258,22 @@ set tap_nets [build_trunk $trunk_net $centre_x $columns trunk]
 # ------------------------------------------------------------------------------
 # Column branches
 # ------------------------------------------------------------------------------
-# Each tap drives three branches from beside it: the column's partitions,
-# its clock gates and its free registers. The tree builder builds the last
-# two, and the gates' own branches, as separate trees; the post-tree hook
-# (flow/atc_top/clock_tree_post.tcl) then delays each branch to one arrival.
+# Each tap drives two branches from beside it, one to the column's
+# partitions and one to the column's spine logic, which splits at once into
+# the column's clock gates and its free registers. The tree builder builds
+# the last two, and the gates' own branches, as separate trees; the
+# post-tree hook (flow/atc_top/clock_tree_balance.tcl) then delays the
+# branches to one arrival, the delay that a column's branches share ahead of
+# their common buffer.
 set built_nets {}
 foreach {index tap_net} $tap_nets {
     set tap_x [dict get [lindex $columns $index] tap_x]
-    foreach kind {partitions gates registers} offset {0 -2 2} {
+    set spine_net [add_buffer $trunk_master col${index}_spine $tap_net [expr {$tap_x + 2 * $dbu}] $spine_y]
+    foreach kind {partitions gates registers} input [list $tap_net $spine_net $spine_net] offset {-2 0 4} {
         if {![dict exists $sinks [list $index $kind]]} {
             continue
         }
-        set net [add_buffer $trunk_master col${index}_$kind $tap_net [expr {$tap_x + $offset * $dbu}] $spine_y]
+        set net [add_buffer $trunk_master col${index}_$kind $input [expr {$tap_x + $offset * $dbu}] $spine_y]
         foreach iterm [dict get $sinks [list $index $kind]] {
             $iterm disconnect
             $iterm connect $net
