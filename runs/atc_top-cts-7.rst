@@ -83,10 +83,11 @@ the top's long paths run from free registers into gated ones, which gained
 about 110 ps from the stock tree's skew (atc_top-cts-6). The worst slack is
 the same.
 
-Two earlier builds of this run were discarded. With the balancing target
+Three earlier builds of this run were discarded. With the balancing target
 taken afresh in each pass it crept up by 88 ps in four passes (top registers
-at 830 ps at SS), and a delay share below zero at a spine branch let the
-gates under it take too much (groups up to 60 ps over the target).
+at 830 ps at SS). With a first-pass buffer delay of 20 ps against the 26 ps
+that a BUFx4 gives, and later with a delay share below zero at a spine branch,
+groups ended up to 60 ps over the target.
 
 Not checked here: the tree was not routed, so neither the clock-only route of
 flow/atc_top/global_route_pre.tcl nor sign-off has seen it. 20 to 22 pins

@@ -93,21 +93,17 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# One tree for each clock, BUFx24 at the root and BUFx12 below, with no
-# non-default rule (as in the bank). The partitions' clock pins are sinks
-# whose views carry the partition's own insertion delay, which the tree
-# builder subtracts. Timing repair runs in the hook after the SDC is read
-# again with the tree built.
-#
-# The partitions' insertion delay is not balanced by the tree builder
-# (-no_insertion_delay). Balancing it, the builder also treated the clock
-# gates as macros with their branches' insertion: it put the gates and the
-# partitions on a tree of their own and clocked the free registers through
-# eleven delay buffers (280 ps at SS), which left them up to 1,019 ps after the
-# port. Built both ways from the same placement without repair, the setup WNS
-# at SS was -290.8 ps (TNS -454 ns) with balancing and -225.8 ps (TNS -248 ns)
-# without (runs/atc_top-cts-2.rst); the partitions' registers then stand 40 to
-# 90 ps after the top's gated registers.
+# The feed, the trunk along the spine and the column taps are built from the
+# floorplan (flow/atc_top/clock_tree_pre.tcl), which adds -clk_nets to
+# CTS_ARGS: the tree builder then builds only the trees below the column
+# branches, the gates and the management clock, BUFx24 at their roots and
+# BUFx12 below, with no non-default rule (as in the bank). After the tree
+# every branch is delayed to one arrival, the partitions by their views'
+# insertion delay (flow/atc_top/clock_tree_balance.tcl). Against the stock
+# tree on the same placement, the port registers spread 15.0 ps from their
+# mean at SS instead of 89.0, and the partitions' registers stand 5 to 8 ps
+# after the top's instead of 179 to 202 (atc_top-cts-7). Timing repair runs
+# in the hook after the SDC is read again with the tree built.
 export CTS_ARGS = -sink_clustering_enable -root_buf BUFx24_ASAP7_75t_L \
                   -buf_list BUFx12_ASAP7_75t_L -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -117,15 +113,8 @@ export ATC_BALANCE_TCL        = $(TOP_FLOW)/clock_tree_balance.tcl
 export ATC_SDC                = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 6
 
-# The leaf buffers of free registers are not delayed to the mean of the gated
-# registers (flow/common/clock_tree_post.tcl, ATC_FREE_BRANCHES). Delayed,
-# they halved the hold misses after the tree (atc_top-cts-2), but most of
-# the top's long paths run from free registers into gated ones, and gain from
-# the gated registers' lateness. Built from the same placement without
-# repair, the tree without the delay left 964 endpoints missing setup (TNS
-# -124.6 ns) against 7,878 (TNS -365.2 ns) with it; its worst slack was
-# -292.0 against -248.6 ps, on paths from gated registers into free ones
-# (atc_top-cts-6). The hold misses that the delay saved are mended in bulk.
+# The shared hook's delay of free branches stays off: the branch balance
+# above delays the free registers as a group.
 export ATC_FREE_BRANCHES      = 0
 
 # After the tree about 8,300 endpoints missed, most on the partitions' port
