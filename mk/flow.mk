@@ -54,7 +54,7 @@ bank-route: bank-cts
 
 bank-final: bank-route
 	$(STAGE) $(BANK_DIR)/final.stamp $(BANK_DIR)/route.stamp -- $(BANK_FLOW) do-finish do-gds
-	$(STAGE) $(BANK_DIR)/eco.stamp $(BANK_DIR)/final.stamp flow/common/eco.tcl \
+	$(STAGE) $(BANK_DIR)/eco.stamp $(BANK_DIR)/final.stamp flow/common/eco.tcl $(BANK_CONFIG) \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=bank
 	for kind in odb gds v sdc spef; do \
 	    cp $(BANK_DIR)/results/asap7/atc_bank/eco/6_final.$$kind $(BANK_DIR)/final.$$kind; \

@@ -107,3 +107,16 @@ export POST_GLOBAL_ROUTE_TCL        = $(COMMON_FLOW)/global_route_post.tcl
 # The fake SRAMs have abstracts but no layout.
 export GDS_ALLOW_EMPTY     = fake.*
 export SKIP_REPORT_METRICS = 1
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# The ECO extracts its routed result after each round and repairs again
+# while that misses. The setup and slew margins cover the estimates of the
+# nets that one round changes. The hold margin keeps the 6 ps that flat
+# timing loses inside a block, and 2 ps for the last round's estimates.
+export ECO_ROUNDS       = 3
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN  = 8
+export ECO_SLEW_MARGIN  = 10
+export ECO_CAP_MARGIN   = 10
