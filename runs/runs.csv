@@ -48,3 +48,4 @@ atc_top-pdn-1,2026-12-25,db4ac7b,atc_top,static drop of grid variants on the flo
 atc_top-diag-1,2026-12-25,c367f0e,atc_top,timing on the global route before any repair (stopped in the slew repair),-0.7655,-3815.1,-0.6000 (global-route estimate),27,not routed,-,-
 atc_bank-route-8,2026-12-25,810f109,atc_bank,GDS with ECO and sign-off (leaf buffers moved to their registers; clock-pin slew met),-0.0500,-2.367,-0.0039,0,0,3706,24357
 atc_top-route-10,2026-12-25,b7fafaa,atc_top,GDS; views and sign-off on an unconverged route (clock nets routed first; new power grid),-0.4624,-1383,-0.0952,79,30294,13744,79836
+atc_bank-corr-1,2026-12-25,16e1b09,atc_bank,ECO of three extracted rounds on the atc_bank-route-8 database (sign-off slack and electrical only),-0.0362,-2.171,0.0079,0,0,-,-
