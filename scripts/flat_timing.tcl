@@ -399,6 +399,7 @@ set groups {
     "scan"         bank scan_*
     "reset"        port {rst_n mgmt_rst_n}
     "reset"        bank rst_n
+    "release"      data *release_west_q*
 }
 
 set group_pins [dict create]
@@ -409,6 +410,12 @@ foreach {group kind patterns} $groups {
     }
     if {$kind eq "port"} {
         set pins [lmap port [get_ports -quiet $patterns] { [sta::top_instance] find_pin [get_name $port] }]
+        dict set group_boundary $group [expr {[dict get $group_boundary $group] + [llength $pins]}]
+        dict lappend group_pins $group {*}$pins
+        continue
+    }
+    if {$kind eq "data"} {
+        set pins [get_pins -quiet -of_objects [get_cells -quiet $patterns] -filter "lib_pin_name == D"]
         dict set group_boundary $group [expr {[dict get $group_boundary $group] + [llength $pins]}]
         dict lappend group_pins $group {*}$pins
         continue
@@ -435,6 +442,64 @@ dict for {group pins} $group_pins {
 }
 
 step "bus groups summed"
+
+# ------------------------------------------------------------------------------
+# Partition port groups
+# ------------------------------------------------------------------------------
+puts ""
+puts "Partition port groups, $corner $mode: worst slack at each bank copy's pins (ps)"
+puts [format "  %-18s %-6s %6s %6s %10s %10s" instance group pins loads setup hold]
+foreach bank $banks {
+    set name [get_full_name $bank]
+    foreach prefix {req_ fil_ rsp_ crd_ evt_ scan_} {
+        set boundary [get_pins -quiet [literal $name]/${prefix}*]
+        if {![llength $boundary]} {
+            fail "$name has no pin $prefix*"
+        }
+        set loads {}
+        foreach pin $boundary {
+            lappend loads {*}[far_loads $pin]
+        }
+        puts [format "  %-18s %-6s %6d %6d %10s %10s" $name $prefix [llength $boundary] \
+            [llength $loads] [worst $loads slack_max] [worst $loads slack_min]]
+    }
+}
+
+step "partition port groups summed"
+
+# ------------------------------------------------------------------------------
+# Return path by column
+# ------------------------------------------------------------------------------
+# The paths from the return buffers and ATS slots to the west end start at
+# their registers' outputs. Column c holds those of banks c and c + 4 in
+# g_column[c].u_column; netlists that predate the return columns hold each
+# bank's buffer in g_return[b].u_return.
+set columns [expr {[llength $banks] / 2}]
+set column_pins [dict create]
+for {set column 0} {$column < $columns} {incr column} {
+    dict set column_pins $column {}
+}
+foreach pin [all_registers -edge_triggered -output_pins] {
+    set name [get_full_name $pin]
+    if {[regexp {^g_column\\?\[(\d+)\\?\]\.u_column\W} $name -> column]} {
+        dict lappend column_pins $column $pin
+    } elseif {[regexp {^g_return\\?\[(\d+)\\?\]\.u_return\W} $name -> bank]} {
+        dict lappend column_pins [expr {$bank % $columns}] $pin
+    }
+}
+
+puts ""
+puts "Return path by column, $corner $mode: worst slack of paths from its return registers (ps)"
+puts [format "  %-8s %6s %10s %10s" column pins setup hold]
+dict for {column pins} $column_pins {
+    if {![llength $pins]} {
+        fail "no return buffer register found for column $column"
+    }
+    puts [format "  %-8s %6d %10s %10s" $column [llength $pins] \
+        [worst $pins slack_max] [worst $pins slack_min]]
+}
+
+step "return path summed"
 
 # ------------------------------------------------------------------------------
 # Clock arrival
