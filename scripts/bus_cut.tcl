@@ -213,12 +213,16 @@ proc kind_of {master} {
 # its far end, so the request buses include their 4:1 selects. A buffer trace
 # crosses only buffers and inverters, as a distribution tree does. The
 # distribution groups come first, and the logic traces never enter their nets,
-# so that no cone takes in a reset or scan enable tree.
+# so that no cone takes in a reset or scan enable tree. The return path
+# starts at the registers of the return buffers and ATS slots, which stand
+# in the return columns (g_column), or beside each bank in netlists that
+# predate them (g_return); clock gates are never seeds.
 set groups {
     scan     "Scan"                buffer {port scan_* port test_mode bank scan_* bank test_mode}
     reset    "Reset"               buffer {port rst_n port mgmt_rst_n from u_reset_tree.*}
     request  "Link request buses"  logic  {bank req_*}
     return   "Bank return buses"   logic  {bank rsp_*}
+    merged   "Return path"         logic  {from g_column* from g_return*}
     fill     "Fill and walk bus"   logic  {bank fil_*}
     credit   "Bank credit bundles" logic  {bank crd_*}
     release  "Link credit release" logic  {into *release_west_q*}
@@ -350,7 +354,8 @@ foreach {group title mode seeds} $groups {
             into {
                 foreach inst [$block getInsts] {
                     if {![string match $pattern [$inst getName]]
-                        || [kind_of [$inst getMaster]] ne "register"} {
+                        || [kind_of [$inst getMaster]] ne "register"
+                        || [string match ICG* [[$inst getMaster] getName]]} {
                         continue
                     }
                     foreach iterm [$inst getITerms] {
