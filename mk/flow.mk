@@ -91,7 +91,7 @@ bank-timing: bank-place
 bank-views: bank-final
 	$(STAGE) $(BANK_DIR)/views.stamp $(BANK_DIR)/final.odb $(BANK_DIR)/final.spef \
 	    $(BANK_DIR)/final.gds $(BANK_DIR)/final.v flow/common/write_views.tcl \
-	    constraints/atc_bank.views.sdc constraints/atc_bank.func.sdc \
+	    constraints/atc_bank.views.sdc constraints/atc_bank.func.sdc constraints/atc_bank.shift.sdc \
 	    -- $(MAKE) -f mk/flow.mk views-written LEVEL=bank
 
 bank-check: bank-place
@@ -115,7 +115,8 @@ LEVEL_NAME    = atc_$(LEVEL)
 # A level's hand-off views: abstract and one timing view a corner, each
 # corner in a session of its own (with several corners loaded, every view
 # would get the slow corner's clock-to-output), written from an SDC without
-# the driving cell; then GDS, netlist, parasitics and functional constraints
+# the driving cell; then GDS, netlist, parasitics and the constraints of
+# both modes
 .PHONY: views-written
 views-written:
 	for corner in slow fast typical; do \
@@ -127,7 +128,9 @@ views-written:
 	        VIEW_DIR=$(CURDIR)/$(LEVEL_DIR)/views || exit 1; \
 	done
 	for kind in gds v spef; do cp $(LEVEL_DIR)/final.$$kind $(LEVEL_DIR)/views/$(LEVEL_NAME).$$kind; done
-	cp constraints/$(LEVEL_NAME).func.sdc $(LEVEL_DIR)/views/$(LEVEL_NAME).sdc
+	for mode in func shift; do \
+	    cp constraints/$(LEVEL_NAME).$$mode.sdc $(LEVEL_DIR)/views/$(LEVEL_NAME).$$mode.sdc; \
+	done
 
 .PHONY: eco
 eco:
@@ -219,7 +222,7 @@ endif
 top-views: top-final
 	$(STAGE) $(TOP_DIR)/views.stamp $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef \
 	    $(TOP_DIR)/final.gds $(TOP_DIR)/final.v flow/common/write_views.tcl \
-	    constraints/atc_top.views.sdc constraints/atc_top.func.sdc \
+	    constraints/atc_top.views.sdc constraints/atc_top.func.sdc constraints/atc_top.shift.sdc \
 	    -- $(MAKE) -f mk/flow.mk views-written LEVEL=top
 
 top-timing: top-place
