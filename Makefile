@@ -11,7 +11,7 @@ THREADS    ?= 8
 
 .PHONY: all test ci lint bench mutants coverage xcheck early model signoff \
         signoff-bank signoff-top flat-timing scan-shift xcheck-gate layout-check \
-        ir-split clean
+        ir-split bus-plan clean
 
 all: test
 
@@ -94,6 +94,22 @@ layout-check:
 # The drops of the two levels add, and together stay within 3% per rail
 ir-split:
 	scripts/ir_split.py $(BUILD)/signoff/atc_bank $(BUILD)/signoff/atc_top
+
+# ----------------------------------------------------------------------------
+# Bus plan tables
+# ----------------------------------------------------------------------------
+# The tables in doc/generated, from the routed top's cut report and the logs
+# of make flat-timing. The runs that made those databases must be named:
+#   make bus-plan TOP_RUN=atc_top-route-10 BANK_RUN=atc_bank-route-8
+BUS_ODB  ?= $(BUILD)/atc_top/final.odb
+FLAT_DIR ?= $(BUILD)/flat
+
+bus-plan:
+	mkdir -p $(BUILD)/busplan
+	BUS_ODB=$(BUS_ODB) BUS_REPORT=$(BUILD)/busplan/final_cut.rpt \
+	    openroad -no_init -exit -threads 1 scripts/bus_cut.tcl > $(BUILD)/busplan/final_cut.log
+	scripts/bus_plan_tables.py --cut $(BUILD)/busplan/final_cut.rpt --flat $(FLAT_DIR) \
+	    --top-run '$(TOP_RUN)' --bank-run '$(BANK_RUN)' --out doc/generated
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

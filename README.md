@@ -77,6 +77,7 @@ models; `make model` installs it when it is missing.
 | `make model` | the Murphi models of the protocol and of the bank pipeline |
 | `make bank-place`, `make top-place` | the physical flow of each level to placement |
 | `make signoff` | both levels through the flow to GDS (the bank with its ECO stage), the hand-off views of both levels (`make bank-views`, `make top-views`: LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the routed picture of the top (`make top-final-image`); the top's detailed routing stops after two iterations with its violations (`runs/atc_top-route-10.rst`), so its GDS is not clean |
+| `make bus-plan TOP_RUN=... BANK_RUN=...` | the bus plan's route, repeater, slack and partition budget tables (`doc/generated`), from the routed top's cut report and the flat timing logs of `make flat-timing`, named by the runs that made them |
 
 `designs/*.json` are written by `scripts/design_json.py`.
 
@@ -90,5 +91,5 @@ models; `make model` installs it when it is missing.
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl hooks by level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, bus plan, integration notes and design review; `generated/` holds the bus plan's tables, written by `make bus-plan` |
 | `runs/` | the table of runs and a record of each run that decided something |
