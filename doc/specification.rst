@@ -1127,8 +1127,9 @@ bank input and output is therefore given 0.60 ns to the outside, which leaves
 the top a margin of 130 ps or more for skew between the two clock trees and
 for detours. The bank keeps 0.37 ns after the 30 ps uncertainty, which covers
 a port buffer and a register. Minimum delays are zero. Bank inputs are driven
-by ``BUFx2_ASAP7_75t_R`` and outputs load 4 fF. These budgets are confirmed by
-flat timing across both levels on extracted parasitics in every placement.
+by ``BUFx2_ASAP7_75t_R`` and outputs load 4 fF. Flat timing across both
+levels on extracted parasitics checks these budgets in every placement, and
+the MASHHAD-ATC Bus Plan, section 5, sets its result beside each budget.
 
 14. Performance
 ===============
