@@ -2,13 +2,8 @@
 # ============================================================================
 # bus_plan_tables.py: bus plan and partition budget tables
 # ============================================================================
-"""Usage: bus_plan_tables.py --cut REPORT --flat DIR --top-run NAME
-                             --bank-run NAME [--out DIR]
-
-Reads the report of scripts/bus_cut.tcl on a routed top and the four logs of
-scripts/flat_timing.sh, and writes the tables that the bus plan includes. A
-missing report, section, group or line that cannot be read is a failure.
-"""
+"""A missing report, section, group or line that cannot be read is a failure,
+so that a table never shows a figure that was not measured."""
 import argparse
 import fnmatch
 import re
