@@ -1060,6 +1060,8 @@ module atc_tb;
             sources[0].push(aim(0, 6 % num_banks, -1), 1'b0, 1'b0, 6'(i));
         wait_quiet(12000, "many fills on one link");
         set_defaults();
+
+        return_columns();
     endtask
 
     // ========================================================================
@@ -2114,6 +2116,8 @@ module atc_tb;
         // Core reset alone, then both together, in mid-traffic
         core_reset_in_traffic(1'b0);
         check_pools("after a core reset in traffic");
+        core_reset_full_columns();
+        check_pools("after a core reset with full return columns");
         core_reset_in_traffic(1'b1);
 
         // Management reset alone: traffic carries on
@@ -2246,6 +2250,208 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Return columns
+    // ========================================================================
+    // Hits of one link to one bank must leave in the order of their lookups.
+    // The check is armed only while every lookup is a hit by construction.
+    bit          order_armed   = 0;
+    int          order_bank    [NUM_LINKS][logic [15:0]];
+    logic [15:0] order_queue   [NUM_LINKS][MAX_BANKS][$];
+    longint      order_checked = 0;
+
+    always @(posedge clk) begin
+        if (order_armed && rst_n) begin
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                lookup_t offered;
+                xreq_t   seen;
+                int      bank;
+                offered = lkup_data[l*90 +: 90];
+                seen    = xreq_data[l*80 +: 80];
+                if (lkup_valid[l] && lkup_ready[l]) begin
+                    bank = key_bank(lookup_key(l, offered), num_banks);
+                    order_queue[l][bank].push_back(offered.tag);
+                    order_bank[l][offered.tag] = bank;
+                end
+                if (xreq_valid[l] && xreq_ready[l] && order_bank[l].exists(seen.tag)) begin
+                    bank = order_bank[l][seen.tag];
+                    order_bank[l].delete(seen.tag);
+                    if (order_queue[l][bank][0] != seen.tag)
+                        bench_fail($sformatf("link %0d bank %0d: hit tag %04h left before tag %04h, looked up earlier",
+                                             l, bank, seen.tag, order_queue[l][bank][0]));
+                    foreach (order_queue[l][bank][i])
+                        if (order_queue[l][bank][i] == seen.tag) begin
+                            order_queue[l][bank].delete(i);
+                            break;
+                        end
+                    order_checked++;
+                end
+            end
+        end
+    end
+
+    task automatic arm_order();
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            order_bank[l].delete();
+            for (int b = 0; b < MAX_BANKS; b++)
+                order_queue[l][b].delete();
+        end
+        order_armed = 1;
+    endtask
+
+    task automatic disarm_order(input string what);
+        order_armed = 0;
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int b = 0; b < num_banks; b++)
+                if (order_queue[l][b].size() != 0)
+                    bench_fail($sformatf("%s: %0d hits of link %0d bank %0d never left", what,
+                                         order_queue[l][b].size(), l, b));
+    endtask
+
+    // Request credits of every link used up, so that misses wait in the ATS
+    // slots until the credits come back
+    task automatic withhold_requests(input string what);
+        int waited;
+        bit held;
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            hosts[l].np_limit = 0;
+            for (int i = 0; i < 4; i++)
+                sources[l].push(aim(l, -1, -1), 1'b0, 1'b0, 6'(i));
+        end
+        waited = 0;
+        held   = 1;
+        while (held && waited < 2000) begin
+            tick(1);
+            waited++;
+            held = 0;
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (hosts[l].np_held != 0 || !sources[l].idle())
+                    held = 1;
+        end
+        if (held)
+            bench_fail($sformatf("%s: request credits still held after %0d cycles", what, waited));
+    endtask
+
+    // Both banks of each column answer every link at once: hits in order,
+    // walk markers among them, stalled links, and ATS slots of one column
+    // picked for all links together
+    task automatic return_columns();
+        page_key_t stream [NUM_LINKS][MAX_BANKS][$];
+        page_key_t missed [NUM_LINKS][$];
+        longint    requests_before;
+        int        columns;
+        columns = num_banks / 2;
+
+        // Two keys of every link in every bank, each in a set of its own
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int b = 0; b < num_banks; b++)
+                for (int i = 0; i < 2; i++) begin
+                    stream[l][b].push_back(aim(l, b, fresh_set(b)));
+                    warm(l, stream[l][b][i]);
+                end
+        wait_quiet(6000, "return columns warm-up");
+
+        // Every link streams into the two banks of one column, then of all
+        requests_before = model.requests[0] + model.requests[1] + model.requests[2] + model.requests[3];
+        arm_order();
+        for (int c = 0; c <= columns; c++) begin
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                sources[l].warm.delete();
+                for (int b = 0; b < num_banks; b++)
+                    if (c == columns || b % columns == c)
+                        foreach (stream[l][b][i])
+                            sources[l].warm.push_back(stream[l][b][i]);
+                sources[l].write_percent = 30;
+                sources[l].mode          = SOURCE_WARM;
+                hosts[l].ready_percent   = (l == c % NUM_LINKS) ? 0 : ((l % 2 == 0) ? 40 : 100);
+            end
+            tick(250);
+
+            // Walk markers of a link that is not stalled join the buffers
+            // behind the hits. A walk takes every bank for over 256 cycles,
+            // so one a round is enough.
+            if (model.invals_live((c + 1) % NUM_LINKS) < INVAL_DEPTH)
+                invalidate((c + 1) % NUM_LINKS, aim((c + 1) % NUM_LINKS, -1, -1), 0, 1'b0);
+            tick(150);
+        end
+        set_defaults();
+        wait_quiet(6000, "return columns hits");
+        disarm_order("return columns hits");
+        if (model.requests[0] + model.requests[1] + model.requests[2] + model.requests[3] != requests_before)
+            bench_fail("return columns: a translation request while every lookup should hit");
+        $display("note: return columns checked the order of %0d hits", order_checked);
+
+        // One miss of every link in each bank of a column waits in its slot
+        for (int c = 0; c < columns; c++) begin
+            withhold_requests("return columns");
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                missed[l].delete();
+                for (int i = 0; i < 2; i++) begin
+                    missed[l].push_back(aim(l, c, fresh_set(c)));
+                    missed[l].push_back(aim(l, c + columns, fresh_set(c + columns)));
+                end
+                foreach (missed[l][i])
+                    sources[l].push(missed[l][i], 1'b0, 1'b0, 6'(i));
+            end
+            tick(80);
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (hosts[l].requests_for(make_key(l, missed[l][0])) != 0)
+                    bench_fail($sformatf("return columns: link %0d sent a request without a credit", l));
+            set_defaults();
+            wait_quiet(6000, "return columns ATS slots");
+            for (int l = 0; l < NUM_LINKS; l++)
+                foreach (missed[l][i])
+                    expect_requests(l, missed[l][i], 1, "misses of every link in both banks of a column");
+        end
+    endtask
+
+    // Core reset while the return buffers hold hits, every ATS slot holds a
+    // request and one link queue is full, then lookups from the first cycle
+    task automatic core_reset_full_columns();
+        page_key_t stream [NUM_LINKS][$];
+        int        columns;
+        columns = num_banks / 2;
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int b = 0; b < num_banks; b++)
+                if (b % columns < 2) begin
+                    stream[l].push_back(aim(l, b, fresh_set(b)));
+                    warm(l, stream[l][$]);
+                end
+        wait_quiet(4000, "full columns warm-up");
+
+        withhold_requests("full columns");
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int b = 0; b < num_banks; b++)
+                sources[l].push(aim(l, b, fresh_set(b)), 1'b0, 1'b0, 6'(b));
+        tick(60);
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            sources[l].warm          = stream[l];
+            sources[l].write_percent = 30;
+            sources[l].mode          = SOURCE_WARM;
+            hosts[l].ready_percent   = (l == NUM_LINKS - 1) ? 0 : 100;
+        end
+        tick(int'(rng.range(60, 90)));
+        for (int l = 0; l < NUM_LINKS; l++)
+            if (model.pending_count(l) < num_banks)
+                bench_fail($sformatf("full columns: link %0d has %0d lookups outstanding before the reset",
+                                     l, model.pending_count(l)));
+
+        junk_in_reset = 1;
+        fork
+            assert_resets(1'b1, 1'b0);
+            begin
+                @(negedge rst_n);
+                tick(2);
+                first_lookups();
+            end
+        join
+        junk_in_reset = 0;
+        set_defaults();
+        wait_ready("after a core reset with full return columns");
+        wait_quiet(8000, "after a core reset with full return columns");
+        clear_counters();
+    endtask
+
+    // ========================================================================
     // Main sequence
     // ========================================================================
     initial begin
@@ -2304,6 +2510,7 @@ module atc_tb;
         case (test_name)
             "workload": test_workload();
             "collide":  test_collide();
+            "columns":  return_columns();
             "credits":  test_credits();
             "inval":    test_inval();
             "stall":    test_stall();
