@@ -10,7 +10,8 @@ reviewers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. A second reading added five more
 cases, S1 to S5. Every case held against the plan, and each is answered in
 the design as now specified. Rows C1 to C4 are later changes to the
-architecture, each with the case that called for it. The table gives each
+architecture, each with the case that called for it, and rows C5 to C11 the
+review of the return columns (section 2). The table gives each
 finding with its failing case, its severity, the fix or the reason for none,
 and the test or run that checks it. Testbench runs are named by their
 plusargs, and the twelve named runs passed on the RTL and testbench of commit
@@ -250,9 +251,122 @@ plusargs, and the twelve named runs passed on the RTL and testbench of commit
        each request would confine it, and is left for a later change.
      - ``+test=random +seed=1`` restarts its progress check at each
        invalidation of the link, so the limit is seen there and not failed
+   * - C5
+     - Return columns. A hit of bank 3 or 7 is written in column 3, whose
+       buffers stand east of x = 490.56 um. Between edges 7 and 8 its
+       status crosses to the west end, the grant comes back and the merged
+       word crosses again. With the route of Specification, section 13.2
+       (580 um, 307 ps)
+       the three crossings and 100 ps of clock-to-output take 1,021 ps of the
+       970 ps left after uncertainty, before the arbitration, the selects,
+       the four column ORs and the link queue's setup. Even from the column's
+       west edge (about 470 um) the wires and the register take 847 ps. The
+       ATS word crosses twice from the pick registers, which with the
+       register takes 714 ps.
+     - high
+     - Open. The merged words need a station, which the two spare cycles of
+       Specification, section 3 allow. Each column registers its share of every link's word
+       at edge 8 and the link queue takes the merged word at edge 9, so an
+       uncontended hit takes 10 cycles and the link credit loop 11, still
+       within 16 credits. The loop from the status to the grant and the
+       buffer shift still crosses twice (614 ps of wire) and needs a row of
+       its own among the budgets, as does the ATS word.
+     - atc_top-place-7, where this stage missed by 271.9 ps with the return
+       buffers no further east than x = 330 um. A placed top with the return
+       columns and its stage-8 slack (not run).
+   * - C6
+     - Return columns. Responses of one link from several banks in one
+       cycle, both banks of one column among them, a head and a second entry
+       of one buffer leaving for two links together, and a walk marker taken
+       at a head while the second entry leaves.
+     - none
+     - None needed. Each link's grants are one-hot, and a second entry is
+       granted only when no head of its link is offered, so at most one term
+       of each column's AND-OR is set for a link. The RTL before and after
+       the change gave the same value at every port in every cycle of the
+       twelve runs and of the added cases.
+     - ``+test=workload`` (two or more heads of one link offered in about
+       1,000 cycles for each link, both banks of one column in 856),
+       ``+test=collide`` (every link into both banks of each column),
+       ``+test=stall`` (a marker beside a leaving second entry, twice)
+   * - C7
+     - Return columns. A link queue holds 15 entries and its output register
+       one, and ``xreq_ready`` stays low while the return buffers keep
+       pushing into it.
+     - none
+     - None needed. The ingress spends one of the link's 16 credits on every
+       response, so a push always finds room. The output register loads
+       only when it is empty or transfers in the same cycle, so a low ready
+       neither drops nor repeats a word.
+     - Pool probe at the start and end of every run (20 lookups taken with
+       ``xreq_ready`` low), ``+test=stall``, ``+test=collide`` (one link
+       stalled in each round of the return-column case). Every link queue
+       reached 15 entries and none was pushed while full.
+   * - C8
+     - Return columns. A core reset strikes while the return buffers hold
+       hits, the ATS slots hold requests and a link queue is full. The banks
+       leave reset two cycles after the west end, and slot data stay in
+       registers without reset. The resets of ``+test=reset`` met the
+       columns nearly empty, with at most one return entry and no ATS slot
+       at any of the 38 core resets of either run.
+     - low
+     - None needed in the design. The buffer counts, slot flags and credit
+       counts are cleared on both sides, and the banks restart with full
+       credits. A case was added that resets with 3 to 6 return entries, all
+       32 ATS slots and a full link queue, offers lookups from the first
+       cycle that takes them, and checks that no stale word or request
+       leaves and that the pools are those after power-up.
+     - ``+test=reset`` (both runs), core reset with full return columns
+   * - C9
+     - Return columns. Two entries leave one return buffer in a cycle and
+       the bank reuses the credits at once, an ATS slot is freed and filled
+       again, and a link credit comes back while the link queue is full.
+     - none
+     - None needed. The second return credit waits in the buffer's owed
+       count (at most 2 in any run once reset had acted), an ATS slot is
+       filled again only after its credit has reached the bank, and no slot
+       was written while full.
+     - ``+test=workload`` (421 double takes), ``+test=collide`` (misses of
+       every link in both banks of each column released together, each
+       asked once), idle pool check at the end of every run
+   * - C10
+     - Return columns. Uncontended hit latency and the sustained rate with
+       four links offering a lookup every cycle.
+     - none
+     - None needed in the RTL. Grants and pushes fall in the same cycles as
+       before, so a hit takes 9 cycles and the sustained rate is unchanged.
+       The timing of that cycle is row C5. Note that the link queue has no
+       bypass, unlike Specification, sections 3 and 3.2. A response
+       written at edge 8 reaches the output register from the queue at
+       edge 9.
+     - ``+test=workload`` (9 cycles, 3.671 hits a cycle)
+   * - C11
+     - Return columns. A head waits behind the rotating grants of its link,
+       and hits of one link to one bank must leave in order. No run checked
+       that order, because the reference model matches responses by tag. A
+       change that offers and grants second entries ahead of first entries of
+       their own link passed ``+test=workload`` and ``+test=random +seed=1``.
+     - low
+     - None needed in the design. The grants are those of one rotating 8:1
+       select, and no head waited more than 6 cycles. The order of hits of
+       each link and bank is now checked at the west ports while every
+       lookup is a hit by construction, and that change fails it.
+     - ``+test=collide`` (3,190 hits checked), ``+test=columns`` (the
+       return-column case alone)
 
 2. Later Changes
 ================
 
 Any later change to the architecture gets the same review before it is built,
 and its findings are added to this table.
+
+The return columns (Specification, section 3.2) were reviewed after
+they were built, on the RTL of commit b966eda. Each case was worked through
+the RTL cycle by cycle and then run. The port values of the twelve runs and of
+the added cases were compared in every cycle between the RTL before the
+change (commit 241dde1) and after it, and were equal. The counts of rows C6 to
+C11 come from probes of the return buffers, link queues and ATS slots that
+were compiled beside the testbench for the review and are not part of it. The
+added cases run inside ``+test=collide`` and ``+test=reset``, and the twelve
+named runs passed with them. Row C5 is computed from the budgets of
+Specification, section 13.2 and was not run on a placed design.
