@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Usage: CHECK_LEVEL=atc_bank|atc_top CHECK_ODB=placed.odb CHECK_CONFIG=config.mk
-#        openroad -no_init -exit scripts/check_floorplan.tcl
+#        [CHECK_GLOBAL_PLACED=1] openroad -no_init -exit scripts/check_floorplan.tcl
 # Every miss is printed, and the script exits non-zero if there is any.
 set level  $::env(CHECK_LEVEL)
 set config $::env(CHECK_CONFIG)
@@ -169,26 +169,44 @@ foreach mirrored [lsearch -all -inline -index 0 $facing MY] {
     }
 }
 
-# No standard cell inside a macro's halo
+# No standard cell inside a macro's halo. Cells still overlap after global
+# placement, so on a global-placed database (CHECK_GLOBAL_PLACED) the rows are
+# held to the keep-outs instead, since legalization puts cells only on rows.
 set halo_dbu [ord::microns_to_dbu $halo]
-set intruders 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-        continue
-    }
-    set box [$inst getBBox]
+
+proc in_keepout {box} {
+    global macros halo_dbu
     foreach macro $macros {
         set keep [$macro getBBox]
         if {[$box xMax] > [$keep xMin] - $halo_dbu && [$box xMin] < [$keep xMax] + $halo_dbu
             && [$box yMax] > [$keep yMin] - $halo_dbu && [$box yMin] < [$keep yMax] + $halo_dbu} {
-            incr intruders
-            break
+            return 1
         }
     }
+    return 0
 }
-if {$intruders > 0} {
-    miss "$intruders cells inside the $halo um keep-out of a macro"
+
+if {[info exists ::env(CHECK_GLOBAL_PLACED)]} {
+    set intruders 0
+    foreach row [$block getRows] {
+        incr intruders [in_keepout [$row getBBox]]
+    }
+    puts "Keep-outs: global placement, rows checked instead of cells"
+    if {$intruders > 0} {
+        miss "$intruders rows inside the $halo um keep-out of a macro"
+    }
+} else {
+    set intruders 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        incr intruders [in_keepout [$inst getBBox]]
+    }
+    if {$intruders > 0} {
+        miss "$intruders cells inside the $halo um keep-out of a macro"
+    }
 }
 
 if {$level eq "atc_top"} {
