@@ -9,30 +9,60 @@ BUILD      := build
 SIGNOFF    := signoff
 THREADS    ?= 8
 
-.PHONY: all test ci lint bench mutants coverage xcheck early model signoff \
-        signoff-bank signoff-top flat-timing scan-shift xcheck-gate layout-check \
-        ir-split clean
+.PHONY: all test ci ci-mutants ci-flow ci-checks lint bench bench-top bench-bank \
+        mutants coverage coverage-top coverage-bank xcheck early early-bank early-top \
+        model signoff signoff-bank signoff-top flat-timing scan-shift xcheck-gate \
+        layout-check ir-split clean
 
 all: test
 
 # ----------------------------------------------------------------------------
 # Checks on every landing (what .ci/run calls)
 # ----------------------------------------------------------------------------
-test ci: lint bench coverage mutants xcheck bank-gpl early floorplan-check
+# Cores of each sign-off run
+SIGNOFF_CORES ?= $(THREADS)
+MUTANT_CORES  ?= $(THREADS)
+
+# The landing checks run in three lanes within THREADS cores: the mutants on
+# all but two, the flow of both levels with its checks and early sign-off runs
+# on one, and the simulations on one. Each lane is a make of its own with -j1,
+# because the flow's make would otherwise run its steps side by side.
+CI_FLOW   := bank-gpl floorplan-check early-bank top-synth early-top
+CI_CHECKS := lint xcheck bench coverage
+
+test ci:
+	$(MAKE) --no-print-directory -j3 ci-mutants ci-flow ci-checks
+
+ci-mutants:
+	$(MAKE) --no-print-directory -j1 mutants MUTANT_CORES=$$(( $(THREADS) - 2 ))
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 $(CI_FLOW) SIGNOFF_CORES=1 GPL_CORES=1
+
+ci-checks:
+	$(MAKE) --no-print-directory -j1 $(CI_CHECKS) SIGNOFF_CORES=1
 
 lint:
 	scripts/lint.sh
 
-bench:
-	$(SIGNOFF) run signoff/atc_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
-	$(SIGNOFF) run signoff/atc_bank.toml --only lock,design,bench --out $(BUILD)/signoff/bench_bank
+bench: bench-top bench-bank
+
+bench-top:
+	$(SIGNOFF) run signoff/atc_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench_top
+
+bench-bank:
+	$(SIGNOFF) run signoff/atc_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench_bank
 
 mutants:
-	$(SIGNOFF) run signoff/atc_top.toml --only mutants --out $(BUILD)/signoff/mutants_top
+	$(SIGNOFF) run signoff/atc_top.toml -j $(MUTANT_CORES) --only mutants --out $(BUILD)/signoff/mutants_top
 
-coverage:
-	$(SIGNOFF) run signoff/atc_top.toml --only coverage --out $(BUILD)/signoff/coverage_top
-	$(SIGNOFF) run signoff/atc_bank.toml --only coverage --out $(BUILD)/signoff/coverage_bank
+coverage: coverage-top coverage-bank
+
+coverage-top:
+	$(SIGNOFF) run signoff/atc_top.toml -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/signoff/coverage_top
+
+coverage-bank:
+	$(SIGNOFF) run signoff/atc_bank.toml -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/signoff/coverage_bank
 
 # Four-state check: no control output unknown after reset, and a copy with
 # one reset removed that must fail
@@ -40,9 +70,15 @@ xcheck:
 	scripts/xcheck.sh rtl
 	scripts/xcheck.sh selftest
 
-early: bank-place top-synth
-	$(SIGNOFF) run signoff/atc_bank.toml --early $(BUILD)/atc_bank/placed.odb --out $(BUILD)/signoff/early_bank
-	$(SIGNOFF) run signoff/atc_top.toml -D bank_views=none --early $(TOP_SYNTH_V) --out $(BUILD)/signoff/early_top
+# The bank on its global placement, the top on its synthesized netlist
+early: early-bank early-top
+
+early-bank: bank-gpl
+	$(SIGNOFF) run signoff/atc_bank.toml -j $(SIGNOFF_CORES) --early $(BANK_GPL_ODB) --out $(BUILD)/signoff/early_bank
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/atc_top.toml -j $(SIGNOFF_CORES) -D bank_views=none --early $(TOP_SYNTH_V) \
+	    --out $(BUILD)/signoff/early_top
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels, bank first (outside CI; takes hours)
@@ -61,10 +97,10 @@ signoff: bank-views top-views top-final-image
 	exit $$status
 
 signoff-bank:
-	$(SIGNOFF) run signoff/atc_bank.toml --out $(BUILD)/signoff/atc_bank
+	$(SIGNOFF) run signoff/atc_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/atc_bank
 
 signoff-top:
-	$(SIGNOFF) run signoff/atc_top.toml --out $(BUILD)/signoff/atc_top
+	$(SIGNOFF) run signoff/atc_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/atc_top
 
 # Flat timing of the top with the bank in all eight places, SS and FF, both modes
 flat-timing:

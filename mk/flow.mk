@@ -5,7 +5,9 @@
 # Each stage runs when the content of its inputs changes; scripts/run_stage.sh
 # keeps a digest of them in the stage's stamp. The flow's own make is entered
 # through its do- targets, which rebuild without looking at file dates. The
-# thread count is fixed, because results differ between thread counts.
+# thread count is fixed, because results differ between thread counts. The
+# flow's make must not run under make -j, which would run the do- targets of
+# one call side by side.
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_CORES := 8
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -60,21 +62,25 @@ bank-final: bank-route
 	    cp $(BANK_DIR)/results/asap7/atc_bank/eco/6_final.$$kind $(BANK_DIR)/final.$$kind; \
 	done
 
-# CI stops after global placement and holds the result to the checks. The
-# timer's 'not found' is a constraint that matches nothing.
+# CI stops after global placement and holds the result to the checks, the
+# floorplan check and the early sign-off run included. The timer's 'not found'
+# is a constraint that matches nothing. CI places on one thread (GPL_CORES) to
+# stay within its share of the cores; synthesis and floorplan take one thread
+# whatever NUM_CORES says, so their stamps stay those of the full flow.
 BANK_GPL_ODB := $(BANK_DIR)/global_placed.odb
+GPL_CORES    ?= $(FLOW_CORES)
 
 bank-gpl: bank-floorplan
 	$(STAGE) $(BANK_DIR)/global_place.stamp $(BANK_DIR)/floorplan.stamp \
-	    flow/common/scan_stitch.tcl -- $(BANK_FLOW) \
+	    flow/common/scan_stitch.tcl -- $(BANK_FLOW) NUM_CORES=$(GPL_CORES) \
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(BANK_RESULTS)/3_3_place_gp.odb $(BANK_GPL_ODB)
-	$(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/check_design.tcl \
+	$(BANK_FLOW) NUM_CORES=$(GPL_CORES) run RUN_SCRIPT=$(CURDIR)/flow/common/check_design.tcl \
 	    RUN_LOG_NAME_STEM=check_design CHECK_ODB=$(CURDIR)/$(BANK_GPL_ODB) CHECK_GLOBAL_PLACED=1
 	! grep -E 'STA-[0-9]+\].*not found' $(BANK_DIR)/logs/asap7/atc_bank/base/check_design.log
 
-floorplan-check: bank-place
-	CHECK_LEVEL=atc_bank CHECK_ODB=$(BANK_DIR)/placed.odb CHECK_CONFIG=$(BANK_CONFIG) \
+floorplan-check: bank-gpl
+	CHECK_LEVEL=atc_bank CHECK_ODB=$(BANK_GPL_ODB) CHECK_CONFIG=$(BANK_CONFIG) CHECK_GLOBAL_PLACED=1 \
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
 bank-timing: bank-place
