@@ -96,7 +96,17 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/blockages.tcl
 export PLACE_DENSITY         = 0.70
 export SCAN_CHAIN_CLOCKS     = clk clk clk mgmt_clk
 export SCAN_RESET_PORTS      = rst_n mgmt_rst_n
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+# Each return column's cells, and the ingress and issue, are moved into a
+# region at their column or end after global placement, and the rest is
+# placed again around them (flow/atc_top/regions.tcl); the scan chains are
+# stitched after that. Left to the placer, columns 2 and 3 stood at x = 216
+# and 237 um, beside column 1, pulled west by the arbiters' grants, and
+# column 0's stretch held 54% of its area in cells against 6% in column 2's.
+# Moved, each column stands at its partitions (medians 108, 246, 396 and
+# 553 um), the stretches hold 52, 13, 17 and 31%, and 1,104 nets cross the
+# cut between columns 0 and 1 against 1,757 (scratch placements of commit
+# b340d8b).
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
