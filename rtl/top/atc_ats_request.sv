@@ -34,14 +34,17 @@ module atc_ats_request
 
     logic [NUM_BANKS-1:0]       slot_valid;
     logic [NUM_BANKS-1:0]       arrival;
+    logic [NUM_BANKS-1:0]       choice;
     logic [NUM_BANKS-1:0]       last_pick;
 
     logic                       np_credit_q;
     logic                       p_credit_q;
     logic [5:0]                 np_count;
     logic [5:0]                 p_count;
+    logic                       completion_ready;
     logic                       send_completion;
     logic                       send_request;
+    logic                       request_q;
     logic [ATSREQ_W-1:0]        completion_word;
 
     logic                       output_valid;
@@ -51,7 +54,7 @@ module atc_ats_request
     // Slot flags
     // ------------------------------------------------------------------------
     // The slot data stand in the return columns, which load them on the same
-    // arrival and return the picked slot's data.
+    // arrival and return the picked slot's data a cycle after the pick.
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_slot
         assign arrival[b] = ats_valid[b] & (ats_link[b] == 2'(LINK));
     end
@@ -60,7 +63,7 @@ module atc_ats_request
         if (!rst_n) begin
             slot_valid <= '0;
         end else begin
-            slot_valid <= (slot_valid & ~({NUM_BANKS{send_request}} & pick)) | arrival;
+            slot_valid <= (slot_valid & ~pick) | arrival;
         end
     end
 
@@ -75,28 +78,31 @@ module atc_ats_request
         for (int b = 1; b < NUM_BANKS; b++) begin
             above[b] = above[b-1] | last_pick[b-1];
         end
-        upper = slot_valid & above;
-        pick  = '0;
-        found = 1'b0;
+        upper  = slot_valid & above;
+        choice = '0;
+        found  = 1'b0;
         for (int b = 0; b < NUM_BANKS; b++) begin
             if (upper[b] && !found) begin
-                pick[b] = 1'b1;
-                found   = 1'b1;
+                choice[b] = 1'b1;
+                found     = 1'b1;
             end
         end
         for (int b = 0; b < NUM_BANKS; b++) begin
             if (slot_valid[b] && !found) begin
-                pick[b] = 1'b1;
-                found   = 1'b1;
+                choice[b] = 1'b1;
+                found     = 1'b1;
             end
         end
     end
+
+    // Only a sent pick goes to the columns, so their stations clock only then
+    assign pick = {NUM_BANKS{send_request}} & choice;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             last_pick <= '0;
         end else if (send_request) begin
-            last_pick <= pick;
+            last_pick <= choice;
         end
     end
 
@@ -120,10 +126,14 @@ module atc_ats_request
     // ------------------------------------------------------------------------
     // Output select
     // ------------------------------------------------------------------------
-    // Invalidation completions are posted and go first on their own credit
-    assign send_completion = inv_valid & (p_count != '0);
-    assign send_request    = ~send_completion & (np_count != '0) & (|slot_valid);
-    assign inv_sent        = send_completion;
+    // Invalidation completions are posted and go first on their own credit.
+    // A picked slot's word takes the output register in the cycle after the
+    // pick, so a completion that is ready then waits one cycle. No request is
+    // picked while a completion is ready, which keeps completions first.
+    assign completion_ready = inv_valid & (p_count != '0);
+    assign send_completion  = completion_ready & ~request_q;
+    assign send_request     = ~completion_ready & (np_count != '0) & (|slot_valid);
+    assign inv_sent         = send_completion;
 
     always_comb begin
         completion_word               = '0;
@@ -136,17 +146,19 @@ module atc_ats_request
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             output_valid <= 1'b0;
+            request_q    <= 1'b0;
             bank_credit  <= '0;
         end else begin
-            output_valid <= send_completion | send_request;
-            bank_credit  <= {NUM_BANKS{send_request}} & pick;
+            output_valid <= send_completion | request_q;
+            request_q    <= send_request;
+            bank_credit  <= pick;
         end
     end
 
     always_ff @(posedge clk) begin
         if (send_completion) begin
             output_data <= completion_word;
-        end else if (send_request) begin
+        end else if (request_q) begin
             output_data <= {3'b0, picked_data, 1'b0};
         end
     end

@@ -21,7 +21,7 @@ module atc_link_queue
     input  logic [NUM_BANKS-1:0][1:0]       next_link,
     output logic [NUM_BANKS-1:0]            next_grant,
 
-    // Granted entry, selected in the return columns
+    // Granted entry from the column stations, a cycle after its grant
     input  logic [71:0]                     push_data,
 
     // West port
@@ -38,7 +38,8 @@ module atc_link_queue
     logic [NUM_BANKS-1:0] head_request;
     logic [NUM_BANKS-1:0] next_request;
     logic [NUM_BANKS-1:0] after_last;
-    logic                 push;
+    logic                 granted;
+    logic                 push_q;
     logic [71:0]          queue_head;
     logic                 queue_empty;
     logic                 output_valid;
@@ -87,12 +88,12 @@ module atc_link_queue
 
     assign head_grant = rotate_pick(head_request, after_last);
     assign next_grant = (|head_request) ? '0 : rotate_pick(next_request, after_last);
-    assign push       = (|head_request) | (|next_request);
+    assign granted    = (|head_request) | (|next_request);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             after_last <= '0;
-        end else if (push) begin
+        end else if (granted) begin
             after_last <= any_below(head_grant | next_grant);
         end
     end
@@ -101,7 +102,16 @@ module atc_link_queue
     // Link queue
     // ------------------------------------------------------------------------
     // The ingress holds one credit for each entry including the output
-    // register, so a push always finds room.
+    // register, and a word keeps its credit while it stands in its column,
+    // so a push always finds room.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            push_q <= 1'b0;
+        end else begin
+            push_q <= granted;
+        end
+    end
+
     atc_fifo #(
         .WIDTH (72),
         .DEPTH (LINK_QUEUE_DEPTH - 1)
@@ -109,8 +119,8 @@ module atc_link_queue
         .clk         (clk),
         .rst_n       (rst_n),
         .test_enable (test_enable),
-        .write       (push),
-        .push        (push),
+        .write       (push_q),
+        .push        (push_q),
         .write_data  (push_data),
         .pop         (load),
         .head        (queue_head),
@@ -152,7 +162,9 @@ module atc_link_queue
     // ------------------------------------------------------------------------
     // The drain count follows the registered transfer, because the west
     // ready input arrives too late for its adder. An invalidation completion
-    // can therefore wait one cycle longer for the drain.
+    // can therefore wait one cycle longer for the drain. Grants are counted
+    // at once, while their words still stand in the columns, so a walk
+    // marker taken behind a grant finds that response counted.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             release_pulse <= 1'b0;
@@ -160,7 +172,7 @@ module atc_link_queue
             sent_count    <= '0;
         end else begin
             release_pulse <= transfer;
-            enqueue_count <= enqueue_count + 6'(push);
+            enqueue_count <= enqueue_count + 6'(granted);
             sent_count    <= sent_count + 6'(release_pulse);
         end
     end

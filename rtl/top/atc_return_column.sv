@@ -25,12 +25,12 @@ module atc_return_column
     output logic [1:0]                       next_valid,
     output logic [1:0][1:0]                  next_link,
 
-    // Grants and slot picks from the west end
+    // Grants and sent slot picks from the west end
     input  logic [NUM_LINKS-1:0][1:0]        head_grant,
     input  logic [NUM_LINKS-1:0][1:0]        next_grant,
     input  logic [NUM_LINKS-1:0][1:0]        slot_pick,
 
-    // Selected words of each link, merged from east to west
+    // Registered words of each link, merged from east to west
     input  logic [NUM_LINKS-1:0][71:0]       return_from_east,
     output logic [NUM_LINKS-1:0][71:0]       return_to_west,
     input  logic [NUM_LINKS-1:0][68:1]       ats_from_east,
@@ -82,12 +82,21 @@ module atc_return_column
     // Link words
     // ------------------------------------------------------------------------
     // Each link's slot holds one request of its bank, matching the bank's
-    // single request credit. The column's own share of each select is ORed
-    // with the word from the column to the east, one OR per column.
+    // single request credit. The column registers its own share of each
+    // grant and pick at the edge that takes the entry or the slot, and ORs
+    // the registered word with the word from the column to the east.
     for (genvar l = 0; l < NUM_LINKS; l++) begin : g_link
         logic [1:0][68:1] slot;
         logic [71:0]      return_local;
         logic [68:1]      ats_local;
+        logic             granted;
+        logic             picked;
+        logic             return_held;
+        logic             ats_held;
+        logic             return_clk;
+        logic             ats_clk;
+        logic [71:0]      return_word_q;
+        logic [68:1]      ats_word_q;
 
         for (genvar r = 0; r < 2; r++) begin : g_slot
             logic arrival;
@@ -115,8 +124,48 @@ module atc_return_column
         assign ats_local = ({68{slot_pick[l][0]}} & slot[0])
                          | ({68{slot_pick[l][1]}} & slot[1]);
 
-        assign return_to_west[l] = return_local | return_from_east[l];
-        assign ats_to_west[l]    = ats_local | ats_from_east[l];
+        // Stations
+        // A station is clocked on a grant or pick of its link, and once more
+        // to load zero, because the chain ORs every column's word. The flags
+        // are set in reset, so the words are cleared before the first grant.
+        assign granted = (|head_grant[l]) | (|next_grant[l]);
+        assign picked  = |slot_pick[l];
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                return_held <= 1'b1;
+                ats_held    <= 1'b1;
+            end else begin
+                return_held <= granted;
+                ats_held    <= picked;
+            end
+        end
+
+        atc_clock_gate u_return_gate (
+            .clk         (clk),
+            .enable      (granted | return_held),
+            .test_enable (test_enable),
+            .gated_clk   (return_clk)
+        );
+
+        always_ff @(posedge return_clk) begin
+            return_word_q <= return_local;
+        end
+
+        atc_clock_gate u_ats_gate (
+            .clk         (clk),
+            .enable      (picked | ats_held),
+            .test_enable (test_enable),
+            .gated_clk   (ats_clk)
+        );
+
+        always_ff @(posedge ats_clk) begin
+            ats_word_q <= ats_local;
+        end
+
+        // Merge
+        assign return_to_west[l] = return_word_q | return_from_east[l];
+        assign ats_to_west[l]    = ats_word_q | ats_from_east[l];
     end
 
 endmodule

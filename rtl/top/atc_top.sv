@@ -305,8 +305,9 @@ module atc_top
     // ------------------------------------------------------------------------
     // Column c holds the return buffers and ATS slots of banks c and
     // c + NUM_COLUMNS. The arbiters stay at the west end and send their
-    // grants east, and each column ORs its share of every link's word into
-    // the word from its east neighbour, so one word per link crosses each cut.
+    // grants east. Each column registers its share of every link's word and
+    // ORs it into the word from its east neighbour, so one word per link
+    // crosses each cut, in the cycle after the grant.
     localparam int NUM_COLUMNS = NUM_BANKS / 2;
 
     logic [NUM_BANKS-1:0]                      ats_valid;
