@@ -11,7 +11,8 @@ return columns beside each column of partitions, and to the link, fill and
 register logic at the west end and the centre. Every partition port is
 registered inside the partition at its pin edge, and the spine logic registers
 each bus at its own end. Each bus is therefore one register-to-register
-transfer of one ``clk`` cycle, and no bus has a pipeline station.
+transfer of one ``clk`` cycle. The return path is the one bus with pipeline
+stations, one in each return column (section 1.1).
 
 The buses are listed below with their widths from the RTL and their planned
 routes and layers. Vertical segments on M5 and M7 join the spine to the
@@ -51,15 +52,16 @@ valid, op, link (2 bits), set and lookup. A return bus carries valid, kind,
 link, 80 bits of data and the fill-queue pop. Bits [79:72] of the data are
 always zero, and the top leaves those 8 pins of each partition unconnected.
 The return path carries one 72-bit return word and one 68-bit ATS word for
-each link at every cut. Each column ORs its own share into the words from the
-column to its east, and the link arbiters at the west end send their grants
-and slot picks east to the columns, as the MASHHAD-ATC Specification, section
-3.2, describes.
+each link at every cut. The link arbiters at the west end send their grants
+and slot picks east to the columns. Each column registers its own share of
+every link's words in a station and ORs the registered words into the words
+from the column to its east, as the MASHHAD-ATC Specification, section 3.2,
+describes.
 
 1.1 Latency Budget
 ------------------
 
-A hit without contention takes 9 cycles from the east input register to the
+A hit without contention takes 10 cycles from the east input register to the
 ``xreq`` output register. The bound is 11 cycles. The table gives each
 stretch of the hit pipeline with the edges of the specification's pipeline
 table that bound it.
@@ -71,15 +73,37 @@ East input, ingress and issue  0 to 2   2      top, east end
 Link request bus               2 to 3   1      spine, to the bank input register
 Bank pipeline                  3 to 6   3      partition
 Bank return bus                6 to 7   1      partition pins to the column
-Return path                    7 to 8   1      spine, column to the link queue
-West output                    8 to 9   1      top, west end
-Total                          0 to 9   9      2 cycles below the bound
+Return grants                  7 to 8   1      spine, status west and grants
+                                               east, into the column station
+Return words                   8 to 9   1      spine, column station to the
+                                               link queue
+West output                    9 to 10  1      top, west end
+Total                          0 to 10  10     1 cycle below the bound
 ============================== ======== ====== ================================
 
-The two spare cycles are kept for one station on the request buses or the
-return path, should routed timing call for one. A station adds one cycle to
-the hit and to every credit loop that crosses it, and the pool sizes of the
-MASHHAD-ATC Specification, section 4.1, would then have to be derived again.
+The return path has one station in each of the four columns. The table lists
+them by what they hold and when they load.
+
+========================= ======================= =========== =================
+Station                   Contents, per column    Loads at    Clock enable
+========================= ======================= =========== =================
+Return words              4 x 72 bits, one word   grant       a grant of the
+                          per link                            link in the
+                                                              column, or a
+                                                              word to clear
+ATS words                 4 x 68 bits, one word   pick        a sent pick of
+                          per link                            the link in the
+                                                              column, or a
+                                                              word to clear
+========================= ======================= =========== =================
+
+Each station is zero when it holds no word, so the words at a cut are the OR
+of the stations east of it. The grant cycle crosses the spine twice, with the
+status going west and the grants and picks going east. The word cycle crosses
+it once. The link output credit loop grows from 10 to 11 cycles, and the pool
+sizes of the MASHHAD-ATC Specification, section 4.1, are derived for it. The
+spare cycle is kept for one station on the request buses, should routed
+timing call for one.
 
 2. Routes and Layers
 ====================
@@ -170,20 +194,20 @@ the slow corner. It does not confirm the setup budgets of ``req_*``,
 
 The sustained-load run of the testbench (``+test=workload``, seed 1) measures
 the latency and the rate with four links offering a lookup every cycle. The
-table gives its results on the RTL of commit 8e04fef, which predates the
-return columns.
+table gives its results on the RTL of commit 2f0aa5d, with the return columns
+and their stations. The run ends in a failure, because its latency check
+still expects exactly 9 cycles.
 
 ======================================= ============== ===========
 Figure                                  Limit          Measured
 ======================================= ============== ===========
-Hit latency without contention          at most 11     9 cycles
-Sustained hits a cycle, eight banks     at least 3.6   3.671
-Page-run hits a cycle                   none           1.581
+Hit latency without contention          at most 11     10 cycles
+Sustained hits a cycle, eight banks     at least 3.6   3.678
+Page-run hits a cycle                   none           1.825
 ======================================= ============== ===========
 
 The run measures over a window of 2,000 cycles. The 10,000-cycle window of the
-MASHHAD-ATC Interface Specification, section 9.2, has not been run, and the
-RTL with the return columns has not been measured by this run yet.
+MASHHAD-ATC Interface Specification, section 9.2, has not been run.
 
 7. Measurement
 ==============

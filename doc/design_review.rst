@@ -264,16 +264,31 @@ plusargs, and the twelve named runs passed on the RTL and testbench of commit
        ATS word crosses twice from the pick registers, which with the
        register takes 714 ps.
      - high
-     - Open. The merged words need a station, which the two spare cycles of
-       Specification, section 3 allow. Each column registers its share of every link's word
-       at edge 8 and the link queue takes the merged word at edge 9, so an
-       uncontended hit takes 10 cycles and the link credit loop 11, still
-       within 16 credits. The loop from the status to the grant and the
-       buffer shift still crosses twice (614 ps of wire) and needs a row of
-       its own among the budgets, as does the ATS word.
-     - atc_top-place-7, where this stage missed by 271.9 ps with the return
-       buffers no further east than x = 330 um. A placed top with the return
-       columns and its stage-8 slack (not run).
+     - A station in each column (Specification, sections 3.2 and 6.3). Each
+       column registers its share of every link's return word at the grant
+       edge (edge 8) and of its ATS word at the pick edge, and the chain ORs
+       the registered words west. The link queue pushes column 0's word at
+       edge 9, and the ATS output register loads one cycle after the pick.
+       The grant cycle crosses the spine twice (614 ps of wire from
+       column 3) and each word cycle once. Grants are still counted for the
+       drain snapshot at the grant, and a word in a station keeps its link
+       credit. A completion that is ready in the cycle after a pick waits
+       one cycle. An uncontended hit takes 10 cycles and the link credit
+       loop 11. The stations add 2,280 flip-flops and 32 clock gates, and
+       the top's synthesized netlist grew from 59,794 to 67,152 cells with
+       buffers and ties aside, over the specification's 60,000. Open on
+       timing until a placed and routed top measures both cycles, which
+       also need rows of their own among the budgets.
+     - ``+test=workload`` on commit 2f0aa5d (10 cycles, 3.678 hits a cycle;
+       the run fails its own check, which expects 9 cycles), the eleven
+       other named runs, which passed and in which a probe beside the testbench saw 8 walk
+       markers taken while a word of their link stood in a station
+       (``+test=inval``) and 3 completions wait behind a pick
+       (``+test=inval``, ``+test=random +seed=23``), ``scripts/xcheck.sh rtl``,
+       ``make top-synth``. atc_top-place-7, where this stage missed by
+       271.9 ps with the return buffers no further east than x = 330 um.
+       A placed top with the stations and the slack of both cycles (not
+       run).
    * - C6
      - Return columns. Responses of one link from several banks in one
        cycle, both banks of one column among them, a head and a second entry

@@ -464,7 +464,9 @@ not rely on it.
   invalidation requests.
 * When an invalidation completion and a translation request of a link are
   ready in the same cycle, the invalidation completion goes first, so posted
-  completions pass translation requests.
+  completions pass translation requests. A translation request that was
+  picked one cycle before the completion became ready goes first, and the
+  completion follows it on ``atsreq`` in the next cycle.
 
 6.6 Checking Rule
 -----------------
@@ -648,9 +650,9 @@ handshake is in progress.
 ---------------
 
 With the design idle and a key whose translation is stored, a lookup that
-transfers at rising edge n loads the ``xreq`` output register at edge n + 9,
-so ``xreq_valid`` is first sampled high at edge n + 10. The hit latency is
-therefore 9 cycles, against the specification's limit of 11.
+transfers at rising edge n loads the ``xreq`` output register at edge n + 10,
+so ``xreq_valid`` is first sampled high at edge n + 11. The hit latency is
+therefore 10 cycles, against the specification's limit of 11.
 
 9.2 Sustained Workload
 ----------------------

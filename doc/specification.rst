@@ -212,17 +212,21 @@ Edge Register              Place           Work before the edge
                                            check, victim, way select
 6    bank output           bank, pin edge  SEC-DED, permission check, response
 7    return buffer         top, column     return bus to the spine
-8    link queue            top, west end   8:1 arbitration for each link at the
-                                           west end, column selects and merge
-9    west output           top, west end   link queue head, bypass when empty
+8    return station        top, column     status west, 8:1 arbitration for each
+                                           link at the west end, grants east,
+                                           column select
+9    link queue            top, west end   registered words west through the
+                                           column merge
+10   west output           top, west end   link queue head
 ==== ===================== =============== =======================================
 
-A hit without contention takes 9 cycles from the load of the east input
+A hit without contention takes 10 cycles from the load of the east input
 register to the load of the ``xreq`` output register. The bound is 11 cycles,
-because the DMA engines' tracking tables are sized for it. The two spare cycles
-are kept for a station on the request bus or the return bus, should the routed
-slack of section 13 call for one. Such a station adds one cycle to the hit and
-to every credit loop that crosses it.
+because the DMA engines' tracking tables are sized for it. The return path
+holds one station in each column (section 3.2), which takes one of the two
+spare cycles. The other is kept for a station on the request bus, should the
+routed slack of section 13 call for one. A station adds one cycle to the hit
+and to every credit loop that crosses it.
 
 The SRAMs' own input registers form edge 4, and the arbitration that chooses
 their address works from the bank input register. The SRAM read and the tag
@@ -264,8 +268,8 @@ invalidation engine of its link. Two entries can leave one buffer in a cycle,
 and the second credit pulse to the bank follows a cycle later. An ATS
 translation request from a bank does not use the return buffer. It goes into
 the ATS slot of that bank and link, which stands in the same column. The link
-queue head feeds the ``xreq`` output register, and the queue is bypassed when
-it is empty and the output is free.
+queue head feeds the ``xreq`` output register. The queue has no bypass, so a
+word pushed at edge 9 loads the output register at edge 10.
 
 The arbiters stand at the west end and the data in the columns. A return column
 holds the buffers and ATS slots of banks c and c + ``NUM_BANKS`` / 2 (column c)
@@ -273,13 +277,26 @@ and sends their status west: for each bank, the head and second entries' valid
 flags and links, the head's marker flag, and the valid flag and link of an
 arriving ATS request. The link arbiters and the ATS slot picks of each link
 (``atc_link_queue`` and ``atc_ats_request``) send one-hot grants and picks back
-east. Each column ANDs them with its own entries and slots and ORs the result
-into the word that comes from the column to its east. The word that leaves
-column 0 is the granted entry or the picked slot, which the link queue pushes
-or the ATS output register loads. The grants, their order and their fairness
-are those of a single 8:1 select, so the merge changes no cycle. Note that the
-cycle from edge 7 to edge 8 carries the status west, the arbitration, the
-grants east and the merged words west again.
+east. A pick goes east only in a cycle in which its request is sent. Each
+column ANDs the grants and picks with its own entries and slots and registers
+the result in a station, one return word and one ATS word for each link. A
+return word is loaded at the edge at which the buffer gives up the granted
+entries, and an ATS word at the edge of the pick. A station is zero when its
+link had no grant or pick in the column, so the chain ORs the registered word
+of each column into the word that comes from the column to its east. The
+word that leaves column 0 is the granted entry or the picked slot of the
+previous cycle, which the link queue pushes or the ATS output register loads.
+The grants, their order and their fairness are those of a single 8:1 select.
+
+The stations split the return path into two cycles. The cycle that ends at
+edge 8 carries the status west, the arbitration, and the grants and picks
+east. The cycle that ends at edge 9 carries the registered words west. Each
+cycle crosses the spine at most twice. Without the stations the path crossed
+it three times in one cycle (MASHHAD-ATC Design Review, row C5).
+
+The link queue counts a response as enqueued at its grant, while its word
+stands in the station, so the drain count of section 6.3 includes it. A
+station's word keeps its link credit (section 4.1).
 
 Offering only the head was not enough at four lookups a cycle. A head that
 waited for a busy arbiter held back the entries of other links behind it and
@@ -306,7 +323,7 @@ Pool               Holder         Size  Loop  Taken by        Returned by
 ================== ============== ===== ===== =============== =====================
 bank input queue   ingress, per   6     4     issue of any op ``crd_pop``
                    bank
-link output queue  ingress, per   16    10    issue of a      ``xreq`` transfer, or
+link output queue  ingress, per   16    11    issue of a      ``xreq`` transfer, or
                    link                       lookup or a     ``crd_park``
                                               replay grant
 waiting slots      ingress, per   16    6     issue of a      ``crd_release``
@@ -347,15 +364,20 @@ keep issuing across two such cycles, so the bank finds a queued op when it is
 free again.
 
 **Link output queue (16).** A lookup is issued at edge 2 and loads the
-``xreq`` register at edge 9. With ``xreq_ready`` high it transfers at edge 10,
+``xreq`` register at edge 10. With ``xreq_ready`` high it transfers at edge 11,
 where the release is registered at the west end. The release is counted at the
-east end at edge 11 and the credit is used again at edge 12, a loop of 10
-cycles. A lookup that finds the input queue of its bank full waits up to six
-more cycles, so 16 credits keep one lookup a cycle for a loop of up to 16
-cycles. The link queue has 16 entries as well, so a response that holds a
-credit always finds room there, and a return buffer head never waits for a full
-link queue. A parked lookup returns its credit with ``crd_park`` at the compare
-stage, so misses do not hold output credits while they wait for a host.
+east end at edge 12 and the credit is used again at edge 13, a loop of 11
+cycles. 16 credits keep one lookup a cycle for a loop of up to 16 cycles, which
+covers a wait of up to five cycles at a full bank input queue. The sustained
+workload measures the effect (section 14).
+
+A response holds its credit from its grant until its ``xreq`` transfer. It
+stands in the return station for one cycle, then in the link queue
+(15 entries) and in the output register. Station, queue and output register
+therefore never hold more than 16 words of a link, and a push always finds
+room. A return buffer head never waits for a full link queue. A parked lookup
+returns its credit with ``crd_park`` at the compare stage, so misses do not
+hold output credits while they wait for a host.
 
 **Waiting slots (16 per link and bank).** The two 64x64 register files give 64
 waiting entries, 16 for each link, which equals the output credits of a link.
@@ -374,9 +396,10 @@ level, keeps the ingress from sending grants that find nothing.
 **Return buffer (6).** A bank takes a return credit when it issues an op that
 may respond (a lookup, a replay or the last set of a walk), and gets it back
 at once if the op parks. Without contention the response leaves the bank at
-edge 6, is written in its column at edge 7 and moves into its link queue at
-edge 8, where ``fil_ret_credit`` is registered. The bank counts the credit from
-the cycle in which its pin register holds the pulse. The loop from one issue to
+edge 6, is written in its column at edge 7 and leaves the buffer for its
+station at edge 8, where ``fil_ret_credit`` is registered. The station does not
+delay the pulse. The bank counts the credit from the cycle in which its pin
+register holds the pulse. The loop from one issue to
 the next issue that can use the same credit is then about 7 cycles, so six
 credits carry about 0.86 responses a cycle in each bank. The bank's rate
 testbench (``tb/unit/atc_bank_rate_tb.sv``, one bank, 2,000 cycles) gave the
@@ -397,7 +420,9 @@ the loop longer, which is one reason why the buffers offer two entries
 **ATS request (1 per link).** Each bank and link has one ATS slot in the bank's
 return column, so the bank holds one credit for it. Further misses of the link
 wait on the bank's unsent list (section 5.3), so the bank pipeline never waits
-for the west end.
+for the west end. The credit and the slot's valid flag are released at the
+pick, one cycle before the word reaches the output register. The word is then
+already in its station, so a new request may fill the slot at once.
 
 **Fill queue (2).** The fill arbiter registers a command at edge t. The bank
 holds it at t + 1 and pops it into the SRAM stage at t + 2, registering
@@ -638,11 +663,30 @@ queue of its link with a snapshot of the link queue's enqueue count, and the
 next walk of the link may start. The engine registers the markers before it
 counts them, because the return buffers stand along the spine, so the
 snapshot is taken one cycle after the last marker and may include one more
-response than needed. It completes when the link queue's dequeue
-count reaches the snapshot. The invalidation completion then goes out as an
-ATS request of kind 1 on the ``atsreq_p_credit`` credit. Completions that
-arrive behind an invalidation wait for its markers only, never for the drain,
-so a link whose ``xreq_ready`` is held low still accepts completions.
+response than needed. The enqueue count grows at each grant, so a response
+whose word still stands in its return station (section 3.2) when the marker
+is taken is counted ahead of the marker. The invalidation completes when the
+link queue's dequeue count reaches the snapshot. The invalidation completion then goes out
+as an ATS request of kind 1 on the ``atsreq_p_credit`` credit. Completions
+that arrive behind an invalidation wait for its markers only, never for the
+drain, so a link whose ``xreq_ready`` is held low still accepts completions.
+
+The ATS output register of a link takes a translation request's word one
+cycle after the request is picked, from the ATS station of its column. An
+invalidation completion that is ready in that cycle waits one cycle, and no
+request is picked in a cycle in which a completion is ready. The order at
+``atsreq`` is therefore the following:
+
+* a completion and a request that are ready in the same cycle go out with the
+  completion first;
+* a completion that becomes ready in the cycle after a request was picked
+  goes out in the cycle after that request;
+* a completion that is ready while no request is in flight loads the output
+  register at the end of the cycle in which it is ready.
+
+The ``np`` credit count, the slot's valid flag, the bank's ATS credit and the
+pick rotation all change at the pick, so a word in a station needs no credit
+or flag of its own.
 
 7. Set Interlock
 ================
@@ -1062,12 +1106,19 @@ return buffers and ATS slots of its two banks and merges their share of every
 link's return and ATS words into the words from the column to its east. One
 72-bit return word and one 68-bit ATS word for each link cross each cut, 560
 signals in all, and each column east of a cut adds 24 grants and picks going
-east and 20 status signals going west. The arbiters, their grants and the
-latency are unchanged. The counts are those of the table above. In the
-synthesized netlist each column's registers and clock gates carry the prefix
-``g_column[c].u_column``, but the flat synthesis numbers its logic cells
-(``_012345_``) and rebuilds the selects across the columns in its technology
-mapping, so the merge order of the RTL is not kept in the netlist.
+east and 20 status signals going west. The counts are those of the table
+above.
+
+Each column registers its shares of the words in stations (section 3.2), so
+the words at a cut are the registered words of the columns east of it, merged
+by one OR in each column. The grants and picks cross a cut in the cycle that
+ends at edge 8, and the words in the next cycle. The stations add 568
+flip-flops to each column (560 for the words and 8 for their clock enables)
+and 8 clock gates, and each link's queue and ATS request unit one flip-flop
+each, 2,280 flip-flops in all. A hit takes one cycle more (section 3). The
+synthesis keeps each column as a module of its own
+(``g_column[c].u_column``), so that the technology mapping keeps the merge
+order of the RTL and one word of each link crosses each cut.
 
 11.2 Repeaters
 --------------
@@ -1203,15 +1254,16 @@ then reach about 2 hits a cycle at most. The page-run variant of the workload
 (runs of 64 lookups to one page) is reported as its own figure, without a
 target.
 
-The testbench run ``+test=workload`` on the RTL of commit 7575b7b (the
-bank's sign-off run atc_bank-signoff-2) gave the figures below.
+The testbench run ``+test=workload`` on the RTL of commit 2f0aa5d, which
+added the return stations, gave the figures below. The run still ends in a
+failure, because its latency check expects exactly 9 cycles.
 
 ======================================= ============== ===========
 Figure                                  Limit          Measured
 ======================================= ============== ===========
-Hit latency without contention          at most 11     9 cycles
-Sustained hits a cycle, eight banks     at least 3.6   3.671
-Page-run hits a cycle                   none           1.581
+Hit latency without contention          at most 11     10 cycles
+Sustained hits a cycle, eight banks     at least 3.6   3.678
+Page-run hits a cycle                   none           1.825
 ======================================= ============== ===========
 
 That run measures over 2,000 cycles, with a warm set of 64 keys for each link
@@ -1226,7 +1278,9 @@ The RTL is frozen at commit 4620d3e, whose last change registers the walk
 markers ahead of the drain queue (section 6.3). The bench, coverage and
 mutant figures of later commits come from changes to the testbench alone.
 From the freeze on, a change to the RTL needs a reason from a report, a
-review or a failing test, and is recorded with it. The outline of both levels
-is given in section 10.3.
+review or a failing test, and is recorded with it. The return columns and
+their stations (section 3.2) are such changes, recorded in the MASHHAD-ATC
+Design Review (rows C5 to C11). The outline of both levels is given in
+section 10.3.
 
 .. include:: protocol_models.rst
