@@ -902,10 +902,12 @@ always reached through their wrappers.
 10. Floorplan
 =============
 
-The die is about 645 um by 323 um, long east to west. Two rows of four bank
-partitions stand on either side of a spine about 50 um tall, which holds the
-top logic. Channels between partitions and the margin to the die edge are
-10 um and hold only repeaters and port buffers. The bottom row is placed R0
+The die is about 651 um by 323 um, long east to west. Two rows of four bank
+partitions stand on either side of a spine 63.45 um tall, which holds the
+top logic. Channels between partitions and the west and east margins are
+10 um and hold only repeaters and port buffers. The north and south margins
+are 3.24 um, the core's inset and eight rows for the buffers of the south
+pins. The bottom row is placed R0
 with the bank pins on its north edge, and the top row is placed MX, so that
 every bank's pins face the spine. Banks 0 to 3 form the bottom row from west
 to east and banks 4 to 7 the top row.
@@ -937,6 +939,11 @@ channels and two margins of 10 um, which is 645 um. Its height is
 2:1 outline of the requirements. The spine height is set by tracks
 (section 11), not by cells, since the top's cells fill about 15% of it.
 Six banks would remove one column and shorten the die by 158.75 um.
+
+The first routes showed the plan's spine to be too short where the return
+path gathers (section 11.1). Within the frozen outline the north and south
+margins were cut from 9.99 um to 3.24 um, which took the spine from
+49.95 um to 63.45 um.
 
 10.2 Inside a Bank
 ------------------
@@ -971,8 +978,8 @@ Level           Die (um)        Die area (um2)      Core (um)
 =============== =============== =================== ================
 
 The top's outline is 2.02:1. The partitions stand at x = 10.08, 170.21,
-330.38 and 490.56 um, with the bottom row at y = 9.99 um and the top row at
-y = 186.30 um.
+330.38 and 490.56 um, with the bottom row at y = 3.24 um and the top row at
+y = 193.05 um.
 
 11. Top-Level Buses
 ===================
@@ -1119,6 +1126,26 @@ each, 2,280 flip-flops in all. A hit takes one cycle more (section 3). The
 synthesis keeps each column as a module of its own
 (``g_column[c].u_column``), so that the technology mapping keeps the merge
 order of the RTL and one word of each link crosses each cut.
+
+Left to the placer, columns 2 and 3 stood beside column 1, pulled west by the
+grants, and column 0's stretch of the spine still held 54% of its area in
+cells. Each column's cells, and the ingress and issue, are therefore moved
+into regions at their column and the east end after global placement, and
+the rest is placed again around them (flow/atc_top/regions.tcl). The table
+counts the nets whose placed bounding box crosses each cut of the 63.45 um
+spine, from ``scripts/bus_cut.tcl`` on the placements of atc_top-place-10.
+
+================================ ====== ====== ====== ====== ====== ====== ======
+Placement                        col 0  0|1    col 1  1|2    col 2  2|3    col 3
+================================ ====== ====== ====== ====== ====== ====== ======
+atc_top-route-10, 49.95 um spine 1,396  2,002  2,022  1,099  869    1,094  691
+Return columns, no regions       1,201  1,757  1,002  1,131  826    911    590
+Return columns with regions      1,297  1,104  2,421  1,472  2,690  1,453  2,324
+================================ ====== ====== ====== ====== ====== ====== ======
+
+With the regions, the cells fill 52, 13, 17 and 31% of the four stretches'
+area, against 61, 48, 16 and 21% in atc_top-route-10. The counts at the
+column centres are each column's own nets, which are short.
 
 11.2 Repeaters
 --------------
