@@ -1127,25 +1127,31 @@ synthesis keeps each column as a module of its own
 (``g_column[c].u_column``), so that the technology mapping keeps the merge
 order of the RTL and one word of each link crosses each cut.
 
-Left to the placer, columns 2 and 3 stood beside column 1, pulled west by the
-grants, and column 0's stretch of the spine still held 54% of its area in
-cells. Each column's cells, and the ingress and issue, are therefore moved
-into regions at their column and the east end after global placement, and
-the rest is placed again around them (flow/atc_top/regions.tcl). The table
-counts the nets whose placed bounding box crosses each cut of the 63.45 um
-spine, from ``scripts/bus_cut.tcl`` on the placements of atc_top-place-10.
+Left to the placer, the columns stand close together in the west half of
+the spine, pulled west by the grants. Moved into regions at their partitions
+after global placement, they took the nets across the cut between columns 0
+and 1 from 1,757 to 1,104 (placements of atc_top-place-10, counted by
+``scripts/bus_cut.tcl``), but the return arbitration then spans the spine
+twice in one cycle, from every column's head status through the link
+queues' arbiters to every column's entry enables, and it missed setup by
+851.9 ps after the tree against 204.9 ps with the columns where the placer
+put them (atc_top-route-11). The columns are therefore left to the placer,
+and the top's global route ends with no overflow (atc_top-route-11). The
+table counts the nets whose placed bounding box crosses each cut.
 
 ================================ ====== ====== ====== ====== ====== ====== ======
 Placement                        col 0  0|1    col 1  1|2    col 2  2|3    col 3
 ================================ ====== ====== ====== ====== ====== ====== ======
 atc_top-route-10, 49.95 um spine 1,396  2,002  2,022  1,099  869    1,094  691
-Return columns, no regions       1,201  1,757  1,002  1,131  826    911    590
-Return columns with regions      1,297  1,104  2,421  1,472  2,690  1,453  2,324
+Return columns, no stations      1,201  1,757  1,002  1,131  826    911    590
+Return columns with stations     1,220  1,378  1,509  1,133  800    908    620
+Columns in regions, stations     1,155  1,431  1,711  1,432  1,706  1,315  996
 ================================ ====== ====== ====== ====== ====== ====== ======
 
-With the regions, the cells fill 52, 13, 17 and 31% of the four stretches'
-area, against 61, 48, 16 and 21% in atc_top-route-10. The counts at the
-column centres are each column's own nets, which are short.
+The arbitration loop stays the top's critical path. Closing it needs the
+arbiters to work on registered status without the pop in the same cycle,
+which the last spare cycle of the hit latency (10 of 11) can pay for
+(section 3).
 
 11.2 Repeaters
 --------------

@@ -195,7 +195,7 @@ top-floorplan: top-synth bank-views
 
 top-place: top-floorplan
 	$(STAGE) $(TOP_DIR)/place.stamp $(TOP_DIR)/floorplan.stamp \
-	    flow/atc_top/global_place_post.tcl flow/atc_top/regions.tcl flow/common/scan_stitch.tcl flow/common/scan_ends.tcl -- $(TOP_FLOW) do-place
+	    flow/common/scan_stitch.tcl flow/common/scan_ends.tcl -- $(TOP_FLOW) do-place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/placed.odb
 
 top-cts: top-place

@@ -96,17 +96,15 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/blockages.tcl
 export PLACE_DENSITY         = 0.70
 export SCAN_CHAIN_CLOCKS     = clk clk clk mgmt_clk
 export SCAN_RESET_PORTS      = rst_n mgmt_rst_n
-# Each return column's cells, and the ingress and issue, are moved into a
-# region at their column or end after global placement, and the rest is
-# placed again around them (flow/atc_top/regions.tcl); the scan chains are
-# stitched after that. Left to the placer, columns 2 and 3 stood at x = 216
-# and 237 um, beside column 1, pulled west by the arbiters' grants, and
-# column 0's stretch held 54% of its area in cells against 6% in column 2's.
-# Moved, each column stands at its partitions (medians 108, 246, 396 and
-# 553 um), the stretches hold 52, 13, 17 and 31%, and 1,104 nets cross the
-# cut between columns 0 and 1 against 1,757 (scratch placements of commit
-# b340d8b).
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
+# The placer decides where the return columns stand. Moved into regions at
+# their partitions after global placement (flow/atc_top/regions.tcl of
+# commit f4ebff9), the columns took 1,104 nets off the cut between columns 0
+# and 1, but the return arbitration, which runs from every column's head
+# status through the link queues' arbiters to every column's entry enables
+# in one cycle, then missed setup by 851.9 ps after the tree, against 204.9
+# ps with the columns where the placer put them (atc_top-route-11). Left to
+# the placer, the top's global route ends with no overflow.
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree

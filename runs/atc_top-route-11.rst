@@ -1,0 +1,82 @@
+atc_top-route-11: return columns and the designed clock tree to global route
+=============================================================================
+
+Three top runs went from the taller spine's floorplan through the designed
+clock tree (feed, spine trunk, column taps and branch balance, atc_top-cts-7)
+to global routing, each in a scratch folder at 4 threads with the bank views
+of atc_bank-route-8. Timing after the tree is on placement estimates, and on
+global routing with the clock nets' own routes. The runs differ in the RTL
+and in where the return columns stand.
+
+=========== ========================= ================================
+Run         RTL                       Columns
+=========== ========================= ================================
+A           return columns (b966eda)  left to the placer
+B           with stations (9733dd1)   in regions (regions.tcl, f4ebff9)
+C           with stations (9733dd1)   left to the placer
+=========== ========================= ================================
+
+The table gives the figures of each run.
+
+=============================== ============ ============ ============
+Figure                          A            B            C
+=============================== ============ ============ ============
+Setup WNS after the tree, SS    -276.1 ps    -851.9 ps    -204.9 ps
+Hold WNS after the tree, FF     +6.0 ps      +6.0 ps      -3.7 ps
+Hold cells after the tree       1,866        1,608        2,229
+Global route overflow           0            stopped      0
+Global route time               20.1 min     (over 7      22.8 min
+                                             extra iter.)
+Setup, global route, SS         -323.7 ps    -            -237.2 ps
+Hold, global route, FF          -10.0 ps     -            -9.8 ps
+=============================== ============ ============ ============
+
+Run C's clock arrivals on the global route, 10th, 50th and 90th percentile
+(the flow's own timing line)::
+
+    Clock nets first, clock routes replaced: earliest arrivals 440.9/446.6/452.6 ps;
+    latest arrivals 775.9/784.5/796.3 ps; worst setup -237.2 ps, worst hold -9.8 ps
+
+The spread from the 10th to the 90th percentile is 11.7 ps at the fast
+corner and 20.4 ps at the slow, against 74 ps at the fast corner in
+atc_top-route-10, and the hold cells fell from 8,133 to 2,229.
+
+Global routing ends with no overflow with the return columns, where
+atc_top-route-10 ended 79 gcells over after 30 extra iterations and about 100
+minutes. Run C's congestion report::
+
+    M2             1557125        428232           27.50%             0 /  0 /  0
+    M4             1769550        541104           30.58%             0 /  0 /  0
+    M6             2328378        353361           15.18%             0 /  0 /  0
+    Total         14132834       1868163           13.22%             0 /  0 /  0
+
+Diagnosis
+---------
+
+The worst paths of every run are the return arbitration. Run A's worst
+path after the tree runs from column 0's head status (``nonempty``) through a
+link queue's rotating pick and the OR of the four links' grants to the
+clock gate of an entry of column 2's return buffer, 20 cells and 1,024 ps of
+data path. Its launch register was clocked 881.8 ps after the port and the
+clock gate 636.8 ps, since a clock gate stands a gate and a branch ahead of
+its registers::
+
+    881.8  881.8   clock network delay (propagated)
+    ...
+   1906.0   data arrival time
+    636.8 1636.8   clock network delay (propagated)
+   -299.3   slack (VIOLATED)
+
+In run B the columns stand at their partitions, and the same loop spans the
+spine twice: from ``in_valid`` of column 0's return buffer to a link
+queue's ``after_last`` it missed by 840.7 ps. The regions are therefore
+dropped (commit of this record), and the columns are left to the placer, as
+in run C. The stations of run C took the worst slack from -276.1 to
+-204.9 ps by taking the word's crossing out of the grant cycle. What remains
+is the arbitration loop itself (status, pick, grant, pop in one cycle),
+which the specification's section 11.1 now names as the top's critical path.
+
+Not run here: repair of setup after the tree or the global route (both
+off), detailed routing of runs A and B, sign-off. Run C's detailed route was
+started with no iteration bound after this record was written; its figures
+are added below if it ends in time.
