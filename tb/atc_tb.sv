@@ -598,34 +598,269 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Hit latency under load, seen at the ports
+    // ========================================================================
+    typedef struct {
+        int     link;
+        int     bank;
+        int     set;
+        longint accepted;
+        longint loaded;
+        longint sent;
+        bit     in_window;
+    } hit_record_t;
+
+    localparam int LATENCY_BINS = 64;
+
+    bit          load_watch    = 0;
+    bit          load_window   = 0;
+    bit          load_keep     = 1;
+    int          latency_bound = 11;
+    hit_record_t load_open     [NUM_LINKS][logic [15:0]];
+    hit_record_t load_hits     [$];
+    bit          load_held     [NUM_LINKS];
+    longint      load_edge     [NUM_LINKS];
+    longint      load_histogram [LATENCY_BINS];
+    longint      load_batches  [10];
+    longint      batch_start   = 0;
+    longint      batch_cycles  = 1000;
+
+    // A word that xreq_valid shows without a stall in the cycle before was
+    // loaded into the output register at the previous edge
+    always @(posedge clk) begin
+        if (!rst_n || !load_watch) begin
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                load_open[l].delete();
+                load_held[l] = 0;
+            end
+        end else begin
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                if (lkup_valid[l] && lkup_ready[l]) begin
+                    lookup_t     lookup;
+                    hit_record_t record;
+                    key_t        key;
+                    lookup           = lookup_t'(lkup_data[l*90 +: 90]);
+                    key              = lookup_key(l, lookup);
+                    record.link      = l;
+                    record.bank      = key_bank(key, num_banks);
+                    record.set       = int'(key_set(key));
+                    record.accepted  = cycle;
+                    record.loaded    = -1;
+                    record.sent      = -1;
+                    record.in_window = load_window;
+                    load_open[l][lookup.tag] = record;
+                end
+                if (xreq_valid[l] && !load_held[l])
+                    load_edge[l] = cycle - 1;
+                if (xreq_valid[l] && xreq_ready[l]) begin
+                    xreq_t word;
+                    word = xreq_t'(xreq_data[l*80 +: 80]);
+                    if (load_open[l].exists(word.tag)) begin
+                        hit_record_t record;
+                        record = load_open[l][word.tag];
+                        load_open[l].delete(word.tag);
+                        record.loaded = load_edge[l];
+                        record.sent   = cycle;
+                        if (word.status == STATUS_OK) begin
+                            if (record.in_window)
+                                load_histogram[int'(record.loaded - record.accepted) < LATENCY_BINS ?
+                                               int'(record.loaded - record.accepted) : LATENCY_BINS - 1]++;
+                            if (load_window && cycle >= batch_start &&
+                                cycle < batch_start + 10 * batch_cycles)
+                                load_batches[int'((cycle - batch_start) / batch_cycles)]++;
+                            if (load_keep)
+                                load_hits.push_back(record);
+                        end
+                    end
+                end
+                load_held[l] = xreq_valid[l] && !xreq_ready[l];
+            end
+        end
+    end
+
+    task automatic load_clear();
+        load_hits.delete();
+        load_histogram = '{default: 0};
+        load_batches   = '{default: 0};
+    endtask
+
+    // A hit met no contention when every other lookup of its link or its bank
+    // that was in flight between its acceptance and nine edges later kept the
+    // idle latency of 9 cycles, none of its bank was accepted in the same
+    // cycle, and none of its set within two cycles. Lookups that keep the
+    // idle schedule use each shared stage in different cycles. A late one may
+    // have held this hit up, two lookups of one bank in one cycle meet at the
+    // issue stage, and two of one set meet at the set interlock.
+    function automatic bit uncontended(int index, longint reach);
+        hit_record_t hit;
+        int          first;
+        int          last;
+        hit   = load_hits[index];
+        first = index;
+        last  = index;
+        while (first > 0 && load_hits[first - 1].sent > hit.accepted)
+            first--;
+        while (last < load_hits.size() - 1 && load_hits[last + 1].sent <= hit.accepted + 9 + reach)
+            last++;
+        for (int i = first; i <= last; i++) begin
+            hit_record_t other;
+            other = load_hits[i];
+            if (i == index || (other.link != hit.link && other.bank != hit.bank))
+                continue;
+            if (other.accepted > hit.accepted + 9 || other.loaded < hit.accepted)
+                continue;
+            if (other.loaded - other.accepted != 9)
+                return 0;
+            if (other.bank == hit.bank && other.accepted == hit.accepted)
+                return 0;
+            if (other.bank == hit.bank && other.set == hit.set &&
+                other.accepted >= hit.accepted - 2 && other.accepted <= hit.accepted + 2)
+                return 0;
+        end
+        return 1;
+    endfunction
+
+    task automatic load_report(input real hits);
+        longint reach;
+        longint total;
+        int     worst;
+        int     free_count;
+        int     free_worst;
+        int     free_histogram [LATENCY_BINS];
+        real    mean;
+        real    spread;
+
+        // Distribution in the sustained window
+        total = 0;
+        worst = 0;
+        foreach (load_histogram[i]) begin
+            total += load_histogram[i];
+            if (load_histogram[i] > 0)
+                worst = i;
+        end
+        $display("note: hit latency in the sustained window, east input register to west output register");
+        $display("note:   cycles        hits   share");
+        foreach (load_histogram[i])
+            if (load_histogram[i] > 0)
+                $display("note:   %6d  %10d  %5.1f%%", i, load_histogram[i],
+                         100.0 * real'(load_histogram[i]) / real'(total));
+        $display("FIGURE hit_latency_load_max_cycles %0d", worst);
+
+        // Spread of the rate over ten batches of the window
+        mean = 0.0;
+        foreach (load_batches[i])
+            mean += real'(load_batches[i]) / real'(batch_cycles) / 10.0;
+        spread = 0.0;
+        foreach (load_batches[i])
+            spread += (real'(load_batches[i]) / real'(batch_cycles) - mean) ** 2 / 9.0;
+        $display("note: hits per cycle %0.4f, batches of %0d cycles give a standard error of %0.4f",
+                 hits, batch_cycles, $sqrt(spread / 10.0));
+        if (!load_keep)
+            return;
+
+        // Hits without contention, over the whole run
+        reach = 0;
+        foreach (load_hits[i])
+            if (load_hits[i].sent - load_hits[i].accepted > reach)
+                reach = load_hits[i].sent - load_hits[i].accepted;
+        free_count     = 0;
+        free_worst     = 0;
+        free_histogram = '{default: 0};
+        foreach (load_hits[i]) begin
+            int latency;
+            if (!uncontended(i, reach))
+                continue;
+            latency = int'(load_hits[i].loaded - load_hits[i].accepted);
+            free_count++;
+            free_histogram[latency < LATENCY_BINS ? latency : LATENCY_BINS - 1]++;
+            if (latency > free_worst)
+                free_worst = latency;
+            if (latency > latency_bound)
+                bench_fail($sformatf("hit of link %0d to bank %0d set %02h accepted at %0d met no contention and took %0d cycles, the bound is %0d",
+                                     load_hits[i].link, load_hits[i].bank, load_hits[i].set,
+                                     load_hits[i].accepted, latency, latency_bound));
+        end
+        $display("note: %0d of %0d hits of the run met no contention, at most %0d cycles",
+                 free_count, load_hits.size(), free_worst);
+        foreach (free_histogram[i])
+            if (free_histogram[i] > 0)
+                $display("note:   %6d cycles  %10d hits without contention", i, free_histogram[i]);
+        if (free_count < 8 * NUM_LINKS * num_banks)
+            bench_fail($sformatf("only %0d hits met no contention, expected at least the %0d spaced lookups",
+                                 free_count, 8 * NUM_LINKS * num_banks));
+        $display("FIGURE hit_latency_cycles %0d", free_worst);
+    endtask
+
+    // ========================================================================
     // Sustained workload, hit latency and page runs
     // ========================================================================
     task automatic test_workload();
         page_key_t warm_set [NUM_LINKS][$];
-        bit        set_used [int];
+        page_key_t bank_key [NUM_LINKS][MAX_BANKS];
+        bit        bank_seen [NUM_LINKS][MAX_BANKS];
+        bit        page_used [key_t];
+        int        set_keys [int];
         longint    total;
         longint    start_ns;
         real       hits;
         real       page_hits;
-        int        window = 2000;
+        int        page_window = 10000;
 
-        // Warm set: eight keys per bank and link, every key alone in its set
+        // 10,000 cycles is the window of the Interface Specification, section
+        // 9.2. The count resolves 0.0001 hits a cycle, but the page draws of
+        // one seed move the figure by about 0.011 (the standard error printed
+        // with it), so only a window near 5,000,000 cycles settles the third
+        // digit. Such a window (+window=N) is run by hand, keeps no records
+        // and skips the latency checks.
+        int        window = 10000;
+        void'($value$plusargs("window=%d", window));
+        load_keep    = (window <= 20000);
+        batch_cycles = window / 10;
+
+        for (int l = 0; l < NUM_LINKS; l++)
+            set_keys[key_bank(make_key(l, probe_key[l]), num_banks) * 256 +
+                     int'(key_set(make_key(l, probe_key[l])))] = 1;
+
+        // Warm set: 256 read keys of each link, function 0 and PASID 1, on
+        // random distinct pages. A page whose set already holds four warm keys
+        // is drawn again, so that no warm key is evicted.
         for (int l = 0; l < NUM_LINKS; l++) begin
-            for (int i = 0; i < 8 * num_banks; i++) begin
+            for (int i = 0; i < 256; i++) begin
                 page_key_t fields;
-                int        bank;
+                key_t      key;
                 int        index;
-                bank = i % num_banks;
+                fields = '{func: 8'h00, pasid_valid: 1'b1, pasid: 20'h1, priv: 1'b0, page: 36'h0};
                 do begin
-                    fields = aim(l, bank, -1);
-                    index  = bank * 256 + int'(key_set(make_key(l, fields)));
-                end while (set_used.exists(index));
-                set_used[index] = 1;
+                    fields.page = rng.next64() & 64'hF_FFFF_FFFF;
+                    key         = make_key(l, fields);
+                    index       = key_bank(key, num_banks) * 256 + int'(key_set(key));
+                end while (page_used.exists(key) || (set_keys.exists(index) && set_keys[index] == WAYS));
+                page_used[key]  = 1;
+                set_keys[index] = set_keys.exists(index) ? set_keys[index] + 1 : 1;
                 warm_set[l].push_back(fields);
-                warm(l, fields);
+                if (!bank_seen[l][key_bank(key, num_banks)]) begin
+                    bank_seen[l][key_bank(key, num_banks)] = 1;
+                    bank_key[l][key_bank(key, num_banks)]  = fields;
+                end
             end
+            for (int b = 0; b < num_banks; b++)
+                if (!bank_seen[l][b])
+                    bench_fail($sformatf("warm set of link %0d has no key in bank %0d", l, b));
+        end
+
+        // Host: answers after 100 cycles, 16 credits of each kind
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            hosts[l].delay_min = 100;
+            hosts[l].delay_max = 100;
+            hosts[l].np_limit  = 16;
+            hosts[l].p_limit   = 16;
+            foreach (warm_set[l][i])
+                warm(l, warm_set[l][i]);
         end
         wait_quiet(20000, "warm-up");
+        void'($value$plusargs("latency_bound=%d", latency_bound));
+        load_clear();
+        load_watch = 1;
 
         // Uncontended hits: the links work on different banks at a time,
         // and each sends eight lookups to its bank ten cycles apart
@@ -633,36 +868,36 @@ module atc_tb;
         for (int step = 0; step < num_banks; step++) begin
             for (int i = 0; i < 8; i++) begin
                 for (int l = 0; l < NUM_LINKS; l++)
-                    sources[l].push(warm_set[l][(step + l) % num_banks], 1'b0, 1'b0, 6'(i));
+                    sources[l].push(bank_key[l][(step + l) % num_banks], 1'b0, 1'b0, 6'(i));
                 tick(10);
             end
             wait_quiet(200, "latency lookups");
         end
         measure_latency = 0;
-        $display("FIGURE hit_latency_cycles %0d", latency_max);
         if (latency_count != 8 * NUM_LINKS * num_banks)
             bench_fail($sformatf("latency measured on %0d lookups, expected %0d", latency_count,
                                  8 * NUM_LINKS * num_banks));
-        if (latency_max > 11)
-            bench_fail($sformatf("hit latency %0d cycles, the bound is 11", latency_max));
 
         // An idle design answers a stored key in exactly nine cycles
         if (latency_min != 9 || latency_max != 9)
             bench_fail($sformatf("uncontended hit latency from %0d to %0d cycles, expected 9",
                                  latency_min, latency_max));
 
-        // Four links offering a lookup every cycle, pages drawn independently
+        // Four links offering a read every cycle, pages drawn independently
         for (int l = 0; l < NUM_LINKS; l++) begin
             sources[l].warm          = warm_set[l];
-            sources[l].write_percent = 30;
-            sources[l].exec_percent  = 10;
+            sources[l].write_percent = 0;
+            sources[l].exec_percent  = 0;
             sources[l].mode          = SOURCE_WARM;
         end
-        tick(300);
-        start_ns = longint'($realtime);
+        tick(100);
+        start_ns    = longint'($realtime);
+        batch_start = cycle;
         open_window();
+        load_window = 1;
         tick(window);
         window_open = 0;
+        load_window = 0;
         $display("FIGURE workload_start_ns %0d", start_ns);
         $display("FIGURE workload_end_ns %0d", longint'($realtime));
         for (int l = 0; l < NUM_LINKS; l++)
@@ -683,21 +918,23 @@ module atc_tb;
         // 64-lookup page runs
         for (int l = 0; l < NUM_LINKS; l++)
             sources[l].mode = SOURCE_RUNS;
-        tick(300);
+        tick(100);
         open_window();
-        tick(window);
+        tick(page_window);
         window_open = 0;
         for (int l = 0; l < NUM_LINKS; l++)
             sources[l].mode = SOURCE_QUEUE;
         total = 0;
         for (int l = 0; l < NUM_LINKS; l++)
             total += window_xfers[l];
-        page_hits = rate(total, window);
+        page_hits = rate(total, page_window);
         $display("FIGURE hits_per_cycle_page_runs %0.3f", page_hits);
         if (window_requests != 0)
             bench_fail($sformatf("%0d translation requests during the page-run window on a warm set",
                                  window_requests));
         wait_quiet(4000, "page-run drain");
+        load_watch = 0;
+        load_report(hits);
     endtask
 
     // ========================================================================
@@ -2246,6 +2483,287 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Return arbiter rotation: a link streams one lookup a cycle to two
+    // banks while one lookup to a third bank is held back in that bank by
+    // the other links. Once it reaches the arbiter, each other bank may go
+    // ahead of it at most once, so no more than seven later responses of its
+    // link can pass it. A fixed or broken rotation lets the stream pass it
+    // until the stream ends.
+    // ========================================================================
+    task automatic link_rotation();
+        int        flow_banks [2][2];
+        int        victim_bank [2];
+        page_key_t flow_keys [NUM_LINKS][2][4];
+        page_key_t victim_keys [NUM_LINKS][2];
+        int        worst;
+
+        flow_banks  = '{'{0, 1}, '{num_banks - 2, num_banks - 1}};
+        victim_bank = '{num_banks - 1, 0};
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            for (int pattern = 0; pattern < 2; pattern++) begin
+                for (int i = 0; i < 4; i++) begin
+                    flow_keys[l][pattern][i] = aim(l, flow_banks[pattern][i % 2],
+                                                   fresh_set(flow_banks[pattern][i % 2]));
+                    warm(l, flow_keys[l][pattern][i]);
+                end
+                victim_keys[l][pattern] = aim(l, victim_bank[pattern], fresh_set(victim_bank[pattern]));
+                warm(l, victim_keys[l][pattern]);
+            end
+        end
+        wait_quiet(4000, "rotation warm-up");
+
+        worst = 0;
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            for (int pattern = 0; pattern < 2; pattern++) begin
+                for (int offset = 0; offset < 3; offset++) begin
+                    hit_record_t victim;
+                    int          passed;
+                    load_hits.delete();
+                    load_watch = 1;
+                    tick(2);
+
+                    // Stream, the held-back lookup, more stream
+                    for (int i = 0; i < 16; i++)
+                        sources[l].push(flow_keys[l][pattern][i % 4], 1'b0, 1'b0, 6'(i));
+                    sources[l].push(victim_keys[l][pattern], 1'b0, 1'b0, 6'd63);
+                    for (int i = 16; i < 48; i++)
+                        sources[l].push(flow_keys[l][pattern][i % 4], 1'b0, 1'b0, 6'(i));
+                    tick(14 + offset);
+                    for (int other = 0; other < NUM_LINKS; other++)
+                        if (other != l)
+                            sources[other].push(victim_keys[other][pattern], 1'b0, 1'b0, 6'(offset));
+                    wait_quiet(1000, "rotation stream");
+                    load_watch = 0;
+
+                    // Later responses of the link that left before the held-back one
+                    victim.accepted = -1;
+                    foreach (load_hits[i])
+                        if (load_hits[i].link == l && load_hits[i].bank == victim_bank[pattern])
+                            victim = load_hits[i];
+                    if (victim.accepted < 0) begin
+                        bench_fail($sformatf("rotation: no response of link %0d from bank %0d", l,
+                                             victim_bank[pattern]));
+                        continue;
+                    end
+                    passed = 0;
+                    foreach (load_hits[i])
+                        if (load_hits[i].link == l && load_hits[i].accepted > victim.accepted &&
+                            load_hits[i].loaded < victim.loaded)
+                            passed++;
+                    if (passed > worst)
+                        worst = passed;
+                    if (passed > 7)
+                        bench_fail($sformatf("rotation: link %0d response from bank %0d passed by %0d later responses of banks %0d and %0d",
+                                             l, victim_bank[pattern], passed, flow_banks[pattern][0],
+                                             flow_banks[pattern][1]));
+                end
+            end
+        end
+        $display("note: rotation: a held-back response was passed by at most %0d later responses of its link",
+                 worst);
+    endtask
+
+    // ========================================================================
+    // Documented limits, shown from the ports
+    // ========================================================================
+
+    // A walk over filled ways with uncorrectable translations finds up to four
+    // a set, faster than the bank's one pulse a cycle, and the backlog holds
+    // 15. Replays are kept from reading the ways first by holding every link's
+    // output credits at a stalled xreq port.
+    task automatic error_backlog();
+        localparam int SETS = 12;
+        page_key_t   keys [SETS][NUM_LINKS];
+        logic [31:0] value;
+        int          bank;
+        int          first_set;
+        int          found;
+        int          counted;
+        int          lost;
+
+        bank = 6 % num_banks;
+        do begin
+            bit free;
+            first_set = int'(rng.below(256 - SETS));
+            free      = 1;
+            for (int s = 0; s < SETS; s++)
+                if (set_claimed.exists(bank * 256 + first_set + s))
+                    free = 0;
+            if (free)
+                break;
+        end while (1);
+        for (int s = 0; s < SETS; s++)
+            claim_set(bank, first_set + s);
+
+        // One miss of every link in every set, answers held
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            hosts[l].np_limit = 16;
+            for (int s = 0; s < SETS; s++) begin
+                keys[s][l] = aim(l, bank, first_set + s);
+                hosts[l].hold_key[make_key(l, keys[s][l])] = 1;
+                sources[l].push(keys[s][l], 1'b0, 1'b0, 6'(s));
+            end
+        end
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int s = 0; s < SETS; s++)
+                wait_requests(l, make_key(l, keys[s][l]), 1, 2000);
+
+        // Output credits used up by hits that wait at the xreq port
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            hosts[l].ready_percent = 0;
+            for (int i = 0; i < LINK_CREDITS + 2; i++)
+                sources[l].push(probe_key[l], 1'b0, 1'b0, 6'(i));
+        end
+        tick(100);
+
+        // Every fill stores a translation with bits 0 and 1 flipped
+        for (int s = 0; s < SETS; s++) begin
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                inject(bank, 1'b0, 2);
+                hosts[l].release_key(make_key(l, keys[s][l]), cycle);
+                tick(40);
+            end
+        end
+        u_reg.read(REG_UNCORRECTABLE, value);
+        if (value != 32'(model.expected_uncorrectable))
+            bench_fail($sformatf("error backlog: UNCORRECTABLE reads %0d before the walk, expected %0d",
+                                 value, model.expected_uncorrectable));
+
+        // The walk clears them all while the replays still wait
+        invalidate(0, aim(0, -1, -1), 0, 1'b0);
+        tick(1200);
+        set_defaults();
+        wait_quiet(8000, "error backlog drain");
+        tick(40);
+
+        found = SETS * WAYS;
+        u_reg.read(REG_UNCORRECTABLE, value);
+        counted = int'(value) - model.expected_uncorrectable;
+        lost    = found - counted;
+        $display("note: error backlog: a walk cleared %0d uncorrectable ways in sets %02h to %02h of bank %0d, UNCORRECTABLE counted %0d, %0d lost",
+                 found, first_set, first_set + SETS - 1, bank, counted, lost);
+        if (counted > found || counted < 16)
+            bench_fail($sformatf("error backlog: %0d of %0d uncorrectable ways counted, expected 16 to %0d",
+                                 counted, found, found));
+        model.expected_uncorrectable += counted;
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int s = 0; s < SETS; s++)
+                expect_requests(l, keys[s][l], 2, "error backlog");
+        check_counters("error backlog");
+    endtask
+
+    // A walk marks every sent request of its link stale, whatever its key,
+    // so a host that invalidates before each answer keeps a miss waiting
+    task automatic stale_progress();
+        localparam int ROUNDS = 6;
+        page_key_t victim;
+        page_key_t bystander;
+        key_t      victim_key;
+        longint    start;
+        longint    bystander_wait;
+        int        waited;
+
+        victim     = aim(0, 2 % num_banks, -1);
+        victim_key = make_key(0, victim);
+        bystander  = aim(1, 2 % num_banks, -1);
+        hosts[0].overtake = 1;
+        hosts[0].hold_key[victim_key] = 1;
+        sources[0].push(victim, 1'b0, 1'b0, 6'd0);
+        wait_requests(0, victim_key, 1, 400);
+        start = cycle;
+
+        for (int round = 1; round <= ROUNDS; round++) begin
+            page_key_t other;
+            other      = aim(0, -1, -1);
+            other.func = victim.func ^ 8'h01;
+            invalidate(0, other, 0, 1'b0);
+            if (round == 2) begin
+                longint asked;
+                asked = cycle;
+                sources[1].push(bystander, 1'b0, 1'b0, 6'd0);
+                tick(2);
+                while (model.pending_count(1) > 0 && cycle - asked < 1000)
+                    tick(1);
+                bystander_wait = cycle - asked;
+                if (model.pending_count(1) > 0)
+                    bench_fail("stale progress: a miss of link 1 waits while link 0 is invalidated");
+            end
+            wait_invals(0, 4000, "stale progress");
+            hosts[0].release_key(victim_key, cycle);
+            hosts[0].hold_key[victim_key] = 1;
+            wait_requests(0, victim_key, round + 1, 1000);
+            if (model.outstanding_of(victim_key) != 1)
+                bench_fail($sformatf("stale progress: the lookup was answered in round %0d", round));
+        end
+
+        // The next answer is not overtaken
+        hosts[0].release_key(victim_key, cycle);
+        waited = 0;
+        while (model.outstanding_of(victim_key) > 0 && waited < 1000) begin
+            tick(1);
+            waited++;
+        end
+        if (model.outstanding_of(victim_key) > 0)
+            bench_fail("stale progress: the lookup is not answered after the invalidations stopped");
+        expect_requests(0, victim, ROUNDS + 1, "stale progress");
+        $display("note: stale progress: %0d invalidations of other functions made link 0 ask %0d times for one key, whose lookup waited %0d cycles; a link 1 miss took %0d cycles meanwhile",
+                 ROUNDS, hosts[0].requests_for(victim_key), cycle - start, bystander_wait);
+        set_defaults();
+        wait_quiet(2000, "stale progress drain");
+    endtask
+
+    // INJECT flips stored bit 0, or bits 0 and 1, of a translation and nothing
+    // else, so these are the only error patterns that reach the decoder
+    task automatic injection_reach();
+        int          bank;
+        logic [31:0] value;
+        longint      corrected_before;
+        longint      lost_before;
+        int          corrected [4];
+        int          lost [4];
+
+        bank = 0;
+        for (int field = 0; field < 5; field++) begin
+            page_key_t key;
+            key = aim(0, bank, -1);
+            corrected_before = model.expected_corrected;
+            lost_before      = model.expected_uncorrectable;
+
+            // Field 4 stands for the unused bits 3 and 31 to 8
+            if (field < 4) begin
+                inject(bank, 1'b0, field);
+            end else begin
+                value = {24'hFF_FFFF, 4'(bank), 1'b1, 2'd0, 1'b0};
+                u_reg.write(REG_INJECT, value);
+                u_reg.expect_value(REG_INJECT, 32'hFFFF_FFFF, value & 32'h0000_00F7, "INJECT unused bits");
+                tick(60);
+            end
+            sources[0].push(key, 1'b0, 1'b0, 6'd0);
+            wait_quiet(1000, "injection reach fill");
+            sources[0].push(key, 1'b0, 1'b0, 6'd1);
+            wait_quiet(1000, "injection reach hit");
+            case (field)
+                1: begin
+                    model.expected_corrected += 2;
+                    expect_requests(0, key, 1, "injection reach, field 1");
+                end
+                2: begin
+                    model.expected_uncorrectable += 1;
+                    expect_requests(0, key, 2, "injection reach, field 2");
+                end
+                default: expect_requests(0, key, 1, "injection reach, nothing armed");
+            endcase
+            check_counters($sformatf("injection reach, field %0d", field));
+            if (field < 4) begin
+                corrected[field] = int'(model.expected_corrected - corrected_before);
+                lost[field]      = int'(model.expected_uncorrectable - lost_before);
+            end
+        end
+        $display("note: injection reach: translation field 0 to 3 gives %0d/%0d %0d/%0d %0d/%0d %0d/%0d corrected/uncorrectable reads, unused bits none; only stored bit 0 (single) and bits 0 and 1 (double) of the 54 are ever flipped",
+                 corrected[0], lost[0], corrected[1], lost[1], corrected[2], lost[2], corrected[3], lost[3]);
+    endtask
+
+    // ========================================================================
     // Main sequence
     // ========================================================================
     initial begin
@@ -2305,9 +2823,19 @@ module atc_tb;
             "workload": test_workload();
             "collide":  test_collide();
             "credits":  test_credits();
-            "inval":    test_inval();
-            "stall":    test_stall();
-            "errors":   test_errors();
+            "inval": begin
+                test_inval();
+                stale_progress();
+            end
+            "stall": begin
+                test_stall();
+                link_rotation();
+            end
+            "errors": begin
+                test_errors();
+                injection_reach();
+                error_backlog();
+            end
             "reset":    test_reset();
             "random":   test_random();
             default:    bench_fail($sformatf("unknown test %s", test_name));
