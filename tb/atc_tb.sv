@@ -2489,16 +2489,22 @@ module atc_tb;
     // ahead of it at most once, so no more than seven later responses of its
     // link can pass it. A fixed or broken rotation lets the stream pass it
     // until the stream ends.
+    // The other links' lookups go to the same set and are accepted two to
+    // four cycles earlier, so that they are issued first and the held-back
+    // lookup waits at the set interlock inside the bank. Lookups that meet
+    // it at the issue stage would hold up the whole stream instead.
     // ========================================================================
     task automatic link_rotation();
         int        flow_banks [2][2];
         int        victim_bank [2];
+        int        victim_set [2];
         page_key_t flow_keys [NUM_LINKS][2][4];
         page_key_t victim_keys [NUM_LINKS][2];
         int        worst;
 
         flow_banks  = '{'{0, 1}, '{num_banks - 2, num_banks - 1}};
         victim_bank = '{num_banks - 1, 0};
+        victim_set  = '{fresh_set(num_banks - 1), fresh_set(0)};
         for (int l = 0; l < NUM_LINKS; l++) begin
             for (int pattern = 0; pattern < 2; pattern++) begin
                 for (int i = 0; i < 4; i++) begin
@@ -2506,7 +2512,7 @@ module atc_tb;
                                                    fresh_set(flow_banks[pattern][i % 2]));
                     warm(l, flow_keys[l][pattern][i]);
                 end
-                victim_keys[l][pattern] = aim(l, victim_bank[pattern], fresh_set(victim_bank[pattern]));
+                victim_keys[l][pattern] = aim(l, victim_bank[pattern], victim_set[pattern]);
                 warm(l, victim_keys[l][pattern]);
             end
         end
@@ -2528,7 +2534,7 @@ module atc_tb;
                     sources[l].push(victim_keys[l][pattern], 1'b0, 1'b0, 6'd63);
                     for (int i = 16; i < 48; i++)
                         sources[l].push(flow_keys[l][pattern][i % 4], 1'b0, 1'b0, 6'(i));
-                    tick(14 + offset);
+                    tick(12 + offset);
                     for (int other = 0; other < NUM_LINKS; other++)
                         if (other != l)
                             sources[other].push(victim_keys[other][pattern], 1'b0, 1'b0, 6'(offset));
