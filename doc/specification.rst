@@ -1154,21 +1154,23 @@ then reach about 2 hits a cycle at most. The page-run variant of the workload
 (runs of 64 lookups to one page) is reported as its own figure, without a
 target.
 
-The testbench run ``+test=workload`` on the RTL of commit 7575b7b (the
-bank's sign-off run atc_bank-signoff-2) gave the figures below.
+The testbench run ``+test=workload`` follows the settings of the Interface
+Specification, section 9.2, and gave the figures below on the RTL of commit
+f1ac2e0 (run record atc_top-bench-1).
 
 ======================================= ============== ===========
 Figure                                  Limit          Measured
 ======================================= ============== ===========
 Hit latency without contention          at most 11     9 cycles
-Sustained hits a cycle, eight banks     at least 3.6   3.671
-Page-run hits a cycle                   none           1.581
+Worst hit latency under sustained load  none           33 cycles
+Sustained hits a cycle, eight banks     at least 3.6   3.674
+Page-run hits a cycle                   none           1.716
 ======================================= ============== ===========
 
-That run measures over 2,000 cycles, with a warm set of 64 keys for each link
-(8 in each bank, each key alone in its set), 30% writes and 10% executes. The
-10,000 cycles and 256 read-only keys of the Interface Specification,
-section 9.2, have not been run yet.
+The 10,000-cycle window has a standard error of about 0.011 hits a cycle
+from its page draws. A window of 5,000,000 cycles gave 3.666 with a standard
+error of 0.0004. Under sustained load every link queues at its ingress, so
+the hits without contention are the spaced lookups of the same run.
 
 15. RTL Freeze
 ==============
