@@ -20,19 +20,19 @@ set, the edge that accepted it at ``lkup_*`` and the edge that loaded the
 ``xreq`` output register. It reads no signal inside the design, so the run
 is the same on netlists. The sustained window gave the distribution below.
 
-====== ======= ======
-Cycles Hits    Share
-====== ======= ======
-9        1,120   3.0%
-10       6,727  18.3%
-11       8,858  24.1%
-12       7,347  20.0%
-13       4,739  12.9%
-14       2,994   8.2%
-15       1,887   5.1%
-16 - 20  2,755   7.5%
-21 - 33    309   0.8%
-====== ======= ======
+======= ======= ======
+Cycles  Hits    Share
+======= ======= ======
+9         1,120   3.0%
+10        6,727  18.3%
+11        8,858  24.1%
+12        7,347  20.0%
+13        4,739  12.9%
+14        2,994   8.2%
+15        1,887   5.1%
+16-20     2,755   7.5%
+21-33       309   0.8%
+======= ======= ======
 
 The worst hit in the window took 33 cycles (``hit_latency_load_max_cycles``),
 and 43 in the 5,000,000-cycle window. A hit is taken to have met no
