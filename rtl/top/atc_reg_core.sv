@@ -119,7 +119,7 @@ module atc_reg_core
         end else if (write_strobe && (access_addr == ADDR_INJECT)) begin
             logic [1:0] bits;
             bits           = (access_wdata[2:1] == 2'd3) ? 2'd0 : access_wdata[2:1];
-            inject_value   <= access_wdata;
+            inject_value   <= access_wdata & 32'h0000_00f7;
             inject_valid   <= (access_wdata[0] | (bits != 2'd0))
                             & (access_wdata[7:4] < 4'(NUM_BANKS));
             inject_control <= {access_wdata[0], bits};
