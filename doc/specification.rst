@@ -1288,16 +1288,18 @@ then reach about 2 hits a cycle at most. The page-run variant of the workload
 target.
 
 The testbench run ``+test=workload`` follows the settings of the Interface
-Specification, section 9.2, and gave the figures below on the RTL of commit
-f1ac2e0 (run record atc_top-bench-1).
+Specification, section 9.2, and gave the figures below on the RTL with the
+return stations and the testbench of commit 3651608 (``signoff run --only
+bench``; the run record atc_top-bench-1 has the same run before the
+stations).
 
 ======================================= ============== ===========
 Figure                                  Limit          Measured
 ======================================= ============== ===========
-Hit latency without contention          at most 11     9 cycles
-Worst hit latency under sustained load  none           33 cycles
-Sustained hits a cycle, eight banks     at least 3.6   3.674
-Page-run hits a cycle                   none           1.716
+Hit latency without contention          at most 11     10 cycles
+Worst hit latency under sustained load  none           34 cycles
+Sustained hits a cycle, eight banks     at least 3.6   3.672
+Page-run hits a cycle                   none           1.769
 ======================================= ============== ===========
 
 The 10,000-cycle window has a standard error of about 0.011 hits a cycle
