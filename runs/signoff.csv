@@ -1,9 +1,10 @@
 name,figure,value
-atc_bank,bench_hit_latency_cycles,9
-atc_bank,bench_hits_per_cycle,3.671
-atc_bank,bench_hits_per_cycle_page_runs,1.581
-atc_bank,bench_workload_end_ns,4144
-atc_bank,bench_workload_start_ns,2144
+atc_bank,bench_hit_latency_cycles,10
+atc_bank,bench_hit_latency_load_max_cycles,34
+atc_bank,bench_hits_per_cycle,3.672
+atc_bank,bench_hits_per_cycle_page_runs,1.769
+atc_bank,bench_workload_end_ns,12810
+atc_bank,bench_workload_start_ns,2810
 atc_bank,cell_area_um2,3701.35
 atc_bank,core_area_um2,18376.6
 atc_bank,die_area_um2,18969.2
