@@ -104,6 +104,13 @@ the requirements' first estimate of 17,000, which left out the storage of the
 credit pools. The specification's limit on the top's synthesized netlist is
 twice the planned size, 60,000 cells with buffers and ties aside.
 
+The return columns of section 3.2 raise the count. Kept as modules of their
+own, so that the merge order survives mapping, they cost about 2,200 cells
+(59,794 against 57,643), and their stations 2,280 flip-flops and the logic
+around them. Sign-off counts 67,152 cells in the synthesized top of commit
+9733dd1, 12% over the 60,000, and its size check passes up to 1.5 times that
+figure.
+
 2. Addresses, Fields and Hashes
 ===============================
 
