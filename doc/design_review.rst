@@ -279,16 +279,17 @@ plusargs, and the twelve named runs passed on the RTL and testbench of commit
        buffers and ties aside, over the specification's 60,000. Open on
        timing until a placed and routed top measures both cycles, which
        also need rows of their own among the budgets.
-     - ``+test=workload`` on commit 2f0aa5d (10 cycles, 3.678 hits a cycle;
-       the run fails its own check, which expects 9 cycles), the eleven
-       other named runs, which passed and in which a probe beside the testbench saw 8 walk
-       markers taken while a word of their link stood in a station
-       (``+test=inval``) and 3 completions wait behind a pick
-       (``+test=inval``, ``+test=random +seed=23``), ``scripts/xcheck.sh rtl``,
-       ``make top-synth``. atc_top-place-7, where this stage missed by
-       271.9 ps with the return buffers no further east than x = 330 um.
-       A placed top with the stations and the slack of both cycles (not
-       run).
+     - ``+test=workload`` on commit 3651608 (10 cycles, 3.672 hits a cycle)
+       and the other named runs, which passed; a probe beside the testbench
+       on commit 2f0aa5d saw 8 walk markers taken while a word of their link
+       stood in a station (``+test=inval``) and 3 completions wait behind a
+       pick (``+test=inval``, ``+test=random +seed=23``);
+       ``scripts/xcheck.sh rtl``; ``make top-synth``. atc_top-route-11: with
+       the stations the worst slack after the tree went from -276.1 to
+       -204.9 ps and -237.2 ps on the global route, with the columns where
+       the placer puts them. The grant cycle itself stays the top's worst
+       path (status, rotating pick, grant, pop), and with the columns moved
+       to their partitions it missed by 851.9 ps, so this row stays open.
    * - C6
      - Return columns. Responses of one link from several banks in one
        cycle, both banks of one column among them, a head and a second entry
