@@ -54,13 +54,13 @@ commit behind it. Every miss stands in `signoff/pending`.
 | Management clock, 250 MHz | met | setup +1,317.2 ps at SS; hold +1.6 ps at FF (flat timing) | atc_top-route-10 | b7fafaa |
 | Bank utilization | 52% | 53.7% routed | atc_bank-route-9 | c5663a7 |
 | SLVT share per level | at most 25% | bank 11.6% routed (atc_bank-route-8), top 12.7% after the tree (atc_top-route-11, run A) | atc_bank-route-8, atc_top-route-11 | 810f109, b966eda |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | bank 26 of 30, 17 of 20 (atc_bank-route-9); top in CI | `signoff --only mutants` | 3651608 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20 (CI on a clean clone); bank 26 of 30, 17 of 20 (atc_bank-route-9) | `signoff --only mutants` | 66d8c58, 3651608 |
 | Bank setup and hold, routed, SS and FF | 0 | -38.9 ps, +8.0 ps | atc_bank-route-9 | c5663a7 |
 | Bank static drop | 1% | 0.86% | atc_bank-route-9 | c5663a7 |
-| Line and branch coverage | 90% | bank 100% and 100% (atc_bank-route-9); top in CI | atc_bank-route-9 | 3651608 |
+| Line and branch coverage | 90% | top 100% and 100% (CI on a clean clone), bank 100% and 100% (atc_bank-route-9) | `signoff --only coverage` | 66d8c58, 3651608 |
 | Static IR drop, both levels added | 3% per rail | 2.38% (bank 0.86%, top 1.52% in atc_top-route-10), summed from the two sign-off logs; `make ir-split` has not run on these figures | atc_bank-route-8, atc_top-route-10 | 810f109, b7fafaa |
 | Bank power, workload activity | none | 52.4 mW (45.0 mW in the SRAMs) | atc_bank-route-9 | c5663a7 |
-| CI time | about 20 minutes | 1,117 s | ci-time-1 | 028cf3f |
+| CI time | about 20 minutes | 842 s on a clean clone with an empty HOME beside a detailed route (1,117 s in ci-time-1) | `.ci/run` | 66d8c58 |
 | Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank FAIL (25 checks pass; slack, electrical and clocks open), top not run on the current RTL, flat timing not run on it | atc_bank-route-9 | 3651608 |
 
 Cell counts: the routed bank has 24,228 cells (19,972 logic cells in its
