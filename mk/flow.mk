@@ -152,9 +152,9 @@ eco:
 # Top level
 # ------------------------------------------------------------------------------
 TOP_DIR     := build/atc_top
-# The top's ECO stage is off while its detailed route does not converge: the
-# ECO's own detailed route would run the router's full 64 iterations
-# (flow/atc_top/config.mk, DETAILED_ROUTE_END_ITERATION)
+# The top's ECO stage stays off until the return arbitration, which misses
+# setup by 237.2 ps on the global route (atc_top-route-11), is redesigned;
+# sizing and buffers on the routed top are not expected to close that loop
 TOP_ECO     := 0
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
 TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))

@@ -164,16 +164,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # kit has no antenna rules, and the repair after detailed routing stays.
 export SKIP_ANTENNA_REPAIR = 1
 
-# Detailed routing stops after the router's iterations 0 and 1 (the bound
-# is the last iteration's index). On the top placed at a density of 0.70 the
-# first iteration took 22 to 32 minutes and left 107,723 and 176,653
-# violations, most of them on M2 to M4 in the spine (atc_top-route-5, -6);
-# the second and third left 114,717 and 114,635, at about 25 minutes each.
-# Nearly all of them lie in the spine between x = 150 and 200 um
-# (atc_top-route-7). The top is routed this way so that every later check
-# has a figure; the congestion itself is for the floorplan and placement to
-# solve.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing runs to its end. With the return columns and the taller
+# spine it left 40,591, 7,847, 6,554, 247, 6, 3 and then no violations, in
+# 49 minutes on 8 threads (atc_top-route-11); the earlier floorplan had left
+# 114,635 after three iterations (atc_top-route-7).
 
 # Setup repair after the tree had not ended after an hour on the worst tenth
 # of the top's endpoints (atc_top-cts-4). The top's tree is therefore not
