@@ -3,8 +3,8 @@ atc_top-route-11: return columns and the designed clock tree to global route
 
 Three top runs went from the taller spine's floorplan through the designed
 clock tree (feed, spine trunk, column taps and branch balance, atc_top-cts-7)
-to global routing, each in a scratch folder at 4 threads with the bank views
-of atc_bank-route-8. Timing after the tree is on placement estimates, and on
+to global routing, each in a scratch folder at 4 threads, runs A and B with
+the bank views of atc_bank-route-8 and run C with those of atc_bank-route-9. Timing after the tree is on placement estimates, and on
 global routing with the clock nets' own routes. The runs differ in the RTL
 and in where the return columns stand.
 
@@ -76,7 +76,28 @@ in run C. The stations of run C took the worst slack from -276.1 to
 is the arbitration loop itself (status, pick, grant, pop in one cycle),
 which the specification's section 11.1 now names as the top's critical path.
 
+Detailed routing
+----------------
+
+Run C's global route was routed in detail with no iteration bound, at 8
+threads. It converged in seven iterations and 49 minutes, with no antenna
+violation::
+
+    [INFO DRT-0199]   Number of violations = 40591.
+    [INFO DRT-0199]   Number of violations = 7847.
+    [INFO DRT-0199]   Number of violations = 6554.
+    [INFO DRT-0199]   Number of violations = 247.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+atc_top-route-10 had left 30,294 violations after two iterations, and
+atc_top-route-7 114,635 after three. The flow then filled, wrote the final
+database and the GDS (the flow's own drop estimate: 1.90%). The routed
+picture is ``runs/atc_top-route.png``. The flow's bound of two iterations is
+lifted (flow/atc_top/config.mk).
+
 Not run here: repair of setup after the tree or the global route (both
-off), detailed routing of runs A and B, sign-off. Run C's detailed route was
-started with no iteration bound after this record was written; its figures
-are added below if it ends in time.
+off), detailed routing of runs A and B. Sign-off of run C is recorded in
+atc_top-route-11-signoff.

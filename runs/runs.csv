@@ -52,5 +52,5 @@ atc_scan-stitch-1,2026-12-25,3e0c6ec,atc_bank,detailed placement of the bank and
 atc_top-cts-7,2026-12-25,b657fbc,atc_top,clock tree with own trunk and branch balance (bulk hold; no repair),-0.2228,-477.1,0.0031,not routed,not routed,-,-
 atc_bank-corr-1,2026-12-25,16e1b09,atc_bank,ECO of three extracted rounds on the atc_bank-route-8 database (sign-off slack and electrical only),-0.0362,-2.171,0.0079,0,0,-,-
 atc_top-place-10,2026-12-25,f4ebff9,atc_top,placement in scratch folders: spine 63.45 um; return columns; regions after global placement (1,104 nets at cut 0|1 against 2,117),-,-,-,not routed,not routed,-,-
-atc_top-route-11,2026-12-25,9733dd1,atc_top,global route in scratch folders (return columns with stations; designed clock tree; regions tried and dropped),-0.2372,-,-0.0098,0,not routed,-,-
+atc_top-route-11,2026-12-25,9733dd1,atc_top,GDS in a scratch folder (return columns with stations; designed clock tree; regions tried and dropped; detailed route converged),-0.2372,-,-0.0098,0,0,-,-
 atc_bank-route-9,2026-12-25,c5663a7,atc_bank,GDS with ECO in three rounds and sign-off (chain ends mended),-0.0389,-1.463,0.0080,0,0,3694,24228
