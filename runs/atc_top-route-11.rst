@@ -98,6 +98,61 @@ database and the GDS (the flow's own drop estimate: 1.90%). The routed
 picture is ``runs/atc_top-route.png``. The flow's bound of two iterations is
 lifted (flow/atc_top/config.mk).
 
+Sign-off
+--------
+
+Run C's final database, GDS and synthesized netlist were copied into the
+build folder and signed off with every check that does not compare the RTL
+(``signoff run --only`` without bench, coverage, mutants, gatesim, equiv,
+rtl and record): the RTL had moved on by one fix of the INJECT register's
+read-back after this netlist was synthesized. DRC ran in a run of its own.
+The bank's views and sign-off run are those of atc_bank-route-9::
+
+    FAIL  crossings    7 of 8 items passed
+        fail pending/*: nothing fails under the pending row atc_top:crossings: remove the row
+    FAIL  routing      6 of 7 items passed
+        fail pending/*: nothing fails under the pending row atc_top:routing: remove the row
+    FAIL  lvs          7 of 8 items passed
+        fail pending/*: nothing fails under the pending row atc_top:lvs: remove the row
+    FAIL  clocks       16 of 17 items passed
+        fail pending/*: nothing fails under the pending row atc_top:clocks: remove the row
+    OPEN  slack        26 of 33 items passed
+        fail setup/func/SS: -0.25609 ns (at least 0), g_column[0].u_column/g_row[1].u_return.g_entry[0].stored[74]$_DFF_P_/QN
+        to g_column[3].u_column/g_row[0].u_return.g_entry[5].u_gate.u_icg/ENA; 4487 of 43682 endpoints miss, by 460.4 ns in all
+        fail output_setup/func/SS: -0.11551 ns (at least 0), u_reset_tree.west_port_q$_DFF_PN0_/QN to xreq_valid[0]
+        fail hold/func/FF: -0.0055 ns (at least 0), ...u_return.in_data[52]$_DFF_P_/QN to ...g_entry[0].up_two[52]$_DFF_P_/D
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 97 pins over; worst _65191_/A 1.81 ns (at most 0.32)
+    PASS  ir           2 of 2 items passed
+    SIGNOFF FAIL atc_top (not signed off): 14 passed; failed: crossings, routing, lvs, clocks, goals;
+    open: slack, electrical, levels
+
+Crossings, routing, LVS and clocks now pass, and their pending rows, which
+had made them fail, are removed. The following table compares the top's
+sign-off figures.
+
+=============================== ================== ==================
+Figure                          atc_top-route-10   atc_top-route-11
+=============================== ================== ==================
+Detailed-route violations       30,294 (stopped)   0
+Shorts (LVS)                    893                0
+Setup WNS at SS (endpoints)     -462.4 ps (8,989)  -256.1 ps (4,487)
+Setup TNS at SS                 -1,383 ns          -460.4 ns
+Hold WNS, SS / FF               -95.2 / -48.7 ps   met / -5.5 ps
+Port-register skew at SS        143 ps             within 50 ps
+Slew pins at SS                 1,433              97
+Static drop                     1.52%              1.51%
+Cells placed                    79,836             82,017
+=============================== ================== ==================
+
+The project's own checks on these databases: the layout check passes (SLVT
+9.9%), the drop split passes (0.86% + 1.51% = 2.37% against 3%), and the
+four-state check of the final netlists still finds scan_out[0] unknown in
+both reset orders. Flat timing does not run: OpenSTA finds none of the nets
+of the kept column modules that the top's SPEF names (316,504 warnings),
+and the script fails on them. The scan shift through every chain was
+started and had not ended when this record was written. The DRC run had
+written 151 of 436 windows.
+
 Not run here: repair of setup after the tree or the global route (both
-off), detailed routing of runs A and B. Sign-off of run C is recorded in
-atc_top-route-11-signoff.
+off), detailed routing of runs A and B, the checks that compare the RTL.
