@@ -97,6 +97,21 @@ fi
 # constraint shows only as a warning
 expected='^Warning 1212'
 
+# The top keeps each return column as a module, and the layout names its
+# cells and nets g_column[c].u_column/NAME. The timer reads that slash as a
+# hierarchy divider and found none of those nets of the SPEF (316,504
+# warnings), so run-time copies of the top's netlist and SPEFs name them
+# g_column[c].u_column.NAME instead.
+mkdir -p "$out/renamed"
+sed 's#\(u_column\)/#\1.#g' "$top/layout/final.v" > "$out/renamed/atc_top.v"
+for corner in $corners; do
+    if [ ! -r "$top/parasitics/$corner.spef" ]; then
+        echo "FAIL: missing file $top/parasitics/$corner.spef"
+        exit 1
+    fi
+    sed 's#\(u_column\)/#\1\\.#g' "$top/parasitics/$corner.spef" > "$out/renamed/atc_top.$corner.spef"
+done
+
 status=0
 summary=()
 for corner in $corners; do
@@ -107,8 +122,8 @@ for corner in $corners; do
         echo "== $corner $mode: $log"
         set +e
         FLAT_CORNER=$corner FLAT_MODE=$mode \
-        FLAT_TOP_NETLIST=$top/layout/final.v FLAT_BANK_NETLIST=$bank/layout/final.v \
-        FLAT_TOP_SPEF=$top/parasitics/$corner.spef FLAT_BANK_SPEF=$bank/parasitics/$corner.spef \
+        FLAT_TOP_NETLIST=$out/renamed/atc_top.v FLAT_BANK_NETLIST=$bank/layout/final.v \
+        FLAT_TOP_SPEF=$out/renamed/atc_top.$corner.spef FLAT_BANK_SPEF=$bank/parasitics/$corner.spef \
         FLAT_SDC=constraints/atc_top.$mode.sdc FLAT_SCRATCH=$out \
         FLAT_NO_PARASITICS=$no_parasitics FLAT_IDEAL_CLOCKS=$ideal_clocks \
         FLAT_PERIOD_SCALE=$period_scale FLAT_MEASURE_CLOCKS=$measure \
