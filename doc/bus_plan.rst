@@ -117,16 +117,14 @@ end (section 7).
 
 .. include:: generated/bus_routes.rst
 
-Run atc_top-route-10 was built on the earlier floorplan, with a 49.95 um
-spine, and on the RTL before the return columns, when each bank's return
-buffer stood beside its partition and every link's select over the eight
-buffers crossed the spine. Its detailed route stopped after two iterations
-with 30,294 violations, so its wires stand where the router left them. On
-that database the return path is the bus that crowds the spine. Its cones
-cross the centre of column 1 with about three times the wires of the request
-buses at their worst cut. The return columns replace those selects with one
-return word and one ATS word for each link at each cut (MASHHAD-ATC
-Specification, section 11.1).
+The tables come from atc_top-route-11, built on the 63.45 um spine from the
+RTL with the return columns and their stations, whose detailed route ended
+with no violations. Each column merges its two banks' share of every link's
+return and ATS words, so one return word and one ATS word of each link cross
+each cut (MASHHAD-ATC Specification, section 11.1). The earlier
+atc_top-route-10, on the old floorplan and RTL, had carried every bank's head
+entries to the west end, and its return cones crossed the centre of column 1 with about three
+times the wires of the request buses at their worst cut.
 
 3. Repeaters and Feedthroughs
 =============================
@@ -139,9 +137,8 @@ wire over a partition.
 
 .. include:: generated/bus_repeaters.rst
 
-The repeaters and logic of the return path on atc_top-route-10 include each
-old return buffer's own wiring and every link's select, so they overstate the
-merged path of the current RTL.
+The return path's repeaters and logic include the column modules' own
+buffers and selects, since its cones start at the return buffers' registers.
 
 4. Routed Slack
 ===============
@@ -157,17 +154,13 @@ the top for an output.
 The port paths of the partition start and end at registers, so none of these
 figures passes through an SRAM's typical-only timing view.
 
-On atc_top-route-10 the request buses miss setup at the slow corner in
-column 0 (banks 0 and 4), the farthest from the issue registers at the east
-end. The fill and walk bus misses in columns 1 to 3, away from the fill
-arbiter at the west end, and the return path misses in every column on the
-selects that then crossed the spine. Part of the loss is skew between the two
-levels' clock trees. At the slow corner in the functional mode the top's
-registers are clocked between 403.7 and 654.0 ps after the clock pin and the
-partitions' registers between 686.2 and 844.5 ps, so a path from a late top
-register into an early partition has the least room. No hold repair ran
-after the top's global route, since its ECO stage is off, and the hold misses
-at the fast corner stand as routed.
+On atc_top-route-11 the request buses miss setup at the slow corner in
+banks 0, 4 and 5 (worst -260.6 ps at bank 4), and the fill and walk bus in
+banks 3 and 7 (worst -193.0 ps), at the ends of the spine away from the issue
+registers and the fill arbiter. No repair ran after the top's tree or global
+route, since its repairs are off while the return arbitration misses. Hold
+misses by 5.5 ps at the fast corner on 21 endpoints inside the return
+buffers.
 
 5. Partition Budgets
 ====================
@@ -183,11 +176,9 @@ Flat slack covers both sides of a pin. A confirmed budget therefore shows
 that the split works in the assembled block, not how much of its share each
 side used.
 
-On atc_top-route-10 flat timing confirms the return buses' budget (``rsp_*``)
-in every placement, corner and mode, and every budget in the shift mode at
-the slow corner. It does not confirm the setup budgets of ``req_*``,
-``fil_*``, ``crd_*`` and ``evt_*`` at the slow corner, nor the setup budget of
-``req_*`` and the hold budgets of ``req_*`` and ``fil_*`` at the fast corner.
+On atc_top-route-11 flat timing confirms every budget in both modes and at
+both corners except the setup budgets of ``req_*`` (banks 0, 4 and 5) and
+``fil_*`` (banks 3 and 7) at the slow corner.
 
 6. Hit Latency under Sustained Load
 ===================================
@@ -224,7 +215,7 @@ into ``doc/generated``, from two sources:
 the script, which must be told the runs that made the databases::
 
     make flat-timing
-    make bus-plan TOP_RUN=atc_top-route-10 BANK_RUN=atc_bank-route-8
+    make bus-plan TOP_RUN=atc_top-route-11 BANK_RUN=atc_bank-route-9
 
 The script fails, and writes nothing, when a report or log is missing, when a
 section, bus group, placement or column is absent or a line cannot be read,

@@ -148,11 +148,22 @@ Cells placed                    79,836             82,017
 The project's own checks on these databases: the layout check passes (SLVT
 9.9%), the drop split passes (0.86% + 1.51% = 2.37% against 3%), and the
 four-state check of the final netlists still finds scan_out[0] unknown in
-both reset orders. Flat timing does not run: OpenSTA finds none of the nets
-of the kept column modules that the top's SPEF names (316,504 warnings),
-and the script fails on them. The scan shift through every chain was
-started and had not ended when this record was written. The DRC run had
-written 151 of 436 windows.
+both reset orders, and the scan shift passes through every chain (bank 2 of
+2, top 20 of 20). Flat timing first found none of the nets of the kept
+column modules that the top's SPEF names (316,504 warnings), because the
+timer took the slash in g_column[c].u_column/NAME for a hierarchy divider;
+it now reads copies with those names renamed (scripts/flat_timing.sh) and
+gives, with the bank in its eight places::
+
+    SS func    setup  -260.6 ps (5,239 endpoints)   hold  +1.8 ps
+    SS shift   setup  +689.8 ps                     hold  +1.8 ps
+    FF func    setup   +81.2 ps                     hold  -5.5 ps (21 endpoints)
+    FF shift   setup  +837.0 ps                     hold  -5.5 ps (21 endpoints)
+
+The partition budgets that flat timing does not confirm are the setup
+budgets of ``req_*`` in banks 0, 4 and 5 (worst -260.6 ps) and of ``fil_*``
+in banks 3 and 7 (worst -193.0 ps) at SS (doc/generated/partition_budgets.rst).
+The DRC run had written 151 of 436 windows when this record was written.
 
 Not run here: repair of setup after the tree or the global route (both
 off), detailed routing of runs A and B, the checks that compare the RTL.

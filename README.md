@@ -37,8 +37,8 @@ head status through the link queues' arbiters to every column's entry
 enables in one cycle, and 97 pins miss the slew limit at SS, with no repair
 after the tree. That run (atc_top-route-11) was made in a scratch folder
 from the RTL of commit 9733dd1 with the bank of atc_bank-route-9. Flat
-timing does not run on it, because the timer finds none of the nets of the
-kept column modules in the top's SPEF. The RTL freeze of commit 4620d3e was
+timing across both levels gives setup -260.6 ps at SS and hold -5.5 ps at FF,
+and the scan shift passes through every chain. The RTL freeze of commit 4620d3e was
 reopened for the return path, and the outline stands. The table gives each
 target of the specification against the measured figure and the run and
 commit behind it. Every miss stands in `signoff/pending`.
@@ -54,7 +54,7 @@ commit behind it. Every miss stands in `signoff/pending`.
 | Top setup and hold WNS, routed, SS and FF | 0 | setup -256.1 ps at SS (4,487 endpoints), hold -5.5 ps at FF (22 endpoints), no repair after the tree | atc_top-route-11 | 9733dd1 |
 | Top detailed-route violations | 0 | 0 after seven iterations; LVS passes | atc_top-route-11 | 9733dd1 |
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 67,152 | `signoff --only size` | 9733dd1 |
-| Management clock, 250 MHz | met | setup +1,317.2 ps at SS; hold +1.6 ps at FF (flat timing) | atc_top-route-10 | b7fafaa |
+| Management clock, 250 MHz | met | setup +689.8 ps at SS in flat timing; its hold is not reported apart from the block's worst (-5.5 ps at FF, on clk) | atc_top-route-11 | 9733dd1 |
 | Bank utilization | 52% | 53.7% routed | atc_bank-route-9 | c5663a7 |
 | SLVT share per level | at most 25% | bank 11.6% routed (atc_bank-route-8), top 9.9% routed (layout check) | atc_bank-route-8, atc_top-route-11 | 810f109, 9733dd1 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20 (CI on a clean clone); bank 26 of 30, 17 of 20 (atc_bank-route-9) | `signoff --only mutants` | 66d8c58, 3651608 |
@@ -64,7 +64,7 @@ commit behind it. Every miss stands in `signoff/pending`.
 | Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-9, atc_top-route-11 | c5663a7, 9733dd1 |
 | Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top 452.0 mW with its eight banks | atc_bank-route-9, atc_top-route-11 | c5663a7, 9733dd1 |
 | CI time | about 20 minutes | 842 s on a clean clone with an empty HOME beside a detailed route (1,117 s in ci-time-1) | `.ci/run` | 66d8c58 |
-| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank FAIL (25 checks pass; slack, electrical and clocks open); top FAIL (14 checks pass, slack and electrical open, DRC without a verdict, checks against the RTL not run); flat timing does not run | atc_bank-route-9, atc_top-route-11 | 3651608, 9733dd1 |
+| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank FAIL (25 checks pass; slack, electrical and clocks open); top FAIL (14 checks pass, slack and electrical open, DRC without a verdict, checks against the RTL not run); flat timing fails (setup -260.6 ps at SS, hold -5.5 ps at FF) | atc_bank-route-9, atc_top-route-11 | 3651608, 9733dd1 |
 
 Cell counts: the routed bank has 24,228 cells (19,972 logic cells in its
 synthesized netlist, atc_bank-route-9). Sign-off counts 67,152 cells in the
