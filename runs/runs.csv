@@ -51,6 +51,9 @@ atc_top-route-10,2026-12-25,b7fafaa,atc_top,GDS; views and sign-off on an unconv
 atc_scan-stitch-1,2026-12-25,3e0c6ec,atc_bank,detailed placement of the bank and restitch of the top (chain ends tested against the reset tree and the synchronizers),-,-,-,-,-,-,-
 atc_top-cts-7,2026-12-25,b657fbc,atc_top,clock tree with own trunk and branch balance (bulk hold; no repair),-0.2228,-477.1,0.0031,not routed,not routed,-,-
 atc_bank-corr-1,2026-12-25,16e1b09,atc_bank,ECO of three extracted rounds on the atc_bank-route-8 database (sign-off slack and electrical only),-0.0362,-2.171,0.0079,0,0,-,-
-atc_top-place-10,2026-12-25,f4ebff9,atc_top,placement in scratch folders: spine 63.45 um; return columns; regions after global placement (1,104 nets at cut 0|1 against 2,117),-,-,-,not routed,not routed,-,-
+atc_top-place-10,2026-12-25,f4ebff9,atc_top,"placement in scratch folders: spine 63.45 um; return columns; regions after global placement (1,104 nets at cut 0|1 against 2,117)",-,-,-,not routed,not routed,-,-
 atc_top-route-11,2026-12-25,9733dd1,atc_top,GDS in a scratch folder (return columns with stations; designed clock tree; regions tried and dropped; detailed route converged),-0.2372,-,-0.0098,0,0,-,-
 atc_bank-route-9,2026-12-25,c5663a7,atc_bank,GDS with ECO in three rounds and sign-off (chain ends mended),-0.0389,-1.463,0.0080,0,0,3694,24228
+ci-time-1,2026-12-25,8ffbaa5,both,"landing checks on a clean clone in three lanes (1,117 s against 2,158 s)",-,-,-,-,-,-,-
+atc_bank-check-rows,2026-12-25,4cc4f84,atc_bank,floorplan check on the global placement (a row over a tag SRAM fails it),-,-,-,-,-,-,-
+atc_top-bench-1,2026-12-25,f1ac2e0,atc_top,testbench on RTL: workload after Interface Specification 9.2 (3.674 hits a cycle; worst latency under load 33 cycles; INJECT read-back fault found),-,-,-,-,-,-,-
