@@ -61,6 +61,7 @@
       "rtl/top/atc_reg_mgmt.sv",
       "rtl/top/atc_request_select.sv",
       "rtl/top/atc_reset_tree.sv",
+      "rtl/top/atc_return_arbiter.sv",
       "rtl/top/atc_return_buffer.sv",
       "rtl/top/atc_return_column.sv",
       "rtl/top/atc_top.sv",

@@ -610,8 +610,9 @@ module atc_tb;
         bit     in_window;
     } hit_record_t;
 
-    // East input register to west output register, stations included
-    localparam int IDLE_LATENCY = 10;
+    // East input register to west output register, with the stations and
+    // the registered return grant
+    localparam int IDLE_LATENCY = 11;
     localparam int LATENCY_BINS = 64;
 
     bit          load_watch    = 0;

@@ -119,12 +119,13 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 # tree on the same placement, the port registers spread 15.0 ps from their
 # mean at SS instead of 89.0, and the partitions' registers stand 5 to 8 ps
 # after the top's instead of 179 to 202 (atc_top-cts-7). Timing repair runs
-# in the hook after the SDC is read again with the tree built.
+# in the hook after the SDC is read again with the tree built, setup last
+# (flow/atc_top/clock_tree_post.tcl).
 export CTS_ARGS = -sink_clustering_enable -root_buf BUFx24_ASAP7_75t_L \
                   -buf_list BUFx12_ASAP7_75t_L -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree_pre.tcl
-export POST_CTS_TCL           = $(COMMON_FLOW)/clock_tree_post.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/clock_tree_post.tcl
 export ATC_BALANCE_TCL        = $(TOP_FLOW)/clock_tree_balance.tcl
 export ATC_SDC                = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 6
@@ -133,10 +134,10 @@ export HOLD_SLACK_MARGIN      = 6
 # above delays the free registers as a group.
 export ATC_FREE_BRANCHES      = 0
 
-# After the tree about 8,300 endpoints missed, most on the partitions' port
-# budgets, and repairing all of them had not ended after 20 minutes. The
-# repair at each stage works on the worst tenth; the rest is left to the ECO.
-export TNS_END_PERCENT        = 10
+# Every missing endpoint is repaired. With the grant loop in one cycle, about
+# 8,300 endpoints missed after the tree, and repairing all of them had not
+# ended after 20 minutes; the registered grants leave the repair a few.
+export TNS_END_PERCENT        = 100
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -169,23 +170,33 @@ export SKIP_ANTENNA_REPAIR = 1
 # 49 minutes on 8 threads (atc_top-route-11); the earlier floorplan had left
 # 114,635 after three iterations (atc_top-route-7).
 
-# Setup repair after the tree had not ended after an hour on the worst tenth
-# of the top's endpoints (atc_top-cts-4). The top's tree is therefore not
-# repaired in its own step; hold is mended in bulk after the tree
-# (flow/common/hold_bulk.tcl), on placement estimates, where the resizer's
-# repair faced 7,992 endpoints at about 2 s an iteration (atc_top-route-4).
+# The shared tree step's own repair stays off: it would run the resizer's
+# hold repair ahead of the bulk hold cells, and that repair faced 7,992
+# endpoints at about 2 s an iteration (atc_top-route-4). Hold is mended in
+# bulk after the tree (flow/common/hold_bulk.tcl), on placement estimates,
+# and the top's hook then repairs setup and the hold left over.
 export ATC_CTS_REPAIR               = 0
 export ATC_BULK_HOLD                = 1
-# The ECO on the routed top (off while its detailed route does not converge,
-# mk/flow.mk TOP_ECO) would leave setup as it stands
-export ATC_ECO_SETUP                = 0
 
-# The top's global route goes to detailed routing unchanged: after the
-# router's extra iterations, each pass of hold cells on global-route
-# parasitics, with its incremental route, took 45 to 75 minutes
-# (flow/atc_top/global_route_post.tcl).
+# The top's global route gets no hold cells: after the router's extra
+# iterations, each pass of hold cells on global-route parasitics, with its
+# incremental route, took 45 to 75 minutes (flow/atc_top/global_route_post.tcl).
+# Slew and capacitance are repaired there, since 97 pins at SS missed the
+# slew limit without it (atc_top-route-11).
 export POST_GLOBAL_ROUTE_TCL        = $(TOP_FLOW)/global_route_post.tcl
-export ATC_GRT_REPAIR_DESIGN        = 0
+export ATC_GRT_REPAIR_DESIGN        = 1
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# One round on the routed top (mk/flow.mk TOP_ECO), timed on its own
+# extraction, with the bank's margins for hold, slew and capacitance
+export ATC_ECO_SETUP    = 1
+export ECO_ROUNDS       = 1
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 8
+export ECO_SLEW_MARGIN  = 10
+export ECO_CAP_MARGIN   = 10
 
 # ------------------------------------------------------------------------------
 # Finishing

@@ -1,25 +1,17 @@
 // ============================================================================
-// atc_link_queue.sv: return arbiter, link queue and west output
+// atc_link_queue.sv: link queue and west output
 // ============================================================================
 
 module atc_link_queue
     import atc_pkg::*;
-#(
-    parameter int LINK      = 0,
-    parameter int NUM_BANKS = 8
-) (
+(
     input  logic                            clk,
     input  logic                            rst_n,
     input  logic                            port_rst_n,
     input  logic                            test_enable,
 
-    // Two oldest entries of each return buffer
-    input  logic [NUM_BANKS-1:0]            head_valid,
-    input  logic [NUM_BANKS-1:0][1:0]       head_link,
-    output logic [NUM_BANKS-1:0]            head_grant,
-    input  logic [NUM_BANKS-1:0]            next_valid,
-    input  logic [NUM_BANKS-1:0][1:0]       next_link,
-    output logic [NUM_BANKS-1:0]            next_grant,
+    // Registered grant of this link, taken by the columns in this cycle
+    input  logic                            granted,
 
     // Granted entry from the column stations, a cycle after its grant
     input  logic [71:0]                     push_data,
@@ -35,10 +27,6 @@ module atc_link_queue
     output logic [5:0]                      sent_count
 );
 
-    logic [NUM_BANKS-1:0] head_request;
-    logic [NUM_BANKS-1:0] next_request;
-    logic [NUM_BANKS-1:0] after_last;
-    logic                 granted;
     logic                 push_q;
     logic [71:0]          queue_head;
     logic                 queue_empty;
@@ -47,56 +35,6 @@ module atc_link_queue
     logic                 load;
     logic                 output_clk;
     logic                 transfer;
-
-    // ------------------------------------------------------------------------
-    // Return arbiter
-    // ------------------------------------------------------------------------
-    // First entries go before second entries, each in rotating bank order.
-    // Taking a second entry keeps one bank's first entry for another link
-    // from holding up this link. The mask of banks after the last grant is
-    // registered, so the pick starts from flops.
-    // Bit b is set when any bit below b is set
-    function automatic logic [NUM_BANKS-1:0] any_below(input logic [NUM_BANKS-1:0] bits);
-        logic [NUM_BANKS-1:0] below;
-        below[0] = 1'b0;
-        for (int b = 1; b < NUM_BANKS; b++) begin
-            below[b] = below[b-1] | bits[b-1];
-        end
-        return below;
-    endfunction
-
-    function automatic logic [NUM_BANKS-1:0] first_set(input logic [NUM_BANKS-1:0] request);
-        return request & ~any_below(request);
-    endfunction
-
-    function automatic logic [NUM_BANKS-1:0] rotate_pick(
-        input logic [NUM_BANKS-1:0] request,
-        input logic [NUM_BANKS-1:0] after
-    );
-        logic [NUM_BANKS-1:0] upper;
-        upper = request & after;
-        if (upper != '0) begin
-            return first_set(upper);
-        end
-        return first_set(request);
-    endfunction
-
-    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_request
-        assign head_request[b] = head_valid[b] & (head_link[b] == 2'(LINK));
-        assign next_request[b] = next_valid[b] & (next_link[b] == 2'(LINK));
-    end
-
-    assign head_grant = rotate_pick(head_request, after_last);
-    assign next_grant = (|head_request) ? '0 : rotate_pick(next_request, after_last);
-    assign granted    = (|head_request) | (|next_request);
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            after_last <= '0;
-        end else if (granted) begin
-            after_last <= any_below(head_grant | next_grant);
-        end
-    end
 
     // ------------------------------------------------------------------------
     // Link queue
@@ -162,9 +100,9 @@ module atc_link_queue
     // ------------------------------------------------------------------------
     // The drain count follows the registered transfer, because the west
     // ready input arrives too late for its adder. An invalidation completion
-    // can therefore wait one cycle longer for the drain. Grants are counted
-    // at once, while their words still stand in the columns, so a walk
-    // marker taken behind a grant finds that response counted.
+    // can therefore wait one cycle longer for the drain. A grant is counted
+    // in the cycle that its column takes the entry, before the word reaches
+    // the queue, so a walk marker taken behind it finds that response counted.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             release_pulse <= 1'b0;

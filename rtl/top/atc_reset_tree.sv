@@ -3,7 +3,8 @@
 // ============================================================================
 
 module atc_reset_tree #(
-    parameter int NUM_BANKS = 8
+    parameter int NUM_BANKS = 8,
+    parameter int NUM_LINKS = 4
 ) (
     input  logic                 clk,
     input  logic                 mgmt_clk,
@@ -13,7 +14,7 @@ module atc_reset_tree #(
 
     // Core domain
     output logic                 east_async_rst_n,
-    output logic                 west_async_rst_n,
+    output logic [NUM_LINKS-1:0] west_async_rst_n,
     output logic                 east_rst_n,
     output logic                 west_rst_n,
     output logic                 core_handshake_rst_n,
@@ -26,7 +27,6 @@ module atc_reset_tree #(
 
     (* keep *) logic east_sync_n;
     (* keep *) logic west_sync_n;
-    logic west_port_q;
     logic mgmt_in_core_sync_n;
     logic mgmt_sync_n;
     logic core_in_mgmt_sync_n;
@@ -82,21 +82,25 @@ module atc_reset_tree #(
     assign mgmt_async_rst_n = mgmt_sync_n & core_in_mgmt_sync_n;
 
     // ------------------------------------------------------------------------
-    // West port gate
+    // West port gates
     // ------------------------------------------------------------------------
     // The west outputs have 420 ps after their budget, too little for a net
-    // that also reaches the spine. Their gate is therefore a third stage of
-    // its own beside the pins, cleared by the reset pin and released one
-    // cycle after the west synchronizer.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            west_port_q <= 1'b0;
-        end else begin
-            west_port_q <= west_sync_n;
-        end
-    end
+    // that also reaches the spine or spans the west edge. Each link's gate is
+    // therefore a third stage of its own beside that link's pins, cleared by
+    // the reset pin and released one cycle after the west synchronizer.
+    for (genvar l = 0; l < NUM_LINKS; l++) begin : g_west_port
+        (* keep *) logic port_q;
 
-    assign west_async_rst_n = test_mode ? west_sync_n : west_port_q;
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                port_q <= 1'b0;
+            end else begin
+                port_q <= west_sync_n;
+            end
+        end
+
+        assign west_async_rst_n[l] = test_mode ? west_sync_n : port_q;
+    end
 
     // ------------------------------------------------------------------------
     // Registered tree

@@ -21,16 +21,17 @@ module atc_return_buffer
     output logic [1:0]          ats_link,
     output logic [68:1]         ats_data,
 
-    // Two oldest entries
-    output logic                head_valid,
+    // Three oldest entries to the arbiter
+    output logic [2:0]          view_valid,
+    output logic [2:0]          view_marker,
+    output logic [2:0][1:0]     view_link,
     output logic                head_marker,
-    output logic [1:0]          head_link,
+
+    // Takes of the first and second entry, granted a cycle earlier
     output logic [71:0]         head_data,
-    input  logic                head_grant,
-    output logic                next_valid,
-    output logic [1:0]          next_link,
+    input  logic                head_take,
     output logic [71:0]         next_data,
-    input  logic                next_grant
+    input  logic                next_take
 );
 
     localparam int ENTRY_W  = 1 + 2 + 72;
@@ -48,9 +49,14 @@ module atc_return_buffer
     logic [COUNT_W-1:0]                   count;
     logic                                 nonempty;
     logic                                 two_held;
+    logic                                 three_held;
     logic [RETURN_DEPTH-1:0][ENTRY_W-1:0] entry;
     logic [ENTRY_W-1:0]                   view0;
     logic                                 view0_valid;
+    logic [ENTRY_W-1:0]                   view1;
+    logic                                 view1_valid;
+    logic [ENTRY_W-1:0]                   view2;
+    logic                                 view2_valid;
     logic                                 take0;
     logic                                 take1;
     logic [1:0]                           removed;
@@ -89,31 +95,31 @@ module atc_return_buffer
     assign in_entry    = {in_kind == RSP_DONE, in_link, in_data};
 
     // ------------------------------------------------------------------------
-    // Two oldest entries
+    // Three oldest entries
     // ------------------------------------------------------------------------
-    // Entries are kept in arrival order with the oldest in entry 0. While
-    // the buffer is empty the input register stands in for entry 0, so an
-    // uncontended response passes in the cycle that it arrives. The second
-    // entry is offered from its register only, which keeps the input
-    // register off the arbiter path.
+    // Entries are kept in arrival order with the oldest in entry 0, and the
+    // input register stands in for the first free entry, so a response is
+    // offered in the cycle that it arrives. The arbiter grants from this
+    // view with one cycle of delay, and knows which entries its grants in
+    // flight and a marker at the head remove.
     assign view0       = nonempty ? entry[0] : in_entry;
     assign view0_valid = nonempty | in_buffered;
+    assign view1       = two_held ? entry[1] : in_entry;
+    assign view1_valid = two_held | (nonempty & in_buffered);
+    assign view2       = three_held ? entry[2] : in_entry;
+    assign view2_valid = three_held | (two_held & in_buffered);
+
+    assign view_valid  = {view2_valid, view1_valid, view0_valid};
+    assign view_marker = {view2[MARKER], view1[MARKER], view0[MARKER]};
+    assign view_link   = {view2[LINK_LSB +: 2], view1[LINK_LSB +: 2], view0[LINK_LSB +: 2]};
 
     assign head_marker = view0_valid & view0[MARKER];
-    assign head_valid  = view0_valid & ~view0[MARKER];
-    assign head_link   = view0[LINK_LSB +: 2];
     assign head_data   = view0[71:0];
-
-    // The second entry may only pass a first entry of another link, and a
-    // marker waits until it is first.
-    assign next_valid = two_held & ~entry[1][MARKER]
-                      & (entry[1][LINK_LSB +: 2] != entry[0][LINK_LSB +: 2]);
-    assign next_link  = entry[1][LINK_LSB +: 2];
-    assign next_data  = entry[1][71:0];
+    assign next_data   = entry[1][71:0];
 
     // Markers are always taken by their link's invalidation engine
-    assign take0 = head_marker | (head_valid & head_grant);
-    assign take1 = next_valid & next_grant;
+    assign take0 = head_marker | head_take;
+    assign take1 = next_take;
 
     // ------------------------------------------------------------------------
     // Shift
@@ -193,13 +199,15 @@ module atc_return_buffer
     // Flags of the count are registered beside it for the arbiter path
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            count    <= '0;
-            nonempty <= 1'b0;
-            two_held <= 1'b0;
+            count      <= '0;
+            nonempty   <= 1'b0;
+            two_held   <= 1'b0;
+            three_held <= 1'b0;
         end else begin
-            count    <= count_after;
-            nonempty <= (count_after != '0);
-            two_held <= (count_after >= COUNT_W'(2));
+            count      <= count_after;
+            nonempty   <= (count_after != '0);
+            two_held   <= (count_after >= COUNT_W'(2));
+            three_held <= (count_after >= COUNT_W'(3));
         end
     end
 

@@ -19,13 +19,12 @@ module atc_return_column
     // Status to the arbiters at the west end
     output logic [1:0]                       ats_valid,
     output logic [1:0][1:0]                  ats_link,
-    output logic [1:0]                       head_valid,
+    output logic [1:0][2:0]                  view_valid,
+    output logic [1:0][2:0]                  view_marker,
+    output logic [1:0][2:0][1:0]             view_link,
     output logic [1:0]                       head_marker,
-    output logic [1:0][1:0]                  head_link,
-    output logic [1:0]                       next_valid,
-    output logic [1:0][1:0]                  next_link,
 
-    // Grants and sent slot picks from the west end
+    // Registered grants and slot picks from the west end
     input  logic [NUM_LINKS-1:0][1:0]        head_grant,
     input  logic [NUM_LINKS-1:0][1:0]        next_grant,
     input  logic [NUM_LINKS-1:0][1:0]        slot_pick,
@@ -66,15 +65,14 @@ module atc_return_column
             .ats_valid   (ats_valid[r]),
             .ats_link    (ats_link[r]),
             .ats_data    (ats_data[r]),
-            .head_valid  (head_valid[r]),
+            .view_valid  (view_valid[r]),
+            .view_marker (view_marker[r]),
+            .view_link   (view_link[r]),
             .head_marker (head_marker[r]),
-            .head_link   (head_link[r]),
             .head_data   (head_data[r]),
-            .head_grant  (|link_head_grant),
-            .next_valid  (next_valid[r]),
-            .next_link   (next_link[r]),
+            .head_take   (|link_head_grant),
             .next_data   (next_data[r]),
-            .next_grant  (|link_next_grant)
+            .next_take   (|link_next_grant)
         );
     end
 

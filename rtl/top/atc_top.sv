@@ -52,7 +52,7 @@ module atc_top
     // Resets
     // ------------------------------------------------------------------------
     logic                 east_async_rst_n;
-    logic                 west_async_rst_n;
+    logic [NUM_LINKS-1:0] west_async_rst_n;
     logic                 east_rst_n;
     logic                 west_rst_n;
     logic                 core_handshake_rst_n;
@@ -61,7 +61,8 @@ module atc_top
     logic                 mgmt_handshake_rst_n;
 
     atc_reset_tree #(
-        .NUM_BANKS (NUM_BANKS)
+        .NUM_BANKS (NUM_BANKS),
+        .NUM_LINKS (NUM_LINKS)
     ) u_reset_tree (
         .clk                  (clk),
         .mgmt_clk             (mgmt_clk),
@@ -304,21 +305,22 @@ module atc_top
     // Return columns
     // ------------------------------------------------------------------------
     // Column c holds the return buffers and ATS slots of banks c and
-    // c + NUM_COLUMNS. The arbiters stay at the west end and send their
-    // grants east. Each column registers its share of every link's word and
-    // ORs it into the word from its east neighbour, so one word per link
-    // crosses each cut, in the cycle after the grant.
+    // c + NUM_COLUMNS. The arbiters stay at the west end and send registered
+    // grants east, so the status crosses the spine in one cycle and the
+    // grants in the next. Each column registers its share of every link's
+    // word and ORs it into the word from its east neighbour, so one word per
+    // link crosses each cut, in the cycle after the take.
     localparam int NUM_COLUMNS = NUM_BANKS / 2;
 
     logic [NUM_BANKS-1:0]                      ats_valid;
     logic [NUM_BANKS-1:0][1:0]                 ats_link;
-    logic [NUM_BANKS-1:0]                      head_valid;
+    logic [NUM_BANKS-1:0][2:0]                 view_valid;
+    logic [NUM_BANKS-1:0][2:0]                 view_marker;
+    logic [NUM_BANKS-1:0][2:0][1:0]            view_link;
     logic [NUM_BANKS-1:0]                      head_marker;
-    logic [NUM_BANKS-1:0][1:0]                 head_link;
-    logic [NUM_BANKS-1:0]                      next_valid;
-    logic [NUM_BANKS-1:0][1:0]                 next_link;
     logic [NUM_LINKS-1:0][NUM_BANKS-1:0]       head_grant;
     logic [NUM_LINKS-1:0][NUM_BANKS-1:0]       next_grant;
+    logic [NUM_LINKS-1:0]                      granted;
     logic [NUM_LINKS-1:0][NUM_BANKS-1:0]       slot_pick;
     logic [NUM_COLUMNS:0][NUM_LINKS-1:0][71:0] return_word;
     logic [NUM_COLUMNS:0][NUM_LINKS-1:0][68:1] ats_word;
@@ -352,11 +354,10 @@ module atc_top
             .ret_credit       ({fil_ret_credit[UPPER], fil_ret_credit[LOWER]}),
             .ats_valid        ({ats_valid[UPPER], ats_valid[LOWER]}),
             .ats_link         ({ats_link[UPPER], ats_link[LOWER]}),
-            .head_valid       ({head_valid[UPPER], head_valid[LOWER]}),
+            .view_valid       ({view_valid[UPPER], view_valid[LOWER]}),
+            .view_marker      ({view_marker[UPPER], view_marker[LOWER]}),
+            .view_link        ({view_link[UPPER], view_link[LOWER]}),
             .head_marker      ({head_marker[UPPER], head_marker[LOWER]}),
-            .head_link        ({head_link[UPPER], head_link[LOWER]}),
-            .next_valid       ({next_valid[UPPER], next_valid[LOWER]}),
-            .next_link        ({next_link[UPPER], next_link[LOWER]}),
             .head_grant       (column_head_grant),
             .next_grant       (column_next_grant),
             .slot_pick        (column_slot_pick),
@@ -366,6 +367,19 @@ module atc_top
             .ats_to_west      (ats_word[c])
         );
     end
+
+    atc_return_arbiter #(
+        .NUM_BANKS (NUM_BANKS)
+    ) u_return_arbiter (
+        .clk         (clk),
+        .rst_n       (west_rst_n),
+        .view_valid  (view_valid),
+        .view_marker (view_marker),
+        .view_link   (view_link),
+        .head_grant  (head_grant),
+        .next_grant  (next_grant),
+        .granted     (granted)
+    );
 
     // ------------------------------------------------------------------------
     // West links
@@ -390,20 +404,12 @@ module atc_top
         logic                 inv_sent;
         logic [NUM_BANKS-1:0] ats_credit;
 
-        atc_link_queue #(
-            .LINK      (l),
-            .NUM_BANKS (NUM_BANKS)
-        ) u_link_queue (
+        atc_link_queue u_link_queue (
             .clk           (clk),
             .rst_n         (west_rst_n),
-            .port_rst_n    (west_async_rst_n),
+            .port_rst_n    (west_async_rst_n[l]),
             .test_enable   (gate_test_enable),
-            .head_valid    (head_valid),
-            .head_link     (head_link),
-            .head_grant    (head_grant[l]),
-            .next_valid    (next_valid),
-            .next_link     (next_link),
-            .next_grant    (next_grant[l]),
+            .granted       (granted[l]),
             .push_data     (return_word[0][l]),
             .xreq_valid    (xreq_valid[l]),
             .xreq_ready    (xreq_ready[l]),
@@ -419,7 +425,7 @@ module atc_top
         ) u_ats_request (
             .clk              (clk),
             .rst_n            (west_rst_n),
-            .port_rst_n       (west_async_rst_n),
+            .port_rst_n       (west_async_rst_n[l]),
             .ats_valid        (ats_valid),
             .ats_link         (ats_link),
             .pick             (slot_pick[l]),
@@ -436,7 +442,7 @@ module atc_top
         );
 
         for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-            assign marker[b]            = head_marker[b] & (head_link[b] == 2'(l));
+            assign marker[b]            = head_marker[b] & (view_link[b][0] == 2'(l));
             assign fil_ats_credit[b][l] = ats_credit[b];
         end
 
@@ -466,7 +472,7 @@ module atc_top
         ) u_inbound (
             .clk           (clk),
             .rst_n         (west_rst_n),
-            .port_rst_n    (west_async_rst_n),
+            .port_rst_n    (west_async_rst_n[l]),
             .test_enable   (gate_test_enable),
             .banks_ready   (west_banks_ready),
             .atscpl_valid  (atscpl_valid[l]),
