@@ -114,7 +114,12 @@ module atc_xcheck_tb;
     // Outputs are sampled on the falling edge of clk. The mgmt_clk phase
     // must keep its edges off that instant, or reg_ack is read while it
     // changes. Checking starts two clk cycles after both resets are asserted.
+    // A chain end takes its reset through the registered reset tree, four
+    // clk edges in a bank, so scan_out is checked only once the reset of its
+    // clock has lasted its minimum length.
     bit      checking       = 1'b0;
+    bit      core_reset_met = 1'b0;
+    bit      mgmt_reset_met = 1'b0;
     longint  cycles_checked = 0;
     longint  cycle          = 0;
 
@@ -137,10 +142,12 @@ module atc_xcheck_tb;
             if (unknown(reg_ack))
                 fail("reg_ack unknown");
 
-            for (int s = 0; s < SCAN_W; s++) begin
-                if (unknown(scan_out[s]))
+            for (int s = 0; s < SCAN_W - 1; s++) begin
+                if (core_reset_met && unknown(scan_out[s]))
                     fail($sformatf("scan_out[%0d] unknown", s));
             end
+            if (mgmt_reset_met && unknown(scan_out[SCAN_W-1]))
+                fail($sformatf("scan_out[%0d] unknown", SCAN_W - 1));
 
             // Data only counts while its valid or acknowledge is high
             for (int l = 0; l < 4; l++) begin
@@ -382,12 +389,14 @@ module atc_xcheck_tb;
                     rst_n = 1'b0;
                     #(CORE_RESET);
                     rst_n = 1'b1;
+                    core_reset_met = 1'b1;
                 end
                 begin
                     #(RESET_STAGGER);
                     mgmt_rst_n = 1'b0;
                     #(MGMT_RESET);
                     mgmt_rst_n = 1'b1;
+                    mgmt_reset_met = 1'b1;
                 end
                 begin
                     #(RESET_STAGGER + 2 * CLK_PERIOD);
@@ -400,12 +409,14 @@ module atc_xcheck_tb;
                     mgmt_rst_n = 1'b0;
                     #(MGMT_RESET);
                     mgmt_rst_n = 1'b1;
+                    mgmt_reset_met = 1'b1;
                 end
                 begin
                     #(RESET_STAGGER);
                     rst_n = 1'b0;
                     #(CORE_RESET);
                     rst_n = 1'b1;
+                    core_reset_met = 1'b1;
                 end
                 begin
                     #(RESET_STAGGER + 2 * CLK_PERIOD);
