@@ -61,8 +61,8 @@ describes.
 1.1 Latency Budget
 ------------------
 
-A hit without contention takes 10 cycles from the east input register to the
-``xreq`` output register. The bound is 11 cycles. The table gives each
+A hit without contention takes 11 cycles from the east input register to the
+``xreq`` output register, which is the bound. The table gives each
 stretch of the hit pipeline with the edges of the specification's pipeline
 table that bound it.
 
@@ -73,12 +73,14 @@ East input, ingress and issue  0 to 2   2      top, east end
 Link request bus               2 to 3   1      spine, to the bank input register
 Bank pipeline                  3 to 6   3      partition
 Bank return bus                6 to 7   1      partition pins to the column
-Return grants                  7 to 8   1      spine, status west and grants
-                                               east, into the column station
-Return words                   8 to 9   1      spine, column station to the
+Return status                  7 to 8   1      spine, status west into the
+                                               grant registers
+Return grants                  8 to 9   1      spine, grants east, into the
+                                               column station
+Return words                   9 to 10  1      spine, column station to the
                                                link queue
-West output                    9 to 10  1      top, west end
-Total                          0 to 10  10     1 cycle below the bound
+West output                    10 to 11 1      top, west end
+Total                          0 to 11  11     at the bound
 ============================== ======== ====== ================================
 
 The return path has one station in each of the four columns. The table lists
@@ -98,12 +100,11 @@ ATS words                 4 x 68 bits, one word   pick        a sent pick of
 ========================= ======================= =========== =================
 
 Each station is zero when it holds no word, so the words at a cut are the OR
-of the stations east of it. The grant cycle crosses the spine twice, with the
-status going west and the grants and picks going east. The word cycle crosses
-it once. The link output credit loop grows from 10 to 11 cycles, and the pool
-sizes of the MASHHAD-ATC Specification, section 4.1, are derived for it. The
-spare cycle is kept for one station on the request buses, should routed
-timing call for one.
+of the stations east of it. The status, grant and word cycles each cross the
+spine once. The link output credit loop is 12 cycles, and the pool sizes of
+the MASHHAD-ATC Specification, section 4.1, are derived for it. No spare
+cycle is left for a station on the request buses, which must meet their
+budgets as routed.
 
 2. Routes and Layers
 ====================
@@ -185,20 +186,18 @@ both corners except the setup budgets of ``req_*`` (banks 0, 4 and 5) and
 
 The sustained-load run of the testbench (``+test=workload``, seed 1) measures
 the latency and the rate with four links offering a lookup every cycle. The
-table gives its results on the RTL of commit 2f0aa5d, with the return columns
-and their stations. The run ends in a failure, because its latency check
-still expects exactly 9 cycles.
+table gives its results on the RTL of commit 06d3fc7, with the return columns,
+their stations and the registered return grants, over the 10,000-cycle window
+of the MASHHAD-ATC Interface Specification, section 9.2.
 
 ======================================= ============== ===========
 Figure                                  Limit          Measured
 ======================================= ============== ===========
-Hit latency without contention          at most 11     10 cycles
-Sustained hits a cycle, eight banks     at least 3.6   3.678
-Page-run hits a cycle                   none           1.825
+Hit latency without contention          at most 11     11 cycles
+Worst hit latency under sustained load  none           34 cycles
+Sustained hits a cycle, eight banks     at least 3.6   3.674
+Page-run hits a cycle                   none           1.821
 ======================================= ============== ===========
-
-The run measures over a window of 2,000 cycles. The 10,000-cycle window of the
-MASHHAD-ATC Interface Specification, section 9.2, has not been run.
 
 7. Measurement
 ==============

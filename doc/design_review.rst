@@ -278,7 +278,11 @@ plusargs, and the twelve named runs passed on the RTL and testbench of commit
        the top's synthesized netlist grew from 59,794 to 67,152 cells with
        buffers and ties aside, over the specification's 60,000. Open on
        timing until a placed and routed top measures both cycles, which
-       also need rows of their own among the budgets.
+       also need rows of their own among the budgets. The grants are now
+       registered at the west end (atc_return_arbiter), so the status
+       crosses in one cycle and the grants in the next, and the arbiter
+       takes its grants in flight out of each buffer's three-entry view
+       (Specification, section 3.2). An uncontended hit takes 11 cycles.
      - ``+test=workload`` on commit 3651608 (10 cycles, 3.672 hits a cycle)
        and the other named runs, which passed; a probe beside the testbench
        on commit 2f0aa5d saw 8 walk markers taken while a word of their link
@@ -289,7 +293,10 @@ plusargs, and the twelve named runs passed on the RTL and testbench of commit
        -204.9 ps and -237.2 ps on the global route, with the columns where
        the placer puts them. The grant cycle itself stays the top's worst
        path (status, rotating pick, grant, pop), and with the columns moved
-       to their partitions it missed by 851.9 ps, so this row stays open.
+       to their partitions it missed by 851.9 ps. With the registered
+       grants, ``+test=workload`` on commit 06d3fc7 gave 11 cycles and
+       3.674 hits a cycle, and the other named runs passed; the row stays
+       open until the routed top's slack is measured.
    * - C6
      - Return columns. Responses of one link from several banks in one
        cycle, both banks of one column among them, a head and a second entry

@@ -650,9 +650,9 @@ handshake is in progress.
 ---------------
 
 With the design idle and a key whose translation is stored, a lookup that
-transfers at rising edge n loads the ``xreq`` output register at edge n + 10,
-so ``xreq_valid`` is first sampled high at edge n + 11. The hit latency is
-therefore 10 cycles, against the specification's limit of 11.
+transfers at rising edge n loads the ``xreq`` output register at edge n + 11,
+so ``xreq_valid`` is first sampled high at edge n + 12. The hit latency is
+therefore 11 cycles, the specification's limit.
 
 9.2 Sustained Workload
 ----------------------

@@ -219,21 +219,23 @@ Edge Register              Place           Work before the edge
                                            check, victim, way select
 6    bank output           bank, pin edge  SEC-DED, permission check, response
 7    return buffer         top, column     return bus to the spine
-8    return station        top, column     status west, 8:1 arbitration for each
-                                           link at the west end, grants east,
-                                           column select
-9    link queue            top, west end   registered words west through the
+8    return grant          top, west end   status west, 8:1 arbitration for each
+                                           link
+9    return station        top, column     grants east, buffer take, column
+                                           select
+10   link queue            top, west end   registered words west through the
                                            column merge
-10   west output           top, west end   link queue head
+11   west output           top, west end   link queue head
 ==== ===================== =============== =======================================
 
-A hit without contention takes 10 cycles from the load of the east input
-register to the load of the ``xreq`` output register. The bound is 11 cycles,
+A hit without contention takes 11 cycles from the load of the east input
+register to the load of the ``xreq`` output register, which is the bound,
 because the DMA engines' tracking tables are sized for it. The return path
-holds one station in each column (section 3.2), which takes one of the two
-spare cycles. The other is kept for a station on the request bus, should the
-routed slack of section 13 call for one. A station adds one cycle to the hit
-and to every credit loop that crosses it.
+spends both spare cycles of the first plan: a station in each column and a
+registered grant at the west end (section 3.2). A register on the request bus
+is therefore not available, and the request buses must meet their budgets of
+section 13 as routed. A station adds one cycle to the hit and to every credit
+loop that crosses it.
 
 The SRAMs' own input registers form edge 4, and the arbitration that chooses
 their address works from the bank input register. The SRAM read and the tag
@@ -264,8 +266,8 @@ those two and the two-entry issue window.
 ----------
 
 The response of a bank enters that bank's return buffer, which stands in the
-return column of the bank beside its partition. Each buffer offers its two
-oldest entries to the 8:1 arbiters of their links, and each arbiter moves one
+return column of the bank beside its partition. Each buffer offers its oldest
+entries to the 8:1 arbiters of their links, and each arbiter moves one
 response a cycle into its link queue. An arbiter takes a first entry if any
 bank offers one for its link, in rotating order, and otherwise a second entry
 whose first entry belongs to another link. A second entry never passes a first
@@ -276,15 +278,16 @@ and the second credit pulse to the bank follows a cycle later. An ATS
 translation request from a bank does not use the return buffer. It goes into
 the ATS slot of that bank and link, which stands in the same column. The link
 queue head feeds the ``xreq`` output register. The queue has no bypass, so a
-word pushed at edge 9 loads the output register at edge 10.
+word pushed at edge 10 loads the output register at edge 11.
 
 The arbiters stand at the west end and the data in the columns. A return column
 holds the buffers and ATS slots of banks c and c + ``NUM_BANKS`` / 2 (column c)
-and sends their status west: for each bank, the head and second entries' valid
-flags and links, the head's marker flag, and the valid flag and link of an
-arriving ATS request. The link arbiters and the ATS slot picks of each link
-(``atc_link_queue`` and ``atc_ats_request``) send one-hot grants and picks back
-east. A pick goes east only in a cycle in which its request is sent. Each
+and sends their status west: for each bank, the valid flag, marker flag and
+link of the three oldest entries, the head's marker flag, and the valid flag
+and link of an arriving ATS request. The input register stands in for the
+first entry that the buffer does not hold yet. The link arbiters
+(``atc_return_arbiter``) and the ATS slot picks of each link
+(``atc_ats_request``) send one-hot grants and picks back east. A pick goes east only in a cycle in which its request is sent. Each
 column ANDs the grants and picks with its own entries and slots and registers
 the result in a station, one return word and one ATS word for each link. A
 return word is loaded at the edge at which the buffer gives up the granted
@@ -295,14 +298,26 @@ word that leaves column 0 is the granted entry or the picked slot of the
 previous cycle, which the link queue pushes or the ATS output register loads.
 The grants, their order and their fairness are those of a single 8:1 select.
 
-The stations split the return path into two cycles. The cycle that ends at
-edge 8 carries the status west, the arbitration, and the grants and picks
-east. The cycle that ends at edge 9 carries the registered words west. Each
-cycle crosses the spine at most twice. Without the stations the path crossed
-it three times in one cycle (MASHHAD-ATC Design Review, row C5).
+The grant registers and the stations split the return path into three
+cycles. The cycle that ends at edge 8 carries the status west and the
+arbitration. The cycle that ends at edge 9 carries the grants east, the
+buffers' takes and the column select. The cycle that ends at edge 10 carries
+the registered words west. Each cycle crosses the spine once. Without the
+stations the path crossed it three times in one cycle, and with the stations
+alone twice (MASHHAD-ATC Design Review, row C5).
 
-The link queue counts a response as enqueued at its grant, while its word
-stands in the station, so the drain count of section 6.3 includes it. A
+A grant registered at edge t is taken at edge t + 1, so the arbiter that
+decides at edge t + 1 sees each buffer as it stood before that take. It
+removes from the view the entries that its registered grants and a marker at
+the head take at that edge, and grants from the oldest entries that remain.
+With the first and second entry both taken, only the third is known, and it
+is offered as the first. The grants therefore name the same entries that
+the buffer holds first and second when it takes them, and a bank streaming
+to one link is served every cycle.
+
+The link queue counts a response as enqueued when its column takes it, while
+its word stands in the station, so the drain count of section 6.3 includes
+it. A
 station's word keeps its link credit (section 4.1).
 
 Offering only the head was not enough at four lookups a cycle. A head that
@@ -371,14 +386,14 @@ keep issuing across two such cycles, so the bank finds a queued op when it is
 free again.
 
 **Link output queue (16).** A lookup is issued at edge 2 and loads the
-``xreq`` register at edge 10. With ``xreq_ready`` high it transfers at edge 11,
+``xreq`` register at edge 11. With ``xreq_ready`` high it transfers at edge 12,
 where the release is registered at the west end. The release is counted at the
-east end at edge 12 and the credit is used again at edge 13, a loop of 11
+east end at edge 13 and the credit is used again at edge 14, a loop of 12
 cycles. 16 credits keep one lookup a cycle for a loop of up to 16 cycles, which
-covers a wait of up to five cycles at a full bank input queue. The sustained
+covers a wait of up to four cycles at a full bank input queue. The sustained
 workload measures the effect (section 14).
 
-A response holds its credit from its grant until its ``xreq`` transfer. It
+A response holds its credit from its issue until its ``xreq`` transfer. It
 stands in the return station for one cycle, then in the link queue
 (15 entries) and in the output register. Station, queue and output register
 therefore never hold more than 16 words of a link, and a push always finds
@@ -403,12 +418,12 @@ level, keeps the ingress from sending grants that find nothing.
 **Return buffer (6).** A bank takes a return credit when it issues an op that
 may respond (a lookup, a replay or the last set of a walk), and gets it back
 at once if the op parks. Without contention the response leaves the bank at
-edge 6, is written in its column at edge 7 and leaves the buffer for its
-station at edge 8, where ``fil_ret_credit`` is registered. The station does not
-delay the pulse. The bank counts the credit from the cycle in which its pin
-register holds the pulse. The loop from one issue to
-the next issue that can use the same credit is then about 7 cycles, so six
-credits carry about 0.86 responses a cycle in each bank. The bank's rate
+edge 6, is written in its column at edge 7, is granted at edge 8 and leaves
+the buffer for its station at edge 9, where ``fil_ret_credit`` is registered.
+The station does not delay the pulse. The bank counts the credit from the
+cycle in which its pin register holds the pulse. The loop from one issue to
+the next issue that can use the same credit is then about 8 cycles, so six
+credits carry about 0.75 responses a cycle in each bank. The bank's rate
 testbench (``tb/unit/atc_bank_rate_tb.sv``, one bank, 2,000 cycles) gave the
 rates below.
 
@@ -670,9 +685,9 @@ queue of its link with a snapshot of the link queue's enqueue count, and the
 next walk of the link may start. The engine registers the markers before it
 counts them, because the return buffers stand along the spine, so the
 snapshot is taken one cycle after the last marker and may include one more
-response than needed. The enqueue count grows at each grant, so a response
-whose word still stands in its return station (section 3.2) when the marker
-is taken is counted ahead of the marker. The invalidation completes when the
+response than needed. The enqueue count grows at each take of a granted
+entry, so a response whose word still stands in its return station (section
+3.2) when the marker is taken is counted ahead of the marker. The invalidation completes when the
 link queue's dequeue count reaches the snapshot. The invalidation completion then goes out
 as an ATS request of kind 1 on the ``atsreq_p_credit`` credit. Completions
 that arrive behind an invalidation wait for its markers only, never for the
@@ -1008,7 +1023,7 @@ Bank return buses        86 per bank      each bank to its column, the    M5, M7
 Return words             4 x 72 + 4 x 68  each column to the west end,    M4, M6
                                           merged at each column
 Return grants and picks  24 per column    spine, west end to each column  M4
-Return status            20 per column    spine, each column to the west  M4
+Return status            32 per column    spine, each column to the west  M4
                                           end
 Register port            83               south pins over the bottom row  M7
 ======================== ================ =============================== =======
@@ -1045,14 +1060,14 @@ Inject command (M4)         8      8      0
 Reset and status (M4)       4      4      4
 Return words                560    560    560
 Return grants and picks     72     48     24
-Return status               60     40     20
-Total                       1,310  1,292  1,242
+Return status               96     64     32
+Total                       1,346  1,316  1,254
 =========================== ====== ====== ======
 
 Without the return words, grants and status the worst cut carries about
 650 signals, 48% of the usable tracks. M6 is 53% full with the request buses,
 and M4 at most 23%. With the return path, the cut between columns 0 and 1
-carries 1,310 signals, 96% of the usable tracks, so the return words cannot
+carries 1,346 signals, 99% of the usable tracks, so the return words cannot
 all stay in the spine. M6 over the rows, which the bank return buses no
 longer use, can carry them.
 
@@ -1155,10 +1170,10 @@ Return columns with stations     1,220  1,378  1,509  1,133  800    908    620
 Columns in regions, stations     1,155  1,431  1,711  1,432  1,706  1,315  996
 ================================ ====== ====== ====== ====== ====== ====== ======
 
-The arbitration loop stays the top's critical path. Closing it needs the
-arbiters to work on registered status without the pop in the same cycle,
-which the last spare cycle of the hit latency (10 of 11) can pay for
-(section 3).
+The arbitration loop was then the top's critical path, missing setup by
+256.1 ps at SS on the routed top (atc_top-route-11). Its grants are now
+registered at the west end (section 3.2), which spends the last spare cycle
+of the hit latency (section 3).
 
 11.2 Repeaters
 --------------
@@ -1296,18 +1311,23 @@ target.
 
 The testbench run ``+test=workload`` follows the settings of the Interface
 Specification, section 9.2, and gave the figures below on the RTL with the
-return stations and the testbench of commit 3651608 (``signoff run --only
-bench``; the run record atc_top-bench-1 has the same run before the
-stations).
+registered return grants, commit 06d3fc7 (``signoff run --only bench``). The
+run record atc_top-bench-1 has the same run before the return stations.
 
 ======================================= ============== ===========
 Figure                                  Limit          Measured
 ======================================= ============== ===========
-Hit latency without contention          at most 11     10 cycles
+Hit latency without contention          at most 11     11 cycles
 Worst hit latency under sustained load  none           34 cycles
-Sustained hits a cycle, eight banks     at least 3.6   3.672
-Page-run hits a cycle                   none           1.769
+Sustained hits a cycle, eight banks     at least 3.6   3.674
+Page-run hits a cycle                   none           1.821
 ======================================= ============== ===========
+
+With the grants registered and the buffers offering their second and third
+entries from registers alone, the same run gave 3.580 hits a cycle: a bank
+whose second entry still stood in the input register missed a cycle after
+each take. The input register now stands in for the first entry that the
+buffer does not hold.
 
 The 10,000-cycle window has a standard error of about 0.011 hits a cycle
 from its page draws. A window of 5,000,000 cycles gave 3.666 with a standard
@@ -1322,8 +1342,9 @@ markers ahead of the drain queue (section 6.3). The bench, coverage and
 mutant figures of later commits come from changes to the testbench alone.
 From the freeze on, a change to the RTL needs a reason from a report, a
 review or a failing test, and is recorded with it. The return columns and
-their stations (section 3.2) are such changes, recorded in the MASHHAD-ATC
-Design Review (rows C5 to C11). The outline of both levels is given in
+their stations and the registered return grants (section 3.2) are such
+changes, recorded in the MASHHAD-ATC Design Review (rows C5 to C11), with
+atc_top-route-11 as the report behind the grants. The outline of both levels is given in
 section 10.3.
 
 .. include:: protocol_models.rst

@@ -152,10 +152,8 @@ eco:
 # Top level
 # ------------------------------------------------------------------------------
 TOP_DIR     := build/atc_top
-# The top's ECO stage stays off until the return arbitration, which misses
-# setup by 237.2 ps on the global route (atc_top-route-11), is redesigned;
-# sizing and buffers on the routed top are not expected to close that loop
-TOP_ECO     := 0
+# The routed top's last misses are repaired by the ECO stage, as in the bank
+TOP_ECO     := 1
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
 TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))
 TOP_CONFIG  := flow/atc_top/config.mk

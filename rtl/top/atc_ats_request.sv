@@ -45,6 +45,7 @@ module atc_ats_request
     logic                       send_completion;
     logic                       send_request;
     logic                       request_q;
+    logic                       word_due;
     logic [ATSREQ_W-1:0]        completion_word;
 
     logic                       output_valid;
@@ -54,7 +55,8 @@ module atc_ats_request
     // Slot flags
     // ------------------------------------------------------------------------
     // The slot data stand in the return columns, which load them on the same
-    // arrival and return the picked slot's data a cycle after the pick.
+    // arrival. The pick is registered here and sent east in the next cycle,
+    // and the columns return the picked slot's data a cycle after that.
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_slot
         assign arrival[b] = ats_valid[b] & (ats_link[b] == 2'(LINK));
     end
@@ -63,7 +65,7 @@ module atc_ats_request
         if (!rst_n) begin
             slot_valid <= '0;
         end else begin
-            slot_valid <= (slot_valid & ~pick) | arrival;
+            slot_valid <= (slot_valid & ~({NUM_BANKS{send_request}} & choice)) | arrival;
         end
     end
 
@@ -96,13 +98,15 @@ module atc_ats_request
     end
 
     // Only a sent pick goes to the columns, so their stations clock only then
-    assign pick = {NUM_BANKS{send_request}} & choice;
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            pick      <= '0;
             last_pick <= '0;
-        end else if (send_request) begin
-            last_pick <= choice;
+        end else begin
+            pick <= {NUM_BANKS{send_request}} & choice;
+            if (send_request) begin
+                last_pick <= choice;
+            end
         end
     end
 
@@ -127,11 +131,11 @@ module atc_ats_request
     // Output select
     // ------------------------------------------------------------------------
     // Invalidation completions are posted and go first on their own credit.
-    // A picked slot's word takes the output register in the cycle after the
+    // A picked slot's word takes the output register two cycles after the
     // pick, so a completion that is ready then waits one cycle. No request is
     // picked while a completion is ready, which keeps completions first.
     assign completion_ready = inv_valid & (p_count != '0);
-    assign send_completion  = completion_ready & ~request_q;
+    assign send_completion  = completion_ready & ~word_due;
     assign send_request     = ~completion_ready & (np_count != '0) & (|slot_valid);
     assign inv_sent         = send_completion;
 
@@ -147,10 +151,12 @@ module atc_ats_request
         if (!rst_n) begin
             output_valid <= 1'b0;
             request_q    <= 1'b0;
+            word_due     <= 1'b0;
             bank_credit  <= '0;
         end else begin
-            output_valid <= send_completion | request_q;
+            output_valid <= send_completion | word_due;
             request_q    <= send_request;
+            word_due     <= request_q;
             bank_credit  <= pick;
         end
     end
@@ -158,7 +164,7 @@ module atc_ats_request
     always_ff @(posedge clk) begin
         if (send_completion) begin
             output_data <= completion_word;
-        end else if (request_q) begin
+        end else if (word_due) begin
             output_data <= {3'b0, picked_data, 1'b0};
         end
     end

@@ -30,10 +30,13 @@ module atc_link_queue
     logic                 push_q;
     logic [71:0]          queue_head;
     logic                 queue_empty;
+    logic                 pop;
+    logic                 spare_valid;
+    logic [71:0]          spare_data;
+    logic                 spare_clk;
+    logic                 output_free;
     logic                 output_valid;
     logic [71:0]          output_data;
-    logic                 load;
-    logic                 output_clk;
     logic                 transfer;
 
     // ------------------------------------------------------------------------
@@ -60,7 +63,7 @@ module atc_link_queue
         .write       (push_q),
         .push        (push_q),
         .write_data  (push_data),
-        .pop         (load),
+        .pop         (pop),
         .head        (queue_head),
         .empty       (queue_empty),
         /* verilator lint_off PINCONNECTEMPTY */
@@ -69,30 +72,44 @@ module atc_link_queue
     );
 
     // ------------------------------------------------------------------------
-    // West output register
+    // West output
     // ------------------------------------------------------------------------
-    assign xreq_valid = output_valid & port_rst_n;
-    assign xreq_data  = {8'b0, output_data};
-    assign transfer   = xreq_valid & xreq_ready;
-    assign load       = ~queue_empty & (~output_valid | xreq_ready);
+    // The west ready input arrives too late for the queue's pointers and for
+    // a clock gate, so it only selects the output register's next word. The
+    // queue is popped on registered state alone, into the output register
+    // when that is free and otherwise into a spare register, which goes out
+    // first. The spare adds no cycle to a hit.
+    assign xreq_valid  = output_valid & port_rst_n;
+    assign xreq_data   = {8'b0, output_data};
+    assign transfer    = xreq_valid & xreq_ready;
+    assign output_free = ~output_valid | xreq_ready;
+    assign pop         = ~queue_empty & ~spare_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             output_valid <= 1'b0;
+            spare_valid  <= 1'b0;
         end else begin
-            output_valid <= load | (output_valid & ~xreq_ready);
+            output_valid <= ~output_free | spare_valid | ~queue_empty;
+            spare_valid  <= ~output_free & (spare_valid | pop);
         end
     end
 
-    atc_clock_gate u_output_gate (
+    atc_clock_gate u_spare_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (pop),
         .test_enable (test_enable),
-        .gated_clk   (output_clk)
+        .gated_clk   (spare_clk)
     );
 
-    always_ff @(posedge output_clk) begin
-        output_data <= queue_head;
+    always_ff @(posedge spare_clk) begin
+        spare_data <= queue_head;
+    end
+
+    always_ff @(posedge clk) begin
+        if (output_free) begin
+            output_data <= spare_valid ? spare_data : queue_head;
+        end
     end
 
     // ------------------------------------------------------------------------
