@@ -58,3 +58,4 @@ ci-time-1,2026-12-25,8ffbaa5,both,"landing checks on a clean clone in three lane
 atc_bank-check-rows,2026-12-25,4cc4f84,atc_bank,floorplan check on the global placement (a row over a tag SRAM fails it),-,-,-,-,-,-,-
 atc_top-bench-1,2026-12-25,f1ac2e0,atc_top,testbench on RTL: workload after Interface Specification 9.2 (3.674 hits a cycle; worst latency under load 33 cycles; INJECT read-back fault found),-,-,-,-,-,-,-
 atc_xcheck-gate-1,2026-12-26,500e5d5,both,"four-state check of the final netlists (scan_out checked after the minimum reset; chain 0 of every bank unknown after release, its end takes unwritten SRAM data)",-,-,-,-,-,-,-
+atc_top-cts-8,2026-12-26,06d3fc7,atc_top,"clock tree with setup repair over every endpoint (registered return grants; stopped in global routing)",-0.0877,-3.448,0.0060,-,-,-,-
