@@ -75,11 +75,12 @@ Return buffers                  8 x 6     84     4,032
 ATS slots                       8 x 4     72     2,304
 Link queues                     4 x 16    80     5,120
 West output registers           4         152    608
+West spare registers            4         72     288
 Inbound queues and inputs       4 x 5     113    2,260
 Fill bus register               1         172    172
 Drain queues                    4 x 4     20     320
 Counters and control                             about 600
-Total                                            about 17,800
+Total                                            about 18,100
 =============================== ========= ====== =======
 
 With read multiplexers (about 4,000 cells), bus repeaters (about 4,800,
@@ -107,9 +108,10 @@ twice the planned size, 60,000 cells with buffers and ties aside.
 The return columns of section 3.2 raise the count. Kept as modules of their
 own, so that the merge order survives mapping, they cost about 2,200 cells
 (59,794 against 57,643), and their stations 2,280 flip-flops and the logic
-around them. Sign-off counts 67,152 cells in the synthesized top of commit
-9733dd1, 12% over the 60,000, and its size check passes up to 1.5 times that
-figure.
+around them. Sign-off counted 67,152 cells in the synthesized top of commit
+9733dd1. The registered return grants, the buffers' three-entry view and the
+west spare registers (section 3.2) bring it to 73,982 at commit 2fdd0f3, 23%
+over the 60,000; the size check passes up to 1.5 times that figure.
 
 2. Addresses, Fields and Hashes
 ===============================
@@ -278,7 +280,12 @@ and the second credit pulse to the bank follows a cycle later. An ATS
 translation request from a bank does not use the return buffer. It goes into
 the ATS slot of that bank and link, which stands in the same column. The link
 queue head feeds the ``xreq`` output register. The queue has no bypass, so a
-word pushed at edge 10 loads the output register at edge 11.
+word pushed at edge 10 loads the output register at edge 11. The queue is
+popped on registered state alone, into the output register when that is
+free and otherwise into a spare register, which goes out first. The west
+``xreq_ready`` input only selects the output register's next word, because it
+arrives too late for the queue's pointers (it missed setup by 112.3 ps at SS
+after the tree when it also popped the queue).
 
 The arbiters stand at the west end and the data in the columns. A return column
 holds the buffers and ATS slots of banks c and c + ``NUM_BANKS`` / 2 (column c)
@@ -395,8 +402,8 @@ workload measures the effect (section 14).
 
 A response holds its credit from its issue until its ``xreq`` transfer. It
 stands in the return station for one cycle, then in the link queue
-(15 entries) and in the output register. Station, queue and output register
-therefore never hold more than 16 words of a link, and a push always finds
+(15 entries), the spare register and the output register. Station, queue
+and output registers therefore never hold more than 16 words of a link, and a push always finds
 room. A return buffer head never waits for a full link queue. A parked lookup
 returns its credit with ``crd_park`` at the compare stage, so misses do not
 hold output credits while they wait for a host.
@@ -442,9 +449,9 @@ the loop longer, which is one reason why the buffers offer two entries
 **ATS request (1 per link).** Each bank and link has one ATS slot in the bank's
 return column, so the bank holds one credit for it. Further misses of the link
 wait on the bank's unsent list (section 5.3), so the bank pipeline never waits
-for the west end. The credit and the slot's valid flag are released at the
-pick, one cycle before the word reaches the output register. The word is then
-already in its station, so a new request may fill the slot at once.
+for the west end. The slot's valid flag is released at the pick, and the
+credit two cycles later, when the column's station takes the word. A new
+request may then fill the slot at once.
 
 **Fill queue (2).** The fill arbiter registers a command at edge t. The bank
 holds it at t + 1 and pops it into the SRAM stage at t + 2, registering
@@ -693,22 +700,24 @@ as an ATS request of kind 1 on the ``atsreq_p_credit`` credit. Completions
 that arrive behind an invalidation wait for its markers only, never for the
 drain, so a link whose ``xreq_ready`` is held low still accepts completions.
 
-The ATS output register of a link takes a translation request's word one
-cycle after the request is picked, from the ATS station of its column. An
-invalidation completion that is ready in that cycle waits one cycle, and no
-request is picked in a cycle in which a completion is ready. The order at
+The ATS output register of a link takes a translation request's word two
+cycles after the request is picked. The pick is registered at the west end
+and goes east in the next cycle, and the word comes from the ATS station of
+its column in the cycle after that. An invalidation completion that is ready
+in that cycle waits one cycle, and no request is picked in a cycle in which a
+completion is ready. The order at
 ``atsreq`` is therefore the following:
 
 * a completion and a request that are ready in the same cycle go out with the
   completion first;
-* a completion that becomes ready in the cycle after a request was picked
-  goes out in the cycle after that request;
+* a completion that becomes ready two cycles after a request was picked goes
+  out in the cycle after that request;
 * a completion that is ready while no request is in flight loads the output
   register at the end of the cycle in which it is ready.
 
-The ``np`` credit count, the slot's valid flag, the bank's ATS credit and the
-pick rotation all change at the pick, so a word in a station needs no credit
-or flag of its own.
+The ``np`` credit count, the slot's valid flag and the pick rotation change at
+the pick, and the bank's ATS credit when the station takes the word, so a
+word in a station needs no credit or flag of its own.
 
 7. Set Interlock
 ================
