@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # Run through the flow's make target 'run' after the final stage. It reads
-# 6_final.odb with the extracted parasitics, repairs slew, clock-pin slew,
+# 6_final.odb with the extracted parasitics, moves clock pins that their
+# leaf reaches only round the SRAM band, repairs slew, clock-pin slew,
 # setup and then hold (with the kit's hold cells), reroutes only the nets
 # that changed, extracts again and repeats while the extracted timing still
 # misses. It then fills again and writes 7_eco.odb beside the flow's results.
@@ -121,6 +122,136 @@ proc upsize_clock_buffers {} {
     return $upsized
 }
 
+# Clock pins across the SRAM band
+# The tree builder clusters registers by distance, and a leaf can get a
+# register on the far side of an SRAM. The level routes east and west on M2
+# and M4 only, which the SRAMs block, so that clock wire goes round the band:
+# u_compare.s2_owner_here[21] stood 23 um from its leaf buffer, across
+# g_xlat_sram[2], on 5.3 kohm of wire, and saw 188 ps of slew at the typical
+# corner (atc_bank-route-9). Such a clock pin moves to the nearest leaf of the
+# same tree (the same clock port or gate) whose buffer reaches it. The nets
+# that lost or gained a pin are returned, to be routed again.
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc tree_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+}
+
+proc gap_of {x spans} {
+    # Index of the gap between SRAM spans that holds x, or -1 over an SRAM
+    set gap 0
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {$x < $low} {
+            return $gap
+        }
+        if {$x <= $high} {
+            return -1
+        }
+        incr gap
+    }
+    return $gap
+}
+
+proc reachable {driver_x driver_y x y band_top spans} {
+    # Above the band anything can be reached, in it only the same gap
+    if {$y >= $band_top || $driver_y >= $band_top} {
+        return 1
+    }
+    return [expr {[gap_of $driver_x $spans] == [gap_of $x $spans]}]
+}
+
+proc move_far_clock_pins {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set band_top 0
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[string match fakeram_* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            set band_top [expr {max($band_top, [$box yMax])}]
+            lappend spans [list [$box xMin] [$box xMax]]
+        }
+    }
+    if {![llength $spans]} {
+        return {}
+    }
+
+    # Leaves: tree buffers that drive register clock pins only
+    set leaves [dict create]
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+            continue
+        }
+        set sinks {}
+        set other 0
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[$load isOutputSignal] || [string match clkload* [$inst getName]]} {
+                continue
+            }
+            if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[$inst getMaster] getName]]} {
+                lappend sinks $load
+            } else {
+                incr other
+            }
+        }
+        if {[llength $sinks] && $other == 0} {
+            dict lappend leaves [tree_root $net] [list $net {*}[pin_location $driver] $sinks]
+        }
+    }
+
+    set changed {}
+    dict for {root members} $leaves {
+        foreach member $members {
+            lassign $member net driver_x driver_y sinks
+            foreach sink $sinks {
+                lassign [pin_location $sink] x y
+                if {[reachable $driver_x $driver_y $x $y $band_top $spans]} {
+                    continue
+                }
+                set best ""
+                foreach candidate $members {
+                    lassign $candidate other_net other_x other_y
+                    if {$other_net eq $net || ![reachable $other_x $other_y $x $y $band_top $spans]} {
+                        continue
+                    }
+                    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $other_net
+                        set best_distance $distance
+                    }
+                }
+                set name "[[$sink getInst] getName]/CLK"
+                if {$best eq ""} {
+                    puts "ECO: $name is across the SRAM band from [$net getName], with no leaf of $root that reaches it"
+                    continue
+                }
+                $sink disconnect
+                $sink connect $best
+                puts [format "ECO: %s moved from %s (%.1f um, across the SRAM band) to %s (%.1f um)" $name \
+                    [$net getName] [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}] \
+                    [$best getName] [expr {double($best_distance) / $dbu}]]
+                lappend changed $net $best
+            }
+        }
+    }
+    return [lsort -unique $changed]
+}
+
 # ------------------------------------------------------------------------------
 # Repair rounds
 # ------------------------------------------------------------------------------
@@ -140,6 +271,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # The parasitics are read again after those, and they still hold, since
     # no connection changed.
     global_route -start_incremental
+    set moved_nets {}
+    if {$round == 1} {
+        set moved_nets [move_far_clock_pins]
+    }
     upsize_clock_buffers
     read_parasitics $spef
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
@@ -183,6 +318,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # Nets whose pins changed lose their wires and are routed again
     set touched 0
+    foreach net $moved_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
