@@ -4,7 +4,8 @@
 
 # Run through the flow's make target 'run' after the final stage. It reads
 # 6_final.odb with the extracted parasitics, moves clock pins that their
-# leaf reaches only round the SRAM band, repairs slew, clock-pin slew,
+# leaf reaches only round the SRAM band, repairs slew (driving nets that
+# still miss on the extraction with a strong buffer), clock-pin slew,
 # setup and then hold (with the kit's hold cells), reroutes only the nets
 # that changed, extracts again and repeats while the extracted timing still
 # misses. It then fills again and writes 7_eco.odb beside the flow's results.
@@ -252,6 +253,60 @@ proc move_far_clock_pins {} {
     return [lsort -unique $changed]
 }
 
+# Slew on long routes
+# repair_design finds load pins over the slew limit on the extraction but
+# buffers each net along its placement estimate, a Steiner tree that runs
+# straight across the SRAM band where the routed net goes round it at three
+# times the length. In atc_bank-route-9 it found 20 such nets, buffered one,
+# and 19 stayed over at SS (_30434_ drives 31 um away on 97 um of wire). A
+# net whose load still sees more than the margined limit on the extraction
+# is driven by the strong buffer instead: a buffer driver is swapped to it,
+# any other driver gets one beside it.
+proc drive_slow_nets {slew_margin} {
+    set strong BUFx6f_ASAP7_75t_L
+    # Pins over the margined limit
+    # The timer lists only pins over their limit, so the design's limit is
+    # set to the margined one for the listing and put back after it.
+    set limit [expr {[sta::time_sta_ui [rsz::default_max_slew]] * (1.0 - $slew_margin / 100.0)}]
+    set_max_transition $limit [current_design]
+    with_output_to_variable text {
+        report_check_types -max_slew -violators -digits 3
+    }
+    set_max_transition [sta::time_sta_ui [rsz::default_max_slew]] [current_design]
+    set nets {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line match pin_name]} {
+            set pin [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]]
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+    }
+    # Strong drivers
+    # insert_buffer is given the new names, since without them it crashed in
+    # this OpenROAD (makeNewInstName).
+    set swapped 0
+    set added 0
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster $strong]
+            incr swapped
+        } else {
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell $strong \
+                -buffer_name slew_buffer -net_name slew_net \
+                -location [lmap value [pin_location $driver] {expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}}]
+            incr added
+        }
+    }
+    puts "ECO: [llength $nets] nets over [sta::format_time [sta::time_ui_sta $limit] 1] ps on the extraction, $swapped buffers swapped, $added added"
+}
+
 # ------------------------------------------------------------------------------
 # Repair rounds
 # ------------------------------------------------------------------------------
@@ -278,6 +333,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     upsize_clock_buffers
     read_parasitics $spef
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+    drive_slow_nets $slew_margin
 
     # A level may leave setup as it stands (ATC_ECO_SETUP = 0): on the top the
     # resizer's setup repair had not ended after an hour (atc_top-cts-4).
