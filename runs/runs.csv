@@ -57,3 +57,4 @@ atc_bank-route-9,2026-12-25,c5663a7,atc_bank,GDS with ECO in three rounds and si
 ci-time-1,2026-12-25,8ffbaa5,both,"landing checks on a clean clone in three lanes (1,117 s against 2,158 s)",-,-,-,-,-,-,-
 atc_bank-check-rows,2026-12-25,4cc4f84,atc_bank,floorplan check on the global placement (a row over a tag SRAM fails it),-,-,-,-,-,-,-
 atc_top-bench-1,2026-12-25,f1ac2e0,atc_top,testbench on RTL: workload after Interface Specification 9.2 (3.674 hits a cycle; worst latency under load 33 cycles; INJECT read-back fault found),-,-,-,-,-,-,-
+atc_bank-eco-2,2026-12-26,d987417,atc_bank,"ECO of three extracted rounds on a copy of the atc_bank-route-9 database (clock pin moved, strong drivers on slew misses; sign-off slack, electrical, clocks, routing and parasitics)",-0.0152,-0.565,0.0080,0,0,3697,24257
