@@ -276,7 +276,17 @@ proc drive_slow_nets {slew_margin} {
     set nets {}
     foreach line [split $text \n] {
         if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line match pin_name]} {
-            set pin [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]]
+            # Instance names and partition pins can both hold brackets, so
+            # the pin is found by its two parts in the database, which keeps
+            # an instance name's brackets escaped
+            set slash [string last / $pin_name]
+            set inst_name [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]
+            set inst_name [string map {[ \\[ ] \\]} $inst_name]
+            set pin_part [string map {\\ {}} [string range $pin_name [expr {$slash + 1}] end]]
+            set inst [[ord::get_db_block] findInst $inst_name]
+            if {$inst eq "NULL" || [set pin [$inst findITerm $pin_part]] eq "NULL"} {
+                error "ECO: slew miss on $pin_name, which is not in the database"
+            }
             set net [$pin getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
                 lappend nets $net
