@@ -35,8 +35,13 @@ of the pending list were removed, since nothing failed under them::
 
 The record check failed on the figures that moved: the hit latency of the
 registered return grants (11 cycles), the page-run rate and the bank's
-setup slack. They are recorded by the run of ``--record`` named in the
-runs table.
+setup slack. A second whole run, with ``--record``, on the database of the
+second ECO (the same ``final.odb`` byte for byte) recorded them in
+runs/signoff.csv and ended::
+
+    SIGNOFF OPEN atc_bank (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The table compares the two bank builds.
 
 =============================== ================== ==================
 Figure                          atc_bank-route-9   atc_bank-route-10
