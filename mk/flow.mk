@@ -152,8 +152,11 @@ eco:
 # Top level
 # ------------------------------------------------------------------------------
 TOP_DIR     := build/atc_top
-# The routed top's last misses are repaired by the ECO stage, as in the bank
-TOP_ECO     := 1
+# The top's ECO stage is off. On the routed top of atc_top-route-12 it added
+# 937 cells, and its detailed route then stopped five times on DRT-1231, each
+# time at the scan-enable pin of a register beside the new cells, although
+# the wires of each such pin's nets had been taken off and routed again.
+TOP_ECO     := 0
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
 TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))
 TOP_CONFIG  := flow/atc_top/config.mk

@@ -53,7 +53,38 @@ partition setup of -161.9 ps). The partition pins carry no slew limit in
 the bank's timing views, and the flow constraints set none, so neither
 repair buffers that wire.
 
-ECO and sign-off
-----------------
+ECO
+---
 
-To be completed with the ECO's log and the sign-off run.
+The ECO stage (``make -f mk/flow.mk eco LEVEL=top``) read the routed
+database with the flow's extraction and repaired slew, setup and hold in
+one round::
+
+    ECO routed: setup -41.3 ps, hold -28.5 ps, 150 slew and 0 capacitance misses
+    ECO: 310 nets over 288.0 ps on the extraction, 296 buffers swapped, 13 added
+    [INFO RSZ-0094] Found 142 endpoints with setup violations.
+    ECO: 575 hold cells
+    ECO round 1: 937 cells added, 1133 wires removed
+    [ERROR DRT-1231] Pin g_link\[1\].u_link_queue.u_fifo.g_entry\[5\].entry\[34\]$_DFF_P_/SE does not have access point
+    ECO: detailed route stopped on DRT-1231; 15 wires taken off, attempt 2
+    ...
+    [ERROR DRT-1231] Pin g_column\[2\].u_column/g_link\[0\].slot\[67\]$_DFF_P_/SE does not have access point
+
+Each attempt stopped at the scan-enable pin of a different register beside
+the new cells, in the link queues and the column stations, after the wires
+of the previous pins' nets had been taken off. The fifth and last attempt
+met DRT-1231 again, and the stage was stopped there, about 60 minutes in. The first ECO run, with
+the ECO script of commit 0fbd6aa, had stopped earlier on a partition's bus pin
+(``g_bank[7].u_bank/fil_ats_credit[1]``), which commit 53186fb mends. The
+top's ECO is therefore off again (``TOP_ECO``), and the sign-off below is
+of the routed database as the flow finished it. The likely cause is that
+the strong drivers (296 buffers swapped to BUFx6f) and 575 hold cells move
+their neighbours in legalization under the wires that stay, so each pin
+that moves under an unchanged wire loses its access; the ECO should take
+the wires of every net over the moved cells off, not only those of the pins
+named by the router.
+
+Sign-off
+--------
+
+To be completed with the sign-off run.

@@ -61,3 +61,4 @@ atc_xcheck-gate-1,2026-12-26,500e5d5,both,"four-state check of the final netlist
 atc_top-cts-8,2026-12-26,06d3fc7,atc_top,"clock tree with setup repair over every endpoint (registered return grants; stopped in global routing)",-0.0877,-3.448,0.0060,-,-,-,-
 atc_bank-eco-2,2026-12-26,d987417,atc_bank,"ECO of three extracted rounds on a copy of the atc_bank-route-9 database (clock pin moved, strong drivers on slew misses; sign-off slack, electrical, clocks, routing and parasitics)",-0.0152,-0.565,0.0080,0,0,3697,24257
 atc_bank-route-10,2026-12-26,53186fb,atc_bank,"GDS with the ECO of clock-pin moves and strong drivers in three rounds, sign-off OPEN (setup only)",-0.0152,-0.565,0.0080,0,0,3697,24257
+atc_scan-ends-1,2026-12-26,1e1b351,atc_bank,"GDS with ECO in three rounds, scan shift and four-state check (chain ends known after the reset is released)",-0.0325,-0.613,0.0081,0,0,3721,24509
