@@ -58,6 +58,28 @@ names  = ["xreq_data[72]", "xreq_data[73]", "xreq_data[74]", "xreq_data[75]",
           "xreq_data[316]", "xreq_data[317]", "xreq_data[318]", "xreq_data[319]"]
 reason = "bits 79 to 72 of every translated request are zero in the interface's format"
 
+# Bits [31:16] of a read come from ID alone, whose value (0x4154_4331) holds
+# these bits at zero; every other register reads them as zero (Interface
+# Specification, section 5.2)
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[19]", "reg_rdata[21]", "reg_rdata[23]",
+          "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]",
+          "reg_rdata[31]"]
+reason = "bits [31:16] of every register but ID read zero, and ID holds these bits at zero"
+
+# No register takes these write data bits: INJECT takes bits 0 to 2 and 4 to
+# 7, and a counter is cleared by any write (Interface Specification, sections
+# 5.2 and 5.3)
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[3]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]",
+          "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+          "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+          "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register field takes these write data bits"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
