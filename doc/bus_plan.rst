@@ -120,7 +120,11 @@ end (section 7).
 
 The tables come from atc_top-route-11, built on the 63.45 um spine from the
 RTL with the return columns and their stations, whose detailed route ended
-with no violations. Each column merges its two banks' share of every link's
+with no violations. They were not written again for atc_top-route-12 (the
+registered return grants), because the script refuses flat timing logs
+whose parasitics are not fully annotated, and that run's logs leave the 25
+unread ``reg_wdata`` ports without parasitics. Its figures are in its run
+record. Each column merges its two banks' share of every link's
 return and ATS words, so one return word and one ATS word of each link cross
 each cut (MASHHAD-ATC Specification, section 11.1). The earlier
 atc_top-route-10, on the old floorplan and RTL, had carried every bank's head

@@ -295,8 +295,11 @@ plusargs, and the twelve named runs passed on the RTL and testbench of commit
        path (status, rotating pick, grant, pop), and with the columns moved
        to their partitions it missed by 851.9 ps. With the registered
        grants, ``+test=workload`` on commit 06d3fc7 gave 11 cycles and
-       3.674 hits a cycle, and the other named runs passed; the row stays
-       open until the routed top's slack is measured.
+       3.674 hits a cycle, and the other named runs passed. On the routed
+       top of atc_top-route-12 no return-path endpoint is among the 13
+       that miss setup at SS (worst -41.3 ps, on a request bus), so the
+       row is closed on setup; the return buffers' hold misses at FF
+       (-28.5 ps) stay open with the top's slack.
    * - C6
      - Return columns. Responses of one link from several banks in one
        cycle, both banks of one column among them, a head and a second entry

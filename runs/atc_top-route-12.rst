@@ -87,4 +87,70 @@ named by the router.
 Sign-off
 --------
 
-To be completed with the sign-off run.
+The routed database as the flow finished it was copied into the build
+folder and judged by every check except drc (``signoff run
+signoff/atc_top.toml --record --only ...``); drc ran in a run of its own.
+The bank's views and sign-off run are those of atc_bank-route-10::
+
+    FAIL  structure    5 of 7 items passed
+        fail constant_output: 11 constant outputs not listed under [[allow]] ...: reg_rdata[16], ...
+        fail unread_input: 25 unread inputs not listed under [[allow]] ...: reg_wdata[10], ...
+    FAIL  macros       6 of 7 items passed
+        fail lef/atc_bank: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+    OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 125 pins over; worst _65599_/A 1.8 ns (at most 0.32), _68170_/B 1.751 ns (at most 0.32)
+    OPEN  slack        26 of 33 items passed
+        fail setup/func/SS: -0.04127 ns (at least 0), u_issue.issue_bank[28]$_SDFF_PN0_/QN to g_bank[4].u_bank/req_lookup[13]; 13 of 44283 endpoints miss, by 0.222 ns in all
+        fail hold/func/FF: -0.028498 ns (at least 0), g_column[3].u_column/g_row[1].u_return.in_data[48]$_DFF_P_/QN to g_column[3].u_column/g_row[1].u_return.g_entry[0].up_two[48]$_DFF_P_/D; 39 of 44303 endpoints miss, by 0.4725 ns in all
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+
+The structure check failed because the INJECT register now stores its
+defined bits only, so bits [31:16] of a read come from ID alone and 25 write
+data bits are read by no register. Both are the register map of the
+Interface Specification, section 5.2, and are now listed under
+``[[allow]]``; a run of that check alone then passed (``--only structure``,
+7 of 7). The macros check failed because the bank's ECO of
+atc_bank-route-10 moved its abstract's obstructions on M1 to M5 and the
+threshold layers from y = 0.175 to 0.031 um after the top had been placed
+and routed with the earlier abstract. LVS of the merged GDS passes, but the
+top must be built again from its floorplan to close that check.
+
+The table compares the sign-off figures with atc_top-route-11.
+
+=============================== ================== ==================
+Figure                          atc_top-route-11   atc_top-route-12
+=============================== ================== ==================
+Setup WNS at SS (endpoints)     -256.1 ps (4,487)  -41.3 ps (13)
+Setup TNS at SS                 -460.4 ns          -0.222 ns
+Hold WNS at FF (endpoints)      -5.5 ps (22)       -28.5 ps (39)
+Slew pins at SS                 97                 125
+Cells placed                    82,017             83,816
+SLVT share (layout check)       9.9%               11.9%
+=============================== ================== ==================
+
+The project's own checks on these databases: the layout check passes, the
+scan shift passes through every chain (bank 2 of 2, top 20 of 20), and the
+four-state check of the final netlists fails on scan_out[0], bank chain 0,
+at 30,000 and 36,000 ps, as in atc_xcheck-gate-1. Flat timing of the
+routed top with the bank in all eight placements::
+
+    SS func  setup -257.6 ps (755 endpoints), hold -15.7 ps (14)
+    SS shift hold -15.7 ps (14)
+    FF func  setup +154.9 ps, hold -28.5 ps (39)
+    FF shift hold -28.5 ps (39)
+    FAIL: 25 driven nets without full parasitics
+
+The worst flat path runs from the issue register through bank 4's request
+select and the long request wire into the bank's input hold cell, whose
+delay is 561 ps at the slew that the wire brings; the bank's timing view
+times that input at a sharp edge, so the top's own run reads -41.3 ps on
+the same path. The 25 nets without parasitics are the unread ``reg_wdata``
+ports. The fixes named by these runs are a slew limit on the partition pins
+in the top's flow constraints (so that repair buffers the request wires), a
+buffered ``test_mode`` (the flow leaves inputs under case analysis
+unbuffered), and an ECO that takes off the wires of every net over the cells
+it moves.
+
+Not run: the top's drc to its end, and a build of the top from its
+floorplan with the abstract of atc_bank-route-10.
