@@ -104,8 +104,10 @@ Reset          Minimum length             What it must cover
                                           handshake
 ============== ========================== =========================================
 
-Inside the block a reset reaches its registers within 1.0 ns of the pin, so
-the chip's reset needs no timing relation to either clock. After ``rst_n`` rises the banks clear
+Inside the block a reset reaches its synchronizers within 1.0 ns of the
+pin, so the chip's reset needs no timing relation to either clock. The
+registered tree then takes it to the partitions' registers three to four
+``clk`` edges after the pin, which the minimum length covers. After ``rst_n`` rises the banks clear
 their tags, which takes at most 300 ``clk`` cycles, before ``lkup_ready``
 rises. The link controllers and the DMA engines must be reset with ``rst_n``.
 The outcome of each reset at the ports is given in the MASHHAD-ATC Interface

@@ -55,7 +55,7 @@ measured figure and the run and commit behind it. Every miss stands in
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 73,982 | `signoff --only size` | 2fdd0f3 |
 | Bank utilization | 52% | 53.7% routed | atc_bank-route-10 | 53186fb |
 | SLVT share per level | at most 25% | bank 11.7%, top 11.9% routed (layout check) | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top {{MUTANTS_TOP}}; bank 26 of 30, 16 of 20 (atc_bank-route-10) | `signoff --only mutants` | 4a04138 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30 (4 of them by hanging), 18 of 20 (atc_top-route-12; a survivor in the return arbiter is listed); bank 26 of 30, 16 of 20 (atc_bank-route-10) | `signoff --only mutants` | 4a04138 |
 | Bank setup and hold, routed, SS and FF | 0 | -15.2 ps (72 endpoints), +8.0 ps | atc_bank-route-10 | 53186fb |
 | Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over | atc_bank-route-10 | 53186fb |
 | Bank static drop | 1% | 0.86% | atc_bank-route-10 | 53186fb |
@@ -63,7 +63,7 @@ measured figure and the run and commit behind it. Every miss stands in
 | Static IR drop, both levels added | 3% per rail | {{IR}} | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
 | Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top {{POWER}} with its eight banks | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
 | CI time | about 20 minutes | 1,141 s on a clean clone with an empty HOME, beside the top's ECO (842 s alone on 66d8c58) | `.ci/run` | 4a04138 |
-| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank OPEN (27 checks pass, setup open); top {{TOPVERDICT}}; flat timing fails (setup -257.6 ps at SS, hold {{FLATHOLD}}) | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
+| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank OPEN (27 checks pass, setup open); top {{TOPVERDICT}}; flat timing fails (setup -257.6 ps at SS, hold -28.5 ps at FF) | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
 
 Cell counts: the routed bank has 24,257 cells (atc_bank-route-10). Sign-off
 counts 73,982 cells in the top's synthesized netlist with buffers and ties
