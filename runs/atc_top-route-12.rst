@@ -104,6 +104,15 @@ The bank's views and sign-off run are those of atc_bank-route-10::
         fail hold/func/FF: -0.028498 ns (at least 0), g_column[3].u_column/g_row[1].u_return.in_data[48]$_DFF_P_/QN to g_column[3].u_column/g_row[1].u_return.g_entry[0].up_two[48]$_DFF_P_/D; 39 of 44303 endpoints miss, by 0.4725 ns in all
     PASS  lvs          7 of 7 items passed
     PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    FAIL  record       0 of 1 items passed
+        fail pending/*: nothing fails under the pending row atc_top:record: remove the row
+    SIGNOFF FAIL atc_top (not signed off): 23 passed; failed: structure, macros, record; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+The record check failed only on its pending row, which is removed: the run
+wrote the top's figures to runs/signoff.csv for the first time (workload
+power 454.5 mW with the eight banks, static drop 1.51%, and ``make
+ir-split`` 0.86% + 1.51% = 2.37% against 3%).
 
 The structure check failed because the INJECT register now stores its
 defined bits only, so bits [31:16] of a read come from ID alone and 25 write

@@ -37,7 +37,9 @@ floorplan. The top's ECO stage stopped five times on pin access
 request wires, whose slew no constraint limits. The scan shift passes
 through every chain, and the four-state check of the final netlists still
 fails on bank chain 0, whose mended end test (atc_scan-ends-1) is not yet
-in the flow. The table gives each target of the specification against the
+in the flow. The build folder of these runs does not match HEAD: the bank abstract
+changed after the top's placement, so `make` rebuilds the top from its
+placement. The table gives each target of the specification against the
 measured figure and the run and commit behind it. Every miss stands in
 `signoff/pending`.
 
@@ -49,7 +51,7 @@ measured figure and the run and commit behind it. Every miss stands in
 | Top global-route overflow | 0 | 0 (M3 to M5 at 0.15 and M6 and M7 at 0.05 of their tracks held back, against the platform's 0.25, specification 11.1) | atc_top-route-12 | 2fdd0f3 |
 | Top setup and hold WNS after the tree, placement estimates, after repair | 0 | +1.2 ps at SS, +6.0 ps at FF | atc_top-route-12 | 2fdd0f3 |
 | Top setup and hold WNS on the global route | 0 | -101.1 ps at SS, -8.9 ps at FF | atc_top-route-12 | 2fdd0f3 |
-| Top port registers' clock arrival from their mean | at most 50 ps | {{CLOCKS}} | atc_top-route-12 | 2fdd0f3 |
+| Top port registers' clock arrival from their mean | at most 50 ps | met at every corner (sign-off clocks check, 16 of 16) | atc_top-route-12 | 2fdd0f3 |
 | Top setup and hold WNS, routed, SS and FF | 0 | setup -41.3 ps at SS (13 endpoints, -0.222 ns), hold -28.5 ps at FF (39 endpoints) | atc_top-route-12 | 2fdd0f3 |
 | Top detailed-route violations | 0 | 0 after nine iterations; LVS passes | atc_top-route-12 | 2fdd0f3 |
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 73,982 | `signoff --only size` | 2fdd0f3 |
@@ -60,10 +62,10 @@ measured figure and the run and commit behind it. Every miss stands in
 | Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over | atc_bank-route-10 | 53186fb |
 | Bank static drop | 1% | 0.86% | atc_bank-route-10 | 53186fb |
 | Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | `signoff --only coverage` | 4a04138 |
-| Static IR drop, both levels added | 3% per rail | {{IR}} | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
-| Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top {{POWER}} with its eight banks | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
+| Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
+| Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top 454.5 mW with its eight banks | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
 | CI time | about 20 minutes | 1,141 s on a clean clone with an empty HOME, beside the top's ECO (842 s alone on 66d8c58) | `.ci/run` | 4a04138 |
-| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank OPEN (27 checks pass, setup open); top {{TOPVERDICT}}; flat timing fails (setup -257.6 ps at SS, hold -28.5 ps at FF) | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
+| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank OPEN (27 checks pass, setup open); top FAIL (23 checks pass; slack, electrical and the bank abstract open; structure passes on the listed register bits; drc without a verdict); flat timing fails (setup -257.6 ps at SS, hold -28.5 ps at FF) | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
 
 Cell counts: the routed bank has 24,257 cells (atc_bank-route-10). Sign-off
 counts 73,982 cells in the top's synthesized netlist with buffers and ties
