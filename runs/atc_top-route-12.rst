@@ -161,5 +161,8 @@ buffered ``test_mode`` (the flow leaves inputs under case analysis
 unbuffered), and an ECO that takes off the wires of every net over the cells
 it moves.
 
+The drc run, in a run of its own at 4 threads, had written 170 of its 436
+windows after an hour and was stopped, so it has no verdict.
+
 Not run: the top's drc to its end, and a build of the top from its
 floorplan with the abstract of atc_bank-route-10.
