@@ -48,7 +48,8 @@ bank-place: bank-floorplan
 
 bank-cts: bank-place
 	$(STAGE) $(BANK_DIR)/cts.stamp $(BANK_DIR)/place.stamp constraints/atc_bank.flow.sdc $(BANK_CONFIG) \
-	    flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl -- $(BANK_FLOW) do-cts
+	    flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl flow/common/sram_band.tcl \
+	    -- $(BANK_FLOW) do-cts
 
 bank-route: bank-cts
 	$(STAGE) $(BANK_DIR)/route.stamp $(BANK_DIR)/cts.stamp flow/common/global_route_post.tcl \
@@ -56,7 +57,8 @@ bank-route: bank-cts
 
 bank-final: bank-route
 	$(STAGE) $(BANK_DIR)/final.stamp $(BANK_DIR)/route.stamp -- $(BANK_FLOW) do-finish do-gds
-	$(STAGE) $(BANK_DIR)/eco.stamp $(BANK_DIR)/final.stamp flow/common/eco.tcl $(BANK_CONFIG) \
+	$(STAGE) $(BANK_DIR)/eco.stamp $(BANK_DIR)/final.stamp flow/common/eco.tcl flow/common/sram_band.tcl \
+	    $(BANK_CONFIG) \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=bank
 	for kind in odb gds v sdc spef; do \
 	    cp $(BANK_DIR)/results/asap7/atc_bank/eco/6_final.$$kind $(BANK_DIR)/final.$$kind; \
@@ -203,6 +205,7 @@ top-cts: top-place
 	$(STAGE) $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.stamp $(BANK_LIBS) constraints/atc_top.flow.sdc $(TOP_CONFIG) \
 	    flow/atc_top/clock_tree_pre.tcl flow/atc_top/clock_tree_balance.tcl \
 	    flow/atc_top/clock_tree_post.tcl flow/common/clock_tree_post.tcl flow/common/hold_bulk.tcl \
+	    flow/common/sram_band.tcl \
 	    -- $(TOP_FLOW) do-cts
 
 top-route: top-cts
@@ -216,6 +219,7 @@ top-final: top-route
 	    -- $(TOP_FLOW) do-finish do-gds
 ifeq ($(TOP_ECO),1)
 	$(STAGE) $(TOP_DIR)/eco.stamp $(TOP_DIR)/final.stamp flow/common/eco.tcl flow/common/hold_bulk.tcl \
+	    flow/common/sram_band.tcl \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=top
 	for kind in odb gds v sdc spef; do \
 	    cp $(TOP_DIR)/results/asap7/atc_top/eco/6_final.$$kind $(TOP_DIR)/final.$$kind; \

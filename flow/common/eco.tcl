@@ -123,6 +123,8 @@ proc upsize_clock_buffers {} {
     return $upsized
 }
 
+source [file join [file dirname [info script]] sram_band.tcl]
+
 # Clock pins across the SRAM band
 # The tree builder clusters registers by distance, and a leaf can get a
 # register on the far side of an SRAM. The level routes east and west on M2
@@ -132,60 +134,10 @@ proc upsize_clock_buffers {} {
 # corner (atc_bank-route-9). Such a clock pin moves to the nearest leaf of the
 # same tree (the same clock port or gate) whose buffer reaches it. The nets
 # that lost or gained a pin are returned, to be routed again.
-proc pin_location {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc tree_root {net} {
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-            return [$net getName]
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-    }
-}
-
-proc gap_of {x spans} {
-    # Index of the gap between SRAM spans that holds x, or -1 over an SRAM
-    set gap 0
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span low high
-        if {$x < $low} {
-            return $gap
-        }
-        if {$x <= $high} {
-            return -1
-        }
-        incr gap
-    }
-    return $gap
-}
-
-proc reachable {driver_x driver_y x y band_top spans} {
-    # Above the band anything can be reached, in it only the same gap
-    if {$y >= $band_top || $driver_y >= $band_top} {
-        return 1
-    }
-    return [expr {[gap_of $driver_x $spans] == [gap_of $x $spans]}]
-}
-
 proc move_far_clock_pins {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set band_top 0
-    set spans {}
-    foreach inst [$block getInsts] {
-        if {[string match fakeram_* [[$inst getMaster] getName]]} {
-            set box [$inst getBBox]
-            set band_top [expr {max($band_top, [$box yMax])}]
-            lappend spans [list [$box xMin] [$box xMax]]
-        }
-    }
+    lassign [sram_band $block] band_top spans
     if {![llength $spans]} {
         return {}
     }
@@ -221,13 +173,13 @@ proc move_far_clock_pins {} {
             lassign $member net driver_x driver_y sinks
             foreach sink $sinks {
                 lassign [pin_location $sink] x y
-                if {[reachable $driver_x $driver_y $x $y $band_top $spans]} {
+                if {[reachable_xy $driver_x $driver_y $x $y $band_top $spans]} {
                     continue
                 }
                 set best ""
                 foreach candidate $members {
                     lassign $candidate other_net other_x other_y
-                    if {$other_net eq $net || ![reachable $other_x $other_y $x $y $band_top $spans]} {
+                    if {$other_net eq $net || ![reachable_xy $other_x $other_y $x $y $band_top $spans]} {
                         continue
                     }
                     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]

@@ -39,7 +39,9 @@ through every chain, and the four-state check of the final netlists still
 fails on bank chain 0, whose mended end test (atc_scan-ends-1) is not yet
 in the flow. The build folder of these runs does not match HEAD: the bank abstract
 changed after the top's placement, so `make` rebuilds the top from its
-placement. The table gives each target of the specification against the
+placement, and the SRAM-band procedures that the clock-tree and ECO stages
+share moved into a file of their own (`flow/common/sram_band.tcl`) after
+these runs, so it rebuilds the bank from its clock tree too. The table gives each target of the specification against the
 measured figure and the run and commit behind it. Every miss stands in
 `signoff/pending`.
 
