@@ -63,3 +63,5 @@ atc_bank-eco-2,2026-12-26,d987417,atc_bank,"ECO of three extracted rounds on a c
 atc_bank-route-10,2026-12-26,53186fb,atc_bank,"GDS with the ECO of clock-pin moves and strong drivers in three rounds, sign-off OPEN (setup only)",-0.0152,-0.565,0.0080,0,0,3697,24257
 atc_scan-ends-1,2026-12-26,1e1b351,atc_bank,"GDS with ECO in three rounds, scan shift and four-state check (chain ends known after the reset is released)",-0.0325,-0.613,0.0081,0,0,3721,24509
 atc_top-route-12,2026-12-26,2fdd0f3,atc_top,"GDS (ECO stopped on DRT-1231) and sign-off; placed and routed with the bank abstract of atc_bank-route-9",-0.0413,-0.222,-0.0285,0,0,14777,83816
+atc_top-bench-2,2026-12-26,06d3fc7,atc_top,"testbench on RTL: registered return grants (3.580 hits a cycle with the view from registers only, 3.674 with the input register standing in; 11 cycles)",-,-,-,-,-,-,-
+ci-time-2,2026-12-26,8089ad0,both,"landing checks on clean clones (1,141 s beside the top's ECO on 4a04138, 979 s on 8089ad0)",-,-,-,-,-,-,-

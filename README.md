@@ -66,7 +66,7 @@ measured figure and the run and commit behind it. Every miss stands in
 | Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | `signoff --only coverage` | 4a04138 |
 | Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
 | Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top 454.5 mW with its eight banks | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
-| CI time | about 20 minutes | 1,141 s on a clean clone with an empty HOME, beside the top's ECO (842 s alone on 66d8c58) | `.ci/run` | 4a04138 |
+| CI time | about 20 minutes | 979 s on a clean clone with an empty HOME, beside the top's drc (ci-time-2; 842 s alone on 66d8c58) | `.ci/run` | 8089ad0 |
 | Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank OPEN (27 checks pass, setup open); top FAIL (23 checks pass; slack, electrical and the bank abstract open; structure passes on the listed register bits; drc without a verdict); flat timing fails (setup -257.6 ps at SS, hold -28.5 ps at FF) | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
 
 Cell counts: the routed bank has 24,257 cells (atc_bank-route-10). Sign-off
