@@ -5,7 +5,8 @@
 # The last flop of a chain drives scan_out, so it must hold a known value
 # after reset and must not be a synchronizer stage. The file can also be
 # sourced on its own on a stitched database with its liberty and
-# constraints loaded.
+# constraints loaded, followed by find_synchronizers, find_reset_nets,
+# find_known_registers and check_scan_ends.
 set ::stage_pattern {^(.+)\.(stage1|stage2|sync_out)(\\?\[[0-9]+\\?\])?(\$.*)?$}
 
 proc is_register {inst} {
@@ -206,7 +207,7 @@ proc find_reset_nets {} {
 }
 
 # ------------------------------------------------------------------------------
-# Register known after reset
+# Registers known in reset
 # ------------------------------------------------------------------------------
 # The data input must be forced by the reset nets whatever the data is.
 # Synthesis puts a synchronous clear or set as an AND or OR gate on D, and
@@ -255,7 +256,7 @@ proc reset_forced {net gates} {
 # The register must also be clocked during reset. Its clock pin has to reach
 # a port through buffers and inverters, because a clock gate whose enable is
 # unknown in reset would keep the clear from being taken.
-proc known_after_reset {inst} {
+proc known_in_reset {inst} {
     set net [[$inst findITerm CLK] getNet]
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
         set driver [$net getFirstOutput]
@@ -274,6 +275,84 @@ proc known_after_reset {inst} {
         set net [[lindex $inputs 0] getNet]
     }
     return [expr {$net ne "NULL" && [reset_forced [[$inst findITerm D] getNet] 3] ne ""}]
+}
+
+proc data_sources {inst} {
+    # Registers in the cone of D, or -1 if it reaches anything but gates,
+    # registers, reset nets and constants
+    global reset_value
+    set pending [list [[$inst findITerm D] getNet]]
+    set seen    [dict create]
+    set sources {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} {
+            return -1
+        }
+        if {[dict exists $seen [$net getName]] || [info exists reset_value([$net getName])]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+            return -1
+        }
+        set gate [$driver getInst]
+        if {[is_register $gate]} {
+            lappend sources [$gate getName]
+            continue
+        }
+        foreach pin [$gate getITerms] {
+            if {[$pin isInputSignal] && [static_value $pin] eq ""} {
+                lappend pending [$pin getNet]
+            }
+        }
+    }
+    return [lsort -unique $sources]
+}
+
+# ------------------------------------------------------------------------------
+# Registers known after the release
+# ------------------------------------------------------------------------------
+# A register cleared in reset can still load data once the reset is
+# released, and an SRAM output that no write has set then makes it unknown
+# (u_compare.s2_upgrade[2] in atc_xcheck-gate-1). The cone of D, traced
+# through any number of gates, may therefore reach only reset nets,
+# constants and registers that pass the same test. The set is found by
+# removing registers from those known in reset until none reads a removed
+# one. Call it after find_reset_nets.
+proc find_known_registers {} {
+    global known_register
+    array unset known_register
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_register $inst] && [known_in_reset $inst]} {
+            set known_register([$inst getName]) [data_sources $inst]
+        }
+    }
+
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach name [array names known_register] {
+            set sources $known_register($name)
+            set keep    [expr {$sources ne "-1"}]
+            foreach source $sources {
+                if {$keep && ![info exists known_register($source)]} {
+                    set keep 0
+                }
+            }
+            if {!$keep} {
+                unset known_register($name)
+                set changed 1
+            }
+        }
+    }
+    return [array size known_register]
+}
+
+proc known_after_reset {inst} {
+    global known_register
+    return [info exists known_register([$inst getName])]
 }
 
 proc end_fault {inst} {

@@ -43,6 +43,7 @@ foreach clock [all_clocks] {
 
 find_synchronizers
 puts "Scan stitch: [find_reset_nets] reset nets"
+puts "Scan stitch: [find_known_registers] registers known after reset"
 
 proc location {inst} {
     set box [$inst getBBox]
