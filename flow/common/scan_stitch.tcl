@@ -100,27 +100,42 @@ foreach clock_name [lsort -unique $chain_clocks] {
             lappend flops [lindex $member 0]
         }
     }
-    set slice [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
-
+    # Few flops can end a chain (ten in the bank, all in its reset and tag
+    # clear), and they often sit in one chain's share. The ends are therefore
+    # chosen before the order is cut: each chain takes the free end nearest
+    # to the last flop of its share, and the ends left over stay in the order.
+    set slice    [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
+    set tails    {}
+    set position 0
     foreach index $chains {
-        set order [lrange $flops 0 [expr {$slice - 1}]]
-        set flops [lrange $flops $slice end]
-
-        # The chain ends on the nearest flop that is known after reset and
-        # is no synchronizer stage. A chain of gated datapath registers has
-        # none and takes the first one of the chains still to come.
+        incr position
+        set last [lindex $flops [expr {min($position * $slice, [llength $flops]) - 1}]]
+        lassign [location $last] last_x last_y
         set tail ""
-        foreach candidate [concat [lreverse $order] $flops] {
-            if {[end_fault $candidate] eq ""} {
-                set tail $candidate
-                break
+        foreach candidate $flops {
+            if {[end_fault $candidate] ne "" || $candidate in $tails} {
+                continue
+            }
+            lassign [location $candidate] x y
+            set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            if {$tail eq "" || $distance < $nearest} {
+                set tail    $candidate
+                set nearest $distance
             }
         }
         if {$tail eq ""} {
             utl::error FLW 911 "Scan stitch: no flop left to end chain $index."
         }
-        set order [lsearch -all -inline -not -exact $order $tail]
+        lappend tails $tail
+    }
+    foreach tail $tails {
         set flops [lsearch -all -inline -not -exact $flops $tail]
+    }
+    set slice [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
+
+    foreach index $chains tail $tails {
+        set order [lrange $flops 0 [expr {$slice - 1}]]
+        set flops [lrange $flops $slice end]
         lappend order $tail
 
         set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
