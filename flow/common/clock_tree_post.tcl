@@ -333,7 +333,11 @@ proc branch_sinks {net} {
         set inst [$load getInst]
         set name [[$inst getMaster] getName]
         if {[string match BUF* $name]} {
-            set sinks [concat $sinks [branch_sinks [[$inst findITerm Y] getNet]]]
+            # A dummy load of the tree builder is a buffer whose output is open
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                set sinks [concat $sinks [branch_sinks $output]]
+            }
         } elseif {[string match *DF* $name] && [[$load getMTerm] getName] eq "CLK"} {
             lappend sinks [$inst getName]
         }
