@@ -58,3 +58,4 @@ ci-time-1,2026-12-25,8ffbaa5,both,"landing checks on a clean clone in three lane
 atc_bank-check-rows,2026-12-25,4cc4f84,atc_bank,floorplan check on the global placement (a row over a tag SRAM fails it),-,-,-,-,-,-,-
 atc_top-bench-1,2026-12-25,f1ac2e0,atc_top,testbench on RTL: workload after Interface Specification 9.2 (3.674 hits a cycle; worst latency under load 33 cycles; INJECT read-back fault found),-,-,-,-,-,-,-
 atc_xcheck-gate-1,2026-12-26,500e5d5,both,"four-state check of the final netlists (scan_out checked after the minimum reset; chain 0 of every bank unknown after release, its end takes unwritten SRAM data)",-,-,-,-,-,-,-
+atc_scan-ends-1,2026-12-26,1e1b351,atc_bank,"GDS with ECO in three rounds, scan shift and four-state check (chain ends known after the reset is released)",-0.0325,-0.613,0.0081,0,0,3721,24509
