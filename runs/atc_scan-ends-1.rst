@@ -9,10 +9,10 @@ register that the reset clears but that loads the way 2 syndrome of the
 unwritten translation SRAM once the bank's ``reset_n`` register releases.
 
 The flow change of this run (commits 808fa73, 591d0e9 and 1e1b351) was built
-in a scratch folder on the bank of atc_bank-route-9 and is not in the main
-flow yet. The main build's bank (atc_bank-route-10) and top
-(atc_top-route-12) keep the earlier end test, so the four-state check of
-their final netlists still fails on bank chain 0.
+in a scratch folder on the bank of atc_bank-route-9, and was merged into the
+main flow afterwards. The bank of atc_bank-route-10 and the top of
+atc_top-route-12 were built with the earlier end test, so the four-state
+check of their final netlists fails on bank chain 0.
 
 The previous test is kept as ``known_in_reset``. ``find_known_registers``
 then traces the cone of D of each register that passes it through any
