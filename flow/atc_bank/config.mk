@@ -116,7 +116,10 @@ export SKIP_REPORT_METRICS = 1
 # while that misses. The setup and slew margins cover the estimates of the
 # nets that one round changes. The hold margin keeps the 6 ps that flat
 # timing loses inside a block, and 2 ps for the last round's estimates.
-export ECO_ROUNDS       = 3
+# Three rounds read -89.3, -25.2 and -15.2 ps of setup on their extractions,
+# still gaining when they ended (atc_bank-eco-2), so up to five run; the
+# rounds stop once one extracts clean.
+export ECO_ROUNDS       = 5
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN  = 8
 export ECO_SLEW_MARGIN  = 10

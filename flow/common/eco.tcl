@@ -89,6 +89,58 @@ proc eco_detailed_route {report} {
     }
 }
 
+# Cells beside the ECO's cells
+# On the routed top, detailed routing stopped five times on DRT-1231 (a pin
+# without an access point), each time at a scan-enable pin of a register
+# that had not changed but stood beside a cell that the ECO had placed or
+# resized (atc_top-route-12). Taking off that pin's nets let the router reach
+# it, and the next attempt stopped at another such register. So before the
+# route, every net of every unchanged cell in the same row within 0.3 um of
+# a new or resized cell loses its wires. Returns the number of such cells and
+# of wires taken off.
+proc clear_neighbour_wires {block before} {
+    set reach [expr {int(0.3 * [$block getDbUnitsPerMicron])}]
+    set rows [dict create]
+    set changed {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set key [$box yMin]
+        dict lappend rows $key [list [$box xMin] [$box xMax] $inst]
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend changed [list $key [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] $name]
+        }
+    }
+    set cells [dict create]
+    foreach entry $changed {
+        lassign $entry key low high name
+        foreach cell [dict get $rows $key] {
+            lassign $cell xmin xmax inst
+            if {$xmax < $low || $xmin > $high} {
+                continue
+            }
+            set other [$inst getName]
+            if {[dict exists $before $other] && [dict get $before $other] eq [[$inst getMaster] getName]} {
+                dict set cells $other $inst
+            }
+        }
+    }
+    set cleared 0
+    dict for {name inst} $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    return [list [dict size $cells] $cleared]
+}
+
 # Clock pins
 # Sign-off holds clock pins to 60 ps of slew at the typical corner. A tree
 # buffer whose loads see more than 75 ps at the slow corner gets the largest
@@ -355,7 +407,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
             }
         }
     }
-    puts "ECO round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched wires removed"
+    set neighbours [clear_neighbour_wires $block $before]
+    puts "ECO round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched wires removed, [lindex $neighbours 1] more on [lindex $neighbours 0] cells beside new or resized ones"
     global_route -end_incremental -allow_congestion
     eco_detailed_route $::env(REPORTS_DIR)/7_eco_drc.rpt
 
