@@ -154,11 +154,11 @@ eco:
 # Top level
 # ------------------------------------------------------------------------------
 TOP_DIR     := build/atc_top
-# The top's ECO stage is off. On the routed top of atc_top-route-12 it added
-# 937 cells, and its detailed route then stopped five times on DRT-1231, each
-# time at the scan-enable pin of a register beside the new cells, although
-# the wires of each such pin's nets had been taken off and routed again.
-TOP_ECO     := 0
+# The top's ECO stage. On the routed top of atc_top-route-12 it added 937
+# cells, and its detailed route stopped five times on DRT-1231, each time at
+# the scan-enable pin of a register beside the new cells. The ECO now takes
+# the wires off every net of the cells beside its own before the route.
+TOP_ECO     := 1
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
 TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))
 TOP_CONFIG  := flow/atc_top/config.mk
@@ -198,7 +198,8 @@ top-floorplan: top-synth bank-views
 
 top-place: top-floorplan
 	$(STAGE) $(TOP_DIR)/place.stamp $(TOP_DIR)/floorplan.stamp \
-	    flow/common/scan_stitch.tcl flow/common/scan_ends.tcl -- $(TOP_FLOW) do-place
+	    flow/common/scan_stitch.tcl flow/common/scan_ends.tcl flow/atc_top/resize_pre.tcl \
+	    -- $(TOP_FLOW) do-place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/placed.odb
 
 top-cts: top-place

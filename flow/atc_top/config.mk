@@ -105,6 +105,7 @@ export SCAN_RESET_PORTS      = rst_n mgmt_rst_n
 # ps with the columns where the placer put them (atc_top-route-11). Left to
 # the placer, the top's global route ends with no overflow.
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(TOP_FLOW)/resize_pre.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
