@@ -187,6 +187,13 @@ export ATC_BULK_HOLD                = 1
 export POST_GLOBAL_ROUTE_TCL        = $(TOP_FLOW)/global_route_post.tcl
 export ATC_GRT_REPAIR_DESIGN        = 1
 
+# The resizer works to 80% of the slew limit. Sign-off read up to 0.36 ns
+# against 0.32 on scan-enable nets that the repair after global routing had
+# passed, and the ECO that then gave 296 of their drivers a stronger cell
+# left their loads without pin access (atc_top-route-12).
+export SLEW_MARGIN                  = 20
+export CAP_MARGIN                   = 10
+
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------

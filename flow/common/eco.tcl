@@ -89,53 +89,39 @@ proc eco_detailed_route {report} {
     }
 }
 
-# Cells beside the ECO's cells
+# Loads of rerouted nets
 # On the routed top, detailed routing stopped five times on DRT-1231 (a pin
-# without an access point), each time at a scan-enable pin of a register
-# that had not changed but stood beside a cell that the ECO had placed or
-# resized (atc_top-route-12). Taking off that pin's nets let the router reach
-# it, and the next attempt stopped at another such register. So before the
-# route, every net of every unchanged cell in the same row within 0.3 um of
-# a new or resized cell loses its wires. Returns the number of such cells and
-# of wires taken off.
-proc clear_neighbour_wires {block before} {
-    set reach [expr {int(0.3 * [$block getDbUnitsPerMicron])}]
-    set rows [dict create]
-    set changed {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
-            continue
-        }
-        set box [$inst getBBox]
-        set key [$box yMin]
-        dict lappend rows $key [list [$box xMin] [$box xMax] $inst]
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-            lappend changed [list $key [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] $name]
-        }
-    }
+# without an access point) at the scan-enable pin of an unchanged register
+# whose net had lost its wires because the ECO had resized its driver
+# (atc_top-route-12). Once the wires of every other net of that register
+# were off as well, the router reached the pin. So every unchanged cell on
+# a rerouted net loses the wires of its other signal nets before the route.
+# Clock nets keep theirs, to keep the tree's timing, and the retry in
+# eco_detailed_route still takes them off where a pin is then blocked.
+# Returns the number of such cells and of wires taken off.
+proc clear_load_wires {block before nets} {
     set cells [dict create]
-    foreach entry $changed {
-        lassign $entry key low high name
-        foreach cell [dict get $rows $key] {
-            lassign $cell xmin xmax inst
-            if {$xmax < $low || $xmin > $high} {
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[[$inst getMaster] isBlock] || ![dict exists $before $name]
+                || [dict get $before $name] ne [[$inst getMaster] getName]} {
                 continue
             }
-            set other [$inst getName]
-            if {[dict exists $before $other] && [dict get $before $other] eq [[$inst getMaster] getName]} {
-                dict set cells $other $inst
-            }
+            dict set cells $name $inst
         }
     }
     set cleared 0
     dict for {name inst} $cells {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+                || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+                continue
             }
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
     }
     return [list [dict size $cells] $cleared]
@@ -388,6 +374,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # Nets whose pins changed lose their wires and are routed again
     set touched 0
+    set rerouted $moved_nets
     foreach net $moved_nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -401,14 +388,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr touched
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend rerouted $net
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr touched
+                }
             }
         }
     }
-    set neighbours [clear_neighbour_wires $block $before]
-    puts "ECO round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched wires removed, [lindex $neighbours 1] more on [lindex $neighbours 0] cells beside new or resized ones"
+    set loads [clear_load_wires $block $before [lsort -unique $rerouted]]
+    puts "ECO round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched wires removed, [lindex $loads 1] more on [lindex $loads 0] unchanged cells of those nets"
     global_route -end_incremental -allow_congestion
     eco_detailed_route $::env(REPORTS_DIR)/7_eco_drc.rpt
 
