@@ -218,6 +218,37 @@ def flat_section(lines, heading, pattern, source):
     return rows
 
 
+# Drivers without a load are exempt from annotation, each listed with its
+# reason by flat_timing.tcl
+EXEMPTIONS = ("input port without a load", "input port not connected",
+              "output not connected", "net without a load")
+
+
+def read_annotation(lines, source):
+    summary = [line for line in lines if line.startswith("parasitics: ")]
+    if len(summary) != 1:
+        raise ReportError(f"{source}: no single annotation summary")
+    match = re.fullmatch(r"parasitics: (\d+) unannotated and (\d+) partially annotated "
+                         r"drivers with loads, (\d+) exempt \(.+\)", summary[0])
+    if not match:
+        raise ReportError(f"{source}: annotation summary not understood: {summary[0]}")
+    unannotated, partial, exempt = (int(count) for count in match.groups())
+    if unannotated or partial:
+        raise ReportError(f"{source}: parasitics not fully annotated")
+    listed = 0
+    for line in lines:
+        if not line.startswith("exempt: "):
+            continue
+        match = re.fullmatch(r"exempt: (\S+): (.+?)( \(\S+\))?", line)
+        if not match or match.group(2) not in EXEMPTIONS:
+            raise ReportError(f"{source}: exemption not understood: {line}")
+        if (match.group(2) == "net without a load") != (match.group(3) is not None):
+            raise ReportError(f"{source}: exemption not understood: {line}")
+        listed += 1
+    if listed != exempt:
+        raise ReportError(f"{source}: {exempt} exempt drivers stated, {listed} listed")
+
+
 def read_flat(folder, corner, mode):
     path = folder / f"{corner}.{mode}.log"
     source = str(path)
@@ -231,10 +262,7 @@ def read_flat(folder, corner, mode):
             raise ReportError(f"{source}: {line}")
     if not any(line.startswith("FLAT TIMING ") for line in lines):
         raise ReportError(f"{source}: the session did not finish")
-    annotation = [line for line in lines if line.startswith("parasitics: ")]
-    if len(annotation) != 1 or not annotation[0].startswith(
-            "parasitics: 0 unannotated and 0 partially annotated"):
-        raise ReportError(f"{source}: parasitics not fully annotated")
+    read_annotation(lines, source)
 
     groups = {}
     for name, pins, _, setup, hold in flat_section(

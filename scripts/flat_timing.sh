@@ -131,7 +131,7 @@ for corner in $corners; do
             sta -no_init -exit -threads "$threads" scripts/flat_timing.tcl > "$log" 2>&1
         code=$?
         set -e
-        grep -v -E '^(Warning 1212|OpenSTA|License|This (is|program)|under certain)' "$log" || true
+        grep -v -E '^(Warning 1212|OpenSTA|License|This (is|program)|under certain|exempt: )' "$log" || true
 
         if [ "$code" != 0 ]; then
             status=1

@@ -239,19 +239,52 @@ step "constraints read"
 # ------------------------------------------------------------------------------
 # Annotation
 # ------------------------------------------------------------------------------
-# A driver without loads (unused SRAM read bits) has no net in the SPEF and is
-# reported as unannotated, so only drivers with loads are counted
-proc has_loads {name} {
+# A driver whose net has no load gets no wire, so the SPEF holds no net for
+# it. Such drivers (unread input ports, unused SRAM read bits, the tree's
+# dummy loads) time nothing and are exempt, each printed with its reason.
+# Loads are found through the hierarchy, since a top net into a bank pin has
+# its loads inside the bank.
+proc driver_pin {name} {
     set pin [get_pins -quiet $name]
-    if {![llength $pin] || [$pin net] eq "NULL"} {
-        return [expr {![llength $pin]}]
+    if {[llength $pin] == 1} {
+        return $pin
     }
-    foreach other [get_pins -quiet -of_objects [$pin net]] {
-        if {![get_property $other is_hierarchical] && [get_property $other direction] eq "input"} {
-            return 1
+    return [[sta::top_instance] find_pin $name]
+}
+
+proc exemption {pin} {
+    if {[$pin is_top_level_port]} {
+        set net [[$pin term] net]
+        set kind "input port"
+    } else {
+        set net [$pin net]
+        set kind "output"
+    }
+    if {$net eq "NULL"} {
+        return [list "$kind not connected" ""]
+    }
+    set members [$net connected_pin_iterator]
+    set loads 0
+    while {[$members has_next]} {
+        set member [$members next]
+        if {$member eq $pin || [get_property $member is_hierarchical]} {
+            continue
+        }
+        set direction [get_property $member direction]
+        if {[$member is_top_level_port]} {
+            incr loads [expr {$direction in {output bidirect}}]
+        } else {
+            incr loads [expr {$direction in {input bidirect}}]
         }
     }
-    return [llength [get_ports -quiet -of_objects [$pin net]]]
+    $members finish
+    if {$loads} {
+        return {}
+    }
+    if {$kind eq "input port"} {
+        return [list "input port without a load" ""]
+    }
+    return [list "net without a load" " ([get_full_name $net])"]
 }
 
 if {$parasitics} {
@@ -261,30 +294,77 @@ if {$parasitics} {
     set lines [split [read $channel] "\n"]
     close $channel
 
+    # Drivers by report section
     set section ""
-    set unannotated 0
-    set partial 0
-    set unloaded 0
+    set listed [dict create whole 0 partial 0]
+    set stated [dict create]
+    set unannotated {}
+    set partial [dict create]
+    set exempt {}
+    set classes [dict create]
+    set unread 0
     foreach line $lines {
-        if {[regexp {^Found \d+ unannotated} $line]} {
+        if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
             set section whole
-        } elseif {[regexp {^Found \d+ partially} $line]} {
+            dict set stated whole $count
+        } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
             set section partial
-        } elseif {[regexp {^ (\S+)$} $line -> name]} {
+            dict set stated partial $count
+        } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+            dict incr listed $section
             if {$section eq "partial"} {
-                incr partial
-            } elseif {$section eq "whole" && [has_loads $name]} {
-                incr unannotated
-            } else {
-                incr unloaded
+                dict set partial $name {}
+                continue
             }
+            set pin [driver_pin $name]
+            if {$pin eq "NULL"} {
+                lappend unannotated "$name (driver not found)"
+                continue
+            }
+            set reason [exemption $pin]
+            if {![llength $reason]} {
+                lappend unannotated $name
+                continue
+            }
+            lassign $reason class detail
+            lappend exempt "exempt: $name: $class$detail"
+            dict incr classes $class
+        } elseif {$section eq "partial" && [dict size $partial] && [regexp {^  (\S+)$} $line -> load]} {
+            dict lappend partial $name $load
+        } elseif {[string trim $line] ne ""} {
+            incr unread
         }
     }
-    puts "parasitics: $unannotated unannotated and $partial partially annotated drivers with loads, $unloaded without loads ($annotation)"
-    if {$section ne "partial"} {
+
+    set complete [expr {[dict size $stated] == 2 && !$unread}]
+    dict for {key count} $stated {
+        if {$count != [dict get $listed $key]} {
+            set complete 0
+        }
+    }
+    if {!$complete} {
         fail "annotation report not understood ($annotation)"
-    } elseif {$unannotated + $partial > 0} {
-        fail "[expr {$unannotated + $partial}] driven nets without full parasitics"
+    } else {
+        puts "parasitics: [llength $unannotated] unannotated and [dict size $partial] partially annotated drivers with loads, [llength $exempt] exempt ($annotation)"
+        set counts [lmap {class count} $classes { string cat "$class $count" }]
+        puts "exemptions by reason: [expr {[llength $counts] ? [join $counts {, }] : "none"}]"
+        foreach line $exempt {
+            puts $line
+        }
+        foreach name $unannotated {
+            puts "unannotated: $name"
+        }
+        dict for {name loads} $partial {
+            if {[llength $loads]} {
+                puts "partially annotated: $name, loads without parasitics: [join $loads {, }]"
+            } else {
+                puts "partially annotated: $name"
+            }
+        }
+        set missing [expr {[llength $unannotated] + [dict size $partial]}]
+        if {$missing} {
+            fail "$missing driven nets without full parasitics"
+        }
     }
 }
 
