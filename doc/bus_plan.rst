@@ -120,11 +120,11 @@ end (section 7).
 
 The tables come from atc_top-route-11, built on the 63.45 um spine from the
 RTL with the return columns and their stations, whose detailed route ended
-with no violations. They were not written again for atc_top-route-12 (the
-registered return grants), because the script refuses flat timing logs
-whose parasitics are not fully annotated, and that run's logs leave the 25
-unread ``reg_wdata`` ports without parasitics. Its figures are in its run
-record. Each column merges its two banks' share of every link's
+with no violations. They have not been written again for atc_top-route-12
+(the registered return grants), whose figures are in its run record. Its
+flat timing logs are accepted by the script since the unread ``reg_wdata``
+ports, which have no load and so no wire, are exempt from annotation
+(atc_flat-ports-1). Each column merges its two banks' share of every link's
 return and ATS words, so one return word and one ATS word of each link cross
 each cut (MASHHAD-ATC Specification, section 11.1). The earlier
 atc_top-route-10, on the old floorplan and RTL, had carried every bank's head
@@ -222,16 +222,18 @@ the script, which must be told the runs that made the databases::
 
 The script fails, and writes nothing, when a report or log is missing, when a
 section, bus group, placement or column is absent or a line cannot be read,
-when a flat timing session did not finish or ran without full parasitics,
-and when the partition's constraints give no single budget for a port
-group. A bus is found from its seed pins: the partition pins of its prefix
-(``req_``, ``rsp_``, ``fil_``, ``crd_``, ``evt_``), the top ports
-(``reg_``, ``scan_``, ``test_mode``, ``rst_n``, ``mgmt_rst_n``), the
-registers that capture the credit release, or, for the return path, the
-registers of the return buffers and ATS slots. In netlists that predate the
-return columns those registers stand beside each partition, and the return
-path's cones then take in each buffer's own wiring and every link's select
-over the eight buffers.
+when a flat timing session did not finish or left a driver with a load without
+full parasitics, and when the partition's constraints give no single budget
+for a port group. A driver whose net reaches no load (an unread port, an
+unused SRAM read bit, a dummy load of the clock tree) has no wire and no
+parasitics, and flat timing lists each such driver with its reason. A bus is
+found from its seed pins: the partition pins of its prefix (``req_``,
+``rsp_``, ``fil_``, ``crd_``, ``evt_``), the top ports (``reg_``, ``scan_``,
+``test_mode``, ``rst_n``, ``mgmt_rst_n``), the registers that capture the
+credit release, or, for the return path, the registers of the return buffers
+and ATS slots. In netlists that predate the return columns those registers
+stand beside each partition, and the return path's cones then take in each
+buffer's own wiring and every link's select over the eight buffers.
 
 The stations and the latency budget of section 1 are read from the RTL, not
 measured.
