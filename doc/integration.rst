@@ -240,7 +240,12 @@ Constraints          ``atc_top.func.sdc``,            one file for each mode
 
 The timing views are written from the functional constraints without the
 inputs' driving cell, one corner to a session, and cover the functional mode
-only. A flat netlist of the block is the top's netlist read with the bank's
+only. They time each input at a sharp edge, so every data input of the
+views carries a maximum transition of 80 ps, which the chip must meet at
+the pin. The setup and hold values in the views do not include the slower
+edge: at SS an input hold cell takes 67 ps at a 5 ps edge and 95 ps at
+80 ps, so a chip that drives an input near the limit should time it with
+that much less setup margin. A flat netlist of the block is the top's netlist read with the bank's
 (``atc_bank.v``), and its parasitics are the two SPEF files, the bank's
 annotated under each of the eight instances ``g_bank[b].u_bank``.
 
