@@ -118,6 +118,7 @@ bank-image: bank-place
 LEVEL_FLOW    = $(if $(filter bank,$(LEVEL)),$(BANK_FLOW),$(TOP_FLOW))
 LEVEL_RESULTS = $(if $(filter bank,$(LEVEL)),$(BANK_RESULTS),$(TOP_RESULTS))
 LEVEL_DIR     = $(if $(filter bank,$(LEVEL)),$(BANK_DIR),$(TOP_DIR))
+LEVEL_ECO     = $(if $(filter bank,$(LEVEL)),flow/common/eco.tcl,flow/atc_top/eco.tcl)
 LEVEL_NAME    = atc_$(LEVEL)
 
 # A level's hand-off views: abstract and one timing view a corner, each
@@ -142,7 +143,7 @@ views-written:
 
 .PHONY: eco
 eco:
-	$(LEVEL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	$(LEVEL_FLOW) run RUN_SCRIPT=$(CURDIR)/$(LEVEL_ECO) RUN_LOG_NAME_STEM=7_eco \
 	    ECO_SPEF=$(CURDIR)/$(LEVEL_RESULTS)/6_final.spef
 	mkdir -p $(LEVEL_RESULTS)/../eco
 	cp $(LEVEL_RESULTS)/7_eco.odb $(LEVEL_RESULTS)/../eco/6_1_fill.odb
@@ -156,8 +157,9 @@ eco:
 TOP_DIR     := build/atc_top
 # The top's ECO stage. On the routed top of atc_top-route-12 it added 937
 # cells, and its detailed route stopped five times on DRT-1231, each time at
-# the scan-enable pin of a register beside the new cells. The ECO now takes
-# the wires off every net of the cells beside its own before the route.
+# the scan-enable pin of an unchanged register. The ECO now takes the wires
+# off the other nets of every cell on a net that it reroutes, and the top's
+# legalizes its new cells with padding (flow/atc_top/eco.tcl).
 TOP_ECO     := 1
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
 TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))
@@ -219,8 +221,8 @@ top-final: top-route
 	    $(BANK_DIR)/views/atc_bank.gds \
 	    -- $(TOP_FLOW) do-finish do-gds
 ifeq ($(TOP_ECO),1)
-	$(STAGE) $(TOP_DIR)/eco.stamp $(TOP_DIR)/final.stamp flow/common/eco.tcl flow/common/hold_bulk.tcl \
-	    flow/common/sram_band.tcl \
+	$(STAGE) $(TOP_DIR)/eco.stamp $(TOP_DIR)/final.stamp flow/atc_top/eco.tcl flow/common/eco.tcl \
+	    flow/common/hold_bulk.tcl flow/common/sram_band.tcl \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=top
 	for kind in odb gds v sdc spef; do \
 	    cp $(TOP_DIR)/results/asap7/atc_top/eco/6_final.$$kind $(TOP_DIR)/final.$$kind; \
