@@ -2692,6 +2692,50 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Walk markers behind other links' responses: three links stream hits
+    // into every bank while the fourth, with nothing outstanding, walks. The
+    // markers join buffers whose entries of other links wait for their link
+    // arbiters. A marker leaves only as the first entry of its buffer, so the
+    // walking link transfers nothing on xreq and its completions follow the
+    // last markers.
+    // ========================================================================
+    task automatic markers_behind_heads();
+        localparam int WALKS = 8;
+        page_key_t stream [NUM_LINKS][$];
+        longint    transfers_before;
+
+        // Two keys of every link in every bank, each in a set of its own
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int b = 0; b < num_banks; b++)
+                for (int i = 0; i < 2; i++) begin
+                    stream[l].push_back(aim(l, b, fresh_set(b)));
+                    warm(l, stream[l][$]);
+                end
+        wait_quiet(6000, "walk markers warm-up");
+
+        // Each link walks while the others stream
+        arm_order();
+        for (int walker = 0; walker < NUM_LINKS; walker++) begin
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (l != walker) begin
+                    sources[l].warm = stream[l];
+                    sources[l].mode = SOURCE_WARM;
+                end
+            tick(60);
+            transfers_before = hosts[walker].xreq_transfers;
+            for (int i = 0; i < WALKS; i++)
+                invalidate(walker, aim(walker, -1, -1), 0, 1'b0);
+            wait_invals(walker, INVAL_DEPTH * 2400, "walks of an idle link among other links' hits");
+            if (hosts[walker].xreq_transfers != transfers_before)
+                bench_fail($sformatf("walk markers: link %0d transferred %0d translated requests during its walks with no lookup outstanding",
+                                     walker, hosts[walker].xreq_transfers - transfers_before));
+            set_defaults();
+            wait_quiet(3000, "walk markers drain");
+        end
+        disarm_order("walk markers behind other links' hits");
+    endtask
+
+    // ========================================================================
     // Return arbiter rotation: a link streams one lookup a cycle to two
     // banks while one lookup to a third bank is held back in that bank by
     // the other links. Once it reaches the arbiter, each other bank may go
@@ -3039,9 +3083,11 @@ module atc_tb;
             "collide":  test_collide();
             "columns":  return_columns();
             "credits":  test_credits();
+            "markers":  markers_behind_heads();
             "inval": begin
                 test_inval();
                 stale_progress();
+                markers_behind_heads();
             end
             "stall": begin
                 test_stall();
