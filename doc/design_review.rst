@@ -228,7 +228,8 @@ plusargs, and the twelve named runs passed on the RTL and testbench of commit
        only as the first entry, so order per link and bank is kept.
      - ``+test=workload`` (3.679 hits a cycle), ``+test=collide``,
        ``+test=inval`` and ``+test=stall`` (markers behind reordered
-       entries)
+       entries), ``+test=inval`` (markers of an idle link second behind
+       other links' responses, atc_top-marker-1)
    * - C3
      - Change after the review. A set holds more keys than ways. Another miss
        evicts a just-filled way before the replay that the fill woke has read

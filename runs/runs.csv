@@ -65,3 +65,4 @@ atc_scan-ends-1,2026-12-26,1e1b351,atc_bank,"GDS with ECO in three rounds, scan 
 atc_top-route-12,2026-12-26,2fdd0f3,atc_top,"GDS (ECO stopped on DRT-1231) and sign-off; placed and routed with the bank abstract of atc_bank-route-9",-0.0413,-0.222,-0.0285,0,0,14777,83816
 atc_top-bench-2,2026-12-26,06d3fc7,atc_top,"testbench on RTL: registered return grants (3.580 hits a cycle with the view from registers only, 3.674 with the input register standing in; 11 cycles)",-,-,-,-,-,-,-
 ci-time-2,2026-12-26,8089ad0,both,"landing checks on clean clones (1,141 s beside the top's ECO on 4a04138, 979 s on 8089ad0)",-,-,-,-,-,-,-
+atc_top-marker-1,2026-12-26,bda0a3d,atc_top,"testbench and mutants on RTL: walk markers of an idle link second behind other links' responses (+test=inval 35,791 cycles; the return-arbiter mutant now fails it; mutants 27/30 and 18/20)",-,-,-,-,-,-,-

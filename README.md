@@ -59,7 +59,7 @@ measured figure and the run and commit behind it. Every miss stands in
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 73,982 | `signoff --only size` | 2fdd0f3 |
 | Bank utilization | 52% | 53.7% routed | atc_bank-route-10 | 53186fb |
 | SLVT share per level | at most 25% | bank 11.7%, top 11.9% routed (layout check) | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30 (4 of them by hanging), 18 of 20 (atc_top-route-12; a survivor in the return arbiter is listed); bank 26 of 30, 16 of 20 (atc_bank-route-10) | `signoff --only mutants` | 4a04138 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 of 30 (3 of them by hanging), 18 of 20 (atc_top-marker-1; the return-arbiter survivor of atc_top-route-12 now fails `+test=inval`); bank 26 of 30, 16 of 20 (atc_bank-route-10) | `signoff --only mutants` | bda0a3d, 4a04138 |
 | Bank setup and hold, routed, SS and FF | 0 | -15.2 ps (72 endpoints), +8.0 ps | atc_bank-route-10 | 53186fb |
 | Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over | atc_bank-route-10 | 53186fb |
 | Bank static drop | 1% | 0.86% | atc_bank-route-10 | 53186fb |
