@@ -157,9 +157,10 @@ eco:
 TOP_DIR     := build/atc_top
 # The top's ECO stage. On the routed top of atc_top-route-12 it added 937
 # cells, and its detailed route stopped five times on DRT-1231, each time at
-# the scan-enable pin of an unchanged register. The ECO now takes the wires
-# off the other nets of every cell on a net that it reroutes, and the top's
-# legalizes its new cells with padding (flow/atc_top/eco.tcl).
+# the scan-enable pin of an unchanged register. Taking the wires off the
+# nets of the cells beside the new ones, or of every cell on a rerouted net,
+# did not prevent it on a copy of that database. The top's ECO now legalizes
+# its new cells with padding (flow/atc_top/eco.tcl).
 TOP_ECO     := 1
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
 TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))

@@ -89,44 +89,6 @@ proc eco_detailed_route {report} {
     }
 }
 
-# Loads of rerouted nets
-# On the routed top, detailed routing stopped five times on DRT-1231 (a pin
-# without an access point) at the scan-enable pin of an unchanged register
-# whose net had lost its wires because the ECO had resized its driver
-# (atc_top-route-12). Once the wires of every other net of that register
-# were off as well, the router reached the pin. So every unchanged cell on
-# a rerouted net loses the wires of its other signal nets before the route.
-# Clock nets keep theirs, to keep the tree's timing, and the retry in
-# eco_detailed_route still takes them off where a pin is then blocked.
-# Returns the number of such cells and of wires taken off.
-proc clear_load_wires {block before nets} {
-    set cells [dict create]
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set name [$inst getName]
-            if {[[$inst getMaster] isBlock] || ![dict exists $before $name]
-                || [dict get $before $name] ne [[$inst getMaster] getName]} {
-                continue
-            }
-            dict set cells $name $inst
-        }
-    }
-    set cleared 0
-    dict for {name inst} $cells {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
-                || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
-                continue
-            }
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    return [list [dict size $cells] $cleared]
-}
-
 # Clock pins
 # Sign-off holds clock pins to 60 ps of slew at the typical corner. A tree
 # buffer whose loads see more than 75 ps at the slow corner gets the largest
@@ -340,7 +302,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Setup repair can lengthen nets past the slew limit, so the slew repair
     # runs again after it.
     if {![info exists ::env(ATC_ECO_SETUP)] || $::env(ATC_ECO_SETUP)} {
-        repair_timing -setup -setup_margin $setup_margin -verbose
+        # Pin swaps are left out: the slew repair after them stopped on
+        # RSZ-0074 at a swapped gate's net, whose global route the
+        # incremental router had not followed (round 5 of the bank).
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     }
 
@@ -374,7 +339,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # Nets whose pins changed lose their wires and are routed again
     set touched 0
-    set rerouted $moved_nets
     foreach net $moved_nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -388,17 +352,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                lappend rerouted $net
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr touched
-                }
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr touched
             }
         }
     }
-    set loads [clear_load_wires $block $before [lsort -unique $rerouted]]
-    puts "ECO round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched wires removed, [lindex $loads 1] more on [lindex $loads 0] unchanged cells of those nets"
+    puts "ECO round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched wires removed"
     global_route -end_incremental -allow_congestion
     eco_detailed_route $::env(REPORTS_DIR)/7_eco_drc.rpt
 
