@@ -1290,7 +1290,11 @@ bank input and output is therefore given 0.60 ns to the outside, which leaves
 the top a margin of 130 ps or more for skew between the two clock trees and
 for detours. The bank keeps 0.37 ns after the 30 ps uncertainty, which covers
 a port buffer and a register. Minimum delays are zero. Bank inputs are driven
-by ``BUFx2_ASAP7_75t_R`` and outputs load 4 fF. Flat timing across both
+by ``BUFx2_ASAP7_75t_R`` and outputs load 4 fF. The bank's timing views take
+each input at a sharp edge, and each data input carries a maximum transition
+of 80 ps, which the top repairs its wires to. Without it, a request wire
+reached a bank pin at 539 ps, and the bank's input hold cell then took 561 ps
+(atc_top-route-12). Flat timing across both
 levels on extracted parasitics checks these budgets in every placement, and
 the MASHHAD-ATC Bus Plan, section 5, sets its result beside each budget.
 
