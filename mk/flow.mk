@@ -155,13 +155,13 @@ eco:
 # Top level
 # ------------------------------------------------------------------------------
 TOP_DIR     := build/atc_top
-# The top's ECO stage. On the routed top of atc_top-route-12 it added 937
-# cells, and its detailed route stopped five times on DRT-1231, each time at
-# the scan-enable pin of an unchanged register. Taking the wires off the
-# nets of the cells beside the new ones, or of every cell on a rerouted net,
-# did not prevent it on a copy of that database. The top's ECO now legalizes
-# its new cells with padding (flow/atc_top/eco.tcl).
-TOP_ECO     := 1
+# The top's ECO stage is off. On the routed top of atc_top-route-12 it added
+# 937 cells, and its incremental detailed route stopped on DRT-1231 at the
+# scan-enable pins of registers that it had not touched. Taking off the
+# wires of the nets beside its cells or on its rerouted nets, or padding its
+# cells, did not prevent that on copies of the database. Its top-level
+# script (flow/atc_top/eco.tcl) routes every signal net again instead.
+TOP_ECO     := 0
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
 TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))
 TOP_CONFIG  := flow/atc_top/config.mk

@@ -1,29 +1,31 @@
 # ==============================================================================
-# eco.tcl: the top's ECO, with padding around its new cells
+# eco.tcl: the top's ECO, with every signal net routed again
 # ==============================================================================
 
-# On the routed top, the ECO's detailed route stopped on DRT-1231 at the
-# scan-enable pins of unchanged registers, again after their nets' wires
-# had been taken off (atc_top-route-12 and a copy of it). The ECO's new and
-# resized cells are the only ones left unlocked at its legalization, so
-# they are given two sites of padding on each side there, which keeps them
-# from abutting a register whose pins the router must reach. The padding is
-# taken off again after each legalization, so fill closes the gaps.
-rename detailed_placement atc_stock_detailed_placement
+# On the routed top, the ECO's incremental detailed route stopped on DRT-1231
+# (a pin without an access point) at the scan-enable pins of registers that
+# the ECO had not touched, on nets it had not rerouted. Taking off the wires
+# of each such register's nets let the router reach it and stop at the next,
+# and neither taking off the nets of the cells beside the new ones nor
+# padding the new cells prevented it (atc_top-route-12 and copies of it).
+# Before the first detailed route, the wires of every signal net therefore
+# come off, and the router routes them again on their global-route guides.
+# The clock nets keep their wires, so the tree's timing stands.
+rename detailed_route atc_stock_detailed_route
 
-proc detailed_placement {args} {
-    set padded {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-            lappend padded $inst
-            dpl::set_padding_inst $inst 2 2
+proc detailed_route {args} {
+    if {![info exists ::atc_signal_wires_cleared]} {
+        set cleared 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
         }
+        set ::atc_signal_wires_cleared 1
+        puts "ECO: wires of $cleared signal nets taken off, to be routed again on their guides"
     }
-    atc_stock_detailed_placement {*}$args
-    foreach inst $padded {
-        dpl::set_padding_inst $inst 0 0
-    }
-    puts "ECO: [llength $padded] cells legalized with two sites of padding"
+    atc_stock_detailed_route {*}$args
 }
 
 source [file join [file dirname [info script]] ../common/eco.tcl]
