@@ -68,3 +68,4 @@ ci-time-2,2026-12-26,8089ad0,both,"landing checks on clean clones (1,141 s besid
 atc_flat-ports-1,2026-12-26,be2f582,both,"flat timing of atc_top-route-12 with atc_bank-route-10 in all eight placements (annotation passes, the 5,502 drivers without a load exempt; setup and hold fail)",-0.2576,-13.497,-0.0285,-,-,-,-
 atc_top-marker-1,2026-12-26,bda0a3d,atc_top,"testbench and mutants on RTL: walk markers of an idle link second behind other links' responses (+test=inval 35,791 cycles; the return-arbiter mutant now fails it; mutants 27/30 and 18/20)",-,-,-,-,-,-,-
 atc_bank-route-11,2026-12-26,df8664b,atc_bank,"GDS with chains restitched (ends known after reset release) and the ECO in two rounds to a clean extraction; sign-off passes every check, failing only on the then-pending slack row",0.0015,0.000,0.0074,0,0,3731,-
+ci-time-3,2026-12-26,f2ca27b,both,"landing checks on a clean clone with only PATH and an empty HOME (951 s beside the top's detailed route; in ci-time-2.rst)",-,-,-,-,-,-,-
