@@ -149,22 +149,23 @@ the handed-over layout.
 Full scan is inserted at each level. ``scan_en`` and ``test_mode`` are held
 high while the chains shift, with both clocks at 100 MHz, and low in
 functional operation. Chains never mix clocks. Each chain ends on a register
-that the reset tree forces, so ``scan_out`` is known after reset. The chains
-are listed below with their lengths in the stitch of run atc_scan-stitch-1,
-the last that was checked.
+that the reset tree forces and that stays known once the reset is released,
+so ``scan_out`` is known from the end of reset. The chains are listed below
+with their lengths in the stitch of runs atc_bank-route-11 and
+atc_top-route-13.
 
 =========== =========================== ============ =======
 Chain       ``scan_in``, ``scan_out``   Clock          Flops
 =========== =========================== ============ =======
-bank b, 0   bit 2b                      ``clk``        2,106
-bank b, 1   bit 2b + 1                  ``clk``        2,103
-top, 16     bit 16                      ``clk``        6,143
-top, 17     bit 17                      ``clk``        6,143
-top, 18     bit 18                      ``clk``        6,140
-top, 19     bit 19                      ``mgmt_clk``      88
+bank b, 0   bit 2b                      ``clk``        2,105
+bank b, 1   bit 2b + 1                  ``clk``        2,104
+top, 16     bit 16                      ``clk``        7,015
+top, 17     bit 17                      ``clk``        7,015
+top, 18     bit 18                      ``clk``        7,015
+top, 19     bit 19                      ``mgmt_clk``      48
 =========== =========================== ============ =======
 
-A full load takes 6,143 shift cycles, or 61.4 us at 100 MHz. The lengths will
+A full load takes 7,015 shift cycles, or 70.2 us at 100 MHz. The lengths will
 move by a few flops with each placement.
 
 7. Instantiation

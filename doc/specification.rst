@@ -921,8 +921,10 @@ high, both clocks at 100 MHz). Full scan is inserted at each level. Each bank
 has two chains and the top four, three on ``clk`` and one on ``mgmt_clk``.
 Chains never mix clocks. The RTL ties ``scan_out`` low and the flow stitches
 the chains. Each chain ends on a register on a free-running clock whose data
-input is forced by the reset tree, so that ``scan_out`` is known after reset,
-and never on a stage of a synchronizer.
+input is forced by the reset tree and whose data cone, once the reset is
+released, reaches only reset nets, constants and registers that pass the
+same test, so that ``scan_out`` stays known after reset. No chain ends on a
+stage of a synchronizer.
 In ``test_mode`` the reset synchronizers pass the reset pin straight through.
 
 Clock gates are instances of ``atc_clock_gate``, a wrapper around
