@@ -110,8 +110,10 @@ own, so that the merge order survives mapping, they cost about 2,200 cells
 (59,794 against 57,643), and their stations 2,280 flip-flops and the logic
 around them. Sign-off counted 67,152 cells in the synthesized top of commit
 9733dd1. The registered return grants, the buffers' three-entry view and the
-west spare registers (section 3.2) bring it to 73,982 at commit 2fdd0f3, 23%
-over the 60,000; the size check passes up to 1.5 times that figure.
+west spare registers (section 3.2) bring the synthesized top to 73,982 cells
+at commit 2fdd0f3, of which the size check counts 69,221 with buffers and
+ties aside (atc_top-route-13), 15% over the 60,000; the check passes up to
+1.5 times that figure.
 
 2. Addresses, Fields and Hashes
 ===============================

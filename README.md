@@ -11,71 +11,60 @@ engine per link. The block has two levels: `atc_bank`, hardened once and placed
 eight times (two 256x128, four 256x64 and two 64x64 SRAMs each), and `atc_top`,
 the spine logic around them.
 
-![Top level routed (atc_top-route-12): the routing shapes of M2 to M7 in the spine and the south pins' feeds](runs/atc_top-route.png)
+![Top level routed (atc_top-route-13): the routing shapes of M2 to M7 in the spine and the south pins' feeds](runs/atc_top-route.png)
 
 The placed top is pictured in `runs/atc_top-place.png`, the routed bank
-(atc_bank-route-9, whose layout the ECO of atc_bank-route-10 changed only in
-144 cells) in `runs/atc_bank-route.png`.
+(atc_bank-route-9) in `runs/atc_bank-route.png`.
 
-The design is **not signed off**. The bank (atc_bank-route-10) is routed to
-GDS and its sign-off run is OPEN: 27 checks pass, and setup misses by 15.2
-ps at SS on 72 endpoints, on nets that go round the SRAM band. The top's
-return grants are now registered at the west end (specification, section
-3.2), which spends the last spare cycle of the hit latency (11 of 11 cycles)
-and keeps 3.674 hits a cycle. With setup repair after the tree and slew
-repair after global routing, the top (atc_top-route-12) went from -256.1 ps
-on 4,487 endpoints to -41.3 ps on 13 endpoints at SS, routed with no
-violation, and its sign-off passes LVS, routing, crossings, equivalence,
-the bench and gate-level simulation. Open at the top are setup into the far
-partitions' request pins, hold (-28.5 ps at FF on 39 endpoints in the return
-buffers), 125 slew pins at SS, and the bank abstract: the top was placed
-and routed with the abstract of atc_bank-route-9, and the bank's ECO moved
-its obstructions 144 nm lower, so the top must be built again from its
-floorplan. The top's ECO stage stopped five times on pin access
-(atc_top-route-12) and is off. Flat timing across both levels gives setup
--257.6 ps at SS, into the bank's input hold cells at the end of the long
-request wires, whose slew no constraint limits. The scan shift passes
-through every chain, and the four-state check of the final netlists still
-fails on bank chain 0, whose mended end test (atc_scan-ends-1) is not yet
-in the flow. The build folder of these runs does not match HEAD: the bank abstract
-changed after the top's placement, so `make` rebuilds the top from its
-placement, and the SRAM-band procedures that the clock-tree and ECO stages
-share moved into a file of their own (`flow/common/sram_band.tcl`) after
-these runs, so it rebuilds the bank from its clock tree too. The table gives each target of the specification against the
-measured figure and the run and commit behind it. Every miss stands in
-`signoff/pending`.
+The design is **not signed off**. The bank passes its sign-off: its chains
+now end on registers that stay known after the reset is released, and its
+ECO reached a clean extraction in two rounds, so the whole run of
+atc_bank-route-11 ends with SIGNOFF PASS and 29 checks passed (setup +1.5
+ps at SS, hold +7.4 ps at FF). The top (atc_top-route-13) was built again
+from synthesis on that bank, with an 80 ps transition limit on the bank's
+inputs, a buffered `test_mode` and margined slew repair. It routes with no
+violation, and its abstract, LVS, scan shift and the four-state check of
+the final netlists pass. Its sign-off, run without drc, leaves slack and
+electrical open: setup -80.7 ps at SS on 218 endpoints, from the
+`xreq_ready` pins into the link queues' output registers, hold -8.4 ps at
+FF on 11 endpoints, and 6 slew pins at SS. The top's ECO stage, which
+would repair these, is off, because its incremental route stops on pin
+access (DRT-1231) at registers that it has not touched (atc_top-eco-1). The
+top's drc had not ended when these records were written. The table gives
+each target of the specification against the measured figure and the run
+and commit behind it. Every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Hit latency, east input register to west output register | at most 11 cycles | 11 cycles (worst under sustained load 34) | bench `+test=workload` in atc_top-route-12 | 2fdd0f3 |
-| Sustained hits per cycle, four links offering every cycle | at least 3.6 | 3.674 over 10,000 cycles (standard error 0.008; 3.666 over 5,000,000 cycles before the stations, atc_top-bench-1) | bench `+test=workload` in atc_top-route-12 | 2fdd0f3 |
-| Page-run hits per cycle (reported, no target) | none | 1.821 | bench `+test=workload` in atc_top-route-12 | 2fdd0f3 |
-| Top global-route overflow | 0 | 0 (M3 to M5 at 0.15 and M6 and M7 at 0.05 of their tracks held back, against the platform's 0.25, specification 11.1) | atc_top-route-12 | 2fdd0f3 |
-| Top setup and hold WNS after the tree, placement estimates, after repair | 0 | +1.2 ps at SS, +6.0 ps at FF | atc_top-route-12 | 2fdd0f3 |
-| Top setup and hold WNS on the global route | 0 | -101.1 ps at SS, -8.9 ps at FF | atc_top-route-12 | 2fdd0f3 |
-| Top port registers' clock arrival from their mean | at most 50 ps | met at every corner (sign-off clocks check, 16 of 16) | atc_top-route-12 | 2fdd0f3 |
-| Top setup and hold WNS, routed, SS and FF | 0 | setup -41.3 ps at SS (13 endpoints, -0.222 ns), hold -28.5 ps at FF (39 endpoints) | atc_top-route-12 | 2fdd0f3 |
-| Top detailed-route violations | 0 | 0 after nine iterations; LVS passes | atc_top-route-12 | 2fdd0f3 |
-| Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 73,982 | `signoff --only size` | 2fdd0f3 |
-| Bank utilization | 52% | 53.7% routed | atc_bank-route-10 | 53186fb |
-| SLVT share per level | at most 25% | bank 11.7%, top 11.9% routed (layout check) | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 of 30 (3 of them by hanging), 18 of 20 (atc_top-marker-1; the return-arbiter survivor of atc_top-route-12 now fails `+test=inval`); bank 26 of 30, 16 of 20 (atc_bank-route-10) | `signoff --only mutants` | bda0a3d, 4a04138 |
-| Bank setup and hold, routed, SS and FF | 0 | -15.2 ps (72 endpoints), +8.0 ps | atc_bank-route-10 | 53186fb |
-| Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over | atc_bank-route-10 | 53186fb |
-| Bank static drop | 1% | 0.86% | atc_bank-route-10 | 53186fb |
-| Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | `signoff --only coverage` | 4a04138 |
+| Hit latency, east input register to west output register | at most 11 cycles | 11 cycles (worst under sustained load 34) | bench `+test=workload` in atc_top-route-13 | fdcddd1 |
+| Sustained hits per cycle, four links offering every cycle | at least 3.6 | 3.674 over 10,000 cycles (standard error 0.008; 3.666 over 5,000,000 cycles before the stations, atc_top-bench-1) | bench `+test=workload` in atc_top-route-13 | fdcddd1 |
+| Page-run hits per cycle (reported, no target) | none | 1.821 | bench `+test=workload` in atc_top-route-13 | fdcddd1 |
+| Top global-route overflow | 0 | 0 (M3 to M5 at 0.15 and M6 and M7 at 0.05 of their tracks held back, against the platform's 0.25, specification 11.1) | atc_top-route-13 | fdcddd1 |
+| Top setup and hold WNS after the tree, placement estimates, after repair | 0 | +0.02 ps at SS, +1.6 ps at FF | atc_top-route-13 | fdcddd1 |
+| Top setup and hold WNS on the global route | 0 | -56.5 ps at SS, -9.1 ps at FF | atc_top-route-13 | fdcddd1 |
+| Top port registers' clock arrival from their mean | at most 50 ps | met at every corner (sign-off clocks check, 16 of 16) | atc_top-route-13 | fdcddd1 |
+| Top setup and hold WNS, routed, SS and FF | 0 | setup -80.7 ps at SS (218 endpoints, -4.037 ns), hold -8.4 ps at FF (11 endpoints); no ECO | atc_top-route-13 | fdcddd1 |
+| Top detailed-route violations | 0 | 0 after eight iterations; LVS passes | atc_top-route-13 | fdcddd1 |
+| Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-13 | fdcddd1 |
+| Bank utilization | 52% | 53.9% routed | atc_bank-route-11 | df8664b |
+| SLVT share per level | at most 25% | bank 11.4%, top 11.6% routed (layout check) | atc_bank-route-11, atc_top-route-13 | df8664b, fdcddd1 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20 (the return-arbiter survivor of atc_top-route-12 now fails `+test=inval`, atc_top-marker-1); bank 26 of 30, 16 of 20 | sign-off of atc_top-route-13 and atc_bank-route-11 | fdcddd1, df8664b |
+| Bank setup and hold, routed, SS and FF | 0 | +1.5 ps, +7.4 ps | atc_bank-route-11 | df8664b |
+| Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over | atc_bank-route-11 | df8664b |
+| Bank static drop | 1% | 0.86% | atc_bank-route-11 | df8664b |
+| Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-13 and atc_bank-route-11 | fdcddd1, df8664b |
 | Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
-| Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top 454.5 mW with its eight banks | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
-| CI time | about 20 minutes | 979 s on a clean clone with an empty HOME, beside the top's drc (ci-time-2; 842 s alone on 66d8c58) | `.ci/run` | 8089ad0 |
+| Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top 454.5 mW with its eight banks (419.0 mW in the banks) | atc_bank-route-11, atc_top-route-13 | df8664b, fdcddd1 |
+| CI time | about 20 minutes | 951 s on a clean clone with only PATH and an empty HOME, beside the top's detailed route (ci-time-2) | `.ci/run` | f2ca27b |
 | Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank OPEN (27 checks pass, setup open); top FAIL (23 checks pass; slack, electrical and the bank abstract open; structure passes on the listed register bits; drc without a verdict); flat timing fails (setup -257.6 ps at SS, hold -28.5 ps at FF) | atc_bank-route-10, atc_top-route-12 | 53186fb, 2fdd0f3 |
 
-Cell counts: the routed bank has 24,257 cells (atc_bank-route-10). Sign-off
-counts 73,982 cells in the top's synthesized netlist with buffers and ties
-aside, 23% over the planned 60,000 and within its check's 90,000, because of
-the return columns, their stations, the registered grants and the west
-spare registers (specification, section 1.1). The routed top has 83,816
-cells besides fill and taps (atc_top-route-12), so eight banks and the top
-hold about 278,000 cells.
+Cell counts: the routed bank has 24,601 cells (atc_bank-route-11). Sign-off
+counts 69,221 cells in the top's synthesized netlist with buffers and ties
+aside (73,982 with them), 15% over the planned 60,000 and within its check's
+90,000, because of the return columns, their stations, the registered
+grants and the west spare registers (specification, section 1.1). The
+routed top has 86,890 cells besides fill and taps (atc_top-route-13), so
+eight banks and the top hold about 284,000 cells.
 
 ## Using the repository
 
@@ -90,7 +79,7 @@ models; `make model` installs it when it is missing.
 | `make test` | the landing checks that `.ci/run` calls, about 19 minutes on 8 cores: lint, the testbench on RTL at both levels (`signoff run --only lock,design,bench`), coverage at both levels, mutants of the top, the four-state check of the RTL and its self-test, the bank's flow through global placement with its supply, macro and constraint check and the floorplan and scan check, and `signoff run --early` on the bank's global placement and on the synthesized top; they run in three lanes (mutants on 6 cores, the flow on one, the simulations on one) (run ci-time-1) |
 | `make model` | the Murphi models of the protocol and of the bank pipeline |
 | `make bank-place`, `make top-place` | the physical flow of each level to detailed placement (`make bank-gpl`: the bank to global placement, as in CI) |
-| `make signoff` | both levels through the flow to GDS (the bank with its ECO stage), the hand-off views of both levels (`make bank-views`, `make top-views`: LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the routed picture of the top (`make top-final-image`); the top's ECO stage is off (`TOP_ECO` in `mk/flow.mk`, atc_top-route-12) |
+| `make signoff` | both levels through the flow to GDS (the bank with its ECO stage), the hand-off views of both levels (`make bank-views`, `make top-views`: LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the routed picture of the top (`make top-final-image`); the top's ECO stage is off (`TOP_ECO` in `mk/flow.mk`, atc_top-eco-1) |
 | `make bus-plan TOP_RUN=... BANK_RUN=...` | the bus plan's route, repeater, slack and partition budget tables (`doc/generated`), from the routed top's cut report and the flat timing logs of `make flat-timing`, named by the runs that made them |
 
 `designs/*.json` are written by `scripts/design_json.py`.
