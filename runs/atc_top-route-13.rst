@@ -69,3 +69,27 @@ atc_bank-route-11: the scan shift passes through every chain (bank 2 of 2,
 top 20 of 20), the four-state check of the final netlists passes in both
 reset orders (it failed in atc_xcheck-gate-1), and the layout check passes
 (SLVT 11.4% in the bank, 11.6% in the top).
+
+Flat timing and drop
+--------------------
+
+``make flat-timing`` on the two sign-off runs' netlists and parasitics, all
+eight placements of the bank::
+
+    SS func   setup -65.7 ps (197 endpoints), hold +10.3 ps
+    SS shift  setup +693.4 ps, hold +10.3 ps          PASS
+    FF func   setup +85.9 ps, hold -8.4 ps (11 endpoints)
+    FF shift  setup +847.0 ps, hold -8.4 ps (11 endpoints)
+    parasitics: 0 unannotated and 0 partially annotated drivers with loads, 5462 exempt
+
+The worst flat path is the top's own ``xreq_ready[0]`` path above. The
+request wires into the banks come next (``u_issue.issue_bank[20]`` to
+``g_bank[4].u_bank/u_input.input_entry[20]``, -64.6 ps): the wire now
+reaches the bank pin with a sharp edge, and the bank's input hold cell
+takes 110 ps, against 561 ps in atc_top-route-12. The capturing register is
+clocked 132 ps before the issuing one. The bank's registers spread 129 ps
+at SS (634.6 to 781.0 ps in bank 3 and bank 5), and its input registers sit
+at the early end of that spread, so the next fix is in the bank's tree.
+
+``make ir-split`` passes: 0.86% in the bank and 1.51% in the top, 2.37%
+against 3%.
