@@ -68,3 +68,5 @@ ci-time-2,2026-12-26,8089ad0,both,"landing checks on clean clones (1,141 s besid
 atc_flat-ports-1,2026-12-26,be2f582,both,"flat timing of atc_top-route-12 with atc_bank-route-10 in all eight placements (annotation passes, the 5,502 drivers without a load exempt; setup and hold fail)",-0.2576,-13.497,-0.0285,-,-,-,-
 atc_top-marker-1,2026-12-26,bda0a3d,atc_top,"testbench and mutants on RTL: walk markers of an idle link second behind other links' responses (+test=inval 35,791 cycles; the return-arbiter mutant now fails it; mutants 27/30 and 18/20)",-,-,-,-,-,-,-
 atc_bank-route-11,2026-12-26,df8664b,atc_bank,"GDS with chains restitched (ends known after reset release) and the ECO in two rounds to a clean extraction; sign-off passes every check, failing only on the then-pending slack row",0.0015,0.000,0.0074,0,0,3731,-
+atc_top-route-13,2026-12-26,fdcddd1,atc_top,"GDS (no ECO) on the bank of atc_bank-route-11 and sign-off without drc (26 checks pass; slack and electrical open); flat timing, scan shift, four-state check, layout check and drop split",-0.0807,-4.037,-0.0084,0,0,14686,86890
+atc_top-eco-1,2026-12-26,fdcddd1,atc_top,"ECO trials on copies of atc_top-route-12: DRT-1231 on the same three scan-enable pins with neighbours cleared, loads cleared or new cells padded; full signal reroute ran (52,312 then 5,781 violations) and was stopped",-,-,-,-,-,-,-
