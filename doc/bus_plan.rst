@@ -118,12 +118,10 @@ end (section 7).
 
 .. include:: generated/bus_routes.rst
 
-The tables come from atc_top-route-11, built on the 63.45 um spine from the
-RTL with the return columns and their stations, whose detailed route ended
-with no violations. They have not been written again for atc_top-route-12
-(the registered return grants), whose figures are in its run record. Its
-flat timing logs are accepted by the script since the unread ``reg_wdata``
-ports, which have no load and so no wire, are exempt from annotation
+The tables come from atc_top-route-13, the top with the registered return
+grants built on the bank of atc_bank-route-11, whose detailed route ended
+with no violations. The unread ``reg_wdata`` ports, which have no load and
+so no wire, are exempt from annotation in its flat timing logs
 (atc_flat-ports-1). Each column merges its two banks' share of every link's
 return and ATS words, so one return word and one ATS word of each link cross
 each cut (MASHHAD-ATC Specification, section 11.1). The earlier
@@ -159,13 +157,14 @@ the top for an output.
 The port paths of the partition start and end at registers, so none of these
 figures passes through an SRAM's typical-only timing view.
 
-On atc_top-route-11 the request buses miss setup at the slow corner in
-banks 0, 4 and 5 (worst -260.6 ps at bank 4), and the fill and walk bus in
-banks 3 and 7 (worst -193.0 ps), at the ends of the spine away from the issue
-registers and the fill arbiter. No repair ran after the top's tree or global
-route, since its repairs are off while the return arbitration misses. Hold
-misses by 5.5 ps at the fast corner on 21 endpoints inside the return
-buffers.
+On atc_top-route-13 the request buses miss setup at the slow corner in
+banks 0, 4 and 5 (worst -64.7 ps at bank 4), and the fill and walk bus in
+banks 3 and 7 (worst -46.7 ps), at the ends of the spine away from the issue
+registers and the fill arbiter. On the worst request path, into bank 4,
+the wire reaches the pin within the views' 80 ps transition limit, and the
+capturing register is clocked 132 ps before the issuing one, at the early
+end of the bank's 129 ps spread of register clock arrivals. The return path misses setup by 15.7 ps from column 2 at SS and
+hold by 3.0 ps from column 0 at FF. The top's ECO did not run.
 
 5. Partition Budgets
 ====================
@@ -181,7 +180,7 @@ Flat slack covers both sides of a pin. A confirmed budget therefore shows
 that the split works in the assembled block, not how much of its share each
 side used.
 
-On atc_top-route-11 flat timing confirms every budget in both modes and at
+On atc_top-route-13 flat timing confirms every budget in both modes and at
 both corners except the setup budgets of ``req_*`` (banks 0, 4 and 5) and
 ``fil_*`` (banks 3 and 7) at the slow corner.
 
@@ -218,7 +217,7 @@ into ``doc/generated``, from two sources:
 the script, which must be told the runs that made the databases::
 
     make flat-timing
-    make bus-plan TOP_RUN=atc_top-route-11 BANK_RUN=atc_bank-route-9
+    make bus-plan TOP_RUN=atc_top-route-13 BANK_RUN=atc_bank-route-11
 
 The script fails, and writes nothing, when a report or log is missing, when a
 section, bus group, placement or column is absent or a line cannot be read,
