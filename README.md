@@ -32,11 +32,10 @@ would repair these, is off, because its incremental route stops on pin
 access (DRT-1231) at registers that it has not touched (atc_top-eco-1). The
 top's drc had not ended when these records were written. Flat timing
 across both levels gives setup -65.7 ps at SS and hold -8.4 ps at FF (from
--257.6 ps), and the request wires into the banks now miss because the
-bank's tree clocks its input registers 132 ps before the top's issue
-registers. The table gives
-each target of the specification against the measured figure and the run
-and commit behind it. Every miss stands in `signoff/pending`.
+-257.6 ps). The worst request path, into bank 4, misses because the bank's
+tree clocks its input register 132 ps before the top's issue register. The
+table gives each target of the specification against the measured figure
+and the run and commit behind it. Every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
