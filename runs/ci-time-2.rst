@@ -2,7 +2,7 @@ ci-time-2: landing checks with the registered return grants
 ===========================================================
 
 ``.ci/run`` ran on clean clones with an empty HOME, at 8 threads in three
-lanes, while other jobs used the machine. The run of f2ca27b had an
+lanes, while other jobs used the machine. The runs of f2ca27b and d710b28 had an
 environment cleared down to PATH and the empty HOME, and included the
 walk-marker case of the testbench and the new chain-end test in the bank's
 placement.
@@ -13,6 +13,7 @@ Commit      Beside                                           Time     Exit
 4a04138     the top's ECO (8 threads)                        1,141 s  0
 8089ad0     the top's drc (4 threads) and sign-off audits    979 s    0
 f2ca27b     the top's detailed route (8 threads)             951 s    0
+d710b28     the top's drc (8 threads)                        910 s    0
 =========== ================================================ ======== =====
 
 Nothing was dropped from the lanes of ci-time-1.
