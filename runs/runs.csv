@@ -70,3 +70,4 @@ atc_top-marker-1,2026-12-26,bda0a3d,atc_top,"testbench and mutants on RTL: walk 
 atc_bank-route-11,2026-12-26,df8664b,atc_bank,"GDS with chains restitched (ends known after reset release) and the ECO in two rounds to a clean extraction; sign-off passes every check, failing only on the then-pending slack row",0.0015,0.000,0.0074,0,0,3731,-
 atc_top-route-13,2026-12-26,fdcddd1,atc_top,"GDS (no ECO) on the bank of atc_bank-route-11 and sign-off without drc (26 checks pass; slack and electrical open); flat timing, scan shift, four-state check, layout check and drop split",-0.0807,-4.037,-0.0084,0,0,14686,86890
 atc_top-eco-1,2026-12-26,fdcddd1,atc_top,"ECO trials on copies of atc_top-route-12: DRT-1231 on the same three scan-enable pins with neighbours cleared, loads cleared or new cells padded; full signal reroute ran (52,312 then 5,781 violations) and was stopped",-,-,-,-,-,-,-
+atc_top-eco-2,2026-12-26,fdcddd1,atc_top,"ECO trial on a copy of atc_top-route-13 with every signal net rerouted on its guides: route clean in 8 iterations with no DRT-1231; round 1 extracted setup -28.0 ps, hold +0.9 ps, 11 slew pins (flow extraction); not signed off",-0.0280,-,0.0009,-,0,-,-

@@ -29,7 +29,10 @@ electrical open: setup -80.7 ps at SS on 218 endpoints, from the
 `xreq_ready` pins into the link queues' output registers, hold -8.4 ps at
 FF on 11 endpoints, and 6 slew pins at SS. The top's ECO stage, which
 would repair these, is off, because its incremental route stops on pin
-access (DRT-1231) at registers that it has not touched (atc_top-eco-1). The
+access (DRT-1231) at registers that it has not touched (atc_top-eco-1).
+Routing every signal net again instead, a trial on a copy ran clean and
+extracted to -28.0 ps of setup and +0.9 ps of hold after one round
+(atc_top-eco-2), not yet signed off. The
 top's drc, in a run of its own, passes on the 436 windows that sign-off
 draws, with no rule beyond those that stock blocks break. Flat timing
 across both levels gives setup -65.7 ps at SS and hold -8.4 ps at FF (from
