@@ -32,9 +32,9 @@ would repair these, is off, because its incremental route stops on pin
 access (DRT-1231) at registers that it has not touched (atc_top-eco-1).
 Routing every signal net again instead, a trial on a copy ran clean and
 extracted to -28.0 ps of setup and +0.9 ps of hold after one round
-(atc_top-eco-2), not yet signed off. The
-top's drc, in a run of its own, passes on the 436 windows that sign-off
-draws, with no rule beyond those that stock blocks break. Flat timing
+(atc_top-eco-2), not yet signed off. The top's drc, in a run of its own,
+passes on the 436 windows that sign-off draws, with no rule beyond those
+that stock blocks break. Flat timing
 across both levels gives setup -65.7 ps at SS and hold -8.4 ps at FF (from
 -257.6 ps). The worst request path, into bank 4, misses because the bank's
 tree clocks its input register 132 ps before the top's issue register. The
