@@ -4,9 +4,10 @@ atc_bank-route-11: chains restitched, ECO to a clean extraction, SIGNOFF PASS
 The bank was rebuilt in the main build folder at 8 threads from its
 placement, with the chain-end test of atc_scan-ends-1 merged (commit
 13b127c), up to five ECO rounds, and setup repair in the ECO without pin
-swaps (commit df8664b). Synthesis and the floorplan gave the same netlist
-and database as before. The stitcher now ends the chains on registers that
-stay known after the reset is released::
+swaps (commit df8664b). Synthesis and the floorplan ran again, since the
+bank's configuration file changed, and their results were not compared with
+the earlier ones. The stitcher now ends the chains on registers that stay
+known after the reset is released::
 
     Scan chain 0 on clk: 2105 flops, ends at u_init.init_done$_SDFF_PN0_
     Scan chain 1 on clk: 2104 flops, ends at reset_n$_DFF_P_

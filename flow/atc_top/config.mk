@@ -189,8 +189,7 @@ export ATC_GRT_REPAIR_DESIGN        = 1
 
 # The resizer works to 80% of the slew limit. Sign-off read up to 0.36 ns
 # against 0.32 on scan-enable nets that the repair after global routing had
-# passed, and the ECO that then gave 296 of their drivers a stronger cell
-# left their loads without pin access (atc_top-route-12).
+# passed (atc_top-route-12).
 export SLEW_MARGIN                  = 20
 export CAP_MARGIN                   = 10
 

@@ -40,6 +40,10 @@ across both levels gives setup -65.7 ps at SS and hold -8.4 ps at FF (from
 tree clocks its input register 132 ps before the top's issue register. The
 table gives each target of the specification against the measured figure
 and the run and commit behind it. Every miss stands in `signoff/pending`.
+The build folder of these runs matches HEAD for the bank. For the top, a
+comment in `flow/atc_top/config.mk` was corrected after the runs, and since
+the stages' digests read the whole file, `make` builds the top again from
+synthesis.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
