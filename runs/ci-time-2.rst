@@ -2,7 +2,7 @@ ci-time-2: landing checks with the registered return grants
 ===========================================================
 
 ``.ci/run`` ran on clean clones with an empty HOME, at 8 threads in three
-lanes, while other jobs used the machine. The runs of f2ca27b and d710b28 had an
+lanes, while other jobs used the machine. The runs of f2ca27b, d710b28 and d54293f had an
 environment cleared down to PATH and the empty HOME, and included the
 walk-marker case of the testbench and the new chain-end test in the bank's
 placement.
@@ -14,6 +14,7 @@ Commit      Beside                                           Time     Exit
 8089ad0     the top's drc (4 threads) and sign-off audits    979 s    0
 f2ca27b     the top's detailed route (8 threads)             951 s    0
 d710b28     the top's drc (8 threads)                        910 s    0
+d54293f     nothing else                                     935 s    0
 =========== ================================================ ======== =====
 
 Nothing was dropped from the lanes of ci-time-1.

@@ -66,7 +66,7 @@ synthesis.
 | Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-13 and atc_bank-route-11 | fdcddd1, df8664b |
 | Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-11, atc_top-route-13 | df8664b, fdcddd1 |
 | Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top 454.5 mW with its eight banks (419.0 mW in the banks) | atc_bank-route-11, atc_top-route-13 | df8664b, fdcddd1 |
-| CI time | about 20 minutes | 910 s on a clean clone with only PATH and an empty HOME, beside the top's drc (ci-time-2) | `.ci/run` | d710b28 |
+| CI time | about 20 minutes | 935 s on a clean clone with only PATH and an empty HOME (ci-time-2) | `.ci/run` | d54293f |
 | Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank SIGNOFF PASS (29 checks); top PARTIAL without drc (26 checks pass; slack and electrical open), and drc passes in a run of its own; flat timing fails (setup -65.7 ps at SS, hold -8.4 ps at FF); scan shift, the four-state check of the final netlists and the layout check pass | atc_bank-route-11, atc_top-route-13 | df8664b, fdcddd1 |
 
 Cell counts: the routed bank has 24,601 cells (atc_bank-route-11). Sign-off
