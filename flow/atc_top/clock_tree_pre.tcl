@@ -309,5 +309,26 @@ foreach iterm $management_loads {
 }
 lappend built_nets [$management_tree getName]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $built_nets " "]]]
+
+# Sinks handed to the tree builder
+# The tree builder of this release can leave a sink with no net: on
+# atc_top-route-15 it left the clock pin of one of the 101 gates on column 0's
+# gate branch open (its report counted 106 sinks and dummy loads on that net,
+# against 107), and 19 registers had no clock. A replay of the stage on the
+# placed database gave the same open pin after clock_tree_synthesis and none
+# before it. Every sink of the nets that it builds is recorded here with its
+# net, so that the hook after the tree (flow/atc_top/clock_tree_post.tcl) can
+# hang an open one on the nearest leaf of its own tree and stop the stage if
+# any clock pin is left without a net.
+set ::tree_sinks {}
+foreach name $built_nets {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend ::tree_sinks [list $iterm $name]
+        }
+    }
+}
+puts "[llength $::tree_sinks] sinks recorded on [llength $built_nets] nets for the tree builder"
 puts [format "Trunk from the clock port to %d taps on the spine at y = %.2f um; %d nets for the tree builder" \
     $count [expr {double($spine_y) / $dbu}] [llength $built_nets]]
