@@ -168,12 +168,13 @@ TOP_ECO     := 1
 # Its routes take most of its time, and nothing else runs beside it in make
 # signoff, so it has threads of its own.
 TOP_ECO_CORES := 12
-# The threshold swaps after the ECO (flow/atc_top/vt_swap.tcl) are off: the
-# incremental global route around them took the detailed wires off the 856
-# nets of the swapped cells, and the sign-off of atc_top-route-15 found 870
-# loaded nets without parasitics. The stage needs a detailed route of those
-# nets before it can return. With the ECO's setup repair off as well
-# (flow/atc_top/eco.mk), nothing repairs setup on the routed top.
+# The threshold swaps after the ECO (flow/atc_top/vt_swap.tcl) are off. The
+# incremental global route around them takes the detailed wires off the nets
+# of the swapped cells (856 nets in atc_top-route-15, which the sign-off of
+# that run found without parasitics); the stage now routes those nets again
+# and stops if any routed net is left without wires, but that route has not
+# been run yet. With the ECO's setup repair off as well (flow/atc_top/eco.mk),
+# setup is repaired on the top up to its global route and not after it.
 TOP_VT_SWAP   := 0
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
 TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))
