@@ -24,6 +24,11 @@ its clock pin, so 19 registers are unclocked and the gate-level bench fails
 on link 1's invalidations. Its top also misses setup by 52.9 ps at SS. The
 bank's layout (atc_bank-route-12) passes its sign-off.
 
+The top built after it (atc_top-route-16) clocks that gate, and its
+gate-level bench, equivalence, scan shift and layout check pass; it still
+misses setup by 17.9 ps at SS on the fill bus into bank 3 (36.6 ps in flat
+timing), so it is not signed off either.
+
 2. Outline and Pins
 ===================
 

@@ -77,3 +77,5 @@ atc_top-route-14,2026-12-26,66566fe,atc_top,"rebuild from synthesis (same as atc
 atc_bank-route-12,2026-12-26,3dffdc2,atc_bank,"rebuild from an empty build folder for the release run (same figures as atc_bank-route-11); SIGNOFF PASS (29 checks) in 1,290 s at 6 threads; scratch trials of the top's hold guard for threshold swaps on a copy",0.0015,0.000,0.0074,0,0,3731,24601
 atc_top-route-15,2026-12-26,282b016,atc_top,"release-1 top: fanout limit 24; routed clean; ECO (setup repair stopped on GRT-0703, then hold and slew only, full reroute clean); threshold swaps left 856 nets without wires and were taken out; sign-off without drc fails (unclocked clock gate from the tree stage: structure, crossings, equiv, rtl, gatesim), setup -52.9 ps at SS on 36 endpoints, hold +1.8 ps at FF, 6 slew pins; flat timing -54.5 ps",-0.0529,-0.619,0.0018,0,0,-,-
 release-1,2026-12-26,282b016,both,"make signoff stages from an empty build folder: bank SIGNOFF PASS (29 checks); top sign-off fails (see atc_top-route-15); flat timing, scan shift and layout check fail on the unclocked gate and setup; four-state check passes",-0.0545,-,0.0028,0,0,-,-
+atc_top-diag-2,2026-12-27,e98723c,atc_top,"replay of the tree stage on atc_top-route-15's placement: clock_tree_synthesis leaves one clock gate's CLK open (106 of 107 pins on the leaves); the stage now hangs open sinks on their tree and checks every clock pin; write_timing_model gives the same views with and without derates",-,-,-,-,-,-,-
+atc_top-route-16,2026-12-27,e98723c,atc_top,"from the tree stage on atc_top-route-15's placement: open sink hung on its leaf; setup repair to 20 ps (40 ps into the partitions) after the tree and on the global route (+20.2 ps there, 0 overflow); routed clean; ECO (hold and slew, full reroute) clean; extracted setup -17.9 ps, hold -3.9 ps; sign-off setup -17.9 ps at SS on 6 endpoints, hold +0.1 ps at FF; swap trial with a route of swapped nets stopped on DRT-1231",-0.0179,-0.046,0.0001,0,0,-,-
