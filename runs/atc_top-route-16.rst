@@ -86,3 +86,88 @@ attempt took about ten minutes at 4 threads. The trial was stopped during
 its second attempt to free the cores for the sign-off. The ECO's cure,
 routing every signal net again on its guides, is the next step for the
 stage; the stage stays off.
+
+Sign-off
+--------
+
+The whole sign-off of the top ran in one command after the ECO's result
+was copied in (``signoff run signoff/atc_top.toml -j 11 --record``, 4,873 s,
+drc included), beside the swap trial and then the project's checks. A
+first start of it was stopped after four minutes, when structure and equiv
+failed only because their pending rows had nothing left to fail; the rows
+of the checks that the open clock pin had failed were then taken out and
+the run started again::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  design       14 of 14 items passed, 78 s
+    PASS  structure    7 of 7 items passed, 132 s
+    PASS  bench        16 of 16 items passed, 175 s
+    PASS  placement    4 of 4 items passed, 180 s
+    PASS  equiv        6 of 6 items passed, 225 s
+    PASS  crossings    7 of 7 items passed, 254 s
+    PASS  grid         7 of 7 items passed, 290 s
+    PASS  coverage     3 of 3 items passed, 323 s
+    PASS  macros       7 of 7 items passed, 770 s
+    PASS  gatesim      24 of 24 items passed, 987 s
+    PASS  parasitics   3 of 3 items passed, 1081 s
+    FAIL  electrical   13 of 14 items passed, 1081 s
+    PASS  corners      11 of 11 items passed, 1097 s
+    OPEN  slack        32 of 33 items passed, 1103 s
+    PASS  power        4 of 4 items passed, 1161 s
+    PASS  rtl          7 of 7 items passed, 1194 s
+    PASS  mutants      2 of 2 items passed, 1566 s
+    PASS  lvs          7 of 7 items passed, 1592 s
+    PASS  ir           2 of 2 items passed, 2222 s
+    PASS  exceptions   3 of 3 items passed, 4411 s
+    PASS  constrained  19 of 19 items passed, 4413 s
+    PASS  clocks       16 of 16 items passed, 4413 s
+    PASS  sdc          23 of 23 items passed, 4415 s
+    PASS  routing      6 of 6 items passed, 4817 s
+    PASS  drc          3 of 3 items passed, 4853 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL atc_top (not signed off): 27 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+electrical failed for the same reason: its pending row, kept because the
+ECO's extraction still counted 4 slew pins, had nothing left to fail
+("nothing fails under the pending row atc_top:electrical: remove the
+row"). With the row taken out, a run of that check alone
+(``signoff run signoff/atc_top.toml -j 2 --only electrical``, 868 s) gave::
+
+    PASS  electrical   13 of 13 items passed, 868 s
+
+slack misses setup at SS in func by 17.9 ps on 6 of 44,283 endpoints
+(-0.046 ns in all), all from ``u_fill_arbiter.fil_data`` into banks 3 and
+7; hold is met at every corner (+0.1 ps at FF). Port skew is 27.7 ps, power
+453.9 mW with workload activity (419.0 mW in the eight banks), static drop
+1.51%.
+
+Project checks
+--------------
+
+============================ ======= ==================================================
+Check                        Result  Figure
+============================ ======= ==================================================
+``make layout-check``        PASS    bank (SLVT 11.4%) and top (SLVT 11.6%); every
+                                     top chain on one clock
+``make scan-shift``          PASS    bank 2 of 2 chains, top 20 of 20 (7 min 55 s)
+``make xcheck-gate``         PASS    both reset orders, 987 s
+``make flat-timing``         FAIL    setup -36.6 ps at SS in func on 20 endpoints:
+                                     the fill bus into banks 3 (-36.6 ps) and 7
+                                     (-26.0 ps) and the request bus into bank 4
+                                     (-8.2 ps); SS shift, FF func and FF shift pass;
+                                     hold +22.7 ps at SS and +1.5 ps at FF; no
+                                     unclocked register; 21 min at 4 threads
+``make ir-split``            PASS    2.37% (bank 0.86%, top 1.51%) against 3%
+============================ ======= ==================================================
+
+Against atc_top-route-15, flat timing gained 17.9 ps (from -54.5 ps) and
+lost its 19 unclocked registers, and the top's own return path, -52.9 ps
+there, now meets setup. The gap of 18.7 ps between the top's sign-off and
+flat timing on the same fill path is the derate that the bank's views leave
+out of their setup arcs (atc_top-diag-2); the margin that the repairs gave
+those paths was spent by the detailed route.
+
+The bus-plan tables (doc/generated) were written again from this run with
+``make bus-plan TOP_RUN=atc_top-route-16 BANK_RUN=atc_bank-route-12``.

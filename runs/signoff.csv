@@ -23,16 +23,16 @@ atc_top,bench_hits_per_cycle,3.674
 atc_top,bench_hits_per_cycle_page_runs,1.821
 atc_top,bench_workload_end_ns,12825
 atc_top,bench_workload_start_ns,2825
-atc_top,cell_area_um2,14686.2
+atc_top,cell_area_um2,14694.9
 atc_top,core_area_um2,207851
 atc_top,die_area_um2,209948
 atc_top,excepted_endpoints,240
 atc_top,exceptions,18
-atc_top,hold_slack_ns,0.001756
+atc_top,hold_slack_ns,0.000116
 atc_top,max_delays_ns,1
 atc_top,period_ns,1
-atc_top,power_mw,453.935
-atc_top,setup_slack_ns,-0.052918
+atc_top,power_mw,453.946
+atc_top,setup_slack_ns,-0.017886
 atc_top,synth_cells,73982
-atc_top,timed_endpoints,89759
-atc_top,wire_length_um,1.08072e+06
+atc_top,timed_endpoints,89839
+atc_top,wire_length_um,1.08121e+06
