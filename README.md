@@ -84,7 +84,7 @@ it. Every miss stands in `signoff/pending`.
 | Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-16 and atc_bank-route-12 | e98723c, 3dffdc2 |
 | Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-12, atc_top-route-16 | 3dffdc2, e98723c |
 | Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top 453.9 mW with its eight banks (419.0 mW in the banks) | atc_bank-route-12, atc_top-route-16 | 3dffdc2, e98723c |
-| CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route | `.ci/run` | 3dffdc2, deb4820, e98723c |
+| CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a |
 | Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank SIGNOFF PASS (29 checks); top SIGNOFF FAIL (27 checks pass; slack open, setup -17.9 ps; electrical failed on its stale pending row and passes alone); flat timing fails (setup -36.6 ps at SS in func; hold met, every register clocked); scan shift (22 of 22 chains), the layout check, the four-state check of the final netlists and the drop split pass | atc_bank-route-12, atc_top-route-16 | 3dffdc2, e98723c |
 
 Cell counts: the routed bank has 24,601 cells (atc_bank-route-12). Sign-off
