@@ -171,9 +171,10 @@ TOP_ECO_CORES := 12
 # The threshold swaps after the ECO (flow/atc_top/vt_swap.tcl) are off. The
 # incremental global route around them takes the detailed wires off the nets
 # of the swapped cells (856 nets in atc_top-route-15, which the sign-off of
-# that run found without parasitics); the stage now routes those nets again
-# and stops if any routed net is left without wires, but that route has not
-# been run yet. With the ECO's setup repair off as well (flow/atc_top/eco.mk),
+# that run found without parasitics). Routing only those nets stopped on
+# DRT-1231 in a trial (atc_top-route-16), so the stage now routes every
+# signal net again on its guides, as the ECO does, and stops on a violation
+# or on a routed net left without wires; that route has not been run yet. With the ECO's setup repair off as well (flow/atc_top/eco.mk),
 # setup is repaired on the top up to its global route and not after it.
 TOP_VT_SWAP   := 0
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base

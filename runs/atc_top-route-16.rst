@@ -84,8 +84,9 @@ scan-enable pins of registers that no swap touched, one register after
 another, as the ECO's incremental route had done (atc_top-eco-1), and each
 attempt took about ten minutes at 4 threads. The trial was stopped during
 its second attempt to free the cores for the sign-off. The ECO's cure,
-routing every signal net again on its guides, is the next step for the
-stage; the stage stays off.
+routing every signal net again on its guides, has since replaced the
+per-pin retries in the stage (flow/atc_top/vt_swap.tcl); it has not been
+run, and the stage stays off.
 
 Sign-off
 --------

@@ -10,7 +10,7 @@
 # extraction after the route read -28.0 ps (atc_top-eco-2). The three
 # threshold flavours of an ASAP7 cell share its footprint and its pins, so
 # the cells of the paths that still miss on the extraction can take a faster
-# flavour in place; only the nets of the swapped cells are routed again
+# flavour in place; the signal nets are then routed again on their guides
 # (below). Nothing else changes: the script stops if a
 # cell was added, removed, given another footprint or connected otherwise.
 #
@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 # without wires, the flow's extraction timed them without parasitics, and
 # sign-off found 870 loaded nets without parasitics. The stage is off in
 # the flow (TOP_VT_SWAP in mk/flow.mk) until those nets are routed again
-# after the swaps, which the detailed route below now does.
+# after the swaps, which the detailed route below now does (not yet run).
 set margin [sta::time_sta_ui [expr {$::env(SWAP_SETUP_MARGIN) * 1e-12}]]
 set hold_margin [expr {$::env(SWAP_HOLD_MARGIN) * 1e-12}]
 
@@ -124,54 +124,31 @@ global_route -end_incremental -allow_congestion
 
 # Routes of the swapped cells' nets
 # The end of the incremental global route takes the detailed wires off the
-# nets of every swapped cell (856 nets in atc_top-route-15), so those nets
-# are routed again on their guides; the other nets keep their wires. The
-# router can stop on a pin without an access point (DRT-1231) on a net it
-# was not asked to route, as in the ECO (flow/common/eco.tcl): that pin's
-# nets then lose their wires too and the route runs again, at most five
-# times. The stage stops if the route leaves a violation.
+# nets of every swapped cell (856 nets in atc_top-route-15). Routing only
+# those nets stopped on DRT-1231 at the scan-enable pins of registers that
+# no swap touched, one register after another, as the ECO's incremental
+# route had done (atc_top-eco-1; the trial in atc_top-route-16). The ECO's
+# cure is used here too (flow/atc_top/eco.tcl): the wires of every signal
+# net come off, the clock nets keep theirs, and the router routes all of
+# them again on their guides. The stage stops if the route leaves a
+# violation.
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "Swap: wires of $cleared signal nets taken off, to be routed again on their guides"
 set report $::env(REPORTS_DIR)/8_swap_drc.rpt
-set cleared_pins {}
-for {set attempt 1} {1} {incr attempt} {
-    file delete -force $report
-    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
-        break
-    }
-    if {![string match *DRT-1231* $message] || $attempt == 5} {
-        error $message
-    }
-    set channel [open $::env(LOG_DIR)/8_swap.log]
-    set log [read $channel]
-    close $channel
-    set cleared 0
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-        if {[lsearch -exact $cleared_pins $pin] >= 0} {
-            continue
-        }
-        lappend cleared_pins $pin
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "vt_swap: DRT-1231 on $pin, which is not in the database"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-    }
-    if {$cleared == 0} {
-        error "vt_swap: DRT-1231 again with no wire left to take off"
-    }
-    puts "Swap: detailed route stopped on DRT-1231; $cleared wires taken off, attempt [expr {$attempt + 1}]"
+file delete -force $report
+detailed_route -output_drc $report -verbose 1
+if {![file exists $report]} {
+    error "vt_swap: the detailed route wrote no report ($report)"
 }
-set violations 0
-if {[file exists $report]} {
-    set channel [open $report]
-    set violations [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-}
+set channel [open $report]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
 puts "Swap: detailed route left $violations violations ($report)"
 if {$violations > 0} {
     error "vt_swap: the detailed route left $violations violations"
