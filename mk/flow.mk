@@ -168,15 +168,25 @@ TOP_ECO     := 1
 # Its routes take most of its time, and nothing else runs beside it in make
 # signoff, so it has threads of its own.
 TOP_ECO_CORES := 12
-# The threshold swaps after the ECO (flow/atc_top/vt_swap.tcl) are off. The
+# The threshold swaps after the ECO (flow/atc_top/vt_swap.tcl). The
 # incremental global route around them takes the detailed wires off the nets
 # of the swapped cells (856 nets in atc_top-route-15, which the sign-off of
-# that run found without parasitics). Routing only those nets stopped on
-# DRT-1231 in a trial (atc_top-route-16), so the stage now routes every
+# that run found without parasitics), and routing only those nets stopped on
+# DRT-1231 in a trial (atc_top-route-16). The stage therefore routes every
 # signal net again on its guides, as the ECO does, and stops on a violation
-# or on a routed net left without wires; that route has not been run yet. With the ECO's setup repair off as well (flow/atc_top/eco.mk),
-# setup is repaired on the top up to its global route and not after it.
-TOP_VT_SWAP   := 0
+# or on a routed net left without wires. On the ECO's result of
+# atc_top-route-16 it swapped 165 cells and routed clean (atc_top-route-17).
+# The ECO's setup repair is off (flow/atc_top/eco.mk), so after the global
+# route only these swaps repair setup.
+TOP_VT_SWAP   := 1
+# Paths into the partitions get 20 ps more than the swaps' own margin
+# (SWAP_SETUP_MARGIN in flow/atc_top/eco.mk), 45 ps in all, for the 18.7 ps
+# by which flat timing read the fill wire into bank 3 below the top's
+# sign-off on atc_top-route-16 (the bank's views carry none of its derates),
+# as the repairs after the tree and on the global route do. It is set here,
+# in the swap stage's command, so that the ECO stage before it keeps its
+# digest.
+TOP_SWAP_BANK_MARGIN := 20
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
 TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))
 TOP_CONFIG  := flow/atc_top/config.mk
@@ -243,7 +253,8 @@ ifeq ($(TOP_ECO),1)
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=top ECO_CORES=$(TOP_ECO_CORES)
 ifeq ($(TOP_VT_SWAP),1)
 	$(STAGE) $(TOP_DIR)/swap.stamp $(TOP_DIR)/eco.stamp flow/atc_top/vt_swap.tcl flow/atc_top/eco.mk \
-	    -- $(MAKE) --no-print-directory -f mk/flow.mk top-swap-run ECO_CORES=$(TOP_ECO_CORES)
+	    -- $(MAKE) --no-print-directory -f mk/flow.mk top-swap-run ECO_CORES=$(TOP_ECO_CORES) \
+	        SWAP_BANK_MARGIN=$(TOP_SWAP_BANK_MARGIN)
 endif
 endif
 	for kind in odb gds v sdc spef; do \
@@ -264,7 +275,8 @@ top-swap-run:
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_SWAP)/7_eco.odb
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_SWAP)/7_eco.sdc
 	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=swap run RUN_SCRIPT=$(CURDIR)/flow/atc_top/vt_swap.tcl \
-	    RUN_LOG_NAME_STEM=8_swap SWAP_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.spef
+	    RUN_LOG_NAME_STEM=8_swap SWAP_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.spef \
+	    SWAP_BANK_MARGIN=$(SWAP_BANK_MARGIN)
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_SWAP)/6_1_fill.sdc
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_SWAP)/6_final.sdc
 	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=swap do-6_report do-gds
