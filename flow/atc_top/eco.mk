@@ -17,8 +17,8 @@
 # a pin position) in the incremental global route: at a 25 ps margin in
 # atc_top-route-14 and at 10 ps in atc_top-route-15, after 150 iterations
 # (64 cells resized, 49 buffers added). The round therefore repairs slew,
-# capacitance and hold only. The threshold swaps that were to take setup
-# after the route are off as well (TOP_VT_SWAP in mk/flow.mk).
+# capacitance and hold only, and setup is taken after it by the threshold
+# swaps (TOP_VT_SWAP in mk/flow.mk; atc_top-route-17).
 export ATC_ECO_SETUP    = 0
 export ECO_ROUNDS       = 1
 

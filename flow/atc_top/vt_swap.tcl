@@ -67,9 +67,9 @@ foreach inst [$block getInsts] {
 # incremental route takes the detailed wires off every net of a swapped
 # cell: in atc_top-route-15, 856 nets of the 333 swapped cells were left
 # without wires, the flow's extraction timed them without parasitics, and
-# sign-off found 870 loaded nets without parasitics. The stage is off in
-# the flow (TOP_VT_SWAP in mk/flow.mk) until those nets are routed again
-# after the swaps, which the detailed route below now does (not yet run).
+# sign-off found 870 loaded nets without parasitics. The detailed route
+# below routes them again; on the ECO's result of atc_top-route-16 it left
+# no violation and no net without wires (atc_top-route-17).
 set margin [sta::time_sta_ui [expr {$::env(SWAP_SETUP_MARGIN) * 1e-12}]]
 set hold_margin [expr {$::env(SWAP_HOLD_MARGIN) * 1e-12}]
 
