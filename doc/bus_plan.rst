@@ -118,11 +118,12 @@ end (section 7).
 
 .. include:: generated/bus_routes.rst
 
-The tables come from atc_top-route-16, the top with the registered return
+The tables come from atc_top-route-17, the top with the registered return
 grants and a fanout limit of 24 in its flow, built on the bank of
 atc_bank-route-12, repaired for setup to a margin after its tree and on its
-global route, and repaired for hold and slew by its ECO, whose detailed
-routes ended with no violations. The unread ``reg_wdata`` ports, which have no load and
+global route, repaired for hold and slew by its ECO, and given faster
+threshold flavours on 165 cells of the paths that still missed its margins
+after it, whose detailed routes all ended with no violations. The unread ``reg_wdata`` ports, which have no load and
 so no wire, are exempt from annotation in its flat timing logs
 (atc_flat-ports-1). Each column merges its two banks' share of every link's
 return and ATS words, so one return word and one ATS word of each link cross
@@ -159,18 +160,19 @@ the top for an output.
 The port paths of the partition start and end at registers, so none of these
 figures passes through an SRAM's typical-only timing view.
 
-On atc_top-route-16 the fill and walk bus misses setup at the slow corner in
+On atc_top-route-16 the fill and walk bus missed setup at the slow corner in
 banks 3 and 7 (worst -36.6 ps at bank 3), and the request bus in bank 4
 (-8.2 ps), at the ends of the spine away from the fill arbiter and the issue
-registers. The top's own sign-off reads the worst fill path at -17.9 ps:
+registers. The top's own sign-off read the worst fill path at -17.9 ps:
 flat timing derates the bank's capture clock and its data path inside the
 bank, which the bank's timing views carry without a derate. The top's setup
 repairs after the tree and on the global route give paths into the
-partitions 40 ps of margin for that reason, and reached +20.2 ps on the
-global route, but the fill bus's buffered wires came out longer after
-detailed routing. The return path, which missed by 52.9 ps in
-atc_top-route-15, meets setup and hold at every column. The request buses
-had missed by up to 54.5 ps (bank 4) in atc_top-route-15.
+partitions 40 ps of margin for that reason, but the fill bus's buffered
+wires came out longer after detailed routing. In atc_top-route-17 the
+threshold swaps after the ECO, with the same extra margin on paths into the
+partitions, gave 165 cells of those wires and their drivers the SLVT
+flavour, and flat timing reads the fill bus at +22.8 ps and the request bus
+at +28.3 ps at SS. The return path meets setup and hold at every column.
 
 5. Partition Budgets
 ====================
@@ -186,9 +188,8 @@ Flat slack covers both sides of a pin. A confirmed budget therefore shows
 that the split works in the assembled block, not how much of its share each
 side used.
 
-On atc_top-route-16 flat timing confirms every budget in both modes and at
-both corners except the setup budgets of ``req_*`` (bank 4) and ``fil_*``
-(banks 3 and 7) at the slow corner.
+On atc_top-route-17 flat timing confirms every budget in both modes and at
+both corners.
 
 6. Hit Latency under Sustained Load
 ===================================
@@ -223,7 +224,7 @@ into ``doc/generated``, from two sources:
 the script, which must be told the runs that made the databases::
 
     make flat-timing
-    make bus-plan TOP_RUN=atc_top-route-16 BANK_RUN=atc_bank-route-12
+    make bus-plan TOP_RUN=atc_top-route-17 BANK_RUN=atc_bank-route-12
 
 The script fails, and writes nothing, when a report or log is missing, when a
 section, bus group, placement or column is absent or a line cannot be read,

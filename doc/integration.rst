@@ -14,9 +14,6 @@ depends combinationally on an input. What is seen at the ports is given in
 the MASHHAD-ATC Interface Specification, and the design itself in the
 MASHHAD-ATC Specification.
 
-The block is not signed off yet. Figures that come from a layout name the run
-that made them and will change with the closing run.
-
 The layout of release 1.0 (atc_top-route-15) must not be taken into a chip:
 one clock gate of link 1's invalidation queue
 (``g_link[1].u_inval_engine.u_fifo.g_entry[1].u_gate.u_icg``) has no net on
@@ -24,10 +21,14 @@ its clock pin, so 19 registers are unclocked and the gate-level bench fails
 on link 1's invalidations. Its top also misses setup by 52.9 ps at SS. The
 bank's layout (atc_bank-route-12) passes its sign-off.
 
-The top built after it (atc_top-route-16) clocks that gate, and its
-gate-level bench, equivalence, scan shift and layout check pass; it still
-misses setup by 17.9 ps at SS on the fill bus into bank 3 (36.6 ps in flat
-timing), so it is not signed off either.
+The top built after it, atc_top-route-17 (commit 7990926, on the bank of
+atc_bank-route-12), passes its sign-off: setup +13.1 ps at SS, hold +0.8 ps
+at FF. Flat timing of both levels passes in all eight placements, at SS and
+FF and in both modes (setup +7.1 ps, hold +2.1 ps), and so do scan shift,
+the four-state check of the final netlists, the layout check and the drop
+split. That layout was built in stages over several commits on one build
+folder, not by one build from an empty folder; figures that come from a
+layout name the run that made them.
 
 2. Outline and Pins
 ===================
@@ -258,7 +259,15 @@ views carries a maximum transition of 80 ps, which the chip must meet at
 the pin. The setup and hold values in the views do not include the slower
 edge: at SS an input hold cell takes 67 ps at a 5 ps edge and 95 ps at
 80 ps, so a chip that drives an input near the limit should time it with
-that much less setup margin. A flat netlist of the block is the top's netlist read with the bank's
+that much less setup margin. The views carry none of the block's derates
+(5% on cells and nets): the timer that writes them leaves set_timing_derate
+out, and the bank's views came out the same with and without it
+(atc_top-diag-2). On the fill bus into bank 3 of atc_top-route-16, flat
+timing of both levels read setup 18.7 ps below the top's sign-off on the
+bank's views, so the top repairs paths into its partitions to 20 ps more
+than its other paths. A chip that times the block's ports on these views
+should keep a margin of that order on its paths into and out of the block,
+or time the block flat. A flat netlist of the block is the top's netlist read with the bank's
 (``atc_bank.v``), and its parasitics are the two SPEF files, the bank's
 annotated under each of the eight instances ``g_bank[b].u_bank``.
 

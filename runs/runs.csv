@@ -79,3 +79,4 @@ atc_top-route-15,2026-12-26,282b016,atc_top,"release-1 top: fanout limit 24; rou
 release-1,2026-12-26,282b016,both,"make signoff stages from an empty build folder: bank SIGNOFF PASS (29 checks); top sign-off fails (see atc_top-route-15); flat timing, scan shift and layout check fail on the unclocked gate and setup; four-state check passes",-0.0545,-,0.0028,0,0,-,-
 atc_top-diag-2,2026-12-27,e98723c,atc_top,"replay of the tree stage on atc_top-route-15's placement: clock_tree_synthesis leaves one clock gate's CLK open (106 of 107 pins on the leaves); the stage now hangs open sinks on their tree and checks every clock pin; write_timing_model gives the same views with and without derates",-,-,-,-,-,-,-
 atc_top-route-16,2026-12-27,e98723c,atc_top,"from the tree stage on atc_top-route-15's placement: open sink hung on its leaf; setup repair to 20 ps (40 ps into the partitions) after the tree and on the global route (+20.2 ps there, 0 overflow); routed clean; ECO (hold and slew, full reroute) clean; extracted setup -17.9 ps, hold -3.9 ps; sign-off setup -17.9 ps at SS on 6 endpoints, hold +0.1 ps at FF; swap trial with a route of swapped nets stopped on DRT-1231",-0.0179,-0.046,0.0001,0,0,-,-
+atc_top-route-17,2026-12-27,7990926,atc_top,"threshold swaps after atc_top-route-16's ECO: 165 cells to SLVT with 20 ps more margin into the partitions, every signal net routed again clean; SIGNOFF PASS (29 checks, 5,416 s); setup +13.1 ps at SS, hold +0.8 ps at FF; flat timing passes (+7.1 ps, +2.1 ps); scan shift, four-state check, layout check and drop split pass",0.0131,0.000,0.0008,0,0,14695,88363

@@ -28,11 +28,11 @@ atc_top,core_area_um2,207851
 atc_top,die_area_um2,209948
 atc_top,excepted_endpoints,240
 atc_top,exceptions,18
-atc_top,hold_slack_ns,0.000116
+atc_top,hold_slack_ns,0.00082
 atc_top,max_delays_ns,1
 atc_top,period_ns,1
-atc_top,power_mw,453.946
-atc_top,setup_slack_ns,-0.017886
+atc_top,power_mw,453.954
+atc_top,setup_slack_ns,0.013093
 atc_top,synth_cells,73982
 atc_top,timed_endpoints,89839
-atc_top,wire_length_um,1.08121e+06
+atc_top,wire_length_um,1.08125e+06

@@ -11,88 +11,86 @@ engine per link. The block has two levels: `atc_bank`, hardened once and placed
 eight times (two 256x128, four 256x64 and two 64x64 SRAMs each), and `atc_top`,
 the spine logic around them.
 
-![Top level routed (atc_top-route-16): the routing shapes of M2 to M7 in the spine and the south pins' feeds](runs/atc_top-route.png)
+![Top level routed (atc_top-route-17): the routing shapes of M2 to M7 in the spine and the south pins' feeds](runs/atc_top-route.png)
 
 The placed top is pictured in `runs/atc_top-place.png`, the routed bank
 (atc_bank-route-9) in `runs/atc_bank-route.png`.
 
-The design is **not signed off**. Release 1.0 (commit 282b016, see below)
-is the state of one build from an empty build folder, release-1, in which
-the bank passes its sign-off and the top does not. The top was built again
-from its clock-tree stage after it (atc_top-route-16, commit e98723c, on
-the placement of release-1), and the figures below come from that run
-where it supersedes release-1.
+Both levels pass their sign-off, and flat timing of the two levels closes,
+on the layouts of atc_bank-route-12 (commit 3dffdc2) and atc_top-route-17
+(commit 7990926). Those layouts were built in stages over several commits on
+one build folder: the top's synthesis, floorplan and placement are those of
+release-1, its tree, route and ECO those of atc_top-route-16 (commit
+e98723c), and its threshold swaps those of atc_top-route-17. No single
+`make signoff` from an empty build folder has made them yet, so they are
+not a release. Release 1.0 (commit 282b016, see below) is the last such
+build, in which the bank passes its sign-off and the top does not.
 
 The bank (atc_bank-route-12, which repeats atc_bank-route-11 exactly)
 ends with SIGNOFF PASS, 29 checks passed: setup +1.5 ps at SS, hold +7.4
 ps at FF, no slew over, 0.86% static drop.
 
-The top (atc_top-route-16) is routed with no violation, repaired for hold
-and slew by its ECO stage with every signal net routed again (no
-violation), and passes LVS, drc, parasitics, power, drop, clocks (port
-skew 27.7 ps), routing, structure, crossings, equivalence, the RTL
-comparison, the gate-level bench, coverage and the mutants. Its sign-off
-(`signoff run signoff/atc_top.toml -j 11 --record`, 4,873 s) ends
-SIGNOFF FAIL with 27 checks passed, slack open and electrical failed. The
-electrical check failed only because the pending list still held its row
-when the run started; it had nothing left to fail, and a run of that check
-alone after the row was taken out passed (13 of 13 items).
+The top (atc_top-route-17) ends with SIGNOFF PASS, 29 checks passed
+(`signoff run signoff/atc_top.toml -j 11 --record`, 5,416 s, drc
+included): setup +13.1 ps at SS, hold +0.8 ps at FF, port skew 27.8 ps,
+454.0 mW, 1.51% static drop.
 
 * The clock gate that release-1's tree stage left without a clock
   (`g_link[1].u_inval_engine.u_fifo.g_entry[1].u_gate.u_icg`) is clocked.
   A replay of the stage found that the tree builder itself drops that pin
   (atc_top-diag-2); the stage now hangs any sink that the builder leaves
   open on the nearest leaf of its own tree and stops if a clock pin has no
-  net. Structure, crossings, equivalence, the RTL comparison, the
-  constraint coverage, the gate-level bench, scan shift (20 of 20 chains)
-  and the layout check pass again.
-* Setup misses by 17.9 ps at SS on 6 endpoints (worst the fill bus from
-  the fill arbiter into bank 3); hold is met (+0.1 ps at FF). Setup is now
-  repaired to a margin after the tree and on the global route (+20.2 ps
-  there), but detailed routing lengthens the fill bus's wires; nothing
-  repairs setup after the route, since the ECO's setup repair stops on
-  GRT-0703 and the threshold swaps' route of the swapped nets stops on
-  DRT-1231 (a trial in atc_top-route-16).
+  net.
+* Setup is repaired to a margin after the tree and on the global route,
+  and the ECO repairs hold and slew and routes every signal net again. The
+  detailed route lengthened the fill bus's wires (-17.9 ps at SS in
+  atc_top-route-16), so a last stage gives the cells of the paths still
+  under their margin a faster threshold flavour (165 cells, all to SLVT)
+  and routes every signal net again, with no violation (atc_top-route-17).
+* Paths into the partitions get 20 ps more margin in those repairs,
+  because the bank's timing views carry none of its derates in their setup
+  arcs: flat timing had read the fill bus 18.7 ps below the top's
+  sign-off.
 
 Flat timing across both levels, on extracted parasitics in all eight
-placements, misses setup by 36.6 ps at SS in func on 20 endpoints, all
-on the fill bus into banks 3 and 7 and the request bus into bank 4, where
-the bank's views leave the derates of its capture clock out of their setup
-arcs; the other three sessions pass, hold is met (+1.5 ps at FF) and every
-register is clocked. The table gives each target of the
-specification against the measured figure and the run and commit behind
-it. Every miss stands in `signoff/pending`.
+placements, passes at SS and FF in both modes: setup +7.1 ps at SS, hold
++2.1 ps at FF, every register clocked, and every partition budget
+confirmed. Scan shift (22 of 22 chains), the four-state check of the final
+netlists, the layout check and the drop split (2.37%) pass. The table gives
+each target of the specification against the measured figure and the run
+and commit behind it. The rows of `signoff/pending` are the three listed
+weaknesses of the design.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Hit latency, east input register to west output register | at most 11 cycles | 11 cycles (worst under sustained load 34) | bench `+test=workload` in the sign-off of atc_top-route-16 | e98723c |
-| Sustained hits per cycle, four links offering every cycle | at least 3.6 | 3.674 over 10,000 cycles (standard error 0.008; 3.666 over 5,000,000 cycles before the stations, atc_top-bench-1) | bench `+test=workload` in the sign-off of atc_top-route-16 | e98723c |
-| Page-run hits per cycle (reported, no target) | none | 1.821 | bench `+test=workload` in the sign-off of atc_top-route-16 | e98723c |
+| Hit latency, east input register to west output register | at most 11 cycles | 11 cycles (worst under sustained load 34) | bench `+test=workload` in the sign-off of atc_top-route-17 | 7990926 |
+| Sustained hits per cycle, four links offering every cycle | at least 3.6 | 3.674 over 10,000 cycles (standard error 0.008; 3.666 over 5,000,000 cycles before the stations, atc_top-bench-1) | bench `+test=workload` in the sign-off of atc_top-route-17 | 7990926 |
+| Page-run hits per cycle (reported, no target) | none | 1.821 | bench `+test=workload` in the sign-off of atc_top-route-17 | 7990926 |
 | Top global-route overflow | 0 | 0 (M3 to M5 at 0.15 and M6 and M7 at 0.05 of their tracks held back, against the platform's 0.25, specification 11.1) | atc_top-route-16 | e98723c |
 | Top setup and hold WNS after the tree, placement estimates, after repair | 0 | +3.9 ps at SS (repaired to a 20 ps margin), -3.0 ps at FF | atc_top-route-16 | e98723c |
 | Top setup and hold WNS on the global route | 0 | -11.9 ps at SS before the repair there and +20.2 ps after it; hold -12.6 ps at FF (repaired by the ECO) | atc_top-route-16 | e98723c |
-| Top port registers' clock arrival from their mean | at most 50 ps | met at every corner (sign-off clocks check, 16 of 16; 27.7 ps port skew) | sign-off of atc_top-route-16 | e98723c |
-| Top setup and hold WNS, routed, SS and FF | 0 | setup -17.9 ps at SS (6 endpoints, -0.046 ns, all on the fill bus into banks 3 and 7), hold +0.1 ps at FF, after the ECO (hold and slew repair only) | sign-off of atc_top-route-16 | e98723c |
-| Top detailed-route violations | 0 | 0 after eight iterations, and 0 after the ECO's reroute of every signal net (eight iterations); LVS passes | atc_top-route-16 | e98723c |
-| Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-16 | e98723c |
+| Top port registers' clock arrival from their mean | at most 50 ps | met at every corner (sign-off clocks check, 16 of 16; port skew 27.8 ps at SS, 20.5 ps at TT, 16.8 ps at FF) | sign-off of atc_top-route-17 | 7990926 |
+| Top setup and hold WNS, routed, SS and FF | 0 | setup +13.1 ps at SS, hold +0.8 ps at FF, after the threshold swaps (-17.9 ps and +0.1 ps after the ECO alone, atc_top-route-16) | sign-off of atc_top-route-17 | 7990926 |
+| Top detailed-route violations | 0 | 0 after eight iterations, 0 after the ECO's reroute of every signal net and 0 after the swaps' reroute of every signal net (eight iterations each); LVS and drc pass | atc_top-route-16, atc_top-route-17 | e98723c, 7990926 |
+| Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-17 | 7990926 |
 | Bank utilization | 52% | 53.9% routed | atc_bank-route-12 | 3dffdc2 |
-| SLVT share per level | at most 25% | bank 11.4%, top 11.6% routed (layout check) | atc_bank-route-12, atc_top-route-16 | 3dffdc2, e98723c |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20; bank 26 of 30, 16 of 20 | sign-off of atc_top-route-16 and atc_bank-route-12 | e98723c, 3dffdc2 |
+| SLVT share per level | at most 25% | bank 11.4%, top 11.8% routed (layout check) | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20; bank 26 of 30, 16 of 20 | sign-off of atc_top-route-17 and atc_bank-route-12 | 7990926, 3dffdc2 |
 | Bank setup and hold, routed, SS and FF | 0 | +1.5 ps, +7.4 ps | atc_bank-route-12 | 3dffdc2 |
 | Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over (clock slew 28.3 ps) | atc_bank-route-12 | 3dffdc2 |
 | Bank static drop | 1% | 0.86% | atc_bank-route-12 | 3dffdc2 |
-| Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-16 and atc_bank-route-12 | e98723c, 3dffdc2 |
-| Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-12, atc_top-route-16 | 3dffdc2, e98723c |
-| Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top 453.9 mW with its eight banks (419.0 mW in the banks) | atc_bank-route-12, atc_top-route-16 | 3dffdc2, e98723c |
+| Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-17 and atc_bank-route-12 | 7990926, 3dffdc2 |
+| Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
+| Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top 454.0 mW with its eight banks (419.0 mW in the banks) | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
 | CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a |
-| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank SIGNOFF PASS (29 checks); top SIGNOFF FAIL (27 checks pass; slack open, setup -17.9 ps; electrical failed on its stale pending row and passes alone); flat timing fails (setup -36.6 ps at SS in func; hold met, every register clocked); scan shift (22 of 22 chains), the layout check, the four-state check of the final netlists and the drop split pass | atc_bank-route-12, atc_top-route-16 | 3dffdc2, e98723c |
+| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank SIGNOFF PASS (29 checks); top SIGNOFF PASS (29 checks); flat timing passes in all eight placements at SS and FF in both modes (setup +7.1 ps at SS, hold +2.1 ps at FF); scan shift (22 of 22 chains), the layout check, the four-state check of the final netlists and the drop split pass; not yet from one `make signoff` in an empty build folder | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
 
 Cell counts: the routed bank has 24,601 cells (atc_bank-route-12). Sign-off
 counts 69,221 cells in the top's synthesized netlist with buffers and ties
 aside (73,982 with them), 15% over the planned 60,000 and within its check's
 90,000, because of the return columns, their stations, the registered
 grants and the west spare registers (specification, section 1.1). The
-routed top has 88,363 cells (atc_top-route-16), so eight banks and the top
+routed top has 88,363 cells (atc_top-route-17), so eight banks and the top
 hold about 285,000 cells.
 
 ## Release 1.0
@@ -112,8 +110,9 @@ from an empty build folder. It holds:
 The bank is signed off. The top is not, and its layout has the unclocked
 clock gate described above: release 1.0 is a reference for integration
 (outline, pins, views, budgets), not a layout to tape out. The later top of
-atc_top-route-16 (commit e98723c) clocks that gate but is not signed off
-either (setup -17.9 ps at SS).
+atc_top-route-17 (commit 7990926) clocks that gate and passes its sign-off,
+but was built in stages, not by one `make signoff` from an empty build
+folder.
 
 ## Using the repository
 
@@ -128,7 +127,7 @@ models; `make model` installs it when it is missing.
 | `make test` | the landing checks that `.ci/run` calls, about 19 minutes on 8 cores: lint, the testbench on RTL at both levels (`signoff run --only lock,design,bench`), coverage at both levels, mutants of the top, the four-state check of the RTL and its self-test, the bank's flow through global placement with its supply, macro and constraint check and the floorplan and scan check, and `signoff run --early` on the bank's global placement and on the synthesized top; they run in three lanes (mutants on 6 cores, the flow on one, the simulations on one) (run ci-time-1) |
 | `make model` | the Murphi models of the protocol and of the bank pipeline |
 | `make bank-place`, `make top-place` | the physical flow of each level to detailed placement (`make bank-gpl`: the bank to global placement, as in CI) |
-| `make signoff` | both levels through the flow to GDS (the bank with its ECO stage), the hand-off views of both levels (`make bank-views`, `make top-views`: LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the routed picture of the top (`make top-final-image`). The top's ECO stage (`TOP_ECO` in `mk/flow.mk`, settings in `flow/atc_top/eco.mk`) repairs hold and slew on the routed top and routes every signal net again, at 12 threads; its setup repair is off (GRT-0703, atc_top-route-15), and so is the stage of threshold swaps after it (`TOP_VT_SWAP`, `flow/atc_top/vt_swap.tcl`), whose route of the swapped cells' nets stopped on DRT-1231 in a trial (atc_top-route-16); setup is repaired to a margin after the tree and on the global route |
+| `make signoff` | both levels through the flow to GDS (the bank with its ECO stage), the hand-off views of both levels (`make bank-views`, `make top-views`: LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the routed picture of the top (`make top-final-image`). The top's ECO stage (`TOP_ECO` in `mk/flow.mk`, settings in `flow/atc_top/eco.mk`) repairs hold and slew on the routed top and routes every signal net again, at 12 threads; its setup repair is off (GRT-0703, atc_top-route-15). Setup is repaired to a margin after the tree and on the global route, and after the ECO by the stage of threshold swaps (`TOP_VT_SWAP` in `mk/flow.mk`, `flow/atc_top/vt_swap.tcl`), which gives cells of the paths under their margin a faster flavour and routes every signal net again, at 12 threads (atc_top-route-17) |
 | `make bus-plan TOP_RUN=... BANK_RUN=...` | the bus plan's route, repeater, slack and partition budget tables (`doc/generated`), from the routed top's cut report and the flat timing logs of `make flat-timing`, named by the runs that made them |
 
 `designs/*.json` are written by `scripts/design_json.py`.
