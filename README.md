@@ -82,7 +82,7 @@ weaknesses of the design.
 | Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-17 and atc_bank-route-12 | 7990926, 3dffdc2 |
 | Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
 | Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top 454.0 mW with its eight banks (419.0 mW in the banks) | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
-| CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a |
+| CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a; 1,090 s on 64b0921 beside the top's flow in another build folder | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a, 64b0921 |
 | Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank SIGNOFF PASS (29 checks); top SIGNOFF PASS (29 checks); flat timing passes in all eight placements at SS and FF in both modes (setup +7.1 ps at SS, hold +2.1 ps at FF); scan shift (22 of 22 chains), the layout check, the four-state check of the final netlists and the drop split pass; not yet from one `make signoff` in an empty build folder | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
 
 Cell counts: the routed bank has 24,601 cells (atc_bank-route-12). Sign-off
