@@ -1302,6 +1302,19 @@ reached a bank pin at 539 ps, and the bank's input hold cell then took 561 ps
 levels on extracted parasitics checks these budgets in every placement, and
 the MASHHAD-ATC Bus Plan, section 5, sets its result beside each budget.
 
+The bank's timing views carry none of its derates: the timer that writes
+them leaves set_timing_derate out, and the views came out the same with and
+without it (atc_top-diag-2). A bank input's setup arc therefore counts the
+bank's data path and capture clock at their nominal delays, where flat
+timing takes the data path 5% late and the clock 5% early. On the fill bus
+into bank 3 flat timing read 18.7 ps below the top's sign-off on the views
+(atc_top-route-16). Every setup repair of the top (after the tree, on the
+global route and in the threshold swaps after the ECO) therefore gives paths
+into the partitions 20 ps more margin than its other paths, by a clock
+uncertainty on the partitions' clock pins for the repair alone. With it the
+fill bus reads +22.8 ps and the request bus +28.3 ps in flat timing at the
+slow corner (atc_top-route-17).
+
 14. Performance
 ===============
 
