@@ -18,6 +18,11 @@ changes against the stage that atc_top-route-15 had run and taken out:
   plus ``TOP_SWAP_BANK_MARGIN`` (mk/flow.mk). The bank's views carry none
   of the bank's derates in their setup arcs, and flat timing read the fill
   bus into bank 3 18.7 ps below the top's sign-off on atc_top-route-16.
+  The stage stops unless the SDC gives exactly one setup uncertainty for
+  ``clk``: its lines that read it, run alone in tclsh on a copy of
+  ``7_eco.sdc`` without that line, stopped with "vt_swap: 0 setup
+  uncertainties of clk in 7_eco.sdc, not one", and read 30.0000 on the
+  stage's own copy.
 
 Flow
 ----
@@ -162,3 +167,24 @@ any result, and the picture was drawn by the same script directly on
 ``build/atc_top/final.odb``. No database of this run was changed; the
 stopped stage's log replaced the ECO log of atc_top-route-16 in the build
 folder, whose figures stand in that run's record.
+
+Repeatability
+-------------
+
+A build of both levels from an empty build folder, in a clone of commit
+7838b98 with ``make signoff`` (started at 09:34 beside this run's sign-off,
+and ended by the stop before the top's ECO), was compared file by file with
+this run's build folder as it went:
+
+- the bank's timing views, netlist, LEF and SDC are byte for byte the same
+  as those of atc_bank-route-12; its SPEF and GDS differ only in the date
+  that each carries;
+- the top's placed database is byte for byte that of release-1, on which
+  atc_top-route-16 was built;
+- the top's database after the tree stage is byte for byte that of
+  atc_top-route-16.
+
+The flow's stages repeat exactly at their fixed thread counts, so those
+steps of the layout of atc_top-route-17 are what one ``make signoff`` from
+an empty build folder makes of these commits. The steps from the global
+route on were not compared in that build.
