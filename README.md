@@ -33,7 +33,7 @@ The bank (atc_bank-route-12, which repeats atc_bank-route-11 exactly)
 ends with SIGNOFF PASS, 29 checks passed: setup +1.5 ps at SS, hold +7.4
 ps at FF, no slew over, 0.86% static drop. Its release bars pass as well
 (`signoff run signoff/atc_bank.toml --release -j 6`, run again on that
-layout at commit 28fc5cf: SIGNOFF PASS, 29 checks, the recorded figures
+layout at commit 4404f56: SIGNOFF PASS, 29 checks, the recorded figures
 within their 2%).
 
 The top (atc_top-route-17) ends with SIGNOFF PASS, 29 checks passed
