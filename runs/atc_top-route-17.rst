@@ -181,10 +181,12 @@ this run's build folder as it went:
   that each carries;
 - the top's placed database is byte for byte that of release-1, on which
   atc_top-route-16 was built;
-- the top's database after the tree stage, and after the global route
-  with its setup repair, is byte for byte that of atc_top-route-16.
+- the top's database after the tree stage, after the global route with
+  its setup repair, and after the detailed route (41,332, 8,203, 6,502,
+  286, 16, 1, 1, 0 violations, as in atc_top-route-16) is byte for byte
+  that of atc_top-route-16.
 
 The flow's stages repeat exactly at their fixed thread counts, so those
 steps of the layout of atc_top-route-17 are what one ``make signoff`` from
-an empty build folder makes of these commits. The steps from the detailed
-route on were not compared in that build.
+an empty build folder makes of these commits. The final report, the ECO
+and the swaps were not compared in that build.

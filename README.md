@@ -25,9 +25,9 @@ e98723c), and its threshold swaps those of atc_top-route-17. No single
 `make signoff` from an empty build folder has made them yet, so they are
 not a release. Release 1.0 (commit 282b016, see below) is the last such
 build, in which the bank passes its sign-off and the top does not. A
-build from an empty folder, ended after the top's global route, repeated
-the bank's views, the top's placement, its tree and its global route byte
-for byte (`runs/atc_top-route-17.rst`).
+build from an empty folder, ended after the top's detailed route, repeated
+the bank's views, the top's placement, its tree, its global route and its
+detailed route byte for byte (`runs/atc_top-route-17.rst`).
 
 The bank (atc_bank-route-12, which repeats atc_bank-route-11 exactly)
 ends with SIGNOFF PASS, 29 checks passed: setup +1.5 ps at SS, hold +7.4
