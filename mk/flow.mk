@@ -179,14 +179,7 @@ TOP_ECO_CORES := 12
 # The ECO's setup repair is off (flow/atc_top/eco.mk), so after the global
 # route only these swaps repair setup.
 TOP_VT_SWAP   := 1
-# Paths into the partitions get 20 ps more than the swaps' own margin
-# (SWAP_SETUP_MARGIN in flow/atc_top/eco.mk), 45 ps in all, for the 18.7 ps
-# by which flat timing read the fill wire into bank 3 below the top's
-# sign-off on atc_top-route-16 (the bank's views carry none of its derates),
-# as the repairs after the tree and on the global route do. It is set here,
-# in the swap stage's command, so that the ECO stage before it keeps its
-# digest.
-TOP_SWAP_BANK_MARGIN := 20
+# The swaps' margins, that into the partitions too, are in flow/atc_top/eco.mk.
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
 TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))
 TOP_CONFIG  := flow/atc_top/config.mk
@@ -253,8 +246,7 @@ ifeq ($(TOP_ECO),1)
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=top ECO_CORES=$(TOP_ECO_CORES)
 ifeq ($(TOP_VT_SWAP),1)
 	$(STAGE) $(TOP_DIR)/swap.stamp $(TOP_DIR)/eco.stamp flow/atc_top/vt_swap.tcl flow/atc_top/eco.mk \
-	    -- $(MAKE) --no-print-directory -f mk/flow.mk top-swap-run ECO_CORES=$(TOP_ECO_CORES) \
-	        SWAP_BANK_MARGIN=$(TOP_SWAP_BANK_MARGIN)
+	    -- $(MAKE) --no-print-directory -f mk/flow.mk top-swap-run ECO_CORES=$(TOP_ECO_CORES)
 endif
 endif
 	for kind in odb gds v sdc spef; do \
@@ -275,8 +267,7 @@ top-swap-run:
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_SWAP)/7_eco.odb
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_SWAP)/7_eco.sdc
 	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=swap run RUN_SCRIPT=$(CURDIR)/flow/atc_top/vt_swap.tcl \
-	    RUN_LOG_NAME_STEM=8_swap SWAP_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.spef \
-	    SWAP_BANK_MARGIN=$(SWAP_BANK_MARGIN)
+	    RUN_LOG_NAME_STEM=8_swap SWAP_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.spef
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_SWAP)/6_1_fill.sdc
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_SWAP)/6_final.sdc
 	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=swap do-6_report do-gds

@@ -190,3 +190,9 @@ The flow's stages repeat exactly at their fixed thread counts, so those
 steps of the layout of atc_top-route-17 are what one ``make signoff`` from
 an empty build folder makes of these commits. The final report, the ECO
 and the swaps were not compared in that build.
+
+The margin into the partitions was passed to the stage on make's command
+line as ``TOP_SWAP_BANK_MARGIN`` from mk/flow.mk in this run. It has since
+moved, with the same value of 20 ps, into flow/atc_top/eco.mk as
+``SWAP_BANK_MARGIN``, beside the swaps' other margins, which the swap
+stage's digest already read.

@@ -1,9 +1,10 @@
 # ==============================================================================
-# eco.mk: settings of the top's ECO stage (included by config.mk)
+# eco.mk: settings of the top's ECO and swap stages (included by config.mk)
 # ==============================================================================
 
-# Only the ECO stage's digest reads this file (mk/flow.mk), so these settings
-# change without rerunning the stages before it.
+# Only the digests of the ECO stage and the swap stage after it read this
+# file (mk/flow.mk), so these settings change without rerunning the stages
+# before them.
 
 # Rounds on the routed top (flow/atc_top/eco.tcl), each timed on the flow's
 # own extraction. The first routes every signal net again. On a copy of
@@ -35,6 +36,11 @@ export ECO_ROUNDS       = 1
 export ECO_SETUP_MARGIN  = 10
 export SWAP_SETUP_MARGIN = 25
 export SWAP_HOLD_MARGIN  = 2
+# Paths into the partitions get 20 ps more in the swaps' repair (45 ps in
+# all), for the 18.7 ps by which flat timing read the fill wire into bank 3
+# below the top's sign-off on atc_top-route-16 (the bank's views carry none
+# of its derates), as the repairs after the tree and on the global route do.
+export SWAP_BANK_MARGIN  = 20
 export ECO_HOLD_MARGIN   = 8
 export ECO_SLEW_MARGIN   = 10
 export ECO_CAP_MARGIN    = 10
