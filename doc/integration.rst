@@ -222,7 +222,7 @@ following instance shows the connection of one chip.
 
 Link ``i`` occupies bits ``[W*i+W-1 : W*i]`` of each vector port, and must be
 wired to the DMA engine and the link controller of the same link. The link
-controller must not grant ``atsreq`` credits before the fourth ``clk`` edge
+controller must not grant ``atsreq`` credits before the sixth ``clk`` edge
 after ``rst_n`` rises. ``scan_en`` and ``test_mode`` must be tied low, or
 driven low by the chip's test controller, in functional operation.
 

@@ -126,7 +126,7 @@ Bits      Width Field
 
 Every lookup is answered by exactly one translated request on the west port of
 the same link, provided the host answers every ATS request and does not
-invalidate the requested pages faster than it answers (section 6.3). The ATC
+send invalidations on the link faster than it answers (section 6.3). The ATC
 does not require DMA tags to be unique, but a testbench needs unique tags
 among the outstanding lookups of a link to match the answers.
 
@@ -309,7 +309,7 @@ Address    Name              Access Reset        Contents
                                                  [15:8] waiting slots per link (16)
 0x0008     ``STATUS``        RO     0            [0] every bank has cleared its tags
 0x0010     ``INJECT``        RW     0            [0] tag parity, [2:1] translation
-                                                 bits, [7:4] bank
+                                                 bits to flip (1 or 2), [7:4] bank
 0x0020     ``DROPPED0``      RW     0            completions dropped on link 0
 0x0024     ``DROPPED1``      RW     0            completions dropped on link 1
 0x0028     ``DROPPED2``      RW     0            completions dropped on link 2
@@ -332,8 +332,9 @@ write clears it, whatever the data. Events of several banks in one cycle are
 all counted. ``UNCORRECTABLE`` and ``PARITY`` count once for each way, also
 when one lookup, fill or walk step finds several. A bank passes such events on
 one a cycle and holds at most 15 waiting, so a burst beyond that is counted
-short. An event in the cycle of a clearing write may be counted or lost, so a
-testbench must not clear a counter while events can occur. Once the design has
+short. Each tag parity error is counted once, when its way is invalidated or
+repaired. An event in the cycle of a clearing write may be counted or lost, so
+a testbench must not clear a counter while events can occur. Once the design has
 been idle for 32 ``clk`` cycles every event is in its count.
 
 5.4 Error Injection
@@ -394,8 +395,8 @@ dropped and ``DROPPED`` of the link counts it. A second completion for a
 request that has been answered is dropped in the same way. A matched
 completion is handled in one of three ways.
 
-1. If an invalidation of the link that could cover the answer (section 6.3)
-   was started in that bank after the request was sent, the completion is
+1. If an invalidation of the link, whatever its function, PASID or page, was
+   started in that bank after the request was sent, the completion is
    discarded and the same request is sent again.
 2. If its status bit is set, or R and W are both clear, nothing is stored.
    Lookups waiting for that key are answered with status 2. Other lookups of
@@ -433,6 +434,12 @@ Each bank walks its 256 sets in at most 256 x 9 = 2,304 cycles plus its
 walk-done marker, whatever the lookup load. Completions of any link that
 reach a bank behind the walk wait there until it has finished.
 
+The banks walk one invalidation at a time, whatever its link, in about 260
+cycles when idle and at most 2,304 cycles plus the marker under load.
+Invalidations that come faster over all links wait in the inbound queues with
+the completions behind them, and the misses of their links can then wait
+without bound.
+
 The invalidation completion carries the function and ITag of the request. It is
 sent after every translated request of the link that could have used a removed
 translation has transferred on ``xreq``. No translated request that transfers
@@ -444,11 +451,11 @@ invalidations of the link are not held by it.
 ----------
 
 A single-bit translation error is corrected on every hit and counted in
-``CORRECTED`` each time. A double-bit translation error or a tag parity error
-makes the entry miss, and the entry is invalidated and counted. A tag parity
-error on an entry that waits for a completion loses nothing. The completion
-repairs the tag and ``PARITY`` counts it. A completion with an error status
-counts nowhere.
+``CORRECTED`` each time. A walk that reads such an error does not count it. A
+double-bit translation error or a tag parity error makes the entry miss, and
+the entry is invalidated and counted. A tag parity error on an entry that waits
+for a completion loses nothing. The completion repairs the tag and ``PARITY``
+counts it. A completion with an error status counts nowhere.
 
 6.5 Order
 ---------
@@ -462,11 +469,6 @@ not rely on it.
   ``atscpl`` order.
 * Invalidation completions of a link are sent in the order of their
   invalidation requests.
-* When an invalidation completion and a translation request of a link are
-  ready in the same cycle, the invalidation completion goes first, so posted
-  completions pass translation requests. A translation request that was
-  picked one cycle before the completion became ready goes first, and the
-  completion follows it on ``atsreq`` in the next cycle.
 
 6.6 Checking Rule
 -----------------
@@ -474,12 +476,12 @@ not rely on it.
 A translated request with status 0, 1 or 3 is formed from a completion C for
 its key that transferred on ``atscpl`` before the ``xreq`` transfer. C has no
 error and has R or W set. C does not answer a request that transferred before
-an invalidation request of the link that preceded C on ``atscpl`` and could
-cover it (section 6.3). No invalidation request that followed C on ``atscpl``
-and overlaps it has had its completion transfer on ``atsreq`` before the
-``xreq`` transfer. Status 2 answers a lookup of a key whose completion had an
-error or had R and W both clear. A testbench that tracks completions and
-invalidations this way can check every field of every translated request.
+an invalidation request of the link that preceded C on ``atscpl``. No
+invalidation request that followed C on ``atscpl`` and overlaps it has had its
+completion transfer on ``atsreq`` before the ``xreq`` transfer. Status 2
+answers a lookup of a key whose completion had an error or had R and W both
+clear. A testbench that tracks completions and invalidations this way can check
+every field of every translated request.
 
 7. Where Requests Meet
 ======================
@@ -539,8 +541,8 @@ resource.
      - Stored, then removed by the invalidation if it overlaps.
    * - Completion received after an invalidation, for a request sent before
        it
-     - Discarded and asked again if the invalidation could cover it
-       (section 6.3), otherwise stored.
+     - Discarded and asked again, whatever the function, PASID or page of the
+       invalidation.
    * - Invalidation and completion of another link in one bank
      - The completion waits in that bank until the walk has finished there,
        at most 2,304 cycles plus the marker.
@@ -579,15 +581,15 @@ ends at the rising edge of its pin.
 **Core reset alone.** Within two ``clk`` cycles after ``rst_n`` falls,
 ``lkup_ready``, ``xreq_valid``, ``atsreq_valid`` and ``atscpl_credit`` are low,
 and they stay low while ``rst_n`` is low. Every lookup, stored translation,
-credit count and register value is lost. After ``rst_n`` rises each bank clears
-its tags, which takes about 260 ``clk`` cycles and at most 300. Then
-``STATUS[0]`` is set, ``lkup_ready`` rises and four ``atscpl_credit`` pulses are
-sent on each link. Credit pulses on ``atsreq_np_credit`` and
-``atsreq_p_credit`` are counted from the fourth rising edge of ``clk`` after
-``rst_n`` rises, so the link controller must grant none before it. The
-register port holds ``reg_ack`` low during the reset. A register access that is
-pending when the reset starts, or that starts during it, is performed once
-after the reset has ended and is then acknowledged.
+armed error, credit count and register value is lost. After ``rst_n`` rises
+each bank clears its tags, which takes about 260 ``clk`` cycles and at most
+300. Then ``STATUS[0]`` is set, ``lkup_ready`` rises and four ``atscpl_credit``
+pulses are sent on each link. Credit pulses on ``atsreq_np_credit`` and
+``atsreq_p_credit`` are counted from the sixth rising edge of ``clk`` after
+``rst_n`` rises, so the link controller must grant none before it. The register
+port holds ``reg_ack`` low during the reset. A register access that is pending
+when the reset starts, or that starts during it, is performed once after the
+reset has ended and is then acknowledged.
 
 **Management reset alone.** The core keeps running and every register keeps
 its value. ``reg_ack`` is low while ``mgmt_rst_n`` is low. An access in

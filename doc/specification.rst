@@ -807,17 +807,17 @@ The table gives the sizes of the current floorplan.
 =============================== ============================================
 Item                            Value
 =============================== ============================================
-Spine centre line               y = (136.35 + 186.30) / 2 = 161.32 um
+Spine centre line               y = (129.60 + 193.05) / 2 = 161.32 um
 Taps (partition clock pins)     x = 92.54, 252.67, 412.85, 573.02 um
 Trunk centre                    x = (92.54 + 573.02) / 2 = 332.78 um
 Feed channel (columns 1 and 2)  x = (320.33 + 330.38) / 2 = 325.36 um
-Feed length                     96.5 + 155.8 + 7.4 = 259.7 um, 3 segments
+Feed length                     96.5 + 159.2 + 7.4 = 263.1 um, 3 segments
 Trunk, centre to each tap       160.2 + 80.1 = 240.3 um, 3 buffers
 Longest segment                 90 um
 =============================== ============================================
 
 No buffer can stand over a partition, so the feed runs along the south margin
-(y = 5.54 um) to the channel nearest the trunk centre, up that channel and
+(y = 2.16 um) to the channel nearest the trunk centre, up that channel and
 along the spine, with a BUFx24 at the port and at each third of its length.
 The trunk is a binary tree: the centre buffer drives a repeater 80.1 um to
 each side, each repeater a node midway between two taps, and each node its two
