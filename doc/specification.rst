@@ -365,11 +365,11 @@ return buffer      bank           6     7     issue of a      ``fil_ret_credit``
                                               lookup, replay  or the op parks
                                               or last walk
                                               set
-ATS request        bank, per link 1     4     ATS request     ``fil_ats_credit``
+ATS request        bank, per link 1     6     ATS request     ``fil_ats_credit``
                                               sent
 fill queue         fill arbiter,  2     4     fill, walk or   ``rsp_fill_pop``
                    per bank                   inject command
-inbound            link           4     4     ``atscpl``      ``atscpl_credit``
+inbound            link           4     5     ``atscpl``      ``atscpl_credit``
                    controller,                transfer
                    per link
 outbound (np, p)   ATC, per link  ctrl        ``atsreq``      ``atsreq_np_credit``,
@@ -451,9 +451,25 @@ the loop longer, which is one reason why the buffers offer two entries
 **ATS request (1 per link).** Each bank and link has one ATS slot in the bank's
 return column, so the bank holds one credit for it. Further misses of the link
 wait on the bank's unsent list (section 5.3), so the bank pipeline never waits
-for the west end. The slot's valid flag is released at the pick, and the
-credit two cycles later, when the column's station takes the word. A new
-request may then fill the slot at once.
+for the west end. A request that the bank output register loads at edge t is
+in its column's input register at t + 1, and the west end registers the
+slot's valid flag at t + 2. With an ``np`` credit and no invalidation
+completion ready, the slot is picked at t + 3. At t + 4 the column's station
+takes the word and ``fil_ats_credit`` is registered, and at t + 5 the bank's
+pin register holds the credit. The next request of the link, prepared while
+the credit was away, loads the bank output register at t + 6. The loop is 6
+cycles, so a bank sends at most one request of a link every six cycles, and a
+link whose misses spread over several banks gets one every six cycles from
+each of them.
+
+The bank prepares one request at a time, with a pick, a waiting-file read and
+a capture, so it builds at most one request every three cycles for all of its
+links. Two links of a bank keep the 6-cycle loop each, and four links get one
+request every 12 cycles each. A fill or a replay that takes the waiting-file
+read port delays the read by a cycle. A request prepared for a link whose
+credit stays away (its controller grants no ``np`` credits) stays in the
+builder's output register. Another link of the bank then reads its next request only
+when its own credit is back, and gets one request every 8 cycles.
 
 **Fill queue (2).** The fill arbiter registers a command at edge t. The bank
 holds it at t + 1 and pops it into the SRAM stage at t + 2, registering
@@ -464,13 +480,13 @@ cycles. A walk holds the head of the fill queue until its marker has left, and
 the second entry lets one command wait behind it.
 
 **Inbound (4).** An entry that leaves the inbound queue at edge t registers an
-``atscpl_credit`` pulse. The link controller registers the pulse at t + 1 and
-sends a completion at t + 2, which the ATC captures in its port register at
-t + 3. The bank and set are hashed from that register, so the entry is in the
-queue at t + 4 and can be forwarded at t + 5. The credit loop is 5 cycles, so
-four credits let a link deliver four completions or invalidations in every
-five cycles when the fill bus is free, more than the banks' misses can ask
-for.
+``atscpl_credit`` pulse at the same edge. The link controller registers the
+pulse at t + 1 and sends a completion at t + 2, which the ATC captures in its
+port register at t + 3. The bank and set are hashed from that register, so the
+entry is in the queue at t + 4 and can be forwarded at t + 5. The credit loop
+is 5 cycles, so four credits let a link deliver four completions or
+invalidations in every five cycles when the fill bus is free, more than the
+banks' misses can ask for.
 
 **Drain queue (4).** The ATS capability of each link controller advertises an
 invalidate queue depth of 4, so a link has at most four invalidations
@@ -533,10 +549,23 @@ its own slot. Both pulse ``crd_park``.
 5.3 ATS Requests
 ----------------
 
-When the bank holds the ATS credit of a link and that link has an unsent owner,
-it reads the owner's lookup from the waiting file and sends the request on its
-return bus. No-write is set when write was not asked, and execute-asked is set
-when execute was. The owner is then marked sent.
+The bank picks an unsent owner, reads its lookup from the waiting file and
+builds its request. No-write is set when write was not asked, and
+execute-asked is set when execute was. The request leaves on the return bus
+when the bank holds the ATS credit of its link, and waits in the link's ATS
+slot of the return column until the west end sends it on ``atsreq``. The
+credit comes back when the request is picked for ``atsreq``, and the slot
+holds one request, so the returning credit identifies it. The owner is marked
+sent at the end of the cycle in which its request is on ``atsreq``. Until
+then it is not picked again, and a completion for it is dropped (section
+5.4).
+
+The next request of a link is picked and read while the credit is away, so it
+leaves at the edge after the bank's pin register holds the returning credit
+(section 4.1). Links that hold a credit are picked first. A prepared request of
+a link without a credit gives way to a request of a link with one and is
+prepared again later, so a link whose controller grants no ``np`` credits holds
+back no other link.
 
 An ATS request needs no return credit, but it needs an output cycle that no
 response takes. While one waits, and the SRAM address and compare registers
@@ -547,10 +576,11 @@ A stream of hits therefore cannot hold a request back.
 ---------
 
 A completion at the head of the fill queue looks for the owner of its link and
-set. It matches only a pending owner whose request has been sent and whose
-parked lookup has the completion's key. Any other completion, including a
-second one for a filled owner, is dropped and ``evt_drop`` counts it for the
-link. A matched completion is handled as follows.
+set. It matches only a pending owner whose request has been sent on ``atsreq``
+(section 5.3) and whose parked lookup has the completion's key. Any other
+completion, including a second one for a filled owner, is dropped and
+``evt_drop`` counts it for the link. A matched completion is handled as
+follows.
 
 * **Stale owner.** The completion is discarded. Sent and stale are cleared,
   and the request returns to the unsent list to be asked again.
@@ -645,11 +675,14 @@ banks on the fill bus, in order with the completions of that link.
 --------
 
 When the walk reaches the head of a bank's fill queue, the bank marks stale
-every owner of the link that has sent its request and is not filled, whatever
-its function, PASID or page. The rule is broader than the invalidation needs,
-because the requested key lives in the waiting file and not in flops, and a
-pending request of a large page can be answered with a translation that the
-invalidation covers even when the requested page lies outside its range.
+every owner of the link whose request has been sent on ``atsreq`` and is not
+filled, whatever its function, PASID or page. The rule is broader than the
+invalidation needs, because the requested key lives in the waiting file and
+not in flops, and a pending request of a large page can be answered with a
+translation that the invalidation covers even when the requested page lies
+outside its range. A request that has left the bank but has not been sent is
+not marked, because it goes out after the invalidation request and its
+completion cannot cross it.
 
 A completion for a stale owner may have been overtaken by the invalidation,
 since invalidations are posted. It is discarded and asked again, so a

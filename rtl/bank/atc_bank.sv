@@ -250,6 +250,8 @@ module atc_bank
     logic [1:0]                          ats_link;
     logic [ATSREQ_W-1:0]                 ats_data;
     logic                                ats_taken;
+    logic [NUM_LINKS-1:0]                ats_sent_valid;
+    logic [NUM_LINKS-1:0][3:0]           ats_sent_slot;
 
     // ------------------------------------------------------------------------
     // Input queue and fill queue
@@ -629,8 +631,8 @@ module atc_bank
         .grant_link          (grant_link),
         .replay_issue        (issue_replay),
         .replay_slot         (replay_slot),
-        .ats_sent_valid      (ats_taken),
-        .ats_sent_slot       (ats_read_slot),
+        .ats_sent_valid      (ats_sent_valid),
+        .ats_sent_slot       (ats_sent_slot),
         .walk_start          (walk_start),
         .walk_link           (fill_link),
         .slot_valid          (slot_valid),
@@ -676,6 +678,8 @@ module atc_bank
         .request_link   (ats_link),
         .request_data   (ats_data),
         .request_taken  (ats_taken),
+        .sent_valid     (ats_sent_valid),
+        .sent_index     (ats_sent_slot),
         .fil_ats_credit (fil_ats_credit)
     );
 

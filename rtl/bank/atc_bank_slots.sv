@@ -38,9 +38,9 @@ module atc_bank_slots
     input  logic                      replay_issue,
     input  logic [5:0]                replay_slot,
 
-    // ATS request sent
-    input  logic                      ats_sent_valid,
-    input  logic [5:0]                ats_sent_slot,
+    // ATS request sent, one per link
+    input  logic [NUM_LINKS-1:0]      ats_sent_valid,
+    input  logic [NUM_LINKS-1:0][3:0] ats_sent_slot,
 
     // Walk start
     input  logic                      walk_start,
@@ -166,7 +166,7 @@ module atc_bank_slots
         assign is_release      = release_pending[slot];
         assign is_discard      = owner_discard_valid && (owner_slot == INDEX);
         assign is_issue        = replay_issue && (replay_slot == INDEX);
-        assign is_sent         = ats_sent_valid && (ats_sent_slot == INDEX);
+        assign is_sent         = ats_sent_valid[LINK] && (ats_sent_slot[LINK] == 4'(slot % SLOTS_PER_LINK));
         assign is_stale        = walk_start && (walk_link == LINK)
                               && slot_owner[slot] && slot_sent[slot] && !slot_filled[slot];
 

@@ -45,6 +45,7 @@ module atc_inbound
     logic [2:0]          control_count;
 
     logic [2:0]          pending;
+    logic                owed_grant;
     logic                grant;
     logic                credit_q;
 
@@ -148,14 +149,17 @@ module atc_inbound
     // ------------------------------------------------------------------------
     // The full allowance is owed from reset and is paid once the banks have
     // cleared their tags; each entry that leaves the queue is owed again.
-    assign grant = banks_ready & (pending != 3'd0);
+    // A pop grants its own credit at once, so the pulse is registered at the
+    // edge at which the entry leaves.
+    assign owed_grant = banks_ready & (pending != 3'd0);
+    assign grant      = owed_grant | (banks_ready & pop);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pending  <= 3'(INBOUND_DEPTH);
             credit_q <= 1'b0;
         end else begin
-            pending  <= pop ? (pending - 3'(grant) + 3'd1) : (pending - 3'(grant));
+            pending  <= pop ? (pending + 3'(!banks_ready)) : (pending - 3'(owed_grant));
             credit_q <= grant;
         end
     end
