@@ -535,10 +535,11 @@ one of the following outcomes.
 4. A matching pending way parks the op with waits-on-key set and sends no
    request.
 5. On a miss, an op whose link already owns a way in the set, pending or
-   filled, parks with waits-on-key clear and sends no request. Otherwise a
-   victim is chosen among the ways that are not owned: a way with a parity
-   error first, then an invalid way, then a valid way in round-robin order
-   (one 2-bit pointer per bank). The pending tag is written to it, the slot
+   filled, or holds one through readers (section 5.7), parks with
+   waits-on-key clear and sends no request. Otherwise a victim is chosen
+   among the ways that are neither owned nor held by readers: a way with a
+   parity error first, then an invalid way, then a valid way in round-robin
+   order (one 2-bit pointer per bank). The pending tag is written to it, the slot
    becomes its owner with sent clear, and the request goes on the link's
    unsent list. The op parks with waits-on-key set.
 
@@ -589,7 +590,9 @@ follows.
   those with waits-on-key set are marked ready-error.
 * **Any other completion.** The tag (valid, with parity) and the translation
   (with SEC-DED) are written to the owned way, and the owner becomes filled.
-  Every parked slot of that link and set becomes ready.
+  Every parked slot of that link and set becomes ready, and every slot of
+  that link and set other than the owner and the ready-error slots becomes a
+  reader of the way (section 5.7).
 
 A translation with R and W clear means that the page is not present. It is
 never stored, because a host sends no invalidation when the page is mapped
@@ -622,11 +625,16 @@ ready flag, so the replay wins and each ``crd_ready`` pulse stands for one
 replay.
 
 The replay of a filled owner ends the filled state. If it hits, the owner is
-released, and every parked slot of its link and set is made ready as by a
-fill, because the link's other misses in the set parked behind the owner and
-nothing else would wake them. If it does not hit, because it needs an upgrade
-or finds the way uncorrectable or with a parity error, the same way becomes
-pending again with a new request and the slot stays the owner.
+released. If it does not hit, because it needs an upgrade or finds the way
+uncorrectable or with a parity error, the same way becomes pending again with
+a new request and the slot stays the owner. A reader's replay ends its
+reading, whatever its outcome.
+
+When the replay of the last holder of a way (section 5.7) hits, every parked
+slot of its link and set is made ready as by a fill, because the link's other
+misses in the set parked behind the holders and nothing else would wake them.
+The replay of a holder keeps the set interlock of section 7 like a replay
+that releases an owner, also when it hits.
 
 5.6 Tag Clear
 -------------
@@ -641,21 +649,54 @@ cycle in both tag SRAMs, and raises ``crd_init_done`` 258 cycles after
 5.7 Forward Progress
 --------------------
 
-Every stored translation answers at least the lookup that asked for it,
-because the way stays owned, marked filled, until the owner's replay has read
-it. A filled way is hit like a valid way by any lookup of its key. It is never
-a victim, and the link counts as owning a way in the set, so its other misses
-there park. A walk that clears a filled way releases its owner one cycle after
-the clear is written, and the owner's replay then misses and asks again.
+A stored translation answers every lookup of its link that is parked in its
+set when the completion is stored. The fill marks each such slot, apart from
+the owner and the ready-error slots, as a reader of the way. A reader has the
+filled flag set without being the owner, and holds the number of the way. The
+fill also makes every parked slot ready, so each reader replays once. The
+filled owner and the readers are the holders of the way, and the way stays
+held until the last of them has replayed.
 
-Without the filled state a set with more keys than ways can livelock. Another
-miss takes the filled way during the round trip of the owner's replay grant,
-or a replay woken by the same fill takes it for an upgrade, and the same key
-is asked for again and again while its lookups wait.
+A held way is hit like a valid way by any lookup of its key. In section 5.2 it
+counts as owned and its link as owning a way in the set. It is therefore
+never a victim of any link, a parity error or uncorrectable translation on it
+is left to its holders, and every other miss of the link in the set parks
+with waits-on-key clear, fresh lookups included. A replay does not count
+itself as a holder. The replay of the last holder therefore sees the way as
+any valid way. If it hits, it wakes the link's parked slots in the set
+(section 5.5). If it misses, it takes a way and sends a request as in section
+5.2, and the fill of that request wakes them. The rule below therefore holds
+whatever the order in which a link's ready slots replay.
 
-One limit remains. A completion whose request was sent before an invalidation
-of its link is discarded and asked again (section 6.1), whatever the function,
-PASID or page of that invalidation. A link whose host sends invalidations more
+The rule that holds is the following. A lookup that is parked in the bank
+when a completion for its key is stored is answered from that completion,
+unless it needs a right that the request did not ask for, the way has a parity
+error or an uncorrectable translation, or a walk clears the way before the
+lookup replays. A holder that needs an upgrade parks while other holders
+remain, so the way is taken for the upgrade only after every other holder has
+replayed. A filled owner whose replay finds a parity error or an
+uncorrectable translation makes the way pending again at once, and the
+readers of its key then wait for the new completion. A lookup that has no
+slot yet when the completion is stored, because it is still in an ingress
+queue, on the request bus or in the bank's input queue, is not a reader. It
+misses if the way has been taken by the time it is issued.
+
+A link owns or holds at most one way of a set. Its misses in the set park,
+apart from the replay of the last holder and a filled owner's replay that
+takes back its own way. The other three links therefore own or hold at most
+three ways, and a miss of a link that owns or holds none always finds a
+victim. A walk that clears a held way releases a filled owner
+one cycle after the clear is written and leaves the readers. The released
+owner and the readers then miss when they replay, the first of them that
+finds no other holder asks again, and the others park behind it.
+
+Without the hold a set with more keys than ways can livelock. A miss of
+another key, of any link, takes the way during the round trip of a replay
+grant, and the same key is asked for again and again while its lookups wait.
+
+Invalidations set a further limit. A completion whose request was sent
+before an invalidation of its link is discarded and asked again (section 6.1),
+whatever the function, PASID or page of that invalidation. A link whose host sends invalidations more
 often than it answers translation requests therefore gets no new translation
 until the invalidations slow down. Other links are not affected. Narrowing
 the marking to the function, the PASID and the 512 GB region of the request

@@ -158,6 +158,7 @@ module atc_bank
     logic                                s2_replay;
     logic                                s2_error_replay;
     logic                                s2_own_filled;
+    logic                                s2_own_reader;
     logic                                s2_fill;
     logic                                s2_walk;
     logic                                s2_walk_last;
@@ -208,6 +209,7 @@ module atc_bank
     logic                                owner_clear_valid;
     logic                                owner_discard_valid;
     logic [5:0]                          owner_slot;
+    logic [1:0]                          owner_way;
     logic                                write_valid;
     logic [1:0]                          write_tag;
     logic [NUM_WAYS-1:0]                 write_tag_new;
@@ -484,6 +486,7 @@ module atc_bank
         .s2_replay         (s2_replay),
         .s2_error_replay   (s2_error_replay),
         .s2_own_filled     (s2_own_filled),
+        .s2_own_reader     (s2_own_reader),
         .s2_fill           (s2_fill),
         .s2_walk           (s2_walk),
         .s2_walk_last      (s2_walk_last),
@@ -523,6 +526,7 @@ module atc_bank
         .s2_replay           (s2_replay),
         .s2_error_replay     (s2_error_replay),
         .s2_own_filled       (s2_own_filled),
+        .s2_own_reader       (s2_own_reader),
         .s2_fill             (s2_fill),
         .s2_walk             (s2_walk),
         .s2_walk_last        (s2_walk_last),
@@ -585,6 +589,7 @@ module atc_bank
         .owner_filled_valid  (owner_filled_valid),
         .owner_discard_valid (owner_discard_valid),
         .owner_slot          (owner_slot),
+        .owner_way           (owner_way),
         .release_mask        (release_mask),
         .wait_write          (wait_write),
         .wait_write_slot     (wait_write_slot),
@@ -626,6 +631,7 @@ module atc_bank
         .owner_filled_valid  (owner_filled_valid),
         .owner_discard_valid (owner_discard_valid),
         .owner_slot          (owner_slot),
+        .filled_way          (owner_way),
         .release_mask        (release_mask),
         .grant_valid         (grant_valid),
         .grant_link          (grant_link),

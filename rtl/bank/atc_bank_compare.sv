@@ -47,6 +47,7 @@ module atc_bank_compare
     output logic                                s2_replay,
     output logic                                s2_error_replay,
     output logic                                s2_own_filled,
+    output logic                                s2_own_reader,
     output logic                                s2_fill,
     output logic                                s2_walk,
     output logic                                s2_walk_last,
@@ -233,43 +234,57 @@ module atc_bank_compare
     // ------------------------------------------------------------------------
     logic [NUM_SLOTS-1:0]      slot_here;
     logic [NUM_SLOTS-1:0]      owner_here;
+    logic [NUM_SLOTS-1:0]      reader_here;
+    logic [NUM_SLOTS-1:0]      replay_self;
     logic [SLOTS_PER_LINK-1:0] link_here;
     logic [SLOTS_PER_LINK-1:0] link_owner;
+    logic [SLOTS_PER_LINK-1:0] link_holder;
     logic [SLOTS_PER_LINK-1:0] link_free;
     logic [SLOTS_PER_LINK-1:0] link_free_lowest;
     logic [SLOTS_PER_LINK-1:0] s2_claim;
     logic [3:0]                alloc;
 
+    // A replay leaves its own slot out of the readers and out of the link's
+    // holders, so the last reader of a way sees the way free
     for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_here
-        assign slot_here[slot]  = slot_valid[slot] && (slot_set[slot] == s1_set);
-        assign owner_here[slot] = slot_here[slot] && slot_owner[slot];
+        assign replay_self[slot] = s1_replay && (s1_slot == 6'(slot));
+        assign slot_here[slot]   = slot_valid[slot] && (slot_set[slot] == s1_set);
+        assign owner_here[slot]  = slot_here[slot] && slot_owner[slot];
+        assign reader_here[slot] = slot_here[slot] && !slot_owner[slot] && slot_filled[slot]
+                                && !replay_self[slot];
     end
 
     // An owned way is pending until its fill, then filled until the owner's
-    // own replay reads it. Both are kept from victim choice, and only a
-    // pending one is matched as pending.
+    // own replay reads it. Its readers hold it after that until they replay.
+    // All are kept from victim choice, and only a pending one is matched as
+    // pending.
     for (genvar way = 0; way < NUM_WAYS; way++) begin : g_owned
         logic [NUM_SLOTS-1:0] owns_way;
         logic [NUM_SLOTS-1:0] awaits_way;
 
         for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_slot
-            assign owns_way[slot]   = owner_here[slot] && (slot_way[slot] == 2'(way));
-            assign awaits_way[slot] = owns_way[slot] && !slot_filled[slot];
+            assign owns_way[slot]   = (owner_here[slot] || reader_here[slot]) && (slot_way[slot] == 2'(way));
+            assign awaits_way[slot] = owner_here[slot] && !slot_filled[slot] && (slot_way[slot] == 2'(way));
         end
 
         assign way_owned[way]   = |owns_way;
         assign way_pending[way] = |awaits_way;
     end
 
-    // A replay of the filled owner of its set releases the way
+    // A replay of the filled owner or of a reader of its set lets the way go
     logic own_filled;
+    logic own_reader;
 
     assign own_filled = s1_replay && slot_owner[s1_slot] && slot_filled[s1_slot];
+    assign own_reader = s1_replay && !slot_owner[s1_slot] && slot_filled[s1_slot];
 
     always_comb begin
         for (int index = 0; index < SLOTS_PER_LINK; index++) begin
-            link_here[index]  = slot_here[s1_link*SLOTS_PER_LINK + index];
-            link_owner[index] = owner_here[s1_link*SLOTS_PER_LINK + index];
+            link_here[index]   = slot_here[s1_link*SLOTS_PER_LINK + index];
+            link_owner[index]  = owner_here[s1_link*SLOTS_PER_LINK + index];
+            link_holder[index] = (owner_here[s1_link*SLOTS_PER_LINK + index]
+                               || reader_here[s1_link*SLOTS_PER_LINK + index])
+                              && !replay_self[s1_link*SLOTS_PER_LINK + index];
         end
     end
 
@@ -325,6 +340,7 @@ module atc_bank_compare
             s2_pending        <= '0;
             s2_owner_here     <= '0;
             s2_own_filled     <= 1'b0;
+            s2_own_reader     <= 1'b0;
             s2_hit_way        <= '0;
             s2_hit_owned      <= 1'b0;
             s2_double_error   <= '0;
@@ -353,12 +369,13 @@ module atc_bank_compare
             s2_pending        <= way_pending;
             s2_owner_here     <= owner_here;
             s2_own_filled     <= s1_valid && own_filled;
+            s2_own_reader     <= s1_valid && own_reader;
             s2_hit_way        <= hit_way;
             s2_hit_owned      <= hit_owned;
             s2_double_error   <= way_double_error;
             s2_upgrade        <= way_upgrade;
             s2_clean_way      <= way_clean;
-            s2_link_owns      <= |link_owner;
+            s2_link_owns      <= |link_holder;
             s2_fill_key_match <= fill_key_match;
             s2_owner_match    <= link_owner;
             s2_slot_match     <= link_here;

@@ -14,6 +14,7 @@ module atc_bank_resolve
     input  logic                                s2_replay,
     input  logic                                s2_error_replay,
     input  logic                                s2_own_filled,
+    input  logic                                s2_own_reader,
     input  logic                                s2_fill,
     input  logic                                s2_walk,
     input  logic                                s2_walk_last,
@@ -88,6 +89,7 @@ module atc_bank_resolve
     output logic                                owner_filled_valid,
     output logic                                owner_discard_valid,
     output logic [5:0]                          owner_slot,
+    output logic [1:0]                          owner_way,
     output logic [NUM_SLOTS-1:0]                release_mask,
 
     // Waiting file write
@@ -138,7 +140,8 @@ module atc_bank_resolve
     // ------------------------------------------------------------------------
     // Interlock: only a clean hit leaves the set and the slots untouched
     // ------------------------------------------------------------------------
-    assign clean     = lookup_op && !s2_own_filled && !s2_hit_owned && |(s2_hit_way & s2_clean_way) && !(|stray_error);
+    assign clean     = lookup_op && !s2_own_filled && !s2_own_reader && !s2_hit_owned
+                    && |(s2_hit_way & s2_clean_way) && !(|stray_error);
     assign may_write = s2_valid && !s2_error_replay && !clean;
 
     // ------------------------------------------------------------------------
@@ -243,7 +246,6 @@ module atc_bank_resolve
     logic [3:0]          owner_index;
     logic                owner_exists;
     logic                owner_filled;
-    logic [1:0]          owner_way;
     logic                owner_sent;
     logic                owner_stale;
     logic                owner_ask_write;
@@ -498,9 +500,10 @@ module atc_bank_resolve
     assign commit_ask_write = lookup_write || upgrade_miss;
     assign commit_ask_exec  = lookup_exec || upgrade_miss;
 
-    // The owner's replay that hits releases the owner and, as a fill does,
-    // wakes the link's other lookups parked behind it in the set
-    assign wake_valid          = fill_done || (s2_own_filled && hit);
+    // The last hit among the filled owner and the readers of its way lets
+    // the way go and, as a fill does, wakes the link's other lookups parked
+    // behind it in the set
+    assign wake_valid          = fill_done || ((s2_own_filled || s2_own_reader) && hit && !s2_link_owns);
     assign wake_error          = fill_fail;
     assign owner_clear_valid   = fill_fail;
     assign owner_filled_valid  = fill_store;

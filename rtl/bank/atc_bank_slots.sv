@@ -28,6 +28,7 @@ module atc_bank_slots
     input  logic                      owner_filled_valid,
     input  logic                      owner_discard_valid,
     input  logic [5:0]                owner_slot,
+    input  logic [1:0]                filled_way,
 
     // Filled owners released by a walk
     input  logic [NUM_SLOTS-1:0]      release_mask,
@@ -151,6 +152,7 @@ module atc_bank_slots
         logic is_wake;
         logic is_owner_done;
         logic is_owner_filled;
+        logic is_reader;
         logic is_release;
         logic is_discard;
         logic is_issue;
@@ -163,6 +165,9 @@ module atc_bank_slots
                               && slot_valid[slot] && !slot_ready[slot];
         assign is_owner_done   = owner_clear_valid && (owner_slot == INDEX);
         assign is_owner_filled = owner_filled_valid && (owner_slot == INDEX);
+        assign is_reader       = owner_filled_valid && (wake_link == LINK)
+                              && wake_match[slot % SLOTS_PER_LINK]
+                              && slot_valid[slot] && !slot_owner[slot] && !slot_ready_error[slot];
         assign is_release      = release_pending[slot];
         assign is_discard      = owner_discard_valid && (owner_slot == INDEX);
         assign is_issue        = replay_issue && (replay_slot == INDEX);
@@ -196,6 +201,8 @@ module atc_bank_slots
                     slot_way[slot]       <= commit_way;
                     slot_ask_write[slot] <= commit_ask_write;
                     slot_ask_exec[slot]  <= commit_ask_exec;
+                end else if (is_reader) begin
+                    slot_way[slot]       <= filled_way;
                 end
 
                 // Ready, announced and granted
@@ -226,6 +233,8 @@ module atc_bank_slots
                 // Ownership of the link's outstanding request for the set. A
                 // stored fill leaves the owner in place, marked filled, until
                 // its own replay has read the way or a walk clears the way.
+                // Every other slot of the link parked in the set is marked
+                // filled beside it, as a reader of the way, until its replay.
                 if (is_commit) begin
                     slot_owner[slot] <= commit_owner;
                 end else if (is_owner_done || is_release) begin
@@ -234,7 +243,7 @@ module atc_bank_slots
 
                 if (is_commit || is_owner_done || is_release) begin
                     slot_filled[slot] <= 1'b0;
-                end else if (is_owner_filled) begin
+                end else if (is_owner_filled || is_reader) begin
                     slot_filled[slot] <= 1'b1;
                 end
 
