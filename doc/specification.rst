@@ -51,7 +51,7 @@ Parameter            Value  Meaning
 ``NUM_LINKS``        4      links, fixed
 ``SLOTS_PER_LINK``   16     waiting slots per link in each bank
 ``BANK_QUEUE_DEPTH`` 6      bank input queue entries
-``FILL_QUEUE_DEPTH`` 2      bank fill queue entries
+``FILL_QUEUE_DEPTH`` 3      bank fill queue entries
 ``RETURN_DEPTH``     6      return buffer entries per bank, in its column
 ``LINK_QUEUE_DEPTH`` 16     link queue entries at the west end
 ``INBOUND_DEPTH``    4      inbound completion and invalidation entries per link
@@ -152,10 +152,20 @@ The set index is ``page[7:0] XOR fold8(tag_fields)``. The tag fields are the
 the page of a stored way as {VA[47:20] of the tag, set XOR fold8 of the tag
 fields}, so the tag needs no copy of page[7:0].
 
-The bank index is ``fold6(key) mod NUM_BANKS``, where ``fold6`` is the XOR of
-the twelve 6-bit chunks of {4'b0, key}. Both hashes are functions in
-``atc_pkg`` and are used unchanged by the ingress, the fill arbiter and the
-testbench.
+With eight banks the bank index is ``fold6(key) mod 8``, where ``fold6`` is
+the XOR of the twelve 6-bit chunks of {4'b0, key}. With six banks it is
+``fold9(key)[7:0] mod 6``, where ``fold9`` is the XOR of the eight 9-bit chunks
+of {4'b0, key}. Bit i of ``fold9`` is therefore the XOR of the padded key bits
+at the positions p with p mod 9 = i, while the set index folds them by p mod 8.
+The two folds together give 16 independent bits, so every one of the 1,536
+bank and set pairs of six banks can be reached. ``fold6`` would share the
+parities of the even and odd key bits with the set index and leave 256 pairs
+unreachable. Banks 0 to 3 take 43 of the 256 values of ``fold9[7:0]`` and
+banks 4 and 5 take 42.
+
+Both hashes are functions in ``atc_pkg``. The ingress and the inbound queues
+compute them, the fill arbiter takes the bank from the inbound queues, and
+the testbench mirrors them.
 
 2.3 Stored Formats
 ------------------
@@ -367,7 +377,7 @@ return buffer      bank           6     7     issue of a      ``fil_ret_credit``
                                               set
 ATS request        bank, per link 1     6     ATS request     ``fil_ats_credit``
                                               sent
-fill queue         fill arbiter,  2     4     fill, walk or   ``rsp_fill_pop``
+fill queue         fill arbiter,  3     6     fill, walk or   ``rsp_fill_pop``
                    per bank                   inject command
 inbound            link           4     5     ``atscpl``      ``atscpl_credit``
                    controller,                transfer
@@ -471,13 +481,24 @@ credit stays away (its controller grants no ``np`` credits) stays in the
 builder's output register. Another link of the bank then reads its next request only
 when its own credit is back, and gets one request every 8 cycles.
 
-**Fill queue (2).** The fill arbiter registers a command at edge t. The bank
-holds it at t + 1 and pops it into the SRAM stage at t + 2, registering
-``rsp_fill_pop``. The pulse is counted at t + 3 and the credit used again at
-t + 4. Two entries sustain one fill every two cycles to one bank. A bank serves
-one eighth of four lookups a cycle, so it cannot miss more than once every two
-cycles. A walk holds the head of the fill queue until its marker has left, and
-the second entry lets one command wait behind it.
+**Fill queue (3).** The fill arbiter registers a command at edge t. The bank
+holds it in its input register at t + 1, writes it into the queue at t + 2 and
+can pop it into the SRAM stage at t + 3, where ``rsp_fill_pop`` is
+registered. The fill arbiter registers the pulse at the west end at t + 4,
+its credit counter offers the credit again at t + 5, and the next command
+that uses it is registered at t + 6. The loop is 6 cycles, and a bank takes
+at most one fill every two cycles, so three entries sustain one fill every
+two cycles to one bank. The pulse keeps both of its registers because it
+crosses the spine. A bank serves one eighth of four lookups a cycle, so it
+cannot miss more than once every two cycles. A walk holds the head of the
+fill queue until its marker has left, and the other two entries let two
+commands wait behind it.
+
+The register block keeps a waiting inject command for each bank, with its tag
+error and its translation error apart. A write sets the kinds that it names
+and leaves the other as it is. The fill arbiter sends a bank's command ahead
+of any fill or walk once that bank has a credit, so no command is lost while a
+walk, other commands or the tag clear hold the bank's credits.
 
 **Inbound (4).** An entry that leaves the inbound queue at edge t registers an
 ``atscpl_credit`` pulse at the same edge. The link controller registers the

@@ -14,7 +14,7 @@ package atc_pkg;
     localparam int SLOTS_PER_LINK   = 16;
     localparam int NUM_SLOTS        = NUM_LINKS * SLOTS_PER_LINK;
     localparam int BANK_QUEUE_DEPTH = 6;
-    localparam int FILL_QUEUE_DEPTH = 2;
+    localparam int FILL_QUEUE_DEPTH = 3;
     localparam int RETURN_DEPTH     = 6;
     localparam int LINK_QUEUE_DEPTH = 16;
     localparam int INBOUND_DEPTH    = 4;
@@ -139,7 +139,7 @@ package atc_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Bank index: a 6-bit fold of the whole key, reduced to the bank count
+    // Bank index: a fold of the whole key, reduced to the bank count
     // ------------------------------------------------------------------------
     function automatic logic [5:0] fold_key(input logic [KEY_W-1:0] key);
         logic [71:0] padded;
@@ -152,11 +152,31 @@ package atc_pkg;
         return folded;
     endfunction
 
+    function automatic logic [8:0] fold_key_nine(input logic [KEY_W-1:0] key);
+        logic [71:0] padded;
+        logic [8:0]  folded;
+        padded = {4'b0, key};
+        folded = '0;
+        for (int chunk = 0; chunk < 8; chunk++) begin
+            folded = folded ^ padded[chunk*9 +: 9];
+        end
+        return folded;
+    endfunction
+
+    // Six banks fold by 9 bits. A 6-bit fold shares its even and odd bit
+    // parities with the set index, which leaves a sixth of the bank and set
+    // pairs unreachable. The bank count is a constant, so only one fold is
+    // built.
     function automatic logic [2:0] bank_index(
         input logic [KEY_W-1:0] key,
         input int               num_banks
     );
         logic [5:0] folded;
+        logic [8:0] folded_nine;
+        if (num_banks == 6) begin
+            folded_nine = fold_key_nine(key);
+            return 3'(folded_nine[7:0] % 8'd6);
+        end
         folded = fold_key(key);
         return 3'(folded % 6'(num_banks));
     endfunction

@@ -25,10 +25,9 @@ module atc_fill_arbiter
     output logic [NUM_LINKS-1:0]                walk_start,
 
     // Error injection from the register block
-    input  logic                                inject_valid,
-    input  logic [NUM_BANKS-1:0]                inject_bank,
-    input  logic [2:0]                          inject_control,
-    output logic                                inject_taken,
+    input  logic [NUM_BANKS-1:0]                inject_valid,
+    input  logic [NUM_BANKS-1:0][2:0]           inject_control,
+    output logic [NUM_BANKS-1:0]                inject_taken,
 
     // Fill queue credits from the banks
     input  logic [NUM_BANKS-1:0]                fill_pop,
@@ -50,6 +49,9 @@ module atc_fill_arbiter
     logic [NUM_LINKS-1:0] eligible;
     logic [NUM_LINKS-1:0] last_link;
     logic [NUM_LINKS-1:0] pick;
+    logic [NUM_BANKS-1:0] inject_ready;
+    logic [NUM_BANKS-1:0] inject_pick;
+    logic [2:0]           inject_picked;
     logic                 inject_eligible;
     logic                 link_send;
 
@@ -101,7 +103,8 @@ module atc_fill_arbiter
                                          : (|(head_bank[l] & fill_available)));
     end
 
-    assign inject_eligible = inject_valid & (|(inject_bank & fill_available));
+    assign inject_ready    = inject_valid & fill_available;
+    assign inject_eligible = |inject_ready;
 
     // ------------------------------------------------------------------------
     // Pick
@@ -132,13 +135,30 @@ module atc_fill_arbiter
         end
     end
 
+    // One inject command a cycle, lowest bank first
+    always_comb begin
+        logic found;
+        inject_pick   = '0;
+        inject_picked = '0;
+        found         = 1'b0;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+            if (inject_ready[b] && !found) begin
+                inject_pick[b] = 1'b1;
+                found          = 1'b1;
+            end
+        end
+        for (int b = 0; b < NUM_BANKS; b++) begin
+            inject_picked = inject_picked | ({3{inject_pick[b]}} & inject_control[b]);
+        end
+    end
+
     assign link_send    = |pick;
-    assign inject_taken = inject_eligible;
+    assign inject_taken = inject_pick;
     assign head_pop     = pick;
     assign walk_start   = pick & is_walk;
 
     always_comb begin
-        fill_take = {NUM_BANKS{inject_eligible}} & inject_bank;
+        fill_take = inject_pick;
         for (int l = 0; l < NUM_LINKS; l++) begin
             fill_take = fill_take
                       | ({NUM_BANKS{pick[l] & is_walk[l]}})
@@ -170,7 +190,7 @@ module atc_fill_arbiter
             fil_kind <= FIL_INJECT;
             fil_link <= '0;
             fil_set  <= '0;
-            fil_data <= {{(ATSCPL_W-3){1'b0}}, inject_control};
+            fil_data <= {{(ATSCPL_W-3){1'b0}}, inject_picked};
         end else if (link_send) begin
             for (int l = 0; l < NUM_LINKS; l++) begin
                 if (pick[l]) begin

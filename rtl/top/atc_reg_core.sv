@@ -27,11 +27,10 @@ module atc_reg_core
     input  logic [NUM_BANKS-1:0]      evt_drop_valid,
     input  logic [NUM_BANKS-1:0][1:0] evt_drop_link,
 
-    // Error injection command
-    output logic                      inject_valid,
-    output logic [NUM_BANKS-1:0]      inject_bank,
-    output logic [2:0]                inject_control,
-    input  logic                      inject_taken
+    // Error injection commands per bank
+    output logic [NUM_BANKS-1:0]      inject_valid,
+    output logic [NUM_BANKS-1:0][2:0] inject_control,
+    input  logic [NUM_BANKS-1:0]      inject_taken
 );
 
     // ------------------------------------------------------------------------
@@ -62,6 +61,8 @@ module atc_reg_core
     logic                                       write_strobe;
 
     logic [31:0]                                inject_value;
+    logic [NUM_BANKS-1:0]                       inject_tag;
+    logic [NUM_BANKS-1:0][1:0]                  inject_count;
     logic [NUM_COUNTERS-1:0][NUM_BANKS-1:0]     event_in;
     logic [NUM_COUNTERS-1:0][3:0]               increment;
     logic [NUM_COUNTERS-1:0][15:0]              counter;
@@ -108,27 +109,56 @@ module atc_reg_core
     // ------------------------------------------------------------------------
     // Error injection
     // ------------------------------------------------------------------------
-    // A write with an error armed replaces any command not yet sent. A bank
+    // Each bank keeps its own command until the fill arbiter sends it. A
+    // write sets the kinds that it names and leaves the other kind pending,
+    // so no command is lost while a bank has no fill queue credit. A bank
     // number beyond the bank count sends nothing.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            inject_value   <= '0;
-            inject_valid   <= 1'b0;
-            inject_bank    <= '0;
-            inject_control <= '0;
+            inject_value <= '0;
         end else if (write_strobe && (access_addr == ADDR_INJECT)) begin
-            logic [1:0] bits;
-            bits           = (access_wdata[2:1] == 2'd3) ? 2'd0 : access_wdata[2:1];
-            inject_value   <= access_wdata & 32'h0000_00f7;
-            inject_valid   <= (access_wdata[0] | (bits != 2'd0))
-                            & (access_wdata[7:4] < 4'(NUM_BANKS));
-            inject_control <= {access_wdata[0], bits};
-            for (int b = 0; b < NUM_BANKS; b++) begin
-                inject_bank[b] <= (access_wdata[7:4] == 4'(b));
-            end
-        end else if (inject_taken) begin
-            inject_valid   <= 1'b0;
+            inject_value <= access_wdata & 32'h0000_00f7;
         end
+    end
+
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_inject
+        logic       write_bank;
+        logic [1:0] bits;
+
+        assign write_bank = write_strobe
+                          && (access_addr == ADDR_INJECT)
+                          && (access_wdata[7:4] == 4'(b));
+        assign bits       = (access_wdata[2:1] == 2'd3) ? 2'd0 : access_wdata[2:1];
+
+        // The valid flag has a flop of its own, because it crosses the spine
+        // to the fill arbiter.
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                inject_valid[b] <= 1'b0;
+                inject_tag[b]   <= 1'b0;
+                inject_count[b] <= '0;
+            end else begin
+                if (write_bank && (access_wdata[0] || (bits != 2'd0))) begin
+                    inject_valid[b] <= 1'b1;
+                end else if (inject_taken[b]) begin
+                    inject_valid[b] <= 1'b0;
+                end
+
+                if (write_bank && access_wdata[0]) begin
+                    inject_tag[b] <= 1'b1;
+                end else if (inject_taken[b]) begin
+                    inject_tag[b] <= 1'b0;
+                end
+
+                if (write_bank && (bits != 2'd0)) begin
+                    inject_count[b] <= bits;
+                end else if (inject_taken[b]) begin
+                    inject_count[b] <= '0;
+                end
+            end
+        end
+
+        assign inject_control[b] = {inject_tag[b], inject_count[b]};
     end
 
     // ------------------------------------------------------------------------

@@ -490,10 +490,9 @@ module atc_top
     // ------------------------------------------------------------------------
     // Fill and walk arbiter
     // ------------------------------------------------------------------------
-    logic                 inject_valid;
-    logic [NUM_BANKS-1:0] inject_bank;
-    logic [2:0]           inject_control;
-    logic                 inject_taken;
+    logic [NUM_BANKS-1:0]      inject_valid;
+    logic [NUM_BANKS-1:0][2:0] inject_control;
+    logic [NUM_BANKS-1:0]      inject_taken;
 
     atc_fill_arbiter #(
         .NUM_BANKS (NUM_BANKS)
@@ -511,7 +510,6 @@ module atc_top
         .drain_full     (drain_full),
         .walk_start     (walk_start),
         .inject_valid   (inject_valid),
-        .inject_bank    (inject_bank),
         .inject_control (inject_control),
         .inject_taken   (inject_taken),
         .fill_pop       (rsp_fill_pop),
@@ -569,7 +567,6 @@ module atc_top
         .evt_drop_valid    (evt_drop_valid),
         .evt_drop_link     (evt_drop_link),
         .inject_valid      (inject_valid),
-        .inject_bank       (inject_bank),
         .inject_control    (inject_control),
         .inject_taken      (inject_taken)
     );
