@@ -403,9 +403,10 @@ completion is handled in one of three ways.
    the link waiting in that set replay, and a later lookup of the key asks
    again.
 3. Otherwise the translation is stored and every waiting lookup of the link in
-   that set replays. The translation stays at least until the lookup that
-   asked for it has replayed, unless an invalidation removes it first. Until
-   then, other misses of the link in that set wait without a request.
+   that set replays. The translation stays at least until each lookup of the
+   link that was waiting in that set when it was stored has replayed, unless
+   an invalidation or an error removes it first. Until then, other misses of
+   the link in that set wait without a request.
 
 A translation that lacks a right that was asked is stored, so lookups that need
 that right get status 1 until the entry is replaced or invalidated.
@@ -510,8 +511,10 @@ resource.
        rotation, so every link gets its turn. The order between links is
        free.
    * - Lookup and completion for one key
-     - The lookup either hits the stored translation or waits and is replayed
-       by that completion. It never waits for a later completion.
+     - A lookup that waits in its bank when the completion is stored is
+       answered from it, unless it needs a right that was not asked or an
+       invalidation or an error removes the entry first. A lookup that reaches
+       its bank later hits the translation while it is stored.
    * - Lookup needing a right that the outstanding request did not ask
      - The lookup waits, replays after the completion, and sends an upgrade
        request asking for write and execute.
@@ -519,9 +522,9 @@ resource.
      - Upgrade miss. The entry waits for a new request that asks for write and
        execute, and later lookups of the key wait with it.
    * - Miss in a set whose translation was just stored for another lookup
-     - The stored translation stays until the lookup that asked for it has
-       replayed. A miss of another link takes another way, and a miss of the
-       same link waits until then.
+     - The stored translation stays until every lookup of its link that was
+       waiting in the set when it was stored has replayed. A miss of another
+       link takes another way, and a miss of the same link waits until then.
    * - Invalidation of a stored translation whose lookup has not replayed yet
      - The translation is removed, and that lookup asks again when it
        replays.
