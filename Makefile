@@ -10,7 +10,7 @@ SIGNOFF    := signoff
 THREADS    ?= 8
 
 .PHONY: all test ci ci-mutants ci-flow ci-checks lint bench bench-top bench-bank \
-        mutants coverage coverage-top coverage-bank xcheck early early-bank early-top \
+        bench-six mutants coverage coverage-top coverage-bank xcheck early early-bank early-top \
         model signoff signoff-bank signoff-top flat-timing scan-shift xcheck-gate \
         layout-check ir-split bus-plan clean
 
@@ -28,7 +28,7 @@ MUTANT_CORES  ?= $(THREADS)
 # on one, and the simulations on one. Each lane is a make of its own with -j1,
 # because the flow's make would otherwise run its steps side by side.
 CI_FLOW   := bank-gpl floorplan-check early-bank top-synth early-top
-CI_CHECKS := lint xcheck bench coverage
+CI_CHECKS := lint xcheck bench bench-six coverage
 
 test ci:
 	$(MAKE) --no-print-directory -j3 ci-mutants ci-flow ci-checks
@@ -52,6 +52,38 @@ bench-top:
 
 bench-bank:
 	$(SIGNOFF) run signoff/atc_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench_bank
+
+# The sustained workload on a six-bank build, at three seeds. Verilator does
+# not run the table primitive of the kit's clock gate model, so the gate is
+# built from the latch of the scan model. The C++ is compiled without
+# optimization, which takes 3 minutes on one core against 7 at -O1.
+SIX_BANKS := $(BUILD)/bench_six
+SIX_SEEDS := 1 2 3
+
+bench-six:
+	rm -rf $(SIX_BANKS)
+	mkdir -p $(SIX_BANKS)
+	printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' \
+	    '    atc_scan_icg u_gate (.clock(CLK), .enable(ENA), .test_enable(SE), .gated_clock(GCLK));' \
+	    'endmodule' > $(SIX_BANKS)/clock_gate.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j 1 --top-module atc_tb \
+	    -DATC_TB_BANKS=6 --Mdir $(SIX_BANKS)/obj -o bench \
+	    -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
+	    tb/macros/*.v tb/scan/scan_icg.sv $(SIX_BANKS)/clock_gate.sv \
+	    $$(python3 -c 'import json; d = json.load(open("designs/atc_top.json")); print(*d["files"], *d["bench"]["files"])') \
+	    > $(SIX_BANKS)/build.log 2>&1
+	status=0; \
+	for seed in $(SIX_SEEDS); do \
+	    log=$(SIX_BANKS)/seed$$seed.log; \
+	    $(SIX_BANKS)/obj/bench +test=six_banks +seed=$$seed +period_ns=1.0 > $$log 2>&1 || true; \
+	    grep -E "^(FIGURE hits_per_cycle |BENCH)" $$log || true; \
+	    if grep -q "BENCH FAIL" $$log || ! grep -qx "BENCH PASS" $$log; then \
+	        echo "FAILED: six banks, seed $$seed ($$log)"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 mutants:
 	$(SIGNOFF) run signoff/atc_top.toml -j $(MUTANT_CORES) --only mutants --out $(BUILD)/signoff/mutants_top

@@ -39,11 +39,13 @@ package atc_link_pkg;
         bit overtake      = 0;
         bit hold_all      = 0;
         bit hold_key[key_t];
+        bit registered_credit = 0;
 
         // ------------------------------------------------------------------------
         // State
         // ------------------------------------------------------------------------
         int            cpl_credits;
+        bit            credit_stage;
         int            np_held;
         int            p_held;
         bit            np_pulse;
@@ -89,6 +91,7 @@ package atc_link_pkg;
             hold_key.delete();
             hold_all          = 0;
             cpl_credits       = 0;
+            credit_stage      = 0;
             np_held           = 0;
             p_held            = 0;
             np_pulse          = 0;
@@ -237,6 +240,7 @@ package atc_link_pkg;
         function void step(longint cycle, bit xreq_valid, logic [79:0] xreq_data,
                            bit ats_valid, logic [71:0] ats_data, bit cpl_credit);
             int index;
+            int credits_in;
 
             // Translated requests
             last_status = -1;
@@ -281,9 +285,12 @@ package atc_link_pkg;
             if (p_pulse)
                 p_held++;
 
-            // Inbound credits
-            if (cpl_credit) begin
-                cpl_credits++;
+            // Inbound credits. A registered credit is used one cycle later, as by
+            // the controller of the specification's inbound loop.
+            credits_in   = int'(credit_stage) + int'(cpl_credit && !registered_credit);
+            credit_stage = cpl_credit && registered_credit;
+            if (credits_in > 0) begin
+                cpl_credits += credits_in;
                 credits_started = 1;
                 if (cpl_credits > INBOUND_DEPTH)
                     bench_fail($sformatf("link %0d: %0d atscpl credits outstanding, more than %0d",

@@ -11,7 +11,15 @@ module atc_tb;
     import atc_link_pkg::*;
     import atc_dma_pkg::*;
 
-    localparam int SCAN_W = 2 * MAX_BANKS + 4;
+    // Bank count of the design. The six-bank build (make bench-six) defines
+    // ATC_TB_BANKS, and only that build overrides the design's parameter,
+    // because the sign-off runs also take this bench to the netlists.
+`ifdef ATC_TB_BANKS
+    localparam int BANKS  = `ATC_TB_BANKS;
+`else
+    localparam int BANKS  = MAX_BANKS;
+`endif
+    localparam int SCAN_W = 2 * BANKS + 4;
 
     // ========================================================================
     // Clocks, resets and ports
@@ -50,7 +58,11 @@ module atc_tb;
     // ========================================================================
     // Design under test
     // ========================================================================
+`ifdef ATC_TB_BANKS
+    atc_top #(.NUM_BANKS(BANKS)) dut (
+`else
     atc_top dut (
+`endif
         .clk              (clk),
         .rst_n            (rst_n),
         .mgmt_clk         (mgmt_clk),
@@ -125,6 +137,8 @@ module atc_tb;
     int            latency_max     = 0;
     int            latency_min     = 1000;
     int            latency_count   = 0;
+    real           workload_hits   = 0.0;
+    bit            warm_capped     = 1;
 
     // Progress: a link with lookups outstanding must answer within this many
     // cycles spent waiting on the cache alone. Cycles in which the host still
@@ -826,7 +840,9 @@ module atc_tb;
 
         // Warm set: 256 read keys of each link, function 0 and PASID 1, on
         // random distinct pages. A page whose set already holds four warm keys
-        // is drawn again, so that no warm key is evicted.
+        // is drawn again, so that no warm key is evicted. Without that cap
+        // (warm_capped clear) the pages are drawn freely, and the misses of
+        // overfull sets are reported instead of failing the run.
         for (int l = 0; l < NUM_LINKS; l++) begin
             for (int i = 0; i < 256; i++) begin
                 page_key_t fields;
@@ -837,13 +853,24 @@ module atc_tb;
                     fields.page = rng.next64() & 64'hF_FFFF_FFFF;
                     key         = make_key(l, fields);
                     index       = key_bank(key, num_banks) * 256 + int'(key_set(key));
-                end while (page_used.exists(key) || (set_keys.exists(index) && set_keys[index] == WAYS));
+                end while (page_used.exists(key) ||
+                           (warm_capped && set_keys.exists(index) && set_keys[index] == WAYS));
                 page_used[key]  = 1;
                 set_keys[index] = set_keys.exists(index) ? set_keys[index] + 1 : 1;
                 warm_set[l].push_back(fields);
-                if (!bank_seen[l][key_bank(key, num_banks)]) begin
-                    bank_seen[l][key_bank(key, num_banks)] = 1;
-                    bank_key[l][key_bank(key, num_banks)]  = fields;
+            end
+        end
+
+        // Latency keys: the first of each bank in a set that holds them all
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            foreach (warm_set[l][i]) begin
+                key_t key;
+                int   bank;
+                key  = make_key(l, warm_set[l][i]);
+                bank = key_bank(key, num_banks);
+                if (!bank_seen[l][bank] && set_keys[bank * 256 + int'(key_set(key))] <= WAYS) begin
+                    bank_seen[l][bank] = 1;
+                    bank_key[l][bank]  = warm_set[l][i];
                 end
             end
             for (int b = 0; b < num_banks; b++)
@@ -909,11 +936,14 @@ module atc_tb;
         for (int l = 0; l < NUM_LINKS; l++)
             total += window_xfers[l];
         hits = rate(total, window);
+        workload_hits = hits;
         $display("note: per link %0.3f %0.3f %0.3f %0.3f hits per cycle",
                  rate(window_xfers[0], window), rate(window_xfers[1], window),
                  rate(window_xfers[2], window), rate(window_xfers[3], window));
         $display("FIGURE hits_per_cycle %0.3f", hits);
-        if (window_requests != 0)
+        if (!warm_capped)
+            $display("note: %0d translation requests during the sustained window", window_requests);
+        else if (window_requests != 0)
             bench_fail($sformatf("%0d translation requests during the sustained window on a warm set",
                                  window_requests));
         wait_quiet(4000, "sustained workload drain");
@@ -932,7 +962,9 @@ module atc_tb;
             total += window_xfers[l];
         page_hits = rate(total, page_window);
         $display("FIGURE hits_per_cycle_page_runs %0.3f", page_hits);
-        if (window_requests != 0)
+        if (!warm_capped)
+            $display("note: %0d translation requests during the page-run window", window_requests);
+        else if (window_requests != 0)
             bench_fail($sformatf("%0d translation requests during the page-run window on a warm set",
                                  window_requests));
         wait_quiet(4000, "page-run drain");
@@ -3023,6 +3055,210 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Credit loops at full rate
+    // ========================================================================
+    localparam real CPL_RATE_MIN   = 0.79;
+    localparam real FILL_RATE_MIN  = 0.49;
+    localparam int  ATS_LOOP       = 6;
+
+    bit        loop_watch = 0;
+    longint    cpl_seen   [NUM_LINKS];
+    longint    ats_cycles [NUM_LINKS][$];
+    int        ats_banks  [NUM_LINKS][$];
+
+    // Transfers at the west ports
+    always @(posedge clk) begin
+        if (loop_watch) begin
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                ats_request_t request;
+                request = atsreq_data[l*72 +: 72];
+                if (atscpl_valid[l])
+                    cpl_seen[l]++;
+                if (atsreq_valid[l] && request.kind == 1'b0) begin
+                    ats_cycles[l].push_back(cycle);
+                    ats_banks[l].push_back(key_bank({2'(l), request.func, request.pasid_valid,
+                                                     request.pasid, request.priv, request.page},
+                                                    num_banks));
+                end
+            end
+        end
+    end
+
+    // Completions that no request asked for, each dropped in its bank
+    task automatic cpl_burst(input int link, input int bank, input int count);
+        for (int i = 0; i < count; i++)
+            hosts[link].send_unsolicited(aim(link, bank < 0 ? i % num_banks : bank, -1), cycle);
+    endtask
+
+    // Completions sent in a window of the given links, whose hosts must still
+    // have more to send at its end. The rest are never sent.
+    task automatic cpl_window(input bit links [NUM_LINKS], input int window, output longint sent);
+        tick(40);
+        cpl_seen   = '{default: 0};
+        loop_watch = 1;
+        tick(window);
+        loop_watch = 0;
+        sent = 0;
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            if (!links[l])
+                continue;
+            sent += cpl_seen[l];
+            if (hosts[l].queue.size() == 0)
+                bench_fail($sformatf("link %0d sent every completion before the window ended", l));
+            hosts[l].queue.delete();
+        end
+    endtask
+
+    // One link sends a completion for every inbound credit it holds, keys
+    // spread over every bank
+    task automatic cpl_rate();
+        int     link   = 1;
+        int     window = 500;
+        bit     links [NUM_LINKS];
+        longint sent;
+        real    measured;
+
+        wait_quiet(2000, "inbound loop start");
+        hosts[link].registered_credit = 1;
+        links       = '{default: 0};
+        links[link] = 1;
+        cpl_burst(link, -1, 560);
+        cpl_window(links, window, sent);
+        measured = rate(sent, window);
+        $display("note: inbound loop: link %0d delivered %0d completions in %0d cycles, %0.3f a cycle",
+                 link, sent, window, measured);
+        if (measured < CPL_RATE_MIN)
+            bench_fail($sformatf("inbound loop: link %0d delivered %0.3f completions a cycle with four credits, expected at least %0.2f",
+                                 link, measured, CPL_RATE_MIN));
+        wait_quiet(2000, "inbound loop drain");
+        hosts[link].registered_credit = 0;
+    endtask
+
+    // Completions of one link, then of all four, all to one bank
+    task automatic fill_rate();
+        int     bank   = 3 % num_banks;
+        int     window = 400;
+        bit     links [NUM_LINKS];
+        longint sent;
+        real    measured;
+
+        wait_quiet(2000, "fill loop start");
+        for (int phase = 0; phase < 2; phase++) begin
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                links[l] = (phase == 1 || l == 0);
+                hosts[l].registered_credit = links[l];
+                if (links[l])
+                    cpl_burst(l, bank, phase == 0 ? 260 : 120);
+            end
+            cpl_window(links, window, sent);
+            measured = rate(sent, window);
+            $display("note: fill loop: %0d completions to bank %0d from %0s in %0d cycles, %0.3f a cycle",
+                     sent, bank, phase == 0 ? "one link" : "four links", window, measured);
+            if (measured < FILL_RATE_MIN)
+                bench_fail($sformatf("fill loop: bank %0d took %0.3f fills a cycle from %0s, expected at least %0.2f",
+                                     bank, measured, phase == 0 ? "one link" : "four links", FILL_RATE_MIN));
+            wait_quiet(2000, "fill loop drain");
+        end
+        for (int l = 0; l < NUM_LINKS; l++)
+            hosts[l].registered_credit = 0;
+    endtask
+
+    // Twelve misses of each link in each bank at once, answers held. A
+    // request may wait one cycle for each other stream that shares its bank
+    // output or its link's atsreq port.
+    task automatic ats_streams(input int links [$], input int banks [$]);
+        localparam int MISSES = 12;
+        int streams;
+        int expected;
+        int seen;
+        int waited;
+
+        streams  = links.size() * banks.size();
+        expected = MISSES * streams;
+        foreach (links[i]) begin
+            hosts[links[i]].np_limit = 60;
+            hosts[links[i]].hold_all = 1;
+            ats_cycles[links[i]].delete();
+            ats_banks[links[i]].delete();
+        end
+        tick(70);
+        loop_watch = 1;
+        for (int m = 0; m < MISSES; m++)
+            foreach (banks[k])
+                foreach (links[i])
+                    sources[links[i]].push(aim(links[i], banks[k], fresh_set(banks[k])), 1'b0, 1'b0, 6'(m));
+        waited = 0;
+        do begin
+            tick(1);
+            waited++;
+            seen = 0;
+            foreach (links[i])
+                seen += ats_cycles[links[i]].size();
+        end while (seen < expected && waited < 2000);
+        loop_watch = 0;
+        if (seen != expected)
+            bench_fail($sformatf("ATS requests: %0d of %0d sent in %0d cycles", seen, expected, waited));
+
+        foreach (links[i]) begin
+            foreach (banks[k]) begin
+                longint first;
+                longint last;
+                int     count;
+                int     widest;
+                first  = -1;
+                last   = -1;
+                count  = 0;
+                widest = 0;
+                foreach (ats_cycles[links[i]][j]) begin
+                    if (ats_banks[links[i]][j] != banks[k])
+                        continue;
+                    if (last >= 0 && int'(ats_cycles[links[i]][j] - last) > widest)
+                        widest = int'(ats_cycles[links[i]][j] - last);
+                    if (first < 0)
+                        first = ats_cycles[links[i]][j];
+                    last = ats_cycles[links[i]][j];
+                    count++;
+                end
+                $display("note: ATS requests of link %0d to bank %0d among %0d streams: %0d sent, %0.1f cycles apart on average, at most %0d",
+                         links[i], banks[k], streams, count,
+                         count > 1 ? real'(last - first) / real'(count - 1) : 0.0, widest);
+                if (widest > ATS_LOOP + streams - 1)
+                    bench_fail($sformatf("ATS requests of link %0d to bank %0d among %0d streams came up to %0d cycles apart, expected at most %0d",
+                                         links[i], banks[k], streams, widest, ATS_LOOP + streams - 1));
+            end
+        end
+
+        foreach (links[i])
+            hosts[links[i]].release_all(cycle);
+        wait_quiet(4000, "ATS request streams drain");
+        set_defaults();
+    endtask
+
+    task automatic ats_spacing();
+        wait_quiet(2000, "ATS request streams start");
+        ats_streams('{0}, '{2 % num_banks});
+        ats_streams('{1, 2}, '{5 % num_banks});
+        ats_streams('{3}, '{1, 2, 3, 4});
+    endtask
+
+    // ========================================================================
+    // Six banks: the sustained workload with pages drawn freely
+    // ========================================================================
+    localparam real SIX_BANK_HITS = 3.3;
+
+    task automatic six_banks();
+        if (num_banks != 6) begin
+            bench_fail($sformatf("six-bank workload on a build with %0d banks", num_banks));
+            return;
+        end
+        warm_capped = 0;
+        test_workload();
+        if (workload_hits < SIX_BANK_HITS)
+            bench_fail($sformatf("six banks gave %0.3f hits a cycle, expected at least %0.1f",
+                                 workload_hits, SIX_BANK_HITS));
+    endtask
+
+    // ========================================================================
     // Main sequence
     // ========================================================================
     initial begin
@@ -3082,7 +3318,12 @@ module atc_tb;
             "workload": test_workload();
             "collide":  test_collide();
             "columns":  return_columns();
-            "credits":  test_credits();
+            "credits": begin
+                test_credits();
+                cpl_rate();
+                fill_rate();
+                ats_spacing();
+            end
             "markers":  markers_behind_heads();
             "inval": begin
                 test_inval();
@@ -3100,6 +3341,10 @@ module atc_tb;
             end
             "reset":    test_reset();
             "random":   test_random();
+            "cpl_rate":    cpl_rate();
+            "fill_rate":   fill_rate();
+            "ats_spacing": ats_spacing();
+            "six_banks":   six_banks();
             default:    bench_fail($sformatf("unknown test %s", test_name));
         endcase
         if (saturate)

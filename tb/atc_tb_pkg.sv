@@ -157,12 +157,21 @@ package atc_tb_pkg;
         return key[7:0] ^ fold;
     endfunction
 
-    // Bank: six-bit fold of the whole key, modulo the bank count
+    // Bank: with eight banks the six-bit fold of the whole key modulo 8, and
+    // with six the low byte of its nine-bit fold modulo 6
     function automatic int key_bank(key_t key, int num_banks);
         logic [71:0] padded;
         logic [5:0]  fold;
+        logic [8:0]  wide_fold;
         padded = {4'b0, key};
-        fold   = 6'h00;
+        if (num_banks == 6) begin
+            wide_fold = 9'h000;
+            for (int i = 0; i < 8; i++) begin
+                wide_fold = wide_fold ^ padded[i*9 +: 9];
+            end
+            return int'(wide_fold[7:0]) % num_banks;
+        end
+        fold = 6'h00;
         for (int i = 0; i < 12; i++) begin
             fold = fold ^ padded[i*6 +: 6];
         end
