@@ -79,6 +79,15 @@ package atc_ref_pkg;
         int          asked_unanswered[key_t];
         int          thrash_limit = 5;
 
+        // Latest acceptance among the answered lookups of each link and bank,
+        // by answer cycle. Lookups of one link to one bank read the tags in
+        // order, so one accepted earlier than an answered lookup had read them
+        // before that answer.
+        bit          late_check = 1;
+        longint      frontier_time     [NUM_LINKS][MAX_BANKS][$];
+        longint      frontier_accepted [NUM_LINKS][MAX_BANKS][$];
+        longint      set_answered      [logic [12:0]];
+
         // Statistics and expected counters
         longint answered        [NUM_LINKS];
         longint accepted_total  [NUM_LINKS];
@@ -399,6 +408,7 @@ package atc_ref_pkg;
             if (asked_unanswered.exists(key))
                 asked_unanswered.delete(key);
             pending[link].delete(seen.tag);
+            note_answer(link, key, entry.accepted, cycle);
             answered[link]++;
             status_count[seen.status]++;
             if (seen.func != lookup.func || seen.write != lookup.write || seen.exec != lookup.exec ||
@@ -421,6 +431,130 @@ package atc_ref_pkg;
                 bench_fail($sformatf("link %0d tag %04h: xreq %020h (status %0d) matches no usable completion of %s, accepted at %0d%s",
                                      link, seen.tag, data, seen.status, key_text(key), entry.accepted, detail));
             return int'(seen.status);
+        endfunction
+
+        // ====================================================================
+        // Lookups that waited through a completion of their key
+        // ====================================================================
+        function void note_answer(int link, key_t key, longint accepted, longint cycle);
+            int bank;
+            bank = key_bank(key, num_banks);
+            set_answered[link_set(key)] = cycle;
+            if (frontier_accepted[link][bank].size() == 0 || accepted > frontier_accepted[link][bank][$]) begin
+                frontier_time[link][bank].push_back(cycle);
+                frontier_accepted[link][bank].push_back(accepted);
+            end
+        endfunction
+
+        function bit read_before(int link, int bank, longint accepted, longint cycle);
+            int low;
+            int high;
+            low  = 0;
+            high = frontier_time[link][bank].size() - 1;
+            if (high < 0 || frontier_time[link][bank][0] >= cycle)
+                return 0;
+            while (low < high) begin
+                int middle;
+                middle = (low + high + 1) / 2;
+                if (frontier_time[link][bank][middle] < cycle)
+                    low = middle;
+                else
+                    high = middle - 1;
+            end
+            return frontier_accepted[link][bank][low] > accepted;
+        endfunction
+
+        // Another link's miss may take a stored way once its owner has replayed
+        function bit others_in_set(key_t key, longint from);
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                logic [12:0] index;
+                logic [15:0] tag;
+                if (l == int'(key[67:66]))
+                    continue;
+                index = {2'(l), link_set(key)[10:0]};
+                if (set_answered.exists(index) && set_answered[index] >= from)
+                    return 1;
+                if (pending[l].first(tag)) begin
+                    do begin
+                        if (link_set(lookup_key(l, pending[l][tag].lookup)) == index)
+                            return 1;
+                    end while (pending[l].next(tag));
+                end
+            end
+            return 0;
+        endfunction
+
+        function bit inval_near(int link, longint from, longint to);
+            foreach (invals[link][i])
+                if (invals[link][i].sent >= 0 && invals[link][i].sent <= to &&
+                    (invals[link][i].live || invals[link][i].done >= from))
+                    return 1;
+            return 0;
+        endfunction
+
+        // A completion that the lookup can use and that reached its bank after
+        // the lookup had read the tags, with no invalidation of the link from
+        // its request on and no lookup of another link in the set from its
+        // arrival on
+        function bit waited_through(int link, key_t key, lookup_rec_t entry, longint cycle,
+                                    output longint sent);
+            logic [12:0] index;
+            int          bank;
+            sent  = -1;
+            index = link_set(key);
+            bank  = key_bank(key, num_banks);
+            if (!history.exists(key))
+                return 0;
+            foreach (history[key][i]) begin
+                cpl_rec_t answer;
+                longint   asked;
+                answer = history[key][i];
+                if (answer.failed || answer.sent >= cycle)
+                    continue;
+                if ((entry.lookup.write && !answer.asked_write) || (entry.lookup.exec && !answer.asked_exec))
+                    continue;
+                if (!read_before(link, bank, entry.accepted, answer.sent))
+                    continue;
+                asked = answer.sent;
+                if (request_log.exists(index))
+                    foreach (request_log[index][j])
+                        if (request_log[index][j] < answer.sent)
+                            asked = request_log[index][j];
+                if (inval_near(link, asked, cycle) || others_in_set(key, answer.sent))
+                    continue;
+                sent = answer.sent;
+                return 1;
+            end
+            return 0;
+        endfunction
+
+        // A request is made for a lookup that missed. When every waiting
+        // lookup of the key waited through a completion that answers it, the
+        // request serves one of them, which then waits for a later completion
+        // (Interface Specification, section 7).
+        function void check_late_request(int link, key_t key, longint cycle);
+            logic [15:0] tag;
+            int          waiting;
+            longint      accepted;
+            longint      sent;
+            waiting  = 0;
+            accepted = -1;
+            sent     = -1;
+            if (pending[link].first(tag)) begin
+                do begin
+                    if (lookup_key(link, pending[link][tag].lookup) == key) begin
+                        longint through;
+                        if (!waited_through(link, key, pending[link][tag], cycle, through))
+                            return;
+                        waiting++;
+                        accepted = pending[link][tag].accepted;
+                        sent     = through;
+                    end
+                end while (pending[link].next(tag));
+            end
+            if (waiting > 0)
+                bench_fail($sformatf("translation request for %s at %0d, although its %0d waiting lookups (one accepted at %0d) had read the tags before a completion that answers them arrived (sent at %0d)",
+                                     key_text(key), cycle, waiting, accepted, sent));
         endfunction
 
         // ====================================================================
@@ -451,6 +585,8 @@ package atc_ref_pkg;
                 bench_fail($sformatf("translation request no-write %0d execute %0d for %s, which no outstanding lookup needs",
                                      request.no_write, request.exec, key_text(key)));
             index = link_set(key);
+            if (late_check)
+                check_late_request(link, key, cycle);
             if (host_outstanding.exists(index) && host_outstanding[index] > 0)
                 bench_fail($sformatf("second translation request for link %0d bank %0d set %02h while one is unanswered (%s)",
                                      link, index[10:8], index[7:0], key_text(key)));
@@ -611,6 +747,12 @@ package atc_ref_pkg;
             asked_unanswered.delete();
             request_log.delete();
             host_outstanding.delete();
+            set_answered.delete();
+            for (int l = 0; l < NUM_LINKS; l++)
+                for (int b = 0; b < MAX_BANKS; b++) begin
+                    frontier_time[l][b].delete();
+                    frontier_accepted[l][b].delete();
+                end
         endfunction
 
         function void dump_pending(int limit);

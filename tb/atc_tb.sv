@@ -3259,6 +3259,251 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Lookups of one link parked on a key and behind it. The other links'
+    // held misses own three ways of the set, the link's miss on the first key
+    // owns the fourth, and two lookups of each of three more keys park behind
+    // it, with a second lookup of the first key before or after them. Every
+    // lookup waiting on the filled key must take its answer before a miss of
+    // the link can take the way, so each key is asked for once.
+    // ========================================================================
+    task automatic replay_order();
+        page_attr_t attr;
+        attr      = '0;
+        attr.kind = PAGE_MAPPED;
+        attr.r    = 1'b1;
+        attr.w    = 1'b1;
+
+        for (int order = 0; order < 2; order++) begin
+            page_key_t others [NUM_LINKS];
+            page_key_t keys [4];
+            string     what;
+            int        link;
+            int        bank;
+            int        set;
+            int        waited;
+            link = (order == 0) ? 0 : NUM_LINKS - 1;
+            bank = (2 * order + 1) % num_banks;
+            set  = fresh_set(bank);
+            what = (order == 0) ? "second lookup of the filled key parked after three other keys"
+                                : "second lookup of the filled key parked before three other keys";
+
+            // Three ways owned by the other links
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                if (l == link)
+                    continue;
+                others[l] = aim(l, bank, set);
+                hosts[l].hold_key[make_key(l, others[l])] = 1;
+                sources[l].push(others[l], 1'b0, 1'b0, 6'd0);
+            end
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (l != link)
+                    wait_requests(l, make_key(l, others[l]), 1, 400);
+
+            // The fourth way owned by the first key
+            for (int i = 0; i < 4; i++) begin
+                keys[i] = aim(link, bank, set);
+                model.set_page(link, keys[i], attr);
+            end
+            hosts[link].hold_key[make_key(link, keys[0])] = 1;
+            sources[link].push(keys[0], 1'b0, 1'b0, 6'd0);
+            wait_requests(link, make_key(link, keys[0]), 1, 400);
+
+            // Parked lookups, one a cycle
+            if (order == 1)
+                sources[link].push(keys[0], 1'b0, 1'b0, 6'd1);
+            for (int i = 1; i < 4; i++)
+                for (int j = 0; j < 2; j++)
+                    sources[link].push(keys[i], 1'b0, 1'b0, 6'(2 * i + j));
+            if (order == 0)
+                sources[link].push(keys[0], 1'b0, 1'b0, 6'd1);
+            tick(60);
+            hosts[link].release_key(make_key(link, keys[0]), cycle);
+
+            // The other links keep their ways until the link has drained
+            waited = 0;
+            while (model.pending_count(link) > 0 && waited < 3000) begin
+                tick(1);
+                waited++;
+            end
+            if (model.pending_count(link) > 0)
+                bench_fail($sformatf("replay order, %s: %0d lookups of link %0d still waiting after %0d cycles",
+                                     what, model.pending_count(link), link, waited));
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (l != link)
+                    hosts[l].release_key(make_key(l, others[l]), cycle);
+            wait_quiet(2000, "replay order");
+            $display("note: replay order, %s: link %0d bank %0d set %02h asked %0d %0d %0d %0d times for the four keys",
+                     what, link, bank, set, hosts[link].requests_for(make_key(link, keys[0])),
+                     hosts[link].requests_for(make_key(link, keys[1])),
+                     hosts[link].requests_for(make_key(link, keys[2])),
+                     hosts[link].requests_for(make_key(link, keys[3])));
+            for (int i = 0; i < 4; i++)
+                expect_requests(link, keys[i], 1, $sformatf("replay order, %s, key %0d", what, i + 1));
+            for (int i = 0; i < 4; i++)
+                model.clear_page(link, keys[i], 2'd0);
+        end
+    endtask
+
+    // ========================================================================
+    // A completion for a request that still waits for an np credit answers
+    // nothing, because the request has not been sent on atsreq. It is
+    // dropped and counted, and the request goes out once credits return.
+    // ========================================================================
+    task automatic unsent_request();
+        for (int round = 0; round < 2; round++) begin
+            page_key_t   fields;
+            key_t        key;
+            bit          used [int];
+            logic [15:0] address;
+            logic [31:0] dropped_before;
+            logic [31:0] value;
+            int          link;
+            int          bank;
+            int          waited;
+            link    = 1 + round;
+            bank    = (3 + 2 * round) % num_banks;
+            address = REG_DROPPED + 16'(4 * link);
+            fields  = aim(link, bank, -1);
+            key     = make_key(link, fields);
+
+            // Request credits used up by misses in other banks, each in a set
+            // of its own so that every one is asked for
+            hosts[link].np_limit = 0;
+            tick(4);
+            for (int i = 0; i < hosts[link].np_held; i++) begin
+                page_key_t filler;
+                int        index;
+                do begin
+                    filler = aim(link, -1, -1);
+                    index  = key_bank(make_key(link, filler), num_banks) * 256 +
+                             int'(key_set(make_key(link, filler)));
+                end while (index / 256 == bank || used.exists(index));
+                used[index] = 1;
+                sources[link].push(filler, 1'b0, 1'b0, 6'(i));
+            end
+            waited = 0;
+            while ((hosts[link].np_held != 0 || !sources[link].idle()) && waited < 2000) begin
+                tick(1);
+                waited++;
+            end
+            if (hosts[link].np_held != 0)
+                bench_fail($sformatf("unsent request: link %0d holds %0d request credits after %0d cycles",
+                                     link, hosts[link].np_held, waited));
+
+            // The miss waits for a credit
+            u_reg.read(address, dropped_before);
+            sources[link].push(fields, 1'b0, 1'b0, 6'd0);
+            tick(60);
+            if (hosts[link].requests_for(key) != 0)
+                bench_fail($sformatf("unsent request: link %0d asked for %s with no np credit",
+                                     link, key_text(key)));
+
+            // The controller answers the request that it never saw
+            hosts[link].send_unsolicited(fields, cycle);
+            tick(100);
+            u_reg.read(address, value);
+            $display("note: unsent request, link %0d: DROPPED rose by %0d, %0d lookups of the key waiting",
+                     link, value - dropped_before, model.outstanding_of(key));
+            if (model.outstanding_of(key) != 1)
+                bench_fail($sformatf("unsent request: the lookup of %s was answered by a completion for a request not sent on atsreq",
+                                     key_text(key)));
+            if (value != dropped_before + 1)
+                bench_fail($sformatf("unsent request: DROPPED of link %0d rose by %0d for a completion with no request sent, expected 1",
+                                     link, value - dropped_before));
+
+            // Credits again: the request goes out and its answer is used
+            set_defaults();
+            wait_quiet(3000, "unsent request");
+            expect_requests(link, fields, 1, "unsent request, after credits returned");
+            u_reg.read(address, value);
+            if (value != dropped_before + 1)
+                bench_fail($sformatf("unsent request: DROPPED of link %0d rose by %0d once the request was answered, expected 1",
+                                     link, value - dropped_before));
+        end
+    endtask
+
+    // ========================================================================
+    // Two INJECT commands written while the first cannot enter its bank's
+    // fill queue: a walk holds the head of every queue with a completion
+    // waiting behind it in the first bank, or the banks are clearing their
+    // tags after a core reset. Both commands must be armed. The first names
+    // the tag error in bank b1, the second one translation bit in bank b2,
+    // another bank or b1 again.
+    // ========================================================================
+    task automatic inject_pair_misses(input int tag_bank, input int translation_bank,
+                                      input logic [31:0] parity_before,
+                                      input logic [31:0] corrected_before, input string what);
+        logic [31:0] parity;
+        logic [31:0] corrected;
+        sources[1].push(aim(1, tag_bank, fresh_set(tag_bank)), 1'b0, 1'b0, 6'd0);
+        wait_quiet(2000, what);
+        sources[1].push(aim(1, translation_bank, fresh_set(translation_bank)), 1'b0, 1'b0, 6'd1);
+        wait_quiet(2000, what);
+        tick(40);
+        u_reg.read(REG_PARITY, parity);
+        u_reg.read(REG_CORRECTED, corrected);
+        $display("note: inject pair, %s, banks %0d and %0d: PARITY +%0d CORRECTED +%0d",
+                 what, tag_bank, translation_bank, parity - parity_before, corrected - corrected_before);
+        if (parity != parity_before + 1 || corrected != corrected_before + 1)
+            bench_fail($sformatf("inject pair, %s: PARITY +%0d and CORRECTED +%0d after a miss in banks %0d and %0d, expected +1 and +1",
+                                 what, parity - parity_before, corrected - corrected_before,
+                                 tag_bank, translation_bank));
+        model.expected_parity    = int'(parity_before) + 1;
+        model.expected_corrected = int'(corrected_before) + 1;
+    endtask
+
+    task automatic inject_pair();
+        logic [31:0] value;
+        logic [31:0] parity_before;
+        logic [31:0] corrected_before;
+        int          tag_bank;
+        int          translation_bank;
+        tag_bank = 5 % num_banks;
+
+        // Behind a walk
+        for (int pairing = 0; pairing < 2; pairing++) begin
+            page_key_t waiting;
+            translation_bank = (pairing == 0) ? (tag_bank + 2) % num_banks : tag_bank;
+            waiting = aim(1, tag_bank, fresh_set(tag_bank));
+            hosts[1].hold_key[make_key(1, waiting)] = 1;
+            sources[1].push(waiting, 1'b0, 1'b0, 6'd0);
+            wait_requests(1, make_key(1, waiting), 1, 400);
+            u_reg.read(REG_PARITY, parity_before);
+            u_reg.read(REG_CORRECTED, corrected_before);
+            invalidate(0, aim(0, -1, -1), 0, 1'b0);
+            tick(20);
+            hosts[1].release_key(make_key(1, waiting), cycle);
+            tick(30);
+            u_reg.write(REG_INJECT, {24'h0, 4'(tag_bank), 1'b0, 2'd0, 1'b1});
+            u_reg.write(REG_INJECT, {24'h0, 4'(translation_bank), 1'b0, 2'd1, 1'b0});
+            if (model.outstanding_of(make_key(1, waiting)) != 1 || model.invals_live(0) == 0)
+                bench_fail("inject pair: the walk ended before both INJECT writes");
+            wait_invals(0, 4000, "inject pair walk");
+            wait_quiet(2000, "inject pair walk");
+            inject_pair_misses(tag_bank, translation_bank, parity_before, corrected_before,
+                               (pairing == 0) ? "during a walk, two banks" : "during a walk, one bank");
+        end
+
+        // During the tag clear after a core reset
+        for (int pairing = 0; pairing < 2; pairing++) begin
+            translation_bank = (pairing == 0) ? (tag_bank + 2) % num_banks : tag_bank;
+            assert_resets(1'b1, 1'b0);
+            model.expected_dropped       = '{default: 0};
+            model.expected_corrected     = 0;
+            model.expected_uncorrectable = 0;
+            model.expected_parity        = 0;
+            u_reg.write(REG_INJECT, {24'h0, 4'(tag_bank), 1'b0, 2'd0, 1'b1});
+            u_reg.write(REG_INJECT, {24'h0, 4'(translation_bank), 1'b0, 2'd1, 1'b0});
+            u_reg.read(REG_STATUS, value);
+            if (value[0])
+                bench_fail("inject pair: the tag clear ended before both INJECT writes");
+            wait_ready("inject pair after a core reset");
+            inject_pair_misses(tag_bank, translation_bank, 32'h0, 32'h0,
+                               (pairing == 0) ? "during the tag clear, two banks" : "during the tag clear, one bank");
+        end
+    endtask
+
+    // ========================================================================
     // Main sequence
     // ========================================================================
     initial begin
@@ -3314,15 +3559,22 @@ module atc_tb;
         join
 
         prologue();
+
+        // Injected errors make a lookup ask again for a translation stored while it waited
+        model.late_check = (test_name != "errors");
         case (test_name)
             "workload": test_workload();
-            "collide":  test_collide();
+            "collide": begin
+                test_collide();
+                replay_order();
+            end
             "columns":  return_columns();
             "credits": begin
                 test_credits();
                 cpl_rate();
                 fill_rate();
                 ats_spacing();
+                unsent_request();
             end
             "markers":  markers_behind_heads();
             "inval": begin
@@ -3338,6 +3590,7 @@ module atc_tb;
                 test_errors();
                 injection_reach();
                 error_backlog();
+                inject_pair();
             end
             "reset":    test_reset();
             "random":   test_random();
@@ -3345,6 +3598,9 @@ module atc_tb;
             "fill_rate":   fill_rate();
             "ats_spacing": ats_spacing();
             "six_banks":   six_banks();
+            "replay_order":   replay_order();
+            "unsent_request": unsent_request();
+            "inject_pair":    inject_pair();
             default:    bench_fail($sformatf("unknown test %s", test_name));
         endcase
         if (saturate)
