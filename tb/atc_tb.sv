@@ -3342,6 +3342,215 @@ module atc_tb;
             for (int i = 0; i < 4; i++)
                 model.clear_page(link, keys[i], 2'd0);
         end
+        top_readers();
+    endtask
+
+    // ========================================================================
+    // Every waiting slot from 2 to 15 of every link and bank in turn as the
+    // highest reader of a stored way in its set. The owner lies lowest and a
+    // lookup of another key of the link lies just below the reader, so a
+    // slot that does not hold the way lets that miss take it, and the key is
+    // asked for twice. Held requests of the other three links own the other
+    // ways of each set and take the link's remaining slots, most of them
+    // above the readers. The four keys left in each set must hit afterwards.
+    // The layout counts on the bank parking a lookup in the lowest free slot
+    // of its link; the checks hold for any slot it takes.
+    // ========================================================================
+    localparam int READER_ROUNDS = 7;
+    localparam int READER_GROUPS = 2;
+
+    task automatic top_readers();
+        page_attr_t attr;
+        longint     start;
+        int         supports;
+        attr      = '0;
+        attr.kind = PAGE_MAPPED;
+        attr.r    = 1'b1;
+        attr.w    = 1'b1;
+        start     = cycle;
+        supports  = (NUM_LINKS - 1) * READER_GROUPS * num_banks;
+        set_defaults();
+
+        for (int round = 0; round < READER_ROUNDS; round++) begin
+            page_key_t first   [MAX_BANKS][NUM_LINKS][READER_GROUPS];
+            page_key_t other   [MAX_BANKS][NUM_LINKS][READER_GROUPS];
+            page_key_t support [MAX_BANKS][NUM_LINKS][READER_GROUPS][NUM_LINKS];
+            page_key_t layout  [NUM_LINKS][MAX_BANKS][WAIT_SLOTS];
+            longint    round_start;
+            int        waited;
+            int        wrong;
+            bit        busy;
+            round_start = cycle;
+
+            // A set of its own for each group of each link and bank
+            for (int b = 0; b < num_banks; b++)
+                for (int l = 0; l < NUM_LINKS; l++)
+                    for (int g = 0; g < READER_GROUPS; g++) begin
+                        int set;
+                        set = fresh_set(b);
+                        first[b][l][g] = aim(l, b, set);
+                        do
+                            other[b][l][g] = aim(l, b, set);
+                        while (other[b][l][g] == first[b][l][g]);
+                        model.set_page(l, first[b][l][g], attr);
+                        model.set_page(l, other[b][l][g], attr);
+                        hosts[l].hold_key[make_key(l, first[b][l][g])] = 1;
+                        for (int m = 0; m < NUM_LINKS; m++) begin
+                            if (m == l)
+                                continue;
+                            support[b][l][g][m] = aim(m, b, set);
+                            model.set_page(m, support[b][l][g][m], attr);
+                            hosts[m].hold_key[make_key(m, support[b][l][g][m])] = 1;
+                        end
+                    end
+
+            // Slots of each link in each bank, lowest first. The highest
+            // readers move up one slot a round, and the rest of each group
+            // alternates the filled key with the other key.
+            for (int b = 0; b < num_banks; b++)
+                for (int l = 0; l < NUM_LINKS; l++) begin
+                    int top [READER_GROUPS];
+                    bit taken [WAIT_SLOTS];
+                    int slot;
+                    top[0] = 2 + (round + b + l) % READER_ROUNDS;
+                    top[1] = top[0] + READER_ROUNDS;
+                    taken  = '{default: 0};
+                    for (int g = 0; g < READER_GROUPS; g++) begin
+                        layout[l][b][top[g]]     = first[b][l][g];
+                        layout[l][b][top[g] - 1] = other[b][l][g];
+                        taken[top[g]]            = 1;
+                        taken[top[g] - 1]        = 1;
+                    end
+
+                    // Owners
+                    layout[l][b][0] = first[b][l][0];
+                    taken[0]        = 1;
+                    slot = 1;
+                    while (taken[slot])
+                        slot++;
+                    layout[l][b][slot] = first[b][l][1];
+                    taken[slot]        = 1;
+
+                    // Held requests of the other links' sets, from the top down
+                    slot = WAIT_SLOTS - 1;
+                    for (int m = 0; m < NUM_LINKS; m++)
+                        for (int g = 0; g < READER_GROUPS; g++) begin
+                            if (m == l)
+                                continue;
+                            while (taken[slot])
+                                slot--;
+                            layout[l][b][slot] = support[b][m][g][l];
+                            taken[slot]        = 1;
+                        end
+
+                    // Readers below the highest one of their set
+                    for (int s = 1; s < WAIT_SLOTS; s++) begin
+                        int g;
+                        if (taken[s])
+                            continue;
+                        g = (s < top[0]) ? 0 : 1;
+                        layout[l][b][s] = (s % 2 == 1) ? first[b][l][g] : other[b][l][g];
+                    end
+                end
+
+            // Every bank takes the same slot of a link in turn
+            for (int l = 0; l < NUM_LINKS; l++)
+                for (int s = 0; s < WAIT_SLOTS; s++)
+                    for (int b = 0; b < num_banks; b++)
+                        sources[l].push(layout[l][b][s], 1'b0, 1'b0, 6'(s));
+            waited = 0;
+            busy   = 1;
+            while (busy && waited < 2000) begin
+                tick(1);
+                waited++;
+                busy = 0;
+                for (int l = 0; l < NUM_LINKS; l++)
+                    if (!sources[l].idle())
+                        busy = 1;
+            end
+            for (int b = 0; b < num_banks; b++)
+                for (int l = 0; l < NUM_LINKS; l++)
+                    for (int g = 0; g < READER_GROUPS; g++) begin
+                        wait_requests(l, make_key(l, first[b][l][g]), 1, 1000);
+                        for (int m = 0; m < NUM_LINKS; m++)
+                            if (m != l)
+                                wait_requests(m, make_key(m, support[b][l][g][m]), 1, 1000);
+                    end
+            tick(30);
+
+            // Owners filled, held requests kept
+            for (int b = 0; b < num_banks; b++)
+                for (int l = 0; l < NUM_LINKS; l++)
+                    for (int g = 0; g < READER_GROUPS; g++)
+                        hosts[l].release_key(make_key(l, first[b][l][g]), cycle);
+            waited = 0;
+            busy   = 1;
+            while (busy && waited < 4000) begin
+                tick(1);
+                waited++;
+                busy = 0;
+                for (int l = 0; l < NUM_LINKS; l++)
+                    if (model.pending_count(l) > supports)
+                        busy = 1;
+            end
+            if (busy)
+                bench_fail($sformatf("top readers, round %0d: lookups still waiting after %0d cycles, %0d %0d %0d %0d against %0d held requests of each link",
+                                     round, waited, model.pending_count(0), model.pending_count(1),
+                                     model.pending_count(2), model.pending_count(3), supports));
+            for (int b = 0; b < num_banks; b++)
+                for (int l = 0; l < NUM_LINKS; l++)
+                    for (int g = 0; g < READER_GROUPS; g++)
+                        for (int m = 0; m < NUM_LINKS; m++)
+                            if (m != l)
+                                hosts[m].release_key(make_key(m, support[b][l][g][m]), cycle);
+            wait_quiet(4000, "top readers");
+
+            // The other key and the three held requests stay in each set
+            for (int b = 0; b < num_banks; b++)
+                for (int l = 0; l < NUM_LINKS; l++)
+                    for (int g = 0; g < READER_GROUPS; g++) begin
+                        sources[l].push(other[b][l][g], 1'b0, 1'b0, 6'd0);
+                        for (int m = 0; m < NUM_LINKS; m++)
+                            if (m != l)
+                                sources[m].push(support[b][l][g][m], 1'b0, 1'b0, 6'd0);
+                    end
+            wait_quiet(2000, "top readers, keys looked up again");
+
+            // One request for every key
+            wrong = 0;
+            for (int b = 0; b < num_banks; b++)
+                for (int l = 0; l < NUM_LINKS; l++)
+                    for (int g = 0; g < READER_GROUPS; g++)
+                        for (int k = 0; k < NUM_LINKS + 1; k++) begin
+                            page_key_t fields;
+                            string     what;
+                            int        m;
+                            int        asked;
+                            m = (k < NUM_LINKS) ? k : l;
+                            if (k == l) begin
+                                fields = first[b][l][g];
+                                what   = "filled key";
+                            end else if (k == NUM_LINKS) begin
+                                fields = other[b][l][g];
+                                what   = "other key";
+                            end else begin
+                                fields = support[b][l][g][m];
+                                what   = "held request";
+                            end
+                            asked = hosts[m].requests_for(make_key(m, fields));
+                            if (asked != 1) begin
+                                wrong++;
+                                bench_fail($sformatf("top readers, round %0d, bank %0d, set %02h of link %0d: %0d translation requests for the %s of link %0d, expected 1",
+                                                     round, b, key_set(make_key(l, first[b][l][g])), l,
+                                                     asked, what, m));
+                            end
+                            model.clear_page(m, fields, 2'd0);
+                        end
+            $display("note: top readers, round %0d: highest readers of %0d sets, %0d keys asked other than once, %0d cycles",
+                     round, num_banks * NUM_LINKS * READER_GROUPS, wrong, cycle - round_start);
+        end
+        $display("note: top readers: slots 2 to 15 of every link and bank each the highest reader once, %0d cycles",
+                 cycle - start);
     endtask
 
     // ========================================================================
