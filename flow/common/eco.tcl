@@ -92,7 +92,10 @@ proc eco_detailed_route {report} {
 # Clock pins
 # Sign-off holds clock pins to 60 ps of slew at the typical corner. A tree
 # buffer whose loads see more than 75 ps at the slow corner gets the largest
-# clock buffer.
+# clock buffer, unless a clock gate drives it. The gate is an ICGx1, which
+# then drives the larger input and delays every branch below it: a BUFx24 in
+# place of a BUFx12 under u_compare's s2 gate clocked its 134 registers 110.7
+# ps later (atc_bank-route-13).
 proc upsize_clock_buffers {} {
     set block [ord::get_db_block]
     set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
@@ -106,6 +109,10 @@ proc upsize_clock_buffers {} {
     set upsized 0
     foreach inst [$block getInsts] {
         if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] eq [$strong getName]} {
+            continue
+        }
+        set source [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
             continue
         }
         set worst 0.0
