@@ -488,10 +488,24 @@ foreach {group kind patterns} $groups {
         dict set group_pins $group {}
         dict set group_boundary $group 0
     }
+    # An input port without a load reads minus its input delay as slack, with
+    # no path behind it, so it is counted as a boundary pin but not timed.
     if {$kind eq "port"} {
         set pins [lmap port [get_ports -quiet $patterns] { [sta::top_instance] find_pin [get_name $port] }]
         dict set group_boundary $group [expr {[dict get $group_boundary $group] + [llength $pins]}]
-        dict lappend group_pins $group {*}$pins
+        set timed {}
+        set unloaded {}
+        foreach pin $pins {
+            if {[get_property $pin direction] eq "input" && [llength [exemption $pin]]} {
+                lappend unloaded [get_full_name $pin]
+            } else {
+                lappend timed $pin
+            }
+        }
+        if {[llength $unloaded]} {
+            puts "$group: [llength $unloaded] input ports without a load not timed: [lsort -dictionary $unloaded]"
+        }
+        dict lappend group_pins $group {*}$timed
         continue
     }
     if {$kind eq "data"} {
