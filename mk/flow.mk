@@ -30,6 +30,7 @@ BANK_RESULTS := $(BANK_DIR)/results/asap7/atc_bank/base
 BANK_RTL     := $(sort $(wildcard rtl/bank/*.sv))
 BANK_CONFIG  := flow/atc_bank/config.mk
 BANK_FLOW    := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BANK_CONFIG) WORK_HOME=$(CURDIR)/$(BANK_DIR)
+include flow/atc_bank/eco.mk
 
 bank-synth:
 	$(STAGE) $(BANK_DIR)/synth.stamp $(COMMON_RTL) $(BANK_RTL) $(BANK_CONFIG) \
@@ -58,8 +59,8 @@ bank-route: bank-cts
 bank-final: bank-route
 	$(STAGE) $(BANK_DIR)/final.stamp $(BANK_DIR)/route.stamp -- $(BANK_FLOW) do-finish do-gds
 	$(STAGE) $(BANK_DIR)/eco.stamp $(BANK_DIR)/final.stamp flow/common/eco.tcl flow/common/sram_band.tcl \
-	    $(BANK_CONFIG) \
-	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=bank
+	    $(BANK_CONFIG) flow/atc_bank/eco.mk \
+	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=bank ECO_CLOCK_UPSIZE=$(BANK_ECO_CLOCK_UPSIZE)
 	for kind in odb gds v sdc spef; do \
 	    cp $(BANK_DIR)/results/asap7/atc_bank/eco/6_final.$$kind $(BANK_DIR)/final.$$kind; \
 	done
@@ -146,7 +147,8 @@ views-written:
 .PHONY: eco
 eco:
 	$(LEVEL_FLOW) $(if $(ECO_CORES),NUM_CORES=$(ECO_CORES)) run RUN_SCRIPT=$(CURDIR)/$(LEVEL_ECO) \
-	    RUN_LOG_NAME_STEM=7_eco ECO_SPEF=$(CURDIR)/$(LEVEL_RESULTS)/6_final.spef
+	    RUN_LOG_NAME_STEM=7_eco ECO_SPEF=$(CURDIR)/$(LEVEL_RESULTS)/6_final.spef \
+	    $(if $(ECO_CLOCK_UPSIZE),ECO_CLOCK_UPSIZE=$(ECO_CLOCK_UPSIZE))
 	mkdir -p $(LEVEL_RESULTS)/../eco
 	cp $(LEVEL_RESULTS)/7_eco.odb $(LEVEL_RESULTS)/../eco/6_1_fill.odb
 	cp $(LEVEL_RESULTS)/6_final.sdc $(LEVEL_RESULTS)/../eco/6_1_fill.sdc

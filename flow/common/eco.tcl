@@ -92,10 +92,11 @@ proc eco_detailed_route {report} {
 # Clock pins
 # Sign-off holds clock pins to 60 ps of slew at the typical corner. A tree
 # buffer whose loads see more than 75 ps at the slow corner gets the largest
-# clock buffer, unless a clock gate drives it. The gate is an ICGx1, which
-# then drives the larger input and delays every branch below it: a BUFx24 in
-# place of a BUFx12 under u_compare's s2 gate clocked its 134 registers 110.7
-# ps later (atc_bank-route-13).
+# clock buffer. A level may leave its tree as built (ECO_CLOCK_UPSIZE = 0):
+# the upsized buffer's nets are routed again with the signal nets, and on
+# the bank of atc_bank-route-13 the new route of one of them
+# (clknet_2_1_0_u_compare.s2_data_clk) held 34.6 fF of wire against 19.4,
+# which clocked 134 registers 110.7 ps later.
 proc upsize_clock_buffers {} {
     set block [ord::get_db_block]
     set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
@@ -109,10 +110,6 @@ proc upsize_clock_buffers {} {
     set upsized 0
     foreach inst [$block getInsts] {
         if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] eq [$strong getName]} {
-            continue
-        }
-        set source [[[$inst findITerm A] getNet] getFirstOutput]
-        if {$source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
             continue
         }
         set worst 0.0
@@ -299,7 +296,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$round == 1} {
         set moved_nets [move_far_clock_pins]
     }
-    upsize_clock_buffers
+    if {![info exists ::env(ECO_CLOCK_UPSIZE)] || $::env(ECO_CLOCK_UPSIZE)} {
+        upsize_clock_buffers
+    }
     read_parasitics $spef
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
     drive_slow_nets $slew_margin
