@@ -9,12 +9,18 @@ as an error. ``model/atc_pipeline.m`` follows the bank pipeline cycle by cycle
 with its tag words, translation ways, owner flops and waiting slots, and has
 only the stalls of sections 6 and 7.
 
-Both models keep the owner of a stored fill in place, marked filled, until
-its own replay has read the way or a walk has cleared it (section 5.7).
+Both models hold a stored translation for every lookup of its link that is
+parked in the set when the completion is stored (section 5.7). The owner
+stays in place, marked filled, and the other parked slots of the link and set
+become readers of the way. The way counts as owned until the last of these
+holders has replayed. A walk that clears the way releases the owner and
+leaves the readers. An owner is marked sent only when its request has been
+sent on ``atsreq``, and a completion that finds its owner not yet sent is
+dropped (sections 5.3 and 5.4).
 
 ``make model`` runs both with Rumur through ``scripts/run_models.sh``, outside
 CI. The verifier that Rumur generates is compiled with ``cc -O2 -mcx16
--pthread`` and checks each configuration on 8 threads within a limit of five
+-pthread`` and checks each configuration on 4 threads within a limit of five
 minutes. Fields that a state does not use (a free slot, an invalid way, an
 empty queue entry or pipeline register) are left undefined, so that states
 that differ only there are stored once.
@@ -28,8 +34,18 @@ invalidation when it changes a page. An invalidation may pass completions on
 the link but never another invalidation, and a completion never passes an
 invalidation. Pages 0 and 1 of link 0 may start as one large page, which any
 change of either page splits. Link 1 makes read lookups of one key of the same
-set, so it competes for the ways and can hold one of them. The budgets in the
-table end every run.
+set, so it competes for the ways and can hold one of them.
+
+The request of a link 0 owner leaves the bank for the link's ATS slot, which
+holds one request. It waits there until the controller grants an ``np``
+credit, which may happen at any later step, and is then sent on ``atsreq``.
+The owner is marked sent and the host answers in the same step. A host that
+does not conform may also send a completion for a key of link 0 for which it
+holds no request on ``atsreq``. Such a completion reaches the bank in the step
+in which it is sent, so it can meet an owner whose request still waits in the
+ATS slot.
+
+The budgets in the table end every run.
 
 ========================== ===== =================================================
 Item                       Size  Note
@@ -42,9 +58,15 @@ page table versions        3     two remaps of link 0, one page or all pages eac
 lookups                    2, 1  link 0, link 1 (replays are not counted)
 link queue, drain queue    2, 2  link 0
 host queue                 3     completions and invalidations not yet sent
+ATS slot                   1     link 0
 stored errors              1     a tag parity error on a way of link 0, or an
                                  uncorrectable translation
+unexpected completions     1     of link 0, with a translation from the page
+                                 table as it stands
 ========================== ===== =================================================
+
+Each checked configuration reduces some of these sizes or raises the slots
+and lookups of link 0 (section 15.5).
 
 No sequence of steps returns to an earlier state without spending a budget, so
 every run ends. Rumur reports a deadlock when a run stops anywhere but in the
@@ -77,13 +99,15 @@ links                      2     link 0 with invalidations, link 1 without
 waiting slots              2, 1  link 0, link 1
 keys                       4     pages 0 and 1 (set 0) and 2 (set 1) of link 0,
                                  page 0 of link 1
-fill queue                 2     completions and the walk command
+fill queue                 3     completions and the walk command
 bank input                 1     the bank input register
-lookups                    2, 1  link 0, link 1
+lookups                    2, 1  link 0 (reads or writes), link 1 (reads)
 invalidations              1     of link 0, one page or all pages
-stored errors              0     1 in the second configuration, which has no
-                                 link 1 lookup
+stored errors              0
 ========================== ===== =================================================
+
+Each checked configuration reduces some of these sizes or raises the slots
+and lookups of link 0 (section 15.5).
 
 15.3 Properties
 ---------------
@@ -100,12 +124,19 @@ Each model checks the properties below in every state, or at the step named.
    * - a link has at most one owner in a set
      - yes
      - yes
+   * - a link owns or holds at most one way of a set
+     - yes
+     - yes
    * - an owned way holds its owner's key (pending, or valid when filled), and
        no way has two owners
      - yes
      - yes
-   * - a pending tag has an owner, a miss finds a victim and the victim is not
-       owned
+   * - a held way is invalid or holds a key of its link, and no way is held
+       by two links
+     - yes
+     - yes
+   * - a pending tag has an owner, a miss finds a victim and the victim is
+       neither owned nor held
      - yes
      - yes
    * - a key has at most one live way in a set
@@ -128,13 +159,15 @@ Each model checks the properties below in every state, or at the step named.
    * - invalidation completions leave in the order of their invalidations
      - yes
      -
-   * - a parked lookup has an owner whose fill will wake it, or a ready slot
-       of its link and set whose replay will ask again
+   * - a parked lookup has an owner or a reader of its link and set, whose
+       fill or last replay will wake it, or a ready slot of its link and set
+       whose replay will ask again
      - yes
      - yes
-   * - the replay of the slot that a stored fill answers hits, unless it needs
-       more rights, a walk cleared the way or the way took a stored error
-     -
+   * - a lookup that is parked when a completion for its key is stored hits
+       the way of that completion when it replays, unless it needs more
+       rights, the way took a stored error or a walk cleared the way
+     - yes
      - yes
    * - the replay-ready count equals the ready slots
      - yes
@@ -150,6 +183,10 @@ Each model checks the properties below in every state, or at the step named.
        owner (else an error)
      - yes
      - yes
+   * - no completion matches an owner whose request has not been sent on
+       ``atsreq``, so an unexpected completion is dropped
+     - yes
+     -
    * - a walk read waits at most 7 cycles
      -
      - yes
@@ -161,15 +198,17 @@ Each model checks the properties below in every state, or at the step named.
 ------------------------------
 
 The message model has one bank, so it has no return buffer, fill queue or
-inbound queue, and a response enters its link queue directly. The credits of
-the ATS channels are granted in time, the ATS slot is not modelled, and any
-unsent owner may send next. Function, PASID, privilege and execute are left
-out, the rights are reduced to write, and a hit never returns the access
-denied status. Link 1 has no invalidations.
+inbound queue, and a response enters its link queue directly. Only the ``np``
+credit of link 0 is modelled, the other credits are granted in time, and any
+unsent owner of link 0 may leave for the ATS slot next. Function, PASID,
+privilege and execute are left out, the rights are reduced to write, and a
+hit never returns the access denied status. Link 1 has no invalidations and
+no ATS slot, so its request, answer and fill are one step.
 
-The pipeline model sends an ATS request at any cycle rather than in a free
-cycle of the return bus, and assumes that the bank always holds a return
-buffer credit. It counts ``crd_ready`` at the ingress directly, takes a
+The pipeline model sends an ATS request on ``atsreq`` at any cycle, without
+the wait in the ATS slot and rather than in a free cycle of the return bus,
+and has no unexpected completion. It assumes that the bank always holds a
+return buffer credit. It counts ``crd_ready`` at the ingress directly, takes a
 replay's lookup from the slot without the register file read, and has no tag
 clear after reset, no injection command (stored errors appear in the SRAM
 directly) and no SEC-DED correction. Page sizes are left to the message model.
@@ -181,23 +220,70 @@ during the walk while no completion can be handled. The forward-progress
 limit of section 5.7 cannot show, because the message model bounds the remaps
 of a run.
 
-With a second lookup of link 1, or stored errors together with link 1, either
-model runs past five minutes. Those configurations are not checked.
+The largest sizes of sections 15.1 and 15.2 together run past five minutes,
+so each model is checked in the configurations of section 15.5. The message
+model checks stored errors with one remap only, and three lookups of link 0
+with one remap and without stored errors or an unexpected completion. Its
+link 0 then has at most two readers of a way. The pipeline model checks two
+lookups of link 0, one of link 1 and the walk together with read lookups
+only, because with write lookups that configuration has 17.9 million states
+and runs for about eight minutes on 4 threads. Write lookups are checked without link 1 or
+without the walk, three lookups of link 0 with read lookups only and without
+the walk, and stored errors without link 1. A second lookup of link 1 is not
+checked in either model, and stored errors together with a lookup of link 1
+are not checked in the pipeline model.
 
 15.5 Results
 ------------
 
-The table gives the checked configurations as run by ``make model`` on a
-shared 15-core host with 8 threads, while other jobs loaded the host. On an
-idle host the times are about half.
+The table gives the checked configurations as run by ``make model`` with 4
+threads on a shared 15-core host, while other jobs kept its load average
+between 4 and 11. Each configuration is named as in the script, with its
+sizes that differ from sections 15.1 and 15.2. The whole ``make model`` run, with the switch runs
+below, took 18 minutes.
 
-========================== ========== ======== ========
-Configuration              States     Time (s) Result
-========================== ========== ======== ========
-messages                    5,222,013       77 no error
-pipeline                   14,932,346      193 no error
-pipeline, stored errors     2,877,814       23 no error
-========================== ========== ======== ========
+.. list-table::
+   :header-rows: 1
+   :widths: 58 16 12 14
+
+   * - Configuration
+     - States
+     - Time (s)
+     - Result
+   * - ``messages``: no stored error
+     - 3,215,104
+     - 121
+     - no error
+   * - ``messages_errors``: one remap
+     - 1,415,516
+     - 50
+     - no error
+   * - ``messages_three_lookups``: 3 slots and lookups of link 0, one
+       remap, no stored error or unexpected completion
+     - 2,615,343
+     - 122
+     - no error
+   * - ``pipeline``: read lookups only
+     - 4,617,122
+     - 119
+     - no error
+   * - ``pipeline_writes``: no walk
+     - 383,403
+     - 9
+     - no error
+   * - ``pipeline_walk_writes``: no lookup of link 1
+     - 451,147
+     - 9
+     - no error
+   * - ``pipeline_three_lookups``: 3 slots and lookups of link 0, read
+       lookups only, no walk
+     - 2,010,384
+     - 82
+     - no error
+   * - ``pipeline_errors``: 1 stored error, no lookup of link 1
+     - 3,180,859
+     - 71
+     - no error
 
 Every rule of section 15.6 is also switched off once by a constant at the top
 of its model, and ``make model`` requires each of those runs to fail with the
@@ -267,10 +353,11 @@ cover the same hazards now.
        that is being freed.
      - ``+test=model_error_replay_in_flight``
    * - ``FILLED_OWNER`` (pipeline)
-     - the replay of the slot that a stored fill answers hits
-     - A read miss of A and a write lookup of A parked on it are woken by A's
-       fill. The write replay goes first, takes an upgrade miss on the way,
-       and the owner's read replay finds it pending again.
+     - a lookup parked when a completion for its key is stored hits its way
+     - A read miss of A is filled while a write lookup of A waits in the bank
+       input register. The write lookup takes an upgrade miss on the way
+       before the owner replays, and the owner's read replay finds it pending
+       again.
      - ``+test=model_fill_answers_owner``
    * - ``WALK_WAIT_LIMIT = 6`` (pipeline)
      - a walk read waits at most 6 cycles
@@ -286,8 +373,11 @@ and a rule stated in an earlier section is only named here.
 
 1. An upgrade miss takes the matching way as its victim (section 5.2), so a
    key never occupies two ways of a set and the way select stays one-hot.
-2. A stored fill keeps its owner, marked filled, until the owner's replay has
-   read the way (section 5.7).
+2. A stored fill is held for its owner and for its readers, the other slots
+   of its link parked in the set, until each of them has replayed (section
+   5.7). A replay does not count itself as a holder, so the last holder sees
+   the way as any valid way, whatever the order in which the link's ready
+   slots replay.
 3. An error replay reads no tag but takes part in the set interlock like any
    other replay (section 5.5).
 4. A replay that picks a slot at the same edge as a wake of its set wins, so
@@ -312,5 +402,7 @@ and a rule stated in an earlier section is only named here.
    passed its compare before then still writes its way. Its completion
    arrived before the invalidation, and the walk clears the way.
 9. A conforming host never sends a completion that finds no pending way. Both
-   models treat one as an error, so the drop counter of section 5.4 only
-   counts completions that a host sent wrongly.
+   models treat one among the host's answers as an error, so the drop counter
+   of section 5.4 only counts completions that a host sent wrongly. The
+   message model also sends a completion for which the host holds no request
+   and requires the bank to drop it.

@@ -16,6 +16,7 @@ const
   DRAIN_DEPTH      : 2;
   HOST_QUEUE_DEPTH : REMAP_LIMIT + SET_COUNT;
   ERROR_LIMIT      : 1;
+  UNASKED_LIMIT    : 1;
 
   -- Rule switches. Each is true for the specified behaviour.
   STALE_EVERY_SENT_OWNER     : true;
@@ -52,6 +53,9 @@ type
     uncorrectable : boolean;
   end;
 
+  -- requested and expects_hit are not carried by hardware. requested records
+  -- that the request is on atsreq, and expects_hit that the slot was parked
+  -- when a completion for its key was stored.
   Slot : record
     valid        : boolean;
     page         : Page;
@@ -62,9 +66,12 @@ type
     owner        : boolean;
     filled       : boolean;
     way          : WayId;
+    handed       : boolean;
     sent         : boolean;
     stale        : boolean;
     ask_write    : boolean;
+    requested    : boolean;
+    expects_hit  : boolean;
   end;
 
   MessageKind : enum { MSG_COMPLETION, MSG_INVALIDATION };
@@ -129,6 +136,7 @@ var
 
   -- hosts
   host          : array [Link] of Host;
+  unasked_left  : 0..UNASKED_LIMIT;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -175,19 +183,30 @@ begin
   return false;
 end;
 
+-- The owner holds its way, pending or filled. A stored fill makes the other
+-- slots of its link parked in the set readers of the way, marked filled
+-- without being the owner, and they hold it until they replay.
+function holder(l: Link; i: SlotId): boolean;
+begin
+  return slots[l][i].valid & (slots[l][i].owner | slots[l][i].filled);
+end;
+
+function holds(l: Link; i: SlotId; s: SetId): boolean;
+begin
+  return holder(l, i) & set_of(slots[l][i].page) = s;
+end;
+
 function owned(s: SetId; w: WayId): boolean;
 begin
   return exists l: Link do exists i: SlotId do
-    slots[l][i].valid & slots[l][i].owner & set_of(slots[l][i].page) = s & slots[l][i].way = w
+    holds(l, i, s) & slots[l][i].way = w
   end end;
 end;
 
--- A stored fill leaves its owner in place, marked filled, until the owner's
--- own replay has read the way or a walk has cleared it.
-function filled_way(s: SetId; w: WayId): boolean;
+function pending_way(s: SetId; w: WayId): boolean;
 begin
   return exists l: Link do exists i: SlotId do
-    slots[l][i].valid & slots[l][i].owner & slots[l][i].filled
+    slots[l][i].valid & slots[l][i].owner & !slots[l][i].filled
     & set_of(slots[l][i].page) = s & slots[l][i].way = w
   end end;
 end;
@@ -195,7 +214,7 @@ end;
 function link_owns(l: Link; s: SetId): boolean;
 begin
   return exists i: SlotId do
-    slots[l][i].valid & slots[l][i].owner & set_of(slots[l][i].page) = s
+    holds(l, i, s)
   end;
 end;
 
@@ -212,7 +231,8 @@ end;
 
 function live(s: SetId; w: WayId): boolean;
 begin
-  return !tags[s][w].parity_error & (tags[s][w].state = TAG_VALID | owned(s, w));
+  return !tags[s][w].parity_error & tags[s][w].state != TAG_INVALID
+         & (tags[s][w].state = TAG_VALID | owned(s, w));
 end;
 
 procedure invalidate_way(s: SetId; w: WayId);
@@ -232,11 +252,14 @@ end;
 procedure clear_owner(l: Link; i: SlotId);
 begin
   slots[l][i].owner := false;
-  undefine slots[l][i].filled;
+  slots[l][i].filled := false;
+  slots[l][i].expects_hit := false;
   undefine slots[l][i].way;
+  undefine slots[l][i].handed;
   undefine slots[l][i].sent;
   undefine slots[l][i].stale;
   undefine slots[l][i].ask_write;
+  undefine slots[l][i].requested;
 end;
 
 -- Without owner flops, a pending way with a bad tag is lost with its
@@ -338,21 +361,31 @@ end;
 -- Bank lookup and replay
 -- ----------------------------------------------------------------------------
 
-procedure access(l: Link; i: SlotId);
+procedure lookup(l: Link; i: SlotId; var hit: boolean; var hit_way: WayId);
 var s: SetId;
     p: Page;
     found: boolean;
     m: WayId;
     upgrade: boolean;
+    lost: boolean;
     v: WayId;
     own_filled: boolean;
+    held: boolean;
 begin
   p := slots[l][i].page;
   s := set_of(p);
+  hit := false;
   upgrade := false;
-  own_filled := slots[l][i].owner;
-  if own_filled then
-    own_filled := slots[l][i].filled;
+  lost := false;
+  held := slots[l][i].filled;
+  own_filled := held & slots[l][i].owner;
+
+  -- A replay does not count itself as a holder. A filled owner keeps its
+  -- flags until the outcome, because it may take its way back.
+  slots[l][i].expects_hit := false;
+  if held & !own_filled then
+    slots[l][i].filled := false;
+    undefine slots[l][i].way;
   end;
 
   -- tag parity
@@ -377,24 +410,27 @@ begin
     end;
   end;
 
-  if found & owned(s, m) & !filled_way(s, m) then
+  if found & pending_way(s, m) then
     park(l, i, true);
     return;
   end;
 
-  -- A filled way is hit like a valid one. Only its owner invalidates it.
+  -- A held way is hit like a valid one. Only its holders invalidate it.
   if found then
     if slots[l][i].write & !tags[s][m].ask_write then
       upgrade := true;
     elsif tags[s][m].uncorrectable then
       if !owned(s, m) then
         invalidate_way(s, m);
+        lost := true;
       end;
       found := false;
     else
       respond(l, true, p, tags[s][m].translation);
       free_slot(l, i);
-      if own_filled then
+      hit := true;
+      hit_way := m;
+      if held & !link_owns(l, s) then
         wake(l, s, false);
       end;
       return;
@@ -402,6 +438,7 @@ begin
   end;
 
   -- The filled owner's own replay that does not hit asks again on its way.
+  -- The readers of its key then wait for the new completion.
   if own_filled then
     v := slots[l][i].way;
     undefine tags[s][v];
@@ -410,9 +447,16 @@ begin
     tags[s][v].page := p;
     tags[s][v].parity_error := false;
     slots[l][i].filled := false;
+    slots[l][i].handed := false;
     slots[l][i].sent := false;
     slots[l][i].stale := false;
     slots[l][i].ask_write := slots[l][i].write | upgrade;
+    slots[l][i].requested := false;
+    for j: SlotId do
+      if slots[l][j].valid & set_of(slots[l][j].page) = s then
+        slots[l][j].expects_hit := false;
+      end;
+    end;
     park(l, i, true);
     return;
   end;
@@ -422,7 +466,7 @@ begin
     park(l, i, false);
     return;
   end;
-  if upgrade & UPGRADE_TAKES_MATCHING_WAY then
+  if (upgrade & UPGRADE_TAKES_MATCHING_WAY) | lost then
     v := m;
   else
     v := choose_victim(s);
@@ -439,17 +483,59 @@ begin
   slots[l][i].owner := true;
   slots[l][i].filled := false;
   slots[l][i].way := v;
+  slots[l][i].handed := false;
   slots[l][i].sent := false;
   slots[l][i].stale := false;
   slots[l][i].ask_write := slots[l][i].write | upgrade;
+  slots[l][i].requested := false;
   park(l, i, true);
+end;
+
+-- A slot that was parked when its key's completion was stored must hit the
+-- way of that completion, unless it needs a right that was not asked, the
+-- way has a stored error, or a walk has cleared it (which ends the wait).
+procedure access(l: Link; i: SlotId);
+var s: SetId;
+    p: Page;
+    expects_hit: boolean;
+    held: boolean;
+    w: WayId;
+    excused: boolean;
+    hit: boolean;
+    hit_way: WayId;
+begin
+  p := slots[l][i].page;
+  s := set_of(p);
+  expects_hit := slots[l][i].expects_hit;
+  held := slots[l][i].filled;
+  if held then
+    w := slots[l][i].way;
+  end;
+  excused := exists v: WayId do
+      tags[s][v].state != TAG_INVALID & tags[s][v].link = l & tags[s][v].page = p
+      & (tags[s][v].parity_error
+         | (tags[s][v].state = TAG_VALID
+            & (tags[s][v].uncorrectable | (slots[l][i].write & !tags[s][v].ask_write))))
+    end;
+
+  lookup(l, i, hit, hit_way);
+
+  if expects_hit then
+    if !hit then
+      assert excused "a stored fill answers no lookup of its key";
+    elsif held then
+      assert hit_way = w "a stored fill answers no lookup of its key";
+    end;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Bank fill and walk
 -- ----------------------------------------------------------------------------
 
-procedure fill(l: Link; c: Message);
+-- An unexpected completion answers no request. It is dropped unless it
+-- finds a pending owner of its key marked sent.
+procedure fill(l: Link; c: Message; unasked: boolean);
 var s: SetId;
     found: boolean;
     o: SlotId;
@@ -463,6 +549,14 @@ begin
       o := i;
     end;
   end;
+  if unasked then
+    if !found then
+      return;
+    end;
+    if slots[l][o].filled | slots[l][o].page != c.page | !slots[l][o].sent then
+      return;
+    end;
+  end;
   if !found then
     error "completion finds no pending way";
   end;
@@ -472,11 +566,14 @@ begin
   if slots[l][o].page != c.page then
     error "completion key differs from the pending request";
   end;
+  assert slots[l][o].sent & slots[l][o].requested
+    "a completion matches an owner whose request is not yet sent";
   w := slots[l][o].way;
 
   if slots[l][o].stale then
     slots[l][o].sent := false;
     slots[l][o].stale := false;
+    slots[l][o].requested := false;
     tags[s][w].state := TAG_PENDING;
   elsif c.status != CPL_OK then
     invalidate_way(s, w);
@@ -494,6 +591,19 @@ begin
     tags[s][w].uncorrectable := false;
     slots[l][o].filled := true;
     slots[l][o].stale := false;
+
+    -- readers
+    for i: SlotId do
+      if slots[l][i].valid & set_of(slots[l][i].page) = s then
+        if !(slots[l][i].ready & slots[l][i].ready_error) then
+          if !slots[l][i].owner then
+            slots[l][i].filled := true;
+            slots[l][i].way := w;
+          end;
+          slots[l][i].expects_hit := slots[l][i].page = c.page;
+        end;
+      end;
+    end;
     wake(l, s, false);
   end;
 end;
@@ -501,6 +611,7 @@ end;
 -- The walk is one step here: marking, every set's clear and the marker.
 -- The pipeline model checks the cycles in between.
 procedure walk(l: Link; c: Message);
+var cleared: array [SetId] of array [WayId] of boolean;
 begin
   for i: SlotId do
     if slots[l][i].valid & slots[l][i].owner then
@@ -512,28 +623,52 @@ begin
     end;
   end;
 
-  -- A cleared filled way releases its owner, whose replay then asks again.
-  for i: SlotId do
-    if slots[l][i].valid & slots[l][i].owner then
-      if slots[l][i].filled then
-        if covers(l, c.itag, slots[l][i].page,
-                  tags[set_of(slots[l][i].page)][slots[l][i].way].translation.large) then
-          invalidate_way(set_of(slots[l][i].page), slots[l][i].way);
-          clear_owner(l, i);
+  -- Pending ways are left to their owners. Held ways are cleared like
+  -- valid ones.
+  for s: SetId do
+    for w: WayId do
+      cleared[s][w] := false;
+      if !pending_way(s, w) then
+        if tags[s][w].parity_error then
+          cleared[s][w] := true;
+        elsif tags[s][w].state = TAG_VALID then
+          if tags[s][w].uncorrectable then
+            cleared[s][w] := true;
+          elsif tags[s][w].link = l
+                & covers(l, c.itag, tags[s][w].page, tags[s][w].translation.large) then
+            cleared[s][w] := true;
+          end;
+        end;
+      end;
+      if cleared[s][w] then
+        invalidate_way(s, w);
+      end;
+    end;
+  end;
+
+  -- A cleared way releases its filled owner and leaves its readers, whose
+  -- replays then ask again.
+  for m: Link do
+    for i: SlotId do
+      if slots[m][i].valid & slots[m][i].owner & slots[m][i].filled then
+        if cleared[set_of(slots[m][i].page)][slots[m][i].way] then
+          clear_owner(m, i);
         end;
       end;
     end;
   end;
 
-  for s: SetId do
-    for w: WayId do
-      if !owned(s, w) then
-        if tags[s][w].parity_error then
-          invalidate_way(s, w);
-        elsif tags[s][w].state = TAG_VALID then
-          if tags[s][w].link = l & covers(l, c.itag, tags[s][w].page, tags[s][w].translation.large) then
-            invalidate_way(s, w);
-          end;
+  -- A slot whose key the walk cleared waits for a later completion.
+  for m: Link do
+    for i: SlotId do
+      if slots[m][i].valid then
+        if slots[m][i].expects_hit
+           & !exists w: WayId do
+               tags[set_of(slots[m][i].page)][w].state = TAG_VALID
+               & tags[set_of(slots[m][i].page)][w].link = m
+               & tags[set_of(slots[m][i].page)][w].page = slots[m][i].page
+             end then
+          slots[m][i].expects_hit := false;
         end;
       end;
     end;
@@ -563,6 +698,7 @@ begin
   end;
   victim_next := 0;
   errors_left := ERROR_LIMIT;
+  unasked_left := UNASKED_LIMIT;
   for l: Link do
     for i: SlotId do
       undefine slots[l][i];
@@ -615,6 +751,8 @@ begin
   slots[l][i].page := p;
   slots[l][i].write := write;
   slots[l][i].owner := false;
+  slots[l][i].filled := false;
+  slots[l][i].expects_hit := false;
   slots[l][i].ready := false;
   access(l, i);
 end;
@@ -667,16 +805,33 @@ end;
 -- ATS requests and the host
 -- ----------------------------------------------------------------------------
 
--- The request, the host's answer and its place in the host queue are one
--- step. The answer reads the page table as it is then.
+-- The link's ATS slot holds one request, which waits there until the
+-- controller grants an np credit.
+ruleset i: SlotId do
+rule "ATS request leaves the bank"
+  slots[0][i].valid & slots[0][i].owner & !slots[0][i].sent & !slots[0][i].handed
+  & !exists j: SlotId do
+      slots[0][j].valid & slots[0][j].owner & slots[0][j].handed
+    end
+==>
+begin
+  slots[0][i].handed := true;
+end;
+end;
+
+-- The request on atsreq, the returning credit that marks the owner sent, the
+-- host's answer and its place in the host queue are one step. The answer
+-- reads the page table as it is then.
 ruleset i: SlotId; status: Status do
-rule "ATS request is answered"
-  slots[0][i].valid & slots[0][i].owner & !slots[0][i].sent
+rule "ATS request is sent and answered"
+  slots[0][i].valid & slots[0][i].owner & slots[0][i].handed
 ==>
 var c: Message;
 begin
   assert host[0].count < HOST_QUEUE_DEPTH "host queue overflow";
+  slots[0][i].handed := false;
   slots[0][i].sent := true;
+  slots[0][i].requested := true;
   undefine c;
   c.kind := MSG_COMPLETION;
   c.page := slots[0][i].page;
@@ -700,6 +855,7 @@ rule "link 1 request is answered and filled"
 var c: Message;
 begin
   slots[1][i].sent := true;
+  slots[1][i].requested := true;
   undefine c;
   c.kind := MSG_COMPLETION;
   c.page := slots[1][i].page;
@@ -709,7 +865,31 @@ begin
     c.translation.version := 0;
     c.translation.large := false;
   end;
-  fill(1, c);
+  fill(1, c, false);
+end;
+end;
+
+-- A completion that answers no request on atsreq, such as one of a host
+-- that does not conform, reaches the bank as it is sent.
+ruleset p: Page do
+rule "unexpected completion reaches the bank"
+  unasked_left > 0
+  & !exists i: SlotId do
+      slots[0][i].valid & slots[0][i].owner & slots[0][i].page = p
+      & slots[0][i].requested & !slots[0][i].filled
+    end
+==>
+var c: Message;
+begin
+  unasked_left := unasked_left - 1;
+  undefine c;
+  c.kind := MSG_COMPLETION;
+  c.page := p;
+  c.status := CPL_OK;
+  c.crossed := false;
+  c.translation.version := host[0].version;
+  c.translation.large := host[0].large & set_of(p) = 0;
+  fill(0, c, true);
 end;
 end;
 
@@ -772,7 +952,7 @@ begin
   if m.kind = MSG_INVALIDATION then
     walk(0, m);
   else
-    fill(0, m);
+    fill(0, m, false);
   end;
 end;
 end;
@@ -848,7 +1028,24 @@ invariant "an owned way is held by one owner and tagged with its key"
 
 invariant "a pending tag has an owner"
   forall s: SetId do forall w: WayId do
-    (tags[s][w].state = TAG_PENDING | tags[s][w].state = TAG_STALE) -> owned(s, w)
+    (tags[s][w].state = TAG_PENDING | tags[s][w].state = TAG_STALE) -> pending_way(s, w)
+  end end;
+
+invariant "a link owns or holds at most one way of a set"
+  forall l: Link do forall i: SlotId do forall j: SlotId do
+    (holder(l, i) & holder(l, j) & set_of(slots[l][i].page) = set_of(slots[l][j].page))
+    -> slots[l][i].way = slots[l][j].way
+  end end end;
+
+invariant "a held way belongs to its link alone"
+  forall l: Link do forall i: SlotId do
+    holder(l, i)
+    -> ((tags[set_of(slots[l][i].page)][slots[l][i].way].state = TAG_INVALID
+         | tags[set_of(slots[l][i].page)][slots[l][i].way].link = l)
+        & forall m: Link do forall j: SlotId do
+            (m != l & holds(m, j, set_of(slots[l][i].page)))
+            -> slots[m][j].way != slots[l][i].way
+          end end)
   end end;
 
 invariant "one live way per key"

@@ -8,10 +8,11 @@ const
   SET_COUNT        : 2;
   WAY_COUNT        : 2;
   PAGE_COUNT       : 3;
-  FILL_QUEUE_DEPTH : 2;
+  FILL_QUEUE_DEPTH : 3;
   LOOKUP_LIMIT_0   : 2;
   LOOKUP_LIMIT_1   : 1;
   LOOKUP_MAX       : 2;
+  WRITES           : true;
   WALK_LIMIT       : 1;
   ERROR_LIMIT      : 0;
   WALK_SHARE_WAIT  : 3;
@@ -153,21 +154,49 @@ begin
   end;
 end;
 
+-- The owner holds its way, pending or filled. A stored fill makes the other
+-- slots of its link parked in the set readers of the way, marked filled
+-- without being the owner, and they hold it until they replay.
+function holder(l: Link; i: SlotId): boolean;
+begin
+  return slots[l][i].valid & (slots[l][i].owner | slots[l][i].filled);
+end;
+
 function owned(s: SetId; w: WayId): boolean;
 begin
   return exists l: Link do exists i: SlotId do
-    slots[l][i].valid & slots[l][i].owner & set_of(slots[l][i].page) = s & slots[l][i].way = w
+    holder(l, i) & set_of(slots[l][i].page) = s & slots[l][i].way = w
   end end;
 end;
 
--- A stored fill leaves its owner in place, marked filled, until the owner's
--- own replay has read the way or a walk has cleared it.
-function filled_way(s: SetId; w: WayId): boolean;
+function pending_way(s: SetId; w: WayId): boolean;
 begin
   return exists l: Link do exists i: SlotId do
-    slots[l][i].valid & slots[l][i].owner & slots[l][i].filled
+    slots[l][i].valid & slots[l][i].owner & !slots[l][i].filled
     & set_of(slots[l][i].page) = s & slots[l][i].way = w
   end end;
+end;
+
+function is_self(o: Op; l: Link; i: SlotId): boolean;
+begin
+  return o.kind = OP_REPLAY & o.link = l & o.slot = i;
+end;
+
+-- A replay does not count its own slot as a reader, so the last holder of a
+-- way sees it as any valid way.
+function owned_for(o: Op; s: SetId; w: WayId): boolean;
+begin
+  return exists l: Link do exists i: SlotId do
+    holder(l, i) & set_of(slots[l][i].page) = s & slots[l][i].way = w
+    & (slots[l][i].owner | !is_self(o, l, i))
+  end end;
+end;
+
+function link_holds(o: Op): boolean;
+begin
+  return exists i: SlotId do
+    holder(o.link, i) & set_of(slots[o.link][i].page) = o.set & !is_self(o, o.link, i)
+  end;
 end;
 
 function own_filled(o: Op): boolean;
@@ -181,10 +210,21 @@ begin
   return slots[o.link][o.slot].filled;
 end;
 
+function own_reader(o: Op): boolean;
+begin
+  if o.kind != OP_REPLAY then
+    return false;
+  end;
+  if slots[o.link][o.slot].owner then
+    return false;
+  end;
+  return slots[o.link][o.slot].filled;
+end;
+
 function link_owns(l: Link; s: SetId): boolean;
 begin
   return exists i: SlotId do
-    slots[l][i].valid & slots[l][i].owner & set_of(slots[l][i].page) = s
+    holder(l, i) & set_of(slots[l][i].page) = s
   end;
 end;
 
@@ -224,9 +264,9 @@ begin
   end;
 end;
 
--- The slot woken by the storing fill of its own request must hit when it
--- replays, unless it needs more rights or the way took a stored error. A
--- walk that clears the way excuses it.
+-- A slot that was parked when its key's completion was stored must hit the
+-- way of that completion when it replays, unless it needs more rights or the
+-- way took a stored error. A walk that clears the way excuses it.
 procedure check_answer(o: Op);
 begin
   if o.kind = OP_REPLAY then
@@ -238,6 +278,9 @@ begin
              | (tags[o.set][w].state = TAG_VALID & translations[o.set][w].uncorrectable))
         end
         "a stored fill answers no lookup of its key";
+    end;
+    if slots[o.link][o.slot].expects_hit & o.action = ACT_HIT & holder(o.link, o.slot) then
+      assert o.way = slots[o.link][o.slot].way "a stored fill answers no lookup of its key";
     end;
   end;
 end;
@@ -258,7 +301,8 @@ end;
 procedure clear_owner(l: Link; i: SlotId);
 begin
   slots[l][i].owner := false;
-  undefine slots[l][i].filled;
+  slots[l][i].filled := false;
+  slots[l][i].expects_hit := false;
   undefine slots[l][i].way;
   undefine slots[l][i].sent;
   undefine slots[l][i].stale;
@@ -285,6 +329,7 @@ var s: SetId;
     v: WayId;
     picked: boolean;
     own: boolean;
+    lost: boolean;
 begin
   s := o.set;
   o.word := tags[s];
@@ -293,10 +338,11 @@ begin
   o.reuse := false;
   o.release := false;
   own := own_filled(o);
+  lost := false;
 
   -- tag parity
   for w: WayId do
-    if tags[s][w].parity_error & !owned(s, w) then
+    if tags[s][w].parity_error & !owned_for(o, s, w) then
       invalidate_tag(o.word[w]);
       o.writes := true;
     end;
@@ -306,7 +352,7 @@ begin
   found := false;
   for w: WayId do
     if !tags[s][w].parity_error & tags[s][w].state != TAG_INVALID then
-      if tags[s][w].state = TAG_VALID | owned(s, w) then
+      if tags[s][w].state = TAG_VALID | owned_for(o, s, w) then
         if tags[s][w].link = o.link & tags[s][w].page = o.page then
           assert !found "two ways match one key";
           found := true;
@@ -316,19 +362,21 @@ begin
     end;
   end;
 
-  if found & owned(s, m) & !filled_way(s, m) then
+  if found & pending_way(s, m) then
     o.action := ACT_PARK_KEY;
     return;
   end;
 
-  -- A filled way is hit like a valid one. Only its owner invalidates it.
+  -- A held way is hit like a valid one. Only its holders invalidate it. The
+  -- last holder's hit wakes the link's slots parked behind the holders.
   if found then
     if o.write & !translations[s][m].ask_write then
       o.upgrade := true;
     elsif translations[s][m].uncorrectable then
-      if !owned(s, m) then
+      if !owned_for(o, s, m) then
         invalidate_tag(o.word[m]);
         o.writes := true;
+        lost := true;
       end;
       found := false;
     else
@@ -337,7 +385,7 @@ begin
       o.action := ACT_HIT;
       o.way := m;
       o.doom := translations[s][m].doom;
-      o.release := own;
+      o.release := (own | own_reader(o)) & !link_holds(o);
       return;
     end;
   end;
@@ -357,28 +405,28 @@ begin
   end;
 
   -- miss
-  if link_owns(o.link, s) then
+  if link_holds(o) then
     o.action := ACT_PARK_SET;
     return;
   end;
   picked := false;
-  if o.upgrade then
+  if o.upgrade | lost then
     v := m;
     picked := true;
     o.reuse := true;
   end;
   for w: WayId do
-    if !picked & !owned(s, w) & o.word[w].state = TAG_INVALID then
+    if !picked & !owned_for(o, s, w) & o.word[w].state = TAG_INVALID then
       v := w;
       picked := true;
     end;
   end;
   if !picked then
     v := victim_next;
-    if owned(s, v) then
+    if owned_for(o, s, v) then
       v := (v + 1) % WAY_COUNT;
     end;
-    assert !owned(s, v) "miss finds no victim";
+    assert !owned_for(o, s, v) "miss finds no victim";
   end;
   o.action := ACT_OWN;
   o.way := v;
@@ -416,13 +464,6 @@ begin
   o.slot := k;
   o.way := slots[o.link][k].way;
 
-  for w: WayId do
-    if w != o.way & tags[s][w].parity_error & !owned(s, w) then
-      invalidate_tag(o.word[w]);
-      o.writes := true;
-    end;
-  end;
-
   if slots[o.link][k].stale then
     o.action := ACT_DISCARD;
   elsif o.failed then
@@ -441,6 +482,7 @@ end;
 
 procedure compare_walk(var o: Op);
 var s: SetId;
+    cleared: array [WayId] of boolean;
 begin
   s := o.set;
   o.word := tags[s];
@@ -448,31 +490,41 @@ begin
   o.release := false;
   o.action := ACT_CLEAR;
 
-  -- A cleared filled way releases its owner, whose replay then asks again.
+  -- Pending ways are left to their owners. Held ways are cleared like
+  -- valid ones.
+  for w: WayId do
+    cleared[w] := false;
+    if !pending_way(s, w) then
+      if tags[s][w].parity_error then
+        cleared[w] := true;
+      elsif tags[s][w].state = TAG_VALID then
+        if translations[s][w].uncorrectable then
+          cleared[w] := true;
+        elsif tags[s][w].link = o.link & (o.all | tags[s][w].page = o.page) then
+          cleared[w] := true;
+        end;
+      end;
+    end;
+    if cleared[w] then
+      invalidate_tag(o.word[w]);
+      o.writes := true;
+    end;
+  end;
+
+  -- A cleared way releases its filled owner and leaves its readers.
   for i: SlotId do
     if slots[o.link][i].valid & slots[o.link][i].owner & set_of(slots[o.link][i].page) = s then
-      if slots[o.link][i].filled & (o.all | slots[o.link][i].page = o.page) then
-        invalidate_tag(o.word[slots[o.link][i].way]);
-        o.writes := true;
+      if slots[o.link][i].filled & cleared[slots[o.link][i].way] then
         o.release := true;
         o.slot := i;
       end;
     end;
   end;
-
-  for w: WayId do
-    if !owned(s, w) then
-      if tags[s][w].parity_error then
-        invalidate_tag(o.word[w]);
-        o.writes := true;
-      elsif tags[s][w].state = TAG_VALID then
-        if tags[s][w].link = o.link & (o.all | tags[s][w].page = o.page) then
-          invalidate_tag(o.word[w]);
-          o.writes := true;
-        end;
-      end;
-    end;
-  end;
+  assert !exists l: Link do exists i: SlotId do
+      l != o.link & slots[l][i].valid & slots[l][i].owner & slots[l][i].filled
+      & set_of(slots[l][i].page) = s & cleared[slots[l][i].way]
+    end end
+    "walk clears a filled way of another link";
 end;
 
 -- Fields that the output stage no longer needs are dropped, so that equal
@@ -542,11 +594,16 @@ begin
     slots[o.link][k].page := o.page;
     slots[o.link][k].write := o.write;
     slots[o.link][k].owner := false;
+    slots[o.link][k].filled := false;
   end;
   slots[o.link][k].ready := false;
   slots[o.link][k].ready_error := false;
   slots[o.link][k].waits_on_key := waits_on_key;
   slots[o.link][k].expects_hit := false;
+  if !slots[o.link][k].owner then
+    slots[o.link][k].filled := false;
+    undefine slots[o.link][k].way;
+  end;
   if o.action = ACT_OWN then
     slots[o.link][k].owner := true;
     slots[o.link][k].filled := false;
@@ -643,6 +700,13 @@ begin
   case ACT_PARK_SET:
     park(o, false);
   case ACT_OWN:
+    if own_filled(o) then
+      for i: SlotId do
+        if slots[o.link][i].valid & set_of(slots[o.link][i].page) = o.set then
+          slots[o.link][i].expects_hit := false;
+        end;
+      end;
+    end;
     park(o, true);
   case ACT_FILL:
     assert o.doom != DOOM_DEAD "a completion that crossed an invalidation is stored";
@@ -654,10 +718,22 @@ begin
     if FILLED_OWNER then
       slots[o.link][o.slot].filled := true;
       slots[o.link][o.slot].stale := false;
+      for i: SlotId do
+        if slots[o.link][i].valid & !slots[o.link][i].owner & set_of(slots[o.link][i].page) = o.set then
+          if !slots[o.link][i].ready_error then
+            slots[o.link][i].filled := true;
+            slots[o.link][i].way := o.way;
+          end;
+        end;
+      end;
     else
       clear_owner(o.link, o.slot);
     end;
-    slots[o.link][o.slot].expects_hit := true;
+    for i: SlotId do
+      if slots[o.link][i].valid & slots[o.link][i].page = o.page then
+        slots[o.link][i].expects_hit := !slots[o.link][i].ready_error;
+      end;
+    end;
     wake(o.link, o.set, false);
   case ACT_FILL_ERROR:
     clear_owner(o.link, o.slot);
@@ -962,7 +1038,7 @@ end;
 ruleset l: Link; p: Page; write: boolean do
 rule "ingress issues a lookup"
   input.kind = OP_NONE & lookups_left[l] > 0 & slot_credit[l] > 0
-  & (l = 0 | (p = 0 & !write))
+  & (l = 0 | (p = 0 & !write)) & (WRITES | !write)
 ==>
 begin
   lookups_left[l] := lookups_left[l] - 1;
@@ -990,9 +1066,11 @@ end;
 -- West: requests, completions and invalidations
 -- ----------------------------------------------------------------------------
 
--- Link 1 has no invalidations, so its requests leave as they are made.
+-- Link 1 has no invalidations, so its requests are sent as they are made.
+-- The wait in the ATS slot for an np credit changes no flag of the bank, so
+-- only the message model has it.
 ruleset i: SlotId do
-rule "ATS request leaves"
+rule "ATS request is sent on atsreq"
   slots[0][i].valid & slots[0][i].owner & !slots[0][i].sent
 ==>
 begin
@@ -1133,12 +1211,29 @@ invariant "an owned way holds its owner's key"
 
 invariant "a pending tag has an owner and no way has two"
   forall s: SetId do forall w: WayId do
-    (tags[s][w].state != TAG_PENDING | owned(s, w))
+    (tags[s][w].state != TAG_PENDING | pending_way(s, w))
     & (forall l: Link do forall i: SlotId do forall m: Link do forall j: SlotId do
             (slots[l][i].valid & slots[l][i].owner & set_of(slots[l][i].page) = s & slots[l][i].way = w
              & slots[m][j].valid & slots[m][j].owner & set_of(slots[m][j].page) = s & slots[m][j].way = w)
             -> (l = m & i = j)
        end end end end)
+  end end;
+
+invariant "a link owns or holds at most one way of a set"
+  forall l: Link do forall i: SlotId do forall j: SlotId do
+    (holder(l, i) & holder(l, j) & set_of(slots[l][i].page) = set_of(slots[l][j].page))
+    -> slots[l][i].way = slots[l][j].way
+  end end end;
+
+invariant "a held way belongs to its link alone"
+  forall l: Link do forall i: SlotId do
+    holder(l, i)
+    -> ((tags[set_of(slots[l][i].page)][slots[l][i].way].state = TAG_INVALID
+         | tags[set_of(slots[l][i].page)][slots[l][i].way].link = l)
+        & forall m: Link do forall j: SlotId do
+            (m != l & holder(m, j) & set_of(slots[m][j].page) = set_of(slots[l][i].page))
+            -> slots[m][j].way != slots[l][i].way
+          end end)
   end end;
 
 invariant "one live way per key"

@@ -11,7 +11,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$(realpath -m "${1:-$root/build/model}")
-threads=8
+threads=4
 limit=300
 
 if ! command -v rumur >/dev/null; then
@@ -80,9 +80,16 @@ check() {
 # ------------------------------------------------------------------------------
 # Checked configurations
 # ------------------------------------------------------------------------------
-check messages         atc_messages stuck pass
-check pipeline         atc_pipeline off   pass
-check pipeline_errors  atc_pipeline off   pass LOOKUP_LIMIT_1=0 ERROR_LIMIT=1
+check messages                atc_messages stuck pass ERROR_LIMIT=0
+check messages_errors         atc_messages stuck pass REMAP_LIMIT=1
+check messages_three_lookups  atc_messages stuck pass SLOT_COUNT=3 LOOKUP_LIMIT_0=3 LOOKUP_MAX=3 \
+    REMAP_LIMIT=1 ERROR_LIMIT=0 UNASKED_LIMIT=0
+check pipeline                atc_pipeline off   pass WRITES=false
+check pipeline_writes         atc_pipeline off   pass WALK_LIMIT=0
+check pipeline_walk_writes    atc_pipeline off   pass LOOKUP_LIMIT_1=0
+check pipeline_three_lookups  atc_pipeline off   pass SLOT_COUNT=3 LOOKUP_LIMIT_0=3 LOOKUP_MAX=3 \
+    WALK_LIMIT=0 WRITES=false
+check pipeline_errors         atc_pipeline off   pass LOOKUP_LIMIT_1=0 ERROR_LIMIT=1
 
 # ------------------------------------------------------------------------------
 # Rule-switch variants
