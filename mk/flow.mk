@@ -30,7 +30,7 @@ BANK_RESULTS := $(BANK_DIR)/results/asap7/atc_bank/base
 BANK_RTL     := $(sort $(wildcard rtl/bank/*.sv))
 BANK_CONFIG  := flow/atc_bank/config.mk
 BANK_FLOW    := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BANK_CONFIG) WORK_HOME=$(CURDIR)/$(BANK_DIR)
-include flow/atc_bank/eco.mk
+include flow/atc_bank/eco.mk flow/atc_bank/swap.mk
 
 bank-synth:
 	$(STAGE) $(BANK_DIR)/synth.stamp $(COMMON_RTL) $(BANK_RTL) $(BANK_CONFIG) \
@@ -61,9 +61,31 @@ bank-final: bank-route
 	$(STAGE) $(BANK_DIR)/eco.stamp $(BANK_DIR)/final.stamp flow/common/eco.tcl flow/common/sram_band.tcl \
 	    $(BANK_CONFIG) flow/atc_bank/eco.mk \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=bank ECO_CLOCK_UPSIZE=$(BANK_ECO_CLOCK_UPSIZE)
+ifeq ($(BANK_VT_SWAP),1)
+	$(STAGE) $(BANK_DIR)/swap.stamp $(BANK_DIR)/eco.stamp flow/common/vt_swap.tcl flow/atc_bank/swap.mk \
+	    -- $(MAKE) --no-print-directory -f mk/flow.mk bank-swap-run
+endif
 	for kind in odb gds v sdc spef; do \
-	    cp $(BANK_DIR)/results/asap7/atc_bank/eco/6_final.$$kind $(BANK_DIR)/final.$$kind; \
+	    cp $(BANK_FINAL_RESULTS)/6_final.$$kind $(BANK_DIR)/final.$$kind; \
 	done
+
+# Threshold swaps on the paths that still miss after the ECO, as on the top
+# (flow/common/vt_swap.tcl), with the margins of flow/atc_bank/swap.mk
+BANK_ECO_RESULTS := $(BANK_DIR)/results/asap7/atc_bank/eco
+BANK_SWAP        := $(BANK_DIR)/results/asap7/atc_bank/swap
+BANK_FINAL_RESULTS = $(if $(filter 1,$(BANK_VT_SWAP)),$(BANK_SWAP),$(BANK_ECO_RESULTS))
+
+.PHONY: bank-swap-run
+bank-swap-run:
+	mkdir -p $(BANK_SWAP)
+	cp $(BANK_ECO_RESULTS)/6_final.odb $(BANK_SWAP)/7_eco.odb
+	cp $(BANK_ECO_RESULTS)/6_final.sdc $(BANK_SWAP)/7_eco.sdc
+	$(BANK_FLOW) FLOW_VARIANT=swap run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl \
+	    RUN_LOG_NAME_STEM=8_swap SWAP_SPEF=$(CURDIR)/$(BANK_ECO_RESULTS)/6_final.spef \
+	    SWAP_SETUP_MARGIN=$(BANK_SWAP_SETUP_MARGIN) SWAP_HOLD_MARGIN=$(BANK_SWAP_HOLD_MARGIN)
+	cp $(BANK_ECO_RESULTS)/6_final.sdc $(BANK_SWAP)/6_1_fill.sdc
+	cp $(BANK_ECO_RESULTS)/6_final.sdc $(BANK_SWAP)/6_final.sdc
+	$(BANK_FLOW) FLOW_VARIANT=swap do-6_report do-gds
 
 # CI stops after global placement and holds the result to the checks, the
 # floorplan check and the early sign-off run included. The timer's 'not found'
@@ -170,7 +192,7 @@ TOP_ECO     := 1
 # Its routes take most of its time, and nothing else runs beside it in make
 # signoff, so it has threads of its own.
 TOP_ECO_CORES := 12
-# The threshold swaps after the ECO (flow/atc_top/vt_swap.tcl). The
+# The threshold swaps after the ECO (flow/common/vt_swap.tcl). The
 # incremental global route around them takes the detailed wires off the nets
 # of the swapped cells (856 nets in atc_top-route-15, which the sign-off of
 # that run found without parasitics), and routing only those nets stopped on
@@ -247,7 +269,7 @@ ifeq ($(TOP_ECO),1)
 	    flow/common/hold_bulk.tcl flow/common/sram_band.tcl \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=top ECO_CORES=$(TOP_ECO_CORES)
 ifeq ($(TOP_VT_SWAP),1)
-	$(STAGE) $(TOP_DIR)/swap.stamp $(TOP_DIR)/eco.stamp flow/atc_top/vt_swap.tcl flow/atc_top/eco.mk \
+	$(STAGE) $(TOP_DIR)/swap.stamp $(TOP_DIR)/eco.stamp flow/common/vt_swap.tcl flow/atc_top/eco.mk \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk top-swap-run ECO_CORES=$(TOP_ECO_CORES)
 endif
 endif
@@ -256,7 +278,7 @@ endif
 	done
 
 # Faster threshold flavours on the paths that still miss after the ECO's
-# route, with no new route (flow/atc_top/vt_swap.tcl), then the final report
+# route, with no new route (flow/common/vt_swap.tcl), then the final report
 # and GDS of the result as the variant 'swap'
 TOP_ECO_RESULTS := $(TOP_DIR)/results/asap7/atc_top/eco
 TOP_SWAP        := $(TOP_DIR)/results/asap7/atc_top/swap
@@ -268,7 +290,7 @@ top-swap-run:
 	mkdir -p $(TOP_SWAP)
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_SWAP)/7_eco.odb
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_SWAP)/7_eco.sdc
-	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=swap run RUN_SCRIPT=$(CURDIR)/flow/atc_top/vt_swap.tcl \
+	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=swap run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl \
 	    RUN_LOG_NAME_STEM=8_swap SWAP_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.spef
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_SWAP)/6_1_fill.sdc
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_SWAP)/6_final.sdc

@@ -29,7 +29,7 @@ export ECO_ROUNDS       = 1
 # on that database, the resizer stopped after 15 minutes with GRT-0703 (no
 # route segment at a pin position) while it was buffering for setup
 # (atc_top-route-14). That gap is covered after the route instead, by the
-# threshold swaps of flow/atc_top/vt_swap.tcl, which work to their own
+# threshold swaps of flow/common/vt_swap.tcl, which work to their own
 # margin on the extraction of the routed result, and give swapped cells on
 # paths with less than SWAP_HOLD_MARGIN of hold their old masters back.
 # Hold, slew and capacitance keep the bank's margins.

@@ -1,5 +1,5 @@
 # ==============================================================================
-# vt_swap.tcl: faster threshold flavours on the routed top
+# vt_swap.tcl: faster threshold flavours on a routed level
 # ==============================================================================
 
 # Run through the flow's make target 'run' (FLOW_VARIANT=swap) on the ECO's
@@ -82,23 +82,26 @@ set hold_margin [expr {$::env(SWAP_HOLD_MARGIN) * 1e-12}]
 # pins for the repair alone; a pin's uncertainty replaces the clock's, which
 # is read from the SDC here (the timer gives a clock's uncertainty no
 # property).
+# The bank itself runs the script without SWAP_BANK_MARGIN.
 set bank_clock_pins {}
-foreach cell [get_cells -filter "ref_name == atc_bank"] {
-    lappend bank_clock_pins [get_pins "[get_full_name $cell]/clk"]
+if {[info exists ::env(SWAP_BANK_MARGIN)]} {
+    foreach cell [get_cells -filter "ref_name == atc_bank"] {
+        lappend bank_clock_pins [get_pins "[get_full_name $cell]/clk"]
+    }
+    if {[llength $bank_clock_pins] != 8} {
+        error "vt_swap: [llength $bank_clock_pins] partition clock pins found, not 8"
+    }
+    set channel [open [file join $::env(RESULTS_DIR) 7_eco.sdc]]
+    set matches [regexp -all -inline -line {^set_clock_uncertainty -setup ([0-9.]+) (?:clk|\{clk\}|\[get_clocks \{?clk\}?\])$} [read $channel]]
+    close $channel
+    if {[llength $matches] != 2} {
+        error "vt_swap: [expr {[llength $matches] / 2}] setup uncertainties of clk in 7_eco.sdc, not one"
+    }
+    set clock_uncertainty [lindex $matches 1]
+    set bank_uncertainty [expr {$clock_uncertainty + $::env(SWAP_BANK_MARGIN)}]
+    puts "Swap: setup uncertainty $bank_uncertainty ps on the partitions' clock pins (clock $clock_uncertainty ps)"
+    set_clock_uncertainty -setup $bank_uncertainty $bank_clock_pins
 }
-if {[llength $bank_clock_pins] != 8} {
-    error "vt_swap: [llength $bank_clock_pins] partition clock pins found, not 8"
-}
-set channel [open [file join $::env(RESULTS_DIR) 7_eco.sdc]]
-set matches [regexp -all -inline -line {^set_clock_uncertainty -setup ([0-9.]+) (?:clk|\{clk\}|\[get_clocks \{?clk\}?\])$} [read $channel]]
-close $channel
-if {[llength $matches] != 2} {
-    error "vt_swap: [expr {[llength $matches] / 2}] setup uncertainties of clk in 7_eco.sdc, not one"
-}
-set clock_uncertainty [lindex $matches 1]
-set bank_uncertainty [expr {$clock_uncertainty + $::env(SWAP_BANK_MARGIN)}]
-puts "Swap: setup uncertainty $bank_uncertainty ps on the partitions' clock pins (clock $clock_uncertainty ps)"
-set_clock_uncertainty -setup $bank_uncertainty $bank_clock_pins
 
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
@@ -147,8 +150,10 @@ for {set round 1} {$round <= 10} {incr round} {
     }
     report_swap "hold round $round, [dict size $revert] cells back to their masters"
 }
-unset_clock_uncertainty -setup $bank_clock_pins
-report_swap "with the clock's uncertainty on the partitions' pins"
+if {[llength $bank_clock_pins]} {
+    unset_clock_uncertainty -setup $bank_clock_pins
+    report_swap "with the clock's uncertainty on the partitions' pins"
+}
 global_route -end_incremental -allow_congestion
 
 # Routes of the swapped cells' nets
