@@ -60,7 +60,8 @@ bank-final: bank-route
 	$(STAGE) $(BANK_DIR)/final.stamp $(BANK_DIR)/route.stamp -- $(BANK_FLOW) do-finish do-gds
 	$(STAGE) $(BANK_DIR)/eco.stamp $(BANK_DIR)/final.stamp flow/common/eco.tcl flow/common/sram_band.tcl \
 	    $(BANK_CONFIG) flow/atc_bank/eco.mk \
-	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=bank ECO_CLOCK_UPSIZE=$(BANK_ECO_CLOCK_UPSIZE)
+	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=bank ECO_CLOCK_UPSIZE=$(BANK_ECO_CLOCK_UPSIZE) \
+	        ECO_ROUNDS=$(BANK_ECO_ROUNDS)
 ifeq ($(BANK_VT_SWAP),1)
 	$(STAGE) $(BANK_DIR)/swap.stamp $(BANK_DIR)/eco.stamp flow/common/vt_swap.tcl flow/atc_bank/swap.mk \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk bank-swap-run
@@ -170,7 +171,7 @@ views-written:
 eco:
 	$(LEVEL_FLOW) $(if $(ECO_CORES),NUM_CORES=$(ECO_CORES)) run RUN_SCRIPT=$(CURDIR)/$(LEVEL_ECO) \
 	    RUN_LOG_NAME_STEM=7_eco ECO_SPEF=$(CURDIR)/$(LEVEL_RESULTS)/6_final.spef \
-	    $(if $(ECO_CLOCK_UPSIZE),ECO_CLOCK_UPSIZE=$(ECO_CLOCK_UPSIZE))
+	    $(if $(ECO_CLOCK_UPSIZE),ECO_CLOCK_UPSIZE=$(ECO_CLOCK_UPSIZE)) $(if $(ECO_ROUNDS),ECO_ROUNDS=$(ECO_ROUNDS))
 	mkdir -p $(LEVEL_RESULTS)/../eco
 	cp $(LEVEL_RESULTS)/7_eco.odb $(LEVEL_RESULTS)/../eco/6_1_fill.odb
 	cp $(LEVEL_RESULTS)/6_final.sdc $(LEVEL_RESULTS)/../eco/6_1_fill.sdc
