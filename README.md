@@ -16,6 +16,48 @@ the spine logic around them.
 The placed top is pictured in `runs/atc_top-place.png`, the routed bank
 (atc_bank-route-9) in `runs/atc_bank-route.png`.
 
+## Status
+
+The RTL of this commit has not been laid out to the end or signed off. It
+repairs the RTL of the layouts described below in five ways (commits
+a5406b4, f29aba8 and 2350cee):
+
+* A stored translation is held for every lookup of its link that waits in
+  its set when the completion is stored, so no miss of that link takes the
+  way before they have replayed (specification 5.7).
+* A translation request counts as sent only once it is on `atsreq`, so a
+  completion that arrives while the request still waits for an `np` credit
+  is dropped and counted.
+* `INJECT` commands wait in the register block per bank, and a second write
+  no longer replaces a command that its bank has not taken.
+* The inbound, fill queue and ATS request credit loops run at the rates of
+  specification section 4 (0.8 completions a cycle for a link, one fill
+  every two cycles to a bank with three fill queue entries, one request of a
+  link every 6 cycles from each bank).
+* With six banks, the bank index is independent of the set index.
+
+Each repair has a test in the testbench that fails on the RTL before it
+(commits 7352169, 91295cd and 10593c8), and the protocol models follow the
+repaired bank (commit 0ef36ad). The testbench, coverage (100% of lines and
+branches at both levels), the mutants and CI pass on this commit's RTL.
+
+A new layout of both levels from an empty build folder was started with
+`make signoff` at commit 2350cee (`runs/atc_bank-route-13.rst`). The bank
+routed with setup at -44.0 ps at SS on its extraction, on paths that the
+repairs added to the slot table's queries. Its ECO then went wrong twice:
+with clock buffers upsized, one rerouted clock net clocked 134 registers
+110.7 ps late and the ECO stopped in the router, and without the upsizing
+its rounds read -95.3, -49.6 and -28.9 ps before the fourth round stopped
+inside the resizer. The bank's flow now makes three ECO rounds and gives
+the rest of the setup to the threshold swaps that close the top (commits
+697607a, bf06bc7 and 5ea1e21). That ECO was running when this
+commit was written, so neither level of the repaired RTL is routed clean or
+signed off, and the top has not been laid out with it. The register port's
+row of the bus plan (-2,205.0 ps) is a fault of the flat timing script,
+mended at commit b3f4ef2 and not yet run on a layout.
+
+## Layouts of the RTL before the repairs
+
 Both levels pass their sign-off, and flat timing of the two levels closes,
 on the layouts of atc_bank-route-12 (commit 3dffdc2) and atc_top-route-17
 (commit 7990926). Those layouts were built in stages over several commits on
@@ -64,14 +106,19 @@ placements, passes at SS and FF in both modes: setup +7.1 ps at SS, hold
 confirmed. Scan shift (22 of 22 chains), the four-state check of the final
 netlists, the layout check and the drop split (2.37%) pass. The table gives
 each target of the specification against the measured figure and the run
-and commit behind it. The rows of `signoff/pending` are the three listed
-weaknesses of the design.
+and commit behind it. Its layout figures are those of the RTL before the
+repairs. The rows of `signoff/pending` are the four listed weaknesses of
+the design.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Hit latency, east input register to west output register | at most 11 cycles | 11 cycles (worst under sustained load 34) | bench `+test=workload` in the sign-off of atc_top-route-17 | 7990926 |
 | Sustained hits per cycle, four links offering every cycle | at least 3.6 | 3.674 over 10,000 cycles (standard error 0.008; 3.666 over 5,000,000 cycles before the stations, atc_top-bench-1) | bench `+test=workload` in the sign-off of atc_top-route-17 | 7990926 |
 | Page-run hits per cycle (reported, no target) | none | 1.821 | bench `+test=workload` in the sign-off of atc_top-route-17 | 7990926 |
+| Sustained hits per cycle with six banks, workload of Interface Specification 9.2 | at least 3.3 | 3.374, 3.346 and 3.378 at seeds 1 to 3 | `make bench-six` | 91295cd |
+| Completions a cycle on one link, controller timed as specification 4.1 | 0.8 | 0.800 | bench `+test=credits` (cpl_rate) | 91295cd |
+| Fills a cycle to one bank | 0.5 | 0.500 from one link, 0.497 from four | bench `+test=credits` (fill_rate) | 91295cd |
+| Translation requests of one link from one bank | one every 6 cycles | 6.0 cycles apart (at most 7 with two links in the bank) | bench `+test=credits` (ats_spacing) | 91295cd |
 | Top global-route overflow | 0 | 0 (M3 to M5 at 0.15 and M6 and M7 at 0.05 of their tracks held back, against the platform's 0.25, specification 11.1) | atc_top-route-16 | e98723c |
 | Top setup and hold WNS after the tree, placement estimates, after repair | 0 | +3.9 ps at SS (repaired to a 20 ps margin), -3.0 ps at FF | atc_top-route-16 | e98723c |
 | Top setup and hold WNS on the global route | 0 | -11.9 ps at SS before the repair there and +20.2 ps after it; hold -12.6 ps at FF (repaired by the ECO) | atc_top-route-16 | e98723c |
@@ -81,14 +128,14 @@ weaknesses of the design.
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-17 | 7990926 |
 | Bank utilization | 52% | 53.9% routed | atc_bank-route-12 | 3dffdc2 |
 | SLVT share per level | at most 25% | bank 11.4%, top 11.8% routed (layout check) | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20; bank 26 of 30, 16 of 20 | sign-off of atc_top-route-17 and atc_bank-route-12 | 7990926, 3dffdc2 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20 on the repaired RTL; bank 26 of 30, 16 of 20 (atc_bank-route-12) | `make test` (ci-time-4) and the sign-off of atc_bank-route-12 | bf06bc7, 3dffdc2 |
 | Bank setup and hold, routed, SS and FF | 0 | +1.5 ps, +7.4 ps | atc_bank-route-12 | 3dffdc2 |
 | Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over (clock slew 28.3 ps) | atc_bank-route-12 | 3dffdc2 |
 | Bank static drop | 1% | 0.86% | atc_bank-route-12 | 3dffdc2 |
 | Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-17 and atc_bank-route-12 | 7990926, 3dffdc2 |
 | Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
 | Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top 454.0 mW with its eight banks (419.0 mW in the banks) | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
-| CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a; 1,090 s on 64b0921 beside the top's flow in another build folder | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a, 64b0921 |
+| CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a; 1,090 s on 64b0921 beside the top's flow in another build folder ; 1,567 s on 91295cd beside the bank's detailed route (ci-time-3); 1,195 s on bf06bc7 beside the bank's ECO (ci-time-4) | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a, 64b0921, 91295cd, bf06bc7 |
 | Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank SIGNOFF PASS (29 checks); top SIGNOFF PASS (29 checks); flat timing passes in all eight placements at SS and FF in both modes (setup +7.1 ps at SS, hold +2.1 ps at FF); scan shift (22 of 22 chains), the layout check, the four-state check of the final netlists and the drop split pass; not yet from one `make signoff` in an empty build folder | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
 
 Cell counts: the routed bank has 24,601 cells (atc_bank-route-12). Sign-off
@@ -130,10 +177,10 @@ models; `make model` installs it when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that `.ci/run` calls, about 19 minutes on 8 cores: lint, the testbench on RTL at both levels (`signoff run --only lock,design,bench`), coverage at both levels, mutants of the top, the four-state check of the RTL and its self-test, the bank's flow through global placement with its supply, macro and constraint check and the floorplan and scan check, and `signoff run --early` on the bank's global placement and on the synthesized top; they run in three lanes (mutants on 6 cores, the flow on one, the simulations on one) (run ci-time-1) |
-| `make model` | the Murphi models of the protocol and of the bank pipeline |
+| `make test` | the landing checks that `.ci/run` calls, about 19 minutes on 8 cores when the machine is otherwise idle: lint, the testbench on RTL at both levels (`signoff run --only lock,design,bench`), the six-bank workload (`make bench-six`), coverage at both levels, mutants of the top, the four-state check of the RTL and its self-test, the bank's flow through global placement with its supply, macro and constraint check and the floorplan and scan check, and `signoff run --early` on the bank's global placement and on the synthesized top; they run in three lanes (mutants on 6 cores, the flow on one, the simulations on one) (run ci-time-1) |
+| `make model` | the Murphi models of the protocol and of the bank pipeline, eight configurations and twelve runs with one rule switched off (17 min 35 s at 4 threads at commit 0ef36ad) |
 | `make bank-place`, `make top-place` | the physical flow of each level to detailed placement (`make bank-gpl`: the bank to global placement, as in CI) |
-| `make signoff` | both levels through the flow to GDS (the bank with its ECO stage), the hand-off views of both levels (`make bank-views`, `make top-views`: LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the routed picture of the top (`make top-final-image`). The top's ECO stage (`TOP_ECO` in `mk/flow.mk`, settings in `flow/atc_top/eco.mk`) repairs hold and slew on the routed top and routes every signal net again, at 12 threads; its setup repair is off (GRT-0703, atc_top-route-15). Setup is repaired to a margin after the tree and on the global route, and after the ECO by the stage of threshold swaps (`TOP_VT_SWAP` in `mk/flow.mk`, `flow/atc_top/vt_swap.tcl`), which gives cells of the paths under their margin a faster flavour and routes every signal net again, at 12 threads (atc_top-route-17) |
+| `make signoff` | both levels through the flow to GDS (the bank with its ECO and threshold-swap stages, settings in `flow/atc_bank/eco.mk` and `flow/atc_bank/swap.mk`), the hand-off views of both levels (`make bank-views`, `make top-views`: LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the routed picture of the top (`make top-final-image`). The top's ECO stage (`TOP_ECO` in `mk/flow.mk`, settings in `flow/atc_top/eco.mk`) repairs hold and slew on the routed top and routes every signal net again, at 12 threads; its setup repair is off (GRT-0703, atc_top-route-15). Setup is repaired to a margin after the tree and on the global route, and after the ECO by the stage of threshold swaps (`TOP_VT_SWAP` in `mk/flow.mk`, `flow/common/vt_swap.tcl`), which gives cells of the paths under their margin a faster flavour and routes every signal net again, at 12 threads (atc_top-route-17) |
 | `make bus-plan TOP_RUN=... BANK_RUN=...` | the bus plan's route, repeater, slack and partition budget tables (`doc/generated`), from the routed top's cut report and the flat timing logs of `make flat-timing`, named by the runs that made them |
 
 `designs/*.json` are written by `scripts/design_json.py`.
