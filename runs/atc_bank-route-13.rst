@@ -80,13 +80,25 @@ taken setup from +1.5 to +57.4 ps. The bank now runs them after its ECO
 (``BANK_VT_SWAP``, flow/atc_bank/swap.mk), with a setup margin of 10 ps
 and a hold margin of 6 ps.
 
-Not run yet
------------
+Three rounds and swaps (commit 5ea1e21)
+---------------------------------------
 
-``make signoff`` was started again at commit 5ea1e21. Its ECO of three
-rounds, the swaps, the bank's views and every later step (the top's flow,
-both sign-off runs, flat timing, scan shift, the four-state check, the
-layout check and the drop split) had not finished when the work was
-committed, and a stop ends them. The stages before the ECO keep their
-digests, so the next ``make signoff`` in this build folder starts at the
-ECO.
+``make signoff`` was started again at commit 5ea1e21. The ECO repeated its
+first three rounds exactly (-95.3, -49.6 and -28.9 ps, hold +8.0 ps, 9 slew
+misses), ended, and wrote its stamp. The swaps then reached only part of
+their margin on the ECO's extraction::
+
+    Swap routed: setup -28.9 ps, hold 8.0 ps, 9 slew and 0 capacitance misses
+    Swap repaired: setup -16.5 ps, hold 8.0 ps, 9 slew and 0 capacitance misses
+    Swap: wires of 26019 signal nets taken off, to be routed again on their guides
+
+The paths that stay below the margin were not traced. The route of the
+swapped result, the bank's views and every later step (the top's flow, both
+sign-off runs, flat timing, scan shift, the four-state check, the layout
+check and the drop split) had not finished when the work was committed,
+and a stop ends them. The bank is therefore not closed on the repaired RTL:
+the swaps cannot recover the new paths, and the nine slew misses that the
+ECO leaves are outside their reach. The paths that the repairs added (the
+decode of ``u_compare.s1_slot`` into 64 slot queries, and the fill's
+owner way into every slot's ``slot_way``) call for a mend at their cause in
+the RTL, for example a registered one-hot of the replaying slot.

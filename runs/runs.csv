@@ -80,6 +80,7 @@ release-1,2026-12-26,282b016,both,"make signoff stages from an empty build folde
 atc_top-diag-2,2026-12-27,e98723c,atc_top,"replay of the tree stage on atc_top-route-15's placement: clock_tree_synthesis leaves one clock gate's CLK open (106 of 107 pins on the leaves); the stage now hangs open sinks on their tree and checks every clock pin; write_timing_model gives the same views with and without derates",-,-,-,-,-,-,-
 atc_top-route-16,2026-12-27,e98723c,atc_top,"from the tree stage on atc_top-route-15's placement: open sink hung on its leaf; setup repair to 20 ps (40 ps into the partitions) after the tree and on the global route (+20.2 ps there, 0 overflow); routed clean; ECO (hold and slew, full reroute) clean; extracted setup -17.9 ps, hold -3.9 ps; sign-off setup -17.9 ps at SS on 6 endpoints, hold +0.1 ps at FF; swap trial with a route of swapped nets stopped on DRT-1231",-0.0179,-0.046,0.0001,0,0,-,-
 atc_top-route-17,2026-12-27,7990926,atc_top,"threshold swaps after atc_top-route-16's ECO: 165 cells to SLVT with 20 ps more margin into the partitions, every signal net routed again clean; SIGNOFF PASS (29 checks, 5,416 s); setup +13.1 ps at SS, hold +0.8 ps at FF; flat timing passes (+7.1 ps, +2.1 ps); scan shift, four-state check, layout check and drop split pass",0.0131,0.000,0.0008,0,0,14695,88363
-atc_bank-route-13,2026-12-27,2350cee,atc_bank,"bank of the repaired RTL from an empty build folder: routed setup -44.0 ps (slot table queries, readers' way), hold +3.7 ps, 65 slew misses; ECO with clock buffers upsized: a rerouted clock net (19.4 to 34.6 fF) clocked 134 registers 110.7 ps late, rounds -152.3 and -82.1 ps, signal 11 in pin access in round 3; without upsizing (697607a): -95.3, -49.6, -28.9 ps, signal 11 in repair_timing in round 4; three rounds and threshold swaps after them (5ea1e21, bf06bc7) running at landing",-0.0289,-,0.0080,0,-,-,-
+atc_bank-route-13,2026-12-27,2350cee,atc_bank,"bank of the repaired RTL from an empty build folder: routed setup -44.0 ps (slot table queries, readers' way), hold +3.7 ps, 65 slew misses; ECO with clock buffers upsized: a rerouted clock net (19.4 to 34.6 fF) clocked 134 registers 110.7 ps late, rounds -152.3 and -82.1 ps, signal 11 in pin access in round 3; without upsizing (697607a): -95.3, -49.6, -28.9 ps, signal 11 in repair_timing in round 4; three rounds (5ea1e21) repeat -28.9 ps with 9 slew misses; threshold swaps (bf06bc7) reach -16.5 ps before their route; not closed, route of the swaps stopped by the stop",-0.0165,-,0.0080,0,-,-,-
 ci-time-3,2026-12-27,91295cd,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the bank's detailed route: 1,567 s; mutants 27 of 30 and 17 of 20",-,-,-,-,-,-,-
 ci-time-4,2026-12-28,bf06bc7,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the bank's ECO: 1,195 s; mutants 27 of 30 and 19 of 20; six banks 3.374, 3.346 and 3.378 hits a cycle",-,-,-,-,-,-,-
+ci-time-5,2026-12-28,c06c5c8,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the bank's ECO: 1,256 s",-,-,-,-,-,-,-
