@@ -109,7 +109,8 @@ netlists, the layout check and the drop split (2.37%) pass. The table gives
 each target of the specification against the measured figure and the run
 and commit behind it. Its layout figures are those of the RTL before the
 repairs. The rows of `signoff/pending` are the four listed weaknesses of
-the design.
+the design, the bank of the repaired RTL that does not close yet, and the
+bus plan's register row that awaits a flat timing run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
