@@ -166,6 +166,9 @@ module atc_bank
     logic [1:0]                          s2_link;
     logic [7:0]                          s2_set;
     logic [5:0]                          s2_slot;
+    logic [1:0]                          s2_own_way;
+    logic [1:0]                          s2_owner_way;
+    logic                                s2_owner_filled;
     logic [3:0]                          s2_alloc;
     logic [ATSCPL_W-1:0]                 s2_payload;
     logic [NUM_WAYS-1:0][TAG_W-1:0]      s2_tag;
@@ -494,6 +497,9 @@ module atc_bank
         .s2_link           (s2_link),
         .s2_set            (s2_set),
         .s2_slot           (s2_slot),
+        .s2_own_way        (s2_own_way),
+        .s2_owner_way      (s2_owner_way),
+        .s2_owner_filled   (s2_owner_filled),
         .s2_alloc          (s2_alloc),
         .s2_payload        (s2_payload),
         .s2_tag            (s2_tag),
@@ -534,6 +540,9 @@ module atc_bank
         .s2_link             (s2_link),
         .s2_set              (s2_set),
         .s2_slot             (s2_slot),
+        .s2_own_way          (s2_own_way),
+        .s2_owner_way        (s2_owner_way),
+        .s2_owner_filled     (s2_owner_filled),
         .s2_alloc            (s2_alloc),
         .s2_payload          (s2_payload),
         .s2_tag              (s2_tag),

@@ -55,6 +55,9 @@ module atc_bank_compare
     output logic [1:0]                          s2_link,
     output logic [7:0]                          s2_set,
     output logic [5:0]                          s2_slot,
+    output logic [1:0]                          s2_own_way,
+    output logic [1:0]                          s2_owner_way,
+    output logic                                s2_owner_filled,
     output logic [3:0]                          s2_alloc,
     output logic [ATSCPL_W-1:0]                 s2_payload,
     output logic [NUM_WAYS-1:0][TAG_W-1:0]      s2_tag,
@@ -87,8 +90,11 @@ module atc_bank_compare
     logic                 s1_walk_last;
     logic [1:0]           s1_link;
     logic [5:0]           s1_slot;
-    logic [ATSCPL_W-1:0]  s1_payload;
-    logic                 s1_payload_clk;
+    logic [NUM_SLOTS-1:0] s1_slot_hot;
+    logic [LOOKUP_W-1:0]  s1_lookup_data;
+    logic [ATSCPL_W-1:0]  s1_fill_data;
+    logic                 s1_lookup_clk;
+    logic                 s1_fill_clk;
     logic                 issue_any;
 
     assign issue_any = issue_lookup || issue_fill || issue_replay || issue_walk;
@@ -106,6 +112,7 @@ module atc_bank_compare
             s1_link         <= '0;
             s1_set          <= '0;
             s1_slot         <= '0;
+            s1_slot_hot     <= '0;
         end else begin
             s1_valid        <= issue_any;
             s1_lookup       <= issue_lookup;
@@ -117,6 +124,7 @@ module atc_bank_compare
             s1_responder    <= issue_responder;
             s1_set          <= issue_set;
             s1_slot         <= replay_slot;
+            s1_slot_hot     <= NUM_SLOTS'(1) << replay_slot;
             if (issue_lookup) begin
                 s1_link <= lookup_link;
             end else if (issue_replay) begin
@@ -127,15 +135,29 @@ module atc_bank_compare
         end
     end
 
-    atc_clock_gate u_s1_gate (
+    // A lookup and a completion have payload registers of their own, so that
+    // the choice between them is made by the registered op kind in the read
+    // stage and not by the issue decision
+    atc_clock_gate u_s1_lookup_gate (
         .clk         (clk),
-        .enable      (issue_lookup || issue_fill),
+        .enable      (issue_lookup),
         .test_enable (test_enable),
-        .gated_clk   (s1_payload_clk)
+        .gated_clk   (s1_lookup_clk)
     );
 
-    always_ff @(posedge s1_payload_clk) begin
-        s1_payload <= issue_lookup ? ATSCPL_W'(lookup_data) : fill_data;
+    always_ff @(posedge s1_lookup_clk) begin
+        s1_lookup_data <= lookup_data;
+    end
+
+    atc_clock_gate u_s1_fill_gate (
+        .clk         (clk),
+        .enable      (issue_fill),
+        .test_enable (test_enable),
+        .gated_clk   (s1_fill_clk)
+    );
+
+    always_ff @(posedge s1_fill_clk) begin
+        s1_fill_data <= fill_data;
     end
 
     // ------------------------------------------------------------------------
@@ -149,7 +171,7 @@ module atc_bank_compare
     logic                    compare_exec;
 
     assign s1_from_wait   = s1_replay || s1_error_replay || s1_fill;
-    assign compare_lookup = s1_from_wait ? wait_read : s1_payload[LOOKUP_W-1:0];
+    assign compare_lookup = s1_from_wait ? wait_read : s1_lookup_data;
     assign compare_fields = tag_fields(lookup_key(s1_link, compare_lookup));
     assign compare_write  = compare_lookup[LK_WRITE];
     assign compare_exec   = compare_lookup[LK_EXEC];
@@ -157,7 +179,7 @@ module atc_bank_compare
     // A completion must answer its owner's own request
     logic fill_key_match;
 
-    assign fill_key_match = (lookup_key(s1_link, wait_read) == completion_key(s1_link, s1_payload));
+    assign fill_key_match = (lookup_key(s1_link, wait_read) == completion_key(s1_link, s1_fill_data));
 
     // ------------------------------------------------------------------------
     // Ways
@@ -247,7 +269,7 @@ module atc_bank_compare
     // A replay leaves its own slot out of the readers and out of the link's
     // holders, so the last reader of a way sees the way free
     for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_here
-        assign replay_self[slot] = s1_replay && (s1_slot == 6'(slot));
+        assign replay_self[slot] = s1_replay && s1_slot_hot[slot];
         assign slot_here[slot]   = slot_valid[slot] && (slot_set[slot] == s1_set);
         assign owner_here[slot]  = slot_here[slot] && slot_owner[slot];
         assign reader_here[slot] = slot_here[slot] && !slot_owner[slot] && slot_filled[slot]
@@ -275,8 +297,34 @@ module atc_bank_compare
     logic own_filled;
     logic own_reader;
 
-    assign own_filled = s1_replay && slot_owner[s1_slot] && slot_filled[s1_slot];
-    assign own_reader = s1_replay && !slot_owner[s1_slot] && slot_filled[s1_slot];
+    assign own_filled = |(replay_self & slot_owner & slot_filled);
+    assign own_reader = |(replay_self & ~slot_owner & slot_filled);
+
+    // The way of the replaying slot, and the way and filled flag of the link's
+    // owner in the set.
+    // Only an op of the set changes these slots' ways, and none is issued
+    // while this one is in the read or compare stage, so the compare register
+    // holds the ways that the slot table gives in the compare stage. A link
+    // has at most one owner in a set (protocol model invariant "at most one
+    // owner per link and set").
+    logic [1:0] own_way;
+    logic [1:0] owner_way;
+    logic       owner_filled;
+
+    always_comb begin
+        own_way      = '0;
+        owner_way    = '0;
+        owner_filled = 1'b0;
+        for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+            own_way = own_way | (s1_slot_hot[slot] ? slot_way[slot] : 2'd0);
+        end
+        for (int index = 0; index < SLOTS_PER_LINK; index++) begin
+            owner_way    = owner_way
+                         | (link_owner[index] ? slot_way[s1_link*SLOTS_PER_LINK + index] : 2'd0);
+            owner_filled = owner_filled
+                         | (link_owner[index] && slot_filled[s1_link*SLOTS_PER_LINK + index]);
+        end
+    end
 
     always_comb begin
         for (int index = 0; index < SLOTS_PER_LINK; index++) begin
@@ -333,6 +381,9 @@ module atc_bank_compare
             s2_link           <= '0;
             s2_set            <= '0;
             s2_slot           <= '0;
+            s2_own_way        <= '0;
+            s2_owner_way      <= '0;
+            s2_owner_filled   <= 1'b0;
             s2_alloc          <= '0;
             s2_parity_error   <= '0;
             s2_state_valid    <= '0;
@@ -362,6 +413,9 @@ module atc_bank_compare
             s2_link           <= s1_link;
             s2_set            <= s1_set;
             s2_slot           <= s1_slot;
+            s2_own_way        <= own_way;
+            s2_owner_way      <= owner_way;
+            s2_owner_filled   <= owner_filled;
             s2_alloc          <= alloc;
             s2_parity_error   <= way_parity_error;
             s2_state_valid    <= way_state_valid;
@@ -390,7 +444,9 @@ module atc_bank_compare
     );
 
     always_ff @(posedge s2_data_clk) begin
-        s2_payload  <= (s1_replay || s1_error_replay) ? ATSCPL_W'(wait_read) : s1_payload;
+        s2_payload  <= (s1_replay || s1_error_replay) ? ATSCPL_W'(wait_read)
+                     : s1_fill                       ? s1_fill_data
+                                                     : ATSCPL_W'(s1_lookup_data);
         s2_tag      <= way_tag;
         s2_xlat     <= way_xlat;
         s2_syndrome <= way_syndrome;

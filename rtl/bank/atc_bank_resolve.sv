@@ -22,6 +22,9 @@ module atc_bank_resolve
     input  logic [1:0]                          s2_link,
     input  logic [7:0]                          s2_set,
     input  logic [5:0]                          s2_slot,
+    input  logic [1:0]                          s2_own_way,
+    input  logic [1:0]                          s2_owner_way,
+    input  logic                                s2_owner_filled,
     input  logic [3:0]                          s2_alloc,
     input  logic [ATSCPL_W-1:0]                 s2_payload,
     input  logic [NUM_WAYS-1:0][TAG_W-1:0]      s2_tag,
@@ -220,7 +223,7 @@ module atc_bank_resolve
 
     always_comb begin
         own_way = '0;
-        own_way[slot_way[s2_slot]] = 1'b1;
+        own_way[s2_own_way] = 1'b1;
     end
 
     atc_bank_encode #(
@@ -271,12 +274,24 @@ module atc_bank_resolve
 
     assign owner_exists    = |s2_owner_match;
     assign owner_slot      = {s2_link, owner_index};
-    assign owner_way       = slot_way[owner_slot];
-    assign owner_filled    = slot_filled[owner_slot];
-    assign owner_sent      = slot_sent[owner_slot];
-    assign owner_stale     = slot_stale[owner_slot];
-    assign owner_ask_write = slot_ask_write[owner_slot];
-    assign owner_ask_exec  = slot_ask_exec[owner_slot];
+    assign owner_way       = s2_owner_way;
+    assign owner_filled    = s2_owner_filled;
+
+    // The owner's other flags, read in this stage since a request's departure
+    // and a walk's start change sent and stale in any cycle, from the one
+    // owner of the link in the set
+    always_comb begin
+        owner_sent      = 1'b0;
+        owner_stale     = 1'b0;
+        owner_ask_write = 1'b0;
+        owner_ask_exec  = 1'b0;
+        for (int index = 0; index < SLOTS_PER_LINK; index++) begin
+            owner_sent      = owner_sent      | (s2_owner_match[index] && slot_sent[s2_link*SLOTS_PER_LINK + index]);
+            owner_stale     = owner_stale     | (s2_owner_match[index] && slot_stale[s2_link*SLOTS_PER_LINK + index]);
+            owner_ask_write = owner_ask_write | (s2_owner_match[index] && slot_ask_write[s2_link*SLOTS_PER_LINK + index]);
+            owner_ask_exec  = owner_ask_exec  | (s2_owner_match[index] && slot_ask_exec[s2_link*SLOTS_PER_LINK + index]);
+        end
+    end
 
     // The read stage compared the completion with the owner's parked lookup,
     // not with the tag, which may carry a parity error
