@@ -169,6 +169,10 @@ module atc_bank
     logic [1:0]                          s2_own_way;
     logic [1:0]                          s2_owner_way;
     logic                                s2_owner_filled;
+    logic                                s2_owner_sent;
+    logic                                s2_owner_stale;
+    logic                                s2_owner_ask_write;
+    logic                                s2_owner_ask_exec;
     logic [3:0]                          s2_alloc;
     logic [ATSCPL_W-1:0]                 s2_payload;
     logic [NUM_WAYS-1:0][TAG_W-1:0]      s2_tag;
@@ -208,7 +212,8 @@ module atc_bank
     logic                                wake_valid;
     logic                                wake_error;
     logic                                owner_filled_valid;
-    logic [NUM_SLOTS-1:0]                release_mask;
+    logic [NUM_SLOTS-1:0]                release_owners;
+    logic [NUM_WAYS-1:0]                 release_ways;
     logic                                owner_clear_valid;
     logic                                owner_discard_valid;
     logic [5:0]                          owner_slot;
@@ -481,6 +486,14 @@ module atc_bank
         .slot_owner        (slot_owner),
         .slot_way          (slot_way),
         .slot_filled       (slot_filled),
+        .slot_sent         (slot_sent),
+        .slot_stale        (slot_stale),
+        .slot_ask_write    (slot_ask_write),
+        .slot_ask_exec     (slot_ask_exec),
+        .ats_sent_valid    (ats_sent_valid),
+        .ats_sent_slot     (ats_sent_slot),
+        .walk_start        (walk_start),
+        .walk_link         (fill_link),
         .s1_valid          (s1_valid),
         .s1_set            (s1_set),
         .s1_responder      (s1_responder),
@@ -500,6 +513,10 @@ module atc_bank
         .s2_own_way        (s2_own_way),
         .s2_owner_way      (s2_owner_way),
         .s2_owner_filled   (s2_owner_filled),
+        .s2_owner_sent     (s2_owner_sent),
+        .s2_owner_stale    (s2_owner_stale),
+        .s2_owner_ask_write (s2_owner_ask_write),
+        .s2_owner_ask_exec (s2_owner_ask_exec),
         .s2_alloc          (s2_alloc),
         .s2_payload        (s2_payload),
         .s2_tag            (s2_tag),
@@ -543,6 +560,10 @@ module atc_bank
         .s2_own_way          (s2_own_way),
         .s2_owner_way        (s2_owner_way),
         .s2_owner_filled     (s2_owner_filled),
+        .s2_owner_sent       (s2_owner_sent),
+        .s2_owner_stale      (s2_owner_stale),
+        .s2_owner_ask_write  (s2_owner_ask_write),
+        .s2_owner_ask_exec   (s2_owner_ask_exec),
         .s2_alloc            (s2_alloc),
         .s2_payload          (s2_payload),
         .s2_tag              (s2_tag),
@@ -561,12 +582,7 @@ module atc_bank
         .s2_link_owns        (s2_link_owns),
         .s2_fill_key_match   (s2_fill_key_match),
         .s2_owner_match      (s2_owner_match),
-        .slot_way            (slot_way),
         .slot_filled         (slot_filled),
-        .slot_sent           (slot_sent),
-        .slot_stale          (slot_stale),
-        .slot_ask_write      (slot_ask_write),
-        .slot_ask_exec       (slot_ask_exec),
         .walk_link           (fill_link),
         .walk_function       (walk_function),
         .walk_pasid_valid    (walk_pasid_valid),
@@ -599,7 +615,8 @@ module atc_bank
         .owner_discard_valid (owner_discard_valid),
         .owner_slot          (owner_slot),
         .owner_way           (owner_way),
-        .release_mask        (release_mask),
+        .release_owners      (release_owners),
+        .release_ways        (release_ways),
         .wait_write          (wait_write),
         .wait_write_slot     (wait_write_slot),
         .wait_write_data     (wait_write_data),
@@ -641,7 +658,8 @@ module atc_bank
         .owner_discard_valid (owner_discard_valid),
         .owner_slot          (owner_slot),
         .filled_way          (owner_way),
-        .release_mask        (release_mask),
+        .release_owners      (release_owners),
+        .release_ways        (release_ways),
         .grant_valid         (grant_valid),
         .grant_link          (grant_link),
         .replay_issue        (issue_replay),

@@ -35,6 +35,16 @@ module atc_bank_compare
     input  logic [NUM_SLOTS-1:0]                slot_owner,
     input  logic [NUM_SLOTS-1:0][1:0]           slot_way,
     input  logic [NUM_SLOTS-1:0]                slot_filled,
+    input  logic [NUM_SLOTS-1:0]                slot_sent,
+    input  logic [NUM_SLOTS-1:0]                slot_stale,
+    input  logic [NUM_SLOTS-1:0]                slot_ask_write,
+    input  logic [NUM_SLOTS-1:0]                slot_ask_exec,
+
+    // Events that set a slot's sent or stale flag in any cycle
+    input  logic [NUM_LINKS-1:0]                ats_sent_valid,
+    input  logic [NUM_LINKS-1:0][3:0]           ats_sent_slot,
+    input  logic                                walk_start,
+    input  logic [1:0]                          walk_link,
 
     // Read stage
     output logic                                s1_valid,
@@ -58,6 +68,10 @@ module atc_bank_compare
     output logic [1:0]                          s2_own_way,
     output logic [1:0]                          s2_owner_way,
     output logic                                s2_owner_filled,
+    output logic                                s2_owner_sent,
+    output logic                                s2_owner_stale,
+    output logic                                s2_owner_ask_write,
+    output logic                                s2_owner_ask_exec,
     output logic [3:0]                          s2_alloc,
     output logic [ATSCPL_W-1:0]                 s2_payload,
     output logic [NUM_WAYS-1:0][TAG_W-1:0]      s2_tag,
@@ -300,31 +314,51 @@ module atc_bank_compare
     assign own_filled = |(replay_self & slot_owner & slot_filled);
     assign own_reader = |(replay_self & ~slot_owner & slot_filled);
 
-    // The way of the replaying slot, and the way and filled flag of the link's
-    // owner in the set.
-    // Only an op of the set changes these slots' ways, and none is issued
-    // while this one is in the read or compare stage, so the compare register
-    // holds the ways that the slot table gives in the compare stage. A link
-    // has at most one owner in a set (protocol model invariant "at most one
-    // owner per link and set").
+    // The way of the replaying slot, and the way and flags of the link's
+    // owner in the set, for the compare register. No other op of the set
+    // commits to a slot between this stage and the next (specification
+    // section 7), so these slots change there only when a request leaves on
+    // atsreq, which sets the owner's sent flag, or a walk of the link starts,
+    // which sets stale on a sent owner that is not filled. Both events are
+    // taken in here as the slot table takes them. A link has at most one
+    // owner in a set (protocol model invariant "at most one owner per link
+    // and set").
     logic [1:0] own_way;
     logic [1:0] owner_way;
     logic       owner_filled;
+    logic       owner_sent;
+    logic       owner_stale;
+    logic       owner_ask_write;
+    logic       owner_ask_exec;
+    logic       owner_sent_now;
+    logic       owner_stale_now;
 
     always_comb begin
-        own_way      = '0;
-        owner_way    = '0;
-        owner_filled = 1'b0;
+        own_way         = '0;
+        owner_way       = '0;
+        owner_filled    = 1'b0;
+        owner_sent      = 1'b0;
+        owner_stale     = 1'b0;
+        owner_ask_write = 1'b0;
+        owner_ask_exec  = 1'b0;
         for (int slot = 0; slot < NUM_SLOTS; slot++) begin
             own_way = own_way | (s1_slot_hot[slot] ? slot_way[slot] : 2'd0);
         end
         for (int index = 0; index < SLOTS_PER_LINK; index++) begin
-            owner_way    = owner_way
-                         | (link_owner[index] ? slot_way[s1_link*SLOTS_PER_LINK + index] : 2'd0);
-            owner_filled = owner_filled
-                         | (link_owner[index] && slot_filled[s1_link*SLOTS_PER_LINK + index]);
+            owner_way       = owner_way
+                            | (link_owner[index] ? slot_way[s1_link*SLOTS_PER_LINK + index] : 2'd0);
+            owner_filled    = owner_filled    | (link_owner[index] && slot_filled[s1_link*SLOTS_PER_LINK + index]);
+            owner_sent      = owner_sent      | (link_owner[index] && slot_sent[s1_link*SLOTS_PER_LINK + index]);
+            owner_stale     = owner_stale     | (link_owner[index] && slot_stale[s1_link*SLOTS_PER_LINK + index]);
+            owner_ask_write = owner_ask_write | (link_owner[index] && slot_ask_write[s1_link*SLOTS_PER_LINK + index]);
+            owner_ask_exec  = owner_ask_exec  | (link_owner[index] && slot_ask_exec[s1_link*SLOTS_PER_LINK + index]);
         end
     end
+
+    assign owner_sent_now  = owner_sent
+                          || (ats_sent_valid[s1_link] && link_owner[ats_sent_slot[s1_link]]);
+    assign owner_stale_now = owner_stale
+                          || (walk_start && (walk_link == s1_link) && owner_sent && !owner_filled);
 
     always_comb begin
         for (int index = 0; index < SLOTS_PER_LINK; index++) begin
@@ -384,6 +418,10 @@ module atc_bank_compare
             s2_own_way        <= '0;
             s2_owner_way      <= '0;
             s2_owner_filled   <= 1'b0;
+            s2_owner_sent     <= 1'b0;
+            s2_owner_stale    <= 1'b0;
+            s2_owner_ask_write <= 1'b0;
+            s2_owner_ask_exec <= 1'b0;
             s2_alloc          <= '0;
             s2_parity_error   <= '0;
             s2_state_valid    <= '0;
@@ -416,6 +454,10 @@ module atc_bank_compare
             s2_own_way        <= own_way;
             s2_owner_way      <= owner_way;
             s2_owner_filled   <= owner_filled;
+            s2_owner_sent     <= owner_sent_now;
+            s2_owner_stale    <= owner_stale_now;
+            s2_owner_ask_write <= owner_ask_write;
+            s2_owner_ask_exec <= owner_ask_exec;
             s2_alloc          <= alloc;
             s2_parity_error   <= way_parity_error;
             s2_state_valid    <= way_state_valid;

@@ -25,6 +25,10 @@ module atc_bank_resolve
     input  logic [1:0]                          s2_own_way,
     input  logic [1:0]                          s2_owner_way,
     input  logic                                s2_owner_filled,
+    input  logic                                s2_owner_sent,
+    input  logic                                s2_owner_stale,
+    input  logic                                s2_owner_ask_write,
+    input  logic                                s2_owner_ask_exec,
     input  logic [3:0]                          s2_alloc,
     input  logic [ATSCPL_W-1:0]                 s2_payload,
     input  logic [NUM_WAYS-1:0][TAG_W-1:0]      s2_tag,
@@ -45,12 +49,7 @@ module atc_bank_resolve
     input  logic                                s2_fill_key_match,
 
     // Owner flags
-    input  logic [NUM_SLOTS-1:0][1:0]           slot_way,
     input  logic [NUM_SLOTS-1:0]                slot_filled,
-    input  logic [NUM_SLOTS-1:0]                slot_sent,
-    input  logic [NUM_SLOTS-1:0]                slot_stale,
-    input  logic [NUM_SLOTS-1:0]                slot_ask_write,
-    input  logic [NUM_SLOTS-1:0]                slot_ask_exec,
 
     // Invalidation under walk
     input  logic [1:0]                          walk_link,
@@ -93,7 +92,8 @@ module atc_bank_resolve
     output logic                                owner_discard_valid,
     output logic [5:0]                          owner_slot,
     output logic [1:0]                          owner_way,
-    output logic [NUM_SLOTS-1:0]                release_mask,
+    output logic [NUM_SLOTS-1:0]                release_owners,
+    output logic [NUM_WAYS-1:0]                 release_ways,
 
     // Waiting file write
     output logic                                wait_write,
@@ -276,22 +276,10 @@ module atc_bank_resolve
     assign owner_slot      = {s2_link, owner_index};
     assign owner_way       = s2_owner_way;
     assign owner_filled    = s2_owner_filled;
-
-    // The owner's other flags, read in this stage since a request's departure
-    // and a walk's start change sent and stale in any cycle, from the one
-    // owner of the link in the set
-    always_comb begin
-        owner_sent      = 1'b0;
-        owner_stale     = 1'b0;
-        owner_ask_write = 1'b0;
-        owner_ask_exec  = 1'b0;
-        for (int index = 0; index < SLOTS_PER_LINK; index++) begin
-            owner_sent      = owner_sent      | (s2_owner_match[index] && slot_sent[s2_link*SLOTS_PER_LINK + index]);
-            owner_stale     = owner_stale     | (s2_owner_match[index] && slot_stale[s2_link*SLOTS_PER_LINK + index]);
-            owner_ask_write = owner_ask_write | (s2_owner_match[index] && slot_ask_write[s2_link*SLOTS_PER_LINK + index]);
-            owner_ask_exec  = owner_ask_exec  | (s2_owner_match[index] && slot_ask_exec[s2_link*SLOTS_PER_LINK + index]);
-        end
-    end
+    assign owner_sent      = s2_owner_sent;
+    assign owner_stale     = s2_owner_stale;
+    assign owner_ask_write = s2_owner_ask_write;
+    assign owner_ask_exec  = s2_owner_ask_exec;
 
     // The read stage compared the completion with the owner's parked lookup,
     // not with the tag, which may carry a parity error
@@ -339,11 +327,11 @@ module atc_bank_resolve
                                || (s2_state_valid[way] && (walk_match[way] || s2_double_error[way])));
     end
 
-    // A cleared filled way releases its owner, whose replay then asks again
-    for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_release
-        assign release_mask[slot] = s2_walk && s2_owner_here[slot] && slot_filled[slot]
-                                 && walk_clear[slot_way[slot]];
-    end
+    // A cleared filled way releases its owner, whose replay then asks again.
+    // The slot table registers the filled owners of the set and the cleared
+    // ways, and matches them there.
+    assign release_owners = s2_walk ? (s2_owner_here & slot_filled) : '0;
+    assign release_ways   = walk_clear;
 
     // ------------------------------------------------------------------------
     // Error injection

@@ -31,7 +31,8 @@ module atc_bank_slots
     input  logic [1:0]                filled_way,
 
     // Filled owners released by a walk
-    input  logic [NUM_SLOTS-1:0]      release_mask,
+    input  logic [NUM_SLOTS-1:0]      release_owners,
+    input  logic [NUM_WAYS-1:0]       release_ways,
 
     // Replay grant and issue
     input  logic                      grant_valid,
@@ -67,6 +68,8 @@ module atc_bank_slots
     logic [NUM_SLOTS-1:0]      slot_ready;
     logic [NUM_SLOTS-1:0]      slot_announced;
     logic [NUM_SLOTS-1:0]      slot_waits;
+    logic [NUM_SLOTS-1:0]      release_owners_q;
+    logic [NUM_WAYS-1:0]       release_ways_q;
     logic [NUM_SLOTS-1:0]      release_pending;
     logic [NUM_SLOTS-1:0]      grant_pick;
     logic [NUM_SLOTS-1:0]      announce_pick;
@@ -132,13 +135,22 @@ module atc_bank_slots
     // ------------------------------------------------------------------------
     // A walk that releases a filled owner also clears its way, and that write
     // keeps every op to the set out for the next cycle, so the late release is
-    // seen by the next read of the set.
+    // seen by the next read of the set. The filled owners of the walked set
+    // and the ways that the walk cleared are registered and matched here. An
+    // owner's way changes only by an op of its set, so it is the way that the
+    // walk read.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            release_pending <= '0;
+            release_owners_q <= '0;
+            release_ways_q   <= '0;
         end else begin
-            release_pending <= release_mask;
+            release_owners_q <= release_owners;
+            release_ways_q   <= release_ways;
         end
+    end
+
+    for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_release
+        assign release_pending[slot] = release_owners_q[slot] && release_ways_q[slot_way[slot]];
     end
 
     // ------------------------------------------------------------------------
