@@ -1481,4 +1481,15 @@ changes, recorded in the MASHHAD-ATC Design Review (rows C5 to C11), with
 atc_top-route-11 as the report behind the grants. The outline of both levels is given in
 section 10.3.
 
+Two later sets of RTL changes have their reasons on record. The repairs of
+sections 2.2, 4.1, 5.3, 5.4, 5.7 and 8 (commits a5406b4, f29aba8 and
+2350cee) each answer a testbench case that failed before them. The bank's
+read stage then took the replaying slot as a one-hot register, the owner's
+way and flags and the replay's way into the compare register, separate
+payload registers for lookups and completions, and the walk's release as
+registered owners and ways (commits fb0315c and 357d62d, section
+7), because the routed bank of atc_bank-route-13 missed setup on those
+paths. These are retimings: the testbench runs give the same figures before
+and after them.
+
 .. include:: protocol_models.rst
