@@ -846,10 +846,12 @@ Between an op's read stage and its compare stage no other op of its set
 commits to a slot, so the slots of the set change there only by a request
 leaving on ``atsreq`` or a walk starting, which set a slot's sent and stale
 flags. The read stage therefore takes the way of the replaying slot and the
-way and filled flag of the link's owner in the set into the compare register,
-and the compare stage reads only the sent and stale flags from the slot table.
-A link has at most one owner in a set (section 5.1), which the protocol model
-of the pipeline checks as an invariant.
+way and flags of the link's owner in the set into the compare register, with
+a departure or walk start of that cycle added as the slot table adds it. A
+link has at most one owner in a set (section 5.1), which the protocol model
+of the pipeline checks as an invariant. For the same reason a walk's release
+of filled owners (section 6.3) is registered as the owners and the cleared
+ways, and matched behind that register.
 
 Page runs pay for it. Every lookup of a page has the same key and so the same
 bank and set, and each waits for the one before it. The page-run variant of
