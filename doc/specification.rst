@@ -850,7 +850,7 @@ way and flags of the link's owner in the set into the compare register, with
 a departure or walk start of that cycle added as the slot table adds it. A
 link has at most one owner in a set (section 5.1), which the protocol model
 of the pipeline checks as an invariant. For the same reason a walk's release
-of filled owners (section 6.3) is registered as the owners and the cleared
+of filled owners (section 5.7) is registered as the owners and the cleared
 ways, and matched behind that register.
 
 Page runs pay for it. Every lookup of a page has the same key and so the same
