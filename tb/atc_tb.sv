@@ -2943,6 +2943,41 @@ module atc_tb;
         check_counters("error backlog");
     endtask
 
+    // On every link, a sent request that a walk of its link overtakes is
+    // stale: its completion is discarded and the lookup asks again. The
+    // owner's stale flag is read for the link's own slots.
+    task automatic stale_every_link();
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            page_key_t victim;
+            page_key_t other;
+            key_t      victim_key;
+            int        waited;
+
+            victim     = aim(l, (l + 1) % num_banks, -1);
+            victim_key = make_key(l, victim);
+            hosts[l].overtake = 1;
+            hosts[l].hold_key[victim_key] = 1;
+            sources[l].push(victim, 1'b0, 1'b0, 6'(l));
+            wait_requests(l, victim_key, 1, 400);
+            other      = aim(l, -1, -1);
+            other.func = victim.func ^ 8'h01;
+            invalidate(l, other, 0, 1'b0);
+            wait_invals(l, 4000, "stale on every link");
+            hosts[l].release_key(victim_key, cycle);
+            wait_requests(l, victim_key, 2, 1000);
+            waited = 0;
+            while (model.outstanding_of(victim_key) > 0 && waited < 1000) begin
+                tick(1);
+                waited++;
+            end
+            if (model.outstanding_of(victim_key) > 0)
+                bench_fail($sformatf("stale on every link: link %0d's lookup is not answered", l));
+            expect_requests(l, victim, 2, $sformatf("stale on every link: link %0d", l));
+            set_defaults();
+        end
+        wait_quiet(2000, "stale on every link drain");
+    endtask
+
     // A walk marks every sent request of its link stale, whatever its key,
     // so a host that invalidates before each answer keeps a miss waiting
     task automatic stale_progress();
@@ -3789,6 +3824,7 @@ module atc_tb;
             "inval": begin
                 test_inval();
                 stale_progress();
+                stale_every_link();
                 markers_behind_heads();
             end
             "stall": begin
@@ -3810,6 +3846,7 @@ module atc_tb;
             "replay_order":   replay_order();
             "unsent_request": unsent_request();
             "inject_pair":    inject_pair();
+            "stale_every_link": stale_every_link();
             default:    bench_fail($sformatf("unknown test %s", test_name));
         endcase
         if (saturate)
