@@ -2943,39 +2943,81 @@ module atc_tb;
         check_counters("error backlog");
     endtask
 
-    // On every link, a sent request that a walk of its link overtakes is
-    // stale: its completion is discarded and the lookup asks again. The
-    // owner's stale flag is read for the link's own slots.
-    task automatic stale_every_link();
-        for (int l = 0; l < NUM_LINKS; l++) begin
-            page_key_t victim;
-            page_key_t other;
-            key_t      victim_key;
-            int        waited;
+    // A sent request that a walk of its link overtakes is stale: its
+    // completion is discarded and the lookup asks again. The stale owner is
+    // put in each of the 16 slot indexes once, with the other slots of its
+    // link empty, so that the owner's stale flag is read from its own slot
+    // and no other. In round r, link l first sends 4r + l misses that the
+    // host answers after 100 cycles, which take the link's lower slots in
+    // the bank, then the held miss, which takes slot 4r + l; the walk starts
+    // once the others have been answered.
+    task automatic stale_every_slot();
+        page_key_t victims [NUM_LINKS];
+        page_key_t fillers [NUM_LINKS][$];
+        page_key_t other;
+        int        waited;
+        int        left;
 
-            victim     = aim(l, (l + 1) % num_banks, -1);
-            victim_key = make_key(l, victim);
-            hosts[l].overtake = 1;
-            hosts[l].hold_key[victim_key] = 1;
-            sources[l].push(victim, 1'b0, 1'b0, 6'(l));
-            wait_requests(l, victim_key, 1, 400);
-            other      = aim(l, -1, -1);
-            other.func = victim.func ^ 8'h01;
-            invalidate(l, other, 0, 1'b0);
-            wait_invals(l, 4000, "stale on every link");
-            hosts[l].release_key(victim_key, cycle);
-            wait_requests(l, victim_key, 2, 1000);
-            waited = 0;
-            while (model.outstanding_of(victim_key) > 0 && waited < 1000) begin
-                tick(1);
-                waited++;
+        for (int round = 0; round < 4; round++) begin
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                int bank;
+                bank = (l + round) % num_banks;
+                hosts[l].overtake  = 1;
+                hosts[l].delay_min = 100;
+                hosts[l].delay_max = 100;
+                fillers[l].delete();
+                for (int i = 0; i < 4 * round + l; i++) begin
+                    fillers[l].push_back(aim(l, bank, 16 * i + l));
+                    sources[l].push(fillers[l][i], 1'b0, 1'b0, 6'(i));
+                end
+                victims[l] = aim(l, bank, 16 * (4 * round + l) + l);
+                hosts[l].hold_key[make_key(l, victims[l])] = 1;
+                sources[l].push(victims[l], 1'b0, 1'b0, 6'(4 * round + l));
             end
-            if (model.outstanding_of(victim_key) > 0)
-                bench_fail($sformatf("stale on every link: link %0d's lookup is not answered", l));
-            expect_requests(l, victim, 2, $sformatf("stale on every link: link %0d", l));
+            for (int l = 0; l < NUM_LINKS; l++)
+                wait_requests(l, make_key(l, victims[l]), 1, 1000);
+            waited = 0;
+            do begin
+                left = 0;
+                for (int l = 0; l < NUM_LINKS; l++)
+                    foreach (fillers[l][i])
+                        left += model.outstanding_of(make_key(l, fillers[l][i]));
+                if (left > 0) begin
+                    tick(1);
+                    waited++;
+                end
+            end while (left > 0 && waited < 4000);
+            if (left > 0)
+                bench_fail($sformatf("stale in every slot: round %0d, %0d lookups of the lower slots not answered", round, left));
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                other      = aim(l, -1, -1);
+                other.func = victims[l].func ^ 8'h01;
+                invalidate(l, other, 0, 1'b0);
+            end
+            for (int l = 0; l < NUM_LINKS; l++)
+                wait_invals(l, 4000, "stale in every slot");
+            for (int l = 0; l < NUM_LINKS; l++)
+                hosts[l].release_key(make_key(l, victims[l]), cycle);
+            for (int l = 0; l < NUM_LINKS; l++)
+                wait_requests(l, make_key(l, victims[l]), 2, 1000);
+            waited = 0;
+            do begin
+                left = 0;
+                for (int l = 0; l < NUM_LINKS; l++)
+                    left += model.outstanding_of(make_key(l, victims[l]));
+                if (left > 0) begin
+                    tick(1);
+                    waited++;
+                end
+            end while (left > 0 && waited < 4000);
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                if (model.outstanding_of(make_key(l, victims[l])) > 0)
+                    bench_fail($sformatf("stale in every slot: round %0d, link %0d not answered", round, l));
+                expect_requests(l, victims[l], 2, $sformatf("stale in every slot: round %0d, link %0d", round, l));
+            end
             set_defaults();
         end
-        wait_quiet(2000, "stale on every link drain");
+        wait_quiet(2000, "stale in every slot drain");
     endtask
 
     // A walk marks every sent request of its link stale, whatever its key,
@@ -3824,7 +3866,7 @@ module atc_tb;
             "inval": begin
                 test_inval();
                 stale_progress();
-                stale_every_link();
+                stale_every_slot();
                 markers_behind_heads();
             end
             "stall": begin
@@ -3846,7 +3888,7 @@ module atc_tb;
             "replay_order":   replay_order();
             "unsent_request": unsent_request();
             "inject_pair":    inject_pair();
-            "stale_every_link": stale_every_link();
+            "stale_every_slot": stale_every_slot();
             default:    bench_fail($sformatf("unknown test %s", test_name));
         endcase
         if (saturate)
