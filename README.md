@@ -14,13 +14,12 @@ the spine logic around them.
 ![Top level routed (atc_top-route-17): the routing shapes of M2 to M7 in the spine and the south pins' feeds](runs/atc_top-route.png)
 
 The placed top is pictured in `runs/atc_top-place.png`, the routed bank
-(atc_bank-route-9) in `runs/atc_bank-route.png`.
+(atc_bank-route-15, the repaired and retimed RTL) in `runs/atc_bank-route.png`.
 
 ## Status
 
-The RTL of this commit has not been laid out to the end or signed off. It
-repairs the RTL of the layouts described below in five ways (commits
-a5406b4, f29aba8 and 2350cee):
+The RTL of this commit repairs the RTL of the layouts described below in
+five ways (commits a5406b4, f29aba8 and 2350cee):
 
 * A stored translation is held for every lookup of its link that waits in
   its set when the completion is stored, so no miss of that link takes the
@@ -38,24 +37,34 @@ a5406b4, f29aba8 and 2350cee):
 
 Each repair has a test in the testbench that fails on the RTL before it
 (commits 7352169, 91295cd and 10593c8), and the protocol models follow the
-repaired bank (commit 0ef36ad). The testbench, coverage (100% of lines and
-branches at both levels), the mutants and CI pass on this commit's RTL.
+repaired bank (commit 0ef36ad).
 
-A new layout of both levels from an empty build folder was started with
-`make signoff` at commit 2350cee (`runs/atc_bank-route-13.rst`). The bank
-routed with setup at -44.0 ps at SS on its extraction, on paths that the
-repairs added to the slot table's queries. Its ECO then went wrong twice:
-with clock buffers upsized, one rerouted clock net clocked 134 registers
-110.7 ps late and the ECO stopped in the router, and without the upsizing
-its rounds read -95.3, -49.6 and -28.9 ps before the fourth round stopped
-inside the resizer. The bank's flow now makes three ECO rounds and gives the
-rest of the setup to the threshold swaps that close the top (commits
-697607a, bf06bc7 and 5ea1e21). Those swaps reached only -16.5 ps, with nine
-slew misses left by the ECO, so the bank of the repaired RTL does not close
-yet: the new paths need a mend at their cause in the RTL. Neither level of
-the repaired RTL is signed off, and the top has not been laid out with it.
-The register port's row of the bus plan (-2,205.0 ps) is a fault of the flat
-timing script, mended at commit b3f4ef2 and not yet run on a layout.
+The first layout of the repaired bank missed setup by 44.0 ps on paths
+that the repairs added (atc_bank-route-13). Commits fb0315c and 357d62d
+retime the bank's read stage at their cause: the compare register takes
+the replaying slot as a one-hot register and the way and flags of the
+link's owner from the read stage, which the set interlock allows
+(specification sections 7 and 15), and a walk's release is matched behind
+a register (`runs/atc_bank-route-14.rst`). The testbench gives the same
+figures before and after the retiming. Commit 530a706 adds a test that a
+surviving mutant of the retimed RTL called for.
+
+The bank of this RTL, built from an empty build folder
+(atc_bank-route-15, `runs/atc_bank-route-15.rst`), passes its sign-off:
+setup +2.3 ps at SS, hold +5.8 ps at FF, no slew over, 0.86% static drop,
+after its ECO closed in two rounds with no threshold swap. The first
+sign-off run passed 28 checks and failed `record` alone, whose figures were
+those of the bank before the repairs; the run with `--record` that wrote
+the new figures to `runs/signoff.csv` ended with SIGNOFF PASS (28 checks
+passed, `record` written and not compared).
+
+The top of this RTL has not finished its flow at this commit, so neither
+its sign-off, nor flat timing, scan shift, the four-state check of the final
+netlists, the top's layout check, the drop split or the bus plan tables have
+run on the repaired RTL; signoff/pending keeps the row
+`layout-repaired-rtl` for them. The register port's row of the bus plan
+(-2,205.0 ps) is a fault of the flat timing script, mended at commit
+b3f4ef2 and not yet run on a layout.
 
 ## Layouts of the RTL before the repairs
 
@@ -107,10 +116,13 @@ placements, passes at SS and FF in both modes: setup +7.1 ps at SS, hold
 confirmed. Scan shift (22 of 22 chains), the four-state check of the final
 netlists, the layout check and the drop split (2.37%) pass. The table gives
 each target of the specification against the measured figure and the run
-and commit behind it. Its layout figures are those of the RTL before the
-repairs. The rows of `signoff/pending` are the four listed weaknesses of
-the design, the bank of the repaired RTL that does not close yet, and the
-bus plan's register row that awaits a flat timing run.
+and commit behind it. Its bank figures are those of the repaired and
+retimed RTL (atc_bank-route-15), and its top, flat timing and drop split
+figures those of the RTL before the repairs (atc_top-route-17). The rows
+of `signoff/pending` are the five listed weaknesses of the design (the
+bank's surviving mutants among them), the top of the repaired RTL that has
+not been signed off, and the bus plan's register row that awaits a flat
+timing run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -128,15 +140,15 @@ bus plan's register row that awaits a flat timing run.
 | Top setup and hold WNS, routed, SS and FF | 0 | setup +13.1 ps at SS, hold +0.8 ps at FF, after the threshold swaps (-17.9 ps and +0.1 ps after the ECO alone, atc_top-route-16) | sign-off of atc_top-route-17 | 7990926 |
 | Top detailed-route violations | 0 | 0 after eight iterations, 0 after the ECO's reroute of every signal net and 0 after the swaps' reroute of every signal net (eight iterations each); LVS and drc pass | atc_top-route-16, atc_top-route-17 | e98723c, 7990926 |
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-17 | 7990926 |
-| Bank utilization | 52% | 53.9% routed | atc_bank-route-12 | 3dffdc2 |
-| SLVT share per level | at most 25% | bank 11.4%, top 11.8% routed (layout check) | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20 on the repaired RTL; bank 26 of 30, 16 of 20 (atc_bank-route-12) | `make test` (ci-time-4) and the sign-off of atc_bank-route-12 | bf06bc7, 3dffdc2 |
-| Bank setup and hold, routed, SS and FF | 0 | +1.5 ps, +7.4 ps | atc_bank-route-12 | 3dffdc2 |
-| Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over (clock slew 28.3 ps) | atc_bank-route-12 | 3dffdc2 |
-| Bank static drop | 1% | 0.86% | atc_bank-route-12 | 3dffdc2 |
-| Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-17 and atc_bank-route-12 | 7990926, 3dffdc2 |
+| Bank utilization | 52% | 55.3% routed (53.9% before the repairs, atc_bank-route-12) | atc_bank-route-15 | 530a706 |
+| SLVT share per level | at most 25% | bank 8.6%, top 11.8% routed (layout check; the top before the repairs) | atc_bank-route-15, atc_top-route-17 | 530a706, 7990926 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20 on the repaired RTL; bank 26 of 30, 17 of 20 on the retimed RTL (survivors in signoff/pending) | `make test` (ci-time-4) and the sign-off of atc_bank-route-15 | bf06bc7, 530a706 |
+| Bank setup and hold, routed, SS and FF | 0 | +2.3 ps, +5.8 ps | atc_bank-route-15 | 530a706 |
+| Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over (clock slew 34.6 ps) | atc_bank-route-15 | 530a706 |
+| Bank static drop | 1% | 0.86% | atc_bank-route-15 | 530a706 |
+| Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-17 and atc_bank-route-15 | 7990926, 530a706 |
 | Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
-| Power, workload activity | none | bank 52.4 mW (45.0 mW in the SRAMs); top 454.0 mW with its eight banks (419.0 mW in the banks) | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
+| Power, workload activity | none | bank 52.8 mW (45.0 mW in the SRAMs); top 454.0 mW with its eight banks (419.0 mW in the banks) before the repairs | atc_bank-route-15, atc_top-route-17 | 530a706, 7990926 |
 | CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a; 1,090 s on 64b0921 beside the top's flow in another build folder ; 1,567 s on 91295cd beside the bank's detailed route (ci-time-3); 1,195 s on bf06bc7 beside the bank's ECO (ci-time-4); 1,256 s on c06c5c8 beside the bank's ECO (ci-time-5) | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a, 64b0921, 91295cd, bf06bc7, c06c5c8 |
 | Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank SIGNOFF PASS (29 checks); top SIGNOFF PASS (29 checks); flat timing passes in all eight placements at SS and FF in both modes (setup +7.1 ps at SS, hold +2.1 ps at FF); scan shift (22 of 22 chains), the layout check, the four-state check of the final netlists and the drop split pass; not yet from one `make signoff` in an empty build folder | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
 
