@@ -2949,8 +2949,9 @@ module atc_tb;
     // link empty, so that the owner's stale flag is read from its own slot
     // and no other. In round r, link l first sends 4r + l misses that the
     // host answers after 100 cycles, which take the link's lower slots in
-    // the bank, then the held miss, which takes slot 4r + l; the walk starts
-    // once the others have been answered.
+    // bank (l + 2r) mod the bank count, then the held miss, which takes slot
+    // 4r + l; the walk starts once the others have been answered. The rounds
+    // reach all eight banks.
     task automatic stale_every_slot();
         page_key_t victims [NUM_LINKS];
         page_key_t fillers [NUM_LINKS][$];
@@ -2961,7 +2962,7 @@ module atc_tb;
         for (int round = 0; round < 4; round++) begin
             for (int l = 0; l < NUM_LINKS; l++) begin
                 int bank;
-                bank = (l + round) % num_banks;
+                bank = (l + 2 * round) % num_banks;
                 hosts[l].overtake  = 1;
                 hosts[l].delay_min = 100;
                 hosts[l].delay_max = 100;
