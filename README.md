@@ -142,7 +142,7 @@ timing run.
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-17 | 7990926 |
 | Bank utilization | 52% | 55.3% routed (53.9% before the repairs, atc_bank-route-12) | atc_bank-route-15 | 530a706 |
 | SLVT share per level | at most 25% | bank 8.6%, top 11.8% routed (layout check; the top before the repairs) | atc_bank-route-15, atc_top-route-17 | 530a706, 7990926 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 of 30, 19 of 20 on the repaired RTL; bank 26 of 30, 17 of 20 on the retimed RTL (survivors in signoff/pending) | `make test` (ci-time-4) and the sign-off of atc_bank-route-15 | bf06bc7, 530a706 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20 and bank 26 of 30, 17 of 20 on the retimed RTL (bank survivors in signoff/pending; a top control survivor answered by 89a0ef9) | `make test` (ci-time-6) and the sign-off of atc_bank-route-15 | 52a04d2, 530a706 |
 | Bank setup and hold, routed, SS and FF | 0 | +2.3 ps, +5.8 ps | atc_bank-route-15 | 530a706 |
 | Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over (clock slew 34.6 ps) | atc_bank-route-15 | 530a706 |
 | Bank static drop | 1% | 0.86% | atc_bank-route-15 | 530a706 |
