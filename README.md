@@ -119,8 +119,8 @@ each target of the specification against the measured figure and the run
 and commit behind it. Its bank figures are those of the repaired and
 retimed RTL (atc_bank-route-15), and its top, flat timing and drop split
 figures those of the RTL before the repairs (atc_top-route-17). The rows
-of `signoff/pending` are the five listed weaknesses of the design (the
-bank's surviving mutants among them), the top of the repaired RTL that has
+of `signoff/pending` are the six listed weaknesses of the design (the
+surviving mutants of both levels among them), the top of the repaired RTL that has
 not been signed off, and the bus plan's register row that awaits a flat
 timing run.
 
