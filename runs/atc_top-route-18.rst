@@ -1,0 +1,55 @@
+atc_top-route-18: the top of the repaired and retimed RTL (in progress)
+=======================================================================
+
+``make top-views top-final-image`` was started at 04:40 on commit 530a706,
+on the bank views of atc_bank-route-15, in the build folder that holds that
+bank; the top's synthesis had run at 02:48 on the RTL of 357d62d, which
+every later commit keeps. The flow runs at 8 threads and its ECO and swaps
+at 12. This record gives the stages that had ended when it was written;
+the detailed route was still running, and the ECO, the threshold swaps,
+the views, the sign-off and flat timing had not started.
+
+Stages
+------
+
+==================================== ======== ===================================
+Stage                                Time     Result
+==================================== ======== ===================================
+Synthesis                            3 min    74,234 cells with buffers and ties
+                                              (73,982 before the repairs)
+Floorplan                            1 min
+Global placement                     17 min
+Placement repair and legalization    2 min
+Tree                                 21 min   -118.7 ps before its setup repair
+                                              (411 endpoints), +1.9 ps after it;
+                                              hold +6.0 ps at FF after 1 hold
+                                              buffer
+Global route with its repair         48 min   0 overflow; setup -25.3 ps before
+                                              the repair, +20.0 ps after it (the
+                                              20 ps margin); hold -10.2 ps, left
+                                              to the ECO
+Detailed route                       running  42,572 violations after the first
+                                              iteration (50 min), 8,760 after
+                                              the second
+==================================== ======== ===================================
+
+These are the flow's figures on placement and global-route estimates.
+atc_top-route-16, on the RTL before the repairs, had +3.9 ps after the tree
+and +20.2 ps after the repair on the global route.
+
+Sign-off checks of the RTL
+--------------------------
+
+The sign-off checks that read the RTL and the synthesized netlist alone ran
+on this synthesis (``signoff run signoff/atc_top.toml --only
+lock,design,bench,coverage,size,structure,crossings``, beside the detailed
+route)::
+
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  design       14 of 14 items passed, 37 s
+    PASS  bench        16 of 16 items passed, 171 s
+    PASS  coverage     3 of 3 items passed, 208 s
+
+with 100% of lines and branches and the sixteen bench runs taking 37.9 s
+together. ``structure`` and ``crossings`` read the final database, which did
+not exist yet, and ended in an error; they are not results.

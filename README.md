@@ -58,11 +58,16 @@ those of the bank before the repairs; the run with `--record` that wrote
 the new figures to `runs/signoff.csv` ended with SIGNOFF PASS (28 checks
 passed, `record` written and not compared).
 
-The top of this RTL has not finished its flow at this commit, so neither
-its sign-off, nor flat timing, scan shift, the four-state check of the final
-netlists, the top's layout check, the drop split or the bus plan tables have
-run on the repaired RTL; signoff/pending keeps the row
-`layout-repaired-rtl` for them. The register port's row of the bus plan
+The top of this RTL has not finished its flow at this commit
+(`runs/atc_top-route-18.rst`): on the bank's views it placed, built its
+tree (+1.9 ps after repair) and routed globally with no overflow (+20.0 ps
+after repair, the 20 ps margin), and its detailed route was running. Its
+checks of the RTL and the synthesized netlist pass (bench 16 of 16, 100%
+of lines and branches, 74,234 cells). Neither its sign-off, nor flat
+timing, scan shift, the four-state check of the final netlists, the top's
+layout check, the drop split or the bus plan tables have run on the
+repaired RTL; signoff/pending keeps the row `layout-repaired-rtl` for
+them. The register port's row of the bus plan
 (-2,205.0 ps) is a fault of the flat timing script, mended at commit
 b3f4ef2 and not yet run on a layout.
 
