@@ -2945,15 +2945,14 @@ module atc_tb;
 
     // A sent request that a walk of its link overtakes is stale: its
     // completion is discarded and the lookup asks again. The stale owner is
-    // put in each of the 16 slot indexes once, with the other slots of its
-    // link empty, so that the owner's stale flag is read from its own slot
-    // and no other. In round r, link l first sends 4r + l misses that the
-    // host answers after 100 cycles, which take the link's lower slots in
-    // bank (l + 2r) mod the bank count, then the held miss, which takes slot
-    // 4r + l; the walk starts once the others have been answered. The rounds
-    // reach all eight banks.
+    // put in each of the 16 slot indexes of every bank once, with the other
+    // slots of its link in that bank empty, so that the owner's stale flag is
+    // read from its own slot and no other. In round r, link l first sends to
+    // every bank 4r + l misses that the host answers after 100 cycles, which
+    // take the link's lower slots there, then a held miss, which takes slot
+    // 4r + l; one walk of the link starts once the others have been answered.
     task automatic stale_every_slot();
-        page_key_t victims [NUM_LINKS];
+        page_key_t victims [NUM_LINKS][$];
         page_key_t fillers [NUM_LINKS][$];
         page_key_t other;
         int        waited;
@@ -2961,60 +2960,60 @@ module atc_tb;
 
         for (int round = 0; round < 4; round++) begin
             for (int l = 0; l < NUM_LINKS; l++) begin
-                int bank;
-                bank = (l + 2 * round) % num_banks;
                 hosts[l].overtake  = 1;
                 hosts[l].delay_min = 100;
                 hosts[l].delay_max = 100;
                 fillers[l].delete();
-                for (int i = 0; i < 4 * round + l; i++) begin
-                    fillers[l].push_back(aim(l, bank, 16 * i + l));
-                    sources[l].push(fillers[l][i], 1'b0, 1'b0, 6'(i));
+                victims[l].delete();
+                for (int b = 0; b < num_banks; b++) begin
+                    for (int i = 0; i < 4 * round + l; i++) begin
+                        fillers[l].push_back(aim(l, b, 16 * i + l));
+                        sources[l].push(fillers[l][$], 1'b0, 1'b0, 6'(i));
+                    end
+                    victims[l].push_back(aim(l, b, 16 * (4 * round + l) + l));
+                    hosts[l].hold_key[make_key(l, victims[l][$])] = 1;
+                    sources[l].push(victims[l][$], 1'b0, 1'b0, 6'(4 * round + l));
                 end
-                victims[l] = aim(l, bank, 16 * (4 * round + l) + l);
-                hosts[l].hold_key[make_key(l, victims[l])] = 1;
-                sources[l].push(victims[l], 1'b0, 1'b0, 6'(4 * round + l));
             end
-            for (int l = 0; l < NUM_LINKS; l++)
-                wait_requests(l, make_key(l, victims[l]), 1, 1000);
+            foreach (victims[l, b])
+                wait_requests(l, make_key(l, victims[l][b]), 1, 2000);
             waited = 0;
             do begin
                 left = 0;
-                for (int l = 0; l < NUM_LINKS; l++)
-                    foreach (fillers[l][i])
-                        left += model.outstanding_of(make_key(l, fillers[l][i]));
+                foreach (fillers[l, i])
+                    left += model.outstanding_of(make_key(l, fillers[l][i]));
                 if (left > 0) begin
                     tick(1);
                     waited++;
                 end
-            end while (left > 0 && waited < 4000);
+            end while (left > 0 && waited < 6000);
             if (left > 0)
                 bench_fail($sformatf("stale in every slot: round %0d, %0d lookups of the lower slots not answered", round, left));
             for (int l = 0; l < NUM_LINKS; l++) begin
                 other      = aim(l, -1, -1);
-                other.func = victims[l].func ^ 8'h01;
+                other.func = victims[l][0].func ^ 8'h01;
                 invalidate(l, other, 0, 1'b0);
             end
             for (int l = 0; l < NUM_LINKS; l++)
                 wait_invals(l, 4000, "stale in every slot");
-            for (int l = 0; l < NUM_LINKS; l++)
-                hosts[l].release_key(make_key(l, victims[l]), cycle);
-            for (int l = 0; l < NUM_LINKS; l++)
-                wait_requests(l, make_key(l, victims[l]), 2, 1000);
+            foreach (victims[l, b])
+                hosts[l].release_key(make_key(l, victims[l][b]), cycle);
+            foreach (victims[l, b])
+                wait_requests(l, make_key(l, victims[l][b]), 2, 2000);
             waited = 0;
             do begin
                 left = 0;
-                for (int l = 0; l < NUM_LINKS; l++)
-                    left += model.outstanding_of(make_key(l, victims[l]));
+                foreach (victims[l, b])
+                    left += model.outstanding_of(make_key(l, victims[l][b]));
                 if (left > 0) begin
                     tick(1);
                     waited++;
                 end
             end while (left > 0 && waited < 4000);
-            for (int l = 0; l < NUM_LINKS; l++) begin
-                if (model.outstanding_of(make_key(l, victims[l])) > 0)
-                    bench_fail($sformatf("stale in every slot: round %0d, link %0d not answered", round, l));
-                expect_requests(l, victims[l], 2, $sformatf("stale in every slot: round %0d, link %0d", round, l));
+            foreach (victims[l, b]) begin
+                if (model.outstanding_of(make_key(l, victims[l][b])) > 0)
+                    bench_fail($sformatf("stale in every slot: round %0d, link %0d, bank %0d not answered", round, l, b));
+                expect_requests(l, victims[l][b], 2, $sformatf("stale in every slot: round %0d, link %0d, bank %0d", round, l, b));
             end
             set_defaults();
         end
