@@ -6,8 +6,8 @@ on the bank views of atc_bank-route-15, in the build folder that holds that
 bank; the top's synthesis had run at 02:48 on the RTL of 357d62d, which
 every later commit keeps. The flow runs at 8 threads and its ECO and swaps
 at 12. This record gives the stages that had ended when it was written;
-the detailed route was still running, and the ECO, the threshold swaps,
-the views, the sign-off and flat timing had not started.
+the ECO was running, and the threshold swaps, the views, the sign-off and
+flat timing had not started.
 
 Stages
 ------
@@ -28,9 +28,14 @@ Global route with its repair         48 min   0 overflow; setup -25.3 ps before
                                               the repair, +20.0 ps after it (the
                                               20 ps margin); hold -10.2 ps, left
                                               to the ECO
-Detailed route                       running  42,572 violations after the first
-                                              iteration (50 min), 8,760 after
-                                              the second
+Detailed route                       95 min   42,572, 8,760, 7,240, 242, 16, 1
+                                              and 0 violations in seven
+                                              iterations
+Final report and GDS                 15 min
+ECO, routed extraction               -        setup -11.9 ps at SS, hold -14.4
+                                              ps, no slew or capacitance miss
+                                              (the ECO repairs hold and slew,
+                                              and the swaps setup)
 ==================================== ======== ===================================
 
 These are the flow's figures on placement and global-route estimates.

@@ -61,7 +61,9 @@ passed, `record` written and not compared).
 The top of this RTL has not finished its flow at this commit
 (`runs/atc_top-route-18.rst`): on the bank's views it placed, built its
 tree (+1.9 ps after repair) and routed globally with no overflow (+20.0 ps
-after repair, the 20 ps margin), and its detailed route was running. Its
+after repair, the 20 ps margin), routed with no violation, and read
+setup -11.9 ps and hold -14.4 ps on its routed extraction, which its ECO
+(hold and slew) and threshold swaps (setup) were to repair. Its
 checks of the RTL and the synthesized netlist pass (bench 16 of 16, 100%
 of lines and branches, 74,234 cells). Neither its sign-off, nor flat
 timing, scan shift, the four-state check of the final netlists, the top's
