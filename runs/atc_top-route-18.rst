@@ -38,7 +38,7 @@ ECO, routed extraction               -        setup -11.9 ps at SS, hold -14.4
                                               and the swaps setup)
 ECO round 1                          about    564 cells added; every signal net
                                      95 min   routed again, 0 violations after
-                                              eleven iterations; extracted setup
+                                              eight iterations; extracted setup
                                               -7.8 ps, hold -5.7 ps, 3 slew
                                               misses; round 2 had started
 ==================================== ======== ===================================
