@@ -399,9 +399,10 @@ completion is handled in one of three ways.
    started in that bank after the request was sent, the completion is
    discarded and the same request is sent again.
 2. If its status bit is set, or R and W are both clear, nothing is stored.
-   Lookups waiting for that key are answered with status 2. Other lookups of
-   the link waiting in that set replay, and a later lookup of the key asks
-   again.
+   Lookups waiting for that key are answered with status 2. One that parked
+   while a translation of the key was stored may instead replay and ask
+   again. Other lookups of the link waiting in that set replay, and a later
+   lookup of the key asks again.
 3. Otherwise the translation is stored and every waiting lookup of the link in
    that set replays. The translation stays at least until each lookup of the
    link that was waiting in that set when it was stored has replayed, unless
@@ -533,8 +534,9 @@ resource.
        and waits for it. No link blocks another.
    * - Completion with an error status or R and W clear, with other lookups
        of the link waiting in that set
-     - Lookups of the key get status 2. The others replay and send their own
-       requests.
+     - Lookups of the key get status 2, or ask again if they parked while a
+       translation of the key was stored. The others replay and send their
+       own requests.
    * - Completion with no outstanding request of its key
      - Dropped and counted in ``DROPPED``.
    * - Invalidation and lookups to an affected set
