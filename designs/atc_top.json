@@ -20,6 +20,7 @@
     "rtl/bank/atc_bank_init.sv",
     "rtl/bank/atc_bank_input.sv",
     "rtl/bank/atc_bank_lowest.sv",
+    "rtl/bank/atc_bank_oldest.sv",
     "rtl/bank/atc_bank_output.sv",
     "rtl/bank/atc_bank_owner_find.sv",
     "rtl/bank/atc_bank_queue.sv",

@@ -557,7 +557,9 @@ one of the following outcomes.
    request.
 5. On a miss, an op whose link already owns a way in the set, pending or
    filled, or holds one through readers (section 5.7), parks with
-   waits-on-key clear and sends no request. Otherwise a victim is chosen
+   waits-on-key clear and sends no request. An op whose link has an older
+   lookup waiting in the set parks the same way but ready, and replays
+   behind it (section 5.7). Otherwise a victim is chosen
    among the ways that are neither owned nor held by readers: a way with a
    parity error first, then an invalid way, then a valid way in round-robin
    order (one 2-bit pointer per bank). The pending tag is written to it, the slot
@@ -627,9 +629,9 @@ cycle for each link, and counts those still to be sent.
 5.5 Replays
 -----------
 
-A replay grant names a link. The bank takes a ready slot of that link, reads
-its lookup from the waiting file and runs it through the pipeline as in
-section 5.2. Because every parked slot of the link and set is woken on any
+A replay grant names a link. The bank takes the oldest announced ready slot
+of that link, issues its granted slots oldest first, reads each lookup from
+the waiting file and runs it through the pipeline as in section 5.2. Because every parked slot of the link and set is woken on any
 fill outcome, a lookup that parked behind another key's request replays and
 sends its own request.
 
@@ -651,9 +653,11 @@ uncorrectable or with a parity error, the same way becomes pending again with
 a new request and the slot stays the owner. A reader's replay ends its
 reading, whatever its outcome.
 
-When the replay of the last holder of a way (section 5.7) hits, every parked
-slot of its link and set is made ready as by a fill, because the link's other
-misses in the set parked behind the holders and nothing else would wake them.
+When the replay of the last holder of a way (section 5.7) does not take the
+way, because it hits or an older lookup of its link waits in the set, every
+parked slot of its link and set is made ready as by a fill, because the
+link's other misses in the set parked behind the holders and nothing else
+would wake them.
 The replay of a holder keeps the set interlock of section 7 like a replay
 that releases an owner, also when it hits.
 
@@ -686,8 +690,9 @@ with waits-on-key clear, fresh lookups included. A replay does not count
 itself as a holder. The replay of the last holder therefore sees the way as
 any valid way. If it hits, it wakes the link's parked slots in the set
 (section 5.5). If it misses, it takes a way and sends a request as in section
-5.2, and the fill of that request wakes them. The rule below therefore holds
-whatever the order in which a link's ready slots replay.
+5.2, or wakes them and replays behind them when an older lookup of its link
+waits in the set, and the fill of that request wakes them. The rule below
+therefore holds whatever the order in which a link's ready slots replay.
 
 The rule that holds is the following. A lookup that is parked in the bank
 when a completion for its key is stored is answered from that completion,
@@ -695,7 +700,7 @@ unless it needs a right that the request did not ask for, the way has a parity
 error or an uncorrectable translation, or a walk clears the way before the
 lookup replays. A holder that needs an upgrade parks while other holders
 remain, so the way is taken for the upgrade only after every other holder has
-replayed. A filled owner whose replay finds a parity error or an
+replayed, and then in the order below. A filled owner whose replay finds a parity error or an
 uncorrectable translation makes the way pending again at once, and the
 readers of its key then wait for the new completion. A lookup that has no
 slot yet when the completion is stored, because it is still in an ingress
@@ -708,8 +713,20 @@ takes back its own way. The other three links therefore own or hold at most
 three ways, and a miss of a link that owns or holds none always finds a
 victim. A walk that clears a held way releases a filled owner
 one cycle after the clear is written and leaves the readers. The released
-owner and the readers then miss when they replay, the first of them that
-finds no other holder asks again, and the others park behind it.
+owner and the readers then miss when they replay, the oldest of them asks
+again once no holder remains, and the others park behind it.
+
+A link's next owner in a set is its oldest lookup waiting there. Each link
+keeps the arrival order of its 16 slots in one flop for each pair: a lookup
+that takes a slot is younger than every other slot of its link, and a replay
+keeps the age of its slot. A miss whose link owns or holds no way in the set
+takes a way only when no older slot of its link waits in the set (section
+5.2), and replay grants and issue take a link's slots oldest first. An owner
+is therefore the oldest slot of its link in its set. A lookup waiting in a
+set becomes its link's owner there after at most the requests of the slots
+of its link that arrived before it and wait in that set, one each, apart from
+a request asked again after a walk, a stale completion or an error. Later
+lookups of the link do not delay it, however many arrive.
 
 Without the hold a set with more keys than ways can livelock. A miss of
 another key, of any link, takes the way during the round trip of a replay
@@ -750,7 +767,9 @@ A completion for a stale owner may have been overtaken by the invalidation,
 since invalidations are posted. It is discarded and asked again, so a
 translation that crossed an invalidation is never used, large pages included.
 The fill queue head stays on the walk until its marker has left (section 6.2),
-so no completion behind the walk is handled before the marking.
+so no completion behind the walk is handled before the marking. A completion
+that left the fill queue ahead of the walk is not marked by it, also when the
+walk starts while the completion is still in the read stage.
 
 The walk reads sets 0 to 255 in order. A valid or filled way is cleared when
 its link and function match, its PASID matches (for an invalidation that is
@@ -847,7 +866,9 @@ commits to a slot, so the slots of the set change there only by a request
 leaving on ``atsreq`` or a walk starting, which set a slot's sent and stale
 flags. The read stage therefore takes the way of the replaying slot and the
 way and flags of the link's owner in the set into the compare register, with
-a departure or walk start of that cycle added as the slot table adds it. A
+a departure of that cycle added as the slot table adds it. A walk start of
+that cycle is left out, because only a fill reads the stale flag, and a fill
+in the read stage left the fill queue ahead of the walk (section 6.1). A
 link has at most one owner in a set (section 5.1), which the protocol model
 of the pipeline checks as an invariant. For the same reason a walk's release
 of filled owners (section 5.7) is registered as the owners and the cleared

@@ -189,6 +189,7 @@ module atc_bank
     logic [NUM_WAYS-1:0]                 s2_upgrade;
     logic [NUM_WAYS-1:0]                 s2_clean_way;
     logic                                s2_link_owns;
+    logic                                s2_older_waits;
     logic                                s2_fill_key_match;
     logic [SLOTS_PER_LINK-1:0]           s2_owner_match;
     logic [SLOTS_PER_LINK-1:0]           s2_slot_match;
@@ -202,8 +203,10 @@ module atc_bank
     logic                                park_credit;
     logic                                refund;
     logic                                commit_valid;
+    logic                                commit_lookup;
     logic [5:0]                          commit_slot;
     logic                                commit_keep;
+    logic                                commit_ready;
     logic                                commit_waits;
     logic                                commit_owner;
     logic [1:0]                          commit_way;
@@ -251,6 +254,7 @@ module atc_bank
     logic [NUM_SLOTS-1:0]                slot_granted;
     logic [NUM_SLOTS-1:0]                slot_ready_error;
     logic [NUM_SLOTS-1:0]                slot_filled;
+    logic [NUM_SLOTS-1:0][SLOTS_PER_LINK-1:0] slot_older;
 
     // ATS builder
     logic                                ats_read_request;
@@ -490,10 +494,9 @@ module atc_bank
         .slot_stale        (slot_stale),
         .slot_ask_write    (slot_ask_write),
         .slot_ask_exec     (slot_ask_exec),
+        .slot_older        (slot_older),
         .ats_sent_valid    (ats_sent_valid),
         .ats_sent_slot     (ats_sent_slot),
-        .walk_start        (walk_start),
-        .walk_link         (fill_link),
         .s1_valid          (s1_valid),
         .s1_set            (s1_set),
         .s1_responder      (s1_responder),
@@ -533,6 +536,7 @@ module atc_bank
         .s2_upgrade        (s2_upgrade),
         .s2_clean_way      (s2_clean_way),
         .s2_link_owns      (s2_link_owns),
+        .s2_older_waits    (s2_older_waits),
         .s2_fill_key_match (s2_fill_key_match),
         .s2_owner_match    (s2_owner_match),
         .s2_slot_match     (s2_slot_match)
@@ -580,6 +584,7 @@ module atc_bank
         .s2_upgrade          (s2_upgrade),
         .s2_clean_way        (s2_clean_way),
         .s2_link_owns        (s2_link_owns),
+        .s2_older_waits      (s2_older_waits),
         .s2_fill_key_match   (s2_fill_key_match),
         .s2_owner_match      (s2_owner_match),
         .slot_filled         (slot_filled),
@@ -601,8 +606,10 @@ module atc_bank
         .park_credit         (park_credit),
         .refund              (refund),
         .commit_valid        (commit_valid),
+        .commit_lookup       (commit_lookup),
         .commit_slot         (commit_slot),
         .commit_keep         (commit_keep),
+        .commit_ready        (commit_ready),
         .commit_waits        (commit_waits),
         .commit_owner        (commit_owner),
         .commit_way          (commit_way),
@@ -641,9 +648,11 @@ module atc_bank
         .clk                 (clk),
         .rst_n               (reset_n),
         .commit_valid        (commit_valid),
+        .commit_lookup       (commit_lookup),
         .commit_slot         (commit_slot),
         .commit_set          (s2_set),
         .commit_keep         (commit_keep),
+        .commit_ready        (commit_ready),
         .commit_waits        (commit_waits),
         .commit_owner        (commit_owner),
         .commit_way          (commit_way),
@@ -679,6 +688,7 @@ module atc_bank
         .slot_granted        (slot_granted),
         .slot_ready_error    (slot_ready_error),
         .slot_filled         (slot_filled),
+        .slot_older          (slot_older),
         .crd_ready           (crd_ready)
     );
 
@@ -688,6 +698,7 @@ module atc_bank
         .slot_granted     (slot_granted),
         .slot_ready_error (slot_ready_error),
         .slot_set         (slot_set),
+        .slot_older       (slot_older),
         .replay_issue     (issue_replay),
         .replay_valid     (replay_valid),
         .replay_error     (replay_error),

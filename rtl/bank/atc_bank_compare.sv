@@ -39,12 +39,11 @@ module atc_bank_compare
     input  logic [NUM_SLOTS-1:0]                slot_stale,
     input  logic [NUM_SLOTS-1:0]                slot_ask_write,
     input  logic [NUM_SLOTS-1:0]                slot_ask_exec,
+    input  logic [NUM_SLOTS-1:0][SLOTS_PER_LINK-1:0] slot_older,
 
-    // Events that set a slot's sent or stale flag in any cycle
+    // Requests that leave on atsreq in any cycle
     input  logic [NUM_LINKS-1:0]                ats_sent_valid,
     input  logic [NUM_LINKS-1:0][3:0]           ats_sent_slot,
-    input  logic                                walk_start,
-    input  logic [1:0]                          walk_link,
 
     // Read stage
     output logic                                s1_valid,
@@ -88,6 +87,7 @@ module atc_bank_compare
     output logic [NUM_WAYS-1:0]                 s2_upgrade,
     output logic [NUM_WAYS-1:0]                 s2_clean_way,
     output logic                                s2_link_owns,
+    output logic                                s2_older_waits,
     output logic                                s2_fill_key_match,
     output logic [SLOTS_PER_LINK-1:0]           s2_owner_match,
     output logic [SLOTS_PER_LINK-1:0]           s2_slot_match
@@ -105,6 +105,7 @@ module atc_bank_compare
     logic [1:0]           s1_link;
     logic [5:0]           s1_slot;
     logic [NUM_SLOTS-1:0] s1_slot_hot;
+    logic [SLOTS_PER_LINK-1:0] s1_older;
     logic [LOOKUP_W-1:0]  s1_lookup_data;
     logic [ATSCPL_W-1:0]  s1_fill_data;
     logic                 s1_lookup_clk;
@@ -127,6 +128,7 @@ module atc_bank_compare
             s1_set          <= '0;
             s1_slot         <= '0;
             s1_slot_hot     <= '0;
+            s1_older        <= '0;
         end else begin
             s1_valid        <= issue_any;
             s1_lookup       <= issue_lookup;
@@ -139,6 +141,7 @@ module atc_bank_compare
             s1_set          <= issue_set;
             s1_slot         <= replay_slot;
             s1_slot_hot     <= NUM_SLOTS'(1) << replay_slot;
+            s1_older        <= issue_lookup ? '1 : slot_older[replay_slot];
             if (issue_lookup) begin
                 s1_link <= lookup_link;
             end else if (issue_replay) begin
@@ -318,11 +321,11 @@ module atc_bank_compare
     // owner in the set, for the compare register. No other op of the set
     // commits to a slot between this stage and the next (specification
     // section 7), so these slots change there only when a request leaves on
-    // atsreq, which sets the owner's sent flag, or a walk of the link starts,
-    // which sets stale on a sent owner that is not filled. Both events are
-    // taken in here as the slot table takes them. A link has at most one
-    // owner in a set (protocol model invariant "at most one owner per link
-    // and set").
+    // atsreq, which sets the owner's sent flag and is taken in here as the
+    // slot table takes it. A walk that starts now is not taken in, because
+    // stale is read by fills only, and a fill in this stage left the fill
+    // queue ahead of the walk. A link has at most one owner in a set
+    // (protocol model invariant "at most one owner per link and set").
     logic [1:0] own_way;
     logic [1:0] owner_way;
     logic       owner_filled;
@@ -331,7 +334,6 @@ module atc_bank_compare
     logic       owner_ask_write;
     logic       owner_ask_exec;
     logic       owner_sent_now;
-    logic       owner_stale_now;
 
     always_comb begin
         own_way         = '0;
@@ -355,10 +357,8 @@ module atc_bank_compare
         end
     end
 
-    assign owner_sent_now  = owner_sent
-                          || (ats_sent_valid[s1_link] && link_owner[ats_sent_slot[s1_link]]);
-    assign owner_stale_now = owner_stale
-                          || (walk_start && (walk_link == s1_link) && owner_sent && !owner_filled);
+    assign owner_sent_now = owner_sent
+                         || (ats_sent_valid[s1_link] && link_owner[ats_sent_slot[s1_link]]);
 
     always_comb begin
         for (int index = 0; index < SLOTS_PER_LINK; index++) begin
@@ -369,6 +369,10 @@ module atc_bank_compare
                               && !replay_self[s1_link*SLOTS_PER_LINK + index];
         end
     end
+
+    // The slots of the link older than the op are registered at issue: all
+    // of them for a lookup, and those older than its own slot for a replay.
+    // A miss takes a way only when none of them waits in the set.
 
     // A lookup in the compare register has a slot claimed but not yet marked
     always_comb begin
@@ -436,6 +440,7 @@ module atc_bank_compare
             s2_upgrade        <= '0;
             s2_clean_way      <= '0;
             s2_link_owns      <= 1'b0;
+            s2_older_waits    <= 1'b0;
             s2_fill_key_match <= 1'b0;
             s2_owner_match    <= '0;
             s2_slot_match     <= '0;
@@ -455,7 +460,7 @@ module atc_bank_compare
             s2_owner_way      <= owner_way;
             s2_owner_filled   <= owner_filled;
             s2_owner_sent     <= owner_sent_now;
-            s2_owner_stale    <= owner_stale_now;
+            s2_owner_stale    <= owner_stale;
             s2_owner_ask_write <= owner_ask_write;
             s2_owner_ask_exec <= owner_ask_exec;
             s2_alloc          <= alloc;
@@ -472,6 +477,7 @@ module atc_bank_compare
             s2_upgrade        <= way_upgrade;
             s2_clean_way      <= way_clean;
             s2_link_owns      <= |link_holder;
+            s2_older_waits    <= |(link_here & s1_older);
             s2_fill_key_match <= fill_key_match;
             s2_owner_match    <= link_owner;
             s2_slot_match     <= link_here;

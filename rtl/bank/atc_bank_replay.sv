@@ -10,6 +10,7 @@ module atc_bank_replay
     input  logic [NUM_SLOTS-1:0]      slot_granted,
     input  logic [NUM_SLOTS-1:0]      slot_ready_error,
     input  logic [NUM_SLOTS-1:0][7:0] slot_set,
+    input  logic [NUM_SLOTS-1:0][SLOTS_PER_LINK-1:0] slot_older,
     input  logic                      replay_issue,
     output logic                      replay_valid,
     output logic                      replay_error,
@@ -51,7 +52,7 @@ module atc_bank_replay
     end
 
     // ------------------------------------------------------------------------
-    // Lowest granted slot of the chosen link
+    // Oldest granted slot of the chosen link
     // ------------------------------------------------------------------------
     logic [SLOTS_PER_LINK-1:0]      granted;
     logic [SLOTS_PER_LINK-1:0]      pick;
@@ -60,20 +61,23 @@ module atc_bank_replay
     logic                           pick_error;
     logic [SLOTS_PER_LINK-1:0][7:0] link_set;
     logic [SLOTS_PER_LINK-1:0]      link_error;
+    logic [SLOTS_PER_LINK-1:0][SLOTS_PER_LINK-1:0] link_older;
 
     always_comb begin
         for (int index = 0; index < SLOTS_PER_LINK; index++) begin
             granted[index]    = slot_granted[link*SLOTS_PER_LINK + index];
             link_set[index]   = slot_set[link*SLOTS_PER_LINK + index];
-            link_error[index]   = slot_ready_error[link*SLOTS_PER_LINK + index];
+            link_error[index] = slot_ready_error[link*SLOTS_PER_LINK + index];
+            link_older[index] = slot_older[link*SLOTS_PER_LINK + index];
         end
     end
 
-    atc_bank_lowest #(
+    atc_bank_oldest #(
         .WIDTH (SLOTS_PER_LINK)
-    ) u_lowest (
+    ) u_oldest (
         .request (granted),
-        .lowest  (pick)
+        .older   (link_older),
+        .oldest  (pick)
     );
 
     atc_bank_encode #(

@@ -45,6 +45,7 @@ module atc_bank_resolve
     input  logic [NUM_WAYS-1:0]                 s2_upgrade,
     input  logic [NUM_WAYS-1:0]                 s2_clean_way,
     input  logic                                s2_link_owns,
+    input  logic                                s2_older_waits,
     input  logic [SLOTS_PER_LINK-1:0]           s2_owner_match,
     input  logic                                s2_fill_key_match,
 
@@ -78,8 +79,10 @@ module atc_bank_resolve
 
     // Slot table
     output logic                                commit_valid,
+    output logic                                commit_lookup,
     output logic [5:0]                          commit_slot,
     output logic                                commit_keep,
+    output logic                                commit_ready,
     output logic                                commit_waits,
     output logic                                commit_owner,
     output logic [1:0]                          commit_way,
@@ -180,6 +183,7 @@ module atc_bank_resolve
     logic                upgrade_miss;
     logic                miss;
     logic                become_owner;
+    logic                defer;
     logic                park;
     logic                reuse_hit;
     logic [NUM_WAYS-1:0] victim;
@@ -202,8 +206,11 @@ module atc_bank_resolve
     assign park         = lookup_op && !hit;
 
     // The filled owner's own replay that does not hit makes its way pending
-    // again, for an upgrade or after an error, and stays the owner
-    assign become_owner = miss && (!s2_link_owns || s2_own_filled);
+    // again, for an upgrade or after an error, and stays the owner. Any other
+    // miss takes a way only as the oldest lookup of its link waiting in the
+    // set, and otherwise parks ready to replay behind the older ones.
+    assign become_owner = miss && (s2_own_filled || (!s2_link_owns && !s2_older_waits));
+    assign defer        = miss && !s2_own_filled && !s2_link_owns && s2_older_waits;
 
     atc_bank_victim u_victim (
         .parity_error (s2_parity_error),
@@ -495,18 +502,20 @@ module atc_bank_resolve
     // lookup's claimed slot is free and a replay's is freed unless it parks.
     // The outcome then reaches only the data of the slot flags, not their enables.
     assign commit_valid     = s2_lookup || s2_replay || s2_error_replay;
+    assign commit_lookup    = s2_lookup;
     assign commit_slot      = s2_lookup ? {s2_link, s2_alloc} : s2_slot;
     assign commit_keep      = park;
+    assign commit_ready     = defer;
     assign commit_waits     = s2_hit_owned || become_owner;
     assign commit_owner     = become_owner;
     assign commit_way       = new_owner_index;
     assign commit_ask_write = lookup_write || upgrade_miss;
     assign commit_ask_exec  = lookup_exec || upgrade_miss;
 
-    // The last hit among the filled owner and the readers of its way lets
-    // the way go and, as a fill does, wakes the link's other lookups parked
-    // behind it in the set
-    assign wake_valid          = fill_done || ((s2_own_filled || s2_own_reader) && hit && !s2_link_owns);
+    // The last replay among the filled owner and the readers of its way lets
+    // the way go and, unless it takes the way itself, wakes the link's other
+    // lookups parked behind it in the set as a fill does
+    assign wake_valid          = fill_done || ((s2_own_filled || s2_own_reader) && !s2_link_owns && !become_owner);
     assign wake_error          = fill_fail;
     assign owner_clear_valid   = fill_fail;
     assign owner_filled_valid  = fill_store;

@@ -10,9 +10,11 @@ module atc_bank_slots
 
     // Commit of a lookup or replay to its slot
     input  logic                      commit_valid,
+    input  logic                      commit_lookup,
     input  logic [5:0]                commit_slot,
     input  logic [7:0]                commit_set,
     input  logic                      commit_keep,
+    input  logic                      commit_ready,
     input  logic                      commit_waits,
     input  logic                      commit_owner,
     input  logic [1:0]                commit_way,
@@ -60,6 +62,7 @@ module atc_bank_slots
     output logic [NUM_SLOTS-1:0]      slot_granted,
     output logic [NUM_SLOTS-1:0]      slot_ready_error,
     output logic [NUM_SLOTS-1:0]      slot_filled,
+    output logic [NUM_SLOTS-1:0][SLOTS_PER_LINK-1:0] slot_older,
 
     // Ready pulses to the ingress
     output logic [NUM_LINKS-1:0]      crd_ready
@@ -75,10 +78,40 @@ module atc_bank_slots
     logic [NUM_SLOTS-1:0]      announce_pick;
     logic [NUM_LINKS-1:0]      announce_any;
     logic [SLOTS_PER_LINK-1:0] grant_candidates;
-    logic [SLOTS_PER_LINK-1:0] grant_lowest;
+    logic [SLOTS_PER_LINK-1:0] grant_oldest;
+    logic [SLOTS_PER_LINK-1:0][SLOTS_PER_LINK-1:0] grant_older;
 
     // ------------------------------------------------------------------------
-    // Grant: take one announced ready slot of the link
+    // Arrival order of each link's slots
+    // ------------------------------------------------------------------------
+    // One flop for each pair of slots of a link: set when the lower slot is
+    // the older. A lookup that takes a slot is younger than every other slot
+    // of its link, and a replay keeps the age of its slot.
+    for (genvar link = 0; link < NUM_LINKS; link++) begin : g_age
+        for (genvar low = 0; low < SLOTS_PER_LINK; low++) begin : g_low
+            assign slot_older[link*SLOTS_PER_LINK + low][low] = 1'b0;
+
+            for (genvar high = low + 1; high < SLOTS_PER_LINK; high++) begin : g_high
+                logic lower_older;
+
+                always_ff @(posedge clk) begin
+                    if (!rst_n) begin
+                        lower_older <= 1'b0;
+                    end else if (commit_valid && commit_lookup && commit_slot == 6'(link*SLOTS_PER_LINK + high)) begin
+                        lower_older <= 1'b1;
+                    end else if (commit_valid && commit_lookup && commit_slot == 6'(link*SLOTS_PER_LINK + low)) begin
+                        lower_older <= 1'b0;
+                    end
+                end
+
+                assign slot_older[link*SLOTS_PER_LINK + high][low] = lower_older;
+                assign slot_older[link*SLOTS_PER_LINK + low][high] = !lower_older;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Grant: take the oldest announced ready slot of the link
     // ------------------------------------------------------------------------
     // Only announced slots are granted, so every ready pulse sent keeps a slot
     // for the grant that answers it.
@@ -87,20 +120,22 @@ module atc_bank_slots
             grant_candidates[index] = slot_ready[grant_link*SLOTS_PER_LINK + index]
                                    && slot_announced[grant_link*SLOTS_PER_LINK + index]
                                    && !slot_granted[grant_link*SLOTS_PER_LINK + index];
+            grant_older[index]      = slot_older[grant_link*SLOTS_PER_LINK + index];
         end
     end
 
-    atc_bank_lowest #(
+    atc_bank_oldest #(
         .WIDTH (SLOTS_PER_LINK)
-    ) u_grant_lowest (
+    ) u_grant_oldest (
         .request (grant_candidates),
-        .lowest  (grant_lowest)
+        .older   (grant_older),
+        .oldest  (grant_oldest)
     );
 
     always_comb begin
         grant_pick = '0;
         for (int index = 0; index < SLOTS_PER_LINK; index++) begin
-            grant_pick[grant_link*SLOTS_PER_LINK + index] = grant_valid && grant_lowest[index];
+            grant_pick[grant_link*SLOTS_PER_LINK + index] = grant_valid && grant_oldest[index];
         end
     end
 
@@ -217,8 +252,11 @@ module atc_bank_slots
                     slot_way[slot]       <= filled_way;
                 end
 
-                // Ready, announced and granted
-                if (is_commit || is_issue) begin
+                // Ready, announced and granted. A commit that parks the
+                // slot ready replays it again without a wake.
+                if (is_commit) begin
+                    slot_ready[slot] <= commit_ready;
+                end else if (is_issue) begin
                     slot_ready[slot] <= 1'b0;
                 end else if (is_wake) begin
                     slot_ready[slot] <= 1'b1;
