@@ -521,7 +521,8 @@ is waiting to enter, and a walk never waits for the drain.
 ----------
 
 Each waiting slot has flops beside it: valid, set, ready, ready-error and
-waits-on-key. A slot that originated the outstanding ATS request of its link
+waits-on-key, and the slots of a link keep their arrival order (section 5.7).
+A slot that originated the outstanding ATS request of its link
 for its set is the owner, and it also holds the way, sent, stale, filled,
 ask-write and ask-execute. A link has at most one owner in a set of a bank, so
 at most one ATS request is outstanding for each link, bank and set. An owner is
