@@ -74,6 +74,8 @@ package atc_link_pkg;
         longint        last_accepted;
         longint        last_inval_done;
         longint        last_inval_sent;
+        bit            watch_tag[logic [15:0]];
+        logic [79:0]   watched_xreq[logic [15:0]];
 
         function new(int link_index, atc_ref_model reference, logic [63:0] seed);
             link  = link_index;
@@ -255,6 +257,8 @@ package atc_link_pkg;
                     $display("trace %0d: link %0d xreq %020h", cycle, link, xreq_data);
                 last_status = model.check_xreq(link, xreq_data, cycle, last_accepted);
                 xreq_transfers++;
+                if (watch_tag.exists(xreq_data[15:0]))
+                    watched_xreq[xreq_data[15:0]] = xreq_data;
             end
             xreq_waiting      = xreq_valid && !xreq_ready_sent;
             xreq_waiting_data = xreq_data;

@@ -3790,6 +3790,282 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // A link's next owner in a set is its oldest waiting lookup there. Held
+    // misses of the other three links own three ways of a set, and the
+    // link's miss on key A owns the fourth. Two cycles after the request for
+    // A, a lookup of key Z parks, and from then on two lookups of A or B,
+    // drawn at random, always wait at the link's east port. The link's host
+    // answers in 20 cycles. Z must be answered within NEXT_OWNER_BOUND cycles
+    // of its acceptance, however long the load runs: a hand-off of the way
+    // takes one host answer and under 60 cycles in all, and at most 15 other
+    // lookups of the link can be ahead of Z. In the last round three reads
+    // and then a write lookup of A park on the held read request for A, the
+    // load starts, and the host answers. The write lookup finds A stored
+    // without write, and must send its upgrade request and be answered
+    // within the same bound.
+    // ========================================================================
+    localparam int NEXT_OWNER_ROUNDS = 3;
+    localparam int NEXT_OWNER_LOAD   = 3000;
+    localparam int NEXT_OWNER_AFTER  = 2000;
+    localparam int NEXT_OWNER_BOUND  = 1000;
+
+    // Two reads of A or B queued at the port until the watched lookup is
+    // answered or the load ends
+    task automatic next_owner_load(input int link, input page_key_t first, input page_key_t second,
+                                   input bit watch, input logic [15:0] tag, input int length,
+                                   output int waited);
+        longint accepted;
+        int     elapsed;
+        accepted = -1;
+        waited   = -1;
+        elapsed  = 0;
+        while (waited < 0 && elapsed < length) begin
+            while (sources[link].queue.size() < 2)
+                sources[link].push(rng.chance(50) ? first : second, 1'b0, 1'b0, 6'(rng.below(64)));
+            tick(1);
+            elapsed++;
+            if (!watch)
+                continue;
+            if (accepted < 0 && model.is_pending(link, tag))
+                accepted = model.pending[link][tag].accepted;
+            else if (accepted >= 0 && !model.is_pending(link, tag))
+                waited = int'(cycle - accepted);
+        end
+    endtask
+
+    task automatic next_owner_order();
+        page_attr_t attr;
+        string      waits;
+        attr  = '{kind: PAGE_MAPPED, size: 2'd0, r: 1'b1, w: 1'b1, x: 1'b1, default: 1'b0};
+        waits = "";
+
+        for (int round = 0; round <= NEXT_OWNER_ROUNDS; round++) begin
+            page_key_t   others [NUM_LINKS];
+            page_key_t   first;
+            page_key_t   second;
+            page_key_t   third;
+            key_t        first_key;
+            logic [15:0] tag;
+            longint      answered_before;
+            longint      accepted;
+            string       what;
+            bit          upgrade;
+            int          link;
+            int          bank;
+            int          set;
+            int          waited;
+            int          drained;
+            int          upgrades;
+            upgrade = (round == NEXT_OWNER_ROUNDS);
+            link    = round % NUM_LINKS;
+            bank    = (2 * round + 3) % num_banks;
+            set     = fresh_set(bank);
+            what    = upgrade ? "write lookup of A" : "lookup of Z";
+            hosts[link].delay_min = 20;
+            hosts[link].delay_max = 20;
+
+            // Three ways held by the other links
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                if (l == link)
+                    continue;
+                others[l] = aim(l, bank, set);
+                hosts[l].hold_key[make_key(l, others[l])] = 1;
+                sources[l].push(others[l], 1'b0, 1'b0, 6'd0);
+            end
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (l != link)
+                    wait_requests(l, make_key(l, others[l]), 1, 400);
+
+            // Keys A, B and Z of the link
+            first = aim(link, bank, set);
+            do
+                second = aim(link, bank, set);
+            while (second == first);
+            do
+                third = aim(link, bank, set);
+            while (third == first || third == second);
+            model.set_page(link, first, attr);
+            model.set_page(link, second, attr);
+            model.set_page(link, third, attr);
+            first_key = make_key(link, first);
+
+            // The fourth way owned by A
+            if (upgrade)
+                hosts[link].hold_key[first_key] = 1;
+            sources[link].push(first, 1'b0, 1'b0, 6'd0);
+            wait_requests(link, first_key, 1, 400);
+            answered_before = model.answered[link];
+            if (upgrade) begin
+
+                // Reads of A, then the write lookup, wait on the read request
+                for (int i = 1; i <= 3; i++)
+                    sources[link].push(first, 1'b0, 1'b0, 6'(i));
+                sources[link].push(first, 1'b1, 1'b0, 6'd4);
+                tag = sources[link].queue[$].tag;
+                next_owner_load(link, first, second, 1'b0, 16'h0, 20, waited);
+                hosts[link].release_key(first_key, cycle);
+            end else begin
+                tick(2);
+                sources[link].push(third, 1'b0, 1'b0, 6'd1);
+                tag = sources[link].queue[$].tag;
+            end
+
+            // Load until the watched lookup is answered, then without load
+            next_owner_load(link, first, second, 1'b1, tag, NEXT_OWNER_LOAD, waited);
+            if (waited < 0) begin
+                accepted = model.is_pending(link, tag) ? model.pending[link][tag].accepted : -1;
+                drained  = 0;
+                while (model.is_pending(link, tag) && drained < NEXT_OWNER_AFTER) begin
+                    tick(1);
+                    drained++;
+                end
+                bench_fail($sformatf("next owner order, round %0d: the %s of link %0d (bank %0d set %02h) was not answered in %0d cycles of load, while %0d lookups of A and B of its link and set were, expected within %0d cycles; %s",
+                                     round, what, link, bank, set, NEXT_OWNER_LOAD,
+                                     model.answered[link] - answered_before, NEXT_OWNER_BOUND,
+                                     model.is_pending(link, tag) ? $sformatf("still waiting %0d cycles after the load stopped", drained)
+                                                                 : $sformatf("answered %0d cycles after the load stopped, %0d after its acceptance",
+                                                                             drained, cycle - accepted)));
+                waits = {waits, " -"};
+            end else begin
+                if (waited > NEXT_OWNER_BOUND)
+                    bench_fail($sformatf("next owner order, round %0d: the %s of link %0d (bank %0d set %02h) was answered after %0d cycles, expected within %0d",
+                                         round, what, link, bank, set, waited, NEXT_OWNER_BOUND));
+                waits = {waits, $sformatf(" %0d", waited)};
+            end
+            if (upgrade) begin
+                upgrades = 0;
+                foreach (hosts[link].requests_of[first_key][i])
+                    if (!hosts[link].requests_of[first_key][i].no_write && hosts[link].requests_of[first_key][i].exec)
+                        upgrades++;
+                if (upgrades == 0)
+                    bench_fail($sformatf("next owner order: no upgrade request asking write and execute for A of link %0d (bank %0d set %02h), which was asked %0d times",
+                                         link, bank, set, hosts[link].requests_for(first_key)));
+            end
+            $display("note: next owner order, round %0d: %s of link %0d, bank %0d set %02h, waited %0d cycles, with %0d lookups of A and B answered",
+                     round, what, link, bank, set, waited, model.answered[link] - answered_before);
+
+            // Drain the link, then the held ways
+            drained = 0;
+            while (model.pending_count(link) > 0 && drained < 3000) begin
+                tick(1);
+                drained++;
+            end
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (l != link)
+                    hosts[l].release_key(make_key(l, others[l]), cycle);
+            set_defaults();
+            wait_quiet(3000, "next owner order");
+            model.clear_page(link, first, 2'd0);
+            model.clear_page(link, second, 2'd0);
+            model.clear_page(link, third, 2'd0);
+        end
+        $display("note: next owner order: waits of Z in %0d rounds and of the write lookup of A:%s cycles (bound %0d)",
+                 NEXT_OWNER_ROUNDS, waits, NEXT_OWNER_BOUND);
+    endtask
+
+    // ========================================================================
+    // A completion that transfers on atscpl ahead of an invalidation of its
+    // link is stored, even when both wait in the fill queue behind another
+    // link's walk. Link l misses on K and its host holds the answer. Another
+    // link's invalidation walks every bank, and 40 cycles after it link l's
+    // host sends the completion C for K, then 2 to 11 cycles after C an
+    // invalidation of link l for another function. K must be asked for once
+    // and its lookup answered from C. K is remapped with no-snoop set once C
+    // is built, so a later completion would show in the translated request.
+    // ========================================================================
+    task automatic fill_before_walk();
+        page_attr_t attr;
+        page_attr_t remapped;
+        int         rounds;
+        attr       = '{kind: PAGE_MAPPED, size: 2'd0, r: 1'b1, w: 1'b1, x: 1'b1, default: 1'b0};
+        remapped   = attr;
+        remapped.n = 1'b1;
+        rounds     = 0;
+
+        for (int gap = 2; gap <= 11; gap++) begin
+            page_key_t fields;
+            page_key_t other;
+            lookup_t   lookup;
+            key_t      key;
+            longint    walk_sent;
+            longint    fill_sent;
+            longint    inval_sent;
+            int        link;
+            int        walker;
+            int        bank;
+            int        itag;
+            int        waited;
+            link   = gap % NUM_LINKS;
+            walker = (link + 1 + gap % 3) % NUM_LINKS;
+            bank   = (3 * gap) % num_banks;
+            fields = aim(link, bank, fresh_set(bank));
+            key    = make_key(link, fields);
+            model.set_page(link, fields, attr);
+
+            // K asked for and held
+            hosts[link].hold_key[key] = 1;
+            sources[link].push(fields, 1'b1, 1'b1, 6'(gap));
+            lookup = sources[link].queue[$];
+            hosts[link].watch_tag[lookup.tag] = 1;
+            wait_requests(link, key, 1, 400);
+            model.set_page(link, fields, remapped);
+
+            // Walk of another link
+            send_invalidation(walker, aim(walker, -1, -1), 0, 1'b0, itag);
+            waited = 0;
+            while (model.invals[walker][$].sent < 0 && waited < 400) begin
+                tick(1);
+                waited++;
+            end
+            walk_sent = model.invals[walker][$].sent;
+            if (walk_sent < 0)
+                bench_fail($sformatf("fill before walk, gap %0d: the invalidation of link %0d was not sent", gap, walker));
+            while (cycle < walk_sent + 40)
+                tick(1);
+
+            // C, then the link's own invalidation of another function
+            other      = aim(link, -1, -1);
+            other.func = fields.func ^ 8'h01;
+            hosts[link].release_key(key, cycle);
+            void'(hosts[link].invalidate(other, 6'd0, 1'b0, cycle + gap));
+            wait_invals(walker, 4000, "fill before walk");
+            wait_invals(link, 4000, "fill before walk");
+            waited = 0;
+            while (model.outstanding_of(key) > 0 && waited < 2000) begin
+                tick(1);
+                waited++;
+            end
+            wait_quiet(2000, "fill before walk");
+
+            // One request, and the answer taken from C
+            fill_sent  = model.history.exists(key) ? model.history[key][0].sent : -1;
+            inval_sent = model.invals[link][$].sent;
+            if (model.invals[walker][$].done < fill_sent)
+                bench_fail($sformatf("fill before walk, gap %0d: the walk of link %0d ended before C was sent", gap, walker));
+            if (inval_sent - fill_sent != gap)
+                bench_fail($sformatf("fill before walk, gap %0d: C sent at %0d and the invalidation at %0d",
+                                     gap, fill_sent, inval_sent));
+            expect_requests(link, fields, 1, $sformatf("fill before walk, gap %0d", gap));
+            if (!hosts[link].watched_xreq.exists(lookup.tag)) begin
+                bench_fail($sformatf("fill before walk, gap %0d: the lookup of %s was not answered", gap, key_text(key)));
+            end else if (fill_sent < 0 || xreq_t'(hosts[link].watched_xreq[lookup.tag]) !=
+                                          model.expected_xreq(lookup, model.history[key][0].cpl)) begin
+                bench_fail($sformatf("fill before walk, gap %0d: the lookup of %s was answered with %020h, expected %020h from C",
+                                     gap, key_text(key), hosts[link].watched_xreq[lookup.tag],
+                                     (fill_sent < 0) ? 80'h0 : model.expected_xreq(lookup, model.history[key][0].cpl)));
+            end
+            $display("note: fill before walk, gap %0d: link %0d bank %0d behind a walk of link %0d, C at %0d, invalidation at %0d, %0d requests for K",
+                     gap, link, bank, walker, fill_sent - walk_sent, inval_sent - walk_sent,
+                     hosts[link].requests_for(key));
+            hosts[link].watch_tag.delete(lookup.tag);
+            hosts[link].watched_xreq.delete(lookup.tag);
+            model.clear_page(link, fields, 2'd0);
+            rounds++;
+        end
+        $display("note: fill before walk: %0d rounds, gaps 2 to 11 cycles", rounds);
+    endtask
+
+    // ========================================================================
     // Main sequence
     // ========================================================================
     initial begin
@@ -3853,6 +4129,7 @@ module atc_tb;
             "collide": begin
                 test_collide();
                 replay_order();
+                next_owner_order();
             end
             "columns":  return_columns();
             "credits": begin
@@ -3867,6 +4144,7 @@ module atc_tb;
                 test_inval();
                 stale_progress();
                 stale_every_slot();
+                fill_before_walk();
                 markers_behind_heads();
             end
             "stall": begin
@@ -3889,6 +4167,8 @@ module atc_tb;
             "unsent_request": unsent_request();
             "inject_pair":    inject_pair();
             "stale_every_slot": stale_every_slot();
+            "next_owner_order": next_owner_order();
+            "fill_before_walk": fill_before_walk();
             default:    bench_fail($sformatf("unknown test %s", test_name));
         endcase
         if (saturate)
