@@ -18,6 +18,13 @@ leaves the readers. An owner is marked sent only when its request has been
 sent on ``atsreq``, and a completion that finds its owner not yet sent is
 dropped (sections 5.3 and 5.4).
 
+Both models keep the arrival order of each link's slots as a rank among its
+valid slots. A lookup that takes a slot is the youngest, and a replay keeps
+the rank of its slot. A miss of a link that owns or holds no way in the set
+takes a way only when no older slot of its link is valid there. Otherwise it
+parks ready with waits-on-key clear, and when it was the last holder of a
+way it wakes the link's parked slots in the set as a fill does (section 5.7).
+
 ``make model`` runs both with Rumur through ``scripts/run_models.sh``, outside
 CI. The verifier that Rumur generates is compiled with ``cc -O2 -mcx16
 -pthread`` and checks each configuration on 4 threads within a limit of five
@@ -34,7 +41,9 @@ invalidation when it changes a page. An invalidation may pass completions on
 the link but never another invalidation, and a completion never passes an
 invalidation. Pages 0 and 1 of link 0 may start as one large page, which any
 change of either page splits. Link 1 makes read lookups of one key of the same
-set, so it competes for the ways and can hold one of them.
+set, so it competes for the ways and can hold one of them. A replay grant
+may take any ready slot of its link, which includes the oldest-first order
+of the bank.
 
 The request of a link 0 owner leaves the bank for the link's ATS slot, which
 holds one request. It waits there until the controller grants an ``np``
@@ -68,10 +77,11 @@ unexpected completions     1     of link 0, with a translation from the page
 Each checked configuration reduces some of these sizes or raises the slots
 and lookups of link 0 (section 15.5).
 
-No sequence of steps returns to an earlier state without spending a budget, so
-every run ends. Rumur reports a deadlock when a run stops anywhere but in the
-idle state, in which every slot is free, every queue is empty and every credit
-has returned.
+Apart from the replay of a slot that parks ready again behind an older slot,
+which returns to the state before it, no sequence of steps returns to an
+earlier state without spending a budget. Rumur reports a deadlock when a run
+stops anywhere but in the idle state, in which every slot is free, every
+queue is empty and every credit has returned.
 
 15.2 Pipeline Model
 -------------------
@@ -89,7 +99,12 @@ The set interlock is that of section 7, counted at the arbitration cycle,
 and an error replay takes part in it. The walk reads its sets in order, and
 its last op carries the walk-done marker out of the output register together
 with its write. The stale marking takes place one cycle after the walk reaches
-the head of the fill queue.
+the head of the fill queue, at the edge that loads the compare register of
+the fill issued just ahead of the walk, and that compare uses the stale flag
+as it was before the marking.
+
+A replay grant in the bank input register names a link, and the slot is
+chosen when the replay issues, as the oldest ready slot of that link.
 
 ========================== ===== =================================================
 Item                       Size  Note
@@ -124,6 +139,9 @@ Each model checks the properties below in every state, or at the step named.
    * - a link has at most one owner in a set
      - yes
      - yes
+   * - an owner is the oldest valid slot of its link in its set
+     - yes
+     - yes
    * - a link owns or holds at most one way of a set
      - yes
      - yes
@@ -152,6 +170,10 @@ Each model checks the properties below in every state, or at the step named.
    * - a completion that an invalidation overtook is never stored
      - yes
      - yes
+   * - a completion that left the fill queue ahead of a walk is not discarded
+       by it
+     -
+     - yes
    * - the walk-done marker leaves only after every covered translation is
        cleared and every use of one has left
      -
@@ -160,8 +182,8 @@ Each model checks the properties below in every state, or at the step named.
      - yes
      -
    * - a parked lookup has an owner or a reader of its link and set, whose
-       fill or last replay will wake it, or a ready slot of its link and set
-       whose replay will ask again
+       fill or last replay will wake it, or an older ready slot of its link
+       and set, whose replay will ask again
      - yes
      - yes
    * - a lookup that is parked when a completion for its key is stored hits
@@ -220,6 +242,17 @@ during the walk while no completion can be handled. The forward-progress
 limit of section 5.7 cannot show, because the message model bounds the remaps
 of a run.
 
+The bank binds a replay grant to the oldest announced ready slot when it
+grants, and the pipeline model binds it to the oldest ready slot when the
+replay issues. In the bank a younger slot granted before an older one became
+ready therefore replays first, and it parks ready again behind the older one.
+A slot keeps its rank while it waits and every later lookup is younger, so
+the owner property of section 15.3 means that no waiting slot is overtaken as
+owner by a younger slot of its link in its set. The bound of section 5.7 on
+the number of requests ahead of a waiting lookup is not a property of its
+own, because with two or three slots of a link no wait can grow with the
+load.
+
 The largest sizes of sections 15.1 and 15.2 together run past five minutes,
 so each model is checked in the configurations of section 15.5. The message
 model checks stored errors with one remap only, and three lookups of link 0
@@ -236,11 +269,11 @@ are not checked in the pipeline model.
 15.5 Results
 ------------
 
-The table gives the checked configurations as run by ``make model`` with 4
-threads on a shared 15-core host, while other jobs kept its load average
-between 4 and 11. Each configuration is named as in the script, with its
-sizes that differ from sections 15.1 and 15.2. The whole ``make model`` run, with the switch runs
-below, took 18 minutes.
+The table gives the checked configurations as run by
+``scripts/run_models.sh``, which ``make model`` calls, with 4 threads on a
+shared 15-core host at a load average between 3 and 6. Each configuration is
+named as in the script, with its sizes that differ from sections 15.1 and
+15.2. The whole run, with the switch runs below, took 19 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -251,44 +284,44 @@ below, took 18 minutes.
      - Time (s)
      - Result
    * - ``messages``: no stored error
-     - 3,215,104
-     - 121
+     - 2,509,016
+     - 92
      - no error
    * - ``messages_errors``: one remap
-     - 1,415,516
-     - 50
+     - 1,158,464
+     - 43
      - no error
    * - ``messages_three_lookups``: 3 slots and lookups of link 0, one
        remap, no stored error or unexpected completion
-     - 2,615,343
-     - 122
+     - 1,554,789
+     - 88
      - no error
    * - ``pipeline``: read lookups only
-     - 4,617,122
-     - 119
+     - 4,287,355
+     - 124
      - no error
    * - ``pipeline_writes``: no walk
-     - 383,403
+     - 355,635
      - 9
      - no error
    * - ``pipeline_walk_writes``: no lookup of link 1
-     - 451,147
+     - 417,323
      - 9
      - no error
    * - ``pipeline_three_lookups``: 3 slots and lookups of link 0, read
        lookups only, no walk
-     - 2,010,384
-     - 82
+     - 1,622,134
+     - 64
      - no error
    * - ``pipeline_errors``: 1 stored error, no lookup of link 1
-     - 3,180,859
-     - 71
+     - 3,003,777
+     - 68
      - no error
 
 Every rule of section 15.6 is also switched off once by a constant at the top
 of its model, and ``make model`` requires each of those runs to fail with the
 named property. These runs use one thread, so that Rumur reports the shortest
-counterexample, and some use a smaller budget. Each counterexample is to
+counterexample, and some use other budgets. Each counterexample is to
 become a directed test case of the testbench under the name in the table.
 These cases are planned. The MASHHAD-ATC Design Review names the runs that
 cover the same hazards now.
@@ -348,22 +381,44 @@ cover the same hazards now.
      - ``+test=model_last_set_marker``
    * - ``ERROR_REPLAY_INTERLOCK`` (pipeline)
      - the replay-ready count equals the ready slots
-     - An error replay issues one cycle behind a fill of its link and set. The
-       fill marks its slot ready again, and a second grant is sent for a slot
-       that is being freed.
+     - Link 0 misses A, then B and A again in one set, and A's error
+       completion wakes all three slots. B's replay takes the way, and the
+       error replay of the second lookup of A issues one cycle behind B's
+       fill. The fill marks its slot ready again, and a second grant is sent
+       for a slot that is being freed.
      - ``+test=model_error_replay_in_flight``
    * - ``FILLED_OWNER`` (pipeline)
      - a lookup parked when a completion for its key is stored hits its way
-     - A read miss of A is filled while a write lookup of A waits in the bank
-       input register. The write lookup takes an upgrade miss on the way
-       before the owner replays, and the owner's read replay finds it pending
-       again.
+     - Link 1's completion for its key is stored while a miss of link 0
+       waits in the bank input register. No owner holds the way, so link 0
+       takes it as its victim before link 1's owner replays, and that replay
+       misses.
      - ``+test=model_fill_answers_owner``
    * - ``WALK_WAIT_LIMIT = 6`` (pipeline)
      - a walk read waits at most 6 cycles
      - Two misses to the walk's set and one to the other set keep the walk
        from reading for seven cycles, so the bound of 7 is tight.
      - ``+test=model_walk_under_load``
+   * - ``ARRIVAL_ORDER`` (pipeline)
+     - an owner is the oldest valid slot of its link in its set
+     - Link 0 misses A, and a second lookup of A waits in the bank input
+       register while A's error completion is handled. It then misses while
+       the first slot still waits to replay its error, and takes the way.
+     - ``+test=model_owner_arrival_order``
+   * - ``DEFERRED_HOLDER_WAKES`` (pipeline)
+     - a parked lookup has an owner to wake it
+     - Two lookups of A, the owner and a reader. A walk of A clears the way
+       and releases the owner, whose replay parks behind the reader. The
+       reader's replay misses and parks ready behind the older owner without
+       waking it, so neither asks again.
+     - ``+test=model_deferred_reader_wakes``
+   * - ``FILL_READ_BEFORE_WALK`` (pipeline)
+     - a completion that left the fill queue ahead of a walk is not discarded
+     - A's completion leaves the fill queue one cycle ahead of an invalidation
+       of A. The walk starts at the edge at which the fill is compared and
+       marks its owner stale, so the completion is discarded and A is asked
+       again.
+     - ``+test=model_fill_ahead_of_walk``
 
 15.6 Decisions
 --------------
@@ -399,10 +454,17 @@ and a rule stated in an earlier section is only named here.
    that waited for a free cycle could wait without bound.
 8. The stale marking starts one cycle after the walk reaches the head of the
    fill queue, and only for owners that are not filled. A fill that has
-   passed its compare before then still writes its way. Its completion
-   arrived before the invalidation, and the walk clears the way.
+   passed its compare before then, or is compared at the edge of the
+   marking, still writes its way. Its completion arrived before the
+   invalidation, and the walk clears the way (section 6.1).
 9. A conforming host never sends a completion that finds no pending way. Both
    models treat one among the host's answers as an error, so the drop counter
    of section 5.4 only counts completions that a host sent wrongly. The
    message model also sends a completion for which the host holds no request
    and requires the bank to drop it.
+10. A link's next owner in a set is its oldest slot waiting there (section
+    5.7). A miss behind an older slot of its link parks ready instead of
+    taking a way, and the last holder's replay that parks this way wakes the
+    link's parked slots in the set. Without that wake, a filled owner that a
+    walk released parks behind the last reader, the reader parks ready behind
+    the older owner, and neither asks again.

@@ -72,6 +72,7 @@ type
     ask_write    : boolean;
     requested    : boolean;
     expects_hit  : boolean;
+    age          : 0..SLOT_COUNT-1;
   end;
 
   MessageKind : enum { MSG_COMPLETION, MSG_INVALIDATION };
@@ -218,6 +219,33 @@ begin
   end;
 end;
 
+function valid_slots(l: Link): 0..SLOT_COUNT;
+var n: 0..SLOT_COUNT;
+begin
+  n := 0;
+  for i: SlotId do
+    if slots[l][i].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- A slot's age is its rank in the arrival order of its link's valid slots,
+-- 0 for the oldest. A replay keeps the age of its slot.
+function older(l: Link; i: SlotId; j: SlotId): boolean;
+begin
+  return slots[l][i].age < slots[l][j].age;
+end;
+
+function older_waits(l: Link; i: SlotId): boolean;
+begin
+  return exists j: SlotId do
+    j != i & slots[l][j].valid & set_of(slots[l][j].page) = set_of(slots[l][i].page)
+    & older(l, j, i)
+  end;
+end;
+
 function matches(s: SetId; w: WayId; l: Link; p: Page): boolean;
 begin
   if tags[s][w].parity_error | tags[s][w].state = TAG_INVALID then
@@ -244,6 +272,11 @@ end;
 
 procedure free_slot(l: Link; i: SlotId);
 begin
+  for j: SlotId do
+    if slots[l][j].valid & older(l, i, j) then
+      slots[l][j].age := slots[l][j].age - 1;
+    end;
+  end;
   undefine slots[l][i];
   slots[l][i].valid := false;
   slot_credit[l] := slot_credit[l] + 1;
@@ -464,6 +497,18 @@ begin
   -- miss
   if link_owns(l, s) then
     park(l, i, false);
+    return;
+  end;
+
+  -- A miss behind an older slot of its link in the set parks ready and
+  -- replays after it. The last reader's deferred replay wakes the others.
+  if older_waits(l, i) then
+    park(l, i, false);
+    slots[l][i].ready := true;
+    ready_count[l] := ready_count[l] + 1;
+    if held then
+      wake(l, s, false);
+    end;
     return;
   end;
   if (upgrade & UPGRADE_TAKES_MATCHING_WAY) | lost then
@@ -743,6 +788,7 @@ begin
     end;
   end;
   assert found "lookup finds no free waiting slot";
+  slots[l][i].age := valid_slots(l);
   lookups_left[l] := lookups_left[l] - 1;
   slot_credit[l] := slot_credit[l] - 1;
   queue_credit[l] := queue_credit[l] - 1;
@@ -1011,6 +1057,13 @@ invariant "at most one owner per link and set"
     -> set_of(slots[l][i].page) != set_of(slots[l][j].page)
   end end end;
 
+invariant "an owner is the oldest valid slot of its link in its set"
+  forall l: Link do forall i: SlotId do forall j: SlotId do
+    (i != j & slots[l][i].valid & slots[l][i].owner & slots[l][j].valid
+     & set_of(slots[l][i].page) = set_of(slots[l][j].page))
+    -> older(l, i, j)
+  end end end;
+
 invariant "an owned way is held by one owner and tagged with its key"
   forall l: Link do forall i: SlotId do
     (slots[l][i].valid & slots[l][i].owner)
@@ -1074,18 +1127,6 @@ invariant "no queued translated request outlives its invalidation completion"
 -- Credits and answers
 -- ----------------------------------------------------------------------------
 
-function valid_slots(l: Link): 0..SLOT_COUNT;
-var n: 0..SLOT_COUNT;
-begin
-  n := 0;
-  for i: SlotId do
-    if slots[l][i].valid then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
 function ready_slots(l: Link): 0..SLOT_COUNT;
 var n: 0..SLOT_COUNT;
 begin
@@ -1111,6 +1152,8 @@ invariant "every lookup is answered once"
   forall l: Link do outstanding[l] = valid_slots(l) + link_count[l] end;
 
 -- A walk that clears a filled way leaves the owner's replay to ask again.
+-- A younger ready slot would only park again behind the waiting one, so the
+-- slot that asks again must be older.
 invariant "a parked lookup has an owner to wake it"
   forall l: Link do forall i: SlotId do
     (slots[l][i].valid & !slots[l][i].ready)
@@ -1118,6 +1161,7 @@ invariant "a parked lookup has an owner to wake it"
         | exists j: SlotId do
             slots[l][j].valid & slots[l][j].ready & !slots[l][j].ready_error
             & set_of(slots[l][j].page) = set_of(slots[l][i].page)
+            & older(l, j, i)
           end)
   end end;
 

@@ -26,6 +26,12 @@ const
   ERROR_REPLAY_INTERLOCK : true;
   FILLED_OWNER           : true;
 
+  -- Without arrival order the lowest ready slot replays first, and a miss
+  -- takes a way whatever older slot of its link waits in the set.
+  ARRIVAL_ORDER          : true;
+  DEFERRED_HOLDER_WAKES  : true;
+  FILL_READ_BEFORE_WALK  : true;
+
 type
   Link     : 0..LINK_COUNT-1;
   SlotId   : 0..SLOT_COUNT-1;
@@ -73,12 +79,13 @@ type
     answered     : boolean;
     cross        : Doom;
     expects_hit  : boolean;
+    age          : 0..SLOT_COUNT-1;
   end;
 
   OpKind : enum { OP_NONE, OP_LOOKUP, OP_REPLAY, OP_FAILED, OP_FILL, OP_WALK };
 
-  Action : enum { ACT_NONE, ACT_HIT, ACT_PARK_KEY, ACT_PARK_SET, ACT_OWN,
-                  ACT_FILL, ACT_FILL_ERROR, ACT_DISCARD, ACT_CLEAR };
+  Action : enum { ACT_NONE, ACT_HIT, ACT_PARK_KEY, ACT_PARK_SET, ACT_DEFER,
+                  ACT_OWN, ACT_FILL, ACT_FILL_ERROR, ACT_DISCARD, ACT_CLEAR };
 
   Op : record
     kind    : OpKind;
@@ -98,6 +105,9 @@ type
     all     : boolean;
     writes  : boolean;
     word    : Word;
+    -- A fill's owner was stale as the fill left the fill queue. Not carried
+    -- by hardware.
+    stale   : boolean;
   end;
 
   Command : record
@@ -228,6 +238,42 @@ begin
   end;
 end;
 
+function valid_slots(l: Link): 0..SLOT_COUNT;
+var n: 0..SLOT_COUNT;
+begin
+  n := 0;
+  for i: SlotId do
+    if slots[l][i].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- A slot's age is its rank in the arrival order of its link's valid slots,
+-- 0 for the oldest.
+function older(l: Link; i: SlotId; j: SlotId): boolean;
+begin
+  return slots[l][i].age < slots[l][j].age;
+end;
+
+-- Every valid slot of the link in the set arrived before a lookup. A replay
+-- keeps the age of its slot.
+function older_waits(o: Op): boolean;
+begin
+  for i: SlotId do
+    if slots[o.link][i].valid & set_of(slots[o.link][i].page) = o.set then
+      if o.kind = OP_LOOKUP then
+        return true;
+      end;
+      if i != o.slot & older(o.link, i, o.slot) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function reads_sram(o: Op): boolean;
 begin
   return o.kind = OP_LOOKUP | o.kind = OP_REPLAY | o.kind = OP_FILL | o.kind = OP_WALK;
@@ -313,6 +359,11 @@ end;
 
 procedure free_slot(l: Link; i: SlotId);
 begin
+  for j: SlotId do
+    if slots[l][j].valid & older(l, i, j) then
+      slots[l][j].age := slots[l][j].age - 1;
+    end;
+  end;
   undefine slots[l][i];
   slots[l][i].valid := false;
   slot_credit[l] := slot_credit[l] + 1;
@@ -409,6 +460,14 @@ begin
     o.action := ACT_PARK_SET;
     return;
   end;
+
+  -- A miss behind an older slot of its link in the set parks ready and
+  -- replays after it. The last reader's deferred replay wakes the others.
+  if ARRIVAL_ORDER & older_waits(o) then
+    o.action := ACT_DEFER;
+    o.release := own_reader(o);
+    return;
+  end;
   picked := false;
   if o.upgrade | lost then
     v := m;
@@ -465,6 +524,7 @@ begin
   o.way := slots[o.link][k].way;
 
   if slots[o.link][k].stale then
+    assert o.stale "a completion that left the fill queue ahead of a walk is discarded";
     o.action := ACT_DISCARD;
   elsif o.failed then
     o.action := ACT_FILL_ERROR;
@@ -541,7 +601,7 @@ begin
       undefine o.way;
     end;
   end;
-  if o.action != ACT_HIT & o.kind != OP_WALK then
+  if o.action != ACT_HIT & o.action != ACT_DEFER & o.kind != OP_WALK then
     undefine o.release;
   end;
   if o.action != ACT_HIT & o.kind != OP_FILL then
@@ -558,6 +618,7 @@ begin
   if o.kind = OP_FILL then
     undefine o.failed;
   end;
+  undefine o.stale;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -575,7 +636,7 @@ begin
   end;
 end;
 
-procedure park(o: Op; waits_on_key: boolean);
+procedure park(o: Op; waits_on_key: boolean; ready: boolean);
 var k: SlotId;
     found: boolean;
 begin
@@ -590,15 +651,19 @@ begin
       end;
     end;
     assert found "lookup finds no free waiting slot";
+    slots[o.link][k].age := valid_slots(o.link);
     slots[o.link][k].valid := true;
     slots[o.link][k].page := o.page;
     slots[o.link][k].write := o.write;
     slots[o.link][k].owner := false;
     slots[o.link][k].filled := false;
   end;
-  slots[o.link][k].ready := false;
+  slots[o.link][k].ready := ready;
   slots[o.link][k].ready_error := false;
   slots[o.link][k].waits_on_key := waits_on_key;
+  if ready then
+    ready_count[o.link] := ready_count[o.link] + 1;
+  end;
   slots[o.link][k].expects_hit := false;
   if !slots[o.link][k].owner then
     slots[o.link][k].filled := false;
@@ -696,9 +761,14 @@ begin
       slot_credit[o.link] := slot_credit[o.link] + 1;
     end;
   case ACT_PARK_KEY:
-    park(o, true);
+    park(o, true, false);
   case ACT_PARK_SET:
-    park(o, false);
+    park(o, false, false);
+  case ACT_DEFER:
+    park(o, false, true);
+    if o.release & DEFERRED_HOLDER_WAKES then
+      wake(o.link, o.set, false);
+    end;
   case ACT_OWN:
     if own_filled(o) then
       for i: SlotId do
@@ -707,7 +777,7 @@ begin
         end;
       end;
     end;
-    park(o, true);
+    park(o, true, false);
   case ACT_FILL:
     assert o.doom != DOOM_DEAD "a completion that crossed an invalidation is stored";
     translations[o.set][o.way].link := o.link;
@@ -798,14 +868,24 @@ begin
   end;
 end;
 
+-- The oldest ready slot of the link replays first.
 function first_ready(l: Link): SlotId;
+var found: boolean;
+    k: SlotId;
 begin
+  found := false;
   for i: SlotId do
     if slots[l][i].valid & slots[l][i].ready then
-      return i;
+      if !found | (ARRIVAL_ORDER & older(l, i, k)) then
+        found := true;
+        k := i;
+      end;
     end;
   end;
-  error "replay grant finds no ready slot";
+  if !found then
+    error "replay grant finds no ready slot";
+  end;
+  return k;
 end;
 
 function input_can_issue(): boolean;
@@ -842,6 +922,31 @@ begin
     return false;
   end;
   return !blocked(set_of(fill_queue[0].page));
+end;
+
+procedure mark_stale(l: Link);
+begin
+  if STALE_AT_WALK_START then
+    for i: SlotId do
+      if slots[l][i].valid & slots[l][i].owner then
+        if slots[l][i].sent & !slots[l][i].filled then
+          slots[l][i].stale := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
+function owner_stale(l: Link; s: SetId): boolean;
+begin
+  for i: SlotId do
+    if slots[l][i].valid & slots[l][i].owner & set_of(slots[l][i].page) = s then
+      if slots[l][i].sent & !slots[l][i].filled then
+        return slots[l][i].stale;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -929,6 +1034,7 @@ begin
     issued.set := set_of(c.page);
     issued.failed := c.failed;
     issued.doom := c.doom;
+    issued.stale := owner_stale(c.link, issued.set);
     for j := 0 to FILL_QUEUE_DEPTH - 2 do
       fill_queue[j] := fill_queue[j + 1];
     end;
@@ -976,6 +1082,10 @@ begin
     end;
   end;
 
+  if start_walk & !FILL_READ_BEFORE_WALK then
+    mark_stale(fill_queue[0].link);
+  end;
+
   -- compare for the op read at the previous edge
   switch address_stage.kind
   case OP_LOOKUP, OP_REPLAY:
@@ -999,14 +1109,8 @@ begin
     walk_started := true;
     walk_next := 0;
     walk_wait := 0;
-    if STALE_AT_WALK_START then
-      for i: SlotId do
-        if slots[fill_queue[0].link][i].valid & slots[fill_queue[0].link][i].owner then
-          if slots[fill_queue[0].link][i].sent & !slots[fill_queue[0].link][i].filled then
-            slots[fill_queue[0].link][i].stale := true;
-          end;
-        end;
-      end;
+    if FILL_READ_BEFORE_WALK then
+      mark_stale(fill_queue[0].link);
     end;
   end;
 
@@ -1200,6 +1304,13 @@ invariant "at most one owner per link and set"
     -> set_of(slots[l][i].page) != set_of(slots[l][j].page)
   end end end;
 
+invariant "an owner is the oldest valid slot of its link in its set"
+  forall l: Link do forall i: SlotId do forall j: SlotId do
+    (i != j & slots[l][i].valid & slots[l][i].owner & slots[l][j].valid
+     & set_of(slots[l][i].page) = set_of(slots[l][j].page))
+    -> older(l, i, j)
+  end end end;
+
 invariant "an owned way holds its owner's key"
   forall l: Link do forall i: SlotId do
     (slots[l][i].valid & slots[l][i].owner)
@@ -1264,12 +1375,15 @@ invariant "no stored translation outlives its walk-done marker"
 -- ----------------------------------------------------------------------------
 
 -- A walk that clears a filled way leaves the owner's replay to ask again.
+-- A younger ready slot would only park again behind the waiting one, so the
+-- slot that asks again must be older.
 invariant "a parked lookup has an owner to wake it"
   forall l: Link do forall i: SlotId do
     (slots[l][i].valid & !slots[l][i].ready & !in_pipeline(l, i))
     -> (link_owns(l, set_of(slots[l][i].page))
         | exists j: SlotId do
             slots[l][j].valid & set_of(slots[l][j].page) = set_of(slots[l][i].page)
+            & older(l, j, i)
             & ((slots[l][j].ready & !slots[l][j].ready_error) | in_pipeline(l, j))
           end)
   end end;
@@ -1312,18 +1426,6 @@ begin
   end;
   if output_stage.kind = OP_LOOKUP & output_stage.link = l then
     n := n + 1;
-  end;
-  return n;
-end;
-
-function valid_slots(l: Link): 0..SLOT_COUNT;
-var n: 0..SLOT_COUNT;
-begin
-  n := 0;
-  for i: SlotId do
-    if slots[l][i].valid then
-      n := n + 1;
-    end;
   end;
   return n;
 end;

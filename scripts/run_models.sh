@@ -115,11 +115,19 @@ check pipeline_early_marker        atc_pipeline off \
     LOOKUP_LIMIT_1=0
 check pipeline_error_replay_free   atc_pipeline off \
     "replay-ready count matches ready slots" ERROR_REPLAY_INTERLOCK=false \
-    LOOKUP_LIMIT_1=0 WALK_LIMIT=0
+    SLOT_COUNT=3 LOOKUP_LIMIT_0=3 LOOKUP_MAX=3 LOOKUP_LIMIT_1=0 WALK_LIMIT=0 WRITES=false
 check pipeline_fill_owner_cleared  atc_pipeline off \
-    "a stored fill answers no lookup of its key" FILLED_OWNER=false LOOKUP_LIMIT_1=0
+    "a stored fill answers no lookup of its key" FILLED_OWNER=false WALK_LIMIT=0
 check pipeline_walk_wait_6         atc_pipeline off \
     "walk waits longer than its guaranteed share allows" WALK_WAIT_LIMIT=6
+check pipeline_lowest_slot_order   atc_pipeline off \
+    "an owner is the oldest valid slot of its link in its set" ARRIVAL_ORDER=false \
+    LOOKUP_LIMIT_1=0 WALK_LIMIT=0
+check pipeline_deferral_no_wake    atc_pipeline off \
+    "a parked lookup has an owner to wake it" DEFERRED_HOLDER_WAKES=false LOOKUP_LIMIT_1=0
+check pipeline_walk_marks_read_fill atc_pipeline off \
+    "a completion that left the fill queue ahead of a walk is discarded" FILL_READ_BEFORE_WALK=false \
+    LOOKUP_LIMIT_1=0
 
 if [ "$failures" != 0 ]; then
     echo "run_models: $failures run(s) failed, logs in $out" >&2
