@@ -99,9 +99,8 @@ The set interlock is that of section 7, counted at the arbitration cycle,
 and an error replay takes part in it. The walk reads its sets in order, and
 its last op carries the walk-done marker out of the output register together
 with its write. The stale marking takes place one cycle after the walk reaches
-the head of the fill queue, at the edge that loads the compare register of
-the fill issued just ahead of the walk, and that compare uses the stale flag
-as it was before the marking.
+the head of the fill queue. A fill issued just ahead of the walk is compared
+at that edge with the stale flag as it was before the marking.
 
 A replay grant in the bank input register names a link, and the slot is
 chosen when the replay issues, as the oldest ready slot of that link.
@@ -259,8 +258,8 @@ model checks stored errors with one remap only, and three lookups of link 0
 with one remap and without stored errors or an unexpected completion. Its
 link 0 then has at most two readers of a way. The pipeline model checks two
 lookups of link 0, one of link 1 and the walk together with read lookups
-only, because with write lookups that configuration has 17.9 million states
-and runs for about eight minutes on 4 threads. Write lookups are checked without link 1 or
+only, because with write lookups that configuration had explored 10.7
+million states without finishing after 330 s on 4 threads. Write lookups are checked without link 1 or
 without the walk, three lookups of link 0 with read lookups only and without
 the walk, and stored errors without link 1. A second lookup of link 1 is not
 checked in either model, and stored errors together with a lookup of link 1
@@ -271,9 +270,9 @@ are not checked in the pipeline model.
 
 The table gives the checked configurations as run by
 ``scripts/run_models.sh``, which ``make model`` calls, with 4 threads on a
-shared 15-core host at a load average between 3 and 6. Each configuration is
+shared 15-core host at a load average between 4 and 7. Each configuration is
 named as in the script, with its sizes that differ from sections 15.1 and
-15.2. The whole run, with the switch runs below, took 19 minutes.
+15.2. The whole run, with the switch runs below, took 18 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -285,24 +284,24 @@ named as in the script, with its sizes that differ from sections 15.1 and
      - Result
    * - ``messages``: no stored error
      - 2,509,016
-     - 92
+     - 95
      - no error
    * - ``messages_errors``: one remap
      - 1,158,464
-     - 43
+     - 40
      - no error
    * - ``messages_three_lookups``: 3 slots and lookups of link 0, one
        remap, no stored error or unexpected completion
      - 1,554,789
-     - 88
+     - 73
      - no error
    * - ``pipeline``: read lookups only
      - 4,287,355
-     - 124
+     - 126
      - no error
    * - ``pipeline_writes``: no walk
      - 355,635
-     - 9
+     - 10
      - no error
    * - ``pipeline_walk_writes``: no lookup of link 1
      - 417,323
@@ -311,11 +310,11 @@ named as in the script, with its sizes that differ from sections 15.1 and
    * - ``pipeline_three_lookups``: 3 slots and lookups of link 0, read
        lookups only, no walk
      - 1,622,134
-     - 64
+     - 66
      - no error
    * - ``pipeline_errors``: 1 stored error, no lookup of link 1
      - 3,003,777
-     - 68
+     - 70
      - no error
 
 Every rule of section 15.6 is also switched off once by a constant at the top
