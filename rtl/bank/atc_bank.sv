@@ -165,7 +165,6 @@ module atc_bank
     logic                                s2_responder;
     logic [1:0]                          s2_link;
     logic [7:0]                          s2_set;
-    logic [5:0]                          s2_slot;
     logic [1:0]                          s2_own_way;
     logic [1:0]                          s2_owner_way;
     logic                                s2_owner_filled;
@@ -204,7 +203,7 @@ module atc_bank
     logic                                refund;
     logic                                commit_valid;
     logic                                commit_lookup;
-    logic [5:0]                          commit_slot;
+    logic [NUM_SLOTS-1:0]                s2_commit_hot;
     logic                                commit_keep;
     logic                                commit_ready;
     logic                                commit_waits;
@@ -512,7 +511,7 @@ module atc_bank
         .s2_responder      (s2_responder),
         .s2_link           (s2_link),
         .s2_set            (s2_set),
-        .s2_slot           (s2_slot),
+        .s2_commit_hot     (s2_commit_hot),
         .s2_own_way        (s2_own_way),
         .s2_owner_way      (s2_owner_way),
         .s2_owner_filled   (s2_owner_filled),
@@ -560,7 +559,6 @@ module atc_bank
         .s2_responder        (s2_responder),
         .s2_link             (s2_link),
         .s2_set              (s2_set),
-        .s2_slot             (s2_slot),
         .s2_own_way          (s2_own_way),
         .s2_owner_way        (s2_owner_way),
         .s2_owner_filled     (s2_owner_filled),
@@ -607,7 +605,6 @@ module atc_bank
         .refund              (refund),
         .commit_valid        (commit_valid),
         .commit_lookup       (commit_lookup),
-        .commit_slot         (commit_slot),
         .commit_keep         (commit_keep),
         .commit_ready        (commit_ready),
         .commit_waits        (commit_waits),
@@ -649,7 +646,7 @@ module atc_bank
         .rst_n               (reset_n),
         .commit_valid        (commit_valid),
         .commit_lookup       (commit_lookup),
-        .commit_slot         (commit_slot),
+        .commit_hot          (s2_commit_hot),
         .commit_set          (s2_set),
         .commit_keep         (commit_keep),
         .commit_ready        (commit_ready),

@@ -63,7 +63,7 @@ module atc_bank_compare
     output logic                                s2_responder,
     output logic [1:0]                          s2_link,
     output logic [7:0]                          s2_set,
-    output logic [5:0]                          s2_slot,
+    output logic [NUM_SLOTS-1:0]                s2_commit_hot,
     output logic [1:0]                          s2_own_way,
     output logic [1:0]                          s2_owner_way,
     output logic                                s2_owner_filled,
@@ -103,7 +103,6 @@ module atc_bank_compare
     logic                 s1_walk;
     logic                 s1_walk_last;
     logic [1:0]           s1_link;
-    logic [5:0]           s1_slot;
     logic [NUM_SLOTS-1:0] s1_slot_hot;
     logic [SLOTS_PER_LINK-1:0] s1_older;
     logic [LOOKUP_W-1:0]  s1_lookup_data;
@@ -126,7 +125,6 @@ module atc_bank_compare
             s1_responder    <= 1'b0;
             s1_link         <= '0;
             s1_set          <= '0;
-            s1_slot         <= '0;
             s1_slot_hot     <= '0;
             s1_older        <= '0;
         end else begin
@@ -139,7 +137,6 @@ module atc_bank_compare
             s1_walk_last    <= issue_walk && walk_last;
             s1_responder    <= issue_responder;
             s1_set          <= issue_set;
-            s1_slot         <= replay_slot;
             s1_slot_hot     <= NUM_SLOTS'(1) << replay_slot;
             s1_older        <= issue_lookup ? '1 : slot_older[replay_slot];
             if (issue_lookup) begin
@@ -282,6 +279,7 @@ module atc_bank_compare
     logic [SLOTS_PER_LINK-1:0] link_free_lowest;
     logic [SLOTS_PER_LINK-1:0] s2_claim;
     logic [3:0]                alloc;
+    logic [NUM_SLOTS-1:0]      commit_hot;
 
     // A replay leaves its own slot out of the readers and out of the link's
     // holders, so the last reader of a way sees the way free
@@ -401,6 +399,11 @@ module atc_bank_compare
         .index  (alloc)
     );
 
+    // Slot that the op commits to, one-hot, so that the slot table needs no
+    // decode behind the compare register
+    assign commit_hot = s1_lookup ? (NUM_SLOTS'(link_free_lowest) << (s1_link * SLOTS_PER_LINK))
+                                  : s1_slot_hot;
+
     // ------------------------------------------------------------------------
     // Compare register
     // ------------------------------------------------------------------------
@@ -418,7 +421,7 @@ module atc_bank_compare
             s2_responder      <= 1'b0;
             s2_link           <= '0;
             s2_set            <= '0;
-            s2_slot           <= '0;
+            s2_commit_hot     <= '0;
             s2_own_way        <= '0;
             s2_owner_way      <= '0;
             s2_owner_filled   <= 1'b0;
@@ -455,7 +458,7 @@ module atc_bank_compare
             s2_responder      <= s1_valid && s1_responder;
             s2_link           <= s1_link;
             s2_set            <= s1_set;
-            s2_slot           <= s1_slot;
+            s2_commit_hot     <= commit_hot;
             s2_own_way        <= own_way;
             s2_owner_way      <= owner_way;
             s2_owner_filled   <= owner_filled;

@@ -21,7 +21,6 @@ module atc_bank_resolve
     input  logic                                s2_responder,
     input  logic [1:0]                          s2_link,
     input  logic [7:0]                          s2_set,
-    input  logic [5:0]                          s2_slot,
     input  logic [1:0]                          s2_own_way,
     input  logic [1:0]                          s2_owner_way,
     input  logic                                s2_owner_filled,
@@ -80,7 +79,6 @@ module atc_bank_resolve
     // Slot table
     output logic                                commit_valid,
     output logic                                commit_lookup,
-    output logic [5:0]                          commit_slot,
     output logic                                commit_keep,
     output logic                                commit_ready,
     output logic                                commit_waits,
@@ -503,7 +501,6 @@ module atc_bank_resolve
     // The outcome then reaches only the data of the slot flags, not their enables.
     assign commit_valid     = s2_lookup || s2_replay || s2_error_replay;
     assign commit_lookup    = s2_lookup;
-    assign commit_slot      = s2_lookup ? {s2_link, s2_alloc} : s2_slot;
     assign commit_keep      = park;
     assign commit_ready     = defer;
     assign commit_waits     = s2_hit_owned || become_owner;

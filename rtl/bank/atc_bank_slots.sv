@@ -11,7 +11,7 @@ module atc_bank_slots
     // Commit of a lookup or replay to its slot
     input  logic                      commit_valid,
     input  logic                      commit_lookup,
-    input  logic [5:0]                commit_slot,
+    input  logic [NUM_SLOTS-1:0]      commit_hot,
     input  logic [7:0]                commit_set,
     input  logic                      commit_keep,
     input  logic                      commit_ready,
@@ -97,9 +97,9 @@ module atc_bank_slots
                 always_ff @(posedge clk) begin
                     if (!rst_n) begin
                         lower_older <= 1'b0;
-                    end else if (commit_valid && commit_lookup && commit_slot == 6'(link*SLOTS_PER_LINK + high)) begin
+                    end else if (commit_valid && commit_lookup && commit_hot[link*SLOTS_PER_LINK + high]) begin
                         lower_older <= 1'b1;
-                    end else if (commit_valid && commit_lookup && commit_slot == 6'(link*SLOTS_PER_LINK + low)) begin
+                    end else if (commit_valid && commit_lookup && commit_hot[link*SLOTS_PER_LINK + low]) begin
                         lower_older <= 1'b0;
                     end
                 end
@@ -206,7 +206,7 @@ module atc_bank_slots
         logic is_sent;
         logic is_stale;
 
-        assign is_commit       = commit_valid && (commit_slot == INDEX);
+        assign is_commit       = commit_valid && commit_hot[slot];
         assign is_wake         = wake_valid && (wake_link == LINK)
                               && wake_match[slot % SLOTS_PER_LINK]
                               && slot_valid[slot] && !slot_ready[slot];
