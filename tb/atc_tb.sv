@@ -3964,6 +3964,221 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Arrival order of every bank and link. In each bank every link misses
+    // on K0 of a set of its own, and the host holds that answer. Reads of 15
+    // more keys K1 to K15 of the set then park behind the owner one after
+    // the other, in the link's free slots. Once the host answers, a key
+    // becomes the link's next owner in the set only after every key that
+    // arrived before it, so K1 to K15 must be asked in that order, once each.
+    // All 32 bank and link pairs run together. The slots of a pair all wait
+    // in one set, so the order of nearly every pair of the link's slots
+    // decides a grant or a deferral.
+    // ========================================================================
+    // Bound from the host's answer to the last of a pair's 16 answers. Each
+    // of the 16 keys takes one request loop: the request leaves within 12
+    // cycles (four links on one bank's request builder), the host answers
+    // after 20, and the completion, fill and the owner's replay take about 30.
+    // Every fill wakes the remaining slots of the pair, and the last holder
+    // wakes them again, so a link replays at most 2 x (16 + 15 + ... + 1) =
+    // 272 times in each bank, 2,176 times in eight, at one issue a cycle.
+    // The bound adds the two: 16 x 62 + 2,176, rounded up.
+    localparam int ARRIVAL_BOUND = 3200;
+
+    // Keys, tags and requests of each link and bank
+    page_key_t   arrival_keys     [NUM_LINKS][MAX_BANKS][$];
+    key_t        arrival_key      [NUM_LINKS][MAX_BANKS][$];
+    logic [15:0] arrival_tag      [NUM_LINKS][MAX_BANKS][$];
+    int          arrival_seen     [NUM_LINKS][MAX_BANKS][$];
+    int          arrival_asked    [NUM_LINKS][MAX_BANKS][$];
+    longint      arrival_requests [NUM_LINKS];
+
+    // One cycle, noting the keys newly asked for. The host counts a request
+    // at the rising edge, so the counts are read at the falling edge, and
+    // only for a link that sent one.
+    task automatic arrival_tick();
+        @(negedge clk);
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            if (model.requests[l] == arrival_requests[l])
+                continue;
+            arrival_requests[l] = model.requests[l];
+            for (int b = 0; b < num_banks; b++)
+                foreach (arrival_key[l][b][i])
+                    while (arrival_seen[l][b][i] < hosts[l].requests_for(arrival_key[l][b][i])) begin
+                        arrival_asked[l][b].push_back(i);
+                        arrival_seen[l][b][i]++;
+                    end
+        end
+    endtask
+
+    task automatic arrival_order_every_link();
+        page_attr_t attr;
+        longint     released;
+        int         finished [NUM_LINKS][MAX_BANKS];
+        longint     answered [NUM_LINKS];
+        bit         link_answered;
+        int         waited;
+        int         left;
+        int         worst;
+        int         worst_link;
+        int         worst_bank;
+        string      order;
+        attr = '{kind: PAGE_MAPPED, size: 2'd0, r: 1'b1, w: 1'b1, x: 1'b0, default: 1'b0};
+
+        // Sixteen keys of a fresh set for each link and bank
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            arrival_requests[l] = -1;
+            for (int b = 0; b < num_banks; b++) begin
+                int set;
+                set = fresh_set(b);
+                arrival_keys[l][b].delete();
+                arrival_key[l][b].delete();
+                arrival_tag[l][b].delete();
+                arrival_seen[l][b].delete();
+                arrival_asked[l][b].delete();
+                while (arrival_keys[l][b].size() < WAIT_SLOTS) begin
+                    page_key_t fields;
+                    key_t      key;
+                    bit        repeated;
+                    fields   = aim(l, b, set);
+                    key      = make_key(l, fields);
+                    repeated = 0;
+                    foreach (arrival_key[l][b][j])
+                        if (arrival_key[l][b][j] == key)
+                            repeated = 1;
+                    if (repeated)
+                        continue;
+                    arrival_keys[l][b].push_back(fields);
+                    arrival_key[l][b].push_back(key);
+                    arrival_seen[l][b].push_back(hosts[l].requests_for(key));
+                    model.set_page(l, fields, attr);
+                end
+                finished[l][b] = -1;
+            end
+        end
+
+        // K0 asked for and held
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            for (int b = 0; b < num_banks; b++) begin
+                hosts[l].hold_key[arrival_key[l][b][0]] = 1;
+                sources[l].push(arrival_keys[l][b][0], 1'b0, 1'b0, 6'd0);
+                arrival_tag[l][b].push_back(sources[l].queue[$].tag);
+            end
+        end
+        waited = 0;
+        do begin
+            arrival_tick();
+            waited++;
+            left = 0;
+            for (int l = 0; l < NUM_LINKS; l++)
+                for (int b = 0; b < num_banks; b++)
+                    if (arrival_seen[l][b][0] == 0)
+                        left++;
+        end while (left > 0 && waited < 1000);
+        if (left > 0)
+            bench_fail($sformatf("arrival order: %0d of the first keys not asked for after %0d cycles", left, waited));
+
+        // K1 to K15 in turn, to every bank
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            for (int i = 1; i < arrival_keys[l][0].size(); i++) begin
+                for (int b = 0; b < num_banks; b++) begin
+                    sources[l].push(arrival_keys[l][b][i], 1'b0, 1'b0, 6'(i));
+                    arrival_tag[l][b].push_back(sources[l].queue[$].tag);
+                end
+            end
+        end
+        waited = 0;
+        do begin
+            arrival_tick();
+            waited++;
+            left = 0;
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (!sources[l].idle())
+                    left++;
+        end while (left > 0 && waited < 2000);
+        if (left > 0)
+            bench_fail($sformatf("arrival order: %0d links still offering lookups after %0d cycles", left, waited));
+        repeat (40)
+            arrival_tick();
+
+        // Answers 20 cycles after each request
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            hosts[l].delay_min = 20;
+            hosts[l].delay_max = 20;
+        end
+        released = cycle;
+        answered = '{default: -1};
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int b = 0; b < num_banks; b++)
+                hosts[l].release_key(arrival_key[l][b][0], cycle);
+        waited = 0;
+        do begin
+            arrival_tick();
+            waited++;
+            left = 0;
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                link_answered = (model.answered[l] != answered[l]);
+                answered[l]   = model.answered[l];
+                for (int b = 0; b < num_banks; b++) begin
+                    if (finished[l][b] >= 0)
+                        continue;
+                    if (!link_answered) begin
+                        left++;
+                        continue;
+                    end
+                    finished[l][b] = int'(cycle - released);
+                    foreach (arrival_tag[l][b][i])
+                        if (model.is_pending(l, arrival_tag[l][b][i]))
+                            finished[l][b] = -1;
+                    if (finished[l][b] < 0)
+                        left++;
+                end
+            end
+        end while (left > 0 && waited < ARRIVAL_BOUND);
+
+        // Requests in arrival order, and every lookup answered in time
+        worst      = 0;
+        worst_link = 0;
+        worst_bank = 0;
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            for (int b = 0; b < num_banks; b++) begin
+                bit in_order;
+                in_order = (arrival_asked[l][b].size() == WAIT_SLOTS);
+                order    = "";
+                foreach (arrival_asked[l][b][k]) begin
+                    if (arrival_asked[l][b][k] != k)
+                        in_order = 0;
+                    order = {order, $sformatf(" %0d", arrival_asked[l][b][k])};
+                end
+                if (!in_order)
+                    bench_fail($sformatf("arrival order: link %0d bank %0d asked for its keys in the order%s, expected K0 to K15 once each in arrival order",
+                                         l, b, order));
+                if (finished[l][b] < 0) begin
+                    left = 0;
+                    foreach (arrival_tag[l][b][i])
+                        if (model.is_pending(l, arrival_tag[l][b][i]))
+                            left++;
+                    bench_fail($sformatf("arrival order: link %0d bank %0d has %0d of its %0d lookups unanswered %0d cycles after the first answer was released, expected within %0d",
+                                         l, b, left, WAIT_SLOTS, waited, ARRIVAL_BOUND));
+                end else if (finished[l][b] > worst) begin
+                    worst      = finished[l][b];
+                    worst_link = l;
+                    worst_bank = b;
+                end
+            end
+        end
+        $display("note: arrival order every link: %0d bank and link pairs, %0d keys each, last answer after %0d cycles (link %0d bank %0d), bound %0d",
+                 NUM_LINKS * num_banks, WAIT_SLOTS, worst, worst_link, worst_bank, ARRIVAL_BOUND);
+
+        tick(1);
+        set_defaults();
+        wait_quiet(3000, "arrival order every link");
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int b = 0; b < num_banks; b++)
+                foreach (arrival_keys[l][b][i])
+                    model.clear_page(l, arrival_keys[l][b][i], 2'd0);
+    endtask
+
+    // ========================================================================
     // A completion that transfers on atscpl ahead of an invalidation of its
     // link is stored, even when both wait in the fill queue behind another
     // link's walk. Link l misses on K and its host holds the answer. Another
@@ -4130,6 +4345,7 @@ module atc_tb;
                 test_collide();
                 replay_order();
                 next_owner_order();
+                arrival_order_every_link();
             end
             "columns":  return_columns();
             "credits": begin
@@ -4168,6 +4384,7 @@ module atc_tb;
             "inject_pair":    inject_pair();
             "stale_every_slot": stale_every_slot();
             "next_owner_order": next_owner_order();
+            "arrival_order_every_link": arrival_order_every_link();
             "fill_before_walk": fill_before_walk();
             default:    bench_fail($sformatf("unknown test %s", test_name));
         endcase
