@@ -9,6 +9,7 @@
     "rtl/common/atc_sram_256x64.sv",
     "rtl/common/atc_sync.sv",
     "rtl/bank/atc_bank.sv",
+    "rtl/bank/atc_bank_age.sv",
     "rtl/bank/atc_bank_arbiter.sv",
     "rtl/bank/atc_bank_ats.sv",
     "rtl/bank/atc_bank_compare.sv",

@@ -90,12 +90,14 @@ export POST_CTS_TCL           = $(COMMON_FLOW)/clock_tree_post.tcl
 export ATC_SDC                = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 6
 
-# Hold cells go in by path (flow/common/hold_bulk.tcl) after global routing
-# and in the ECO. The resizer's hold repair left an xlat SRAM's address 40.8
-# ps short at FF after 1,090 s (RSZ-0064), where that SRAM's clock came late
-# and its address net is shared with the three others; the bulk pass puts
-# the cells ahead of the one SRAM's pin, which had 155 ps of setup slack.
-export ATC_BULK_HOLD          = 1
+# Hold misses that the resizer leaves get cells ahead of their own pin
+# (flow/common/hold_bulk.tcl). Its repair at global route left an xlat
+# SRAM's address 40.8 ps short at FF after 1,090 s (RSZ-0064), where that
+# SRAM's clock came late and the address net is shared with three SRAMs
+# with less setup slack (atc_bank-route-16). Mending every hold miss that way
+# instead cost 103 ps of setup (atc_bank-route-17).
+export ATC_HOLD_LEFTOVERS     = 1
+
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -325,6 +325,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
         puts "ECO: [atc_bulk_hold hold_eco HB4xp67_ASAP7_75t_R $hold_margin 20 2 {} {}] hold cells"
     } else {
         repair_timing -hold -hold_margin $hold_margin -verbose
+        if {[info exists ::env(ATC_HOLD_LEFTOVERS)] && $::env(ATC_HOLD_LEFTOVERS)} {
+            source [file join [file dirname [info script]] hold_bulk.tcl]
+            puts "ECO: [atc_bulk_hold hold_left HB4xp67_ASAP7_75t_R $hold_margin 20 2 {} {}] hold cells after repair"
+        }
     }
 
     # Legalize

@@ -35,6 +35,16 @@ if {[info exists ::env(ATC_BULK_HOLD)] && $::env(ATC_BULK_HOLD)} {
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
+    # What the resizer leaves, such as a macro pin on a net shared with
+    # pins that have less setup slack, gets hold cells ahead of its own pin
+    # (ATC_HOLD_LEFTOVERS)
+    if {[info exists ::env(ATC_HOLD_LEFTOVERS)] && $::env(ATC_HOLD_LEFTOVERS)} {
+        source [file join [file dirname [info script]] hold_bulk.tcl]
+        set cells [atc_bulk_hold hold_left HB4xp67_ASAP7_75t_R $::env(HOLD_SLACK_MARGIN) 20 2 \
+                       {global_route -start_incremental; estimate_parasitics -placement} \
+                       {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}]
+        puts "Hold cells after repair: $cells"
+    }
 }
 
 estimate_parasitics -global_routing

@@ -203,7 +203,8 @@ module atc_bank
     logic                                refund;
     logic                                commit_valid;
     logic                                commit_lookup;
-    logic [NUM_SLOTS-1:0]                s2_commit_hot;
+    logic [NUM_SLOTS/4-1:0]              s2_commit_group;
+    logic [3:0]                          s2_commit_member;
     logic                                commit_keep;
     logic                                commit_ready;
     logic                                commit_waits;
@@ -253,7 +254,8 @@ module atc_bank
     logic [NUM_SLOTS-1:0]                slot_granted;
     logic [NUM_SLOTS-1:0]                slot_ready_error;
     logic [NUM_SLOTS-1:0]                slot_filled;
-    logic [NUM_SLOTS-1:0][SLOTS_PER_LINK-1:0] slot_older;
+    logic [NUM_LINKS-1:0][SLOTS_PER_LINK-1:0][SLOTS_PER_LINK-1:0] age_pairs;
+    logic [SLOTS_PER_LINK-1:0]           replay_older;
 
     // ATS builder
     logic                                ats_read_request;
@@ -480,6 +482,7 @@ module atc_bank
         .fill_data         (fill_data),
         .replay_error      (replay_error),
         .replay_slot       (replay_slot),
+        .replay_older      (replay_older),
         .walk_last         (walk_last),
         .tag_read          (tag_read),
         .xlat_read         (xlat_read),
@@ -493,7 +496,6 @@ module atc_bank
         .slot_stale        (slot_stale),
         .slot_ask_write    (slot_ask_write),
         .slot_ask_exec     (slot_ask_exec),
-        .slot_older        (slot_older),
         .ats_sent_valid    (ats_sent_valid),
         .ats_sent_slot     (ats_sent_slot),
         .s1_valid          (s1_valid),
@@ -511,7 +513,8 @@ module atc_bank
         .s2_responder      (s2_responder),
         .s2_link           (s2_link),
         .s2_set            (s2_set),
-        .s2_commit_hot     (s2_commit_hot),
+        .s2_commit_group   (s2_commit_group),
+        .s2_commit_member  (s2_commit_member),
         .s2_own_way        (s2_own_way),
         .s2_owner_way      (s2_owner_way),
         .s2_owner_filled   (s2_owner_filled),
@@ -646,7 +649,8 @@ module atc_bank
         .rst_n               (reset_n),
         .commit_valid        (commit_valid),
         .commit_lookup       (commit_lookup),
-        .commit_hot          (s2_commit_hot),
+        .commit_group        (s2_commit_group),
+        .commit_member       (s2_commit_member),
         .commit_set          (s2_set),
         .commit_keep         (commit_keep),
         .commit_ready        (commit_ready),
@@ -685,7 +689,7 @@ module atc_bank
         .slot_granted        (slot_granted),
         .slot_ready_error    (slot_ready_error),
         .slot_filled         (slot_filled),
-        .slot_older          (slot_older),
+        .age_pairs           (age_pairs),
         .crd_ready           (crd_ready)
     );
 
@@ -695,12 +699,13 @@ module atc_bank
         .slot_granted     (slot_granted),
         .slot_ready_error (slot_ready_error),
         .slot_set         (slot_set),
-        .slot_older       (slot_older),
+        .age_pairs        (age_pairs),
         .replay_issue     (issue_replay),
         .replay_valid     (replay_valid),
         .replay_error     (replay_error),
         .replay_slot      (replay_slot),
-        .replay_set       (replay_set)
+        .replay_set       (replay_set),
+        .replay_older     (replay_older)
     );
 
     atc_bank_ats u_ats (

@@ -22,6 +22,7 @@ module atc_bank_compare
     input  logic [ATSCPL_W-1:0]                 fill_data,
     input  logic                                replay_error,
     input  logic [5:0]                          replay_slot,
+    input  logic [SLOTS_PER_LINK-1:0]           replay_older,
     input  logic                                walk_last,
 
     // Arrays
@@ -39,7 +40,6 @@ module atc_bank_compare
     input  logic [NUM_SLOTS-1:0]                slot_stale,
     input  logic [NUM_SLOTS-1:0]                slot_ask_write,
     input  logic [NUM_SLOTS-1:0]                slot_ask_exec,
-    input  logic [NUM_SLOTS-1:0][SLOTS_PER_LINK-1:0] slot_older,
 
     // Requests that leave on atsreq in any cycle
     input  logic [NUM_LINKS-1:0]                ats_sent_valid,
@@ -63,7 +63,8 @@ module atc_bank_compare
     output logic                                s2_responder,
     output logic [1:0]                          s2_link,
     output logic [7:0]                          s2_set,
-    output logic [NUM_SLOTS-1:0]                s2_commit_hot,
+    output logic [NUM_SLOTS/4-1:0]              s2_commit_group,
+    output logic [3:0]                          s2_commit_member,
     output logic [1:0]                          s2_own_way,
     output logic [1:0]                          s2_owner_way,
     output logic                                s2_owner_filled,
@@ -138,7 +139,7 @@ module atc_bank_compare
             s1_responder    <= issue_responder;
             s1_set          <= issue_set;
             s1_slot_hot     <= NUM_SLOTS'(1) << replay_slot;
-            s1_older        <= issue_lookup ? '1 : slot_older[replay_slot];
+            s1_older        <= issue_lookup ? '1 : replay_older;
             if (issue_lookup) begin
                 s1_link <= lookup_link;
             end else if (issue_replay) begin
@@ -280,6 +281,8 @@ module atc_bank_compare
     logic [SLOTS_PER_LINK-1:0] s2_claim;
     logic [3:0]                alloc;
     logic [NUM_SLOTS-1:0]      commit_hot;
+    logic [NUM_SLOTS/4-1:0]    commit_group;
+    logic [3:0]                commit_member;
 
     // A replay leaves its own slot out of the readers and out of the link's
     // holders, so the last reader of a way sees the way free
@@ -399,10 +402,19 @@ module atc_bank_compare
         .index  (alloc)
     );
 
-    // Slot that the op commits to, one-hot, so that the slot table needs no
-    // decode behind the compare register
+    // Slot that the op commits to, as a one-hot group of four slots and a
+    // one-hot member of the group, so that the slot table needs no decode
+    // behind the compare register
     assign commit_hot = s1_lookup ? (NUM_SLOTS'(link_free_lowest) << (s1_link * SLOTS_PER_LINK))
                                   : s1_slot_hot;
+
+    always_comb begin
+        commit_member = '0;
+        for (int group = 0; group < NUM_SLOTS / 4; group++) begin
+            commit_group[group] = |commit_hot[group*4 +: 4];
+            commit_member       = commit_member | commit_hot[group*4 +: 4];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Compare register
@@ -421,7 +433,8 @@ module atc_bank_compare
             s2_responder      <= 1'b0;
             s2_link           <= '0;
             s2_set            <= '0;
-            s2_commit_hot     <= '0;
+            s2_commit_group   <= '0;
+            s2_commit_member  <= '0;
             s2_own_way        <= '0;
             s2_owner_way      <= '0;
             s2_owner_filled   <= 1'b0;
@@ -458,7 +471,8 @@ module atc_bank_compare
             s2_responder      <= s1_valid && s1_responder;
             s2_link           <= s1_link;
             s2_set            <= s1_set;
-            s2_commit_hot     <= commit_hot;
+            s2_commit_group   <= commit_group;
+            s2_commit_member  <= commit_member;
             s2_own_way        <= own_way;
             s2_owner_way      <= owner_way;
             s2_owner_filled   <= owner_filled;

@@ -10,12 +10,13 @@ module atc_bank_replay
     input  logic [NUM_SLOTS-1:0]      slot_granted,
     input  logic [NUM_SLOTS-1:0]      slot_ready_error,
     input  logic [NUM_SLOTS-1:0][7:0] slot_set,
-    input  logic [NUM_SLOTS-1:0][SLOTS_PER_LINK-1:0] slot_older,
+    input  logic [NUM_LINKS-1:0][SLOTS_PER_LINK-1:0][SLOTS_PER_LINK-1:0] age_pairs,
     input  logic                      replay_issue,
     output logic                      replay_valid,
     output logic                      replay_error,
     output logic [5:0]                replay_slot,
-    output logic [7:0]                replay_set
+    output logic [7:0]                replay_set,
+    output logic [SLOTS_PER_LINK-1:0] replay_older
 );
 
     // ------------------------------------------------------------------------
@@ -62,15 +63,22 @@ module atc_bank_replay
     logic [SLOTS_PER_LINK-1:0][7:0] link_set;
     logic [SLOTS_PER_LINK-1:0]      link_error;
     logic [SLOTS_PER_LINK-1:0][SLOTS_PER_LINK-1:0] link_older;
+    logic [SLOTS_PER_LINK-1:0]      pick_older;
 
     always_comb begin
         for (int index = 0; index < SLOTS_PER_LINK; index++) begin
             granted[index]    = slot_granted[link*SLOTS_PER_LINK + index];
             link_set[index]   = slot_set[link*SLOTS_PER_LINK + index];
             link_error[index] = slot_ready_error[link*SLOTS_PER_LINK + index];
-            link_older[index] = slot_older[link*SLOTS_PER_LINK + index];
         end
     end
+
+    atc_bank_age #(
+        .WIDTH (SLOTS_PER_LINK)
+    ) u_age (
+        .lower_older (age_pairs[link]),
+        .older       (link_older)
+    );
 
     atc_bank_oldest #(
         .WIDTH (SLOTS_PER_LINK)
@@ -100,6 +108,16 @@ module atc_bank_replay
 
     assign pick_error   = |(pick & link_error);
 
+    // Slots of the link older than the candidate, for the deferral at the
+    // compare stage. A slot taken after the load may read as older until the
+    // next load, which can only defer a miss once more.
+    always_comb begin
+        pick_older = '0;
+        for (int index = 0; index < SLOTS_PER_LINK; index++) begin
+            pick_older = pick_older | (pick[index] ? link_older[index] : '0);
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Candidate register
     // ------------------------------------------------------------------------
@@ -113,11 +131,13 @@ module atc_bank_replay
             replay_error <= 1'b0;
             replay_slot  <= '0;
             replay_set   <= '0;
+            replay_older <= '0;
         end else if (!replay_valid) begin
             replay_valid <= |granted;
             replay_error <= pick_error;
             replay_slot  <= {link, pick_index};
             replay_set   <= pick_set;
+            replay_older <= pick_older;
             if (|granted) begin
                 pointer <= link + 2'd1;
             end

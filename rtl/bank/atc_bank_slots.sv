@@ -11,7 +11,8 @@ module atc_bank_slots
     // Commit of a lookup or replay to its slot
     input  logic                      commit_valid,
     input  logic                      commit_lookup,
-    input  logic [NUM_SLOTS-1:0]      commit_hot,
+    input  logic [NUM_SLOTS/4-1:0]    commit_group,
+    input  logic [3:0]                commit_member,
     input  logic [7:0]                commit_set,
     input  logic                      commit_keep,
     input  logic                      commit_ready,
@@ -62,12 +63,13 @@ module atc_bank_slots
     output logic [NUM_SLOTS-1:0]      slot_granted,
     output logic [NUM_SLOTS-1:0]      slot_ready_error,
     output logic [NUM_SLOTS-1:0]      slot_filled,
-    output logic [NUM_SLOTS-1:0][SLOTS_PER_LINK-1:0] slot_older,
+    output logic [NUM_LINKS-1:0][SLOTS_PER_LINK-1:0][SLOTS_PER_LINK-1:0] age_pairs,
 
     // Ready pulses to the ingress
     output logic [NUM_LINKS-1:0]      crd_ready
 );
 
+    logic [NUM_SLOTS-1:0]      commit_hot;
     logic [NUM_SLOTS-1:0]      slot_ready;
     logic [NUM_SLOTS-1:0]      slot_announced;
     logic [NUM_SLOTS-1:0]      slot_waits;
@@ -80,32 +82,40 @@ module atc_bank_slots
     logic [SLOTS_PER_LINK-1:0] grant_candidates;
     logic [SLOTS_PER_LINK-1:0] grant_oldest;
     logic [SLOTS_PER_LINK-1:0][SLOTS_PER_LINK-1:0] grant_older;
+    logic [SLOTS_PER_LINK-1:0][SLOTS_PER_LINK-1:0] grant_pairs;
+
+    for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_commit
+        assign commit_hot[slot] = commit_group[slot / 4] && commit_member[slot % 4];
+    end
 
     // ------------------------------------------------------------------------
     // Arrival order of each link's slots
     // ------------------------------------------------------------------------
-    // One flop for each pair of slots of a link: set when the lower slot is
-    // the older. A lookup that takes a slot is younger than every other slot
-    // of its link, and a replay keeps the age of its slot.
+    // One flop for each pair of slots of a link, set when the lower slot is
+    // the older, and kept above the diagonal of age_pairs. A lookup that
+    // takes a slot is younger than every other slot of its link, and a
+    // replay keeps the age of its slot. The flops have no reset, because a
+    // pair is written when the later of its two slots is taken, before any
+    // search reads it. Each search selects its link's pairs first and
+    // expands them after (atc_bank_age).
     for (genvar link = 0; link < NUM_LINKS; link++) begin : g_age
         for (genvar low = 0; low < SLOTS_PER_LINK; low++) begin : g_low
-            assign slot_older[link*SLOTS_PER_LINK + low][low] = 1'b0;
+            for (genvar high = 0; high < SLOTS_PER_LINK; high++) begin : g_high
+                if (high > low) begin : g_pair
+                    logic lower_older;
 
-            for (genvar high = low + 1; high < SLOTS_PER_LINK; high++) begin : g_high
-                logic lower_older;
-
-                always_ff @(posedge clk) begin
-                    if (!rst_n) begin
-                        lower_older <= 1'b0;
-                    end else if (commit_valid && commit_lookup && commit_hot[link*SLOTS_PER_LINK + high]) begin
-                        lower_older <= 1'b1;
-                    end else if (commit_valid && commit_lookup && commit_hot[link*SLOTS_PER_LINK + low]) begin
-                        lower_older <= 1'b0;
+                    always_ff @(posedge clk) begin
+                        if (commit_valid && commit_lookup && commit_hot[link*SLOTS_PER_LINK + high]) begin
+                            lower_older <= 1'b1;
+                        end else if (commit_valid && commit_lookup && commit_hot[link*SLOTS_PER_LINK + low]) begin
+                            lower_older <= 1'b0;
+                        end
                     end
-                end
 
-                assign slot_older[link*SLOTS_PER_LINK + high][low] = lower_older;
-                assign slot_older[link*SLOTS_PER_LINK + low][high] = !lower_older;
+                    assign age_pairs[link][low][high] = lower_older;
+                end else begin : g_unused
+                    assign age_pairs[link][low][high] = 1'b0;
+                end
             end
         end
     end
@@ -120,9 +130,17 @@ module atc_bank_slots
             grant_candidates[index] = slot_ready[grant_link*SLOTS_PER_LINK + index]
                                    && slot_announced[grant_link*SLOTS_PER_LINK + index]
                                    && !slot_granted[grant_link*SLOTS_PER_LINK + index];
-            grant_older[index]      = slot_older[grant_link*SLOTS_PER_LINK + index];
         end
     end
+
+    assign grant_pairs = age_pairs[grant_link];
+
+    atc_bank_age #(
+        .WIDTH (SLOTS_PER_LINK)
+    ) u_grant_age (
+        .lower_older (grant_pairs),
+        .older       (grant_older)
+    );
 
     atc_bank_oldest #(
         .WIDTH (SLOTS_PER_LINK)
