@@ -1,5 +1,5 @@
-atc_top-route-18: the top of the repaired and retimed RTL (in progress)
-=======================================================================
+atc_top-route-18: the top of the repaired and retimed RTL (stopped)
+===================================================================
 
 ``make top-views top-final-image`` was started at 04:40 on commit 530a706,
 on the bank views of atc_bank-route-15, in the build folder that holds that
@@ -63,3 +63,13 @@ route)::
 with 100% of lines and branches and the sixteen bench runs taking 37.9 s
 together. ``structure`` and ``crossings`` read the final database, which did
 not exist yet, and ended in an error; they are not results.
+
+End of the run
+--------------
+
+The run ended with the session during its ECO's second round, so no
+``eco.stamp`` was written and the swaps, views, sign-off and flat timing
+never started. It was not resumed: commit 9ef9b2d changes the bank's RTL
+(next owner by arrival order, walk start and fills), so both levels are
+laid out again from that RTL on, and this run's figures stand for the RTL
+of 530a706 only.

@@ -87,7 +87,7 @@ ci-time-5,2026-12-28,c06c5c8,both,"landing checks on a clean clone with only PAT
 atc_bank-route-14,2026-12-28,fb0315c,atc_bank,"bank with the read stage's one-hot replay slot and registered owner way: tree +7.3 ps; global route -196.0 ps at the start of its repair, -62.5 ps after it (the walk's release into every slot, the owner flags' select on s2_link); stopped before the detailed route",-0.0625,-,0.0060,0,-,-,-
 atc_bank-route-15,2026-12-28,530a706,atc_bank,"bank of the retimed read stage (357d62d) from synthesis to views: tree +31.1 ps, global route +6.0 ps after repair, 0 overflow, routed clean; ECO setup -10.6 ps then +11.3 ps and +14.3 ps in two rounds, no slew miss; no threshold swap; sign-off passes every check, with the figures recorded again (SIGNOFF PASS, 28 checks); layout check passes (SLVT 8.6%)",0.0023,0.000,0.0058,0,0,3984,26782
 ci-time-6,2026-12-28,52a04d2,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the top's global route: 1,579 s; top mutants 26 of 30 and 19 of 20 (a control survivor in bank 7's stale flag, answered by 89a0ef9)",-,-,-,-,-,-,-
-atc_top-route-18,2026-12-28,530a706,atc_top,"top of the repaired and retimed RTL on the bank of atc_bank-route-15 (in progress): tree +1.9 ps after repair, global route 0 overflow and +20.0 ps after repair (hold -10.2 ps left to the ECO); routed clean in seven iterations; routed extraction setup -11.9 ps, hold -14.4 ps, no slew miss, ahead of the ECO (running); RTL checks pass (bench 16 of 16, coverage 100%, 74,234 cells)",-0.0119,-,-0.0144,0,0,-,-
+atc_top-route-18,2026-12-28,530a706,atc_top,"top of the repaired and retimed RTL on the bank of atc_bank-route-15 (stopped in its ECO by the end of a session, not resumed after 9ef9b2d): tree +1.9 ps after repair, global route 0 overflow and +20.0 ps after repair (hold -10.2 ps left to the ECO); routed clean in seven iterations; routed extraction setup -11.9 ps, hold -14.4 ps, no slew miss, ahead of the ECO (running); RTL checks pass (bench 16 of 16, coverage 100%, 74,234 cells)",-0.0119,-,-0.0144,0,0,-,-
 ci-time-7,2026-12-28,5ed1d50,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the top's detailed route: 1,450 s; top mutants 26 of 30 and 19 of 20 (the bank 7 control survivor again, answered by the next commit)",-,-,-,-,-,-,-
 ci-time-8,2026-12-28,78e91f3,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the top's ECO: 1,591 s; top mutants 26 of 30 and 20 of 20",-,-,-,-,-,-,-
 atc_bank-route-16,2026-12-28,9ef9b2d,atc_bank,"bank with the arrival order of its slots (stopped in detailed route): 30,311 synthesized and 29,605 placed cells; tree +2.4 ps; global route 0 overflow, setup -39.1 ps on the commit slot decode and hold -40.8 ps at an xlat SRAM address that the resizer left (RSZ-0064); answered by 7680048",-0.0391,-0.2905,-0.0408,0,-,4508,29605

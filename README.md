@@ -19,14 +19,22 @@ The placed top is pictured in `runs/atc_top-place.png`, the routed bank
 ## Status
 
 The RTL of this commit repairs the RTL of the layouts described below in
-five ways (commits a5406b4, f29aba8 and 2350cee):
+seven ways (commits a5406b4, f29aba8, 2350cee and 9ef9b2d):
 
 * A stored translation is held for every lookup of its link that waits in
   its set when the completion is stored, so no miss of that link takes the
   way before they have replayed (specification 5.7).
+* A link's next owner in a set is its oldest lookup waiting there. The
+  slots of a link keep their arrival order, a miss takes a way only when no
+  older lookup of its link waits in the set, and replays go oldest first,
+  so a waiting lookup owns the way after at most one request of each older
+  lookup of its link in that set (specification 5.7).
 * A translation request counts as sent only once it is on `atsreq`, so a
   completion that arrives while the request still waits for an `np` credit
   is dropped and counted.
+* A completion that left the fill queue ahead of a walk is not marked stale
+  by it, so a completion sent before an invalidation of its link is stored
+  (specification 6.1).
 * `INJECT` commands wait in the register block per bank, and a second write
   no longer replaces a command that its bank has not taken.
 * The inbound, fill queue and ATS request credit loops run at the rates of
@@ -36,8 +44,11 @@ five ways (commits a5406b4, f29aba8 and 2350cee):
 * With six banks, the bank index is independent of the set index.
 
 Each repair has a test in the testbench that fails on the RTL before it
-(commits 7352169, 91295cd and 10593c8), and the protocol models follow the
-repaired bank (commit 0ef36ad).
+(commits 7352169, 91295cd, 10593c8 and 7f790ea), commit 9e49245 tests the
+arrival order in every bank and link, and the protocol models follow the
+repaired bank (commits 0ef36ad and e4ec4b2). The bench gives the same
+figures on this RTL as before the repairs of 9ef9b2d (3.674 hits a cycle,
+latency 11, worst under load 34).
 
 The first layout of the repaired bank missed setup by 44.0 ps on paths
 that the repairs added (atc_bank-route-13). Commits fb0315c and 357d62d
@@ -45,33 +56,28 @@ retime the bank's read stage at their cause: the compare register takes
 the replaying slot as a one-hot register and the way and flags of the
 link's owner from the read stage, which the set interlock allows
 (specification sections 7 and 15), and a walk's release is matched behind
-a register (`runs/atc_bank-route-14.rst`). The testbench gives the same
-figures before and after the retiming. Commit 530a706 adds a test that a
-surviving mutant of the retimed RTL called for.
-
-The bank of this RTL, built from an empty build folder
+a register (`runs/atc_bank-route-14.rst`). The bank of that RTL (commit
+530a706, before 9ef9b2d), built from an empty build folder
 (atc_bank-route-15, `runs/atc_bank-route-15.rst`), passes its sign-off:
-setup +2.3 ps at SS, hold +5.8 ps at FF, no slew over, 0.86% static drop,
-after its ECO closed in two rounds with no threshold swap. The first
-sign-off run passed 28 checks and failed `record` alone, whose figures were
-those of the bank before the repairs; the run with `--record` that wrote
-the new figures to `runs/signoff.csv` ended with SIGNOFF PASS (28 checks
-passed, `record` written and not compared).
+setup +2.3 ps at SS, hold +5.8 ps at FF, no slew over, 0.86% static drop
+(SIGNOFF PASS, 28 checks, with `--record`). Its top (atc_top-route-18)
+routed clean and was stopped in its ECO.
 
-The top of this RTL has not finished its flow at this commit
-(`runs/atc_top-route-18.rst`): on the bank's views it placed, built its
-tree (+1.9 ps after repair) and routed globally with no overflow (+20.0 ps
-after repair, the 20 ps margin), routed with no violation, and read
-setup -11.9 ps and hold -14.4 ps on its routed extraction, which its ECO
-(hold and slew) and threshold swaps (setup) were to repair. Its
-checks of the RTL and the synthesized netlist pass (bench 16 of 16, 100%
-of lines and branches, 74,234 cells). Neither its sign-off, nor flat
-timing, scan shift, the four-state check of the final netlists, the top's
-layout check, the drop split or the bus plan tables have run on the
-repaired RTL; signoff/pending keeps the row `layout-repaired-rtl` for
-them. The register port's row of the bus plan
-(-2,205.0 ps) is a fault of the flat timing script, mended at commit
-b3f4ef2 and not yet run on a layout.
+The bank of this RTL has not closed yet. Its first build
+(atc_bank-route-16) read -39.1 ps at global route on the slot table's
+commit decode and left an xlat SRAM's address 40.8 ps short of hold;
+commit 7680048 registers the commit target one-hot and its build
+(atc_bank-route-17) lost 103 ps of setup to hold cells put in by path for
+every miss. Commit 58c886a predecodes the commit target, reduces the area
+of the arrival order to bring the bank's global placement back to 55.9%
+utilization (56.7% before, over the floorplan check's band), and puts hold
+cells by path only where the resizer leaves a miss. Neither level of this
+RTL is signed off, and flat timing, scan shift, the four-state check of the
+final netlists, the layout check, the drop split and the bus plan tables
+have not run on it; signoff/pending keeps the row `layout-repaired-rtl` for
+them. The register port's row of the bus plan (-2,205.0 ps) is a fault of
+the flat timing script, mended at commit b3f4ef2 and not yet run on a
+layout.
 
 ## Layouts of the RTL before the repairs
 
@@ -124,12 +130,12 @@ confirmed. Scan shift (22 of 22 chains), the four-state check of the final
 netlists, the layout check and the drop split (2.37%) pass. The table gives
 each target of the specification against the measured figure and the run
 and commit behind it. Its bank figures are those of the repaired and
-retimed RTL (atc_bank-route-15), and its top, flat timing and drop split
-figures those of the RTL before the repairs (atc_top-route-17). The rows
-of `signoff/pending` are the six listed weaknesses of the design (the
-surviving mutants of both levels among them), the top of the repaired RTL that has
-not been signed off, and the bus plan's register row that awaits a flat
-timing run.
+retimed RTL of 530a706 (atc_bank-route-15), and its top, flat timing and
+drop split figures those of the RTL before the repairs (atc_top-route-17).
+The rows of `signoff/pending` are the five listed weaknesses of the design
+(the surviving mutants of both levels among them), the layouts of the
+present RTL that have not been signed off, and the bus plan's register row
+that awaits a flat timing run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -147,7 +153,7 @@ timing run.
 | Top setup and hold WNS, routed, SS and FF | 0 | setup +13.1 ps at SS, hold +0.8 ps at FF, after the threshold swaps (-17.9 ps and +0.1 ps after the ECO alone, atc_top-route-16) | sign-off of atc_top-route-17 | 7990926 |
 | Top detailed-route violations | 0 | 0 after eight iterations, 0 after the ECO's reroute of every signal net and 0 after the swaps' reroute of every signal net (eight iterations each); LVS and drc pass | atc_top-route-16, atc_top-route-17 | e98723c, 7990926 |
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-17 | 7990926 |
-| Bank utilization | 52% | 55.3% routed (53.9% before the repairs, atc_bank-route-12) | atc_bank-route-15 | 530a706 |
+| Bank utilization | 52% | 55.3% routed (53.9% before the repairs, atc_bank-route-12); 55.9% at global placement for the present RTL (`make floorplan-check`, 56.7% for 9ef9b2d) | atc_bank-route-15; floorplan check | 530a706; 58c886a |
 | SLVT share per level | at most 25% | bank 8.6%, top 11.8% routed (layout check; the top before the repairs) | atc_bank-route-15, atc_top-route-17 | 530a706, 7990926 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 20 of 20 and bank 26 of 30, 17 of 20 on the retimed RTL (survivors in signoff/pending) | `make test` (ci-time-8) and the sign-off of atc_bank-route-15 | 78e91f3, 530a706 |
 | Bank setup and hold, routed, SS and FF | 0 | +2.3 ps, +5.8 ps | atc_bank-route-15 | 530a706 |
