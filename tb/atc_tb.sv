@@ -4179,6 +4179,256 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Arrival order across a fill. In each bank every link misses on K0 of a
+    // fresh set, the host holds that answer, and K1 to Ks park behind it.
+    // The host then answers K0, and K(s+1) to K15 are sent so that the first
+    // of them reach the bank after the fill is stored but while the readers
+    // K1 to Ks still replay. A reader parks again while other holders
+    // remain, and a later lookup parks without replaying until the last
+    // holder wakes the set, so the older slot of such a pair replays alone.
+    // K1 to K15 must still be asked in arrival order, once each. A lookup F
+    // of another set takes slot s-1 among the readers and is answered before
+    // the fill, so K(s+1) takes that slot, below two readers that are older.
+    // Split points 4, 7 and 11 run one round each, with all 32 bank and link
+    // pairs.
+    // ========================================================================
+    // A link issues its replays before its lookups, so the later lookups of a
+    // bank get in only between the fill and the first reader's replay, and
+    // only while no other bank of the link replays. Each link therefore takes
+    // its banks in turn, ACROSS_STAGGER cycles apart, and every answer after
+    // K0 is held until all banks are done, so a bank goes quiet after the
+    // last holder's wake. The later lookups leave ACROSS_DELAY cycles after
+    // the answer, because a completion needs a few cycles more than a lookup
+    // to reach the bank.
+    localparam int ACROSS_DELAY     = 2;
+    localparam int ACROSS_STAGGER   = 48;
+    localparam int ACROSS_SPLITS[3] = '{4, 7, 11};
+
+    task automatic across_fill_round(input int split);
+        page_attr_t attr;
+        longint     released;
+        int         finished [NUM_LINKS][MAX_BANKS];
+        longint     answered [NUM_LINKS];
+        bit         link_answered;
+        int         waited;
+        int         left;
+        int         worst;
+        int         worst_link;
+        int         worst_bank;
+        string      order;
+        page_key_t  filler     [NUM_LINKS][MAX_BANKS];
+        logic [15:0] filler_tag [NUM_LINKS][MAX_BANKS];
+        attr = '{kind: PAGE_MAPPED, size: 2'd0, r: 1'b1, w: 1'b1, x: 1'b0, default: 1'b0};
+
+        // Sixteen keys of a fresh set for each link and bank
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            arrival_requests[l] = -1;
+            for (int b = 0; b < num_banks; b++) begin
+                int set;
+                set = fresh_set(b);
+                arrival_keys[l][b].delete();
+                arrival_key[l][b].delete();
+                arrival_tag[l][b].delete();
+                arrival_seen[l][b].delete();
+                arrival_asked[l][b].delete();
+                while (arrival_keys[l][b].size() < WAIT_SLOTS) begin
+                    page_key_t fields;
+                    key_t      key;
+                    bit        repeated;
+                    fields   = aim(l, b, set);
+                    key      = make_key(l, fields);
+                    repeated = 0;
+                    foreach (arrival_key[l][b][j])
+                        if (arrival_key[l][b][j] == key)
+                            repeated = 1;
+                    if (repeated)
+                        continue;
+                    arrival_keys[l][b].push_back(fields);
+                    arrival_key[l][b].push_back(key);
+                    arrival_seen[l][b].push_back(hosts[l].requests_for(key));
+                    model.set_page(l, fields, attr);
+                end
+                filler[l][b] = aim(l, b, fresh_set(b));
+                model.set_page(l, filler[l][b], attr);
+                finished[l][b] = -1;
+            end
+        end
+
+        // K0 asked for and held
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            for (int b = 0; b < num_banks; b++) begin
+                hosts[l].hold_key[arrival_key[l][b][0]] = 1;
+                sources[l].push(arrival_keys[l][b][0], 1'b0, 1'b0, 6'd0);
+                arrival_tag[l][b].push_back(sources[l].queue[$].tag);
+            end
+        end
+        waited = 0;
+        do begin
+            arrival_tick();
+            waited++;
+            left = 0;
+            for (int l = 0; l < NUM_LINKS; l++)
+                for (int b = 0; b < num_banks; b++)
+                    if (arrival_seen[l][b][0] == 0)
+                        left++;
+        end while (left > 0 && waited < 1000);
+        if (left > 0)
+            bench_fail($sformatf("arrival across fill: %0d of the first keys not asked for after %0d cycles", left, waited));
+
+        // Readers K1 to Ks parked before the fill
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int b = 0; b < num_banks; b++)
+                for (int i = 1; i < WAIT_SLOTS; i++)
+                    hosts[l].hold_key[arrival_key[l][b][i]] = 1;
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int i = 1; i <= split; i++)
+                for (int b = 0; b < num_banks; b++) begin
+                    if (i == split - 1) begin
+                        sources[l].push(filler[l][b], 1'b0, 1'b0, 6'd0);
+                        filler_tag[l][b] = sources[l].queue[$].tag;
+                    end
+                    sources[l].push(arrival_keys[l][b][i], 1'b0, 1'b0, 6'(i));
+                    arrival_tag[l][b].push_back(sources[l].queue[$].tag);
+                end
+        waited = 0;
+        do begin
+            arrival_tick();
+            waited++;
+            left = 0;
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                if (!sources[l].idle())
+                    left++;
+                for (int b = 0; b < num_banks; b++)
+                    if (model.is_pending(l, filler_tag[l][b]))
+                        left++;
+            end
+        end while (left > 0 && waited < 2000);
+        if (left > 0)
+            bench_fail($sformatf("arrival across fill: %0d lookups still offered or unanswered after %0d cycles", left, waited));
+        repeat (40)
+            arrival_tick();
+
+        // Requests after K0 answered 20 cycles after they are asked
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            hosts[l].delay_min = 20;
+            hosts[l].delay_max = 20;
+        end
+        // K0 of each bank answered in turn, then that bank's later lookups
+        // K(s+1) to K15. The links take the banks in different orders, so
+        // that no two of them work on one bank at a time.
+        for (int step = 0; step <= (num_banks - 1) * ACROSS_STAGGER + ACROSS_DELAY; step++) begin
+            for (int k = 0; k < num_banks; k++) begin
+                for (int l = 0; l < NUM_LINKS; l++) begin
+                    int b;
+                    b = (k + 2 * l) % num_banks;
+                    if (step == k * ACROSS_STAGGER)
+                        hosts[l].release_key(arrival_key[l][b][0], cycle);
+                    if (step == k * ACROSS_STAGGER + ACROSS_DELAY)
+                        for (int i = split + 1; i < WAIT_SLOTS; i++) begin
+                            sources[l].push(arrival_keys[l][b][i], 1'b0, 1'b0, 6'(i));
+                            arrival_tag[l][b].push_back(sources[l].queue[$].tag);
+                        end
+                end
+            end
+            arrival_tick();
+        end
+        waited = 0;
+        do begin
+            arrival_tick();
+            waited++;
+            left = 0;
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (!sources[l].idle())
+                    left++;
+        end while (left > 0 && waited < 2000);
+        if (left > 0)
+            bench_fail($sformatf("arrival across fill: %0d links still offering later lookups after %0d cycles", left, waited));
+        repeat (40)
+            arrival_tick();
+
+        // The other answers released
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int b = 0; b < num_banks; b++)
+                for (int i = 1; i < WAIT_SLOTS; i++)
+                    hosts[l].release_key(arrival_key[l][b][i], cycle);
+        released = cycle;
+        answered = '{default: -1};
+        waited   = 0;
+        do begin
+            arrival_tick();
+            waited++;
+            left = 0;
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                link_answered = (model.answered[l] != answered[l]);
+                answered[l]   = model.answered[l];
+                for (int b = 0; b < num_banks; b++) begin
+                    if (finished[l][b] >= 0)
+                        continue;
+                    if (!link_answered) begin
+                        left++;
+                        continue;
+                    end
+                    finished[l][b] = int'(cycle - released);
+                    foreach (arrival_tag[l][b][i])
+                        if (model.is_pending(l, arrival_tag[l][b][i]))
+                            finished[l][b] = -1;
+                    if (finished[l][b] < 0)
+                        left++;
+                end
+            end
+        end while (left > 0 && waited < ARRIVAL_BOUND);
+
+        // Requests in arrival order, and every lookup answered in time
+        worst      = 0;
+        worst_link = 0;
+        worst_bank = 0;
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            for (int b = 0; b < num_banks; b++) begin
+                bit in_order;
+                in_order = (arrival_asked[l][b].size() == WAIT_SLOTS);
+                order    = "";
+                foreach (arrival_asked[l][b][k]) begin
+                    if (arrival_asked[l][b][k] != k)
+                        in_order = 0;
+                    order = {order, $sformatf(" %0d", arrival_asked[l][b][k])};
+                end
+                if (!in_order)
+                    bench_fail($sformatf("arrival across fill: split %0d link %0d bank %0d asked for its keys in the order%s, expected K0 to K15 once each in arrival order",
+                                         split, l, b, order));
+                if (finished[l][b] < 0) begin
+                    left = 0;
+                    foreach (arrival_tag[l][b][i])
+                        if (model.is_pending(l, arrival_tag[l][b][i]))
+                            left++;
+                    bench_fail($sformatf("arrival across fill: split %0d link %0d bank %0d has %0d of its %0d lookups unanswered %0d cycles after the held answers were released, expected within %0d",
+                                         split, l, b, left, WAIT_SLOTS, waited, ARRIVAL_BOUND));
+                end else if (finished[l][b] > worst) begin
+                    worst      = finished[l][b];
+                    worst_link = l;
+                    worst_bank = b;
+                end
+            end
+        end
+        $display("note: arrival across fill: split %0d, %0d bank and link pairs, last answer after %0d cycles (link %0d bank %0d), bound %0d",
+                 split, NUM_LINKS * num_banks, worst, worst_link, worst_bank, ARRIVAL_BOUND);
+
+        tick(1);
+        set_defaults();
+        wait_quiet(3000, "arrival across fill");
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int b = 0; b < num_banks; b++) begin
+                foreach (arrival_keys[l][b][i])
+                    model.clear_page(l, arrival_keys[l][b][i], 2'd0);
+                model.clear_page(l, filler[l][b], 2'd0);
+            end
+    endtask
+
+    task automatic arrival_order_across_fill();
+        foreach (ACROSS_SPLITS[k])
+            across_fill_round(ACROSS_SPLITS[k]);
+    endtask
+
+    // ========================================================================
     // A completion that transfers on atscpl ahead of an invalidation of its
     // link is stored, even when both wait in the fill queue behind another
     // link's walk. Link l misses on K and its host holds the answer. Another
@@ -4346,6 +4596,7 @@ module atc_tb;
                 replay_order();
                 next_owner_order();
                 arrival_order_every_link();
+                arrival_order_across_fill();
             end
             "columns":  return_columns();
             "credits": begin
@@ -4385,6 +4636,7 @@ module atc_tb;
             "stale_every_slot": stale_every_slot();
             "next_owner_order": next_owner_order();
             "arrival_order_every_link": arrival_order_every_link();
+            "arrival_order_across_fill": arrival_order_across_fill();
             "fill_before_walk": fill_before_walk();
             default:    bench_fail($sformatf("unknown test %s", test_name));
         endcase
