@@ -71,8 +71,13 @@ commit 7680048 registers the commit target one-hot and its build
 every miss. Commit 58c886a predecodes the commit target, reduces the area
 of the arrival order to bring the bank's global placement back to 55.9%
 utilization (56.7% before, over the floorplan check's band), and puts hold
-cells by path only where the resizer leaves a miss. Neither level of this
-RTL is signed off, and flat timing, scan shift, the four-state check of the
+cells by path only where the resizer leaves a miss. Its build
+(atc_bank-route-18, `runs/atc_bank-route-18.rst`) routed clean with no
+global-route overflow and read setup -24.8 ps and hold 0.0 ps on its routed
+extraction, then -21.7 ps and +4.4 ps with no slew miss after the first ECO
+round; the second round stopped on RSZ-0074 in the resizer's setup repair,
+on a net whose global route had not followed the first round's reroute.
+Neither level of this RTL is signed off, and flat timing, scan shift, the four-state check of the
 final netlists, the layout check, the drop split and the bus plan tables
 have not run on it; signoff/pending keeps the row `layout-repaired-rtl` for
 them. The register port's row of the bus plan (-2,205.0 ps) is a fault of
