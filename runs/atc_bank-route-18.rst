@@ -54,3 +54,10 @@ detailed route changed (a destroy and global route of those nets ahead of
 the repair, or each round from a fresh incremental route). That mend and a
 new ECO run of this database are the next step; the database of the
 detailed route and its extraction stand in the build folder.
+
+Picture
+-------
+
+``runs/atc_bank-route-18.png`` shows the detailed-routed database ahead
+of the ECO (``6_final.odb``), drawn by ``flow/common/layout_image.tcl``
+with ``IMAGE_ROUTING=1`` as ``make top-final-image`` draws the top.

@@ -14,7 +14,9 @@ the spine logic around them.
 ![Top level routed (atc_top-route-17): the routing shapes of M2 to M7 in the spine and the south pins' feeds](runs/atc_top-route.png)
 
 The placed top is pictured in `runs/atc_top-place.png`, the routed bank
-(atc_bank-route-15, the repaired and retimed RTL) in `runs/atc_bank-route.png`.
+(atc_bank-route-15, the repaired and retimed RTL of 530a706) in
+`runs/atc_bank-route.png`, and the routed bank of the present RTL ahead of
+its ECO (atc_bank-route-18) in `runs/atc_bank-route-18.png`.
 
 ## Status
 
