@@ -3991,6 +3991,7 @@ module atc_tb;
     int          arrival_seen     [NUM_LINKS][MAX_BANKS][$];
     int          arrival_asked    [NUM_LINKS][MAX_BANKS][$];
     longint      arrival_requests [NUM_LINKS];
+    int          arrival_finished [NUM_LINKS][MAX_BANKS];
 
     // One cycle, noting the keys newly asked for. The host counts a request
     // at the rising edge, so the counts are read at the falling edge, and
@@ -4010,49 +4011,120 @@ module atc_tb;
         end
     endtask
 
+    // Sixteen keys of a fresh set for one link and bank, mapped by the model
+    task automatic arrival_pick(input int l, input int b, input page_attr_t attr);
+        int set;
+        set = fresh_set(b);
+        arrival_keys[l][b].delete();
+        arrival_key[l][b].delete();
+        arrival_tag[l][b].delete();
+        arrival_seen[l][b].delete();
+        arrival_asked[l][b].delete();
+        while (arrival_keys[l][b].size() < WAIT_SLOTS) begin
+            page_key_t fields;
+            key_t      key;
+            bit        repeated;
+            fields   = aim(l, b, set);
+            key      = make_key(l, fields);
+            repeated = 0;
+            foreach (arrival_key[l][b][j])
+                if (arrival_key[l][b][j] == key)
+                    repeated = 1;
+            if (repeated)
+                continue;
+            arrival_keys[l][b].push_back(fields);
+            arrival_key[l][b].push_back(key);
+            arrival_seen[l][b].push_back(hosts[l].requests_for(key));
+            model.set_page(l, fields, attr);
+        end
+        arrival_finished[l][b] = -1;
+    endtask
+
+    // Cycles from the release until every lookup of a pair is answered, or
+    // -1 for a pair still waiting at the bound
+    task automatic arrival_collect(input longint released, output int waited);
+        longint answered [NUM_LINKS];
+        bit     link_answered;
+        int     left;
+        answered = '{default: -1};
+        waited   = 0;
+        do begin
+            arrival_tick();
+            waited++;
+            left = 0;
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                link_answered = (model.answered[l] != answered[l]);
+                answered[l]   = model.answered[l];
+                for (int b = 0; b < num_banks; b++) begin
+                    if (arrival_finished[l][b] >= 0)
+                        continue;
+                    if (!link_answered) begin
+                        left++;
+                        continue;
+                    end
+                    arrival_finished[l][b] = int'(cycle - released);
+                    foreach (arrival_tag[l][b][i])
+                        if (model.is_pending(l, arrival_tag[l][b][i]))
+                            arrival_finished[l][b] = -1;
+                    if (arrival_finished[l][b] < 0)
+                        left++;
+                end
+            end
+        end while (left > 0 && waited < ARRIVAL_BOUND);
+    endtask
+
+    // Requests in arrival order, once each, and every lookup answered
+    task automatic arrival_judge(input string label, input string since, input int waited,
+                                 output int worst, output int worst_link, output int worst_bank);
+        int    left;
+        string order;
+        worst      = 0;
+        worst_link = 0;
+        worst_bank = 0;
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            for (int b = 0; b < num_banks; b++) begin
+                bit in_order;
+                in_order = (arrival_asked[l][b].size() == WAIT_SLOTS);
+                order    = "";
+                foreach (arrival_asked[l][b][k]) begin
+                    if (arrival_asked[l][b][k] != k)
+                        in_order = 0;
+                    order = {order, $sformatf(" %0d", arrival_asked[l][b][k])};
+                end
+                if (!in_order)
+                    bench_fail($sformatf("%s: link %0d bank %0d asked for its keys in the order%s, expected K0 to K15 once each in arrival order",
+                                         label, l, b, order));
+                if (arrival_finished[l][b] < 0) begin
+                    left = 0;
+                    foreach (arrival_tag[l][b][i])
+                        if (model.is_pending(l, arrival_tag[l][b][i]))
+                            left++;
+                    bench_fail($sformatf("%s: link %0d bank %0d has %0d of its %0d lookups unanswered %0d cycles after %s, expected within %0d",
+                                         label, l, b, left, WAIT_SLOTS, waited, since, ARRIVAL_BOUND));
+                end else if (arrival_finished[l][b] > worst) begin
+                    worst      = arrival_finished[l][b];
+                    worst_link = l;
+                    worst_bank = b;
+                end
+            end
+        end
+    endtask
+
     task automatic arrival_order_every_link();
         page_attr_t attr;
         longint     released;
-        int         finished [NUM_LINKS][MAX_BANKS];
-        longint     answered [NUM_LINKS];
-        bit         link_answered;
         int         waited;
         int         left;
         int         worst;
         int         worst_link;
         int         worst_bank;
-        string      order;
         attr = '{kind: PAGE_MAPPED, size: 2'd0, r: 1'b1, w: 1'b1, x: 1'b0, default: 1'b0};
 
         // Sixteen keys of a fresh set for each link and bank
         for (int l = 0; l < NUM_LINKS; l++) begin
             arrival_requests[l] = -1;
             for (int b = 0; b < num_banks; b++) begin
-                int set;
-                set = fresh_set(b);
-                arrival_keys[l][b].delete();
-                arrival_key[l][b].delete();
-                arrival_tag[l][b].delete();
-                arrival_seen[l][b].delete();
-                arrival_asked[l][b].delete();
-                while (arrival_keys[l][b].size() < WAIT_SLOTS) begin
-                    page_key_t fields;
-                    key_t      key;
-                    bit        repeated;
-                    fields   = aim(l, b, set);
-                    key      = make_key(l, fields);
-                    repeated = 0;
-                    foreach (arrival_key[l][b][j])
-                        if (arrival_key[l][b][j] == key)
-                            repeated = 1;
-                    if (repeated)
-                        continue;
-                    arrival_keys[l][b].push_back(fields);
-                    arrival_key[l][b].push_back(key);
-                    arrival_seen[l][b].push_back(hosts[l].requests_for(key));
-                    model.set_page(l, fields, attr);
-                end
-                finished[l][b] = -1;
+                arrival_pick(l, b, attr);
             end
         end
 
@@ -4106,66 +4178,13 @@ module atc_tb;
             hosts[l].delay_max = 20;
         end
         released = cycle;
-        answered = '{default: -1};
         for (int l = 0; l < NUM_LINKS; l++)
             for (int b = 0; b < num_banks; b++)
                 hosts[l].release_key(arrival_key[l][b][0], cycle);
-        waited = 0;
-        do begin
-            arrival_tick();
-            waited++;
-            left = 0;
-            for (int l = 0; l < NUM_LINKS; l++) begin
-                link_answered = (model.answered[l] != answered[l]);
-                answered[l]   = model.answered[l];
-                for (int b = 0; b < num_banks; b++) begin
-                    if (finished[l][b] >= 0)
-                        continue;
-                    if (!link_answered) begin
-                        left++;
-                        continue;
-                    end
-                    finished[l][b] = int'(cycle - released);
-                    foreach (arrival_tag[l][b][i])
-                        if (model.is_pending(l, arrival_tag[l][b][i]))
-                            finished[l][b] = -1;
-                    if (finished[l][b] < 0)
-                        left++;
-                end
-            end
-        end while (left > 0 && waited < ARRIVAL_BOUND);
+        arrival_collect(released, waited);
 
         // Requests in arrival order, and every lookup answered in time
-        worst      = 0;
-        worst_link = 0;
-        worst_bank = 0;
-        for (int l = 0; l < NUM_LINKS; l++) begin
-            for (int b = 0; b < num_banks; b++) begin
-                bit in_order;
-                in_order = (arrival_asked[l][b].size() == WAIT_SLOTS);
-                order    = "";
-                foreach (arrival_asked[l][b][k]) begin
-                    if (arrival_asked[l][b][k] != k)
-                        in_order = 0;
-                    order = {order, $sformatf(" %0d", arrival_asked[l][b][k])};
-                end
-                if (!in_order)
-                    bench_fail($sformatf("arrival order: link %0d bank %0d asked for its keys in the order%s, expected K0 to K15 once each in arrival order",
-                                         l, b, order));
-                if (finished[l][b] < 0) begin
-                    left = 0;
-                    foreach (arrival_tag[l][b][i])
-                        if (model.is_pending(l, arrival_tag[l][b][i]))
-                            left++;
-                    bench_fail($sformatf("arrival order: link %0d bank %0d has %0d of its %0d lookups unanswered %0d cycles after the first answer was released, expected within %0d",
-                                         l, b, left, WAIT_SLOTS, waited, ARRIVAL_BOUND));
-                end else if (finished[l][b] > worst) begin
-                    worst      = finished[l][b];
-                    worst_link = l;
-                    worst_bank = b;
-                end
-            end
-        end
+        arrival_judge("arrival order", "the first answer was released", waited, worst, worst_link, worst_bank);
         $display("note: arrival order every link: %0d bank and link pairs, %0d keys each, last answer after %0d cycles (link %0d bank %0d), bound %0d",
                  NUM_LINKS * num_banks, WAIT_SLOTS, worst, worst_link, worst_bank, ARRIVAL_BOUND);
 
@@ -4207,15 +4226,11 @@ module atc_tb;
     task automatic across_fill_round(input int split);
         page_attr_t attr;
         longint     released;
-        int         finished [NUM_LINKS][MAX_BANKS];
-        longint     answered [NUM_LINKS];
-        bit         link_answered;
         int         waited;
         int         left;
         int         worst;
         int         worst_link;
         int         worst_bank;
-        string      order;
         page_key_t  filler     [NUM_LINKS][MAX_BANKS];
         logic [15:0] filler_tag [NUM_LINKS][MAX_BANKS];
         attr = '{kind: PAGE_MAPPED, size: 2'd0, r: 1'b1, w: 1'b1, x: 1'b0, default: 1'b0};
@@ -4224,33 +4239,9 @@ module atc_tb;
         for (int l = 0; l < NUM_LINKS; l++) begin
             arrival_requests[l] = -1;
             for (int b = 0; b < num_banks; b++) begin
-                int set;
-                set = fresh_set(b);
-                arrival_keys[l][b].delete();
-                arrival_key[l][b].delete();
-                arrival_tag[l][b].delete();
-                arrival_seen[l][b].delete();
-                arrival_asked[l][b].delete();
-                while (arrival_keys[l][b].size() < WAIT_SLOTS) begin
-                    page_key_t fields;
-                    key_t      key;
-                    bit        repeated;
-                    fields   = aim(l, b, set);
-                    key      = make_key(l, fields);
-                    repeated = 0;
-                    foreach (arrival_key[l][b][j])
-                        if (arrival_key[l][b][j] == key)
-                            repeated = 1;
-                    if (repeated)
-                        continue;
-                    arrival_keys[l][b].push_back(fields);
-                    arrival_key[l][b].push_back(key);
-                    arrival_seen[l][b].push_back(hosts[l].requests_for(key));
-                    model.set_page(l, fields, attr);
-                end
+                arrival_pick(l, b, attr);
                 filler[l][b] = aim(l, b, fresh_set(b));
                 model.set_page(l, filler[l][b], attr);
-                finished[l][b] = -1;
             end
         end
 
@@ -4352,63 +4343,11 @@ module atc_tb;
                 for (int i = 1; i < WAIT_SLOTS; i++)
                     hosts[l].release_key(arrival_key[l][b][i], cycle);
         released = cycle;
-        answered = '{default: -1};
-        waited   = 0;
-        do begin
-            arrival_tick();
-            waited++;
-            left = 0;
-            for (int l = 0; l < NUM_LINKS; l++) begin
-                link_answered = (model.answered[l] != answered[l]);
-                answered[l]   = model.answered[l];
-                for (int b = 0; b < num_banks; b++) begin
-                    if (finished[l][b] >= 0)
-                        continue;
-                    if (!link_answered) begin
-                        left++;
-                        continue;
-                    end
-                    finished[l][b] = int'(cycle - released);
-                    foreach (arrival_tag[l][b][i])
-                        if (model.is_pending(l, arrival_tag[l][b][i]))
-                            finished[l][b] = -1;
-                    if (finished[l][b] < 0)
-                        left++;
-                end
-            end
-        end while (left > 0 && waited < ARRIVAL_BOUND);
+        arrival_collect(released, waited);
 
         // Requests in arrival order, and every lookup answered in time
-        worst      = 0;
-        worst_link = 0;
-        worst_bank = 0;
-        for (int l = 0; l < NUM_LINKS; l++) begin
-            for (int b = 0; b < num_banks; b++) begin
-                bit in_order;
-                in_order = (arrival_asked[l][b].size() == WAIT_SLOTS);
-                order    = "";
-                foreach (arrival_asked[l][b][k]) begin
-                    if (arrival_asked[l][b][k] != k)
-                        in_order = 0;
-                    order = {order, $sformatf(" %0d", arrival_asked[l][b][k])};
-                end
-                if (!in_order)
-                    bench_fail($sformatf("arrival across fill: split %0d link %0d bank %0d asked for its keys in the order%s, expected K0 to K15 once each in arrival order",
-                                         split, l, b, order));
-                if (finished[l][b] < 0) begin
-                    left = 0;
-                    foreach (arrival_tag[l][b][i])
-                        if (model.is_pending(l, arrival_tag[l][b][i]))
-                            left++;
-                    bench_fail($sformatf("arrival across fill: split %0d link %0d bank %0d has %0d of its %0d lookups unanswered %0d cycles after the held answers were released, expected within %0d",
-                                         split, l, b, left, WAIT_SLOTS, waited, ARRIVAL_BOUND));
-                end else if (finished[l][b] > worst) begin
-                    worst      = finished[l][b];
-                    worst_link = l;
-                    worst_bank = b;
-                end
-            end
-        end
+        arrival_judge($sformatf("arrival across fill: split %0d", split), "the held answers were released", waited,
+                      worst, worst_link, worst_bank);
         $display("note: arrival across fill: split %0d, %0d bank and link pairs, last answer after %0d cycles (link %0d bank %0d), bound %0d",
                  split, NUM_LINKS * num_banks, worst, worst_link, worst_bank, ARRIVAL_BOUND);
 
