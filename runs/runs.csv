@@ -96,3 +96,4 @@ ci-time-9,2026-12-28,206e9e4,both,"landing checks on a clean clone with only PAT
 ci-time-10,2026-12-28,58c886a,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the bank's flow: FAILED in 1,884 s; floorplan check passed at 55.9%, top mutants 25 of 30 (a survivor that stamps a replay of slot 6 or 8 of link 0 in bank 1 as a new arrival); every other check passed",-,-,-,-,-,-,-
 atc_bank-route-18,2026-12-28,58c886a,atc_bank,"bank of both repair rounds: 55.9% at global placement; tree +9.0 ps; global route 0 overflow, -18.5 ps after repair (ATS pick), hold +4.5 ps; routed clean in 8 iterations; routed extraction -24.8 ps, hold 0.0, 69 slew; ECO round 1 -21.7 ps, hold +4.4 ps, no slew; round 2 stopped on RSZ-0074",-0.0217,-,0.0044,0,0,4190,-
 ci-time-11,2026-12-28,5db3cf7,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the bank's ECO: passed in 1,718 s; floorplan check 55.9%, top mutants 26 of 30 and 19 of 20",-,-,-,-,-,-,-
+ci-time-12,2026-12-28,c037a2f,both,"landing checks on a clean clone with only PATH and an empty HOME: passed in 1,721 s; top mutants 26 of 30 and 19 of 20, the same survivors as ci-time-11",-,-,-,-,-,-,-

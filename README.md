@@ -162,14 +162,14 @@ that awaits a flat timing run.
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-17 | 7990926 |
 | Bank utilization | 52% | 55.3% routed (53.9% before the repairs, atc_bank-route-12); 55.9% at global placement for the present RTL (`make floorplan-check`, 56.7% for 9ef9b2d) | atc_bank-route-15; floorplan check | 530a706; 58c886a |
 | SLVT share per level | at most 25% | bank 8.6%, top 11.8% routed (layout check; the top before the repairs) | atc_bank-route-15, atc_top-route-17 | 530a706, 7990926 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20 on the RTL of both repair rounds; bank 26 of 30, 17 of 20 on the retimed RTL of 530a706 (survivors in signoff/pending) | `make test` (ci-time-11) and the sign-off of atc_bank-route-15 | 5db3cf7, 530a706 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20 on the RTL of both repair rounds; bank 26 of 30, 17 of 20 on the retimed RTL of 530a706 (survivors in signoff/pending) | `make test` (ci-time-12) and the sign-off of atc_bank-route-15 | c037a2f, 530a706 |
 | Bank setup and hold, routed, SS and FF | 0 | +2.3 ps, +5.8 ps | atc_bank-route-15 | 530a706 |
 | Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over (clock slew 34.6 ps) | atc_bank-route-15 | 530a706 |
 | Bank static drop | 1% | 0.86% | atc_bank-route-15 | 530a706 |
 | Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-17 and atc_bank-route-15 | 7990926, 530a706 |
 | Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
 | Power, workload activity | none | bank 52.8 mW (45.0 mW in the SRAMs); top 454.0 mW with its eight banks (419.0 mW in the banks) before the repairs | atc_bank-route-15, atc_top-route-17 | 530a706, 7990926 |
-| CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a; 1,090 s on 64b0921 beside the top's flow in another build folder ; 1,567 s on 91295cd beside the bank's detailed route (ci-time-3); 1,195 s on bf06bc7 beside the bank's ECO (ci-time-4); 1,256 s on c06c5c8 beside the bank's ECO (ci-time-5); 1,579 s on 52a04d2 beside the top's global route (ci-time-6); 1,450 s on 5ed1d50 beside the top's detailed route (ci-time-7); 1,591 s on 78e91f3 beside the top's ECO (ci-time-8); 1,718 s on 5db3cf7 beside the bank's ECO (ci-time-11) | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a, 64b0921, 91295cd, bf06bc7, c06c5c8, 52a04d2, 5ed1d50, 78e91f3, 5db3cf7 |
+| CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a; 1,090 s on 64b0921 beside the top's flow in another build folder ; 1,567 s on 91295cd beside the bank's detailed route (ci-time-3); 1,195 s on bf06bc7 beside the bank's ECO (ci-time-4); 1,256 s on c06c5c8 beside the bank's ECO (ci-time-5); 1,579 s on 52a04d2 beside the top's global route (ci-time-6); 1,450 s on 5ed1d50 beside the top's detailed route (ci-time-7); 1,591 s on 78e91f3 beside the top's ECO (ci-time-8); 1,718 s on 5db3cf7 beside the bank's ECO (ci-time-11); 1,721 s on c037a2f (ci-time-12) | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a, 64b0921, 91295cd, bf06bc7, c06c5c8, 52a04d2, 5ed1d50, 78e91f3, 5db3cf7, c037a2f |
 | Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank SIGNOFF PASS (29 checks); top SIGNOFF PASS (29 checks); flat timing passes in all eight placements at SS and FF in both modes (setup +7.1 ps at SS, hold +2.1 ps at FF); scan shift (22 of 22 chains), the layout check, the four-state check of the final netlists and the drop split pass; not yet from one `make signoff` in an empty build folder | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
 
 Cell counts: the routed bank has 24,601 cells (atc_bank-route-12). Sign-off
