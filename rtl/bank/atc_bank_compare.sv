@@ -114,9 +114,6 @@ module atc_bank_compare
 
     assign issue_any = issue_lookup || issue_fill || issue_replay || issue_walk;
 
-    // s1_older marks the slots of the link older than the op: all of them
-    // for a lookup, and those older than the replaying slot for a replay. A
-    // miss takes a way only when none of them waits in the set.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             s1_valid        <= 1'b0;
@@ -373,6 +370,10 @@ module atc_bank_compare
                               && !replay_self[s1_link*SLOTS_PER_LINK + index];
         end
     end
+
+    // The slots of the link older than the op are registered at issue: all
+    // of them for a lookup, and those older than its own slot for a replay.
+    // A miss takes a way only when none of them waits in the set.
 
     // A lookup in the compare register has a slot claimed but not yet marked
     always_comb begin
