@@ -208,7 +208,10 @@ TOP_VT_SWAP   := 1
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
 TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))
 TOP_CONFIG  := flow/atc_top/config.mk
-TOP_FLOW    := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_DIR) \
+# The top runs at a thread count of its own: nothing else of the flow runs
+# beside its stages once the bank's views are written.
+TOP_CORES   := 12
+TOP_FLOW    := $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_DIR) \
                BANK_VIEWS=$(CURDIR)/$(BANK_DIR)/views
 
 # Synthesis reads the bank as a black box from a port-only model of its RTL,
