@@ -12,10 +12,14 @@
 # extraction. Sign-off's clock slew check holds the tree's slew.
 BANK_ECO_CLOCK_UPSIZE = 0
 
-# Three rounds, in place of the five of config.mk. On atc_bank-route-13 the
-# fourth round's setup repair stopped on signal 11 inside repair_timing
-# (after rounds at -95.3, -49.6 and -28.9 ps), and with the clock buffers
-# upsized the third round had stopped on signal 11 in the router's pin
-# access. Setup after the third round is left to the threshold swaps
-# (flow/atc_bank/swap.mk).
-BANK_ECO_ROUNDS = 3
+# One round. On atc_bank-route-13 the fourth round's setup repair stopped on
+# signal 11 inside repair_timing (after rounds at -95.3, -49.6 and -28.9 ps),
+# and with the clock buffers upsized the third round had stopped on signal
+# 11 in the router's pin access. On atc_bank-route-18 the second round's
+# setup repair stopped on RSZ-0074 at its first buffering ("found route to 1
+# pins, expected 3": the global routes of the nets that round 1 routed again
+# are not the ones their wires follow), and with buffering left out
+# (-skip_buffering) on signal 11 in its buffer removal. Setup after the
+# first round is left to the threshold swaps (flow/atc_bank/swap.mk), which
+# change no connection.
+BANK_ECO_ROUNDS = 1

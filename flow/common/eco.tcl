@@ -311,15 +311,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         # Pin swaps are left out: the slew repair after them stopped on
         # RSZ-0074 at a swapped gate's net, whose global route the
         # incremental router had not followed (round 5 of the bank).
-        #
-        # Rounds after the first resize and swap thresholds only. Their
-        # buffering builds each net's tree from its detailed wires or, where
-        # it can't, from the global route, and the global routes of the nets
-        # that the round before routed again are not the ones their wires
-        # follow: round 2 of atc_bank-route-18 stopped on RSZ-0074 at its
-        # first buffering ("found route to 1 pins, expected 3").
-        set skip_buffering [expr {$round > 1 ? "-skip_buffering" : ""}]
-        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$skip_buffering -verbose
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     }
 
