@@ -208,8 +208,9 @@ TOP_VT_SWAP   := 1
 TOP_RESULTS := $(TOP_DIR)/results/asap7/atc_top/base
 TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))
 TOP_CONFIG  := flow/atc_top/config.mk
-# The top runs at a thread count of its own: nothing else of the flow runs
-# beside its stages once the bank's views are written.
+# The top's layout stages run at a thread count of its own: nothing else of
+# the flow runs beside them once the bank's views are written. Its synthesis
+# stays at FLOW_CORES.
 TOP_CORES   := 12
 TOP_FLOW    := $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_DIR) \
                BANK_VIEWS=$(CURDIR)/$(BANK_DIR)/views
@@ -233,7 +234,7 @@ top-synth-run:
 	PORTS_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(SRAM_LIBS)" \
 	PORTS_FILES="rtl/common/atc_pkg.sv $(filter-out %/atc_pkg.sv,$(COMMON_RTL)) $(BANK_RTL)" \
 	PORTS_OUT=$(BANK_PORTS) yosys -q -c flow/atc_top/bank_ports.tcl
-	$(TOP_FLOW) BANK_PORTS=$(CURDIR)/$(BANK_PORTS) clean_synth $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) NUM_CORES=$(FLOW_CORES) BANK_PORTS=$(CURDIR)/$(BANK_PORTS) clean_synth $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
 
 # The floorplan and placement follow the bank's abstract, the clock tree and
 # later stages its timing views as well.
