@@ -30,7 +30,7 @@ BANK_RESULTS := $(BANK_DIR)/results/asap7/atc_bank/base
 BANK_RTL     := $(sort $(wildcard rtl/bank/*.sv))
 BANK_CONFIG  := flow/atc_bank/config.mk
 BANK_FLOW    := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BANK_CONFIG) WORK_HOME=$(CURDIR)/$(BANK_DIR)
-include flow/atc_bank/eco.mk flow/atc_bank/swap.mk
+include flow/atc_bank/eco.mk flow/atc_bank/swap.mk flow/atc_bank/clock.mk
 
 bank-synth:
 	$(STAGE) $(BANK_DIR)/synth.stamp $(COMMON_RTL) $(BANK_RTL) $(BANK_CONFIG) \
@@ -66,6 +66,11 @@ ifeq ($(BANK_VT_SWAP),1)
 	$(STAGE) $(BANK_DIR)/swap.stamp $(BANK_DIR)/eco.stamp flow/common/vt_swap.tcl flow/atc_bank/swap.mk \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk bank-swap-run
 endif
+ifeq ($(BANK_CLOCK_MOVE),1)
+	$(STAGE) $(BANK_DIR)/clock.stamp $(BANK_DIR)/swap.stamp flow/common/clock_move.tcl flow/common/sram_band.tcl \
+	    flow/atc_bank/clock.mk flow/atc_bank/clock_moves.tcl \
+	    -- $(MAKE) --no-print-directory -f mk/flow.mk bank-clock-run
+endif
 	for kind in odb gds v sdc spef; do \
 	    cp $(BANK_FINAL_RESULTS)/6_final.$$kind $(BANK_DIR)/final.$$kind; \
 	done
@@ -74,7 +79,9 @@ endif
 # (flow/common/vt_swap.tcl), with the margins of flow/atc_bank/swap.mk
 BANK_ECO_RESULTS := $(BANK_DIR)/results/asap7/atc_bank/eco
 BANK_SWAP        := $(BANK_DIR)/results/asap7/atc_bank/swap
-BANK_FINAL_RESULTS = $(if $(filter 1,$(BANK_VT_SWAP)),$(BANK_SWAP),$(BANK_ECO_RESULTS))
+BANK_CLOCK       := $(BANK_DIR)/results/asap7/atc_bank/clock
+BANK_SWAP_RESULTS = $(if $(filter 1,$(BANK_VT_SWAP)),$(BANK_SWAP),$(BANK_ECO_RESULTS))
+BANK_FINAL_RESULTS = $(if $(filter 1,$(BANK_CLOCK_MOVE)),$(BANK_CLOCK),$(BANK_SWAP_RESULTS))
 
 .PHONY: bank-swap-run
 bank-swap-run:
@@ -87,6 +94,22 @@ bank-swap-run:
 	cp $(BANK_ECO_RESULTS)/6_final.sdc $(BANK_SWAP)/6_1_fill.sdc
 	cp $(BANK_ECO_RESULTS)/6_final.sdc $(BANK_SWAP)/6_final.sdc
 	$(BANK_FLOW) FLOW_VARIANT=swap do-6_report do-gds
+
+# Named registers onto a leaf of the tree's usual arrival
+# (flow/common/clock_move.tcl), with the settings of flow/atc_bank/clock.mk,
+# then the final report and GDS of the result as the variant 'clock'
+.PHONY: bank-clock-run
+bank-clock-run:
+	mkdir -p $(BANK_CLOCK)
+	cp $(BANK_SWAP_RESULTS)/6_final.odb $(BANK_CLOCK)/7_eco.odb
+	cp $(BANK_SWAP_RESULTS)/6_final.sdc $(BANK_CLOCK)/7_eco.sdc
+	$(BANK_FLOW) FLOW_VARIANT=clock run RUN_SCRIPT=$(CURDIR)/flow/common/clock_move.tcl \
+	    RUN_LOG_NAME_STEM=8_clock CLOCK_SPEF=$(CURDIR)/$(BANK_SWAP_RESULTS)/6_final.spef \
+	    CLOCK_MOVES_FILE=$(CURDIR)/flow/atc_bank/clock_moves.tcl \
+	    CLOCK_MOVE_RADIUS=$(BANK_CLOCK_MOVE_RADIUS) CLOCK_MOVE_WINDOW=$(BANK_CLOCK_MOVE_WINDOW)
+	cp $(BANK_SWAP_RESULTS)/6_final.sdc $(BANK_CLOCK)/6_1_fill.sdc
+	cp $(BANK_SWAP_RESULTS)/6_final.sdc $(BANK_CLOCK)/6_final.sdc
+	$(BANK_FLOW) FLOW_VARIANT=clock do-6_report do-gds
 
 # CI stops after global placement and holds the result to the checks, the
 # floorplan check and the early sign-off run included. The timer's 'not found'
