@@ -217,14 +217,18 @@ if {[llength $unrouted]} {
     error "clock_move: [llength $unrouted] nets without wires, e.g. [lrange $unrouted 0 4]"
 }
 
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
 # Extract and report
+# The extraction rewrites every wire of the block in order, so it runs after
+# the database is written. Written after it in a trial, the database's DEF
+# held 351 patch rectangles where the swaps' result held 52,817, and
+# sign-off found six of its M2 shapes missing from the GDS.
 define_process_corner -ext_model_index 0 X
 set spef $::env(RESULTS_DIR)/8_clock.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_parasitics $spef
 report_move "extracted"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
