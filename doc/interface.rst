@@ -457,7 +457,8 @@ A single-bit translation error is corrected on every hit and counted in
 double-bit translation error or a tag parity error makes the entry miss, and
 the entry is invalidated and counted. A tag parity error on an entry that waits
 for a completion loses nothing. The completion repairs the tag and ``PARITY``
-counts it. A completion with an error status counts nowhere.
+counts it, also when the completion has an error status. The error status
+itself is not counted.
 
 6.5 Order
 ---------
