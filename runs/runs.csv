@@ -94,6 +94,7 @@ atc_bank-route-16,2026-12-28,9ef9b2d,atc_bank,"bank with the arrival order of it
 atc_bank-route-17,2026-12-28,7680048,atc_bank,"commit target one-hot and bulk hold cells (stopped in detailed route): 30,447 synthesized cells; tree +18.4 ps; global route -4.4 ps after setup repair, then -103.2 ps and hold -38.4 ps after 269 bulk hold cells; global placement 56.7% utilization over the check; answered by 58c886a",-0.1032,-0.5599,-0.0384,0,-,-,-
 ci-time-9,2026-12-28,206e9e4,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the bank's flow: FAILED in 1,780 s; the floorplan check read 56.7% utilization at global placement (band 48% to 56%), and top mutants 25 of 30 (a survivor in the compare stage's arrival-order select); answered by 58c886a and 9e49245",-,-,-,-,-,-,-
 ci-time-10,2026-12-28,58c886a,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the bank's flow: FAILED in 1,884 s; floorplan check passed at 55.9%, top mutants 25 of 30 (a survivor that stamps a replay of slot 6 or 8 of link 0 in bank 1 as a new arrival); every other check passed",-,-,-,-,-,-,-
-atc_bank-route-18,2026-12-28,58c886a,atc_bank,"bank of both repair rounds: 55.9% at global placement; tree +9.0 ps; global route 0 overflow, -18.5 ps after repair (ATS pick), hold +4.5 ps; routed clean in 8 iterations; routed extraction -24.8 ps, hold 0.0, 69 slew; ECO round 1 -21.7 ps, hold +4.4 ps, no slew; round 2 stopped on RSZ-0074",-0.0217,-,0.0044,0,0,4190,-
+atc_bank-route-18,2026-12-29,e8ee785,atc_bank,"bank of both repair rounds (RTL of 58c886a): 55.9% at global placement; tree +9.0 ps; global route 0 overflow, -18.5 ps after repair, hold +4.5 ps; routed clean; routed extraction -24.8 ps, hold 0.0, 69 slew; one ECO round -21.7 ps, hold +4.4 ps, no slew; threshold swaps (32 cells to SLVT); clock-pin stage moves u_slots.slot_way[81] off a late leaf; SIGNOFF PASS (28 checks) with setup +2.3 ps at SS and hold +6.9 ps at FF; layout check misses utilization only (58.1%)",0.0023,0.000,0.0069,0,0,4505,-
 ci-time-11,2026-12-28,5db3cf7,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the bank's ECO: passed in 1,718 s; floorplan check 55.9%, top mutants 26 of 30 and 19 of 20",-,-,-,-,-,-,-
 ci-time-12,2026-12-28,c037a2f,both,"landing checks on a clean clone with only PATH and an empty HOME: passed in 1,721 s; top mutants 26 of 30 and 19 of 20, the same survivors as ci-time-11",-,-,-,-,-,-,-
+ci-time-13,2026-12-29,dc999ca,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the bank's ECO: passed in 1,978 s",-,-,-,-,-,-,-

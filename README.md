@@ -13,10 +13,10 @@ the spine logic around them.
 
 ![Top level routed (atc_top-route-17): the routing shapes of M2 to M7 in the spine and the south pins' feeds](runs/atc_top-route.png)
 
-The placed top is pictured in `runs/atc_top-place.png`, the routed bank
-(atc_bank-route-15, the repaired and retimed RTL of 530a706) in
-`runs/atc_bank-route.png`, and the routed bank of the present RTL ahead of
-its ECO (atc_bank-route-18) in `runs/atc_bank-route-18.png`.
+The placed top is pictured in `runs/atc_top-place.png`, the signed-off
+bank of the present RTL (atc_bank-route-18, commit e8ee785) in
+`runs/atc_bank-route.png`, and the same bank ahead of its ECO in
+`runs/atc_bank-route-18.png`.
 
 ## Status
 
@@ -65,26 +65,20 @@ setup +2.3 ps at SS, hold +5.8 ps at FF, no slew over, 0.86% static drop
 (SIGNOFF PASS, 28 checks, with `--record`). Its top (atc_top-route-18)
 routed clean and was stopped in its ECO.
 
-The bank of this RTL has not closed yet. Its first build
-(atc_bank-route-16) read -39.1 ps at global route on the slot table's
-commit decode and left an xlat SRAM's address 40.8 ps short of hold;
-commit 7680048 registers the commit target one-hot and its build
-(atc_bank-route-17) lost 103 ps of setup to hold cells put in by path for
-every miss. Commit 58c886a predecodes the commit target, reduces the area
-of the arrival order to bring the bank's global placement back to 55.9%
-utilization (56.7% before, over the floorplan check's band), and puts hold
-cells by path only where the resizer leaves a miss. Its build
-(atc_bank-route-18, `runs/atc_bank-route-18.rst`) routed clean with no
-global-route overflow and read setup -24.8 ps and hold 0.0 ps on its routed
-extraction, then -21.7 ps and +4.4 ps with no slew miss after the first ECO
-round; the second round stopped on RSZ-0074 in the resizer's setup repair,
-on a net whose global route had not followed the first round's reroute.
-Neither level of this RTL is signed off, and flat timing, scan shift, the four-state check of the
-final netlists, the layout check, the drop split and the bus plan tables
-have not run on it; signoff/pending keeps the row `layout-repaired-rtl` for
-them. The register port's row of the bus plan (-2,205.0 ps) is a fault of
-the flat timing script, mended at commit b3f4ef2 and not yet run on a
-layout.
+The bank of this RTL (atc_bank-route-18, `runs/atc_bank-route-18.rst`)
+routed clean and passes its sign-off on the result of one ECO round, the
+threshold swaps and a clock-pin stage (commit e8ee785): setup +2.3 ps at
+SS, hold +6.9 ps at FF (SIGNOFF PASS, 28 checks, with `--record`). The
+clock-pin stage moves the one port register of a late branch of the tree
+onto a leaf of the tree's usual arrival, which the port budgets needed.
+Scan shift of the bank passes. Its layout check misses utilization only
+(58.1% routed against about 52%, row `bank-utilization`). The top of this
+RTL has not been laid out past its detailed route, so it, flat timing, the
+four-state check of the final netlists, the drop split and the bus plan
+tables have not run on this RTL; signoff/pending keeps the row
+`layout-repaired-rtl` for them. The register port's row of the bus plan
+(-2,205.0 ps) is a fault of the flat timing script, mended at commit
+b3f4ef2 and not yet run on a layout.
 
 ## Layouts of the RTL before the repairs
 
@@ -160,16 +154,16 @@ that awaits a flat timing run.
 | Top setup and hold WNS, routed, SS and FF | 0 | setup +13.1 ps at SS, hold +0.8 ps at FF, after the threshold swaps (-17.9 ps and +0.1 ps after the ECO alone, atc_top-route-16) | sign-off of atc_top-route-17 | 7990926 |
 | Top detailed-route violations | 0 | 0 after eight iterations, 0 after the ECO's reroute of every signal net and 0 after the swaps' reroute of every signal net (eight iterations each); LVS and drc pass | atc_top-route-16, atc_top-route-17 | e98723c, 7990926 |
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-17 | 7990926 |
-| Bank utilization | 52% | 55.3% routed (53.9% before the repairs, atc_bank-route-12); 55.9% at global placement for the present RTL (`make floorplan-check`, 56.7% for 9ef9b2d) | atc_bank-route-15; floorplan check | 530a706; 58c886a |
+| Bank utilization | 52% | 58.1% routed for the present RTL, over the layout check's 48% to 56% (row `bank-utilization`); 55.9% at global placement (`make floorplan-check`); 55.3% routed for 530a706 | layout check of atc_bank-route-18; floorplan check; atc_bank-route-15 | e8ee785; 58c886a; 530a706 |
 | SLVT share per level | at most 25% | bank 8.6%, top 11.8% routed (layout check; the top before the repairs) | atc_bank-route-15, atc_top-route-17 | 530a706, 7990926 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20 on the RTL of both repair rounds; bank 26 of 30, 17 of 20 on the retimed RTL of 530a706 (survivors in signoff/pending) | `make test` (ci-time-12) and the sign-off of atc_bank-route-15 | c037a2f, 530a706 |
-| Bank setup and hold, routed, SS and FF | 0 | +2.3 ps, +5.8 ps | atc_bank-route-15 | 530a706 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20 on the RTL of both repair rounds; bank 27 of 30, 17 of 20 on the present RTL (survivors in signoff/pending) | `make test` (ci-time-12) and the sign-off of atc_bank-route-18 | c037a2f, e8ee785 |
+| Bank setup and hold, routed, SS and FF | 0 | +2.3 ps, +6.9 ps | sign-off of atc_bank-route-18 | e8ee785 |
 | Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over (clock slew 34.6 ps) | atc_bank-route-15 | 530a706 |
 | Bank static drop | 1% | 0.86% | atc_bank-route-15 | 530a706 |
 | Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-17 and atc_bank-route-15 | 7990926, 530a706 |
 | Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
 | Power, workload activity | none | bank 52.8 mW (45.0 mW in the SRAMs); top 454.0 mW with its eight banks (419.0 mW in the banks) before the repairs | atc_bank-route-15, atc_top-route-17 | 530a706, 7990926 |
-| CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a; 1,090 s on 64b0921 beside the top's flow in another build folder ; 1,567 s on 91295cd beside the bank's detailed route (ci-time-3); 1,195 s on bf06bc7 beside the bank's ECO (ci-time-4); 1,256 s on c06c5c8 beside the bank's ECO (ci-time-5); 1,579 s on 52a04d2 beside the top's global route (ci-time-6); 1,450 s on 5ed1d50 beside the top's detailed route (ci-time-7); 1,591 s on 78e91f3 beside the top's ECO (ci-time-8); 1,718 s on 5db3cf7 beside the bank's ECO (ci-time-11); 1,721 s on c037a2f (ci-time-12) | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a, 64b0921, 91295cd, bf06bc7, c06c5c8, 52a04d2, 5ed1d50, 78e91f3, 5db3cf7, c037a2f |
+| CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a; 1,090 s on 64b0921 beside the top's flow in another build folder ; 1,567 s on 91295cd beside the bank's detailed route (ci-time-3); 1,195 s on bf06bc7 beside the bank's ECO (ci-time-4); 1,256 s on c06c5c8 beside the bank's ECO (ci-time-5); 1,579 s on 52a04d2 beside the top's global route (ci-time-6); 1,450 s on 5ed1d50 beside the top's detailed route (ci-time-7); 1,591 s on 78e91f3 beside the top's ECO (ci-time-8); 1,718 s on 5db3cf7 beside the bank's ECO (ci-time-11); 1,721 s on c037a2f (ci-time-12); 1,978 s on dc999ca beside the bank's ECO (ci-time-13) | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a, 64b0921, 91295cd, bf06bc7, c06c5c8, 52a04d2, 5ed1d50, 78e91f3, 5db3cf7, c037a2f |
 | Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank SIGNOFF PASS (29 checks); top SIGNOFF PASS (29 checks); flat timing passes in all eight placements at SS and FF in both modes (setup +7.1 ps at SS, hold +2.1 ps at FF); scan shift (22 of 22 chains), the layout check, the four-state check of the final netlists and the drop split pass; not yet from one `make signoff` in an empty build folder | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
 
 Cell counts: the routed bank has 24,601 cells (atc_bank-route-12). Sign-off
