@@ -519,7 +519,9 @@ resource.
        its bank later hits the translation while it is stored.
    * - Lookup needing a right that the outstanding request did not ask
      - The lookup waits, replays after the completion, and sends an upgrade
-       request asking for write and execute.
+       request asking for write and execute, or a request for the rights it
+       needs if the translation was replaced while it waited behind older
+       lookups of its link in the set.
    * - Lookup needing a right that a stored translation was not asked with
      - Upgrade miss. The entry waits for a new request that asks for write and
        execute, and later lookups of the key wait with it.
