@@ -575,7 +575,13 @@ its own slot. Both pulse ``crd_park``.
 ----------------
 
 The bank picks an unsent owner, reads its lookup from the waiting file and
-builds its request. No-write is set when write was not asked, and
+builds its request. Links are picked in round-robin order, and within a link
+the oldest unsent owner in the arrival order of its slots (section 5.7). A
+lookup that takes a slot is younger than every other slot of its link, so an
+unsent owner is picked after at most one request of each older unsent owner
+of its link in the bank, at most 15, and misses of the link that arrive later
+do not delay it. At one request of a link every 6 cycles (section 4.1) that
+is about 90 cycles while the link's controller grants ``np`` credits. No-write is set when write was not asked, and
 execute-asked is set when execute was. The request leaves on the return bus
 when the bank holds the ATS credit of its link, and waits in the link's ATS
 slot of the return column until the west end sends it on ``atsreq``. The
@@ -625,7 +631,12 @@ and writes the merged word back. A parity error on its own way is repaired by
 that write and counted.
 
 The bank sends one ``crd_ready`` pulse for each slot made ready, at most one a
-cycle for each link, and counts those still to be sent.
+cycle for each link, lowest slot first, and counts those still to be sent. A
+slot made ready is replayed before it can be made ready again, and the bank
+loads its replay candidate register only once it is empty, so it replays at
+most one slot every two cycles. A link's slots therefore become ready at no
+more than half the rate at which its pulses can go out, and its lower slots
+cannot hold back the pulse of a higher one for long.
 
 5.5 Replays
 -----------
