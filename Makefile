@@ -53,12 +53,13 @@ bench-top:
 bench-bank:
 	$(SIGNOFF) run signoff/atc_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench_bank
 
-# The sustained workload on a six-bank build, at three seeds. Verilator does
-# not run the table primitive of the kit's clock gate model, so the gate is
-# built from the latch of the scan model. The C++ is compiled without
-# optimization, which takes 3 minutes on one core against 7 at -O1.
+# The sustained workload on a six-bank build at three seeds, and the unsent
+# owners of one link in one bank at one. Verilator does not run the table
+# primitive of the kit's clock gate model, so the gate is built from the
+# latch of the scan model. The C++ is compiled without optimization, which
+# takes 3 minutes on one core against 7 at -O1.
 SIX_BANKS := $(BUILD)/bench_six
-SIX_SEEDS := 1 2 3
+SIX_RUNS  := six_banks:1 six_banks:2 six_banks:3 unsent_owner_order:1
 
 bench-six:
 	rm -rf $(SIX_BANKS)
@@ -74,12 +75,14 @@ bench-six:
 	    $$(python3 -c 'import json; d = json.load(open("designs/atc_top.json")); print(*d["files"], *d["bench"]["files"])') \
 	    > $(SIX_BANKS)/build.log 2>&1
 	status=0; \
-	for seed in $(SIX_SEEDS); do \
-	    log=$(SIX_BANKS)/seed$$seed.log; \
-	    $(SIX_BANKS)/obj/bench +test=six_banks +seed=$$seed +period_ns=1.0 > $$log 2>&1 || true; \
-	    grep -E "^(FIGURE hits_per_cycle |BENCH)" $$log || true; \
+	for run in $(SIX_RUNS); do \
+	    test=$${run%:*}; \
+	    seed=$${run#*:}; \
+	    log=$(SIX_BANKS)/$$test-seed$$seed.log; \
+	    $(SIX_BANKS)/obj/bench +test=$$test +seed=$$seed +period_ns=1.0 > $$log 2>&1 || true; \
+	    grep -E "^(FIGURE hits_per_cycle |note: unsent owners: |BENCH)" $$log || true; \
 	    if grep -q "BENCH FAIL" $$log || ! grep -qx "BENCH PASS" $$log; then \
-	        echo "FAILED: six banks, seed $$seed ($$log)"; \
+	        echo "FAILED: six banks, $$test, seed $$seed ($$log)"; \
 	        status=1; \
 	    fi; \
 	done; \

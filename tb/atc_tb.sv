@@ -3709,6 +3709,212 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Unsent owners of one link in one bank. From the first cycle the link
+    // offers a lookup in every cycle, each a new key of bank b in a set that
+    // none of its unanswered lookups uses, so every lookup misses and becomes
+    // the owner of its set. The host grants np credits freely and answers
+    // each request 20 cycles after it leaves. Every lookup must be asked
+    // within OWNER_BOUND cycles of its acceptance and after every lookup
+    // accepted before it, and must be answered. +owner_load sets the cycles
+    // of load in each round.
+    // ========================================================================
+    // The bound runs from the acceptance at the east port to the request on
+    // atsreq, because the ports do not show when a lookup takes its slot, so
+    // it also covers the wait for a slot credit in the ingress queue. The
+    // link's lookups reach the bank in order and each becomes an owner there,
+    // so only requests of older lookups leave ahead of it, one each. At its
+    // acceptance at most 20 of those are unasked, in the link's 16 slots of
+    // the bank and the 4 ingress queue entries. They leave one every 6
+    // cycles, or 7 when a fill or replay holds the waiting-file read port. A
+    // slot is free again less than 50 cycles after its request, well within
+    // the 90 cycles that 16 requests take, so the requests never pause while
+    // older lookups wait. A miss without contention is on atsreq 16 cycles
+    // after its acceptance. The bound is 16 + 20 x 7 = 156 cycles.
+    localparam int OWNER_LOAD  = 1000;
+    localparam int OWNER_DRAIN = 3000;
+    localparam int OWNER_BOUND = 156;
+
+    bit     owner_watch    = 0;
+    int     owner_link     = 0;
+    int     owner_repeated = 0;
+    longint owner_accepted [key_t];
+    longint owner_asked    [key_t];
+    bit     owner_used     [key_t];
+
+    // Acceptances and requests of the watched link
+    always @(posedge clk) begin
+        if (owner_watch) begin
+            lookup_t      lookup;
+            ats_request_t request;
+            key_t         key;
+            lookup  = lkup_data[owner_link*90 +: 90];
+            request = atsreq_data[owner_link*72 +: 72];
+            if (lkup_valid[owner_link] && lkup_ready[owner_link])
+                owner_accepted[lookup_key(owner_link, lookup)] = cycle;
+            if (atsreq_valid[owner_link] && request.kind == 1'b0) begin
+                key = {2'(owner_link), request.func, request.pasid_valid, request.pasid, request.priv,
+                       request.page};
+                if (owner_asked.exists(key))
+                    owner_repeated++;
+                else
+                    owner_asked[key] = cycle;
+            end
+        end
+    end
+
+    // A new key of the bank in a set that no unanswered or queued lookup of
+    // the link uses
+    task automatic owner_offer(input int link, input int bank, input page_attr_t attr,
+                               output page_key_t fields, output logic [15:0] tag);
+        bit          busy [256];
+        logic [15:0] pending_tag;
+        key_t        key;
+        int          set;
+        busy = '{default: 0};
+        if (model.pending[link].first(pending_tag)) begin
+            do
+                busy[key_set(lookup_key(link, model.pending[link][pending_tag].lookup))] = 1;
+            while (model.pending[link].next(pending_tag));
+        end
+        if (sources[link].offering)
+            busy[key_set(lookup_key(link, sources[link].current))] = 1;
+        foreach (sources[link].queue[i])
+            busy[key_set(lookup_key(link, sources[link].queue[i]))] = 1;
+
+        do
+            set = int'(rng.below(256));
+        while (busy[set]);
+        do begin
+            fields = aim(link, bank, set);
+            key    = make_key(link, fields);
+        end while (owner_used.exists(key) || hosts[link].requests_for(key) > 0);
+        owner_used[key] = 1;
+        model.set_page(link, fields, attr);
+        sources[link].push(fields, 1'b0, 1'b0, 6'(rng.below(64)));
+        tag = sources[link].queue[$].tag;
+    endtask
+
+    task automatic owner_round(input int link, input int bank, input int load, output int worst);
+        page_attr_t  attr;
+        page_key_t   keys [$];
+        logic [15:0] tags [$];
+        longint      start;
+        longint      later_asked;
+        longint      total;
+        int          waited;
+        int          first;
+        int          over;
+        int          passed;
+        int          asked;
+        int          unasked;
+        int          unanswered;
+        attr = '{kind: PAGE_MAPPED, size: 2'd0, r: 1'b1, w: 1'b1, x: 1'b1, default: 1'b0};
+
+        wait_quiet(2000, "unsent owners start");
+        hosts[link].np_limit  = 60;
+        hosts[link].delay_min = 20;
+        hosts[link].delay_max = 20;
+        owner_accepted.delete();
+        owner_asked.delete();
+        owner_repeated = 0;
+        owner_link     = link;
+        owner_watch    = 1;
+        @(negedge clk);
+
+        // One lookup offered in every cycle. Two stay queued, so that the
+        // source never waits for this loop.
+        start = cycle;
+        while (cycle - start < load) begin
+            while (sources[link].queue.size() < 2) begin
+                page_key_t   fields;
+                logic [15:0] tag;
+                owner_offer(link, bank, attr, fields, tag);
+                keys.push_back(fields);
+                tags.push_back(tag);
+            end
+            @(negedge clk);
+        end
+
+        // Queued lookups offered, then every lookup answered
+        waited = 0;
+        while ((!sources[link].idle() || model.pending_count(link) > 0) && waited < OWNER_DRAIN) begin
+            @(negedge clk);
+            waited++;
+        end
+        owner_watch = 0;
+
+        // Waits and order, in order of acceptance
+        worst       = 0;
+        first       = -1;
+        over        = 0;
+        passed      = 0;
+        unasked     = 0;
+        unanswered  = 0;
+        total       = 0;
+        later_asked = -1;
+        for (int i = keys.size() - 1; i >= 0; i--) begin
+            key_t key;
+            int   wait_cycles;
+            key = make_key(link, keys[i]);
+            if (model.is_pending(link, tags[i]))
+                unanswered++;
+            if (!owner_accepted.exists(key) || !owner_asked.exists(key)) begin
+                unasked++;
+                continue;
+            end
+
+            if (later_asked >= 0 && owner_asked[key] > later_asked)
+                passed++;
+            if (later_asked < 0 || owner_asked[key] < later_asked)
+                later_asked = owner_asked[key];
+
+            wait_cycles = int'(owner_asked[key] - owner_accepted[key]);
+            first       = wait_cycles;
+            total      += wait_cycles;
+            if (wait_cycles > worst)
+                worst = wait_cycles;
+            if (wait_cycles > OWNER_BOUND) begin
+                over++;
+                if (over <= 4)
+                    bench_fail($sformatf("unsent owners: lookup %0d of link %0d in bank %0d (set %02h) was asked %0d cycles after its acceptance, expected within %0d",
+                                         i, link, bank, key_set(key), wait_cycles, OWNER_BOUND));
+            end
+        end
+        asked = keys.size() - unasked;
+        $display("note: unsent owners, link %0d bank %0d: %0d lookups in %0d cycles of load, waits first %0d mean %0.1f worst %0d, %0d over %0d, %0d passed by a later lookup, %0d asked twice",
+                 link, bank, keys.size(), load, first, real'(total) / real'(asked > 0 ? asked : 1), worst,
+                 over, OWNER_BOUND, passed, owner_repeated);
+        if (over > 0)
+            bench_fail($sformatf("unsent owners: %0d of %0d lookups of link %0d in bank %0d asked later than %0d cycles after acceptance, at worst %0d",
+                                 over, keys.size(), link, bank, OWNER_BOUND, worst));
+        if (passed > 0)
+            bench_fail($sformatf("unsent owners: %0d of %0d lookups of link %0d in bank %0d asked after a lookup accepted later",
+                                 passed, keys.size(), link, bank));
+        if (unasked > 0)
+            bench_fail($sformatf("unsent owners: %0d of %0d lookups of link %0d in bank %0d never asked for",
+                                 unasked, keys.size(), link, bank));
+        if (unanswered > 0)
+            bench_fail($sformatf("unsent owners: %0d of %0d lookups of link %0d in bank %0d never answered",
+                                 unanswered, keys.size(), link, bank));
+
+        set_defaults();
+        wait_quiet(3000, "unsent owners");
+        foreach (keys[i])
+            model.clear_page(link, keys[i], 2'd0);
+    endtask
+
+    task automatic unsent_owner_order();
+        int load;
+        int worst [2];
+        load = OWNER_LOAD;
+        void'($value$plusargs("owner_load=%d", load));
+        for (int round = 0; round < 2; round++)
+            owner_round(1 + round, (5 + 3 * round) % num_banks, load, worst[round]);
+        $display("note: unsent owners: worst waits %0d and %0d cycles from acceptance to request (bound %0d)",
+                 worst[0], worst[1], OWNER_BOUND);
+    endtask
+
+    // ========================================================================
     // Two INJECT commands written while the first cannot enter its bank's
     // fill queue: a walk holds the head of every queue with a completion
     // waiting behind it in the first bank, or the banks are clearing their
@@ -4544,6 +4750,7 @@ module atc_tb;
                 fill_rate();
                 ats_spacing();
                 unsent_request();
+                unsent_owner_order();
             end
             "markers":  markers_behind_heads();
             "inval": begin
@@ -4571,6 +4778,7 @@ module atc_tb;
             "six_banks":   six_banks();
             "replay_order":   replay_order();
             "unsent_request": unsent_request();
+            "unsent_owner_order": unsent_owner_order();
             "inject_pair":    inject_pair();
             "stale_every_slot": stale_every_slot();
             "next_owner_order": next_owner_order();

@@ -205,7 +205,7 @@ models; `make model` installs it when it is missing.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that `.ci/run` calls, about 19 minutes on 8 cores when the machine is otherwise idle: lint, the testbench on RTL at both levels (`signoff run --only lock,design,bench`), the six-bank workload (`make bench-six`), coverage at both levels, mutants of the top, the four-state check of the RTL and its self-test, the bank's flow through global placement with its supply, macro and constraint check and the floorplan and scan check, and `signoff run --early` on the bank's global placement and on the synthesized top; they run in three lanes (mutants on 6 cores, the flow on one, the simulations on one) (run ci-time-1) |
+| `make test` | the landing checks that `.ci/run` calls, about 19 minutes on 8 cores when the machine is otherwise idle: lint, the testbench on RTL at both levels (`signoff run --only lock,design,bench`), the six-bank workload and the unsent-owner test (`make bench-six`), coverage at both levels, mutants of the top, the four-state check of the RTL and its self-test, the bank's flow through global placement with its supply, macro and constraint check and the floorplan and scan check, and `signoff run --early` on the bank's global placement and on the synthesized top; they run in three lanes (mutants on 6 cores, the flow on one, the simulations on one) (run ci-time-1) |
 | `make model` | the Murphi models of the protocol and of the bank pipeline, eight configurations and twelve runs with one rule switched off (17 min 35 s at 4 threads at commit 0ef36ad) |
 | `make bank-place`, `make top-place` | the physical flow of each level to detailed placement (`make bank-gpl`: the bank to global placement, as in CI) |
 | `make signoff` | both levels through the flow to GDS (the bank with its ECO and threshold-swap stages, settings in `flow/atc_bank/eco.mk` and `flow/atc_bank/swap.mk`), the hand-off views of both levels (`make bank-views`, `make top-views`: LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the routed picture of the top (`make top-final-image`). The top's ECO stage (`TOP_ECO` in `mk/flow.mk`, settings in `flow/atc_top/eco.mk`) repairs hold and slew on the routed top and routes every signal net again, at 12 threads; its setup repair is off (GRT-0703, atc_top-route-15). Setup is repaired to a margin after the tree and on the global route, and after the ECO by the stage of threshold swaps (`TOP_VT_SWAP` in `mk/flow.mk`, `flow/common/vt_swap.tcl`), which gives cells of the paths under their margin a faster flavour and routes every signal net again, at 12 threads (atc_top-route-17) |
