@@ -575,13 +575,13 @@ its own slot. Both pulse ``crd_park``.
 ----------------
 
 The bank picks an unsent owner, reads its lookup from the waiting file and
-builds its request. Links are picked in round-robin order, and a link's
-unsent owners in round-robin order of slot number, starting after the slot
-whose request the link handed over last. An unsent owner is therefore picked
-after at most one request of each other unsent owner of its link in the bank,
-at most 15, however fast the link's misses take slots again. At one request
-of a link every 6 cycles (section 4.1) that is about 90 cycles while the
-link's controller grants ``np`` credits. No-write is set when write was not asked, and
+builds its request. Links are picked in round-robin order, and within a link
+the oldest unsent owner in the arrival order of its slots (section 5.7). A
+lookup that takes a slot is younger than every other slot of its link, so an
+unsent owner is picked after at most one request of each older unsent owner
+of its link in the bank, at most 15, and misses of the link that arrive later
+do not delay it. At one request of a link every 6 cycles (section 4.1) that
+is about 90 cycles while the link's controller grants ``np`` credits. No-write is set when write was not asked, and
 execute-asked is set when execute was. The request leaves on the return bus
 when the bank holds the ATS credit of its link, and waits in the link's ATS
 slot of the return column until the west end sends it on ``atsreq``. The

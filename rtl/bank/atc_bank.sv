@@ -716,6 +716,7 @@ module atc_bank
         .slot_sent      (slot_sent),
         .slot_ask_write (slot_ask_write),
         .slot_ask_exec  (slot_ask_exec),
+        .age_pairs      (age_pairs),
         .read_request   (ats_read_request),
         .read_slot      (ats_read_slot),
         .read_grant     (ats_read_grant),

@@ -15,6 +15,9 @@ module atc_bank_ats
     input  logic [NUM_SLOTS-1:0]            slot_ask_write,
     input  logic [NUM_SLOTS-1:0]            slot_ask_exec,
 
+    // Arrival order of each link's slots
+    input  logic [NUM_LINKS-1:0][SLOTS_PER_LINK-1:0][SLOTS_PER_LINK-1:0] age_pairs,
+
     // Waiting file read port
     output logic                            read_request,
     output logic [5:0]                      read_slot,
@@ -48,8 +51,8 @@ module atc_bank_ats
     logic [1:0]                pointer;
     logic                      found;
     logic [1:0]                chosen_link;
-    logic [NUM_LINKS-1:0][SLOTS_PER_LINK-1:0] link_next;
-    logic [SLOTS_PER_LINK-1:0] chosen_next;
+    logic [NUM_LINKS-1:0][SLOTS_PER_LINK-1:0] link_oldest;
+    logic [SLOTS_PER_LINK-1:0] chosen_oldest;
     logic [3:0]                chosen_index;
 
     logic                      pick_valid;
@@ -144,47 +147,37 @@ module atc_bank_ats
         end
     end
 
-    // Within a link, round robin from the slot of the request handed over
-    // last, so an owner is picked after at most one request of each other
-    // unsent owner of its link, however fast the link's misses come back.
-    // Each link's next slot is found beside the link choice.
-    for (genvar link_index = 0; link_index < NUM_LINKS; link_index++) begin : g_next
-        logic [SLOTS_PER_LINK-1:0] link_unsent;
-        logic [SLOTS_PER_LINK-1:0] after;
-        logic [SLOTS_PER_LINK-1:0] after_lowest;
-        logic [SLOTS_PER_LINK-1:0] wrap_lowest;
+    // Within a link, the oldest unsent owner in arrival order. A lookup that
+    // takes a slot is younger than every other slot of its link, so an owner
+    // is picked after at most one request of each older unsent owner of its
+    // link in the bank, however fast the link's later misses come. Each
+    // link's oldest is found beside the link choice and selected after it.
+    for (genvar link_index = 0; link_index < NUM_LINKS; link_index++) begin : g_oldest
+        logic [SLOTS_PER_LINK-1:0][SLOTS_PER_LINK-1:0] older;
 
-        assign link_unsent = unsent[link_index*SLOTS_PER_LINK +: SLOTS_PER_LINK];
-
-        assign after[0] = 1'b0;
-        for (genvar index = 1; index < SLOTS_PER_LINK; index++) begin : g_after
-            assign after[index] = link_unsent[index] && (4'(index) > handed[link_index]);
-        end
-
-        atc_bank_lowest #(
+        atc_bank_age #(
             .WIDTH (SLOTS_PER_LINK)
-        ) u_after (
-            .request (after),
-            .lowest  (after_lowest)
+        ) u_age (
+            .lower_older (age_pairs[link_index]),
+            .older       (older)
         );
 
-        atc_bank_lowest #(
+        atc_bank_oldest #(
             .WIDTH (SLOTS_PER_LINK)
-        ) u_wrap (
-            .request (link_unsent),
-            .lowest  (wrap_lowest)
+        ) u_oldest (
+            .request (unsent[link_index*SLOTS_PER_LINK +: SLOTS_PER_LINK]),
+            .older   (older),
+            .oldest  (link_oldest[link_index])
         );
-
-        assign link_next[link_index] = (|after) ? after_lowest : wrap_lowest;
     end
 
-    assign chosen_next = link_next[chosen_link];
+    assign chosen_oldest = link_oldest[chosen_link];
 
     atc_bank_encode #(
         .WIDTH   (SLOTS_PER_LINK),
         .INDEX_W (4)
     ) u_encode (
-        .onehot (chosen_next),
+        .onehot (chosen_oldest),
         .index  (chosen_index)
     );
 
