@@ -146,7 +146,7 @@ that awaits a flat timing run.
 | Sustained hits per cycle with six banks, workload of Interface Specification 9.2 | at least 3.3 | 3.374, 3.346 and 3.378 at seeds 1 to 3 | `make bench-six` | 91295cd |
 | Completions a cycle on one link, controller timed as specification 4.1 | 0.8 | 0.800 | bench `+test=credits` (cpl_rate) | 91295cd |
 | Fills a cycle to one bank | 0.5 | 0.500 from one link, 0.497 from four | bench `+test=credits` (fill_rate) | 91295cd |
-| Translation requests of one link from one bank | one every 6 cycles | 6.0 cycles apart (at most 7 with two links in the bank) | bench `+test=credits` (ats_spacing) | 91295cd |
+| Translation requests of one link from one bank | one every 6 cycles | 6.0 cycles apart (at most 7 where a fill, a replay or a second link takes the waiting file's read port, specification 4.1) | bench `+test=credits` (ats_spacing) | 91295cd |
 | Top global-route overflow | 0 | 0 (M3 to M5 at 0.15 and M6 and M7 at 0.05 of their tracks held back, against the platform's 0.25, specification 11.1) | atc_top-route-16 | e98723c |
 | Top setup and hold WNS after the tree, placement estimates, after repair | 0 | +3.9 ps at SS (repaired to a 20 ps margin), -3.0 ps at FF | atc_top-route-16 | e98723c |
 | Top setup and hold WNS on the global route | 0 | -11.9 ps at SS before the repair there and +20.2 ps after it; hold -12.6 ps at FF (repaired by the ECO) | atc_top-route-16 | e98723c |
