@@ -51,9 +51,7 @@ module atc_bank_ats
     logic [1:0]                pointer;
     logic                      found;
     logic [1:0]                chosen_link;
-    logic [SLOTS_PER_LINK-1:0] chosen_unsent;
-    logic [SLOTS_PER_LINK-1:0][SLOTS_PER_LINK-1:0] chosen_pairs;
-    logic [SLOTS_PER_LINK-1:0][SLOTS_PER_LINK-1:0] chosen_older;
+    logic [NUM_LINKS-1:0][SLOTS_PER_LINK-1:0] link_oldest;
     logic [SLOTS_PER_LINK-1:0] chosen_oldest;
     logic [3:0]                chosen_index;
 
@@ -149,28 +147,31 @@ module atc_bank_ats
         end
     end
 
-    // Within the chosen link, the oldest unsent owner in arrival order. A
-    // lookup that takes a slot is younger than every other slot of its link,
-    // so an owner is picked after at most one request of each older unsent
-    // owner of its link in the bank, however fast the link's later misses
-    // come. The link's pairs are selected first and expanded after.
-    assign chosen_unsent = unsent[chosen_link*SLOTS_PER_LINK +: SLOTS_PER_LINK];
-    assign chosen_pairs  = age_pairs[chosen_link];
+    // Within a link, the oldest unsent owner in arrival order. A lookup that
+    // takes a slot is younger than every other slot of its link, so an owner
+    // is picked after at most one request of each older unsent owner of its
+    // link in the bank, however fast the link's later misses come. Each
+    // link's oldest is found beside the link choice and selected after it.
+    for (genvar link_index = 0; link_index < NUM_LINKS; link_index++) begin : g_oldest
+        logic [SLOTS_PER_LINK-1:0][SLOTS_PER_LINK-1:0] older;
 
-    atc_bank_age #(
-        .WIDTH (SLOTS_PER_LINK)
-    ) u_age (
-        .lower_older (chosen_pairs),
-        .older       (chosen_older)
-    );
+        atc_bank_age #(
+            .WIDTH (SLOTS_PER_LINK)
+        ) u_age (
+            .lower_older (age_pairs[link_index]),
+            .older       (older)
+        );
 
-    atc_bank_oldest #(
-        .WIDTH (SLOTS_PER_LINK)
-    ) u_oldest (
-        .request (chosen_unsent),
-        .older   (chosen_older),
-        .oldest  (chosen_oldest)
-    );
+        atc_bank_oldest #(
+            .WIDTH (SLOTS_PER_LINK)
+        ) u_oldest (
+            .request (unsent[link_index*SLOTS_PER_LINK +: SLOTS_PER_LINK]),
+            .older   (older),
+            .oldest  (link_oldest[link_index])
+        );
+    end
+
+    assign chosen_oldest = link_oldest[chosen_link];
 
     atc_bank_encode #(
         .WIDTH   (SLOTS_PER_LINK),
