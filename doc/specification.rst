@@ -1517,8 +1517,8 @@ atc_top-route-11 as the report behind the grants. The outline of both levels is 
 section 10.3.
 
 Two later sets of RTL changes have their reasons on record. The repairs of
-sections 2.2, 4.1, 5.3, 5.4, 5.7 and 8 (commits a5406b4, f29aba8 and
-2350cee) each answer a testbench case that failed before them. The bank's
+sections 2.2, 4.1, 5.3, 5.4, 5.7 and 8 (commits a5406b4, f29aba8, 2350cee,
+9ef9b2d and 1152fd9) each answer a testbench case that failed before them. The bank's
 read stage then took the replaying slot as a one-hot register, the owner's
 way and flags and the replay's way into the compare register, separate
 payload registers for lookups and completions, and the walk's release as

@@ -21,7 +21,7 @@ bank of the present RTL (atc_bank-route-18, commit e8ee785) in
 ## Status
 
 The RTL of this commit repairs the RTL of the layouts described below in
-seven ways (commits a5406b4, f29aba8, 2350cee and 9ef9b2d):
+eight ways (commits a5406b4, f29aba8, 2350cee, 9ef9b2d and 1152fd9):
 
 * A stored translation is held for every lookup of its link that waits in
   its set when the completion is stored, so no miss of that link takes the
@@ -31,6 +31,10 @@ seven ways (commits a5406b4, f29aba8, 2350cee and 9ef9b2d):
   older lookup of its link waits in the set, and replays go oldest first,
   so a waiting lookup owns the way after at most one request of each older
   lookup of its link in that set (specification 5.7).
+* A link's unsent owners in a bank are asked oldest first, so a miss is
+  asked after at most one request of each older unsent owner of its link
+  in the bank, however fast the link's later misses come (specification
+  5.3).
 * A translation request counts as sent only once it is on `atsreq`, so a
   completion that arrives while the request still waits for an `np` credit
   is dropped and counted.
@@ -46,8 +50,8 @@ seven ways (commits a5406b4, f29aba8, 2350cee and 9ef9b2d):
 * With six banks, the bank index is independent of the set index.
 
 Each repair has a test in the testbench that fails on the RTL before it
-(commits 7352169, 91295cd, 10593c8 and 7f790ea), commit 9e49245 tests the
-arrival order in every bank and link, and the protocol models follow the
+(commits 7352169, 91295cd, 10593c8, 7f790ea and b4d3a3d), commit 9e49245
+tests the arrival order in every bank and link, and the protocol models follow the
 repaired bank (commits 0ef36ad and e4ec4b2). The bench gives the same
 figures on this RTL as before the repairs of 9ef9b2d (3.674 hits a cycle,
 latency 11, worst under load 34).
