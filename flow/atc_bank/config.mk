@@ -66,12 +66,7 @@ export PDN_TCL             = $(BANK_FLOW)/pdn.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# The cells take about 41% of the free area. At a density of 0.55 the placer
-# left the south-east corner and the south ends of the channels empty and
-# packed the north band and the channel between the translation SRAMs, where
-# global routing then overflowed on M2 to M5 (1,220 at one RTL, 20 at
-# another). 0.48 spreads the same cells over about 85% of the free area.
-export PLACE_DENSITY         = 0.48
+export PLACE_DENSITY         = 0.55
 export SCAN_CHAIN_CLOCKS     = clk clk
 export SCAN_RESET_PORTS      = rst_n
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
@@ -114,6 +109,7 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_INCREMENTAL_REPAIR      = 1
+export PRE_GLOBAL_ROUTE_TCL         = $(BANK_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(COMMON_FLOW)/global_route_post.tcl
 
 # ------------------------------------------------------------------------------

@@ -14,34 +14,25 @@ set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 source [file join [file dirname [info script]] sram_band.tcl]
 
-# Tree buffers in the SRAM band
+# Leaves in the SRAM band
 # The level routes east and west on M2 and M4 only, which the SRAMs block, so
 # cells between two SRAMs can be reached from the north alone. The tree
-# builder does not know that, and a buffer between two SRAMs driven from
-# across one of them is routed round it: 140 ps at one leaf at the fast
-# corner after global routing, and 130 ps at a buffer two levels above the
-# leaves once the cells spread into the south ends of the channels
-# (atc_bank-route-21). Every tree buffer so placed, leaf or not, gets a copy
-# of its parent buffer, driven from the same net as the parent and standing
-# just north of the band above it, so it keeps its depth and the parent its
-# load.
+# builder does not know that, and a leaf buffer between two SRAMs driven from
+# across one of them was routed round it (140 ps at one leaf at the fast
+# corner, after global routing). Such leaves get a copy of their parent
+# buffer, driven from the same net as the parent and standing just north of
+# the band above them, so they keep their depth and the parent its load.
 lassign [sram_band $block] band_top spans
 
 if {[llength $spans]} {
     set groups [dict create]
     foreach inst [$block getInsts] {
-        if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_band_* [$inst getName]]} {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
             continue
         }
         set input  [$inst findITerm A]
         set parent [$input getNet]
-        set output [$parent getFirstOutput]
-        if {$output eq "NULL" || [reachable $output $input $band_top $spans]} {
-            continue
-        }
-        # A clock gate cannot be copied without its enable
-        if {![string match BUF* [[[$output getInst] getMaster] getName]]} {
-            puts "[$inst getName] is driven across an SRAM by [[$output getInst] getName], left as built"
+        if {[reachable [$parent getFirstOutput] $input $band_top $spans]} {
             continue
         }
         lassign [pin_location $input] x y
@@ -66,7 +57,7 @@ if {[llength $spans]} {
         }
         $copy setLocation [expr {$sum / [llength $inputs]}] [expr {$band_top + 1000}]
         $copy setPlacementStatus PLACED
-        puts "clkbuf_band_$copies copies [$driver getName] for [llength $inputs] tree buffers"
+        puts "clkbuf_band_$copies copies [$driver getName] for [llength $inputs] leaves"
         incr copies
     }
     puts "$copies parent buffers copied north of the SRAM band"
