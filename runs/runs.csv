@@ -99,3 +99,9 @@ ci-time-11,2026-12-28,5db3cf7,both,"landing checks on a clean clone with only PA
 ci-time-12,2026-12-28,c037a2f,both,"landing checks on a clean clone with only PATH and an empty HOME: passed in 1,721 s; top mutants 26 of 30 and 19 of 20, the same survivors as ci-time-11",-,-,-,-,-,-,-
 ci-time-13,2026-12-29,dc999ca,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the bank's ECO: passed in 1,978 s",-,-,-,-,-,-,-
 atc_top-route-19,2026-12-29,e8ee785,atc_top,"top of the RTL of both repair rounds on the signed-off bank of atc_bank-route-18, from its clock tree on at 12 threads (two earlier starts on superseded bank views were stopped): global route setup +12.1 ps after repair and hold -12.2 ps left to the ECO; stopped in detailed route by the end of the session, not resumed",0.0121,-,-0.0122,-,-,-,-
+ci-time-14,2026-12-29,c56b27f,both,"landing checks on a clean clone with only PATH and an empty HOME, on a new machine: passed in 1,254 s",-,-,-,-,-,-,-
+atc_bank-route-19,2026-12-29,a0a595b,atc_bank,"oldest unsent owner first in the ATS builder, density 0.55 (stopped in global route): tree +9.8 ps, hold +4.5 ps; global route overflow 20 (M4 15) in one column of arrival-order nets",-,-,-,20,-,-,-
+atc_bank-route-20,2026-12-29,a152f44,atc_bank,"round robin among unsent owners, density 0.55 (stopped in global route): synthesis 9,801.3 um2 with the macros; tree +9.7 ps, hold +6.0 ps; global route overflow 1,220 (M2 896) in the north band and the channel between the translation SRAMs",-,-,-,1220,-,-,-
+atc_bank-route-21,2026-12-29,1152fd9,atc_bank,"oldest first again, density 0.48 (stopped in global route hold repair): synthesis 9,842.7 um2; tree +1.8 ps, hold +1.4 ps; global route 0 overflow, setup +0.9 ps after repair, hold stuck at -82.5 ps behind a tree buffer driven across the SRAMs",0.0009,-,-0.0825,0,-,-,-
+ci-time-15,2026-12-29,7c9289b,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the bank's flow: FAILED in 1,410 s; top mutants 24 of 30 (new survivors: the oldest-owner search of bank 5 link 3, and a next-entry request of the return arbiter); floorplan check passed with utilization 56.4% pending",-,-,-,-,-,-,-
+atc_bank-route-22,2026-12-29,1d2d950,atc_bank,"density 0.48 and parent copies at every tree level (stopped in threshold swaps): global route 0 overflow, +0.5 ps, hold +1.2 ps; routed clean (828 s); routed extraction -57.7 ps (a branch behind the copy of the tree's first buffer 87 ps late), hold -9.0 ps; ECO round 1 -120.6 ps",-0.0577,-,-0.0090,0,0,-,-
