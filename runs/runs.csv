@@ -105,3 +105,4 @@ atc_bank-route-20,2026-12-29,a152f44,atc_bank,"round robin among unsent owners, 
 atc_bank-route-21,2026-12-29,1152fd9,atc_bank,"oldest first again, density 0.48 (stopped in global route hold repair): synthesis 9,842.7 um2; tree +1.8 ps, hold +1.4 ps; global route 0 overflow, setup +0.9 ps after repair, hold stuck at -82.5 ps behind a tree buffer driven across the SRAMs",0.0009,-,-0.0825,0,-,-,-
 ci-time-15,2026-12-29,7c9289b,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the bank's flow: FAILED in 1,410 s; top mutants 24 of 30 (new survivors: the oldest-owner search of bank 5 link 3, and a next-entry request of the return arbiter); floorplan check passed with utilization 56.4% pending",-,-,-,-,-,-,-
 atc_bank-route-22,2026-12-29,1d2d950,atc_bank,"density 0.48 and parent copies at every tree level (stopped in threshold swaps): global route 0 overflow, +0.5 ps, hold +1.2 ps; routed clean (828 s); routed extraction -57.7 ps (a branch behind the copy of the tree's first buffer 87 ps late), hold -9.0 ps; ECO round 1 -120.6 ps",-0.0577,-,-0.0090,0,0,-,-
+atc_bank-route-23,2026-12-29,cc072d7,atc_bank,"density 0.55 and M3 to M5 at 0.2 in the global route (stopped in the route stage): tree +9.8 ps, hold +4.5 ps; global route 0 overflow, -411.8 ps before repair and -117.6 ps after (walk page register to the output stage's write valid, unbuffered wires of 100 um and more); the hold repair's incremental route ended on GRT-0232",-0.1176,-3.2228,-0.0677,0,-,-,-

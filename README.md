@@ -69,15 +69,27 @@ setup +2.3 ps at SS, hold +5.8 ps at FF, no slew over, 0.86% static drop
 (SIGNOFF PASS, 28 checks, with `--record`). Its top (atc_top-route-18)
 routed clean and was stopped in its ECO.
 
-The bank of this RTL (atc_bank-route-18, `runs/atc_bank-route-18.rst`)
-routed clean and passes its sign-off on the result of one ECO round, the
-threshold swaps and a clock-pin stage (commit e8ee785): setup +2.3 ps at
-SS, hold +6.9 ps at FF (SIGNOFF PASS, 28 checks, with `--record`). The
-clock-pin stage moves the one port register of a late branch of the tree
-onto a leaf of the tree's usual arrival, which the port budgets needed.
-Scan shift of the bank passes. Its layout check misses utilization only
-(58.1% routed against about 52%, row `bank-utilization`). The top of this
-RTL has not been laid out past its detailed route, so it, flat timing, the
+The bank of the RTL before the oldest-owner pick (commit 58c886a,
+atc_bank-route-18, `runs/atc_bank-route-18.rst`) routed clean and passes
+its sign-off on the result of one ECO round, the threshold swaps and a
+clock-pin stage (commit e8ee785): setup +2.3 ps at SS, hold +6.9 ps at FF
+(SIGNOFF PASS, 28 checks, with `--record`). Scan shift of that bank
+passes, and its layout check misses utilization only (58.1% routed against
+about 52%, row `bank-utilization`). The clock-pin stage moved the one port
+register of a late branch of that layout's tree onto a leaf of the tree's
+usual arrival. Its list (`flow/atc_bank/clock_moves.tcl`) names a register
+of that layout alone, so the stage is off (`flow/atc_bank/clock.mk`) and
+runs as it did at commit e8ee785.
+
+The bank of this RTL, with the oldest-owner pick, has not been signed off.
+Five layouts (atc_bank-route-19 to 23, each with a record in `runs/`)
+stopped before their views: at a placement density of 0.55 the global
+route overflowed by 20 gcells; at 0.48 a tree buffer in the south end of a
+channel was driven from across the SRAMs and held hold repair at -82.5 ps;
+parent copies at every level of the tree then left a branch 87 ps late
+(-57.7 ps routed); and with M3 to M5 held back by 0.2 at a density of 0.55
+the global route read -411.8 ps before its repair and -117.6 ps after it.
+The top of this RTL has not been laid out, so it, flat timing, the
 four-state check of the final netlists, the drop split and the bus plan
 tables have not run on this RTL; signoff/pending keeps the row
 `layout-repaired-rtl` for them. The register port's row of the bus plan
@@ -158,10 +170,10 @@ that awaits a flat timing run.
 | Top setup and hold WNS, routed, SS and FF | 0 | setup +13.1 ps at SS, hold +0.8 ps at FF, after the threshold swaps (-17.9 ps and +0.1 ps after the ECO alone, atc_top-route-16) | sign-off of atc_top-route-17 | 7990926 |
 | Top detailed-route violations | 0 | 0 after eight iterations, 0 after the ECO's reroute of every signal net and 0 after the swaps' reroute of every signal net (eight iterations each); LVS and drc pass | atc_top-route-16, atc_top-route-17 | e98723c, 7990926 |
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-17 | 7990926 |
-| Bank utilization | 52% | 58.1% routed for the present RTL, over the layout check's 48% to 56% (row `bank-utilization`); 55.9% at global placement (`make floorplan-check`); 55.3% routed for 530a706 | layout check of atc_bank-route-18; floorplan check; atc_bank-route-15 | e8ee785; 58c886a; 530a706 |
+| Bank utilization | 52% | 56.4% at global placement for the present RTL (`make floorplan-check`, which prints it as pending under row `bank-utilization` and does not fail on it); 58.1% routed for 58c886a, over the layout check's 48% to 56%; 55.3% routed for 530a706 | floorplan check in ci-time-15; layout check of atc_bank-route-18; atc_bank-route-15 | 7c9289b; e8ee785; 530a706 |
 | SLVT share per level | at most 25% | bank 8.6%, top 11.8% routed (layout check; the top before the repairs) | atc_bank-route-15, atc_top-route-17 | 530a706, 7990926 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20 on the RTL of both repair rounds; bank 27 of 30, 17 of 20 on the present RTL (survivors in signoff/pending) | `make test` (ci-time-12) and the sign-off of atc_bank-route-18 | c037a2f, e8ee785 |
-| Bank setup and hold, routed, SS and FF | 0 | +2.3 ps, +6.9 ps | sign-off of atc_bank-route-18 | e8ee785 |
+| Bank setup and hold, routed, SS and FF | 0 | +2.3 ps, +6.9 ps for the RTL of 58c886a; the present RTL not routed to sign-off (best: -57.7 ps and -9.0 ps on the routed extraction of atc_bank-route-22) | sign-off of atc_bank-route-18; atc_bank-route-22 | e8ee785; 1d2d950 |
 | Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over (clock slew 34.6 ps) | atc_bank-route-15 | 530a706 |
 | Bank static drop | 1% | 0.86% | atc_bank-route-15 | 530a706 |
 | Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-17 and atc_bank-route-15 | 7990926, 530a706 |
