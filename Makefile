@@ -54,7 +54,7 @@ bench-bank:
 	$(SIGNOFF) run signoff/atc_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench_bank
 
 # The sustained workload on a six-bank build at three seeds, and the unsent
-# owners of one link in one bank at one. Verilator does not run the table
+# owners of every link in every bank at one. Verilator does not run the table
 # primitive of the kit's clock gate model, so the gate is built from the
 # latch of the scan model. The C++ is compiled without optimization, which
 # takes 3 minutes on one core against 7 at -O1.

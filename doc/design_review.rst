@@ -45,7 +45,9 @@ plusargs, and the twelve named runs passed on the RTL and testbench of commit
      - Each bank keeps an unsent list for each link and builds requests from
        the waiting file when the slot frees. The bank pipeline never waits for
        the west end.
-     - ``+test=credits``, message model (Specification, section 15)
+     - ``+test=credits`` (unsent owners of every link in every bank, asked
+       in 17 arrival orders of their slots), message model (Specification,
+       section 15)
    * - R3
      - A ready level seen for several issue cycles draws several replay grants
        for one ready request. The extra grants leak output credits until the
@@ -229,7 +231,9 @@ plusargs, and the twelve named runs passed on the RTL and testbench of commit
      - ``+test=workload`` (3.679 hits a cycle), ``+test=collide``,
        ``+test=inval`` and ``+test=stall`` (markers behind reordered
        entries), ``+test=inval`` (markers of an idle link second behind
-       other links' responses, atc_top-marker-1)
+       other links' responses, atc_top-marker-1), ``+test=stall`` (a second
+       entry of every link in every bank passes a waiting first entry,
+       atc_top-mutants-1)
    * - C3
      - Change after the review. A set holds more keys than ways. Another miss
        evicts a just-filled way before the replay that the fill woke has read

@@ -32,6 +32,7 @@ package atc_link_pkg;
         // Policy
         // ------------------------------------------------------------------------
         int np_limit      = 4;
+        int np_budget     = -1;
         int p_limit       = 2;
         int delay_min     = 6;
         int delay_max     = 30;
@@ -69,6 +70,7 @@ package atc_link_pkg;
         int            request_count[key_t];
         ats_request_t  requests_of[key_t][$];
         int            inval_done_order[$];
+        longint        cpl_left[key_t];
         longint        xreq_transfers;
         int            last_status;
         longint        last_accepted;
@@ -318,6 +320,7 @@ package atc_link_pkg;
                         model.inval_sent(link, message.itag, cycle + 1);
                         last_inval_sent = cycle + 1;
                     end else begin
+                        cpl_left[message.key] = cycle + 1;
                         model.completion_sent(link, completion_t'(message.data), message.build,
                                               message.asked_write, message.asked_exec,
                                               message.solicited, cycle + 1);
@@ -325,8 +328,11 @@ package atc_link_pkg;
                 end
             end
 
-            // Outbound credits start once the cache has left reset
-            np_pulse = credits_started && np_held < np_limit;
+            // Outbound credits start once the cache has left reset. A budget
+            // of zero or more is the number of np credits still to be granted.
+            np_pulse = credits_started && np_held < np_limit && np_budget != 0;
+            if (np_pulse && np_budget > 0)
+                np_budget--;
             p_pulse  = credits_started && p_held < p_limit;
 
             // Back-pressure

@@ -379,6 +379,7 @@ module atc_tb;
             sources[l].write_percent = 0;
             sources[l].exec_percent  = 0;
             hosts[l].np_limit        = 4;
+            hosts[l].np_budget       = -1;
             hosts[l].p_limit         = 2;
             hosts[l].delay_min       = 6;
             hosts[l].delay_max       = 30;
@@ -2855,6 +2856,108 @@ module atc_tb;
     endtask
 
     // ========================================================================
+    // Second entries past a waiting first entry. In bank b a hit of link m
+    // waits at the set interlock behind four hits of link n to its set,
+    // while m streams hits into the next two banks, so the held hit reaches
+    // m's arbiter beside the stream and can wait there. A hit of link l to
+    // another set of b follows it into the buffer as the second entry. Link
+    // l has nothing else outstanding, so its arbiter must take that entry
+    // while m's first entry waits, and l's word then loads its xreq register
+    // no later than m's. Two delays of the held hit, one cycle apart, put
+    // it in both phases of the stream's rotation, and for every link and
+    // bank one of them must show the pass.
+    // ========================================================================
+    task automatic second_entries();
+        localparam int DELAYS = 2;
+        localparam int CHAIN  = 4;
+        localparam int STREAM = 12;
+        page_key_t chain_key  [NUM_LINKS][MAX_BANKS];
+        page_key_t first_key  [NUM_LINKS][MAX_BANKS];
+        page_key_t second_key [NUM_LINKS][MAX_BANKS];
+        int        fewest;
+        int        most;
+
+        // Three sets of each bank, with a key of every link in each
+        for (int b = 0; b < num_banks; b++) begin
+            int sets [3];
+            foreach (sets[i])
+                sets[i] = fresh_set(b);
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                chain_key[l][b]  = aim(l, b, sets[0]);
+                first_key[l][b]  = aim(l, b, sets[1]);
+                second_key[l][b] = aim(l, b, sets[2]);
+                warm(l, chain_key[l][b]);
+                warm(l, first_key[l][b]);
+                warm(l, second_key[l][b]);
+            end
+        end
+        wait_quiet(6000, "second entries warm-up");
+
+        fewest = DELAYS;
+        most   = 0;
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            int m;
+            int n;
+            m = (l + 1) % NUM_LINKS;
+            n = (l + 2) % NUM_LINKS;
+            for (int b = 0; b < num_banks; b++) begin
+                int c;
+                int d;
+                int passes;
+                c      = (b + 1) % num_banks;
+                d      = (b + 2) % num_banks;
+                passes = 0;
+                for (int delay = 0; delay < DELAYS; delay++) begin
+                    hit_record_t held;
+                    hit_record_t second;
+                    load_hits.delete();
+                    load_watch = 1;
+                    tick(2);
+
+                    // Chain, held hit and stream, second entry
+                    for (int i = 0; i < CHAIN; i++)
+                        sources[n].push(chain_key[n][b], 1'b0, 1'b0, 6'(i));
+                    tick(CHAIN + DELAYS - 1 - delay);
+                    sources[m].push(chain_key[m][b], 1'b0, 1'b0, 6'd63);
+                    for (int i = 0; i < STREAM; i++)
+                        sources[m].push((i % 4 < 2) ? first_key[m][(i % 2 == 0) ? c : d] :
+                                                      second_key[m][(i % 2 == 0) ? c : d],
+                                        1'b0, 1'b0, 6'(i));
+                    tick(1);
+                    sources[l].push(first_key[l][b], 1'b0, 1'b0, 6'd62);
+                    wait_quiet(1000, "second entries");
+                    load_watch = 0;
+
+                    held.accepted   = -1;
+                    second.accepted = -1;
+                    foreach (load_hits[i]) begin
+                        if (load_hits[i].link == m && load_hits[i].bank == b)
+                            held = load_hits[i];
+                        if (load_hits[i].link == l)
+                            second = load_hits[i];
+                    end
+                    if (held.accepted < 0 || second.accepted <= held.accepted) begin
+                        bench_fail($sformatf("second entries: no hit of link %0d in bank %0d after the hit of link %0d",
+                                             l, b, m));
+                        continue;
+                    end
+                    if (second.loaded <= held.loaded)
+                        passes++;
+                end
+                if (passes == 0)
+                    bench_fail($sformatf("second entries: the hit of link %0d in bank %0d never left ahead of the earlier hit of link %0d in %0d delays",
+                                         l, b, m, DELAYS));
+                if (passes < fewest)
+                    fewest = passes;
+                if (passes > most)
+                    most = passes;
+            end
+        end
+        $display("note: second entries: every link's hit in every bank passed a waiting hit of another link in %0d to %0d of %0d delays",
+                 fewest, most, DELAYS);
+    endtask
+
+    // ========================================================================
     // Documented limits, shown from the ports
     // ========================================================================
 
@@ -3709,12 +3812,14 @@ module atc_tb;
     endtask
 
     // ========================================================================
-    // Unsent owners of one link in one bank. From the first cycle the link
-    // offers a lookup in every cycle, each a new key of bank b in a set that
-    // none of its unanswered lookups uses, so every lookup misses and becomes
-    // the owner of its set. The host grants np credits freely and answers
-    // each request 20 cycles after it leaves. Every lookup must be asked
-    // within OWNER_BOUND cycles of its acceptance and after every lookup
+    // Unsent owners of every link in every bank. In each round every link
+    // works in a bank of its own, and over the rounds each link meets each
+    // bank once. From the first cycle of a round each link offers a lookup
+    // in every cycle, each a new key of its bank in a set that none of its
+    // unanswered lookups uses, so every lookup misses and becomes the owner
+    // of its set. The hosts grant np credits freely and answer each request
+    // 20 cycles after it leaves. Every lookup must be asked within
+    // OWNER_BOUND cycles of its acceptance and after every lookup of its link
     // accepted before it, and must be answered. +owner_load sets the cycles
     // of load in each round.
     // ========================================================================
@@ -3729,35 +3834,40 @@ module atc_tb;
     // slot is free again less than 50 cycles after its request, well within
     // the 90 cycles that 16 requests take, so the requests never pause while
     // older lookups wait. A miss without contention is on atsreq 16 cycles
-    // after its acceptance. The bound is 16 + 20 x 7 = 156 cycles.
-    localparam int OWNER_LOAD  = 1000;
+    // after its acceptance. The bound is 16 + 20 x 7 = 156 cycles. Each bank
+    // serves one link in a round, so the links do not share a builder.
+    localparam int OWNER_LOAD  = 150;
     localparam int OWNER_DRAIN = 3000;
     localparam int OWNER_BOUND = 156;
 
-    bit     owner_watch    = 0;
-    int     owner_link     = 0;
-    int     owner_repeated = 0;
-    longint owner_accepted [key_t];
-    longint owner_asked    [key_t];
-    bit     owner_used     [key_t];
+    bit     owner_watch     = 0;
+    int     owner_repeated  [NUM_LINKS];
+    int     owner_ask_count [NUM_LINKS];
+    longint owner_accepted  [key_t];
+    longint owner_asked     [key_t];
+    bit     owner_used      [key_t];
 
-    // Acceptances and requests of the watched link
+    // Acceptances and requests of every link
     always @(posedge clk) begin
         if (owner_watch) begin
-            lookup_t      lookup;
-            ats_request_t request;
-            key_t         key;
-            lookup  = lkup_data[owner_link*90 +: 90];
-            request = atsreq_data[owner_link*72 +: 72];
-            if (lkup_valid[owner_link] && lkup_ready[owner_link])
-                owner_accepted[lookup_key(owner_link, lookup)] = cycle;
-            if (atsreq_valid[owner_link] && request.kind == 1'b0) begin
-                key = {2'(owner_link), request.func, request.pasid_valid, request.pasid, request.priv,
-                       request.page};
-                if (owner_asked.exists(key))
-                    owner_repeated++;
-                else
-                    owner_asked[key] = cycle;
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                lookup_t      lookup;
+                ats_request_t request;
+                key_t         key;
+                lookup  = lkup_data[l*90 +: 90];
+                request = atsreq_data[l*72 +: 72];
+                if (lkup_valid[l] && lkup_ready[l])
+                    owner_accepted[lookup_key(l, lookup)] = cycle;
+                if (atsreq_valid[l] && request.kind == 1'b0) begin
+                    key = {2'(l), request.func, request.pasid_valid, request.pasid, request.priv,
+                           request.page};
+                    if (owner_asked.exists(key)) begin
+                        owner_repeated[l]++;
+                    end else begin
+                        owner_asked[key] = cycle;
+                        owner_ask_count[l]++;
+                    end
+                end
             end
         end
     end
@@ -3794,56 +3904,19 @@ module atc_tb;
         tag = sources[link].queue[$].tag;
     endtask
 
-    task automatic owner_round(input int link, input int bank, input int load, output int worst);
-        page_attr_t  attr;
-        page_key_t   keys [$];
-        logic [15:0] tags [$];
-        longint      start;
-        longint      later_asked;
-        longint      total;
-        int          waited;
-        int          first;
-        int          over;
-        int          passed;
-        int          asked;
-        int          unasked;
-        int          unanswered;
-        attr = '{kind: PAGE_MAPPED, size: 2'd0, r: 1'b1, w: 1'b1, x: 1'b1, default: 1'b0};
-
-        wait_quiet(2000, "unsent owners start");
-        hosts[link].np_limit  = 60;
-        hosts[link].delay_min = 20;
-        hosts[link].delay_max = 20;
-        owner_accepted.delete();
-        owner_asked.delete();
-        owner_repeated = 0;
-        owner_link     = link;
-        owner_watch    = 1;
-        @(negedge clk);
-
-        // One lookup offered in every cycle. Two stay queued, so that the
-        // source never waits for this loop.
-        start = cycle;
-        while (cycle - start < load) begin
-            while (sources[link].queue.size() < 2) begin
-                page_key_t   fields;
-                logic [15:0] tag;
-                owner_offer(link, bank, attr, fields, tag);
-                keys.push_back(fields);
-                tags.push_back(tag);
-            end
-            @(negedge clk);
-        end
-
-        // Queued lookups offered, then every lookup answered
-        waited = 0;
-        while ((!sources[link].idle() || model.pending_count(link) > 0) && waited < OWNER_DRAIN) begin
-            @(negedge clk);
-            waited++;
-        end
-        owner_watch = 0;
-
-        // Waits and order, in order of acceptance
+    // Waits and order of one link, in order of acceptance. Without a bound
+    // only the order is judged.
+    task automatic owner_judge(input int link, input int bank, input int load, input bit bounded,
+                               input page_key_t keys [$], input logic [15:0] tags [$],
+                               output int worst);
+        longint later_asked;
+        longint total;
+        int     first;
+        int     over;
+        int     passed;
+        int     asked;
+        int     unasked;
+        int     unanswered;
         worst       = 0;
         first       = -1;
         over        = 0;
@@ -3873,7 +3946,7 @@ module atc_tb;
             total      += wait_cycles;
             if (wait_cycles > worst)
                 worst = wait_cycles;
-            if (wait_cycles > OWNER_BOUND) begin
+            if (bounded && wait_cycles > OWNER_BOUND) begin
                 over++;
                 if (over <= 4)
                     bench_fail($sformatf("unsent owners: lookup %0d of link %0d in bank %0d (set %02h) was asked %0d cycles after its acceptance, expected within %0d",
@@ -3881,9 +3954,10 @@ module atc_tb;
             end
         end
         asked = keys.size() - unasked;
-        $display("note: unsent owners, link %0d bank %0d: %0d lookups in %0d cycles of load, waits first %0d mean %0.1f worst %0d, %0d over %0d, %0d passed by a later lookup, %0d asked twice",
-                 link, bank, keys.size(), load, first, real'(total) / real'(asked > 0 ? asked : 1), worst,
-                 over, OWNER_BOUND, passed, owner_repeated);
+        if (bounded)
+            $display("note: unsent owners, link %0d bank %0d: %0d lookups in %0d cycles of load, waits first %0d mean %0.1f worst %0d, %0d over %0d, %0d passed by a later lookup, %0d asked twice",
+                     link, bank, keys.size(), load, first, real'(total) / real'(asked > 0 ? asked : 1), worst,
+                     over, OWNER_BOUND, passed, owner_repeated[link]);
         if (over > 0)
             bench_fail($sformatf("unsent owners: %0d of %0d lookups of link %0d in bank %0d asked later than %0d cycles after acceptance, at worst %0d",
                                  over, keys.size(), link, bank, OWNER_BOUND, worst));
@@ -3896,22 +3970,264 @@ module atc_tb;
         if (unanswered > 0)
             bench_fail($sformatf("unsent owners: %0d of %0d lookups of link %0d in bank %0d never answered",
                                  unanswered, keys.size(), link, bank));
+    endtask
+
+    task automatic owner_round(input int banks [NUM_LINKS], input int load, output int worst [NUM_LINKS]);
+        page_attr_t  attr;
+        page_key_t   keys [NUM_LINKS][$];
+        logic [15:0] tags [NUM_LINKS][$];
+        longint      start;
+        int          waited;
+        bit          busy;
+        attr = '{kind: PAGE_MAPPED, size: 2'd0, r: 1'b1, w: 1'b1, x: 1'b1, default: 1'b0};
+
+        wait_quiet(2000, "unsent owners start");
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            hosts[l].np_limit  = 60;
+            hosts[l].delay_min = 20;
+            hosts[l].delay_max = 20;
+        end
+        owner_accepted.delete();
+        owner_asked.delete();
+        owner_repeated = '{default: 0};
+        owner_watch    = 1;
+        @(negedge clk);
+
+        // One lookup offered in every cycle on every link. Two stay queued,
+        // so that no source waits for this loop.
+        start = cycle;
+        while (cycle - start < load) begin
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                while (sources[l].queue.size() < 2) begin
+                    page_key_t   fields;
+                    logic [15:0] tag;
+                    owner_offer(l, banks[l], attr, fields, tag);
+                    keys[l].push_back(fields);
+                    tags[l].push_back(tag);
+                end
+            end
+            @(negedge clk);
+        end
+
+        // Queued lookups offered, then every lookup answered
+        waited = 0;
+        busy   = 1;
+        while (busy && waited < OWNER_DRAIN) begin
+            @(negedge clk);
+            waited++;
+            busy = 0;
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (!sources[l].idle() || model.pending_count(l) > 0)
+                    busy = 1;
+        end
+        owner_watch = 0;
+
+        for (int l = 0; l < NUM_LINKS; l++)
+            owner_judge(l, banks[l], load, 1'b1, keys[l], tags[l], worst[l]);
 
         set_defaults();
         wait_quiet(3000, "unsent owners");
-        foreach (keys[i])
-            model.clear_page(link, keys[i], 2'd0);
+        for (int l = 0; l < NUM_LINKS; l++)
+            foreach (keys[l][i])
+                model.clear_page(l, keys[l][i], 2'd0);
+    endtask
+
+    // ========================================================================
+    // Arrival orders of the slots. Every link takes all 16 of its slots in
+    // every bank with its np credits withheld, so that its owners there are
+    // unsent and are asked in their arrival order once the credits come.
+    // Their completions are then held, and released one slot position at a
+    // time in all banks. A new miss follows each release and takes the slot
+    // that it freed, the only free one, and waits unsent until the next
+    // credits. Each round of 16 releases gives the next order below, and its
+    // requests ask the owners in that order, so in every bank and link each
+    // slot is asked once directly before every other slot while both wait.
+    // A completion that frees its slot late can swap two neighbours of an
+    // order, so a run may miss a few of these pairs. Orders 0 to 7 are the
+    // zigzag paths k, k+1, k-1, k+2, ... (mod 16), which split the complete
+    // graph on the 16 slots, and orders 8 to 15 the same paths reversed.
+    // ========================================================================
+    // A lookup takes the lowest free slot of its link, which is the RTL's
+    // choice where the specification leaves it free. Under another choice
+    // the orders are less varied, and the order check still holds.
+    localparam int ORDER_COUNT = 16;
+    localparam int ORDER_GAP   = 18;
+
+    function automatic int zigzag_slot(int order, int position);
+        int start;
+        int step;
+        int slot;
+        start = order % 8;
+        step  = (order < 8) ? position : WAIT_SLOTS - 1 - position;
+        slot  = (step % 2 == 1) ? start + (step + 1) / 2 : start - step / 2;
+        return (slot + WAIT_SLOTS) % WAIT_SLOTS;
+    endfunction
+
+    // Credits for exactly the owners that wait, once every one of them has
+    // taken its slot, then all of them on atsreq
+    task automatic owner_asked_all(input int link, input page_key_t owners [MAX_BANKS][WAIT_SLOTS],
+                                   input string what);
+        int target;
+        int unasked;
+        int waited;
+        while (!sources[link].idle())
+            tick(1);
+        tick(8);
+        unasked = 0;
+        for (int b = 0; b < num_banks; b++)
+            foreach (owners[b][i])
+                if (!owner_asked.exists(make_key(link, owners[b][i])))
+                    unasked++;
+        target = owner_ask_count[link] + unasked;
+        hosts[link].np_limit  = 60;
+        hosts[link].np_budget = (unasked > hosts[link].np_held) ? unasked - hosts[link].np_held : 0;
+        waited = 0;
+        while (owner_ask_count[link] < target && waited < 3000) begin
+            tick(1);
+            waited++;
+        end
+        unasked = target - owner_ask_count[link];
+        if (unasked > 0)
+            bench_fail($sformatf("slot orders, link %0d, %s: %0d owners not asked after %0d cycles",
+                                 link, what, unasked, waited));
+    endtask
+
+    task automatic owner_orders_link(input int link);
+        page_attr_t  attr;
+        page_key_t   slot_fields [MAX_BANKS][WAIT_SLOTS];
+        page_key_t   keys [MAX_BANKS][$];
+        logic [15:0] tags [MAX_BANKS][$];
+        page_key_t   fields;
+        logic [15:0] tag;
+        longint      left_at [MAX_BANKS];
+        int          worst;
+        int          waited;
+        attr    = '{kind: PAGE_MAPPED, size: 2'd0, r: 1'b1, w: 1'b1, x: 1'b1, default: 1'b0};
+        left_at = '{default: 0};
+
+        // Every slot in every bank, in slot order. The links start apart, so
+        // that some release while others are asked.
+        tick(link * 50);
+        hosts[link].np_budget = 0;
+        hosts[link].hold_all  = 1;
+        for (int i = 0; i < WAIT_SLOTS; i++)
+            for (int b = 0; b < num_banks; b++) begin
+                owner_offer(link, b, attr, fields, tag);
+                slot_fields[b][i] = fields;
+                keys[b].push_back(fields);
+                tags[b].push_back(tag);
+            end
+        owner_asked_all(link, slot_fields, "slot order");
+
+        // A completion of a bank goes ORDER_GAP cycles after the one before
+        // it, so that the miss that follows the first has taken its slot
+        // before the second frees another. Each miss is offered as its
+        // completion leaves, so that the misses queue in the order of the
+        // freed slots.
+        for (int order = 0; order < ORDER_COUNT; order++) begin
+            int position [MAX_BANKS];
+            bit released [MAX_BANKS];
+            int left;
+            position = '{default: 0};
+            released = '{default: 0};
+            left     = num_banks;
+            waited   = 0;
+            while (left > 0 && waited < 2000) begin
+                for (int b = 0; b < num_banks; b++)
+                    if (position[b] < WAIT_SLOTS && !released[b] && cycle >= left_at[b] + ORDER_GAP) begin
+                        hosts[link].release_key(make_key(link, slot_fields[b][zigzag_slot(order, position[b])]), cycle);
+                        released[b] = 1;
+                    end
+                tick(1);
+                waited++;
+                for (int b = 0; b < num_banks; b++) begin
+                    int slot;
+                    if (!released[b])
+                        continue;
+                    slot = zigzag_slot(order, position[b]);
+                    if (hosts[link].cpl_left.exists(make_key(link, slot_fields[b][slot]))) begin
+                        owner_offer(link, b, attr, fields, tag);
+                        slot_fields[b][slot] = fields;
+                        keys[b].push_back(fields);
+                        tags[b].push_back(tag);
+                        left_at[b]  = cycle;
+                        released[b] = 0;
+                        position[b]++;
+                        if (position[b] == WAIT_SLOTS)
+                            left--;
+                    end
+                end
+            end
+            if (left > 0) begin
+                bench_fail($sformatf("slot orders, link %0d, order %0d: %0d banks not through after %0d cycles",
+                                     link, order, left, waited));
+                return;
+            end
+            owner_asked_all(link, slot_fields, $sformatf("order %0d", order));
+        end
+
+        // Every owner answered, then the order in each bank
+        hosts[link].np_budget = -1;
+        hosts[link].release_all(cycle);
+        waited = 0;
+        while (model.pending_count(link) > 0 && waited < OWNER_DRAIN) begin
+            tick(1);
+            waited++;
+        end
+        for (int b = 0; b < num_banks; b++)
+            owner_judge(link, b, 0, 1'b0, keys[b], tags[b], worst);
+        for (int b = 0; b < num_banks; b++)
+            foreach (keys[b][i])
+                model.clear_page(link, keys[b][i], 2'd0);
+    endtask
+
+    task automatic owner_orders();
+        longint start;
+        wait_quiet(2000, "slot orders start");
+        owner_accepted.delete();
+        owner_asked.delete();
+        owner_repeated  = '{default: 0};
+        owner_ask_count = '{default: 0};
+        owner_watch     = 1;
+        start           = cycle;
+        fork
+            owner_orders_link(0);
+            owner_orders_link(1);
+            owner_orders_link(2);
+            owner_orders_link(3);
+        join
+        owner_watch = 0;
+        set_defaults();
+        wait_quiet(3000, "slot orders");
+        $display("note: unsent owners: %0d arrival orders of the 16 slots of every link in every bank asked in order, %0d cycles",
+                 ORDER_COUNT + 1, cycle - start);
     endtask
 
     task automatic unsent_owner_order();
         int load;
-        int worst [2];
-        load = OWNER_LOAD;
+        int worst;
+        int worst_link;
+        int worst_bank;
+        load       = OWNER_LOAD;
+        worst      = -1;
+        worst_link = 0;
+        worst_bank = 0;
         void'($value$plusargs("owner_load=%d", load));
-        for (int round = 0; round < 2; round++)
-            owner_round(1 + round, (5 + 3 * round) % num_banks, load, worst[round]);
-        $display("note: unsent owners: worst waits %0d and %0d cycles from acceptance to request (bound %0d)",
-                 worst[0], worst[1], OWNER_BOUND);
+        for (int round = 0; round < num_banks; round++) begin
+            int banks [NUM_LINKS];
+            int waits [NUM_LINKS];
+            for (int l = 0; l < NUM_LINKS; l++)
+                banks[l] = (round + l) % num_banks;
+            owner_round(banks, load, waits);
+            for (int l = 0; l < NUM_LINKS; l++)
+                if (waits[l] > worst) begin
+                    worst      = waits[l];
+                    worst_link = l;
+                    worst_bank = banks[l];
+                end
+        end
+        $display("note: unsent owners: every link in each of %0d banks, worst wait %0d cycles from acceptance to request, link %0d in bank %0d (bound %0d)",
+                 num_banks, worst, worst_link, worst_bank, OWNER_BOUND);
     endtask
 
     // ========================================================================
@@ -4751,6 +5067,7 @@ module atc_tb;
                 ats_spacing();
                 unsent_request();
                 unsent_owner_order();
+                owner_orders();
             end
             "markers":  markers_behind_heads();
             "inval": begin
@@ -4763,6 +5080,7 @@ module atc_tb;
             "stall": begin
                 test_stall();
                 link_rotation();
+                second_entries();
             end
             "errors": begin
                 test_errors();
@@ -4779,6 +5097,8 @@ module atc_tb;
             "replay_order":   replay_order();
             "unsent_request": unsent_request();
             "unsent_owner_order": unsent_owner_order();
+            "owner_orders":   owner_orders();
+            "second_entries": second_entries();
             "inject_pair":    inject_pair();
             "stale_every_slot": stale_every_slot();
             "next_owner_order": next_owner_order();
