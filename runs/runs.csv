@@ -99,3 +99,4 @@ ci-time-11,2026-12-28,5db3cf7,both,"landing checks on a clean clone with only PA
 ci-time-12,2026-12-28,c037a2f,both,"landing checks on a clean clone with only PATH and an empty HOME: passed in 1,721 s; top mutants 26 of 30 and 19 of 20, the same survivors as ci-time-11",-,-,-,-,-,-,-
 ci-time-13,2026-12-29,dc999ca,both,"landing checks on a clean clone with only PATH and an empty HOME, beside the bank's ECO: passed in 1,978 s",-,-,-,-,-,-,-
 atc_top-route-19,2026-12-29,e8ee785,atc_top,"top of the RTL of both repair rounds on the signed-off bank of atc_bank-route-18, from its clock tree on at 12 threads (two earlier starts on superseded bank views were stopped): global route setup +12.1 ps after repair and hold -12.2 ps left to the ECO; stopped in detailed route by the end of the session, not resumed",0.0121,-,-0.0122,-,-,-,-
+atc_top-mutants-1,2026-12-30,42cfcb5,atc_top,"testbench and mutants on RTL: second entries past waiting heads (+test=stall) and 17 arrival orders of the unsent owners of every link in every bank (+test=credits, 19,397 cycles) catch the return-arbiter and ATS-builder survivors; bench 16 of 16 and 15 of 15, mutants 26 of 30 and 19 of 20 (was 24 of 30)",-,-,-,-,-,-,-

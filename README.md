@@ -160,7 +160,7 @@ that awaits a flat timing run.
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-17 | 7990926 |
 | Bank utilization | 52% | 58.1% routed for the present RTL, over the layout check's 48% to 56% (row `bank-utilization`); 55.9% at global placement (`make floorplan-check`); 55.3% routed for 530a706 | layout check of atc_bank-route-18; floorplan check; atc_bank-route-15 | e8ee785; 58c886a; 530a706 |
 | SLVT share per level | at most 25% | bank 8.6%, top 11.8% routed (layout check; the top before the repairs) | atc_bank-route-15, atc_top-route-17 | 530a706, 7990926 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20 on the RTL of both repair rounds; bank 27 of 30, 17 of 20 on the present RTL (survivors in signoff/pending) | `make test` (ci-time-12) and the sign-off of atc_bank-route-18 | c037a2f, e8ee785 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20 on the present RTL; bank 27 of 30, 17 of 20 (survivors in signoff/pending) | `make mutants` (atc_top-mutants-1) and the sign-off of atc_bank-route-18 | 42cfcb5, e8ee785 |
 | Bank setup and hold, routed, SS and FF | 0 | +2.3 ps, +6.9 ps | sign-off of atc_bank-route-18 | e8ee785 |
 | Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over (clock slew 34.6 ps) | atc_bank-route-15 | 530a706 |
 | Bank static drop | 1% | 0.86% | atc_bank-route-15 | 530a706 |
