@@ -162,6 +162,7 @@ that awaits a flat timing run.
 | Sustained hits per cycle with six banks, workload of Interface Specification 9.2 | at least 3.3 | 3.374, 3.346 and 3.378 at seeds 1 to 3 | `make bench-six` | 91295cd |
 | Completions a cycle on one link, controller timed as specification 4.1 | 0.8 | 0.800 | bench `+test=credits` (cpl_rate) | 91295cd |
 | Fills a cycle to one bank | 0.5 | 0.500 from one link, 0.497 from four | bench `+test=credits` (fill_rate) | 91295cd |
+| Translation request of a miss behind its link's other misses in one bank | after at most one request of each older unsent owner of the link (specification 5.3) | worst 112 cycles from acceptance with six banks, against the testbench's bound of 156; every link in every bank asked in arrival order | `make bench-six` and bench `+test=credits` (unsent_owner_order, owner_orders) in atc_top-mutants-1 | 42cfcb5 |
 | Translation requests of one link from one bank | one every 6 cycles | 6.0 cycles apart (at most 7 where a fill, a replay or a second link takes the waiting file's read port, specification 4.1) | bench `+test=credits` (ats_spacing) | 91295cd |
 | Top global-route overflow | 0 | 0 (M3 to M5 at 0.15 and M6 and M7 at 0.05 of their tracks held back, against the platform's 0.25, specification 11.1) | atc_top-route-16 | e98723c |
 | Top setup and hold WNS after the tree, placement estimates, after repair | 0 | +3.9 ps at SS (repaired to a 20 ps margin), -3.0 ps at FF | atc_top-route-16 | e98723c |
@@ -170,7 +171,7 @@ that awaits a flat timing run.
 | Top setup and hold WNS, routed, SS and FF | 0 | setup +13.1 ps at SS, hold +0.8 ps at FF, after the threshold swaps (-17.9 ps and +0.1 ps after the ECO alone, atc_top-route-16) | sign-off of atc_top-route-17 | 7990926 |
 | Top detailed-route violations | 0 | 0 after eight iterations, 0 after the ECO's reroute of every signal net and 0 after the swaps' reroute of every signal net (eight iterations each); LVS and drc pass | atc_top-route-16, atc_top-route-17 | e98723c, 7990926 |
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-17 | 7990926 |
-| Bank utilization | 52% | 56.4% at global placement for the present RTL (`make floorplan-check`, which prints it as pending under row `bank-utilization` and does not fail on it); 58.1% routed for 58c886a, over the layout check's 48% to 56%; 55.3% routed for 530a706 | floorplan check in ci-time-15; layout check of atc_bank-route-18; atc_bank-route-15 | 7c9289b; e8ee785; 530a706 |
+| Bank utilization | 52% | 56.3% at global placement for the present RTL and flow (`make floorplan-check`, which prints it as pending under row `bank-utilization` and does not fail on it; 56.4% at the density of 0.48 of 7c9289b); 58.1% routed for 58c886a, over the layout check's 48% to 56%; 55.3% routed for 530a706 | floorplan check in ci-time-16 and ci-time-15; layout check of atc_bank-route-18; atc_bank-route-15 | 103ce06, 7c9289b; e8ee785; 530a706 |
 | SLVT share per level | at most 25% | bank 8.6%, top 11.8% routed (layout check; the top before the repairs) | atc_bank-route-15, atc_top-route-17 | 530a706, 7990926 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20 on the present RTL; bank 27 of 30, 17 of 20 (survivors in signoff/pending) | `make mutants` (atc_top-mutants-1) and the sign-off of atc_bank-route-18 | 42cfcb5, e8ee785 |
 | Bank setup and hold, routed, SS and FF | 0 | +2.3 ps, +6.9 ps for the RTL of 58c886a; the present RTL not routed to sign-off (best: -57.7 ps and -9.0 ps on the routed extraction of atc_bank-route-22) | sign-off of atc_bank-route-18; atc_bank-route-22 | e8ee785; 1d2d950 |
