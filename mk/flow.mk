@@ -54,7 +54,7 @@ bank-cts: bank-place
 
 bank-route: bank-cts
 	$(STAGE) $(BANK_DIR)/route.stamp $(BANK_DIR)/cts.stamp flow/common/global_route_post.tcl \
-	    flow/atc_bank/global_route_pre.tcl -- $(BANK_FLOW) do-route
+	    -- $(BANK_FLOW) do-route
 
 bank-final: bank-route
 	$(STAGE) $(BANK_DIR)/final.stamp $(BANK_DIR)/route.stamp -- $(BANK_FLOW) do-finish do-gds

@@ -66,7 +66,15 @@ export PDN_TCL             = $(BANK_FLOW)/pdn.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.55
+# The cells take about 41% of the free area. At a density of 0.55 the placer
+# left the south-east corner and the south ends of the channels empty and
+# packed the north band and the channel between the translation SRAMs: the
+# global route overflowed there (20 gcells, atc_bank-route-19), and with
+# more tracks it routed round it, which doubled the loads of the walk-to-
+# output nets and cost 300 ps of setup (atc_bank-route-23). 0.48 spreads the
+# same cells over about 85% of the free area, and routed globally with
+# setup met (atc_bank-route-21 and 22).
+export PLACE_DENSITY         = 0.48
 export SCAN_CHAIN_CLOCKS     = clk clk
 export SCAN_RESET_PORTS      = rst_n
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
@@ -109,7 +117,6 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_INCREMENTAL_REPAIR      = 1
-export PRE_GLOBAL_ROUTE_TCL         = $(BANK_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(COMMON_FLOW)/global_route_post.tcl
 
 # ------------------------------------------------------------------------------

@@ -14,6 +14,66 @@ set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 source [file join [file dirname [info script]] sram_band.tcl]
 
+# Tree buffers in the SRAM band
+# The level routes east and west on M2 and M4 only, which the SRAMs block, so
+# cells between two SRAMs can be reached from the north alone. Once the cells
+# spread into the south ends of the channels, the tree builder put a buffer
+# two levels above the leaves in the channel between the translation SRAMs,
+# under a parent east of them: the parent's wire went round the SRAMs' north
+# end, 160 ps at the fast corner after global routing, and hold repair stuck
+# at -82.5 ps behind it (atc_bank-route-21). A copy of the parent north of the
+# band put one long wire ahead of a whole branch where the parent was the
+# tree's first buffer (87 ps late, atc_bank-route-22). A tree buffer above the
+# leaves that its parent cannot reach therefore moves north of the band above
+# where it stood, driven by the same parent at the same depth; from there it
+# reaches its own loads in any gap. Leaves are handled below.
+lassign [sram_band $block] band_top spans
+
+if {[llength $spans]} {
+    # From the root down, so that a buffer whose parent has moved is reached
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {!([string match clkbuf_* $name] || [string match delaybuf_* $name])
+            || [string match clkbuf_leaf_* $name]
+            || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set depth 0
+        set net [[$inst findITerm A] getNet]
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && $depth < 64} {
+            set driver [[$net getFirstOutput] getInst]
+            if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                break
+            }
+            incr depth
+            set net [[$driver findITerm A] getNet]
+        }
+        lappend candidates [list $depth $inst]
+    }
+    set moved_tree 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        set inst [lindex $candidate 1]
+        set name [$inst getName]
+        set input [$inst findITerm A]
+        set parent [$input getNet]
+        if {$parent eq "NULL" || [$parent getFirstOutput] eq "NULL"} {
+            continue
+        }
+        if {[reachable [$parent getFirstOutput] $input $band_top $spans]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$band_top + 1000}]
+        $inst setPlacementStatus PLACED
+        puts [format "%s: driven across an SRAM by %s; moved %.1f um north of the band" \
+            $name [[[$parent getFirstOutput] getInst] getName] \
+            [expr {double($band_top + 1000 - $y) / [$block getDbUnitsPerMicron]}]]
+        incr moved_tree
+    }
+    puts "$moved_tree tree buffers moved north of the SRAM band"
+}
+
 # Leaves in the SRAM band
 # The level routes east and west on M2 and M4 only, which the SRAMs block, so
 # cells between two SRAMs can be reached from the north alone. The tree
