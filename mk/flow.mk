@@ -278,8 +278,8 @@ top-place: top-floorplan
 top-cts: top-place
 	$(STAGE) $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.stamp $(BANK_LIBS) constraints/atc_top.flow.sdc $(TOP_CONFIG) \
 	    flow/atc_top/clock_tree_pre.tcl flow/atc_top/clock_tree_balance.tcl \
-	    flow/atc_top/clock_tree_post.tcl flow/atc_top/clock_pins.tcl flow/common/clock_tree_post.tcl \
-	    flow/common/hold_bulk.tcl \
+	    flow/atc_top/clock_tree_post.tcl flow/atc_top/clock_pins.tcl flow/common/clock_tree_pre.tcl \
+	    flow/common/clock_tree_post.tcl flow/common/hold_bulk.tcl \
 	    flow/common/sram_band.tcl \
 	    -- $(TOP_FLOW) do-cts
 

@@ -108,4 +108,5 @@ atc_bank-route-22,2026-12-29,1d2d950,atc_bank,"density 0.48 and parent copies at
 atc_bank-route-23,2026-12-29,cc072d7,atc_bank,"density 0.55 and M3 to M5 at 0.2 in the global route (stopped in the route stage): tree +9.8 ps, hold +4.5 ps; global route 0 overflow, -411.8 ps before repair and -117.6 ps after (walk page register to the output stage's write valid, unbuffered wires of 100 um and more); the hold repair's incremental route ended on GRT-0232",-0.1176,-3.2228,-0.0677,0,-,-,-
 atc_top-mutants-1,2026-12-30,42cfcb5,atc_top,"testbench and mutants on RTL: second entries past waiting heads (+test=stall) and 17 arrival orders of the unsent owners of every link in every bank (+test=credits, 19,397 cycles) catch the return-arbiter and ATS-builder survivors; bench 16 of 16 and 15 of 15, mutants 26 of 30 and 19 of 20 (was 24 of 30)",-,-,-,-,-,-,-
 ci-time-16,2026-12-29,103ce06,both,"landing checks on a clean clone of 103ce06 with an earlier, uncommitted state of the testbench cases of 42cfcb5, only PATH and an empty HOME: FAILED in 1,363 s on top mutants 25 of 30 (survivor 6 of the ATS builder's search still alive); floorplan check passed with utilization 56.3% pending; every other check passed",-,-,-,-,-,-,-
-atc_bank-route-24,2026-12-30,uncommitted,atc_bank,"density 0.48, tree buffers above the leaves moved north of the SRAM band (stopped in the ECO): tree +9.4 ps, hold +4.5 ps; global route 0 overflow, setup +0.3 ps after repair, hold left at -77.8 ps on u_compare.s2_older_waits (capture branch 143 ps late, up and down the band); routed clean (956 s); routed extraction -83.0 ps, hold -61.1 ps, 141 slew misses; ECO round 1 stopped on GRT-0703",-0.0830,-,-0.0611,0,0,-,-
+atc_bank-route-24,2026-12-30,0853a88,atc_bank,"density 0.48, tree buffers above the leaves moved north of the SRAM band (stopped in the ECO): tree +9.4 ps, hold +4.5 ps; global route 0 overflow, setup +0.3 ps after repair, hold left at -77.8 ps on u_compare.s2_older_waits (capture branch 143 ps late, up and down the band); routed clean (956 s); routed extraction -83.0 ps, hold -61.1 ps, 141 slew misses; ECO round 1 stopped on GRT-0703",-0.0830,-,-0.0611,0,0,-,-
+atc_bank-route-25,2026-12-30,uncommitted,atc_bank,"a buffer at each channel's mouth ahead of the tree (stopped in global route): the tree builder balanced them with chains of delay buffers; 1,220 hold cells at the tree stage; global route -218.9 ps before repair (-546.2 ps outside the flow, launch 560.6 ps against capture 440.1 ps)",-0.2189,-,-,-,-,-,-

@@ -206,46 +206,44 @@ foreach inst [$block getInsts] {
 puts "$moved_leaves leaf buffers moved to their registers"
 
 # Leaf buffers of each tree
-set leaves [dict create]
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-        continue
-    }
-    set sinks 0
-    set other 0
-    foreach load [$net getITerms] {
-        if {[$load isOutputSignal]} {
+proc leaf_buffers {block} {
+    # Clock root name -> {leaf x y} of every buffer that drives registers alone
+    set leaves [dict create]
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
             continue
         }
-        if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
-            incr sinks
-        } else {
-            incr other
+        set sinks 0
+        set other 0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+                incr sinks
+            } else {
+                incr other
+            }
+        }
+        if {$sinks == 0 || $other > 0} {
+            continue
+        }
+        set root [tree_root $net]
+        if {$root ne ""} {
+            dict lappend leaves $root [concat [list [$driver getInst]] [pin_location $driver]]
         }
     }
-    if {$sinks == 0 || $other > 0} {
-        continue
-    }
-    set root [tree_root $net]
-    if {$root ne ""} {
-        dict lappend leaves $root [concat [list [$driver getInst]] [pin_location $driver]]
-    }
+    return $leaves
 }
 
-set index 0
-foreach detached $::detached_clock_pins {
-    lassign $detached iterm root_name
-    lassign [pin_location $iterm] x y
-    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-
+proc nearest_leaf {leaves root_name x y} {
     set best ""
     set best_distance 0
-    set candidates {}
-    if {[dict exists $leaves $root_name]} {
-        set candidates [dict get $leaves $root_name]
+    if {![dict exists $leaves $root_name]} {
+        return ""
     }
-    foreach candidate $candidates {
+    foreach candidate [dict get $leaves $root_name] {
         lassign $candidate leaf driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -253,6 +251,87 @@ foreach detached $::detached_clock_pins {
             set best_distance $distance
         }
     }
+    return $best
+}
+
+# Channel branches
+# The registers taken off in clock_tree_pre.tcl hang on a buffer at their
+# channel's mouth, which drives leaves of up to twelve registers each, in
+# order of height down the channel. The mouth buffer is driven from the net
+# two levels above the nearest leaf of the tree, so that the channel's
+# registers stand at the depth of the others.
+set leaves [leaf_buffers $block]
+set mouth_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set channel_leaf_size 12
+set channel 0
+if {[info exists ::detached_channels]} {
+    dict for {key pins} $::detached_channels {
+        lassign $key root_name gap
+        set sum 0
+        foreach pin $pins {
+            set sum [expr {$sum + [lindex [pin_location $pin] 0]}]
+        }
+        set mouth_x [expr {$sum / [llength $pins]}]
+        set mouth_y [expr {$band_top + 1000}]
+        set source [$block findNet $root_name]
+        set leaf [nearest_leaf $leaves $root_name $mouth_x $mouth_y]
+        if {$leaf ne ""} {
+            set source [[$leaf findITerm A] getNet]
+            set driver [[$source getFirstOutput] getInst]
+            if {[regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                set source [[$driver findITerm A] getNet]
+            }
+        }
+        set mouth [odb::dbInst_create $block $mouth_master "clkbuf_channel_$channel"]
+        set trunk [odb::dbNet_create $block "clknet_channel_$channel"]
+        $trunk setSigType CLOCK
+        [$mouth findITerm A] connect $source
+        [$mouth findITerm Y] connect $trunk
+        $mouth setLocation [expr {$mouth_x - [$mouth_master getWidth] / 2}] $mouth_y
+        $mouth setPlacementStatus PLACED
+
+        set ordered {}
+        foreach pin $pins {
+            lassign [pin_location $pin] x y
+            lappend ordered [list $y $x $pin]
+        }
+        set ordered [lsort -integer -decreasing -index 0 $ordered]
+        set count 0
+        for {set first 0} {$first < [llength $ordered]} {incr first $channel_leaf_size} {
+            set group [lrange $ordered $first [expr {$first + $channel_leaf_size - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                set sum_x [expr {$sum_x + [lindex $item 1]}]
+                set sum_y [expr {$sum_y + [lindex $item 0]}]
+            }
+            set name "clkbuf_channel_${channel}_leaf_$count"
+            set buffer [odb::dbInst_create $block $master $name]
+            set net    [odb::dbNet_create $block "clknet_channel_${channel}_leaf_$count"]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $trunk
+            [$buffer findITerm Y] connect $net
+            foreach item $group {
+                [lindex $item 2] connect $net
+            }
+            $buffer setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
+                [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            incr count
+        }
+        puts "clkbuf_channel_$channel: [llength $pins] registers of $root_name in channel $gap, $count leaves, driven from [$source getName]"
+        incr channel
+    }
+}
+
+set leaves [leaf_buffers $block]
+set index 0
+foreach detached $::detached_clock_pins {
+    lassign $detached iterm root_name
+    lassign [pin_location $iterm] x y
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+
+    set best [nearest_leaf $leaves $root_name $x $y]
     if {$best eq ""} {
         $iterm connect [$block findNet $root_name]
         puts "No leaf of $root_name for $pin_name; left on the root"
@@ -354,12 +433,27 @@ foreach pin [get_pins -hierarchical */CLK] {
     }
 }
 
+# The channel branches are balanced as gates are
+proc clock_input {inst} {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm A]
+    }
+    return $input
+}
+
 set gates {}
 set gated [dict create]
 foreach inst [$block getInsts] {
+    set output ""
     if {[string match ICG* [[$inst getMaster] getName]]} {
+        set output GCLK
+    } elseif {[regexp {^clkbuf_channel_[0-9]+$} [$inst getName]]} {
+        set output Y
+    }
+    if {$output ne ""} {
         set pins {}
-        foreach name [branch_sinks [[$inst findITerm GCLK] getNet]] {
+        foreach name [branch_sinks [[$inst findITerm $output] getNet]] {
             lappend pins [dict get $clock_pins [$block findInst $name]]
             dict set gated [$block findInst $name] 1
         }
@@ -395,7 +489,7 @@ set added 0
 set balanced_gates [expr {[info exists ::env(ATC_BALANCE_TCL)] ? {} : $gates}]
 foreach gate $balanced_gates {
     lassign $gate inst sinks
-    set root [tree_root [[$inst findITerm CLK] getNet]]
+    set root [tree_root [[clock_input $inst] getNet]]
     if {![dict exists $free_mean $root]} {
         puts "[$inst getName]: no free registers on $root; not balanced"
         continue
@@ -403,7 +497,7 @@ foreach gate $balanced_gates {
     set shortfall [expr {[dict get $free_mean $root] - [mean_arrival $sinks]}]
     set steps [expr {int(round($shortfall / $step_delay))}]
     if {$steps > 0} {
-        set added [insert_ahead [list [$inst findITerm CLK]] [lrepeat $steps $step_master] gate $added \
+        set added [insert_ahead [list [clock_input $inst]] [lrepeat $steps $step_master] gate $added \
             [$inst getLocation]]
     }
     puts [format "%s: gated registers %.1f ps ahead, %d buffers" [$inst getName] $shortfall $steps]
@@ -433,7 +527,7 @@ if {[info exists ::env(ATC_FREE_BRANCHES)] && $::env(ATC_FREE_BRANCHES)} {
     set gated_by_root [dict create]
     foreach gate $gates {
         lassign $gate inst sinks
-        dict lappend gated_by_root [tree_root [[$inst findITerm CLK] getNet]] {*}$sinks
+        dict lappend gated_by_root [tree_root [[clock_input $inst] getNet]] {*}$sinks
     }
     set free_plan {}
     foreach inst [$block getInsts] {
