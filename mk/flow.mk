@@ -32,6 +32,11 @@ BANK_CONFIG  := flow/atc_bank/config.mk
 BANK_FLOW    := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BANK_CONFIG) WORK_HOME=$(CURDIR)/$(BANK_DIR)
 include flow/atc_bank/eco.mk flow/atc_bank/swap.mk flow/atc_bank/clock.mk
 
+# Threshold swaps once more after the clock-pin stage (flow/common/vt_swap.tcl,
+# margins of flow/atc_bank/swap.mk). On atc_bank-route-26 that stage's
+# second pass extracted -13.0 ps of setup and +6.1 ps of hold.
+BANK_CLOCK_SWAP := 1
+
 bank-synth:
 	$(STAGE) $(BANK_DIR)/synth.stamp $(COMMON_RTL) $(BANK_RTL) $(BANK_CONFIG) \
 	    constraints/atc_bank.flow.sdc -- $(BANK_FLOW) clean_synth synth
@@ -70,6 +75,10 @@ ifeq ($(BANK_CLOCK_MOVE),1)
 	$(STAGE) $(BANK_DIR)/clock.stamp $(BANK_DIR)/swap.stamp flow/common/clock_move.tcl flow/common/sram_band.tcl \
 	    flow/atc_bank/clock.mk flow/atc_bank/clock_moves.tcl \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk bank-clock-run
+ifeq ($(BANK_CLOCK_SWAP),1)
+	$(STAGE) $(BANK_DIR)/clock_swap.stamp $(BANK_DIR)/clock.stamp flow/common/vt_swap.tcl flow/atc_bank/swap.mk \
+	    -- $(MAKE) --no-print-directory -f mk/flow.mk bank-clock-swap-run
+endif
 endif
 	for kind in odb gds v sdc spef; do \
 	    cp $(BANK_FINAL_RESULTS)/6_final.$$kind $(BANK_DIR)/final.$$kind; \
@@ -81,7 +90,9 @@ BANK_ECO_RESULTS := $(BANK_DIR)/results/asap7/atc_bank/eco
 BANK_SWAP        := $(BANK_DIR)/results/asap7/atc_bank/swap
 BANK_CLOCK       := $(BANK_DIR)/results/asap7/atc_bank/clock
 BANK_SWAP_RESULTS = $(if $(filter 1,$(BANK_VT_SWAP)),$(BANK_SWAP),$(BANK_ECO_RESULTS))
-BANK_FINAL_RESULTS = $(if $(filter 1,$(BANK_CLOCK_MOVE)),$(BANK_CLOCK),$(BANK_SWAP_RESULTS))
+BANK_CLOCK_SWAP_RESULTS := $(BANK_DIR)/results/asap7/atc_bank/clock_swap
+BANK_CLOCK_RESULTS = $(if $(filter 1,$(BANK_CLOCK_SWAP)),$(BANK_CLOCK_SWAP_RESULTS),$(BANK_CLOCK))
+BANK_FINAL_RESULTS = $(if $(filter 1,$(BANK_CLOCK_MOVE)),$(BANK_CLOCK_RESULTS),$(BANK_SWAP_RESULTS))
 
 .PHONY: bank-swap-run
 bank-swap-run:
@@ -97,7 +108,25 @@ bank-swap-run:
 
 # Named registers onto a leaf of the tree's usual arrival
 # (flow/common/clock_move.tcl), with the settings of flow/atc_bank/clock.mk,
-# then the final report and GDS of the result as the variant 'clock'
+# then the final report and GDS of the result as the variant 'clock'. A
+# second pass with no moves repairs hold and slew on the first pass's
+# extraction, which read -28.8 ps of hold at FF where the first pass's
+# estimates had +6.3 ps (atc_bank-route-26).
+# Threshold swaps again on the clock-pin stage's result, with the same
+# margins, for the setup that its moves and repeaters leave (variant
+# 'clock_swap')
+.PHONY: bank-clock-swap-run
+bank-clock-swap-run:
+	mkdir -p $(BANK_CLOCK_SWAP_RESULTS)
+	cp $(BANK_CLOCK)/6_final.odb $(BANK_CLOCK_SWAP_RESULTS)/7_eco.odb
+	cp $(BANK_CLOCK)/6_final.sdc $(BANK_CLOCK_SWAP_RESULTS)/7_eco.sdc
+	$(BANK_FLOW) FLOW_VARIANT=clock_swap run RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl \
+	    RUN_LOG_NAME_STEM=8_swap SWAP_SPEF=$(CURDIR)/$(BANK_CLOCK)/6_final.spef \
+	    SWAP_SETUP_MARGIN=$(BANK_SWAP_SETUP_MARGIN) SWAP_HOLD_MARGIN=$(BANK_SWAP_HOLD_MARGIN)
+	cp $(BANK_CLOCK)/6_final.sdc $(BANK_CLOCK_SWAP_RESULTS)/6_1_fill.sdc
+	cp $(BANK_CLOCK)/6_final.sdc $(BANK_CLOCK_SWAP_RESULTS)/6_final.sdc
+	$(BANK_FLOW) FLOW_VARIANT=clock_swap do-6_report do-gds
+
 .PHONY: bank-clock-run
 bank-clock-run:
 	mkdir -p $(BANK_CLOCK)
@@ -106,6 +135,11 @@ bank-clock-run:
 	$(BANK_FLOW) FLOW_VARIANT=clock run RUN_SCRIPT=$(CURDIR)/flow/common/clock_move.tcl \
 	    RUN_LOG_NAME_STEM=8_clock CLOCK_SPEF=$(CURDIR)/$(BANK_SWAP_RESULTS)/6_final.spef \
 	    CLOCK_MOVES_FILE=$(CURDIR)/flow/atc_bank/clock_moves.tcl \
+	    CLOCK_MOVE_RADIUS=$(BANK_CLOCK_MOVE_RADIUS) CLOCK_MOVE_WINDOW=$(BANK_CLOCK_MOVE_WINDOW)
+	cp $(BANK_CLOCK)/6_1_fill.odb $(BANK_CLOCK)/7_eco.odb
+	cp $(BANK_CLOCK)/8_clock.spef $(BANK_CLOCK)/8_clock_1.spef
+	$(BANK_FLOW) FLOW_VARIANT=clock run RUN_SCRIPT=$(CURDIR)/flow/common/clock_move.tcl \
+	    RUN_LOG_NAME_STEM=8_clock_2 CLOCK_SPEF=$(CURDIR)/$(BANK_CLOCK)/8_clock_1.spef CLOCK_MOVES_FILE= \
 	    CLOCK_MOVE_RADIUS=$(BANK_CLOCK_MOVE_RADIUS) CLOCK_MOVE_WINDOW=$(BANK_CLOCK_MOVE_WINDOW)
 	cp $(BANK_SWAP_RESULTS)/6_final.sdc $(BANK_CLOCK)/6_1_fill.sdc
 	cp $(BANK_SWAP_RESULTS)/6_final.sdc $(BANK_CLOCK)/6_final.sdc

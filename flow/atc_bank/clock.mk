@@ -9,9 +9,9 @@
 # port register among their sinks stood 69.5 ps after the mean of the port
 # registers at SS, over the port budgets' 50 ps. The nearest leaf within
 # 20 ps of the tree's median lay 24.5 um away.
-# The registers named there belong to the layout of commit e8ee785 and the
-# stage moves each one whatever its leaf, so it stays off on any other layout
-# until that layout's sign-off names a register over the budget.
-BANK_CLOCK_MOVE        = 0
+# The list names registers of one layout, that of commit 63b1345 since
+# atc_bank-route-26 (the list of e8ee785 named slot_way[81]). The stage also
+# puts repeaters on the nets that miss the slew limit on the extraction.
+BANK_CLOCK_MOVE        = 1
 BANK_CLOCK_MOVE_RADIUS = 40
-BANK_CLOCK_MOVE_WINDOW = 20
+BANK_CLOCK_MOVE_WINDOW = 5

@@ -1,11 +1,11 @@
 # ==============================================================================
-# clock_move.tcl: named registers onto a leaf of the tree's usual arrival
+# clock_move.tcl: clock-pin moves and slew repeaters on a routed level
 # ==============================================================================
 
 # Run through the flow's make target 'run' (FLOW_VARIANT=clock) on the
 # threshold swaps' result, copied in as 7_eco.odb and 7_eco.sdc, with its
 # extraction (CLOCK_SPEF). CLOCK_MOVES_FILE is a Tcl file that sets
-# clock_moves to a list of register instance names.
+# clock_moves to a list of register instance names, or empty for none.
 #
 # A group of leaves of the bank's tree can be clocked well after the rest:
 # on atc_bank-route-18 the ten leaves of one branch east of the SRAMs
@@ -28,7 +28,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] sram_band.tcl]
-source $::env(CLOCK_MOVES_FILE)
+if {$::env(CLOCK_MOVES_FILE) ne ""} {
+    source $::env(CLOCK_MOVES_FILE)
+} else {
+    set clock_moves {}
+}
 
 proc read_parasitics {spef} {
     estimate_parasitics -placement
@@ -143,6 +147,141 @@ foreach name $clock_moves {
         $best_arrival $tree_median]
     lappend changed $net $best
 }
+
+# Clock gates ahead of channel branches
+# A channel branch of the tree step hangs on the net of its clock gate when
+# the gate has no leaf of its own, and an ICGx1 driving the branches of two
+# channels took 146 ps with 294 ps of slew at SS, which clocked the tag
+# channel's registers 221 ps after the output stage's (atc_bank-route-26).
+# Such a gate gets a BUFx24 beside it that drives all its loads.
+set gate_buffer_cell [lindex [get_lib_cells */BUFx24_ASAP7_75t_L] 0]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads {}
+    set mouths 0
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        if {[regexp {^clkbuf_channel_[0-9]+$} [[$load getInst] getName]]} {
+            incr mouths
+        }
+        lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+    if {$mouths == 0} {
+        continue
+    }
+    read_parasitics $::env(CLOCK_SPEF)
+    lassign [pin_location [$inst findITerm GCLK]] x y
+    insert_buffer -buffer_cell $gate_buffer_cell -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_gate_drive_$gate_buffers -net_name clknet_gate_drive_$gate_buffers
+    lappend changed $net
+    puts "Clock move: [$inst getName] drives [llength $loads] loads through clkbuf_gate_drive_$gate_buffers"
+    incr gate_buffers
+}
+
+# Slew repeaters
+# A net between two gaps of the SRAM band runs up to the band's top edge and
+# back down, and nets that the ECO had buffered by distance still missed the
+# slew limit on the routed extraction, at up to 548 ps against 320 at SS
+# (atc_bank-route-26). Each net with a pin over the limit gets a repeater
+# for its far loads, those more than 25 um from the driver or in another
+# gap, grouped by gap. The repeater stands halfway along the route that the
+# band allows: straight where the driver reaches the loads, else up to the
+# band's top edge, along it and down.
+read_parasitics $::env(CLOCK_SPEF)
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_nets [dict create]
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pin] != 1} {
+        if {[llength [get_ports -quiet $pin_name]] == 1} {
+            continue
+        }
+        error "clock_move: no single pin $pin_name in the slew report"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set slew_nets [$net getName] $net
+}
+if {[sta::max_slew_violation_count] > 0 && [dict size $slew_nets] == 0} {
+    error "clock_move: [sta::max_slew_violation_count] slew misses, none read from the report"
+}
+set reach [expr {25.0 * $dbu}]
+set repeater_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
+set repeaters 0
+dict for {net_name net} $slew_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    set groups [dict create]
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        lassign [pin_location $load] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $reach && [reachable_xy $driver_x $driver_y $x $y $band_top $spans]} {
+            continue
+        }
+        set key [expr {$y >= $band_top ? "north" : [gap_of $x $spans]}]
+        dict lappend groups $key $load
+    }
+    dict for {key loads} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign [pin_location $load] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre_x [expr {$sum_x / [llength $loads]}]
+        set centre_y [expr {$sum_y / [llength $loads]}]
+        if {[reachable_xy $driver_x $driver_y $centre_x $centre_y $band_top $spans]} {
+            set x [expr {($driver_x + $centre_x) / 2}]
+            set y [expr {($driver_y + $centre_y) / 2}]
+        } else {
+            # Up, along the top edge and down; the point halfway along it
+            set top [expr {$band_top + $dbu}]
+            set up [expr {max(0, $top - $driver_y)}]
+            set across [expr {abs($centre_x - $driver_x)}]
+            set down [expr {max(0, $top - $centre_y)}]
+            set half [expr {($up + $across + $down) / 2}]
+            if {$half <= $up} {
+                set x $driver_x
+                set y [expr {$driver_y + $half}]
+            } elseif {$half <= $up + $across} {
+                set x [expr {$driver_x + ($centre_x > $driver_x ? 1 : -1) * ($half - $up)}]
+                set y $top
+            } else {
+                set x $centre_x
+                set y [expr {$top - ($half - $up - $across)}]
+            }
+        }
+        set pins [lmap load $loads {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
+        insert_buffer -buffer_cell $repeater_cell -load_pins $pins \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name slew_repeater_$repeaters -net_name slew_repeater_net_$repeaters
+        puts [format "Slew repeater %d: %d loads of %s at (%.1f, %.1f) um" $repeaters [llength $loads] \
+            $net_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr repeaters
+    }
+}
+puts "Clock move: $repeaters slew repeaters"
 
 # Hold repair and legalization
 read_parasitics $::env(CLOCK_SPEF)
