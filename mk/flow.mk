@@ -30,7 +30,7 @@ BANK_RESULTS := $(BANK_DIR)/results/asap7/atc_bank/base
 BANK_RTL     := $(sort $(wildcard rtl/bank/*.sv))
 BANK_CONFIG  := flow/atc_bank/config.mk
 BANK_FLOW    := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BANK_CONFIG) WORK_HOME=$(CURDIR)/$(BANK_DIR)
-include flow/atc_bank/eco.mk flow/atc_bank/swap.mk flow/atc_bank/clock.mk
+include flow/atc_bank/eco.mk flow/atc_bank/swap.mk flow/atc_bank/clock.mk flow/atc_bank/trim.mk
 
 # Threshold swaps once more after the clock-pin stage (flow/common/vt_swap.tcl,
 # margins of flow/atc_bank/swap.mk). On atc_bank-route-26 that stage's
@@ -78,6 +78,11 @@ ifeq ($(BANK_CLOCK_MOVE),1)
 ifeq ($(BANK_CLOCK_SWAP),1)
 	$(STAGE) $(BANK_DIR)/clock_swap.stamp $(BANK_DIR)/clock.stamp flow/common/vt_swap.tcl flow/atc_bank/swap.mk \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk bank-clock-swap-run
+ifeq ($(BANK_TRIM),1)
+	$(STAGE) $(BANK_DIR)/trim.stamp $(BANK_DIR)/clock_swap.stamp flow/common/trim.tcl flow/common/sram_band.tcl \
+	    flow/atc_bank/trim.mk flow/atc_bank/trim.tcl \
+	    -- $(MAKE) --no-print-directory -f mk/flow.mk bank-trim-run
+endif
 endif
 endif
 	for kind in odb gds v sdc spef; do \
@@ -91,7 +96,8 @@ BANK_SWAP        := $(BANK_DIR)/results/asap7/atc_bank/swap
 BANK_CLOCK       := $(BANK_DIR)/results/asap7/atc_bank/clock
 BANK_SWAP_RESULTS = $(if $(filter 1,$(BANK_VT_SWAP)),$(BANK_SWAP),$(BANK_ECO_RESULTS))
 BANK_CLOCK_SWAP_RESULTS := $(BANK_DIR)/results/asap7/atc_bank/clock_swap
-BANK_CLOCK_RESULTS = $(if $(filter 1,$(BANK_CLOCK_SWAP)),$(BANK_CLOCK_SWAP_RESULTS),$(BANK_CLOCK))
+BANK_TRIM_RESULTS := $(BANK_DIR)/results/asap7/atc_bank/trim
+BANK_CLOCK_RESULTS = $(if $(filter 1,$(BANK_CLOCK_SWAP)),$(if $(filter 1,$(BANK_TRIM)),$(BANK_TRIM_RESULTS),$(BANK_CLOCK_SWAP_RESULTS)),$(BANK_CLOCK))
 BANK_FINAL_RESULTS = $(if $(filter 1,$(BANK_CLOCK_MOVE)),$(BANK_CLOCK_RESULTS),$(BANK_SWAP_RESULTS))
 
 .PHONY: bank-swap-run
@@ -126,6 +132,33 @@ bank-clock-swap-run:
 	cp $(BANK_CLOCK)/6_final.sdc $(BANK_CLOCK_SWAP_RESULTS)/6_1_fill.sdc
 	cp $(BANK_CLOCK)/6_final.sdc $(BANK_CLOCK_SWAP_RESULTS)/6_final.sdc
 	$(BANK_FLOW) FLOW_VARIANT=clock_swap do-6_report do-gds
+
+# The last repairs on the threshold swaps' result and its extraction
+# (flow/common/trim.tcl, settings in flow/atc_bank/trim.mk, named pins in
+# flow/atc_bank/trim.tcl), then the final report and GDS as the variant
+# 'trim'. Its SDC is the one that the stage read again with the tree built.
+# A second pass with no named pins repairs what the first pass's extraction
+# shows: on atc_bank-route-27 the first pass estimated hold at +7.0 ps and
+# its extraction read -19.7 ps at FF, into an SRAM's write data behind a
+# new repeater.
+.PHONY: bank-trim-run
+bank-trim-run:
+	mkdir -p $(BANK_TRIM_RESULTS)
+	cp $(BANK_CLOCK_SWAP_RESULTS)/6_final.odb $(BANK_TRIM_RESULTS)/7_eco.odb
+	cp $(BANK_CLOCK_SWAP_RESULTS)/6_final.sdc $(BANK_TRIM_RESULTS)/7_eco.sdc
+	$(BANK_FLOW) FLOW_VARIANT=trim run RUN_SCRIPT=$(CURDIR)/flow/common/trim.tcl \
+	    RUN_LOG_NAME_STEM=8_trim TRIM_SPEF=$(CURDIR)/$(BANK_CLOCK_SWAP_RESULTS)/6_final.spef \
+	    TRIM_FILE=$(CURDIR)/flow/atc_bank/trim.tcl \
+	    TRIM_CLOCK_SLEW=$(BANK_TRIM_CLOCK_SLEW) TRIM_SLEW_LIMIT=$(BANK_TRIM_SLEW_LIMIT)
+	cp $(BANK_TRIM_RESULTS)/6_1_fill.odb $(BANK_TRIM_RESULTS)/7_eco.odb
+	cp $(BANK_TRIM_RESULTS)/8_trim.sdc $(BANK_TRIM_RESULTS)/7_eco.sdc
+	cp $(BANK_TRIM_RESULTS)/8_trim.spef $(BANK_TRIM_RESULTS)/8_trim_1.spef
+	$(BANK_FLOW) FLOW_VARIANT=trim run RUN_SCRIPT=$(CURDIR)/flow/common/trim.tcl \
+	    RUN_LOG_NAME_STEM=8_trim_2 TRIM_SPEF=$(CURDIR)/$(BANK_TRIM_RESULTS)/8_trim_1.spef TRIM_FILE= \
+	    TRIM_CLOCK_SLEW=$(BANK_TRIM_CLOCK_SLEW) TRIM_SLEW_LIMIT=$(BANK_TRIM_SLEW_LIMIT)
+	cp $(BANK_TRIM_RESULTS)/8_trim.sdc $(BANK_TRIM_RESULTS)/6_1_fill.sdc
+	cp $(BANK_TRIM_RESULTS)/8_trim.sdc $(BANK_TRIM_RESULTS)/6_final.sdc
+	$(BANK_FLOW) FLOW_VARIANT=trim do-6_report do-gds
 
 .PHONY: bank-clock-run
 bank-clock-run:

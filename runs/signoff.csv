@@ -3,20 +3,20 @@ atc_bank,bench_hit_latency_cycles,11
 atc_bank,bench_hit_latency_load_max_cycles,34
 atc_bank,bench_hits_per_cycle,3.674
 atc_bank,bench_hits_per_cycle_page_runs,1.821
-atc_bank,bench_workload_end_ns,12820
-atc_bank,bench_workload_start_ns,2820
-atc_bank,cell_area_um2,4504.62
+atc_bank,bench_workload_end_ns,12817
+atc_bank,bench_workload_start_ns,2817
+atc_bank,cell_area_um2,4640.32
 atc_bank,core_area_um2,18376.6
 atc_bank,die_area_um2,18969.2
 atc_bank,excepted_endpoints,0
 atc_bank,exceptions,4
-atc_bank,hold_slack_ns,0.006863
+atc_bank,hold_slack_ns,0.006079
 atc_bank,period_ns,1
-atc_bank,power_mw,54.4795
-atc_bank,setup_slack_ns,0.002284
-atc_bank,synth_cells,28771
+atc_bank,power_mw,54.3842
+atc_bank,setup_slack_ns,0.014978
+atc_bank,synth_cells,29535
 atc_bank,timed_endpoints,21704
-atc_bank,wire_length_um,278320
+atc_bank,wire_length_um,331010
 atc_top,bench_hit_latency_cycles,11
 atc_top,bench_hit_latency_load_max_cycles,34
 atc_top,bench_hits_per_cycle,3.674
