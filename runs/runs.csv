@@ -112,4 +112,5 @@ atc_bank-route-24,2026-12-30,0853a88,atc_bank,"density 0.48, tree buffers above 
 atc_bank-route-25,2026-12-30,uncommitted,atc_bank,"a buffer at each channel's mouth ahead of the tree (stopped in global route): the tree builder balanced them with chains of delay buffers; 1,220 hold cells at the tree stage; global route -218.9 ps before repair (-546.2 ps outside the flow, launch 560.6 ps against capture 440.1 ps)",-0.2189,-,-,-,-,-,-
 atc_bank-route-26,2026-12-30,63b1345,atc_bank,"registers in channels between SRAMs on branches of their own after the tree, then the clock-pin stage of 94804f1 (stopped in its last threshold swaps): tree +0.7 ps, hold +6.0 ps; global route 0 overflow, -53.4 ps after repair; routed clean (717 s); routed extraction -40.4 ps, hold -5.5 ps, 119 slew misses; ECO round 1 -109.7 ps; sign-off of the swaps result failed on setup (-30.7 ps at SS), 40 slew pins (548 ps) and port skew (60.6 ps); clock-pin stage pass 2 extracted -13.0 ps, hold +6.1 ps, 1 slew miss",-0.0307,-,0.0061,0,0,-,-
 atc_top-route-20,2026-12-30,94804f1,atc_top,"top of the present RTL on the threshold swaps of atc_bank-route-26, at 12 threads: tree +4.7 ps, hold +6.0 ps after repair; global route 0 overflow, setup -50.9 ps before the repair and +20.0 ps after it, hold -13.4 ps left to the ECO; stopped ten minutes into the detailed route when the bank views were to change",0.0200,-,-0.0134,0,-,-,-
-atc_bank-route-27,2026-12-31,uncommitted,atc_bank,"the flow of 94804f1 from an empty build folder (figures of atc_bank-route-26 repeated to the clock-pin stage), then the last-repairs stage (flow/common/trim.tcl): sign-off of the clock-pin stage's swaps failed on setup -14.9 ps (port budget re-referenced), 2 data slew pins and clock slew 67.7 ps at TT on one leaf; a hold cell moved behind an input buffer, the leaf split, 4 repeaters and a second hold pass; SIGNOFF PASS (28 checks): setup +15.0 ps at SS, hold +6.1 ps at FF, utilization 58.8% routed, scan shift 2 of 2",0.0150,0.0000,0.0061,0,0,4640,31733
+atc_bank-route-27,2026-12-31,0f5dead,atc_bank,"the flow of 94804f1 from an empty build folder (figures of atc_bank-route-26 repeated to the clock-pin stage), then the last-repairs stage (flow/common/trim.tcl): sign-off of the clock-pin stage's swaps failed on setup -14.9 ps (port budget re-referenced), 2 data slew pins and clock slew 67.7 ps at TT on one leaf; a hold cell moved behind an input buffer, the leaf split, 4 repeaters and a second hold pass; SIGNOFF PASS (28 checks): setup +15.0 ps at SS, hold +6.1 ps at FF, utilization 58.8% routed, scan shift 2 of 2",0.0150,0.0000,0.0061,0,0,4640,31733
+ci-time-17,2026-12-31,8afe1d9,both,"landing checks on a clean clone of 8afe1d9 with only PATH and an empty HOME, beside the bank's flow: passed in 1,451 s",-,-,-,-,-,-,-

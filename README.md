@@ -14,9 +14,9 @@ the spine logic around them.
 ![Top level routed (atc_top-route-17): the routing shapes of M2 to M7 in the spine and the south pins' feeds](runs/atc_top-route.png)
 
 The placed top is pictured in `runs/atc_top-place.png`, the signed-off
-bank of the present RTL (atc_bank-route-18, commit e8ee785) in
-`runs/atc_bank-route.png`, and the same bank ahead of its ECO in
-`runs/atc_bank-route-18.png`.
+bank of the present RTL (atc_bank-route-27, commit 0f5dead) in
+`runs/atc_bank-route.png`, and the bank of the RTL before the oldest-owner
+pick (atc_bank-route-18) ahead of its ECO in `runs/atc_bank-route-18.png`.
 
 ## Status
 
@@ -69,32 +69,42 @@ setup +2.3 ps at SS, hold +5.8 ps at FF, no slew over, 0.86% static drop
 (SIGNOFF PASS, 28 checks, with `--record`). Its top (atc_top-route-18)
 routed clean and was stopped in its ECO.
 
-The bank of the RTL before the oldest-owner pick (commit 58c886a,
-atc_bank-route-18, `runs/atc_bank-route-18.rst`) routed clean and passes
-its sign-off on the result of one ECO round, the threshold swaps and a
-clock-pin stage (commit e8ee785): setup +2.3 ps at SS, hold +6.9 ps at FF
-(SIGNOFF PASS, 28 checks, with `--record`). Scan shift of that bank
-passes, and its layout check misses utilization only (58.1% routed against
-about 52%, row `bank-utilization`). The clock-pin stage moved the one port
-register of a late branch of that layout's tree onto a leaf of the tree's
-usual arrival. Its list (`flow/atc_bank/clock_moves.tcl`) names a register
-of that layout alone, so the stage is off (`flow/atc_bank/clock.mk`) and
-runs as it did at commit e8ee785.
+The bank of the present RTL passes its sign-off (atc_bank-route-27,
+`runs/atc_bank-route-27.rst`): built by `make bank-views` from an empty
+build folder at commit 0f5dead, SIGNOFF PASS with 28 checks (with
+`--record`), setup +15.0 ps at SS, hold +6.1 ps at FF, no pin over its
+slew limit, 0.86% static drop, 54.4 mW. Its scan shift passes (2 of 2
+chains), and its layout check misses utilization only (58.8% routed
+against about 52%, row `bank-utilization`). After its ECO and threshold
+swaps the bank has three stages of its own:
 
-The bank of this RTL, with the oldest-owner pick, has not been signed off.
-Five layouts (atc_bank-route-19 to 23, each with a record in `runs/`)
-stopped before their views: at a placement density of 0.55 the global
-route overflowed by 20 gcells; at 0.48 a tree buffer in the south end of a
-channel was driven from across the SRAMs and held hold repair at -82.5 ps;
-parent copies at every level of the tree then left a branch 87 ps late
-(-57.7 ps routed); and with M3 to M5 held back by 0.2 at a density of 0.55
-the global route read -411.8 ps before its repair and -117.6 ps after it.
-The top of this RTL has not been laid out, so it, flat timing, the
-four-state check of the final netlists, the drop split and the bus plan
-tables have not run on this RTL; signoff/pending keeps the row
-`layout-repaired-rtl` for them. The register port's row of the bus plan
-(-2,205.0 ps) is a fault of the flat timing script, mended at commit
-b3f4ef2 and not yet run on a layout.
+* a clock-pin stage (`flow/common/clock_move.tcl`, settings in
+  `flow/atc_bank/clock.mk`) that hangs the port registers named in
+  `flow/atc_bank/clock_moves.tcl` on leaves near the tree's median, buffers
+  the clock gates that drive channel branches and puts repeaters on nets
+  over the slew limit, in two passes, the second on the first's extraction;
+* threshold swaps again on its result;
+* last repairs (`flow/common/trim.tcl`, settings in `flow/atc_bank/trim.mk`,
+  named pins in `flow/atc_bank/trim.tcl`), which read the SDC again with
+  the tree built, so that the port budgets refer to the register that
+  sign-off picks, move a port's hold cell behind the input buffer of a
+  clock gate's enable, split a leaf over the clock slew limit, put
+  repeaters on data pins over 300 ps, and repair hold on their own
+  extraction in a second pass.
+
+The lists of `flow/atc_bank/clock_moves.tcl` and `flow/atc_bank/trim.tcl`
+name cells of the layout of commit 0f5dead; a change upstream of those
+stages needs them read again from that layout's sign-off.
+
+The top of this RTL has not been signed off. atc_top-route-20 reached its
+detailed route on the bank views of atc_bank-route-26, and the top on the
+views of atc_bank-route-27 (atc_top-route-21) was in its detailed route
+when this commit was written. Flat timing, the four-state check of the
+final netlists, the drop split and the bus plan tables have therefore not
+run on this RTL; signoff/pending keeps the row `layout-repaired-rtl` for
+them. The register port's row of the bus plan (-2,205.0 ps) is a fault of
+the flat timing script, mended at commit b3f4ef2 and not yet run on a
+layout.
 
 ## Layouts of the RTL before the repairs
 
@@ -146,9 +156,9 @@ placements, passes at SS and FF in both modes: setup +7.1 ps at SS, hold
 confirmed. Scan shift (22 of 22 chains), the four-state check of the final
 netlists, the layout check and the drop split (2.37%) pass. The table gives
 each target of the specification against the measured figure and the run
-and commit behind it. Its bank figures are those of the repaired and
-retimed RTL of 530a706 (atc_bank-route-15), and its top, flat timing and
-drop split figures those of the RTL before the repairs (atc_top-route-17).
+and commit behind it. Its bank figures are those of the present RTL
+(atc_bank-route-27), and its top, flat timing and drop split figures those
+of the RTL before the repairs (atc_top-route-17).
 The rows of `signoff/pending` are the five listed weaknesses of the design
 (the surviving mutants of both levels among them), the layouts of the
 present RTL that have not been signed off, and the bus plan's register row
@@ -171,16 +181,16 @@ that awaits a flat timing run.
 | Top setup and hold WNS, routed, SS and FF | 0 | setup +13.1 ps at SS, hold +0.8 ps at FF, after the threshold swaps (-17.9 ps and +0.1 ps after the ECO alone, atc_top-route-16) | sign-off of atc_top-route-17 | 7990926 |
 | Top detailed-route violations | 0 | 0 after eight iterations, 0 after the ECO's reroute of every signal net and 0 after the swaps' reroute of every signal net (eight iterations each); LVS and drc pass | atc_top-route-16, atc_top-route-17 | e98723c, 7990926 |
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-17 | 7990926 |
-| Bank utilization | 52% | 56.3% at global placement for the present RTL and flow (`make floorplan-check`, which prints it as pending under row `bank-utilization` and does not fail on it; 56.4% at the density of 0.48 of 7c9289b); 58.1% routed for 58c886a, over the layout check's 48% to 56%; 55.3% routed for 530a706 | floorplan check in ci-time-16 and ci-time-15; layout check of atc_bank-route-18; atc_bank-route-15 | 103ce06, 7c9289b; e8ee785; 530a706 |
-| SLVT share per level | at most 25% | bank 8.6%, top 11.8% routed (layout check; the top before the repairs) | atc_bank-route-15, atc_top-route-17 | 530a706, 7990926 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20 on the present RTL; bank 27 of 30, 17 of 20 (survivors in signoff/pending) | `make mutants` (atc_top-mutants-1) and the sign-off of atc_bank-route-18 | 42cfcb5, e8ee785 |
-| Bank setup and hold, routed, SS and FF | 0 | +2.3 ps, +6.9 ps for the RTL of 58c886a; the present RTL not routed to sign-off (best: -57.7 ps and -9.0 ps on the routed extraction of atc_bank-route-22) | sign-off of atc_bank-route-18; atc_bank-route-22 | e8ee785; 1d2d950 |
-| Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over (clock slew 34.6 ps) | atc_bank-route-15 | 530a706 |
-| Bank static drop | 1% | 0.86% | atc_bank-route-15 | 530a706 |
-| Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-17 and atc_bank-route-15 | 7990926, 530a706 |
+| Bank utilization | 52% | 58.8% routed for the present RTL (cells 4,725 um2, macros 6,086 um2), over the layout check's 48% to 56%, listed under row `bank-utilization`; 56.3% at global placement (`make floorplan-check`, which prints it as pending and does not fail on it) | layout check of atc_bank-route-27; floorplan check in ci-time-16 | 0f5dead; 103ce06 |
+| SLVT share per level | at most 25% | bank 9.3% (2,939 of 31,733 cells), top 11.8% routed (layout check; the top before the repairs) | atc_bank-route-27, atc_top-route-17 | 0f5dead, 7990926 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20 on the present RTL; bank 27 of 30, 17 of 20 (survivors in signoff/pending) | `make mutants` (atc_top-mutants-1) and the sign-off of atc_bank-route-27 | 42cfcb5, 0f5dead |
+| Bank setup and hold, routed, SS and FF | 0 | setup +15.0 ps at SS, hold +6.1 ps at FF | sign-off of atc_bank-route-27 | 0f5dead |
+| Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over (sign-off electrical and clocks checks; the leaf that read 67.7 ps at TT before the last repairs is split) | sign-off of atc_bank-route-27 | 0f5dead |
+| Bank static drop | 1% | 0.86% on VDD, 0.75% on VSS | sign-off of atc_bank-route-27 | 0f5dead |
+| Line and branch coverage | 90% | top 100% and 100%, bank 100% and 100% | sign-off of atc_top-route-17 and atc_bank-route-27 | 7990926, 0f5dead |
 | Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
-| Power, workload activity | none | bank 52.8 mW (45.0 mW in the SRAMs); top 454.0 mW with its eight banks (419.0 mW in the banks) before the repairs | atc_bank-route-15, atc_top-route-17 | 530a706, 7990926 |
-| CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a; 1,090 s on 64b0921 beside the top's flow in another build folder ; 1,567 s on 91295cd beside the bank's detailed route (ci-time-3); 1,195 s on bf06bc7 beside the bank's ECO (ci-time-4); 1,256 s on c06c5c8 beside the bank's ECO (ci-time-5); 1,579 s on 52a04d2 beside the top's global route (ci-time-6); 1,450 s on 5ed1d50 beside the top's detailed route (ci-time-7); 1,591 s on 78e91f3 beside the top's ECO (ci-time-8); 1,718 s on 5db3cf7 beside the bank's ECO (ci-time-11); 1,721 s on c037a2f (ci-time-12); 1,978 s on dc999ca beside the bank's ECO (ci-time-13) | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a, 64b0921, 91295cd, bf06bc7, c06c5c8, 52a04d2, 5ed1d50, 78e91f3, 5db3cf7, c037a2f |
+| Power, workload activity | none | bank 54.4 mW; top 454.0 mW with its eight banks (419.0 mW in the banks) before the repairs | atc_bank-route-27, atc_top-route-17 | 0f5dead, 7990926 |
+| CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a; 1,090 s on 64b0921 beside the top's flow in another build folder ; 1,567 s on 91295cd beside the bank's detailed route (ci-time-3); 1,195 s on bf06bc7 beside the bank's ECO (ci-time-4); 1,256 s on c06c5c8 beside the bank's ECO (ci-time-5); 1,579 s on 52a04d2 beside the top's global route (ci-time-6); 1,450 s on 5ed1d50 beside the top's detailed route (ci-time-7); 1,591 s on 78e91f3 beside the top's ECO (ci-time-8); 1,718 s on 5db3cf7 beside the bank's ECO (ci-time-11); 1,721 s on c037a2f (ci-time-12); 1,978 s on dc999ca beside the bank's ECO (ci-time-13); 1,451 s on 8afe1d9 beside the bank's flow (ci-time-17) | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a, 64b0921, 91295cd, bf06bc7, c06c5c8, 52a04d2, 5ed1d50, 78e91f3, 5db3cf7, c037a2f, 8afe1d9 |
 | Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank SIGNOFF PASS (29 checks); top SIGNOFF PASS (29 checks); flat timing passes in all eight placements at SS and FF in both modes (setup +7.1 ps at SS, hold +2.1 ps at FF); scan shift (22 of 22 chains), the layout check, the four-state check of the final netlists and the drop split pass; not yet from one `make signoff` in an empty build folder | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
 
 Cell counts: the routed bank has 24,601 cells (atc_bank-route-12). Sign-off
@@ -225,7 +235,7 @@ models; `make model` installs it when it is missing.
 | `make test` | the landing checks that `.ci/run` calls, about 19 minutes on 8 cores when the machine is otherwise idle: lint, the testbench on RTL at both levels (`signoff run --only lock,design,bench`), the six-bank workload and the unsent-owner test (`make bench-six`), coverage at both levels, mutants of the top, the four-state check of the RTL and its self-test, the bank's flow through global placement with its supply, macro and constraint check and the floorplan and scan check, and `signoff run --early` on the bank's global placement and on the synthesized top; they run in three lanes (mutants on 6 cores, the flow on one, the simulations on one) (run ci-time-1) |
 | `make model` | the Murphi models of the protocol and of the bank pipeline, eight configurations and twelve runs with one rule switched off (17 min 35 s at 4 threads at commit 0ef36ad) |
 | `make bank-place`, `make top-place` | the physical flow of each level to detailed placement (`make bank-gpl`: the bank to global placement, as in CI) |
-| `make signoff` | both levels through the flow to GDS (the bank with its ECO and threshold-swap stages, settings in `flow/atc_bank/eco.mk` and `flow/atc_bank/swap.mk`), the hand-off views of both levels (`make bank-views`, `make top-views`: LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the routed picture of the top (`make top-final-image`). The top's ECO stage (`TOP_ECO` in `mk/flow.mk`, settings in `flow/atc_top/eco.mk`) repairs hold and slew on the routed top and routes every signal net again, at 12 threads; its setup repair is off (GRT-0703, atc_top-route-15). Setup is repaired to a margin after the tree and on the global route, and after the ECO by the stage of threshold swaps (`TOP_VT_SWAP` in `mk/flow.mk`, `flow/common/vt_swap.tcl`), which gives cells of the paths under their margin a faster flavour and routes every signal net again, at 12 threads (atc_top-route-17) |
+| `make signoff` | both levels through the flow to GDS (the bank with its ECO, threshold-swap, clock-pin and last-repair stages, settings in `flow/atc_bank/eco.mk`, `flow/atc_bank/swap.mk`, `flow/atc_bank/clock.mk` and `flow/atc_bank/trim.mk`), the hand-off views of both levels (`make bank-views`, `make top-views`: LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the routed picture of the top (`make top-final-image`). The top's ECO stage (`TOP_ECO` in `mk/flow.mk`, settings in `flow/atc_top/eco.mk`) repairs hold and slew on the routed top and routes every signal net again, at 12 threads; its setup repair is off (GRT-0703, atc_top-route-15). Setup is repaired to a margin after the tree and on the global route, and after the ECO by the stage of threshold swaps (`TOP_VT_SWAP` in `mk/flow.mk`, `flow/common/vt_swap.tcl`), which gives cells of the paths under their margin a faster flavour and routes every signal net again, at 12 threads (atc_top-route-17) |
 | `make bus-plan TOP_RUN=... BANK_RUN=...` | the bus plan's route, repeater, slack and partition budget tables (`doc/generated`), from the routed top's cut report and the flat timing logs of `make flat-timing`, named by the runs that made them |
 
 `designs/*.json` are written by `scripts/design_json.py`.
