@@ -9,8 +9,8 @@ is byte for byte that of the bank's earlier stages); its tree and later
 stages ran on the signed-off bank's timing views. A first start of the tree
 on the views of the bank before its last repairs was stopped in its
 detailed route when those views changed; its tree and global route figures
-were those below to the tenth of a ps. This record was written while the
-ECO's route ran, at the end of the working session.
+were those below to the tenth of a ps. This record was written after the
+ECO, while its threshold swaps started, at the end of the working session.
 
 ==================================== ======== ==============================
 Stage                                Time     Result
@@ -32,9 +32,11 @@ Detailed route                       40 min   42,082, 8,213, 6,932, 339,
 Final report and GDS                 8 min
 ECO, routed extraction               -        setup -18.4 ps at SS, hold
                                               -11.6 ps at FF, 4 slew misses
-ECO round 1                          -        477 cells added; every
-                                              signal net routed again
-                                              (running when written)
+ECO round 1                          about    477 cells added; every
+                                     20 min   signal net routed again, 0
+                                              violations; extracted setup
+                                              -24.7 ps at SS, hold +5.5 ps
+                                              at FF, 4 slew misses
 ==================================== ======== ==============================
 
 The flow's own lines::
@@ -42,8 +44,9 @@ The flow's own lines::
     Clock nets first, full route: earliest arrivals 384.5/390.1/399.9 ps; latest arrivals 677.3/684.7/700.3 ps; worst setup -28.1 ps, worst hold -6.3 ps
     ECO routed: setup -18.4 ps, hold -11.6 ps, 4 slew and 0 capacitance misses
     ECO round 1: 477 cells added, 433 wires removed
+    ECO round 1, extracted: setup -24.7 ps, hold 5.5 ps, 4 slew and 0 capacitance misses
 
-Not run: the end of the ECO's route and its extraction, the threshold
-swaps, the views, sign-off, flat timing, the top's scan shift, the
+Not run: the threshold swaps (which repair the top's setup after its ECO)
+and their route, the views, sign-off, flat timing, the top's scan shift, the
 four-state check of the final netlists, the layout check, the drop split
 and the bus plan tables.

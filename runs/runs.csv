@@ -114,5 +114,6 @@ atc_bank-route-26,2026-12-30,63b1345,atc_bank,"registers in channels between SRA
 atc_top-route-20,2026-12-30,94804f1,atc_top,"top of the present RTL on the threshold swaps of atc_bank-route-26, at 12 threads: tree +4.7 ps, hold +6.0 ps after repair; global route 0 overflow, setup -50.9 ps before the repair and +20.0 ps after it, hold -13.4 ps left to the ECO; stopped ten minutes into the detailed route when the bank views were to change",0.0200,-,-0.0134,0,-,-,-
 atc_bank-route-27,2026-12-31,0f5dead,atc_bank,"the flow of 94804f1 from an empty build folder (figures of atc_bank-route-26 repeated to the clock-pin stage), then the last-repairs stage (flow/common/trim.tcl): sign-off of the clock-pin stage's swaps failed on setup -14.9 ps (port budget re-referenced), 2 data slew pins and clock slew 67.7 ps at TT on one leaf; a hold cell moved behind an input buffer, the leaf split, 4 repeaters and a second hold pass; SIGNOFF PASS (28 checks): setup +15.0 ps at SS, hold +6.1 ps at FF, utilization 58.8% routed, scan shift 2 of 2",0.0150,0.0000,0.0061,0,0,4640,31733
 ci-time-17,2026-12-31,8afe1d9,both,"landing checks on a clean clone of 8afe1d9 with only PATH and an empty HOME, beside the bank's flow: passed in 1,451 s",-,-,-,-,-,-,-
-atc_top-route-21,2026-12-31,0f5dead,atc_top,"top of the present RTL on the signed-off bank of atc_bank-route-27, at 12 threads (stopped in its ECO by the end of the working session): tree +21.3 ps, hold +6.0 ps; global route 0 overflow, -15.1 ps before the repair and +20.2 ps after it, hold -3.3 ps; routed clean in eight iterations (40 min); routed extraction setup -18.4 ps, hold -11.6 ps, 4 slew misses; ECO round 1 added 477 cells",-0.0184,-,-0.0116,0,0,-,-
+atc_top-route-21,2026-12-31,0f5dead,atc_top,"top of the present RTL on the signed-off bank of atc_bank-route-27, at 12 threads (stopped in its threshold swaps by the end of the working session): tree +21.3 ps, hold +6.0 ps; global route 0 overflow, -15.1 ps before the repair and +20.2 ps after it, hold -3.3 ps; routed clean in eight iterations (40 min); routed extraction setup -18.4 ps, hold -11.6 ps, 4 slew misses; ECO round 1 added 477 cells, routed clean, extracted setup -24.7 ps, hold +5.5 ps, 4 slew misses",-0.0247,-,0.0055,0,0,-,-
 ci-time-18,2026-12-31,dd5d59b,both,"landing checks on a clean clone of dd5d59b with only PATH and an empty HOME, beside the top's detailed route: passed in 1,390 s",-,-,-,-,-,-,-
+ci-time-19,2026-12-31,d7a5117,both,"landing checks on a clean clone of d7a5117 with only PATH and an empty HOME, beside the top's ECO: passed in 1,313 s",-,-,-,-,-,-,-
