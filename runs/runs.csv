@@ -117,3 +117,4 @@ ci-time-17,2026-12-31,8afe1d9,both,"landing checks on a clean clone of 8afe1d9 w
 atc_top-route-21,2026-12-31,0f5dead,atc_top,"top of the present RTL on the signed-off bank of atc_bank-route-27, at 12 threads (stopped in its threshold swaps by the end of the working session): tree +21.3 ps, hold +6.0 ps; global route 0 overflow, -15.1 ps before the repair and +20.2 ps after it, hold -3.3 ps; routed clean in eight iterations (40 min); routed extraction setup -18.4 ps, hold -11.6 ps, 4 slew misses; ECO round 1 added 477 cells, routed clean, extracted setup -24.7 ps, hold +5.5 ps, 4 slew misses",-0.0247,-,0.0055,0,0,-,-
 ci-time-18,2026-12-31,dd5d59b,both,"landing checks on a clean clone of dd5d59b with only PATH and an empty HOME, beside the top's detailed route: passed in 1,390 s",-,-,-,-,-,-,-
 ci-time-19,2026-12-31,d7a5117,both,"landing checks on a clean clone of d7a5117 with only PATH and an empty HOME, beside the top's ECO: passed in 1,313 s",-,-,-,-,-,-,-
+atc_top-six-seeds-1,2026-12-31,bc8bbbd,atc_top,"testbench on RTL, six banks: workload of Interface Specification 9.2 over the warm sets of seeds 1 to 60 (mean 3.349 hits a cycle, single runs 3.277 to 3.409, 4 under 3.3)",-,-,-,-,-,-,-
