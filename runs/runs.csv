@@ -118,3 +118,4 @@ atc_top-route-21,2026-12-31,0f5dead,atc_top,"top of the present RTL on the signe
 ci-time-18,2026-12-31,dd5d59b,both,"landing checks on a clean clone of dd5d59b with only PATH and an empty HOME, beside the top's detailed route: passed in 1,390 s",-,-,-,-,-,-,-
 ci-time-19,2026-12-31,d7a5117,both,"landing checks on a clean clone of d7a5117 with only PATH and an empty HOME, beside the top's ECO: passed in 1,313 s",-,-,-,-,-,-,-
 atc_top-six-seeds-1,2026-12-31,bc8bbbd,atc_top,"testbench on RTL, six banks: workload of Interface Specification 9.2 over the warm sets of seeds 1 to 60 (mean 3.349 hits a cycle, single runs 3.277 to 3.409, 4 under 3.3)",-,-,-,-,-,-,-
+ci-time-20,2026-12-31,8fccd85,both,"landing checks on a clean clone of 8fccd85 with only PATH and an empty HOME, beside the bank's layout at 8 threads: passed in 2,118 s",-,-,-,-,-,-,-
