@@ -98,11 +98,16 @@ stages needs them read again from that layout's sign-off.
 
 The top of this RTL has not been signed off. On the views of
 atc_bank-route-27 it routed clean in eight iterations (atc_top-route-21,
-`runs/atc_top-route-21.rst`): global route 0 overflow and +20.2 ps after
-its repair, routed extraction setup -18.4 ps at SS and hold -11.6 ps at FF
-ahead of the ECO, and -24.7 ps and +5.5 ps (4 slew misses) after the ECO's
-round, which routed clean; its threshold swaps, which repair the top's
-setup after the ECO, its views and sign-off have not run. Flat timing, the four-state check of the
+`runs/atc_top-route-21.rst`), its placement on views of the bank from
+before the bank's last repairs: global route 0 overflow and +20.2 ps after
+its repair, -24.7 ps at SS and +5.5 ps at FF (4 slew misses) after the
+ECO's round, which routed clean. Built again from an empty build folder
+with every stage on the signed-off bank's views (atc_top-route-22,
+`runs/atc_top-route-22.rst`, on the bank of atc_bank-route-28, which
+repeats atc_bank-route-27 and passes sign-off again), it reached +15.1 ps
+after the global route's repair with 0 overflow and was stopped in its
+detailed route. Its threshold swaps, which repair the top's setup after
+the ECO, its views and sign-off have not run. Flat timing, the four-state check of the
 final netlists, the drop split and the bus plan tables have therefore not
 run on this RTL; signoff/pending keeps the row `layout-repaired-rtl` for
 them. The register port's row of the bus plan (-2,205.0 ps) is a fault of
