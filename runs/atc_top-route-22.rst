@@ -10,8 +10,8 @@ stage here ran on the signed-off bank's views, so this run is the one that
 ``make`` repeats from committed files. Synthesis ran beside the bank from
 15:34; the floorplan started when the bank's views were written (19:11).
 The bank's sign-off (-j 3) ran beside the floorplan, placement, tree and
-global route. The run was stopped in its detailed route at the end of the working
-session; this record gives the stages that ended.
+global route. The run was stopped in its detailed route, which could not end before
+the working session did; this record gives the stages that ended.
 
 ==================================== ======== ==============================
 Stage                                Ended    Result
@@ -34,7 +34,7 @@ Global route with its repair         20:36    0 overflow (13.26% of the
 Detailed route                       stopped  iteration 0 ended with
                                               41,031 violations after 32
                                               min (42,082 in route-21);
-                                              stopped at 21:11 in
+                                              stopped at 21:10 in
                                               iteration 1
 ==================================== ======== ==============================
 
