@@ -1459,8 +1459,8 @@ slow corner (atc_top-route-17).
 
 Each link offers one lookup a cycle, the rate of a Gen5 x16 link at 64-byte
 requests. The block must sustain 3.6 hits a cycle in aggregate with eight
-banks (3.3 with six, as a mean over warm sets; single runs give 3.28 to 3.41,
-atc_top-six-seeds-1), and a hit must take at most 11 cycles without
+banks (3.3 with six, as a mean over warm sets; single runs give 3.277 to
+3.409, atc_top-six-seeds-1), and a hit must take at most 11 cycles without
 contention.
 
 The sustained workload is the traffic that the requirements' figures describe,

@@ -6,8 +6,8 @@ atc_top-route-21), at 12 threads, on the views of atc_bank-route-28 (the
 signed-off bank of atc_bank-route-27, built again in the same empty build
 folder). Unlike atc_top-route-21, whose synthesis, floorplan and placement
 had run on timing views of the bank from before its last repairs, every
-stage here ran on the signed-off bank's views, so this run is the one that
-``make`` repeats from committed files. Synthesis ran beside the bank from
+stage here ran on the signed-off bank's views, so this run is what ``make``
+gives from committed files (not repeated). Synthesis ran beside the bank from
 15:34; the floorplan started when the bank's views were written (19:11).
 The bank's sign-off (-j 3) ran beside the floorplan, placement, tree and
 global route. The run was stopped in its detailed route, which could not end before

@@ -8,6 +8,10 @@ seeds 1 to 60, four runs side by side::
 
     seq 1 60 | xargs -P 4 -I{} sh -c './obj/bench +test=six_banks +seed={} +period_ns=1.0 > seeds/s{}.log 2>&1'
 
+These are the binary and arguments of ``make bench-six``, which runs the
+seeds of its SIX_RUNS one after the other; with SIX_RUNS set to
+``six_banks:1`` to ``six_banks:60`` it would make the same runs, serially,
+and end with status 1 for the four runs under 3.3 (that form was not run).
 Each seed draws another warm set. The figure is the line
 ``FIGURE hits_per_cycle`` of each log.
 

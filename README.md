@@ -107,9 +107,9 @@ with every stage on the signed-off bank's views (atc_top-route-22,
 repeats atc_bank-route-27 and passes sign-off again), it reached +15.1 ps
 after the global route's repair with 0 overflow and was stopped in its
 detailed route. Its threshold swaps, which repair the top's setup after
-the ECO, its views and sign-off have not run. Flat timing, the four-state check of the
-final netlists, the drop split and the bus plan tables have therefore not
-run on this RTL; signoff/pending keeps the row `layout-repaired-rtl` for
+the ECO, its views and sign-off have not run. Flat timing, the
+four-state check of the final netlists, the drop split and the bus plan
+tables have therefore not run on this RTL; signoff/pending keeps the row `layout-repaired-rtl` for
 them. The register port's row of the bus plan (-2,205.0 ps) is a fault of
 the flat timing script, mended at commit b3f4ef2 and not yet run on a
 layout.
