@@ -31,6 +31,7 @@ BANK_RTL     := $(sort $(wildcard rtl/bank/*.sv))
 BANK_CONFIG  := flow/atc_bank/config.mk
 BANK_FLOW    := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(BANK_CONFIG) WORK_HOME=$(CURDIR)/$(BANK_DIR)
 include flow/atc_bank/eco.mk flow/atc_bank/swap.mk flow/atc_bank/clock.mk flow/atc_bank/trim.mk
+include flow/atc_top/trim.mk
 
 # Threshold swaps once more after the clock-pin stage (flow/common/vt_swap.tcl,
 # margins of flow/atc_bank/swap.mk). On atc_bank-route-26 that stage's
@@ -360,12 +361,17 @@ top-final: top-route
 	    $(BANK_DIR)/views/atc_bank.gds \
 	    -- $(TOP_FLOW) do-finish do-gds
 ifeq ($(TOP_ECO),1)
-	$(STAGE) $(TOP_DIR)/eco.stamp $(TOP_DIR)/final.stamp flow/atc_top/eco.tcl flow/atc_top/eco.mk flow/common/eco.tcl \
-	    flow/common/hold_bulk.tcl flow/common/sram_band.tcl \
+	$(STAGE) $(TOP_DIR)/eco.stamp $(TOP_DIR)/final.stamp flow/atc_top/eco.tcl flow/atc_top/route_all.tcl \
+	    flow/atc_top/eco.mk flow/common/eco.tcl flow/common/hold_bulk.tcl flow/common/sram_band.tcl \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk eco LEVEL=top ECO_CORES=$(TOP_ECO_CORES)
 ifeq ($(TOP_VT_SWAP),1)
 	$(STAGE) $(TOP_DIR)/swap.stamp $(TOP_DIR)/eco.stamp flow/common/vt_swap.tcl flow/atc_top/eco.mk \
 	    -- $(MAKE) --no-print-directory -f mk/flow.mk top-swap-run ECO_CORES=$(TOP_ECO_CORES)
+ifeq ($(TOP_TRIM),1)
+	$(STAGE) $(TOP_DIR)/trim.stamp $(TOP_DIR)/swap.stamp flow/common/trim.tcl flow/common/sram_band.tcl \
+	    flow/atc_top/trim.tcl flow/atc_top/route_all.tcl flow/atc_top/trim.mk \
+	    -- $(MAKE) --no-print-directory -f mk/flow.mk top-trim-run ECO_CORES=$(TOP_ECO_CORES)
+endif
 endif
 endif
 	for kind in odb gds v sdc spef; do \
@@ -377,8 +383,10 @@ endif
 # and GDS of the result as the variant 'swap'
 TOP_ECO_RESULTS := $(TOP_DIR)/results/asap7/atc_top/eco
 TOP_SWAP        := $(TOP_DIR)/results/asap7/atc_top/swap
+TOP_TRIM_RESULTS := $(TOP_DIR)/results/asap7/atc_top/trim
 # The last stage that ran gives the final database
-TOP_FINAL_RESULTS = $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_VT_SWAP)),$(TOP_SWAP),$(TOP_ECO_RESULTS)),$(TOP_RESULTS))
+TOP_SWAP_RESULTS  = $(if $(filter 1,$(TOP_TRIM)),$(TOP_TRIM_RESULTS),$(TOP_SWAP))
+TOP_FINAL_RESULTS = $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_VT_SWAP)),$(TOP_SWAP_RESULTS),$(TOP_ECO_RESULTS)),$(TOP_RESULTS))
 
 .PHONY: top-swap-run
 top-swap-run:
@@ -390,6 +398,27 @@ top-swap-run:
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_SWAP)/6_1_fill.sdc
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_SWAP)/6_final.sdc
 	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=swap do-6_report do-gds
+
+# Last repairs on the swaps' result in two passes, the second on the first's
+# extraction, as for the bank (settings in flow/atc_top/trim.mk), then the
+# final report and GDS as the variant 'trim'
+.PHONY: top-trim-run
+top-trim-run:
+	mkdir -p $(TOP_TRIM_RESULTS)
+	cp $(TOP_SWAP)/6_final.odb $(TOP_TRIM_RESULTS)/7_eco.odb
+	cp $(TOP_SWAP)/6_final.sdc $(TOP_TRIM_RESULTS)/7_eco.sdc
+	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=trim run RUN_SCRIPT=$(CURDIR)/flow/atc_top/trim.tcl \
+	    RUN_LOG_NAME_STEM=8_trim TRIM_SPEF=$(CURDIR)/$(TOP_SWAP)/6_final.spef TRIM_FILE= \
+	    TRIM_CLOCK_SLEW=$(TOP_TRIM_CLOCK_SLEW) TRIM_SLEW_LIMIT=$(TOP_TRIM_SLEW_LIMIT)
+	cp $(TOP_TRIM_RESULTS)/6_1_fill.odb $(TOP_TRIM_RESULTS)/7_eco.odb
+	cp $(TOP_TRIM_RESULTS)/8_trim.sdc $(TOP_TRIM_RESULTS)/7_eco.sdc
+	cp $(TOP_TRIM_RESULTS)/8_trim.spef $(TOP_TRIM_RESULTS)/8_trim_1.spef
+	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=trim run RUN_SCRIPT=$(CURDIR)/flow/atc_top/trim.tcl \
+	    RUN_LOG_NAME_STEM=8_trim_2 TRIM_SPEF=$(CURDIR)/$(TOP_TRIM_RESULTS)/8_trim_1.spef TRIM_FILE= \
+	    TRIM_CLOCK_SLEW=$(TOP_TRIM_CLOCK_SLEW) TRIM_SLEW_LIMIT=$(TOP_TRIM_SLEW_LIMIT)
+	cp $(TOP_TRIM_RESULTS)/8_trim.sdc $(TOP_TRIM_RESULTS)/6_1_fill.sdc
+	cp $(TOP_TRIM_RESULTS)/8_trim.sdc $(TOP_TRIM_RESULTS)/6_final.sdc
+	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=trim do-6_report do-gds
 
 # Hand-off views of the top, as for the bank
 top-views: top-final

@@ -114,6 +114,20 @@ them. The register port's row of the bus plan (-2,205.0 ps) is a fault of
 the flat timing script, mended at commit b3f4ef2 and not yet run on a
 layout.
 
+A `make signoff` of commit a9dbf10 from a clean checkout, run outside this
+repository's run records, built the top through its threshold swaps. Its
+sign-off missed hold in both modes, by 3.9 ps at TT on 18 of 44,345
+endpoints and by 16.8 ps at FF on 95, the worst from the input register
+of the return buffer of column 0, row 0 to its entry registers, and read
+470.06 mW against the 453.95 mW recorded for atc_top-route-17. These items
+stand in signoff/pending (`atc_top:slack:hold/*` and
+`atc_top:record:power_mw`). The swaps route every signal net again, and
+in that flow no later stage repaired hold on the new wires. The top
+therefore ends with last repairs, as the bank does (`TOP_TRIM` in
+`flow/atc_top/trim.mk`, run through `flow/atc_top/trim.tcl`): hold repair
+on the swaps' extraction, a route of every signal net, and a second pass
+on that route's extraction. This stage has not yet run on a layout.
+
 ## Layouts of the RTL before the repairs
 
 Both levels pass their sign-off, and flat timing of the two levels closes,
@@ -169,7 +183,8 @@ and commit behind it. Its bank figures are those of the present RTL
 of the RTL before the repairs (atc_top-route-17).
 The rows of `signoff/pending` are the five listed weaknesses of the design
 (the surviving mutants of both levels among them), the layouts of the
-present RTL that have not been signed off, and the bus plan's register row
+present RTL that have not been signed off, the top's hold misses and power
+record of the build of commit a9dbf10, and the bus plan's register row
 that awaits a flat timing run.
 
 | Target | Specification | Measured | Run | Commit |
@@ -243,7 +258,7 @@ models; `make model` installs it when it is missing.
 | `make test` | the landing checks that `.ci/run` calls, about 19 minutes on 8 cores when the machine is otherwise idle: lint, the testbench on RTL at both levels (`signoff run --only lock,design,bench`), the six-bank workload and the unsent-owner test (`make bench-six`), coverage at both levels, mutants of the top, the four-state check of the RTL and its self-test, the bank's flow through global placement with its supply, macro and constraint check and the floorplan and scan check, and `signoff run --early` on the bank's global placement and on the synthesized top; they run in three lanes (mutants on 6 cores, the flow on one, the simulations on one) (run ci-time-1) |
 | `make model` | the Murphi models of the protocol and of the bank pipeline, eight configurations and twelve runs with one rule switched off (17 min 35 s at 4 threads at commit 0ef36ad) |
 | `make bank-place`, `make top-place` | the physical flow of each level to detailed placement (`make bank-gpl`: the bank to global placement, as in CI) |
-| `make signoff` | both levels through the flow to GDS (the bank with its ECO, threshold-swap, clock-pin and last-repair stages, settings in `flow/atc_bank/eco.mk`, `flow/atc_bank/swap.mk`, `flow/atc_bank/clock.mk` and `flow/atc_bank/trim.mk`), the hand-off views of both levels (`make bank-views`, `make top-views`: LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the routed picture of the top (`make top-final-image`). The top's ECO stage (`TOP_ECO` in `mk/flow.mk`, settings in `flow/atc_top/eco.mk`) repairs hold and slew on the routed top and routes every signal net again, at 12 threads; its setup repair is off (GRT-0703, atc_top-route-15). Setup is repaired to a margin after the tree and on the global route, and after the ECO by the stage of threshold swaps (`TOP_VT_SWAP` in `mk/flow.mk`, `flow/common/vt_swap.tcl`), which gives cells of the paths under their margin a faster flavour and routes every signal net again, at 12 threads (atc_top-route-17) |
+| `make signoff` | both levels through the flow to GDS (the bank with its ECO, threshold-swap, clock-pin and last-repair stages, settings in `flow/atc_bank/eco.mk`, `flow/atc_bank/swap.mk`, `flow/atc_bank/clock.mk` and `flow/atc_bank/trim.mk`), the hand-off views of both levels (`make bank-views`, `make top-views`: LEF, Liberty for SS, TT and FF, GDS, netlist, SPEF, SDC), then the sign-off command on each level and the project's own checks (flat timing, scan shift, four-state simulation of the final netlists, layout check, drop split); the routed picture of the top (`make top-final-image`). The top's ECO stage (`TOP_ECO` in `mk/flow.mk`, settings in `flow/atc_top/eco.mk`) repairs hold and slew on the routed top and routes every signal net again, at 12 threads; its setup repair is off (GRT-0703, atc_top-route-15). Setup is repaired to a margin after the tree and on the global route, and after the ECO by the stage of threshold swaps (`TOP_VT_SWAP` in `mk/flow.mk`, `flow/common/vt_swap.tcl`), which gives cells of the paths under their margin a faster flavour and routes every signal net again, at 12 threads (atc_top-route-17). The top's last repairs (`TOP_TRIM`, `flow/atc_top/trim.mk`) then repair hold on the swaps' extraction in two passes, each routing every signal net again (not yet run on a layout) |
 | `make bus-plan TOP_RUN=... BANK_RUN=...` | the bus plan's route, repeater, slack and partition budget tables (`doc/generated`), from the routed top's cut report and the flat timing logs of `make flat-timing`, named by the runs that made them |
 
 `designs/*.json` are written by `scripts/design_json.py`.
