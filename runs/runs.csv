@@ -122,3 +122,4 @@ ci-time-20,2026-12-31,8fccd85,both,"landing checks on a clean clone of 8fccd85 w
 atc_bank-route-28,2026-12-31,8fccd85,atc_bank,"the bank of atc_bank-route-27 built again by make bank-views in an empty build folder (8 threads, 3 h 36 min beside a CI run): every stage repeats route-27 to the tenth of a ps; SIGNOFF PASS (29 checks, record check included): setup +15.0 ps at SS, hold +6.1 ps at FF; scan shift 2 of 2; utilization 58.8% routed",0.0150,0.0000,0.0061,0,0,4640,31733
 atc_top-route-22,2026-12-31,8fccd85,atc_top,"top of the present RTL on the views of atc_bank-route-28 (the signed-off bank built again), every stage on those views, at 12 threads (stopped in its detailed route at the end of the working session): tree +1.5 ps after repair, hold +6.0 ps; global route 0 overflow, -24.1 ps before the repair and +15.1 ps after it, hold -6.4 ps; detailed route iteration 0 41,031 violations",0.0151,-,-0.0064,0,not routed,-,-
 ci-time-21,2026-12-31,df69107,both,"landing checks on a clean clone of df69107 with only PATH and an empty HOME: passed in 2,087 s",-,-,-,-,-,-,-
+atc_top-faults-1,2027-01-01,a9dbf10,both,"tests for two one-line faults (the bank's evt_uncorrectable reset, the INJECT field decode): the four-state check reads every event counter after reset, bench +test=reset resets in a burst of uncorrectable events, bench +test=errors writes field 3 and tag parity with field 1; each fails on its fault and passes on the present RTL (bench 16 of 16, xcheck both orders)",-,-,-,-,-,-,-

@@ -2383,6 +2383,90 @@ module atc_tb;
         end
     endtask
 
+    // ========================================================================
+    // Core reset while a bank passes on uncorrectable events. The walk of an
+    // invalidation finds four uncorrectable ways a set in six consecutive
+    // sets, faster than the bank passes them on, so the bank's event flag is
+    // high for about 24 cycles, from about s + 10 cycles after the
+    // invalidation transfers, where s is the first of the sets. The reset
+    // reaches the banks at about s + 22, near the middle, and every count
+    // must be lost with it.
+    // ========================================================================
+    localparam int BURST_SETS  = 6;
+    localparam int BURST_RESET = 18;
+
+    task automatic reset_in_error_burst();
+        page_key_t   keys [BURST_SETS][NUM_LINKS];
+        logic [31:0] value;
+        longint      walk_sent;
+        int          bank;
+        int          first_set;
+
+        bank = 3 % num_banks;
+        do begin
+            bit free;
+            first_set = int'(rng.below(256 - BURST_SETS));
+            free      = 1;
+            for (int s = 0; s < BURST_SETS; s++)
+                if (set_claimed.exists(bank * 256 + first_set + s))
+                    free = 0;
+            if (free)
+                break;
+        end while (1);
+        for (int s = 0; s < BURST_SETS; s++)
+            claim_set(bank, first_set + s);
+
+        // One miss of every link in every set, answers held
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            hosts[l].np_limit = 16;
+            for (int s = 0; s < BURST_SETS; s++) begin
+                keys[s][l] = aim(l, bank, first_set + s);
+                hosts[l].hold_key[make_key(l, keys[s][l])] = 1;
+                sources[l].push(keys[s][l], 1'b0, 1'b0, 6'(s));
+            end
+        end
+        for (int l = 0; l < NUM_LINKS; l++)
+            for (int s = 0; s < BURST_SETS; s++)
+                wait_requests(l, make_key(l, keys[s][l]), 1, 2000);
+
+        // Replays held at a stalled xreq port, so only the walk reads the ways
+        for (int l = 0; l < NUM_LINKS; l++) begin
+            hosts[l].ready_percent = 0;
+            for (int i = 0; i < LINK_CREDITS + 2; i++)
+                sources[l].push(probe_key[l], 1'b0, 1'b0, 6'(i));
+        end
+        tick(100);
+
+        // Every fill stores a translation with bits 0 and 1 flipped
+        for (int s = 0; s < BURST_SETS; s++) begin
+            for (int l = 0; l < NUM_LINKS; l++) begin
+                u_reg.write(REG_INJECT, {24'h0, 4'(bank), 1'b0, 2'd2, 1'b0});
+                hosts[l].release_key(make_key(l, keys[s][l]), cycle);
+                tick(40);
+            end
+        end
+
+        // Walk, and the reset in the middle of its events
+        invalidate(0, aim(0, -1, -1), 0, 1'b0);
+        while (model.invals[0][$].sent < 0)
+            tick(1);
+        walk_sent = model.invals[0][$].sent;
+        while (cycle < walk_sent + first_set + BURST_RESET)
+            tick(1);
+        assert_resets(1'b1, 1'b0);
+        model.expected_dropped       = '{default: 0};
+        model.expected_corrected     = 0;
+        model.expected_uncorrectable = 0;
+        model.expected_parity        = 0;
+        set_defaults();
+        wait_ready("after a reset in an error burst");
+        tick(40);
+        u_reg.read(REG_UNCORRECTABLE, value);
+        if (value != 32'h0)
+            bench_fail($sformatf("reset in an error burst: UNCORRECTABLE reads %0d after the reset, expected 0", value));
+        check_counters("after a reset in an error burst");
+    endtask
+
     task automatic test_reset();
         int access_mgmt;
 
@@ -2404,6 +2488,9 @@ module atc_tb;
         reset_sweep(1'b0, 1'b1, access_mgmt, 0);
         reset_sweep(1'b1, 1'b1, access_mgmt, 0);
         wait_ready("after the reset sweep");
+
+        // Core reset in a burst of uncorrectable events
+        reset_in_error_burst();
 
         // Scan mode entered and left under reset, then a functional reset
         @(posedge clk);
@@ -4236,7 +4323,10 @@ module atc_tb;
     // waiting behind it in the first bank, or the banks are clearing their
     // tags after a core reset. Both commands must be armed. The first names
     // the tag error in bank b1, the second one translation bit in bank b2,
-    // another bank or b1 again.
+    // another bank or b1 again. During the tag clear the order is also
+    // reversed, and the tag error is then written with translation field 3,
+    // which names no translation error and so leaves the first command's bit
+    // armed. Last, a single write names both errors in b1.
     // ========================================================================
     task automatic inject_pair_misses(input int tag_bank, input int translation_bank,
                                       input logic [31:0] parity_before,
@@ -4293,22 +4383,35 @@ module atc_tb;
         end
 
         // During the tag clear after a core reset
-        for (int pairing = 0; pairing < 2; pairing++) begin
+        for (int pairing = 0; pairing < 3; pairing++) begin
             translation_bank = (pairing == 0) ? (tag_bank + 2) % num_banks : tag_bank;
             assert_resets(1'b1, 1'b0);
             model.expected_dropped       = '{default: 0};
             model.expected_corrected     = 0;
             model.expected_uncorrectable = 0;
             model.expected_parity        = 0;
-            u_reg.write(REG_INJECT, {24'h0, 4'(tag_bank), 1'b0, 2'd0, 1'b1});
-            u_reg.write(REG_INJECT, {24'h0, 4'(translation_bank), 1'b0, 2'd1, 1'b0});
+            if (pairing < 2) begin
+                u_reg.write(REG_INJECT, {24'h0, 4'(tag_bank), 1'b0, 2'd0, 1'b1});
+                u_reg.write(REG_INJECT, {24'h0, 4'(translation_bank), 1'b0, 2'd1, 1'b0});
+            end else begin
+                u_reg.write(REG_INJECT, {24'h0, 4'(translation_bank), 1'b0, 2'd1, 1'b0});
+                u_reg.write(REG_INJECT, {24'h0, 4'(tag_bank), 1'b0, 2'd3, 1'b1});
+            end
             u_reg.read(REG_STATUS, value);
             if (value[0])
                 bench_fail("inject pair: the tag clear ended before both INJECT writes");
             wait_ready("inject pair after a core reset");
             inject_pair_misses(tag_bank, translation_bank, 32'h0, 32'h0,
-                               (pairing == 0) ? "during the tag clear, two banks" : "during the tag clear, one bank");
+                               (pairing == 0) ? "during the tag clear, two banks" :
+                               (pairing == 1) ? "during the tag clear, one bank" :
+                                                "during the tag clear, tag error second with field 3");
         end
+
+        // Tag parity and translation field 1 in one write
+        u_reg.read(REG_PARITY, parity_before);
+        u_reg.read(REG_CORRECTED, corrected_before);
+        inject(tag_bank, 1'b1, 1);
+        inject_pair_misses(tag_bank, tag_bank, parity_before, corrected_before, "one write");
     endtask
 
     // ========================================================================

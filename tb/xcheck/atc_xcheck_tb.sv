@@ -468,7 +468,10 @@ module atc_xcheck_tb;
                 register_read(16'h0008, 32'h0000_0001);
                 register_write(16'h0010, 32'h0000_0030);
                 register_read(16'h0010, 32'h0000_0030);
-                register_read(16'h0020, 32'h0000_0000);
+
+                // Every event counter, DROPPED0 to PARITY
+                for (int address = 'h20; address <= 'h38; address += 4)
+                    register_read(16'(address), 32'h0000_0000);
             end
         join
         wait_responses(8, 600);

@@ -181,10 +181,11 @@ each target of the specification against the measured figure and the run
 and commit behind it. Its bank figures are those of the present RTL
 (atc_bank-route-27), and its top, flat timing and drop split figures those
 of the RTL before the repairs (atc_top-route-17).
-The rows of `signoff/pending` are the five listed weaknesses of the design
-(the surviving mutants of both levels among them), the layouts of the
-present RTL that have not been signed off, the top's hold misses and power
-record of the build of commit a9dbf10, and the bus plan's register row
+The rows of `signoff/pending` are the six listed weaknesses of the design
+(the surviving mutants of both levels and a limit of the reset test among
+them), the layouts of the present RTL that have not been signed off, the
+top's hold misses and power record of the build of commit a9dbf10, and the
+bus plan's register row
 that awaits a flat timing run.
 
 | Target | Specification | Measured | Run | Commit |
