@@ -123,3 +123,4 @@ atc_bank-route-28,2026-12-31,8fccd85,atc_bank,"the bank of atc_bank-route-27 bui
 atc_top-route-22,2026-12-31,8fccd85,atc_top,"top of the present RTL on the views of atc_bank-route-28 (the signed-off bank built again), every stage on those views, at 12 threads (stopped in its detailed route at the end of the working session): tree +1.5 ps after repair, hold +6.0 ps; global route 0 overflow, -24.1 ps before the repair and +15.1 ps after it, hold -6.4 ps; detailed route iteration 0 41,031 violations",0.0151,-,-0.0064,0,not routed,-,-
 ci-time-21,2026-12-31,df69107,both,"landing checks on a clean clone of df69107 with only PATH and an empty HOME: passed in 2,087 s",-,-,-,-,-,-,-
 atc_top-faults-1,2027-01-01,a9dbf10,both,"tests for two one-line faults (the bank's evt_uncorrectable reset, the INJECT field decode): the four-state check reads every event counter after reset, bench +test=reset resets in a burst of uncorrectable events, bench +test=errors writes field 3 and tag parity with field 1; each fails on its fault and passes on the present RTL (bench 16 of 16, xcheck both orders)",-,-,-,-,-,-,-
+ci-time-22,2027-01-02,adc5a3a,both,"landing checks on a clean clone of adc5a3a with only PATH and an empty HOME, beside the bank's layout at 8 threads: passed in 1,801 s",-,-,-,-,-,-,-
