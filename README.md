@@ -106,8 +106,13 @@ with every stage on the signed-off bank's views (atc_top-route-22,
 `runs/atc_top-route-22.rst`, on the bank of atc_bank-route-28, which
 repeats atc_bank-route-27 and passes sign-off again), it reached +15.1 ps
 after the global route's repair with 0 overflow and was stopped in its
-detailed route. Its threshold swaps, which repair the top's setup after
-the ECO, its views and sign-off have not run. Flat timing, the
+detailed route. Built a third time (atc_top-route-23,
+`runs/atc_top-route-23.rst`, which repeats route-22 stage by stage) on the
+bank of atc_bank-route-29, which repeats route-28 and passes sign-off
+again, it routed clean in eight iterations and was stopped in its ECO
+round, whose routed extraction read setup -20.8 ps at SS and hold -15.6 ps
+at FF. Its threshold swaps, which repair the top's setup after the ECO,
+its last repairs, views and sign-off have not run. Flat timing, the
 four-state check of the final netlists, the drop split and the bus plan
 tables have therefore not run on this RTL; signoff/pending keeps the row `layout-repaired-rtl` for
 them. The register port's row of the bus plan (-2,205.0 ps) is a fault of
