@@ -45,6 +45,11 @@ The flow's own lines::
     ECO: 480 hold cells
     ECO round 1: 505 cells added, 455 wires removed
 
+``runs/atc_top-route-23.png`` shows the routed top before the ECO
+(``flow/common/layout_image.tcl`` on ``base/6_final.odb`` with
+IMAGE_ROUTING=1): the spine's routing between the two rows of banks, its
+densest part east of column 1.
+
 Not run: the ECO's route, the threshold swaps, the last repairs, the views,
 sign-off, flat timing, the top's scan shift, the four-state check of the
 final netlists, the layout check, the drop split and the bus plan tables.
