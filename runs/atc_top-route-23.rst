@@ -47,8 +47,8 @@ The flow's own lines::
 
 ``runs/atc_top-route-23.png`` shows the routed top before the ECO
 (``flow/common/layout_image.tcl`` on ``base/6_final.odb`` with
-IMAGE_ROUTING=1): the spine's routing between the two rows of banks, its
-densest part east of column 1.
+IMAGE_ROUTING=1): the spine's routing between the two rows of banks,
+densest in its east half.
 
 Not run: the ECO's route, the threshold swaps, the last repairs, the views,
 sign-off, flat timing, the top's scan shift, the four-state check of the
