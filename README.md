@@ -15,9 +15,10 @@ the spine logic around them.
 
 The placed top is pictured in `runs/atc_top-place.png`, the signed-off
 bank of the present RTL (atc_bank-route-27, commit 0f5dead) in
-`runs/atc_bank-route.png`, and the bank of the RTL before the oldest-owner
-pick (atc_bank-route-18) ahead of its ECO in `runs/atc_bank-route-18.png`, and the routed top of the present RTL ahead of its ECO
-(atc_top-route-23) in `runs/atc_top-route-23.png`.
+`runs/atc_bank-route.png`, the bank of the RTL before the oldest-owner
+pick (atc_bank-route-18) ahead of its ECO in `runs/atc_bank-route-18.png`,
+and the routed top of the present RTL ahead of its ECO (atc_top-route-23)
+in `runs/atc_top-route-23.png`.
 
 ## Status
 
