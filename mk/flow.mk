@@ -399,26 +399,8 @@ top-swap-run:
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_SWAP)/6_final.sdc
 	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=swap do-6_report do-gds
 
-# Last repairs on the swaps' result in two passes, the second on the first's
-# extraction, as for the bank (settings in flow/atc_top/trim.mk), then the
-# final report and GDS as the variant 'trim'
-.PHONY: top-trim-run
-top-trim-run:
-	mkdir -p $(TOP_TRIM_RESULTS)
-	cp $(TOP_SWAP)/6_final.odb $(TOP_TRIM_RESULTS)/7_eco.odb
-	cp $(TOP_SWAP)/6_final.sdc $(TOP_TRIM_RESULTS)/7_eco.sdc
-	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=trim run RUN_SCRIPT=$(CURDIR)/flow/atc_top/trim.tcl \
-	    RUN_LOG_NAME_STEM=8_trim TRIM_SPEF=$(CURDIR)/$(TOP_SWAP)/6_final.spef TRIM_FILE= \
-	    TRIM_CLOCK_SLEW=$(TOP_TRIM_CLOCK_SLEW) TRIM_SLEW_LIMIT=$(TOP_TRIM_SLEW_LIMIT)
-	cp $(TOP_TRIM_RESULTS)/6_1_fill.odb $(TOP_TRIM_RESULTS)/7_eco.odb
-	cp $(TOP_TRIM_RESULTS)/8_trim.sdc $(TOP_TRIM_RESULTS)/7_eco.sdc
-	cp $(TOP_TRIM_RESULTS)/8_trim.spef $(TOP_TRIM_RESULTS)/8_trim_1.spef
-	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=trim run RUN_SCRIPT=$(CURDIR)/flow/atc_top/trim.tcl \
-	    RUN_LOG_NAME_STEM=8_trim_2 TRIM_SPEF=$(CURDIR)/$(TOP_TRIM_RESULTS)/8_trim_1.spef TRIM_FILE= \
-	    TRIM_CLOCK_SLEW=$(TOP_TRIM_CLOCK_SLEW) TRIM_SLEW_LIMIT=$(TOP_TRIM_SLEW_LIMIT)
-	cp $(TOP_TRIM_RESULTS)/8_trim.sdc $(TOP_TRIM_RESULTS)/6_1_fill.sdc
-	cp $(TOP_TRIM_RESULTS)/8_trim.sdc $(TOP_TRIM_RESULTS)/6_final.sdc
-	$(TOP_FLOW) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=trim do-6_report do-gds
+# The last repairs' passes (top-trim-run) are in flow/atc_top/trim.mk, whose
+# content the stage's stamp covers
 
 # Hand-off views of the top, as for the bank
 top-views: top-final
