@@ -11,9 +11,10 @@ engine per link. The block has two levels: `atc_bank`, hardened once and placed
 eight times (two 256x128, four 256x64 and two 64x64 SRAMs each), and `atc_top`,
 the spine logic around them.
 
-![Top level routed (atc_top-route-17): the routing shapes of M2 to M7 in the spine and the south pins' feeds](runs/atc_top-route.png)
+![Top level of the present RTL routed after its last repairs (atc_top-route-24)](runs/atc_top-route-24.png)
 
-The placed top is pictured in `runs/atc_top-place.png`, the signed-off
+The placed top is pictured in `runs/atc_top-place.png`, the routed top of
+the RTL before the repairs (atc_top-route-17) in `runs/atc_top-route.png`, the signed-off
 bank of the present RTL (atc_bank-route-27, commit 0f5dead) in
 `runs/atc_bank-route.png`, the bank of the RTL before the oldest-owner
 pick (atc_bank-route-18) ahead of its ECO in `runs/atc_bank-route-18.png`,
@@ -98,42 +99,30 @@ The lists of `flow/atc_bank/clock_moves.tcl` and `flow/atc_bank/trim.tcl`
 name cells of the layout of commit 0f5dead; a change upstream of those
 stages needs them read again from that layout's sign-off.
 
-The top of this RTL has not been signed off. On the views of
-atc_bank-route-27 it routed clean in eight iterations (atc_top-route-21,
-`runs/atc_top-route-21.rst`), its placement on views of the bank from
-before the bank's last repairs: global route 0 overflow and +20.2 ps after
-its repair, -24.7 ps at SS and +5.5 ps at FF (4 slew misses) after the
-ECO's round, which routed clean. Built again from an empty build folder
-with every stage on the signed-off bank's views (atc_top-route-22,
-`runs/atc_top-route-22.rst`, on the bank of atc_bank-route-28, which
-repeats atc_bank-route-27 and passes sign-off again), it reached +15.1 ps
-after the global route's repair with 0 overflow and was stopped in its
-detailed route. Built a third time (atc_top-route-23,
-`runs/atc_top-route-23.rst`, which repeats route-22 stage by stage) on the
-bank of atc_bank-route-29, which repeats route-28 and passes sign-off
-again, it routed clean in eight iterations and was stopped in its ECO
-round, whose routed extraction read setup -20.8 ps at SS and hold -15.6 ps
-at FF. Its threshold swaps, which repair the top's setup after the ECO,
-its last repairs, views and sign-off have not run. Flat timing, the
-four-state check of the final netlists, the drop split and the bus plan
-tables have therefore not run on this RTL; signoff/pending keeps the row `layout-repaired-rtl` for
-them. The register port's row of the bus plan (-2,205.0 ps) is a fault of
-the flat timing script, mended at commit b3f4ef2 and not yet run on a
-layout.
+The top of this RTL is built through its last repairs on the views of
+atc_bank-route-29, which repeats atc_bank-route-27 and passes sign-off
+(atc_top-route-24, `runs/atc_top-route-24.rst`, commit e567537). Its
+sign-off's timing and electrical groups pass: setup +12.5 ps at SS, hold
++5.5 ps at FF, +13.9 ps at TT and +22.4 ps at SS, in both modes. Its scan
+shift (20 of 20 chains), layout check (SLVT 12.1%) and the four-state check
+of the final netlists pass. Its whole sign-off, the record of its figures
+(row `atc_top:record:power_mw`), flat timing across both levels, the drop
+split and the bus plan tables have not yet completed on it, so
+signoff/pending keeps the rows `layout-repaired-rtl` and
+`bus-plan-register-row`. The register port's row of the bus plan
+(-2,205.0 ps) is a fault of the flat timing script, mended at commit
+b3f4ef2 and not yet run on a layout.
 
-A `make signoff` of commit a9dbf10 from a clean checkout, run outside this
-repository's run records, built the top through its threshold swaps. Its
-sign-off missed hold in both modes, by 3.9 ps at TT on 18 of 44,345
-endpoints and by 16.8 ps at FF on 95, the worst from the input register
-of the return buffer of column 0, row 0 to its entry registers, and read
-470.06 mW against the 453.95 mW recorded for atc_top-route-17. These items
-stand in signoff/pending (`atc_top:slack:hold/*` and
-`atc_top:record:power_mw`). The swaps route every signal net again, and
-in that flow no later stage repaired hold on the new wires. The top
-therefore ends with last repairs, as the bank does (`TOP_TRIM` in
-`flow/atc_top/trim.mk`, run through `flow/atc_top/trim.tcl`): hold repair
-on the swaps' extraction, a route of every signal net, and a second pass
-on that route's extraction. This stage has not yet run on a layout.
+After its ECO and threshold swaps the top ends with last repairs (`TOP_TRIM`
+in `flow/atc_top/trim.mk`, run through `flow/atc_top/trim.tcl` and
+`flow/common/trim.tcl`): hold repair on the previous stage's extraction, a
+route of every signal net and an extraction, in passes, until a pass's own
+extraction meets hold at the flow's corners; the stage fails if the fourth
+still misses. The ECO's clock-pin stage upsizes one buffer of column 1's
+gate tree at the top, and the new route of its net clocks the return
+buffer of column 0, row 0 about 22 ps later; the last repairs meet the
+hold misses that this gives on the data side, and the late branch is
+listed under `weakness-top-eco-clock-upsize`.
 
 ## Layouts of the RTL before the repairs
 
@@ -188,12 +177,11 @@ each target of the specification against the measured figure and the run
 and commit behind it. Its bank figures are those of the present RTL
 (atc_bank-route-27), and its top, flat timing and drop split figures those
 of the RTL before the repairs (atc_top-route-17).
-The rows of `signoff/pending` are the six listed weaknesses of the design
-(the surviving mutants of both levels and a limit of the reset test among
-them), the layouts of the present RTL that have not been signed off, the
-top's hold misses and power record of the build of commit a9dbf10, and the
-bus plan's register row
-that awaits a flat timing run.
+The rows of `signoff/pending` are the seven listed weaknesses of the design
+(the surviving mutants of both levels, a limit of the reset test and the
+late clock branch of the top's ECO among them), the layout of the present
+RTL that has not been signed off, its power record, and the bus plan's
+register row that awaits a flat timing run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -209,11 +197,11 @@ that awaits a flat timing run.
 | Top setup and hold WNS after the tree, placement estimates, after repair | 0 | +3.9 ps at SS (repaired to a 20 ps margin), -3.0 ps at FF | atc_top-route-16 | e98723c |
 | Top setup and hold WNS on the global route | 0 | -11.9 ps at SS before the repair there and +20.2 ps after it; hold -12.6 ps at FF (repaired by the ECO) | atc_top-route-16 | e98723c |
 | Top port registers' clock arrival from their mean | at most 50 ps | met at every corner (sign-off clocks check, 16 of 16; port skew 27.8 ps at SS, 20.5 ps at TT, 16.8 ps at FF) | sign-off of atc_top-route-17 | 7990926 |
-| Top setup and hold WNS, routed, SS and FF | 0 | setup +13.1 ps at SS, hold +0.8 ps at FF, after the threshold swaps (-17.9 ps and +0.1 ps after the ECO alone, atc_top-route-16) | sign-off of atc_top-route-17 | 7990926 |
+| Top setup and hold WNS, routed, SS and FF | 0 | present RTL: setup +12.5 ps at SS, hold +5.5 ps at FF, both modes, after the last repairs (sign-off timing and electrical groups only); RTL before the repairs: setup +13.1 ps at SS, hold +0.8 ps at FF (whole sign-off) | atc_top-route-24 (sign-off `--only slack,electrical,clocks`); sign-off of atc_top-route-17 | e567537, 7990926 |
 | Top detailed-route violations | 0 | 0 after eight iterations, 0 after the ECO's reroute of every signal net and 0 after the swaps' reroute of every signal net (eight iterations each); LVS and drc pass | atc_top-route-16, atc_top-route-17 | e98723c, 7990926 |
 | Top cells, synthesized, buffers and ties aside | 60,000 planned (check at most 90,000) | 69,221 (73,982 with buffers and ties) | `signoff` size check in atc_top-route-17 | 7990926 |
 | Bank utilization | 52% | 58.8% routed for the present RTL (cells 4,725 um2, macros 6,086 um2), over the layout check's 48% to 56%, listed under row `bank-utilization`; 56.3% at global placement (`make floorplan-check`, which prints it as pending and does not fail on it) | layout check of atc_bank-route-27; floorplan check in ci-time-16 | 0f5dead; 103ce06 |
-| SLVT share per level | at most 25% | bank 9.3% (2,939 of 31,733 cells), top 11.8% routed (layout check; the top before the repairs) | atc_bank-route-27, atc_top-route-17 | 0f5dead, 7990926 |
+| SLVT share per level | at most 25% | bank 9.3% (2,939 of 31,733 cells), top 12.1% routed (10,764 of 88,706 cells, layout check) | atc_bank-route-27, atc_top-route-24 | 0f5dead, e567537 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 of 30, 19 of 20 on the present RTL; bank 27 of 30, 17 of 20 (survivors in signoff/pending) | `make mutants` (atc_top-mutants-1) and the sign-off of atc_bank-route-27 | 42cfcb5, 0f5dead |
 | Bank setup and hold, routed, SS and FF | 0 | setup +15.0 ps at SS, hold +6.1 ps at FF | sign-off of atc_bank-route-27 | 0f5dead |
 | Bank slew and clock-pin slew | Liberty limits, 60 ps at TT | none over (sign-off electrical and clocks checks; the leaf that read 67.7 ps at TT before the last repairs is split) | sign-off of atc_bank-route-27 | 0f5dead |
