@@ -104,6 +104,14 @@ Hold, sign-off timing                met     +5.5 ps at FF (within the return
 Scan shift, top (Verilator)          PASS    20 of 20 chains, 256 s; the bank
                                              (Icarus, route-29) 2 of 2, 91 s
 ``make xcheck-gate``                 PASS    both reset orders, 711 s
+Flat timing (``scripts/flat_timing.sh PASS    all eight placements, SS and FF,
+--top build/signoff/top_partial``)          both modes: setup +12.5 ps at SS,
+                                             hold +5.5 ps at FF (+21.8 ps at
+                                             SS); 4 sessions of 243 to 265 s
+``make bus-plan TOP_RUN=atc_top-     done    doc/generated written; register
+route-24 BANK_RUN=atc_bank-route-29``        port +1,219.7 ps at SS, +1,556.1
+                                             ps at FF; 0 budget rows not
+                                             confirmed
 ``make bench-six`` (commit 8e17f9d)  PASS    seeds 1 to 3: 3.361, 3.362,
                                              3.378 hits a cycle; unsent owners
                                              worst 108 cycles (bound 156)
@@ -112,7 +120,9 @@ Scan shift, top (Verilator)          PASS    20 of 20 chains, 256 s; the bank
 ``runs/atc_top-route-24.png`` is the routed top after its last repairs
 (``make top-final-image``).
 
-Not run to its end: the whole sign-off (drc, lvs, routing, power, clocks
-and the rest) with ``--record``, flat timing across both levels (started
-on the sign-off's netlist and parasitics of the partial run), the drop
-split and the bus plan tables.
+Flat timing ran on the netlist and parasitics that the partial sign-off
+wrote, with the bank's sign-off of atc_bank-route-29, not through ``make
+flat-timing``, which reads the whole sign-off's folder.
+
+Not run: the whole sign-off (drc, lvs, routing, power, clocks and the rest)
+with ``--record``, and the drop split, which needs its drop analysis.

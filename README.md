@@ -105,13 +105,14 @@ atc_bank-route-29, which repeats atc_bank-route-27 and passes sign-off
 sign-off's timing and electrical groups pass: setup +12.5 ps at SS, hold
 +5.5 ps at FF, +13.9 ps at TT and +22.4 ps at SS, in both modes. Its scan
 shift (20 of 20 chains), layout check (SLVT 12.1%) and the four-state check
-of the final netlists pass. Its whole sign-off, the record of its figures
-(row `atc_top:record:power_mw`), flat timing across both levels, the drop
-split and the bus plan tables have not yet completed on it, so
-signoff/pending keeps the rows `layout-repaired-rtl` and
-`bus-plan-register-row`. The register port's row of the bus plan
-(-2,205.0 ps) is a fault of the flat timing script, mended at commit
-b3f4ef2 and not yet run on a layout.
+of the final netlists pass. Flat timing across both levels, run by
+`scripts/flat_timing.sh` on the netlist and parasitics of that partial
+sign-off and the bank's sign-off of atc_bank-route-29, passes in all eight
+placements at SS and FF in both modes (setup +12.5 ps at SS, hold +5.5 ps
+at FF), and the bus plan tables in `doc/generated` are written from it
+(the register port +1,219.7 ps at SS). Its whole sign-off, the record of
+its figures (row `atc_top:record:power_mw`) and the drop split have not yet
+run on it, so signoff/pending keeps the row `layout-repaired-rtl`.
 
 After its ECO and threshold swaps the top ends with last repairs (`TOP_TRIM`
 in `flow/atc_top/trim.mk`, run through `flow/atc_top/trim.tcl` and
@@ -180,8 +181,7 @@ of the RTL before the repairs (atc_top-route-17).
 The rows of `signoff/pending` are the seven listed weaknesses of the design
 (the surviving mutants of both levels, a limit of the reset test and the
 late clock branch of the top's ECO among them), the layout of the present
-RTL that has not been signed off, its power record, and the bus plan's
-register row that awaits a flat timing run.
+RTL that has not been signed off, and its power record.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
