@@ -126,4 +126,4 @@ atc_top-faults-1,2027-01-01,a9dbf10,both,"tests for two one-line faults (the ban
 ci-time-22,2027-01-02,adc5a3a,both,"landing checks on a clean clone of adc5a3a with only PATH and an empty HOME, beside the bank's layout at 8 threads: passed in 1,801 s",-,-,-,-,-,-,-
 atc_bank-route-29,2027-01-02,a9dbf10,atc_bank,"the bank of atc_bank-route-27 built a third time by make bank-views in an empty build folder (8 threads, 3 h 4 min): every stage repeats route-28 to the tenth of a ps; SIGNOFF PASS (29 checks, record check included): setup +15.0 ps at SS, hold +6.1 ps at FF, 54.4 mW",0.0150,0.0000,0.0061,0,0,4640,31733
 atc_top-route-23,2027-01-02,1c2f25c,atc_top,"top of the present RTL on the views of atc_bank-route-29, at 12 threads, with the last repairs in the flow (stopped in its ECO round at the end of the working session): tree +1.5 ps after repair; global route 0 overflow and +15.1 ps after its repair; detailed route 0 violations after eight iterations; ECO routed extraction setup -20.8 ps at SS, hold -15.6 ps at FF; every stage as atc_top-route-22",-0.0208,-,-0.0156,0,0,-,-
-atc_top-route-24,2027-01-02,e567537,atc_top,"top of the present RTL restarted at the ECO in the build folder of atc_top-route-23 (12 threads): ECO round hold -16.4 ps (clock-buffer upsizing made one gate branch late), swaps setup +25.1 ps, last repairs one pass (144 cells) to setup +12.5 ps and hold +5.5 ps on its own extraction; sign-off timing and electrical groups pass (setup +12.5 ps SS, hold +5.5 ps FF); layout check, scan shift and xcheck-gate pass; whole sign-off not run",0.0125,0.0000,0.0055,0,0,-,-
+atc_top-route-24,2027-01-02,e567537,atc_top,"top of the present RTL restarted at the ECO in the build folder of atc_top-route-23 (12 threads): ECO round hold -16.4 ps (clock-buffer upsizing made one gate branch late), swaps setup +25.1 ps, last repairs one pass (144 cells) to setup +12.5 ps and hold +5.5 ps on its own extraction; sign-off timing and electrical groups pass (setup +12.5 ps SS, hold +5.5 ps FF); layout check, scan shift, xcheck-gate and flat timing (all eight placements, SS and FF: +12.5 ps, hold +5.5 ps) pass; bus plan tables written; whole sign-off and drop split not run",0.0125,0.0000,0.0055,0,0,-,-

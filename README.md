@@ -210,7 +210,7 @@ RTL that has not been signed off, and its power record.
 | Static IR drop, both levels added | 3% per rail | 2.37% (bank 0.86%, top 1.51%), `make ir-split` | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
 | Power, workload activity | none | bank 54.4 mW; top 454.0 mW with its eight banks (419.0 mW in the banks) before the repairs | atc_bank-route-27, atc_top-route-17 | 0f5dead, 7990926 |
 | CI time | about 20 minutes | 941 s on a clean clone with only PATH and an empty HOME, beside the bank's flow; 1,097 s on deb4820 beside the top's drc (ci-time-2); 1,083 s on e98723c beside the top's tree and global route; 1,107 s on a21727a; 1,090 s on 64b0921 beside the top's flow in another build folder ; 1,567 s on 91295cd beside the bank's detailed route (ci-time-3); 1,195 s on bf06bc7 beside the bank's ECO (ci-time-4); 1,256 s on c06c5c8 beside the bank's ECO (ci-time-5); 1,579 s on 52a04d2 beside the top's global route (ci-time-6); 1,450 s on 5ed1d50 beside the top's detailed route (ci-time-7); 1,591 s on 78e91f3 beside the top's ECO (ci-time-8); 1,718 s on 5db3cf7 beside the bank's ECO (ci-time-11); 1,721 s on c037a2f (ci-time-12); 1,978 s on dc999ca beside the bank's ECO (ci-time-13); 1,451 s on 8afe1d9 beside the bank's flow (ci-time-17); 1,390 s on dd5d59b beside the top's detailed route (ci-time-18); 1,313 s on d7a5117 beside the top's ECO (ci-time-19); 2,118 s on 8fccd85 beside the bank's layout (ci-time-20); 2,087 s on df69107 (ci-time-21); 1,801 s on adc5a3a beside the bank's layout (ci-time-22) | `.ci/run` | 3dffdc2, deb4820, e98723c, a21727a, 64b0921, 91295cd, bf06bc7, c06c5c8, 52a04d2, 5ed1d50, 78e91f3, 5db3cf7, c037a2f, 8afe1d9, dd5d59b, d7a5117, 8fccd85, df69107, adc5a3a |
-| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank SIGNOFF PASS (29 checks); top SIGNOFF PASS (29 checks); flat timing passes in all eight placements at SS and FF in both modes (setup +7.1 ps at SS, hold +2.1 ps at FF); scan shift (22 of 22 chains), the layout check, the four-state check of the final netlists and the drop split pass; not yet from one `make signoff` in an empty build folder | atc_bank-route-12, atc_top-route-17 | 3dffdc2, 7990926 |
+| Both levels pass sign-off, flat timing closes | SIGNOFF PASS | bank SIGNOFF PASS (29 checks); top SIGNOFF PASS (29 checks); flat timing passes in all eight placements at SS and FF in both modes (setup +7.1 ps at SS, hold +2.1 ps at FF); scan shift (22 of 22 chains), the layout check, the four-state check of the final netlists and the drop split pass; not yet from one `make signoff` in an empty build folder. Present RTL: bank SIGNOFF PASS (29 checks, atc_bank-route-29); top not yet signed off (timing and electrical groups pass); flat timing passes in all eight placements at SS and FF in both modes (setup +12.5 ps at SS, hold +5.5 ps at FF) on the partial sign-off's netlist and parasitics | atc_bank-route-12, atc_top-route-17; atc_bank-route-29, atc_top-route-24 | 3dffdc2, 7990926; a9dbf10, e567537 |
 
 Cell counts: the routed bank has 24,601 cells (atc_bank-route-12). Sign-off
 counts 69,221 cells in the top's synthesized netlist with buffers and ties
